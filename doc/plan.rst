@@ -1,0 +1,477 @@
+Quandong-GBX specification
+==========================
+
+Quandong-GBX is the lane-rate gearbox of a converter-to-FPGA retimer. It receives 16 JESD204B lanes at 10.625 Gb/s from eight dual-lane ADCs and sends the same samples, reordered by a programmable table, on 8 JESD204C lanes at 17.53125 Gb/s. The latency from a sample at the RX pins to the same sample at the TX pins depends only on the two SYSREFs and the programmed offsets, so it is the same after every power cycle and link restart. The block is built in ASAP7 with dev_clk at 1.0625 GHz (941 ps).
+
+Ports, registers and the outcome of colliding requests are in ``doc/interface.rst``. This document gives the behaviour behind them, the clocking, the floorplan and the budgets that the implementation is held to.
+
+Levels and units
+----------------
+
+The partition rx_port serves one ADC, lanes 2p and 2p+1, and is placed eight times as u_port_0 to u_port_7. The top gbx_top holds everything else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Function
+     - Clock
+   * - rx_port
+     - comma_align
+     - K28.5 search over the 40 bit offsets, offset held from the end of CGS
+     - rx_lclk
+   * - rx_port
+     - dec_8b10b (4 a lane)
+     - 8b/10b decoding, running disparity, not-in-table and disparity errors
+     - rx_lclk
+   * - rx_port
+     - cgs_sync
+     - Code-group synchronization and the lane's SYNC~ request
+     - rx_lclk
+   * - rx_port
+     - octet_align
+     - Rotation that puts the ILAS start (/R/) in octet 0
+     - rx_lclk
+   * - rx_port
+     - char_restore
+     - Restores the octets that /F/ and /A/ replaced when scrambling is off
+     - rx_lclk
+   * - rx_port
+     - ilas_check
+     - ILAS sequence and link parameter check, ILAS flag
+     - rx_lclk
+   * - rx_port
+     - descrambler
+     - 1 + x^14 + x^15, 32 bits a cycle, bypassable
+     - rx_lclk
+   * - rx_port
+     - elastic_buffer
+     - One 32x46 macro a lane, Gray pointers, release on frm_clk
+     - rx_lclk, frm_clk
+   * - rx_port
+     - port_clocking
+     - rx_lclk scan muxes, root clock gates, reset synchronizers
+     - all
+   * - gbx_top
+     - top_clocking
+     - dev_clk and cfg_clk scan muxes, divider gate, root clock gates, reset synchronizers, tx_frm_clk
+     - dev_clk
+   * - gbx_top
+     - sysref_capture (2)
+     - Capture of sysref_rx and sysref_tx, edge detection, phase check
+     - dev_clk
+   * - gbx_top
+     - frame_timing
+     - LMFC, position and LEMC counters, divider count, release strobe, SYNC~
+     - dev_clk, frm_clk
+   * - gbx_top
+     - gearbox_in
+     - 512 bits on frm_clk to 128 bits on dev_clk, bank write addresses
+     - both
+   * - gbx_top
+     - remap
+     - 16 banks of 64x64, the slot table, the two-stage crossbar
+     - dev_clk
+   * - gbx_top
+     - gearbox_out
+     - 128 bits on dev_clk to 512 bits on frm_clk
+     - both
+   * - gbx_top
+     - framer_66b (8)
+     - Sync header stream, x^58 + x^39 + 1 scrambler, CRC-12, multiblocks
+     - frm_clk
+   * - gbx_top
+     - reg_port
+     - Register port, every configuration and status register
+     - cfg_clk
+
+SRAMs, clock gates, clock muxes, synchronizers and reset synchronizers are used only through the wrappers ebuf_ram, remap_ram, clock_gate, clock_mux, sync_cell and reset_sync. clock_gate instantiates ICGx1 with SE on scan_en. sync_cell is two scan flip-flops in series. reset_sync is the only place with asynchronous flip-flops.
+
+Link parameters
+---------------
+
+The RX links follow JESD204B subclass 1, with L = 2, N = N' = 16 and CS = 0 on every ADC. F is 2, 4 or 8 and K is at most 32, with F x K a multiple of 4 from 32 to 128. A lane carries one octet on every dev_clk cycle, so a multiframe lasts F x K dev_clk cycles and F x K / 4 frm_clk cycles. F = 1 would split a sample across lanes and is not supported. A 16-bit sample is two consecutive octets of one lane, the first one being the most significant, so a lane's frame holds F / 2 samples.
+
+The TX links follow JESD204C 64b/66b framing with 32 blocks to a multiblock. A multiblock lasts 32 frm_clk cycles (128 dev_clk cycles).
+
+REMAP_SLOTS is 64, chosen after the first synthesis of gbx_top (see the run records). One slot exists for each 16-bit sample of the largest frame of all 16 lanes (8 x F samples at F = 8), so every slot that is built can be reached.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup / hold uncertainty
+     - Insertion target
+   * - dev_clk
+     - West pin, through the scan mux
+     - 941 ps
+     - 30 / 10 ps
+     - 350 ps, gbx_top only
+   * - frm_clk
+     - dev_clk through the divider gate
+     - 3764 ps, high for 470.5 ps
+     - 100 / 10 ps
+     - 714 ps through both levels
+   * - tx_frm_clk
+     - dev_clk register at the north edge, forwarded
+     - 3764 ps, 50% duty
+     - 100 / 10 ps
+     - 
+   * - rx_lclk_0 to rx_lclk_15
+     - South pins, asynchronous
+     - 3763 ps
+     - 100 / 10 ps
+     - 350 ps, rx_port only
+   * - cfg_clk
+     - West pin, asynchronous
+     - 20 ns
+     - 600 / 10 ps
+     - 
+   * - scan_clk
+     - East pin, shift only
+     - 8 ns
+     - 240 / 10 ps
+     - 
+
+The divider is an ICG on dev_clk, enabled in one dev_clk cycle of four by a two-bit count. Because an ICG passes the high phase of its clock, frm_clk is high for half a dev_clk period (edges 1, 2 and 9 of dev_clk in SDC terms), not for a whole one. frm_clk is a generated clock on the gate output, so it shares the dev_clk trunk, and no register's clock-to-output is in its path.
+
+The dev_clk cycle in which the count is 0 is called beat 0, and a frm_clk rising edge starts every beat 0. tx_frm_clk is a dev_clk register that is high in beats 0 and 1 and low in beats 2 and 3, so its rising edge follows the frm_clk rising edge by the register's clock-to-output. tx_data is timed against tx_frm_clk at the pin.
+
+Clock budget
+~~~~~~~~~~~~
+
+The skew rules (80 ps within a level, frm_clk within 100 ps across all nine placements and of dev_clk at the gearbox registers) mean the trunk and the divider gate are planned rather than left to the tree builder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment at SS
+     - Budget
+     - Arrival
+   * - dev_clk pin and scan mux
+     - 30 ps
+     - 30 ps
+   * - Trunk to the centre, LVT BUFx12 on double-width M7
+     - 140 ps
+     - 170 ps
+   * - dev_clk tree in the band, to registers and banks
+     - 160 ps
+     - 330 ps at most
+   * - Divider gate at the centre
+     - 30 ps
+     - 200 ps
+   * - frm_clk trunk to the partitions' frm_clk pins
+     - 110 ps
+     - 310 ps
+   * - rx_port's frm_clk root gate and tree
+     - 80 ps
+     - 390 ps at most
+   * - gbx_top's own frm_clk sinks
+     - 
+     - 300 to 390 ps
+
+Banks and buffers take their clock from a tap about 40 ps ahead of the registers that drive their inputs, so that their 50 ps input hold needs fewer buffers and their read data gains the same time. rx_lclk stays inside its lane's column of the partition and has the only scan mux in rx_port.
+
+Alignment: SYSREF, LMFC, position and LEMC
+------------------------------------------
+
+This follows the SYSREF rules of *Multi-Device Synchronization of JESD204B Data Converters* (sections "What is SYSREF?", "Basic SYSREF Frequency Requirements" and "1 Step Synchronization of Devices"): SYSREF aligns both the local multiframe clocks and the clock divider, and its period must be a multiple of the LMFC period. Here the sysref_rx period must also be a multiple of four dev_clk cycles, which F x K being a multiple of 4 gives, and the sysref_tx period must be a multiple of 128 dev_clk cycles.
+
+Each SYSREF is sampled by dev_clk. A capture cycle is a cycle in which the sampled value is 1 and was 0 in the cycle before. Three counters run on the ungated dev_clk from dev_rst_n onward, so they keep their phase while the block is idle:
+
+- LMFC counts 0 to F x K - 1. An LMFC edge is a cycle in which it is 0.
+- The position counter P counts 0 to 511. It addresses the remap banks for both writes and reads, so the distance between a write and its read never depends on which SYSREF edge was captured.
+- LEMC counts 0 to 127. A LEMC edge is a cycle in which it is 0.
+
+Arming. dev_rst_n, a change of LINK, a cfg_rst_n and the arm command each set armed, and clear aligned_rx and aligned_tx. The arm command is refused while either link is enabled. While armed, the next sysref_rx capture loads LMFC and P so that both are 0 in the following cycle, and sets aligned_rx. The next sysref_tx capture loads LEMC in the same way and sets aligned_tx. armed falls when both are set.
+
+Divider alignment. The divider count follows LMFC modulo 4. In each cycle, if the count equals LMFC modulo 4 it advances with it, and otherwise it holds. After an alignment it therefore holds for one to three cycles, so one frm_clk period is stretched by that many dev_clk cycles and its high phase is never shortened. Once aligned, beat 0 is a cycle with P and LMFC both multiples of 4.
+
+Later edges. A capture while aligned is compared, not used: a sysref_rx capture in a cycle whose LMFC is not F x K - 1 sets sysref_rx_moved, and a sysref_tx capture whose LEMC is not 127 sets sysref_tx_moved.
+
+Link run conditions. In the dev_clk domain, rx_on is rx_enable (synchronized) with aligned_rx and aligned_tx, and tx_on is tx_enable (synchronized) with both aligned bits. They are carried into frm_clk by a frm_clk register. A link whose enable bit is set does not run until both SYSREFs have realigned the counters after dev_rst_n.
+
+Configuration copies. Each clock domain keeps its own copy of the fields that it uses, and loads it from reg_port only while its synchronized rx_enable and tx_enable are both low. The dev_clk copy includes the slot table. A running link therefore never sees a default or half-written value.
+
+RX lane path (rx_port, rx_lclk)
+-------------------------------
+
+A lane goes through CGS, the ILAS and then data, as in JESD204B subclass 1.
+
+Comma alignment. The PHY word and the word before it form an 80-bit window. While the lane is not synchronized, comma_align looks for K28.5 (0011111010 or 1100000101 in the order a to j) at every bit offset, and takes the lowest offset that matches, modulo 10. From then on every output word is the 40 bits of the window that start at that offset. The offset is held while cgs_sync is in CS_DATA, because /F/ followed by some data octets contains a K28.5 at another offset.
+
+Decoding. Four decoders a lane decode the four code groups in order, carrying the running disparity from one to the next and from word to word. Each gives the octet, a control flag, a not-in-table error and a disparity error.
+
+Code-group synchronization. cgs_sync starts in CS_INIT with the lane's request high. A word of four error-free K28.5 moves it to CS_DATA and drops the request. In CS_DATA, four words in a row that each hold a not-in-table or disparity error return it to CS_INIT. A lane reset, and every falling edge of the ADC's sync_n (synchronized into rx_lclk), also return it to CS_INIT, so every restart performs a full CGS.
+
+Octet alignment. In CS_DATA, the first /R/ (K28.0) that follows K28.5 marks the ILAS start. octet_align takes its octet position r and from then on outputs octets r to r + 3 of the stream, so the ILAS start is octet 0 of its word. The rotation adds one word of latency and is held until the next CS_INIT.
+
+ILAS. The ILAS is four multiframes. Every multiframe starts with /R/ and ends with /A/ (K28.3), and the second one has /Q/ (K28.4) in octet 1 and the link configuration in octets 2 to 15. ilas_check sets ilas_error when the sequence is wrong or a checked field differs from its expected value:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Octet of the configuration
+     - Checked field
+     - Expected value
+   * - 0
+     - DID
+     - did
+   * - 1, bits 3:0
+     - BID
+     - bid
+   * - 2, bits 4:0
+     - LID
+     - 0 for the even lane, 1 for the odd lane
+   * - 3, bit 7 and bits 4:0
+     - SCR and L - 1
+     - rx_scrambling and 1
+   * - 4
+     - F - 1
+     - F - 1
+   * - 5, bits 4:0
+     - K - 1
+     - k_minus_1
+   * - 6
+     - M - 1
+     - m_minus_1
+   * - 7, bits 4:0
+     - N - 1
+     - 15
+   * - 8, bits 7:5 and 4:0
+     - SUBCLASSV and N' - 1
+     - 1 and 15
+   * - 9, bits 7:5 and 4:0
+     - JESDV and S - 1
+     - 1 and s_minus_1
+   * - 13
+     - FCHK
+     - Sum of octets 0 to 10 modulo 256
+
+The other fields are not checked. Every word of the four ILAS multiframes carries the ILAS flag into the buffer, and flagged words leave the partition as zeros, so no ILAS octet reaches the TX lanes.
+
+Character replacement. In the data phase, a frame ends at octet positions F - 1 modulo F, counted from the ILAS start, and a multiframe at F x K - 1 modulo F x K. With scrambling off, char_restore replaces /F/ (K28.7) at a frame end and /A/ at a multiframe end by the restored last octet of the previous frame, which is the transmitter's rule (*JESD204B*, character replacement without scrambling). The last octet of every frame is remembered after restoration, ILAS frames included, where it is the decoded octet. With scrambling on, /F/ and /A/ at those positions are data (0xFC and 0x7C), and only their control flags are cleared. Any other control character in the data phase keeps its flag.
+
+Descrambling. With rx_scrambling set, the data phase is descrambled by 1 + x^14 + x^15 over the octet stream in received order, bit 7 of each octet first. The descrambler's history always holds the last 15 received bits, the ILAS included, so the first data octet is recovered exactly. The ILAS itself is never descrambled.
+
+Buffer write. The write side waits with its pointer at 0 until the ILAS start and then writes one entry a cycle from entry 0, with the ILAS flag on the first F x K / 4 entries. A lane reset or the falling edge of the synchronized sync_n stops writing and returns the pointer to 0, while the read side is already holding the lane (see below). The 46-bit entry is laid out as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 31:0
+     - Four octets, octet k in bits 8k+7:8k
+   * - 35:32
+     - Control flag of each octet
+   * - 36
+     - ILAS flag
+   * - 40:37
+     - Not-in-table error of each octet
+   * - 44:41
+     - Disparity error of each octet
+   * - 45
+     - 0
+
+Status. cgs_done is high in CS_DATA. code_error is set by a not-in-table or disparity error in CS_DATA and ilas_error by the ILAS check, and both are cleared at the next ILAS start.
+
+Release (rx_port, frm_clk)
+--------------------------
+
+The release point follows *Multi-Device Synchronization of JESD204B Data Converters*, sections "How Do We Guarantee Deterministic Latency?" and "Buffer Release Point": every lane is released at the same point after its LMFC edge, and that point must lie after the latest lane has arrived. Here the offset (release_offset) is counted in frm_clk cycles, not in frames, because the buffer is read a whole word at a time.
+
+frame_timing raises release_strobe for one frm_clk cycle in every multiframe: the strobe register is high in the frm_clk cycle that starts release_offset frm_clk cycles after an LMFC edge. rx_port registers the strobe and sync_n at its north edge.
+
+SYNC~. sync_n[k] is low while rx_on is low, during the frm_clk reset, and from the cycle after rx_port k raises sync_req. It rises only in the frm_clk cycle that starts at an LMFC edge, and only when sync_req has been low in every cycle of the two multiframes before it. So sync_n stays low for at least two multiframes, which covers the time for both lanes to restart CGS.
+
+Each lane's read side has four states. Both lanes of an ADC share sync_n, so both always restart together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered when
+     - Behaviour
+   * - HOLD
+     - sync_n (registered) is low, the frm_clk reset, or the lane's reset (synchronized to frm_clk, asserted at once)
+     - Output zero, read pointer 0, pointer comparison masked
+   * - ARMED
+     - sync_n is high in HOLD
+     - Counts release strobes from the first cycle in which the registered sync_n is high. The first is skipped, and the second is the judging strobe: the ADC starts its ILAS at the LMFC edge after it sees sync_n rise, so the ILAS is due by then
+   * - RUN
+     - At the judging strobe, the synchronized write pointer shows the ILAS start written
+     - Reads one entry a cycle. Output zero for an entry with the ILAS flag or any error bit, and zero for an octet with its control flag
+   * - FAULT
+     - At the judging strobe with no ILAS start (late), or in RUN with the buffer empty or full
+     - Output zero, sets late or buffer_error, raises the lane's sync request
+   
+The buffer is empty when the synchronized write pointer equals the read pointer, and full when it is 29 or more entries ahead. The margin of three entries covers the synchronizer. A late lane never joins at a later strobe, since it would then sit a whole multiframe behind its partner. late and buffer_error stay set until the lane is released again.
+
+sync_req is high when either lane is in FAULT, is not in CS_DATA (synchronized from rx_lclk), or is in reset.
+
+Release timing. Entry 0 of a released lane is on lane_data in the frm_clk cycle that starts 4 x (release_offset + 3) dev_clk cycles after the LMFC edge: one cycle for the top's strobe register, one for rx_port's input register and read decision, one for the macro read, and the output register. The ILAS start therefore has to reach the buffer no later than about release_offset - 1 frm_clk cycles after the LMFC edge at the receiver, and the buffer must hold at least three entries at the release so that the empty check keeps its margin.
+
+Remap (gbx_top, dev_clk)
+------------------------
+
+Writes. gearbox_in registers lanes 4b to 4b + 3 of the 512-bit lane data at the end of beat b, and the banks of those lanes are written in the next cycle. Bank n holds lane n. A 64-bit entry holds two lane words, the even word in bits 31:0 and the odd one in bits 63:32, written as masked halves from one set of data nets. The word that is on lane_data in the frm_clk cycle starting with position P is written at position W = P - 4 x (release_offset + 3) modulo 512, which is the position of its octet 0. Entry W[8:3] and half W[2] are used. So the ILAS start lands at the position of the LMFC edge at which its multiframe was released, and every frame starts at a multiple of F.
+
+Reads. The slot table has REMAP_SLOTS entries, one for each output slot s = 8c + j, which is sample j of cycle c of an output frame. An entry names an RX lane and a sample of that lane's frame. In the cycle in which the read address register is loaded, the read position is R = P + 1 - remap_delay modulo 512, with remap_delay a multiple of 4 (bits 1:0 of the register are ignored). The slot counter is c = R mod F and the frame starts at B = R - c. Every bank reads entry B[8:3], since a frame of at most 8 octets never crosses an entry, and output j takes 16-bit sample (B[2:1] + sample) of the entry of its slot's lane, with sample reduced modulo F / 2. Sample q of an entry is octets 2q and 2q + 1, the first being the most significant.
+
+The pipeline is fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - dev_clk edge
+     - Register
+   * - 0
+     - Read address register (a copy for each bank) and crossbar select register
+   * - 1
+     - Bank read (macro clock)
+   * - 2
+     - Crossbar stage 1: for each output, one sample of each group of four banks
+   * - 3
+     - Crossbar stage 2: the group, next to gearbox_out
+   * - 4
+     - gearbox_out beat register
+
+Delay window. A frame may only be read once its last octet is written, and must be read before its entry is written again 512 positions later. With the pipeline above this gives
+
+   4 x release_offset + max(F, 4) + 16 <= remap_delay <= 4 x release_offset + 504.
+
+The bounds can pass 511. Because the window is narrower than 512 positions, a delay d inside it is programmed as d modulo 512 without ambiguity. Because both sides use P, the latency from a bank write to its read is remap_delay plus constants, whatever the SYSREF edges.
+
+TX path (gbx_top, frm_clk)
+--------------------------
+
+Beats. The read at position R is beat R[1:0] of a block. Because R[1:0] = P[1:0] + 1 in the loading cycle, beat 3 reaches the beat register at the end of beat 2, and beats 0 to 2 move into three holding registers in the cycles after they arrive. The 512-bit frm_clk register of gearbox_out takes all four at the next frm_clk edge. TX lane j's 64-bit block is sample j of beats 0 to 3, beat b in octets 2b (most significant) and 2b + 1. So every TX lane carries its share of every frame, at every F.
+
+Framers. The block for lane j is taken from gearbox_out's frm_clk register and sent one frm_clk cycle later from the framer's output register. Block B of the reads (R[8:2] = B) leaves tx_data in the frm_clk cycle that starts with P = 4B + remap_delay + 12. While tx_on is low, or during the frm_clk reset, tx_data is zero.
+
+Multiblocks. The block sent in the frm_clk cycle that starts at the first frm_clk edge at or after a LEMC edge is block 0 of a multiblock. After tx_on rises, the framer starts at the next block 0, with its scrambler and CRC cleared.
+
+Scrambling. With tx_scrambling set, the payload is scrambled by s(i) = d(i) xor s(i - 39) xor s(i - 58) over payload bits in transmission order, across blocks. The sync headers are not scrambled.
+
+Sync header stream. The header of block b of a multiblock carries bit b of the sync word below, and a bit h is sent as ``tx_data[1:0] = {h, not h}``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Blocks
+     - Content
+   * - 0 to 2, 4 to 6, 8 to 10, 12 to 14
+     - CRC bits 11 to 0, most significant first
+   * - 3, 7, 11, 15, 19, 23, 25, 26
+     - 1
+   * - 16 to 18, 20 to 22, 24
+     - Command bits 6 to 0, all 0
+   * - 27 to 31
+     - 0, 0, 0, 0, 1 (end of multiblock)
+
+The CRC of a multiblock is sent in the next one. It is CRC-12 with generator x^12 + x^9 + x^8 + x^3 + x^2 + x + 1 over the 2048 scrambled payload bits in transmission order, starting from zero, without a final inversion. The first multiblock after a start sends a CRC of zero.
+
+Latency. An ADC's LMFC is aligned to the receiver's by the same SYSREF, and it must not lag the receiver's LMFC by more than the flight time of sync_n, so that the ADC sends its ILAS start at the LMFC edge that follows the rise of sync_n by one multiframe. The octet that an ADC sends at its LMFC-aligned dev_clk cycle t is then written at bank position P(t), the value of P in cycle t. The TX block that leaves in the frm_clk cycle starting at cycle T holds, in beat b of lane j, the read R = P(T) - remap_delay - 12 + b. With c = R mod F and slot entry (n, i), that is the sample that lane n sent from cycle
+
+   t = T - (remap_delay + 12 - b + c - 2i)
+
+onward, so the latency is fixed by remap_delay alone. release_offset only has to cover the link delay. Both SYSREFs enter only through P and LEMC, and P is loaded by sysref_rx only while the links are stopped.
+
+Resets, idle and clock gates
+----------------------------
+
+Each clock domain has its own reset, asserted asynchronously and released through a reset_sync. All other flip-flops, the divider count included, use synchronous resets, because no ASAP7 scan flip-flop has an asynchronous reset.
+
+During dev_rst_n the divider gate is held open, so frm_clk runs at the dev_clk rate and every frm_clk register takes its reset. tx_frm_clk is held low. The count starts at the release, and the frm_clk reset (frm_rst_n, a frm_clk register chain) ends four frm_clk edges later. sync_n stays low because rx_on is low until the counters are realigned.
+
+A lane reset (rx_rst_n_N) resets the lane's rx_lclk logic, and through a second reset_sync on frm_clk it puts the lane's read side into HOLD at once, before the write pointer's return to 0 can reach the read side. The lane's sync request then restarts both lanes of the ADC.
+
+A cfg_rst_n resets reg_port. The enables fall, each domain sees its synchronized enable fall a few cycles later and only then loads its copy of the defaults.
+
+Root clock gates save power while the block is idle. The block is idle when dev_rst_n is high, every lane is in reset and both enables are off. Only the clock roots and trunks, the divider, the SYSREF capture, the counters and reg_port then toggle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Enabled while
+   * - Data path
+     - dev_clk to gearbox_in, remap and gearbox_out
+     - rx_on or tx_on
+   * - Framers
+     - frm_clk to gearbox_out's frm_clk register and the framers
+     - tx_on
+   * - Port
+     - frm_clk inside rx_port
+     - either lane out of reset
+   * - Lane
+     - rx_lclk of one lane, after its scan mux
+     - the lane out of reset
+
+Every root gate stays open for at least four cycles after its domain's reset asserts and opens at least four cycles before it is released, so that the synchronous resets take effect. Every gate is open in shift mode through its SE pin.
+
+Modes and scan
+--------------
+
+In func, scan_mode and scan_en are 0. In shift, both are 1. The scan muxes on dev_clk, cfg_clk and each rx_lclk then select scan_clk, every clock gate is open, the reset synchronizers are held inactive, and every scan flip-flop shifts on scan_clk. frm_clk carries scan_clk into the partitions through the open divider gate.
+
+Every flip-flop is a scan flip-flop except the reset synchronizers' flip-flops (two in each reset_sync). Scan flip-flops are swapped in after synthesis by the project's own odb script, since scan_replace does not work on ASAP7. Each chain stays in one clock domain, so no lockup latches are needed, and no chain ends on a synchronizer's first stage. rx_port has one chain for each lane and one for frm_clk. The top has chains for dev_clk, frm_clk and cfg_clk and brings the partitions' chains to its own ports.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Use
+     - Count
+     - Size (um)
+     - Clocks
+   * - fakeregfile_32x46
+     - Elastic buffer, one a lane
+     - 16 (2 in each rx_port)
+     - 6.08 x 16.80
+     - Write on rx_lclk, read on frm_clk
+   * - fakeregfile_64x64
+     - Remap bank, one a lane
+     - 16 in gbx_top
+     - 8.36 x 28.00
+     - Write and read on dev_clk, write mask
+
+Both macros read synchronously: the address is taken at the rising edge of rclk when ren_in is high, and rdata_out changes about 220 ps later. A write takes place at the rising edge of wclk when wen_in is high, on the bits whose wmask_in is 1. A read of an entry in the same cycle as a write of it is never made by this design. The kit's Verilog models have the wrong ports, so the project has its own behavioural models. Only typical Liberty exists for them, so sign-off derates them by 10%, and every figure that rests on them is an estimate. All signal pins are on the left edge in M4, so a macro is placed R0 or MY with its pins towards its logic.
+
+Floorplan
+---------
+
+rx_port. At the planned 18,000 cells and about 0.11 um2 a cell, with 12% for scan, 15% for the tree and repair, 8% for hold buffers and the two buffers, the partition needs about 2,960 um2. At 54% utilization that is a core of about 5,480 um2, so the outline is 52 um wide and 105 um tall (2:1, long side north to south). The core is set again at RTL freeze from the measured area, so that the routed utilization is 54%. Lane 0 takes the west half and lane 1 the east half. Data flows north from the RX pins, which sit on the south edge in lane order, to the buffers and port registers at the north edge, where frm_clk and the other north-edge ports sit. The two buffers stand side by side near the north edge, lane 0's as MY with its pins to the east, lane 1's as R0 with its pins to the west, so that both face the read logic between them. Routing uses M1 to M6, and the supply pins are M6 straps.
+
+gbx_top. The eight partitions stand in one row along the south edge, R0, with channels of 12 um at most between them, which makes the die about 520 um wide. The band north of the row, about 90 um tall, holds the top's logic. The bank field sits in the middle of the band as two rows of eight banks, each pair facing a shared logic channel, with gearbox_in south of the field, gearbox_out north of it, and frame_timing and top_clocking at its west side. The framers form a row along the north edge, each under its tx_data_N pins. reg_port and the SYSREF capture registers sit at the west edge beside their pins. Routing uses M1 to M7, and the top's M7 straps connect to the partitions' M6 pins.
+
+Static IR drop is 3% a rail, shared as 1.0% inside rx_port and 2.0% in gbx_top. It counts 2.0 mW for each bank and 0.6 mW for each buffer. The top's analysis loads each partition's M6 supply pins with that partition's full-load power, its buffers included, since the partitions draw through the top's straps.
+
+Budgets
+-------
+
+A dev_clk stage has 941 ps. Less 30 ps of uncertainty and 5% OCV on clock and data, a register-to-register path may take about 830 ps at SS, and a path from a bank output about 590 ps after the bank's derated 240 ps.
+
+Port budgets of gbx_top are the specification's: rx_data 1.5 ns input delay on rx_lclk, tx_data 1.7 ns output delay against tx_frm_clk at the pin, the SYSREFs 470 ps on dev_clk, sync_n 2.0 ns on frm_clk, and the register port 10 ns each way on cfg_clk.
+
+rx_port's budgets follow from the top. rx_data enters the partition straight from the south pins, so it keeps 1.5 ns of input delay, plus 100 ps for the top's wire, 1.6 ns. The north-edge frm_clk ports meet registers at the top's gearbox_in and frame_timing, which sit within about 60 um of the partitions. A frm_clk cycle is 3764 ps, and the top's side of each crossing is given 40% of it, so lane_data, sync_req, release_strobe, sync_n and frm_rst_n each get 1.5 ns outside the partition, with every port registered inside it. The configuration inputs are asynchronous to every partition clock and are bounded by set_max_delay alone.
+
+Hold needs 10 ps plus the skew, and 50 ps at every macro input. Hold buffers must stay under 8% of the standard-cell area in rx_port and 10% in gbx_top. SLVT cells must stay under 25% of the cells. Idle power must stay under 15% of full-load standard-cell power.
+
+Verification
+------------
+
+The reference model (``model/``) is written in Python from this specification. It takes lane streams and configuration and gives the expected TX blocks and status.
+
+The testbench gbx_top_tb is written from this specification alone and checks rx_port where it stands, in all eight copies. Its runs are listed in ``doc/design_review.rst`` against the findings they cover. The workload run streams all 16 lanes through CGS, ILAS and data, checks every TX block against the model, prints ``FIGURE throughput_bits_per_cycle`` and marks an idle window (links in reset, clocks running) and a full-load window with FIGURE lines for the power analysis.
