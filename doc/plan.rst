@@ -260,7 +260,7 @@ Character replacement. In the data phase, a frame ends at octet positions F - 1 
 
 Descrambling. With rx_scrambling set, the data phase is descrambled by 1 + x^14 + x^15 over the octet stream in received order, bit 7 of each octet first. The descrambler's history always holds the last 15 received bits, the ILAS included, so the first data octet is recovered exactly. The ILAS itself is never descrambled.
 
-Buffer write. The write side waits with its pointer at 0 until the ILAS start and then writes one entry a cycle from entry 0, with the ILAS flag on the first F x K / 4 entries. A lane reset or the falling edge of the synchronized sync_n stops writing and returns the pointer to 0, while the read side is already holding the lane (see below). The 46-bit entry is laid out as follows:
+Buffer write. The write side waits with its pointer at 0 until the ILAS start and then writes one entry a cycle from entry 0, with the ILAS flag on the first F x K entries (the four ILAS multiframes). A lane reset or the falling edge of the synchronized sync_n stops writing and returns the pointer to 0, while the read side is already holding the lane (see below). The 46-bit entry is laid out as follows:
 
 .. list-table::
    :header-rows: 1
