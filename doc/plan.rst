@@ -197,7 +197,7 @@ Later edges. A capture while aligned is compared, not used: a sysref_rx capture 
 
 Link run conditions. In the dev_clk domain, rx_on is rx_enable (synchronized) with aligned_rx and aligned_tx, and tx_on is tx_enable (synchronized) with both aligned bits. They are carried into frm_clk by a frm_clk register. A link whose enable bit is set does not run until both SYSREFs have realigned the counters after dev_rst_n.
 
-Configuration copies. Each clock domain keeps its own copy of the fields that it uses, and loads it from reg_port only while its synchronized rx_enable and tx_enable are both low. The dev_clk copy includes the slot table. A running link therefore never sees a default or half-written value.
+Configuration copies. Each clock domain keeps its own copy of the fields that it uses, and loads it from reg_port only while no link runs there. In the dev_clk domain that is while rx_on and tx_on are both low, so a copy is also renewed while the links wait for realignment after dev_rst_n. In each lane's rx_lclk domain it is while the lane's synchronized rx_enable is low. The dev_clk copy includes the slot table. A running link therefore never sees a default or half-written value.
 
 RX lane path (rx_port, rx_lclk)
 -------------------------------
