@@ -343,9 +343,9 @@ The pipeline is fixed:
    * - 4
      - gearbox_out beat register
 
-Delay window. A frame may only be read once its last octet is written, and must be read before its entry is written again 512 positions later. With the pipeline above this gives
+Delay window. A frame may only be read once its last octet is written, and must be read before its entry is written again 512 positions later. A bank is also never read in a cycle in which either half of the same entry is written. With the pipeline above this gives
 
-   4 x release_offset + max(F, 4) + 16 <= remap_delay <= 4 x release_offset + 504.
+   4 x release_offset + 24 <= remap_delay <= 4 x release_offset + 504.
 
 The bounds can pass 511. Because the window is narrower than 512 positions, a delay d inside it is programmed as d modulo 512 without ambiguity. Because both sides use P, the latency from a bank write to its read is remap_delay plus constants, whatever the SYSREF edges.
 

@@ -1,0 +1,114 @@
+Design review
+=============
+
+Before design work the architecture and then the plan were worked through with concrete cases: ordinary traffic, limits, errors and mode changes, and the budgets. Findings R1 to R14 come from the architecture and S1 to S6 from the plan, each with the case that fails, and every fix below is part of the plan as it now stands. The last column names the testbench run (``gbx_top_tb +test=NAME``) or the check that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Through a register divider, frm_clk adds clock-to-output, mux, gate, a 260 um trunk and the partition tree, about 480 ps at SS. The skew rules allow a partition's frm_clk sink about 280 ps after the divider's clock pin, so dev_clk would miss its 350 ps insertion target.
+     - High
+     - frm_clk comes from a clock gate on dev_clk at the centre, enabled one cycle in four, so it shares the dev_clk trunk. The clock budget plans every segment, and tx_frm_clk is a register that follows the same count.
+     - The project's insertion and skew script, flat timing
+   * - R2
+     - dev_rst_n falls 100 ps after a frm_clk rising edge. An asynchronously reset divider cuts the pulse short and then stops frm_clk, so the synchronous-reset frm_clk registers keep their state and sync_n stays high.
+     - High
+     - The divider count has a synchronous reset and its gate is held open during dev_rst_n, so every frm_clk register is reset. tx_frm_clk is held low, and the frm_clk reset ends four frm_clk edges after the release.
+     - reset_dev
+   * - R3
+     - rx_rst_n_5 is asserted with the write pointer at 21 (Gray 011111). Five bits change at once into the read side's synchronizer, the read side goes on through stale entries, and after the new ILAS lane 5 can sit up to 124 octets from lane 4.
+     - High
+     - The lane reset, synchronized to frm_clk, puts the read side into HOLD at once with zero output, read pointer 0 and the pointer comparison masked. The lane's sync request then restarts both lanes of the ADC, and dev_rst_n holds every sync_n low.
+     - reset_lane, reset_dev
+   * - R4
+     - At F = 8 and K = 12 with SYSREF off, the links are disabled for 10,000 dev_clk cycles. Stopped counters come back 16 cycles late and the latency changes. A cfg_rst_n changes the terminal count under running counters, and re-arming under a running TX link stretches tx_frm_clk.
+     - High
+     - LMFC, P and LEMC run on the ungated dev_clk. A change of LINK or a cfg_rst_n clears the aligned state, so a SYSREF must realign the counters before an enable is accepted. Arming is refused while a link is enabled.
+     - idle, reset_cfg
+   * - R5
+     - Every octet of CGS is K28.5, so the comma can lock at any of four octet positions and the ILAS start lands in octet 0 to 3. Samples are split and the latency moves by up to three octets between restarts. A search left running in data also locks onto the K28.5 hidden in /F/ followed by D20.x.
+     - High
+     - comma_align holds its offset from the end of CGS, and octet_align rotates the words so that /R/ lands in octet 0.
+     - octet
+   * - R6
+     - With scrambling off, F = 2 and the input held near 0x0123, the transmitter replaces the repeated octet 0x23 and the sample leaves as 0x01FC, or 0x017C at a multiframe end.
+     - High
+     - char_restore replaces /F/ at a frame end and /A/ at a multiframe end by the restored last octet of the previous frame. With scrambling on, both are data and only their control flags are cleared.
+     - charrep
+   * - R7
+     - sysref_tx arrives 10 dev_clk cycles before sysref_rx. With a LEMC counted in frm_clk cycles, a divider phase of 1 or 3 at reset puts the LEMC edge at 102 or 106, one block apart, while both runs report the same phase.
+     - High
+     - LEMC counts dev_clk cycles from its own captured edge. Block 0 is sent from the first frm_clk edge at or after a LEMC edge, and the divider follows sysref_rx.
+     - align
+   * - R8
+     - A bank's raddr_in[0] is driven by a register on the same tree, about 40 ps clock-to-output at FF against 60 ps of required hold. Each of about 768 bank input nets needs two to five buffers, up to 280 um2, which is the top's whole 10%.
+     - High
+     - Banks and buffers take their clock from a tap about 40 ps ahead of their driving registers, and the write-mask halves and data halves share nets.
+     - Hold-buffer area script
+   * - R9
+     - With F limited to 2, 4 and 8, slots beyond 64 are never read, and at 128 slots the largest frame no longer follows the slot count.
+     - Medium
+     - REMAP_SLOTS is 64, one slot for each sample of the largest frame of all 16 lanes at F = 8, so every slot that is built can be reached.
+     - table
+   * - R10
+     - At F x K = 128, lane 9's ILAS start arrives one frm_clk cycle after the common release. Released at the next strobe, it is 128 octets behind its partner with 31 of 32 entries full, and +200 ppm overflows it within about 19 us without a flag.
+     - Medium
+     - A lane without its ILAS start at the judging strobe stays at zero, sets late and raises its sync request, and never joins at a later strobe. An empty or full buffer zeroes the lane, sets buffer_error and raises the request.
+     - late
+   * - R11
+     - The buffer is written from the ILAS start, so four multiframes of /R/, /Q/, configuration octets and /A/ leave on the TX lanes after every link start.
+     - Medium
+     - Every word of the four ILAS multiframes carries an ILAS flag into the buffer, and flagged words leave the partition as zeros.
+     - workload
+   * - R12
+     - A one-cycle cfg_rst_n sets every field and slot to its default at once, and the other domains see the enables fall two or three cycles later. For that time the crossbar reads the default table.
+     - Medium
+     - Each clock domain keeps its own copy of the fields it uses, the dev_clk copy including the slot table, and loads it only while its synchronized enables are both low.
+     - reset_cfg
+   * - R13
+     - 18,000 cells at 0.11 um2 with scan, tree growth and two buffers came to 2,754 um2 in a 50 x 100 um core, 55%, and 59% with hold buffers.
+     - Medium
+     - rx_port is sized from about 2,960 um2 at 54% to a core of about 5,480 um2 (52 x 105 um), the top's die to about 520 um, and both are set again at RTL freeze from measured areas.
+     - Utilization script
+   * - R14
+     - The 250 um from the west pin to the bank field take about 190 ps with RVT buffers against a trunk budget of 150 ps, and the mux and root gate were not counted.
+     - Medium
+     - The trunk uses LVT BUFx12 on double-width M7, and the clock budget counts the pin and scan mux, the trunk, the band's tree and the divider gate.
+     - The project's insertion and skew script
+   * - S1
+     - A read position taken from an extended LEMC, whose upper bits depend on which SYSREF edge was captured, changes the remap latency by whole multiframes between power-ups.
+     - High
+     - One 512-position counter P, loaded by sysref_rx, addresses the banks for both writes and reads, so the distance from a write to its read is remap_delay plus constants.
+     - align
+   * - S2
+     - A strobe judged at a fixed phase, independent of the sync_n rise, can judge a healthy lane before its ILAS is due and restart its link forever.
+     - High
+     - The strobe comes every multiframe, sync_n rises only at an LMFC edge, and a lane is judged at the second strobe counted from the rise.
+     - late
+   * - S3
+     - After dev_rst_n alone, the links restart on counters that no SYSREF has aligned.
+     - High
+     - dev_rst_n clears aligned_rx and aligned_tx, so sync_n and both run conditions stay low until both SYSREFs have realigned the counters.
+     - reset_dev
+   * - S4
+     - The top's IR-drop analysis leaves out the current that the partitions draw through the top's straps.
+     - Medium
+     - The top's analysis loads each partition's M6 supply pins with that partition's full-load power, its buffers included.
+     - Static IR drop at gbx_top (sign-off ir)
+   * - S5
+     - At F = 2, slicing gearbox_out's 512 bits into contiguous blocks puts whole frames on half of the TX lanes.
+     - Medium
+     - Sample j of each beat goes to TX lane j, so every TX lane carries its share of every frame at every F.
+     - table
+   * - S6
+     - A restart of one lane disturbs the other lane of the same ADC.
+     - High
+     - Both lanes of an ADC share sync_n, and while it is low both are held and restart from the new ILAS.
+     - reset_lane
