@@ -91,6 +91,7 @@ module frame_timing (
     logic       release_strobe_q;
     logic       block_zero_next_q;
     logic       tx_on_frm_q;
+    logic       tx_off_frm_q;
     logic       multiframe_next;
     logic [1:0] quiet_count_q [8];
     logic [7:0] sync_n_q;
@@ -260,17 +261,21 @@ module frame_timing (
             release_strobe_q  <= 1'b0;
             block_zero_next_q <= 1'b0;
             tx_on_frm_q       <= 1'b0;
+            tx_off_frm_q      <= 1'b0;
         end else begin
             release_strobe_q  <= (lmfc_next[6:2] == release_offset_q);
             block_zero_next_q <= (lemc_next[6:2] == 5'b11111);
             tx_on_frm_q       <= tx_on_q;
+            tx_off_frm_q      <= tx_on_frm_q;
         end
     end
 
     assign release_strobe  = release_strobe_q;
     assign block_zero_next = block_zero_next_q;
     assign tx_on           = tx_on_frm_q;
-    assign framer_on       = tx_on_frm_q;
+    // Keep the framer gate open one cycle after tx_on falls, so that the
+    // framers see it low at an edge and clear tx_data.
+    assign framer_on       = tx_on_frm_q || tx_off_frm_q;
 
     // Raise SYNC~ at a multiframe start after two quiet multiframes
     // A count of 1 means the present multiframe has been quiet so far,
