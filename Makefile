@@ -1,0 +1,106 @@
+# Quandong-GBX build
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_HOME  ?= /opt/orfs/flow
+NUM_CORES  ?= 4
+BUILD      := $(CURDIR)/build
+export FLOW_HOME
+
+# Platform list plus DFFHQx4, which has no scan twin. It must be given on the
+# command line because the platform sets DONT_USE_CELLS again after the design.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+LEVELS := rx_port
+LEVELS += $(if $(wildcard flow/gbx_top/config.mk),gbx_top)
+
+# Content hash of a file list, names included, and of the settings made here
+SETTINGS_HASH := $(shell echo '$(DONT_USE)' | sha1sum | cut -c1-8)
+hash = $(shell sha1sum $(sort $(1)) | sha1sum | cut -c1-16)$(SETTINGS_HASH)
+
+.PHONY: help
+help:
+	@echo "Targets for each level L in: $(LEVELS)"
+	@echo "  L-synth L-place L-cts L-route L-final   ORFS stages, redone when their inputs change"
+	@echo "  L-abstract                                placed LEF and Liberty per corner"
+	@echo "  L-clean                                   remove the level's build folder"
+	@echo "  rx_port-check                             floorplan and scan targets of the placed partition"
+
+# Flow of one level
+# $(1) level name
+define level_flow
+
+$(1)_CONFIG   := $(CURDIR)/flow/$(1)/config.mk
+$(1)_SDC      ?= constraints/$(1).func.sdc
+$(1)_WORK     := $(BUILD)/$(1)
+$(1)_RESULTS  := $$($(1)_WORK)/results/asap7/$(1)/base
+$(1)_STAMPS   := $$($(1)_WORK)/stamps
+$(1)_RTL      := $$(shell python3 flow/scripts/rtl_files.py $(CURDIR) $(1))
+$(1)_SCRIPTS  := $$(wildcard flow/lib/*.tcl flow/scripts/* flow/$(1)/*)
+
+$(1)_ORFS = $$(MAKE) --no-print-directory -C $$($(1)_WORK) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_WORK) NUM_CORES=$(NUM_CORES) \
+	SDC_FILE=$(CURDIR)/$$($(1)_SDC) DONT_USE_CELLS='$(DONT_USE)'
+
+# Each stamp is named by the hash of its inputs and the stamp before it
+$(1)_SYNTH_HASH := $$(call hash,$$($(1)_RTL) $$($(1)_SDC) $$($(1)_CONFIG) flow/scripts/rtl_files.py)
+$(1)_PLACE_HASH := $$(call hash,$$($(1)_SCRIPTS) $$($(1)_SDC))$$($(1)_SYNTH_HASH)
+$(1)_CTS_HASH   := $$($(1)_PLACE_HASH)
+$(1)_ROUTE_HASH := $$($(1)_CTS_HASH)
+$(1)_FINAL_HASH := $$($(1)_ROUTE_HASH)
+
+$$($(1)_STAMPS)/synth.$$($(1)_SYNTH_HASH):
+	@test -f $$($(1)_SDC) || { echo "$(1): constraints $$($(1)_SDC) not found"; exit 1; }
+	@test -n "$$($(1)_RTL)" || { echo "$(1): no RTL sources"; exit 1; }
+	rm -rf $$($(1)_STAMPS)
+	mkdir -p $$($(1)_STAMPS)
+	$$($(1)_ORFS) clean_synth synth
+	touch $$@
+
+$$($(1)_STAMPS)/place.$$($(1)_PLACE_HASH): $$($(1)_STAMPS)/synth.$$($(1)_SYNTH_HASH)
+	rm -f $$($(1)_STAMPS)/place.* $$($(1)_STAMPS)/cts.* $$($(1)_STAMPS)/route.* $$($(1)_STAMPS)/final.*
+	$$($(1)_ORFS) do-floorplan do-place
+	touch $$@
+
+$$($(1)_STAMPS)/cts.$$($(1)_CTS_HASH): $$($(1)_STAMPS)/place.$$($(1)_PLACE_HASH)
+	rm -f $$($(1)_STAMPS)/cts.* $$($(1)_STAMPS)/route.* $$($(1)_STAMPS)/final.*
+	$$($(1)_ORFS) do-cts
+	touch $$@
+
+$$($(1)_STAMPS)/route.$$($(1)_ROUTE_HASH): $$($(1)_STAMPS)/cts.$$($(1)_CTS_HASH)
+	rm -f $$($(1)_STAMPS)/route.* $$($(1)_STAMPS)/final.*
+	$$($(1)_ORFS) do-route
+	touch $$@
+
+$$($(1)_STAMPS)/final.$$($(1)_FINAL_HASH): $$($(1)_STAMPS)/route.$$($(1)_ROUTE_HASH)
+	rm -f $$($(1)_STAMPS)/final.*
+	$$($(1)_ORFS) do-finish
+	touch $$@
+
+.PHONY: $(1)-synth $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-abstract $(1)-clean
+$(1)-synth: $$($(1)_STAMPS)/synth.$$($(1)_SYNTH_HASH)
+$(1)-place: $$($(1)_STAMPS)/place.$$($(1)_PLACE_HASH)
+$(1)-cts: $$($(1)_STAMPS)/cts.$$($(1)_CTS_HASH)
+$(1)-route: $$($(1)_STAMPS)/route.$$($(1)_ROUTE_HASH)
+$(1)-final: $$($(1)_STAMPS)/final.$$($(1)_FINAL_HASH)
+
+# Views for the level above, one corner a session
+$(1)-abstract: $(1)-place
+	for corner in slow fast; do \
+	  $$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
+	    CORNERS=$$$$corner ABSTRACT_LEF_CORNER=slow ABSTRACT_STAGE=3_place ABSTRACT_DIR=$$($(1)_WORK)/abstract; \
+	done
+
+$(1)-clean:
+	rm -rf $$($(1)_WORK)
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_flow,$(level))))
+
+# Floorplan and scan targets of the placed partition
+.PHONY: rx_port-check
+rx_port-check: rx_port-place
+	openroad -exit -no_init -no_splash -threads $(NUM_CORES) -python scripts/check_floorplan.py \
+	  --odb $(rx_port_RESULTS)/3_place.odb --config flow/rx_port/config.mk
