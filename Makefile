@@ -104,3 +104,6 @@ $(foreach level,$(LEVELS),$(eval $(call level_flow,$(level))))
 rx_port-check: rx_port-place
 	openroad -exit -no_init -no_splash -threads $(NUM_CORES) -python scripts/check_floorplan.py \
 	  --odb $(rx_port_RESULTS)/3_place.odb --config flow/rx_port/config.mk
+
+# Tests and checks that CI runs
+include ci.mk
