@@ -92,6 +92,7 @@ module frame_timing (
     logic       block_zero_next_q;
     logic       tx_on_frm_q;
     logic       tx_off_frm_q;
+    logic       armed_q;
     logic       multiframe_next;
     logic [1:0] quiet_count_q [8];
     logic [7:0] sync_n_q;
@@ -213,11 +214,20 @@ module frame_timing (
         end
     end
 
+    // Register the armed status, since it crosses into cfg_clk
+    always_ff @(posedge dev_clk) begin
+        if (!dev_rst_n) begin
+            armed_q <= 1'b1;
+        end else begin
+            armed_q <= !(aligned_rx_q && aligned_tx_q);
+        end
+    end
+
     assign armed_rx   = !aligned_rx_q;
     assign armed_tx   = !aligned_tx_q;
     assign aligned_rx = aligned_rx_q;
     assign aligned_tx = aligned_tx_q;
-    assign armed      = !(aligned_rx_q && aligned_tx_q);
+    assign armed      = armed_q;
 
     // Run the links once enabled and aligned
     assign rx_on_next = rx_enable_sync && aligned_rx_q && aligned_tx_q;
