@@ -92,7 +92,7 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/gbx_model.py",
-  "macros": ["fakeregfile_64x64", "fakeregfile_32x46"],
+  "macros": ["fakeregfile_64x64", "fakeregfile_32x46", "rx_port"],
   "platform": "asap7",
   "flow": {"config": "flow/gbx_top/config.mk", "sdc": ["constraints/gbx_top.func.sdc"]},
   "goal": {"figure": "bench_throughput_bits_per_cycle", "claimed": null},

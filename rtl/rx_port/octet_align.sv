@@ -73,13 +73,15 @@ module octet_align (
         comma_last_q <= comma[3];
     end
 
-    // Lock the rotation on the first /R/ until CS_INIT
+    // Lock the rotation on the first /R/ until CS_INIT or the next CGS
+    // A word of four K28.5 means that the transmitter is back in CGS, so the
+    // next /R/ starts a new ILAS even if the lane never left CS_DATA.
     always_ff @(posedge clk) begin
         if (!rst_n || !cs_data) begin
             locked_q <= 1'b0;
             pending_q <= 1'b0;
         end else begin
-            locked_q <= locked_q || found;
+            locked_q <= (locked_q && !(&comma)) || found;
             pending_q <= !locked_q && found;
         end
     end

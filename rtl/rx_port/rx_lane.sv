@@ -301,7 +301,9 @@ module rx_lane #(
 
     // Pack the buffer entry
     assign entry = {1'b0, plain_disparity, plain_not_in_table, plain_ilas, plain_control, plain_octets};
-    assign entry_start = plain_start;
+    // Take an ILAS start only while sync_n is high. An ILAS that was under way
+    // when sync_n fell still arrives for up to the link delay, and is stale.
+    assign entry_start = plain_start && sync_n_previous_q;
     assign restart = restart_q;
     assign cgs_done = cs_data;
 
