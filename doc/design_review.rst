@@ -55,7 +55,7 @@ Before design work the architecture and then the plan were worked through with c
    * - R9
      - With F limited to 2, 4 and 8, slots beyond 64 are never read, and at 128 slots the largest frame no longer follows the slot count.
      - Medium
-     - REMAP_SLOTS is 64, one slot for each sample of the largest frame of all 16 lanes at F = 8, so every slot that is built can be reached.
+     - REMAP_SLOTS is 32, the size nearest the planned 20,000 cells at the first synthesis, with F a power of two up to REMAP_SLOTS / 8. Every slot that is built is read by a supported frame, and LINK refuses F = 8.
      - table
    * - R10
      - At F x K = 128, lane 9's ILAS start arrives one frm_clk cycle after the common release. Released at the next strobe, it is 128 octets behind its partner with 31 of 32 entries full, and +200 ppm overflows it within about 19 us without a flag.

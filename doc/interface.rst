@@ -301,7 +301,7 @@ Access types: RW read and write, RO read only, W1C sticky bit cleared by writing
      - ID
      - 31:0
      - RO
-     - 0x51D6_0040
+     - 0x51D6_0020
      - Block identifier, bits 7:0 give REMAP_SLOTS
    * - 0x004
      - CONTROL
@@ -326,7 +326,7 @@ Access types: RW read and write, RO read only, W1C sticky bit cleared by writing
      - 1:0
      - RW
      - 1
-     - log2_f: F = 2, 4 or 8 (value 1, 2 or 3)
+     - log2_f: F = 2 or 4 (value 1 or 2)
    * - 
      - 
      - 12:8
@@ -483,7 +483,7 @@ The W1C bits of LANE_FAULT and LANE_CODE are set on a rising edge of the synchro
 Link parameters
 ---------------
 
-F is 2, 4 or 8 and K is at most 32. F x K must be a multiple of 4 from 32 to 128. A LINK write with any other value is refused: LINK keeps its value and config_refused is set. release_offset must be less than F x K / 4, and remap_delay must meet the rule in the plan. Values outside these ranges are not refused, but the links then do not reach a fixed latency.
+F is 2 or 4 and K is at most 32. F x K must be a multiple of 4 from 32 to 128. A LINK write with any other value is refused: LINK keeps its value and config_refused is set. release_offset must be less than F x K / 4, and remap_delay must meet the rule in the plan. Values outside these ranges are not refused, but the links then do not reach a fixed latency.
 
 Where requests meet
 -------------------
@@ -506,7 +506,7 @@ Where requests meet
    * - A slot whose sample index is at least F / 2
      - The upper bits of the index are ignored, so the slot reads sample (index mod F / 2)
    * - Two slots of one cycle on the same lane
-     - Both read the same bank entry, since a frame of F octets never crosses an entry for F up to 8. No table is refused
+     - Both read the same bank entry, since a frame of F octets never crosses an entry. No table is refused
    * - A SYSREF edge while the counters are aligned
      - Only compared. A miss sets sysref_rx_moved or sysref_tx_moved and moves nothing
    * - An enable while the counters are not realigned after dev_rst_n

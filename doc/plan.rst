@@ -91,11 +91,11 @@ SRAMs, clock gates, clock muxes, synchronizers and reset synchronizers are used 
 Link parameters
 ---------------
 
-The RX links follow JESD204B subclass 1, with L = 2, N = N' = 16 and CS = 0 on every ADC. F is 2, 4 or 8 and K is at most 32, with F x K a multiple of 4 from 32 to 128. A lane carries one octet on every dev_clk cycle, so a multiframe lasts F x K dev_clk cycles and F x K / 4 frm_clk cycles. F = 1 would split a sample across lanes and is not supported. A 16-bit sample is two consecutive octets of one lane, the first one being the most significant, so a lane's frame holds F / 2 samples.
+The RX links follow JESD204B subclass 1, with L = 2, N = N' = 16 and CS = 0 on every ADC. F is a power of two from 2 up to REMAP_SLOTS / 8, which makes it 2 or 4, and K is at most 32, with F x K a multiple of 4 from 32 to 128. A lane carries one octet on every dev_clk cycle, so a multiframe lasts F x K dev_clk cycles and F x K / 4 frm_clk cycles. F = 1 would split a sample across lanes and is not supported. A 16-bit sample is two consecutive octets of one lane, the first one being the most significant, so a lane's frame holds F / 2 samples.
 
 The TX links follow JESD204C 64b/66b framing with 32 blocks to a multiblock. A multiblock lasts 32 frm_clk cycles (128 dev_clk cycles).
 
-REMAP_SLOTS is 64, chosen after the first synthesis of gbx_top (see the run records). One slot exists for each 16-bit sample of the largest frame of all 16 lanes (8 x F samples at F = 8), so every slot that is built can be reached.
+REMAP_SLOTS is 32. It was chosen after the first synthesis of gbx_top, which gave 26,114 standard cells at 64 slots and 23,949 at 32 against the planned 20,000 (128 slots would add more), so 32 brings the top nearest its planned size. One slot exists for each 16-bit sample of the largest frame of all 16 lanes (8 x F samples at F = 4), so every slot that is built can be reached. The RTL keeps REMAP_SLOTS as a parameter, and at 64 slots F = 8 is supported too.
 
 Clocks
 ------

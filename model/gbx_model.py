@@ -5,7 +5,7 @@ from dataclasses import dataclass, field
 
 LANES = 16
 TX_LANES = 8
-REMAP_SLOTS = 64
+REMAP_SLOTS = 32
 POSITIONS = 512
 LEMC_PERIOD = 128
 BLOCKS_PER_MULTIBLOCK = 32
@@ -46,7 +46,8 @@ class Config:
 def link_supported(log2_f, k_minus_1):
     frame = 1 << log2_f
     multiframe = frame * (k_minus_1 + 1)
-    return log2_f in (1, 2, 3) and multiframe % 4 == 0 and 32 <= multiframe <= 128
+    largest = (REMAP_SLOTS // 8).bit_length() - 1
+    return 1 <= log2_f <= largest and multiframe % 4 == 0 and 32 <= multiframe <= 128
 
 
 def delay_window(config):

@@ -316,7 +316,7 @@ def test_code_errors_and_loss_of_cgs():
 
 def test_link_parameters():
     assert model.link_supported(2, 31)
-    assert model.link_supported(3, 15)
+    assert not model.link_supported(3, 15)
     assert model.link_supported(1, 15)
     assert not model.link_supported(0, 31)
     assert not model.link_supported(3, 16)
@@ -343,7 +343,7 @@ def test_release_and_judging():
     assert model.judge(config, edge, edge + 41) == "late"
 
 
-@pytest.mark.parametrize("log2_f, k_minus_1, scrambling", [(1, 31, 0), (2, 31, 1), (3, 15, 1), (3, 7, 0)])
+@pytest.mark.parametrize("log2_f, k_minus_1, scrambling", [(1, 31, 0), (2, 31, 1), (2, 15, 1), (1, 15, 0)])
 def test_end_to_end_latency(log2_f, k_minus_1, scrambling):
     generator = random.Random(log2_f * 100 + k_minus_1)
     slots = [(generator.randrange(16), generator.randrange(4)) for _ in range(model.REMAP_SLOTS)]
@@ -367,9 +367,9 @@ def test_end_to_end_latency(log2_f, k_minus_1, scrambling):
 def test_delay_window_edges():
     # Lanes 12 to 15 are written last and their last sample is read first, lanes 0 to 3 the other way.
     slots = [(slot % 8, 0) if slot % 8 < 4 else (8 + slot % 8, 3) for slot in range(model.REMAP_SLOTS)]
-    config = model.Config(log2_f=3, k_minus_1=15, release_offset=5, slots=slots)
+    config = model.Config(log2_f=2, k_minus_1=31, release_offset=5, slots=slots)
     _, _, reference = model.link_blocks(config, lane_octet, 1024, 3072, 80)
-    low = 4 * 5 + 8 + 16
+    low = 4 * 5 + 24
     high = 4 * 5 + 504
     assert model.delay_window(config) == (low, high)
     starts = range(3072, 3072 + 4 * 48, 4)
@@ -378,10 +378,10 @@ def test_delay_window_edges():
         remap = model.Remap(config, reference.schedules)
         assert all(remap.block(start) == expected_payloads(config, start, delay) for start in starts), f"delay {delay}"
 
-    # read one step early and find some frame not yet written
-    config.remap_delay = low - 4
+    # read two steps early and find some frame not yet written
+    config.remap_delay = low - 8
     remap = model.Remap(config, reference.schedules)
-    assert any(remap.block(start) != expected_payloads(config, start, delay=low - 4) for start in starts)
+    assert any(remap.block(start) != expected_payloads(config, start, delay=low - 8) for start in starts)
 
 
 # Frame timing

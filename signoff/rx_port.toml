@@ -66,6 +66,11 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 # Elastic buffers
+# Remap banks of the top, which the partition's bench instantiates around it
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.sv"]

@@ -1,7 +1,7 @@
 // Quandong-GBX top
 
 module gbx_top #(
-    parameter int REMAP_SLOTS = 64,
+    parameter int REMAP_SLOTS = 32,
     parameter int SCAN_CHAINS = 27
 ) (
     // Clocks, resets and SYSREF

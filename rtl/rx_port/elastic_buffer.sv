@@ -109,8 +109,18 @@ module elastic_buffer (
         state_next = state_q;
         case (state_q)
             HOLD:    state_next = ARMED;
-            ARMED:   state_next = judge ? (ilas_written ? RUN : FAULT) : ARMED;
-            RUN:     state_next = (empty || full) ? FAULT : RUN;
+            ARMED: begin
+                if (judge && ilas_written) begin
+                    state_next = RUN;
+                end else if (judge) begin
+                    state_next = FAULT;
+                end
+            end
+            RUN: begin
+                if (empty || full) begin
+                    state_next = FAULT;
+                end
+            end
             default: state_next = FAULT;
         endcase
         if (hold) begin
