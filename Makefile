@@ -12,6 +12,11 @@ export FLOW_HOME
 # command line because the platform sets DONT_USE_CELLS again after the design.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# After placement, HB1xp67 is freed for hold repair. The list spells out the
+# platform's *xp* cells without it, since the patterns have no exclusion.
+LAYOUT_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* HB2xp*_ASAP7* HB3xp*_ASAP7* HB4xp*_ASAP7* \
+  INVxp*_ASAP7* MAJIxp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
+
 LEVELS := rx_port
 LEVELS += $(if $(wildcard flow/gbx_top/config.mk),gbx_top)
 
@@ -23,7 +28,7 @@ hash = $(shell sha1sum $(sort $(1)) | sha1sum | cut -c1-16)$(SETTINGS_HASH)
 help:
 	@echo "Targets for each level L in: $(LEVELS)"
 	@echo "  L-synth L-place L-cts L-route L-final   ORFS stages, redone when their inputs change"
-	@echo "  L-abstract                                placed LEF and Liberty per corner"
+	@echo "  L-abstract                                routed LEF and Liberty per corner"
 	@echo "  L-clean                                   remove the level's build folder"
 	@echo "  rx_port-check                             floorplan and scan targets of the placed partition"
 
@@ -42,11 +47,12 @@ $(1)_SCRIPTS  := $$(wildcard flow/lib/*.tcl flow/scripts/* flow/$(1)/*)
 $(1)_ORFS = $$(MAKE) --no-print-directory -C $$($(1)_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_WORK) NUM_CORES=$(NUM_CORES) \
 	SDC_FILE=$(CURDIR)/$$($(1)_SDC) DONT_USE_CELLS='$(DONT_USE)'
+$(1)_LAYOUT = $$(subst '$(DONT_USE)','$(LAYOUT_DONT_USE)',$$($(1)_ORFS))
 
 # Each stamp is named by the hash of its inputs and the stamp before it
 $(1)_SYNTH_HASH := $$(call hash,$$($(1)_RTL) $$($(1)_SDC) $$($(1)_CONFIG) flow/scripts/rtl_files.py)
 $(1)_PLACE_HASH := $$(call hash,$$($(1)_SCRIPTS) $$($(1)_SDC))$$($(1)_SYNTH_HASH)
-$(1)_CTS_HASH   := $$($(1)_PLACE_HASH)
+$(1)_CTS_HASH   := $$($(1)_PLACE_HASH)$$(shell echo '$(LAYOUT_DONT_USE)' | sha1sum | cut -c1-8)
 $(1)_ROUTE_HASH := $$($(1)_CTS_HASH)
 $(1)_FINAL_HASH := $$($(1)_ROUTE_HASH)
 
@@ -65,17 +71,17 @@ $$($(1)_STAMPS)/place.$$($(1)_PLACE_HASH): $$($(1)_STAMPS)/synth.$$($(1)_SYNTH_H
 
 $$($(1)_STAMPS)/cts.$$($(1)_CTS_HASH): $$($(1)_STAMPS)/place.$$($(1)_PLACE_HASH)
 	rm -f $$($(1)_STAMPS)/cts.* $$($(1)_STAMPS)/route.* $$($(1)_STAMPS)/final.*
-	$$($(1)_ORFS) do-cts
+	$$($(1)_LAYOUT) do-cts
 	touch $$@
 
 $$($(1)_STAMPS)/route.$$($(1)_ROUTE_HASH): $$($(1)_STAMPS)/cts.$$($(1)_CTS_HASH)
 	rm -f $$($(1)_STAMPS)/route.* $$($(1)_STAMPS)/final.*
-	$$($(1)_ORFS) do-route
+	$$($(1)_LAYOUT) do-route
 	touch $$@
 
 $$($(1)_STAMPS)/final.$$($(1)_FINAL_HASH): $$($(1)_STAMPS)/route.$$($(1)_ROUTE_HASH)
 	rm -f $$($(1)_STAMPS)/final.*
-	$$($(1)_ORFS) do-finish
+	$$($(1)_LAYOUT) do-finish
 	touch $$@
 
 .PHONY: $(1)-synth $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-abstract $(1)-clean
@@ -85,11 +91,11 @@ $(1)-cts: $$($(1)_STAMPS)/cts.$$($(1)_CTS_HASH)
 $(1)-route: $$($(1)_STAMPS)/route.$$($(1)_ROUTE_HASH)
 $(1)-final: $$($(1)_STAMPS)/final.$$($(1)_FINAL_HASH)
 
-# Views for the level above, one corner a session
-$(1)-abstract: $(1)-place
-	for corner in slow fast; do \
-	  $$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
-	    CORNERS=$$$$corner ABSTRACT_LEF_CORNER=slow ABSTRACT_STAGE=3_place ABSTRACT_DIR=$$($(1)_WORK)/abstract; \
+# Views for the level above, from the routed level, one corner a session
+$(1)-abstract: $(1)-final
+	for corner in slow typical fast; do \
+	  $$($(1)_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
+	    CORNERS=$$$$corner ABSTRACT_LEF_CORNER=slow ABSTRACT_STAGE=6_final ABSTRACT_DIR=$$($(1)_WORK)/abstract; \
 	done
 
 $(1)-clean:

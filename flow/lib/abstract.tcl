@@ -1,4 +1,4 @@
-# Placed abstract of a level, one corner
+# Abstract of a level, one corner
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -9,16 +9,31 @@ if { [llength $view_corner] != 1 } {
 set output $::env(ABSTRACT_DIR)
 file mkdir $output
 
-# Load the placed level with one corner's Liberty
+# Load the level with one corner's Liberty
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).odb
 
 # Read the constraints without drivers. A driving cell on the clock port
 # would be counted into every arc of the model.
 set ::env(SDC_NO_DRIVERS) 1
+set routed [string match 6_* $::env(ABSTRACT_STAGE)]
+set ::clock_tree_built $routed
 read_sdc $::env(SDC_FILE)
+if { $routed } {
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Take the routed level's extracted parasitics, or estimate them before routing
+set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).spef
+if { $routed } {
+  if { ![file exists $spef] } {
+    utl::error FLW 752 "No parasitics for the routed level: $spef"
+  }
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 # Write the views

@@ -59,3 +59,6 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Clock tree, routing and finish
+include $(BLOCK_DIR)/layout.mk
