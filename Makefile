@@ -111,5 +111,8 @@ rx_port-check: rx_port-place
 	openroad -exit -no_init -no_splash -threads $(NUM_CORES) -python scripts/check_floorplan.py \
 	  --odb $(rx_port_RESULTS)/3_place.odb --config flow/rx_port/config.mk
 
+# Reports of the top beyond the level flow
+include flow/gbx_top/Makefile.inc
+
 # Tests and checks that CI runs
 include ci.mk

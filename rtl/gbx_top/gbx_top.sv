@@ -154,7 +154,7 @@ module gbx_top #(
     logic [511:0]           lane_data;
     logic [15:0]            bank_wen;
     logic [5:0]             bank_waddr;
-    logic                   bank_whalf;
+    logic [15:0]            bank_whalf;
     logic [127:0]           bank_wdata;
     logic [127:0]           beat_data;
     logic [511:0]           block_data;

@@ -1,0 +1,66 @@
+# gbx_top flow settings
+
+export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_DIR     = $(PROJECT_DIR)/flow
+export BLOCK_DIR    = $(FLOW_DIR)/gbx_top
+
+export DESIGN_NAME = gbx_top
+export DESIGN_NICKNAME = gbx_top
+export PLATFORM = asap7
+
+# Sources and constraints
+# The file list of design.json holds rx_port's RTL too, which gives the black box its ports.
+RTL_LIST := $(shell python3 $(FLOW_DIR)/scripts/rtl_files.py $(PROJECT_DIR) gbx_top)
+export VERILOG_FILES = $(RTL_LIST)
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/gbx_top.func.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# Macros: remap banks and the placed rx_port abstract
+export RX_PORT_VIEWS ?= $(PROJECT_DIR)/build/rx_port/abstract
+export RX_PORT_LEF ?= $(RX_PORT_VIEWS)/rx_port.lef
+export RX_PORT_LIB ?= $(RX_PORT_VIEWS)/rx_port_slow.lib
+export BANK_LEF = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export BANK_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS = $(BANK_LEF) $(RX_PORT_LEF)
+export ADDITIONAL_LIBS = $(BANK_LIB) $(wildcard $(RX_PORT_LIB))
+
+# Keep rx_port a black box. Its RTL is still read, so the slang front end
+# needs the buffer macro's Liberty to elaborate it.
+export SYNTH_BLACKBOXES = rx_port
+export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis at the slow corner
+# LVT comes first, so that flops and clock buffers are LVT as the clock budget plans.
+# SLVT is left out because it took 25.6% of the placed cells, above the 25% limit.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Analysis corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+# The die follows the partition outline: eight partitions with channels just
+# under 12 um and 10 um margins across, the partition and a 90 um band up.
+# At 52 x 105 um that is 519.9 x 197.4 um.
+export DIE_AREA := $(shell python3 $(BLOCK_DIR)/die_area.py $(RX_PORT_LEF) die)
+export CORE_AREA := $(shell python3 $(BLOCK_DIR)/die_area.py $(RX_PORT_LEF) core)
+export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+# Timing-driven global placement stops in the resizer's rebuffering with an
+# assertion in OpenSTA (RequiredCmp::requiredsSave), so it is switched off.
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 0
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,32 @@
+# gbx_top power grid
+
+# Connect every supply pin, partitions and banks included
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the standard-cell grid up to the M7 straps, which are the block pins
+define_pdn_grid -name top -voltage_domains CORE -pins M7
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# Space the V6 cuts 78 nm apart. pdngen's default array puts them 34 nm apart
+# and the rule deck wants 45 nm between cuts.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# Join the banks' M4 rails to the M5 straps that cross them
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+  -orient {R0 MY} -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid banks -layers {M4 M5}
+
+# Join the partitions' M6 straps to the M7 straps that cross them
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells rx_port \
+  -orient {R0} -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}

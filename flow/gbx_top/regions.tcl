@@ -1,0 +1,78 @@
+# gbx_top unit fences
+
+# Return the leaf instances whose names match one of the patterns and not the exclusion
+proc gbx::leaves { patterns { exclude {^$} } } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] || [regexp $exclude [$inst getName]] } {
+      continue
+    }
+    foreach pattern $patterns {
+      if { [regexp $pattern [$inst getName]] } {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Fence a unit into a box given in um, and report how full the box is
+proc gbx::fence { name patterns lx ly ux uy { exclude {^$} } } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set members [gbx::leaves $patterns $exclude]
+  if { $members == {} } {
+    utl::error FLW 921 "Fence $name matches no instance."
+  }
+
+  # Snap the box inwards to sites and rows, or cells on its edge fail the region check
+  set row [lindex [$block getRows] 0]
+  set site [$row getSite]
+  set site_width [gbx::um [$site getWidth]]
+  set row_height [gbx::um [$site getHeight]]
+  set lx [expr { ceil($lx / $site_width - 1e-6) * $site_width }]
+  set ux [expr { floor($ux / $site_width + 1e-6) * $site_width }]
+  set ly [expr { ceil($ly / $row_height - 1e-6) * $row_height }]
+  set uy [expr { floor($uy / $row_height + 1e-6) * $row_height }]
+
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr { round($lx * $dbu) }] [expr { round($ly * $dbu) }] \
+    [expr { round($ux * $dbu) }] [expr { round($uy * $dbu) }]
+  set group [odb::dbGroup_create $region $name]
+  set area 0.0
+  foreach inst $members {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr { $area + [gbx::um [$master getWidth]] * [gbx::um [$master getHeight]] }]
+  }
+  set fill [expr { 100.0 * $area / (($ux - $lx) * ($uy - $ly)) }]
+  puts [format "gbx_top: fence %-14s %5d cells %8.1f um2 in %6.1f x %5.1f um, %4.1f%% full" \
+    $name [llength $members] $area [expr { $ux - $lx }] [expr { $uy - $ly }] $fill]
+  if { $fill > 60.0 } {
+    utl::error FLW 922 "Fence $name is too full for the tree and repair buffers."
+  }
+}
+
+# Fence gearbox_in between the partitions and the field
+gbx::fence gearbox_in {^u_gearbox_in/} \
+  $gbx::port_x0 $gbx::band_ly [expr { [gbx::column_x 7] + $gbx::port_width }] \
+  [expr { $gbx::field_ly - 1.08 }]
+
+# Fence gearbox_out between the field and the framers
+gbx::fence gearbox_out {^u_gearbox_out/} \
+  [expr { $gbx::field_lx - 60.0 }] [expr { $gbx::field_uy + 1.08 }] \
+  [expr { $gbx::field_ux + 60.0 }] [expr { $gbx::framer_ly - 0.54 }]
+
+# Fence frame_timing and top_clocking at the west side of the field
+# The tx_frm_clk register stays out, so that it can sit by its north pin.
+gbx::fence field_west {^u_frame_timing/ ^u_top_clocking/} \
+  [expr { $gbx::field_lx - 48.0 }] $gbx::field_ly [expr { $gbx::field_lx - 4.0 }] $gbx::field_uy \
+  {tx_frm_clk}
+
+# Fence reg_port and the SYSREF capture at the west edge, beside their pins
+# Leave a 10.8 um strip along the edge for the port buffers, which join no fence.
+gbx::fence west_edge {^u_reg_port/ ^u_sysref_rx/ ^u_sysref_tx/} \
+  [expr { $gbx::core_lx + 10.8 }] $gbx::field_ly [expr { $gbx::core_lx + 58.8 }] \
+  [expr { $gbx::framer_ly - 0.54 }]
