@@ -1,5 +1,91 @@
 # Tests and checks that CI runs
 
+CI_DIR       := build/ci
+CI_STEPS     ?= lock model bench place checks early floorplan
+BENCH_CHECKS ?= lock,design,bench
+
+# Run the steps in order, stop at the first failure and keep each step's time
 .PHONY: test
 test:
-	@echo "test: no steps yet"; exit 1
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/times.txt
+	@passed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "test: step $$step started at $$(date +%T)"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step; then \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    echo "$$step $$seconds passed" >> $(CI_DIR)/times.txt; \
+	    echo "test: step $$step passed in $$seconds s"; \
+	    passed=$$(( passed + 1 )); \
+	  else \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    echo "$$step $$seconds failed" >> $(CI_DIR)/times.txt; \
+	    echo "test: step $$step FAILED after $$seconds s"; \
+	    echo "$$passed passed, 1 failed"; \
+	    exit 1; \
+	  fi; \
+	done; \
+	echo "$$passed passed, 0 failed"
+
+# Locked limit copies
+.PHONY: ci-lock
+ci-lock:
+	signoff lock
+
+# Reference model
+.PHONY: ci-model
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider model
+
+# Testbench on the RTL of both levels, each run in its own folder
+.PHONY: ci-bench
+ci-bench:
+	signoff run signoff/rx_port.toml --only $(BENCH_CHECKS) --out $(CI_DIR)/rx_port_bench -j $(NUM_CORES)
+	signoff run signoff/gbx_top.toml --only $(BENCH_CHECKS) --out $(CI_DIR)/gbx_top_bench -j $(NUM_CORES)
+
+# Partition through placement
+.PHONY: ci-place
+ci-place:
+	$(MAKE) --no-print-directory rx_port-place
+
+# Post-placement checks of the partition
+# CHECK_ODB and CHECK_SDC may name other inputs, so that the stage can be shown to fail on a faulty copy.
+PLACED_ODB := $(rx_port_RESULTS)/3_place.odb
+CHECK_ODB  ?= $(PLACED_ODB)
+CHECK_SDC  ?= $(CURDIR)/$(rx_port_SDC)
+
+# ORFS session on the placed partition, with logs under build/ci
+CI_ORFS = $(MAKE) --no-print-directory -C $(CI_DIR) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(rx_port_CONFIG) WORK_HOME=$(CURDIR)/$(CI_DIR)/rx_port RESULTS_DIR=$(rx_port_RESULTS) \
+	NUM_CORES=$(NUM_CORES) SDC_FILE=$(CURDIR)/$(rx_port_SDC) DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: ci-checks
+ci-checks:
+	@test -f $(CHECK_ODB) || { echo "ci-checks: no database $(CHECK_ODB)"; exit 1; }
+	@test -f $(CHECK_SDC) || { echo "ci-checks: no constraints $(CHECK_SDC)"; exit 1; }
+	@mkdir -p $(CI_DIR)
+	$(CI_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/checks.tcl RUN_LOG_NAME_STEM=checks \
+	  CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_SDC=$(abspath $(CHECK_SDC))
+
+# Early sign-off of both levels
+# The level's own partition views come from the routed partition, which CI does not build.
+# The top is synthesized and judged against views of the placed partition instead, written by the same script.
+PORT_VIEWS := $(CI_DIR)/port_views
+TOP_NETLIST := $(BUILD)/gbx_top/results/asap7/gbx_top/base/1_2_yosys.v
+
+.PHONY: ci-early
+ci-early:
+	signoff run signoff/rx_port.toml --early $(PLACED_ODB) --out $(CI_DIR)/rx_port_early -j $(NUM_CORES)
+	for corner in slow typical fast; do \
+	  $(CI_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    CORNERS=$$corner ABSTRACT_LEF_CORNER=slow ABSTRACT_STAGE=3_place ABSTRACT_DIR=$(CURDIR)/$(PORT_VIEWS); \
+	done
+	$(MAKE) --no-print-directory gbx_top-synth RX_PORT_VIEWS=$(CURDIR)/$(PORT_VIEWS)
+	signoff run signoff/gbx_top.toml --early $(TOP_NETLIST) -D port_views=$(PORT_VIEWS) \
+	  --out $(CI_DIR)/gbx_top_early -j $(NUM_CORES)
+
+# Floorplan and scan targets of the placed partition
+.PHONY: ci-floorplan
+ci-floorplan:
+	$(MAKE) --no-print-directory rx_port-check

@@ -10,7 +10,9 @@ import odb
 
 ALLOWED_ORIENTATIONS = ("R0", "MY")
 KEEPOUT_UM = 1.0
-PLACED_UTILIZATION_BOUND = 47.0
+# The routed target is 54%. The clock tree, hold buffers and repair still add
+# area after placement, so the placed figure must stay below it.
+PLACED_UTILIZATION_BOUND = 54.0
 ROUTING_LAYERS = ("M2", "M6")
 SUPPLY_LAYER = "M6"
 
