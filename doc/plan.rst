@@ -210,7 +210,7 @@ Decoding. Four decoders a lane decode the four code groups in order, carrying th
 
 Code-group synchronization. cgs_sync starts in CS_INIT with the lane's request high. A word of four error-free K28.5 moves it to CS_DATA and drops the request. In CS_DATA, four words in a row that each hold a not-in-table or disparity error return it to CS_INIT. A lane reset, and every falling edge of the ADC's sync_n (synchronized into rx_lclk), also return it to CS_INIT, so every restart performs a full CGS.
 
-Octet alignment. In CS_DATA, the first /R/ (K28.0) that follows K28.5 marks the ILAS start. octet_align takes its octet position r and from then on outputs octets r to r + 3 of the stream, so the ILAS start is octet 0 of its word. The rotation adds one word of latency and is held until the next CS_INIT, or until a word of four K28.5 shows that the transmitter is back in CGS.
+Octet alignment. In CS_DATA, the first /R/ (K28.0 without a code error) that immediately follows a K28.5 marks the ILAS start. octet_align takes its octet position r and from then on outputs octets r to r + 3 of the stream, so the ILAS start is octet 0 of its word. The rotation adds one word of latency and is held until the next CS_INIT, or until a word of four K28.5 shows that the transmitter is back in CGS.
 
 ILAS. The ILAS is four multiframes. Every multiframe starts with /R/ and ends with /A/ (K28.3), and the second one has /Q/ (K28.4) in octet 1 and the link configuration in octets 2 to 15. ilas_check sets ilas_error when the sequence is wrong or a checked field differs from its expected value:
 
