@@ -2,7 +2,7 @@
 
 CI_DIR       := build/ci
 CI_STEPS     ?= lock model bench place checks early floorplan
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Run the steps in order, stop at the first failure and keep each step's time
 .PHONY: test
