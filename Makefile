@@ -81,7 +81,7 @@ $$($(1)_STAMPS)/route.$$($(1)_ROUTE_HASH): $$($(1)_STAMPS)/cts.$$($(1)_CTS_HASH)
 
 $$($(1)_STAMPS)/final.$$($(1)_FINAL_HASH): $$($(1)_STAMPS)/route.$$($(1)_ROUTE_HASH)
 	rm -f $$($(1)_STAMPS)/final.*
-	$$($(1)_LAYOUT) do-finish
+	$$($(1)_LAYOUT) do-finish do-gds
 	touch $$@
 
 .PHONY: $(1)-synth $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-abstract $(1)-clean
@@ -113,6 +113,9 @@ rx_port-check: rx_port-place
 
 # Reports of the top beyond the level flow
 include flow/gbx_top/Makefile.inc
+
+# Full rebuild and sign-off, outside CI
+include signoff.mk
 
 # Tests and checks that CI runs
 include ci.mk

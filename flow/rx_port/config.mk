@@ -36,9 +36,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# Core of 963 sites by 389 rows (52.0 x 105.0 um), with a margin of four sites for the pins.
-export DIE_AREA  = 0 0 54.162 107.19
-export CORE_AREA = 1.08 1.08 53.082 106.11
+# Sized for a routed utilization of 54%. The first layout of the frozen RTL, on a trial core of
+# 52.0 x 105.0 um, held 1,369 um2 at global route: 1,132 um2 of cells, 33 um2 of taps and 204 um2
+# for the two buffers. Taps follow the rows and drop to about 18 um2 on the smaller core, which
+# leaves about 1,355 um2 and asks for 2,510 um2 of core, 35.4 x 70.9 um at 2:1. On the grid that is
+# 660 sites by 264 rows (35.64 x 71.28 um, 2,540 um2), with a margin of four sites for the pins.
+export DIE_AREA  = 0 0 37.8 73.44
+export CORE_AREA = 1.08 1.08 36.72 72.36
 export FOOTPRINT_TCL       = $(BLOCK_DIR)/io.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macro.tcl
 export TAPCELL_TCL         = $(BLOCK_DIR)/tapcell.tcl

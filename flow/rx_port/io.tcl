@@ -8,6 +8,7 @@ set width [expr { [$die dx] / double($dbu) }]
 set height [expr { [$die dy] / double($dbu) }]
 set middle [expr { $width / 2.0 }]
 set corner 1.5
+set reach 10.0
 set constrained {}
 
 # South edge, lane 0 in the west half and lane 1 in the east half
@@ -25,22 +26,22 @@ constrain_edge top [expr { $middle - 0.3 }] [expr { $middle + 0.3 }] $names
 lappend constrained {*}$names
 
 set names [ports_matching lane_data_0*]
-constrain_edge top [expr { $middle - 15.0 }] [expr { $middle - 0.6 }] $names
+constrain_edge top [expr { $middle - $reach }] [expr { $middle - 0.6 }] $names
 lappend constrained {*}$names
 
 set names [ports_matching lane_data_1*]
-constrain_edge top [expr { $middle + 0.6 }] [expr { $middle + 15.0 }] $names
+constrain_edge top [expr { $middle + 0.6 }] [expr { $middle + $reach }] $names
 lappend constrained {*}$names
 
 # North edge, configuration in the west corner
 set names [ports_matching conf_*]
-constrain_edge top $corner [expr { $middle - 15.5 }] $names
+constrain_edge top $corner [expr { $middle - $reach - 0.5 }] $names
 lappend constrained {*}$names
 
 # North edge, frame controls and status in the east corner
 set names [concat [ports_matching release_strobe] [ports_matching sync_n] \
   [ports_matching frm_rst_n] [ports_matching sync_req] [ports_matching stat_*]]
-constrain_edge top [expr { $middle + 15.5 }] [expr { $width - $corner }] $names
+constrain_edge top [expr { $middle + $reach + 0.5 }] [expr { $width - $corner }] $names
 lappend constrained {*}$names
 
 # East edge, scan

@@ -2,13 +2,23 @@
 
 source $::env(FLOW_DIR)/lib/cts.tcl
 
-# Clock each buffer about 40 ps ahead of the registers that drive its inputs
-attach_macro_clocks 40 10
+# Drive the port gate from the frm_clk pin. The tree builder puts buffers in front
+# of it that the frm_clk budget of 80 ps for gate and tree cannot carry.
+bypass_gate_buffers frm_clk
+
+# Rebuild the frm_clk trees as one level of leaf buffers. The tree builder gave
+# the port gate's 129 registers four levels, 70 ps below the gate.
+flatten_tree port_clk BUFx12f_ASAP7_75t_L 30
+flatten_tree frm_clk BUFx12f_ASAP7_75t_L 30
 
 # Time from the built tree, with the port budgets moved to the mean arrivals
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Clock each buffer about 40 ps ahead of the registers that drive its inputs.
+# A buffer's clock pin takes 25 fF, so the taps are BUFx16f.
+attach_macro_clocks 40 BUFx16f_ASAP7_75t_L
 
 # Leave scan_en free, so that the shift paths of the chains get hold repair too
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
