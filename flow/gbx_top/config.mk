@@ -23,6 +23,7 @@ export BANK_LEF = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export BANK_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export ADDITIONAL_LEFS = $(BANK_LEF) $(RX_PORT_LEF)
 export ADDITIONAL_LIBS = $(BANK_LIB) $(wildcard $(RX_PORT_LIB))
+export ADDITIONAL_GDS = $(wildcard $(PROJECT_DIR)/build/rx_port/results/asap7/rx_port/base/6_final.gds)
 
 # Keep rx_port a black box. Its RTL is still read, so the slang front end
 # needs the buffer macro's Liberty to elaborate it.
@@ -42,13 +43,16 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # Analysis corners
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Each corner takes the partition view of its own corner.
+MACRO_LIBS = $(BANK_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(wildcard $(RX_PORT_VIEWS)/rx_port_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(wildcard $(RX_PORT_VIEWS)/rx_port_fast.lib)
 
 # Floorplan
 # The die follows the partition outline: eight partitions with channels just
-# under 12 um and 10 um margins across, the partition and a 90 um band up.
-# At 52 x 105 um that is 519.9 x 197.4 um.
+# under 12 um and 10 um margins across, and up a 5.4 um strip for the RX port
+# buffers, the partition and a 90 um band. At 37.8 x 73.44 um that is
+# 406.242 x 171.18 um.
 export DIE_AREA := $(shell python3 $(BLOCK_DIR)/die_area.py $(RX_PORT_LEF) die)
 export CORE_AREA := $(shell python3 $(BLOCK_DIR)/die_area.py $(RX_PORT_LEF) core)
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
@@ -64,3 +68,14 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
+
+# Scan
+# Flops are swapped after the floorplan, ahead of the fences, and stitched by
+# location after global placement. Each chain follows one clock root.
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_CHAINS = 0 dev_clk 1 u_top_clocking/u_divider_gate/u_icg/GCLK 2 cfg_clk
+export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/post_floorplan.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+
+# Clock tree, routing and finish
+include $(BLOCK_DIR)/layout.mk

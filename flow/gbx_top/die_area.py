@@ -10,6 +10,7 @@ TRACK = 0.048
 CHANNEL = 12.0
 MARGIN = 10.0
 BAND = 90.0
+SOUTH_STRIP = 5.4
 CORE_OFFSET = 1.08
 
 
@@ -32,7 +33,7 @@ def main():
     pitch = math.floor((width + CHANNEL) / TRACK + 1e-6) * TRACK
     row = 7 * pitch + width
     die_width = math.ceil((row + 2 * MARGIN) / SITE - 1e-6) * SITE
-    core_height = math.ceil((height + BAND) / ROW - 1e-6) * ROW
+    core_height = math.ceil((SOUTH_STRIP + height + BAND) / ROW - 1e-6) * ROW
     die_height = core_height + 2 * CORE_OFFSET
 
     if which == "die":

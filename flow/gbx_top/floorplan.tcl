@@ -55,7 +55,11 @@ set port_pitch [expr { floor(($gbx::port_width + 12.0) / $m5_pitch + 1e-6) * $m5
 set gbx::channel [expr { $port_pitch - $gbx::port_width }]
 set row_width [expr { 8 * $gbx::port_width + 7 * $gbx::channel }]
 set gbx::port_x0 [expr { round(($gbx::die_ux - $row_width) / 2.0 / $m5_pitch) * $m5_pitch }]
-set gbx::port_y [expr { $gbx::core_ly }]
+# Leave a strip of rows under the partitions for the RX port buffers. With the
+# partitions on the core edge, every RX wire had to run sideways to a buffer in
+# a channel through the 1 um under them, and global routing overflowed there.
+set gbx::south_strip 5.4
+set gbx::port_y [expr { $gbx::core_ly + $gbx::south_strip }]
 set gbx::band_ly [expr { $gbx::port_y + $gbx::port_height }]
 puts "gbx_top: partition row [format %.3f $row_width] um wide, channels [format %.3f $gbx::channel] um, band from [format %.2f $gbx::band_ly] to [format %.2f $gbx::core_uy] um"
 
@@ -91,7 +95,7 @@ if { $gbx::framer_ly - $gbx::field_uy < 5.0 } {
   utl::error FLW 904 "No room for gearbox_out between the bank field and the framers."
 }
 
+# The fences follow in the post-floorplan step, once the scan flops are swapped in
 set block_dir $::env(BLOCK_DIR)
 source $block_dir/macros.tcl
 source $block_dir/io.tcl
-source $block_dir/regions.tcl

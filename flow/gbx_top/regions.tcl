@@ -36,6 +36,16 @@ proc gbx::fence { name patterns lx ly ux uy { exclude {^$} } } {
   set ly [expr { ceil($ly / $row_height - 1e-6) * $row_height }]
   set uy [expr { floor($uy / $row_height + 1e-6) * $row_height }]
 
+  # Stop on an overlap with a fence made before, which detailed placement would only find at its end
+  foreach other [$block getRegions] {
+    foreach box [$other getBoundaries] {
+      if { $lx < [gbx::um [$box xMax]] && [gbx::um [$box xMin]] < $ux
+           && $ly < [gbx::um [$box yMax]] && [gbx::um [$box yMin]] < $uy } {
+        utl::error FLW 923 "Fence $name overlaps fence [$other getName]."
+      }
+    }
+  }
+
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [expr { round($lx * $dbu) }] [expr { round($ly * $dbu) }] \
@@ -55,24 +65,24 @@ proc gbx::fence { name patterns lx ly ux uy { exclude {^$} } } {
   }
 }
 
-# Fence gearbox_in between the partitions and the field
-gbx::fence gearbox_in {^u_gearbox_in/} \
-  $gbx::port_x0 $gbx::band_ly [expr { [gbx::column_x 7] + $gbx::port_width }] \
-  [expr { $gbx::field_ly - 1.08 }]
+# gearbox_in has no fence. In the 13 um strip between the partitions and the
+# field, global placement did not converge (GPL-0305), and its cells settle
+# there on their own between the lane_data pins and the bank inputs.
 
 # Fence gearbox_out between the field and the framers
 gbx::fence gearbox_out {^u_gearbox_out/} \
-  [expr { $gbx::field_lx - 60.0 }] [expr { $gbx::field_uy + 1.08 }] \
-  [expr { $gbx::field_ux + 60.0 }] [expr { $gbx::framer_ly - 0.54 }]
+  [expr { $gbx::field_lx - 44.0 }] [expr { $gbx::field_uy + 1.08 }] \
+  [expr { $gbx::field_ux + 44.0 }] [expr { $gbx::framer_ly - 0.54 }]
 
 # Fence frame_timing and top_clocking at the west side of the field
-# The tx_frm_clk register stays out, so that it can sit by its north pin.
+# The tx_frm_clk register stays out, so that it can sit by its north pin, and so
+# does the divider gate, which the clock tree step moves to the middle of the die.
 gbx::fence field_west {^u_frame_timing/ ^u_top_clocking/} \
-  [expr { $gbx::field_lx - 48.0 }] $gbx::field_ly [expr { $gbx::field_lx - 4.0 }] $gbx::field_uy \
-  {tx_frm_clk}
+  [expr { $gbx::field_lx - 44.0 }] $gbx::field_ly [expr { $gbx::field_lx - 4.0 }] $gbx::field_uy \
+  {tx_frm_clk|u_divider_gate}
 
 # Fence reg_port and the SYSREF capture at the west edge, beside their pins
 # Leave a 10.8 um strip along the edge for the port buffers, which join no fence.
 gbx::fence west_edge {^u_reg_port/ ^u_sysref_rx/ ^u_sysref_tx/} \
-  [expr { $gbx::core_lx + 10.8 }] $gbx::field_ly [expr { $gbx::core_lx + 58.8 }] \
+  [expr { $gbx::core_lx + 10.8 }] $gbx::field_ly [expr { $gbx::field_lx - 46.0 }] \
   [expr { $gbx::framer_ly - 0.54 }]

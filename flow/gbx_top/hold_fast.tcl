@@ -1,0 +1,30 @@
+# gbx_top hold repair at the fast corner alone
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+if { [llength $::env(CORNERS)] != 1 } {
+  utl::error FLW 791 "Hold repair needs one corner loaded, not: $::env(CORNERS)"
+}
+
+# Time from the built tree with the project's constraints
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+
+# Keep tx_data to the forwarded clock, which is balanced by placement and not by buffers
+set_false_path -hold -to [get_ports tx_data_*]
+
+# Repair hold and legalize
+estimate_parasitics -placement
+report_worst_slack -min
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -min
+report_worst_slack -max
+
+orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc

@@ -1,0 +1,21 @@
+# gbx_top clock tree, routing and finish
+
+# Clock tree
+# LVT buffers, clock wires estimated on M5 and stronger root gates, as in the partitions.
+# The banks' clock pins are detached in PRE_CTS_TCL and hung on early taps in POST_CTS_TCL.
+export CTS_BUF_LIST      = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_L
+export PRE_CTS_TCL    = $(BLOCK_DIR)/pre_cts.tcl
+export POST_CTS_TCL   = $(BLOCK_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC_FILE := $(SDC_FILE)
+
+# Timing repair
+export HOLD_SLACK_MARGIN  = 12
+export SETUP_SLACK_MARGIN = 0
+
+# Routing
+# Global routing skips its own timing repair. With both corners loaded it sees
+# the hold misses of the frm_clk latency mix-up that the fast-corner session
+# has already judged and repaired, and it would pad them with buffers.
+export SKIP_INCREMENTAL_REPAIR = 1
