@@ -452,9 +452,9 @@ Both macros read synchronously: the address is taken at the rising edge of rclk 
 Floorplan
 ---------
 
-rx_port. At the planned 18,000 cells and about 0.11 um2 a cell, with 12% for scan, 15% for the tree and repair, 8% for hold buffers and the two buffers, the partition needs about 2,960 um2. At 54% utilization that is a core of about 5,480 um2, so the outline is 52 um wide and 105 um tall (2:1, long side north to south). The core is set again at RTL freeze from the measured area, so that the routed utilization is 54%. Lane 0 takes the west half and lane 1 the east half. Data flows north from the RX pins, which sit on the south edge in lane order, to the buffers and port registers at the north edge, where frm_clk and the other north-edge ports sit. The two buffers stand side by side near the north edge, lane 0's as MY with its pins to the east, lane 1's as R0 with its pins to the west, so that both face the read logic between them. Routing uses M1 to M6, and the supply pins are M6 straps.
+rx_port. The plan first sized the partition from 18,000 cells at about 0.11 um2 a cell, with 12% for scan, 15% for the tree and repair, 8% for hold buffers and the two buffers: about 2,960 um2, a core of 5,480 um2 at 54% and an outline of 52 x 105 um. The RTL at full size came to 8,284 cells, and the trial placement on that outline reached only 24% utilization. At RTL freeze the core was therefore set from the measured area: at global route the partition held 1,132 um2 of cells and 204 um2 of buffers, and with the taps of the smaller core about 1,355 um2, which at 54% needs 2,510 um2. The core is 35.64 x 71.28 um (2:1, long side north to south, 660 sites by 264 rows) in a die of 37.8 x 73.44 um. Lane 0 takes the west half and lane 1 the east half. Data flows north from the RX pins, which sit on the south edge in lane order, to the buffers and port registers at the north edge, where frm_clk and the other north-edge ports sit. The two buffers stand near the north edge against the west and east sides, lane 0's as MY with its pins to the east, lane 1's as R0 with its pins to the west, so that both face the read logic between them, and no M5 strap runs over their pin columns. Routing uses M1 to M6, and the supply pins are M6 straps.
 
-gbx_top. The eight partitions stand in one row along the south edge, R0, with channels of 12 um at most between them, which makes the die about 520 um wide. The band north of the row, about 90 um tall, holds the top's logic. The bank field sits in the middle of the band as two rows of eight banks, each pair facing a shared logic channel, with gearbox_in south of the field, gearbox_out north of it, and frame_timing and top_clocking at its west side. The framers form a row along the north edge, each under its tx_data_N pins. reg_port and the SYSREF capture registers sit at the west edge beside their pins. Routing uses M1 to M7, and the top's M7 straps connect to the partitions' M6 pins.
+gbx_top. The eight partitions stand in one row along the south edge, R0, 5.4 um above it so that the RX input buffers have room below them, with channels of 12 um at most between them. With the partition's final outline that makes the die 406.2 um wide and 171.2 um tall, and the band north of the row, about 90 um tall, holds the top's logic. The bank field sits in the middle of the band as two rows of eight banks, each pair facing a shared logic channel, with gearbox_in south of the field, gearbox_out north of it, and frame_timing and top_clocking at its west side. The framers form a row along the north edge, each under its tx_data_N pins. reg_port and the SYSREF capture registers sit at the west edge beside their pins. Routing uses M1 to M7, and the top's M7 straps connect to the partitions' M6 pins.
 
 Static IR drop is 3% a rail, shared as 1.0% inside rx_port and 2.0% in gbx_top. It counts 2.0 mW for each bank and 0.6 mW for each buffer. The top's analysis loads each partition's M6 supply pins with that partition's full-load power, its buffers included, since the partitions draw through the top's straps.
 
