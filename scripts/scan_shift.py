@@ -18,7 +18,7 @@ CELL_FILES = ["asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_INVBUF_RVT_TT_2010
               "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "asap7sc7p5t_AO_RVT_TT_201020.v",
               "asap7sc7p5t_OA_RVT_TT_201020.v"]
 VT_SUFFIXES = ["R", "L", "SL"]
-PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
+PHYSICAL_CELLS = ("TAPCELL", "FILLER", "FILLERxp5", "DECAPx1", "DECAPx2", "DECAPx4", "DECAPx6", "DECAPx10")
 MACRO_MODELS = {"fakeregfile_32x46": ROOT / "sim/fakeregfile_32x46.sv",
                 "fakeregfile_64x64": ROOT / "sim/fakeregfile_64x64.sv"}
 
