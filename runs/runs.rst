@@ -1,0 +1,93 @@
+Runs
+====
+
+One row for each run that reached a stage worth keeping. Slack is at SS with 5% OCV unless the row says otherwise, and figures before routing use estimated parasitics. Figures that rest on the register files' typical-only model or on the partition's abstract are estimates. The record of each run is in the file of the same number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Flow commit
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+   * - 01
+     - rx_port
+     - 38328c4
+     - synthesis, LVT RVT SLVT
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8,275 cells, 33.5% SLVT
+   * - 02
+     - rx_port
+     - 38328c4
+     - placement, 52 x 105 um
+     - +1456.8 ps
+     - 0
+     - +18.5 ps
+     - 
+     - 
+     - 8,284 cells, 24.0% utilization
+   * - 03
+     - gbx_top
+     - 978db7d
+     - synthesis at 64 and 32 slots
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 26,114 and 23,949 cells
+   * - 04
+     - gbx_top
+     - 978db7d
+     - placement, stand-in partition
+     - -582.4 ps (dev_clk)
+     - -111,460 ps
+     - 
+     - 
+     - 
+     - 26,616 cells
+   * - 05
+     - rx_port
+     - b13f980
+     - global route, 52 x 105 um
+     - +1449.9 ps
+     - 0
+     - +17.9 ps
+     - 0
+     - detailed route stopped (DRT-0255)
+     - 8,795 cells, 1,369 um2
+   * - 06
+     - rx_port
+     - 690aaf8
+     - GDS and whole sign-off, 35.64 x 71.28 um
+     - +1456 ps
+     - 0
+     - +10 ps func FF, -109 ps shift SS
+     - 0
+     - 0
+     - 1,127.5 um2 cells, 204.3 um2 macros, 53.1%
+   * - 07
+     - gbx_top
+     - 139151c
+     - clock tree, global route overflowed
+     - +72.9 ps placed, +26.5 ps after the tree (dev_clk)
+     - 0
+     - +11.7 ps FF
+     - 1,439
+     - 
+     - 26,616 cells placed
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit 978db7d, its last change. By then both levels placed within the period, and the testbench reached 99% of lines and 98% of branches at both levels with both mutant bars met. Any later RTL change needs a reason from a report, a review finding or a failing test, and its run record names it.
