@@ -111,6 +111,16 @@ proc pin_name { iterm } {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# A cell whose outputs drive nothing, as the tree builder leaves to balance a level
+proc is_dummy_load { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc late_arrival { iterm } {
   return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
 }
@@ -133,11 +143,23 @@ proc flatten_tree { root_name master_name size } {
     utl::error FLW 776 "No registers below $root_name."
   }
 
-  # Remove the buffers that the tree builder put below the root
+  # Remove the buffers that the tree builder put below the root, and the
+  # dummy loads that balanced them. A dummy load left behind has no driver.
+  set dummies 0
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && ![is_storage $inst] && [is_dummy_load $inst] } {
+        odb::dbInst_destroy $inst
+        incr dummies
+      }
+    }
+  }
   foreach net [lrange $nets 1 end] {
     odb::dbInst_destroy [[net_driver $net] getInst]
     odb::dbNet_destroy $net
   }
+  utl::info FLW 778 "Removed [expr { [llength $nets] - 1 }] buffers and $dummies dummy loads below $root_name."
 
   # Seed the groups along the longer side of the sinks' box, then refine
   set points {}

@@ -58,6 +58,7 @@ export MAX_ROUTING_LAYER     = M6
 # Scan
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_CHAINS      = 0 rx_lclk_0 1 rx_lclk_1 2 frm_clk
+export SCAN_OUT_BUFFER  = BUFx2_ASAP7_75t_R
 export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scripts/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 

@@ -9,6 +9,7 @@ export PRE_CTS_TCL    = $(BLOCK_DIR)/pre_cts.tcl
 export POST_CTS_TCL   = $(BLOCK_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC_FILE := $(SDC_FILE)
+export SHIFT_SDC_FILE   = $(PROJECT_DIR)/constraints/rx_port.shift.sdc
 
 # Timing repair
 # Hold inside the block reads 4 to 6 ps worse in flat timing at the top.

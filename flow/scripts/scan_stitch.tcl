@@ -72,6 +72,30 @@ proc remove_dangling { net } {
   }
 }
 
+# Put a buffer between an output port and its net, placed in the core next to the port
+proc add_port_buffer { bterm master_name index } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if { $master eq "NULL" } {
+    utl::error FLW 744 "Scan output buffer master $master_name not found."
+  }
+  set net [$bterm getNet]
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
+  set port_net [odb::dbNet_create $block "scan_out_${index}_port"]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer getFirstOutput] connect $port_net
+
+  lassign [term_location $bterm] x y
+  set core [$block getCoreArea]
+  set x [expr { min(max($x, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+  set y [expr { min(max($y, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 745 "Buffered [$bterm getName] with [$buffer getName]."
+}
+
 # Sort the scan flops by clock root
 set roots {}
 set chain_of_root {}
@@ -184,6 +208,12 @@ foreach { index root } $::env(SCAN_CHAINS) {
   $load disconnect
   $load connect $previous_net
   remove_dangling $old_net
+
+  # Buffer scan_out if SCAN_OUT_BUFFER names a master. Port buffering ran
+  # while the port was tied, and it passes over a tied output.
+  if { $load eq $scan_out && [info exists ::env(SCAN_OUT_BUFFER)] } {
+    add_port_buffer $scan_out $::env(SCAN_OUT_BUFFER) $index
+  }
 
   utl::info FLW 743 "Chain $index ($root): [llength $order] flops, last [$last getName]."
 }
