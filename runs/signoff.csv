@@ -1,0 +1,19 @@
+name,figure,value
+rx_port,bench_idle_end_ns,4303
+rx_port,bench_idle_start_ns,3303
+rx_port,bench_load_end_ns,7936
+rx_port,bench_load_start_ns,6009
+rx_port,bench_throughput_bits_per_cycle,128
+rx_port,cell_area_um2,1144.94
+rx_port,core_area_um2,2540.42
+rx_port,die_area_um2,2776.03
+rx_port,excepted_endpoints,408
+rx_port,exceptions,22
+rx_port,hold_slack_ns,0.007542
+rx_port,max_delays_ns,4.5
+rx_port,period_ns,3.764
+rx_port,power_mw,5.72002
+rx_port,setup_slack_ns,1.45275
+rx_port,synth_cells,8150
+rx_port,timed_endpoints,5066
+rx_port,wire_length_um,31997
