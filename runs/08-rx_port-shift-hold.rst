@@ -56,3 +56,5 @@ Moving the buffers' read-clock pins onto the port gate's output was tried and un
      - 858 cells, 50.0 um2, 4.4%
 
 Every check of the whole run passed except record, for which runs/signoff.csv had no row yet, and the pending rows of the three fixed items, which the tool asked to remove. The project's own checks passed on the final database: frm_clk skew 43.3 ps, rx_lclk insertion 211.3 and 219.9 ps, SLVT share 0%, hold-buffer share 4.4%. Shift hold at FF keeps only 8 ps.
+
+A second whole run on the same database, after the pending rows were removed and runs/signoff.csv was recorded, gave ``SIGNOFF PASS rx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults``. Antenna is not applicable because ASAP7 has no antenna rules.

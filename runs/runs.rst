@@ -76,6 +76,16 @@ One row for each run that reached a stage worth keeping. Slack is at SS with 5% 
      - 0
      - 0
      - 1,127.5 um2 cells, 204.3 um2 macros, 53.1%
+   * - 08
+     - rx_port
+     - d1bacd4
+     - GDS and whole sign-off, SIGNOFF PASS
+     - +1453 ps
+     - 0
+     - +8 ps shift FF
+     - 0
+     - 0
+     - 1,144.9 um2 cells, 204.3 um2 macros, 53.1%
    * - 07
      - gbx_top
      - 139151c
