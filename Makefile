@@ -20,6 +20,14 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* HB2xp*_ASAP7* HB3xp*_A
 LEVELS := rx_port
 LEVELS += $(if $(wildcard flow/gbx_top/config.mk),gbx_top)
 
+# gbx_top is placed around rx_port's routed views, which its stages depend on
+RX_PORT_VIEWS ?= $(BUILD)/rx_port/abstract
+gbx_top_INPUTS := $(wildcard $(RX_PORT_VIEWS)/rx_port.lef $(RX_PORT_VIEWS)/rx_port_*.lib)
+
+# gbx_top repairs hold after the tree in a session with the fast corner alone
+gbx_top_AFTER_CTS = $(gbx_top_LAYOUT) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/gbx_top/hold_fast.tcl \
+	RUN_LOG_NAME_STEM=4_2_hold_fast
+
 # Content hash of a file list, names included, and of the settings made here
 SETTINGS_HASH := $(shell echo '$(DONT_USE)' | sha1sum | cut -c1-8)
 hash = $(shell sha1sum $(sort $(1)) | sha1sum | cut -c1-16)$(SETTINGS_HASH)
@@ -51,7 +59,7 @@ $(1)_LAYOUT = $$(subst '$(DONT_USE)','$(LAYOUT_DONT_USE)',$$($(1)_ORFS))
 
 # Each stamp is named by the hash of its inputs and the stamp before it
 $(1)_SYNTH_HASH := $$(call hash,$$($(1)_RTL) $$($(1)_SDC) $$($(1)_CONFIG) flow/scripts/rtl_files.py)
-$(1)_PLACE_HASH := $$(call hash,$$($(1)_SCRIPTS) $$($(1)_SDC))$$($(1)_SYNTH_HASH)
+$(1)_PLACE_HASH := $$(call hash,$$($(1)_SCRIPTS) $$($(1)_SDC) $$($(1)_INPUTS))$$($(1)_SYNTH_HASH)
 $(1)_CTS_HASH   := $$($(1)_PLACE_HASH)$$(shell echo '$(LAYOUT_DONT_USE)' | sha1sum | cut -c1-8)
 $(1)_ROUTE_HASH := $$($(1)_CTS_HASH)
 $(1)_FINAL_HASH := $$($(1)_ROUTE_HASH)
@@ -72,6 +80,7 @@ $$($(1)_STAMPS)/place.$$($(1)_PLACE_HASH): $$($(1)_STAMPS)/synth.$$($(1)_SYNTH_H
 $$($(1)_STAMPS)/cts.$$($(1)_CTS_HASH): $$($(1)_STAMPS)/place.$$($(1)_PLACE_HASH)
 	rm -f $$($(1)_STAMPS)/cts.* $$($(1)_STAMPS)/route.* $$($(1)_STAMPS)/final.*
 	$$($(1)_LAYOUT) do-cts
+	$$($(1)_AFTER_CTS)
 	touch $$@
 
 $$($(1)_STAMPS)/route.$$($(1)_ROUTE_HASH): $$($(1)_STAMPS)/cts.$$($(1)_CTS_HASH)

@@ -7,7 +7,19 @@ set_clock_uncertainty -hold 10 [get_clocks dev_clk]
 
 # frm_clk
 # The divider gate passes one high phase of dev_clk in every four cycles, so frm_clk is defined on its output with edges 1, 2 and 9.
-create_generated_clock -name frm_clk -source [get_ports dev_clk] -master_clock dev_clk -edges {1 2 9} [get_pins u_top_clocking/u_divider_gate/u_icg/GCLK]
+set divider_output [get_pins u_top_clocking/u_divider_gate/u_icg/GCLK]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    # With the tree built, frm_clk takes a combinational copy of dev_clk on the gate output as its master. Traced from dev_clk itself, its latency at the fast corner ran through the gate's enable register.
+    # The copy is created only after the tree, because two clocks on one pin stop the tree builder (CTS-0114).
+    create_generated_clock -name dev_clk_gated -combinational -source [get_pins u_top_clocking/u_divider_gate/u_icg/CLK] -master_clock dev_clk $divider_output
+    create_generated_clock -name frm_clk -source $divider_output -master_clock dev_clk_gated -edges {1 2 9} -add $divider_output
+    # Stop the copy at the gate output, since it serves only as frm_clk's master and clocks no register itself.
+    set_sense -type clock -stop_propagation -clocks [get_clocks dev_clk_gated] $divider_output
+    set_clock_uncertainty -setup 30 [get_clocks dev_clk_gated]
+    set_clock_uncertainty -hold 10 [get_clocks dev_clk_gated]
+} else {
+    create_generated_clock -name frm_clk -source [get_ports dev_clk] -master_clock dev_clk -edges {1 2 9} $divider_output
+}
 set_clock_uncertainty -setup 100 [get_clocks frm_clk]
 set_clock_uncertainty -hold 10 [get_clocks frm_clk]
 

@@ -15,14 +15,18 @@ export VERILOG_FILES = $(RTL_LIST)
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/gbx_top.func.sdc
 export SYNTH_HDL_FRONTEND = slang
 
-# Macros: remap banks and the placed rx_port abstract
+# Macros: remap banks and rx_port's routed views
+# Stop without the views, since a top placed around a stand-in outline or
+# without the partition's timing can't be routed or signed off.
 export RX_PORT_VIEWS ?= $(PROJECT_DIR)/build/rx_port/abstract
 export RX_PORT_LEF ?= $(RX_PORT_VIEWS)/rx_port.lef
 export RX_PORT_LIB ?= $(RX_PORT_VIEWS)/rx_port_slow.lib
+RX_PORT_FILES = $(RX_PORT_LEF) $(foreach corner,slow typical fast,$(RX_PORT_VIEWS)/rx_port_$(corner).lib)
+$(foreach file,$(RX_PORT_FILES),$(if $(wildcard $(file)),,$(error gbx_top: rx_port view $(file) not found, run make rx_port-abstract or set RX_PORT_VIEWS)))
 export BANK_LEF = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export BANK_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export ADDITIONAL_LEFS = $(BANK_LEF) $(RX_PORT_LEF)
-export ADDITIONAL_LIBS = $(BANK_LIB) $(wildcard $(RX_PORT_LIB))
+export ADDITIONAL_LIBS = $(BANK_LIB) $(RX_PORT_LIB)
 export ADDITIONAL_GDS = $(wildcard $(PROJECT_DIR)/build/rx_port/results/asap7/rx_port/base/6_final.gds)
 
 # Keep rx_port a black box. Its RTL is still read, so the slang front end
@@ -45,8 +49,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export CORNERS = slow fast
 # Each corner takes the partition view of its own corner.
 MACRO_LIBS = $(BANK_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(wildcard $(RX_PORT_VIEWS)/rx_port_slow.lib)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(wildcard $(RX_PORT_VIEWS)/rx_port_fast.lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(RX_PORT_VIEWS)/rx_port_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(RX_PORT_VIEWS)/rx_port_fast.lib
 
 # Floorplan
 # The die follows the partition outline: eight partitions with channels just
@@ -69,13 +73,17 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
 
+# Buffer the scan enable and mode, and keep cells out of the channels beside the partitions
+export PRE_RESIZE_TCL = $(BLOCK_DIR)/pre_resize.tcl
+export POST_RESIZE_TCL = $(BLOCK_DIR)/post_resize.tcl
+
 # Scan
 # Flops are swapped after the floorplan, ahead of the fences, and stitched by
 # location after global placement. Each chain follows one clock root.
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_CHAINS = 0 dev_clk 1 u_top_clocking/u_divider_gate/u_icg/GCLK 2 cfg_clk
 export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/post_floorplan.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/post_global_place.tcl
 
 # Clock tree, routing and finish
 include $(BLOCK_DIR)/layout.mk

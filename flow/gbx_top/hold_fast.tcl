@@ -1,7 +1,11 @@
 # gbx_top hold repair at the fast corner alone
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_cts.odb 4_cts.sdc
+# Start from the placed constraints. Over the tree step's written copy, whose
+# port delays name reference pins, reading the project's constraints again
+# crashed OpenSTA (enqueueRefPinInputDelays).
+load_design 4_cts.odb 3_place.sdc
+source $::env(BLOCK_DIR)/channels.tcl
 if { [llength $::env(CORNERS)] != 1 } {
   utl::error FLW 791 "Hold repair needs one corner loaded, not: $::env(CORNERS)"
 }
@@ -20,6 +24,7 @@ set_false_path -hold -to [get_ports tx_data_*]
 estimate_parasitics -placement
 report_worst_slack -min
 repair_timing_helper -hold
+gbx::lift_from_channels
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

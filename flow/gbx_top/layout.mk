@@ -19,3 +19,6 @@ export SETUP_SLACK_MARGIN = 0
 # the hold misses of the frm_clk latency mix-up that the fast-corner session
 # has already judged and repaired, and it would pad them with buffers.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Check that no net runs through a partition
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/post_global_route.tcl

@@ -27,12 +27,12 @@ show "Misc/Detailed view" true
 if { ![string match 6_* $stage] } {
   show "Nets/*" false
 }
-save_image -area $area -width 1200 $picture_dir/gbx_top_$name.png
+save_image -area $area -width 900 $picture_dir/gbx_top_$name.png
 
-# Add the estimated routing congestion before routing
+# Add the estimated routing congestion before routing, smaller, to keep the file under 300 KB
 if { [string match 3_* $stage] } {
   show "Heat Maps/Estimated Congestion (RUDY)" true
-  save_image -area $area -width 1200 $picture_dir/gbx_top_${name}_rudy.png
+  save_image -area $area -width 600 $picture_dir/gbx_top_${name}_rudy.png
 }
 puts "layout_picture: pictures of $stage written to $picture_dir"
 exit

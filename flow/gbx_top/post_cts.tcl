@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/lib/cts.tcl
 source $::env(FLOW_DIR)/lib/clock_taps.tcl
+source $::env(BLOCK_DIR)/channels.tcl
 
 # Take out the delay buffers in front of the divider and framer gates. The tree
 # builder's latency balancing put 25 and 6 there, which made frm_clk arrive
@@ -44,6 +45,7 @@ report_worst_slack -min
 # up to the divider at the fast one too, and 2,003 hold misses appeared on
 # dev_clk to frm_clk paths that a single corner does not show.
 repair_timing_helper -setup
+gbx::lift_from_channels
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
