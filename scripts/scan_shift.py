@@ -101,7 +101,13 @@ def read_netlist(path, top):
         if match:
             pins = {}
             for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)", match.group(3)):
-                pins[pin] = clean_name(net)
+                # Split a concatenation on a bus pin, most significant bit first
+                if net.strip().startswith("{"):
+                    bits = [bit.strip() for bit in net.strip()[1:-1].split(",")]
+                    for index, bit in enumerate(bits):
+                        pins[f"{pin}[{len(bits) - 1 - index}]"] = clean_name(bit)
+                else:
+                    pins[pin] = clean_name(net)
             instances[clean_name(match.group(2))] = (match.group(1), pins)
     if not ports:
         raise CheckError(f"module {top} not found in {path}")

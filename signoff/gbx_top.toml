@@ -41,6 +41,13 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 # Remap banks
+# The divider gate's output as a combinational clock, the master of frm_clk once the tree is built
+[[timing.clock]]
+name = "dev_clk_gated"
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.010, 0.030]
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
