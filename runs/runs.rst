@@ -76,16 +76,6 @@ One row for each run that reached a stage worth keeping. Slack is at SS with 5% 
      - 0
      - 0
      - 1,127.5 um2 cells, 204.3 um2 macros, 53.1%
-   * - 08
-     - rx_port
-     - d1bacd4
-     - GDS and whole sign-off, SIGNOFF PASS
-     - +1453 ps
-     - 0
-     - +8 ps shift FF
-     - 0
-     - 0
-     - 1,144.9 um2 cells, 204.3 um2 macros, 53.1%
    * - 07
      - gbx_top
      - 139151c
@@ -96,6 +86,26 @@ One row for each run that reached a stage worth keeping. Slack is at SS with 5% 
      - 1,439
      - 
      - 26,616 cells placed
+   * - 08
+     - rx_port
+     - d1bacd4
+     - GDS and whole sign-off, SIGNOFF PASS
+     - +1453 ps
+     - 0
+     - +8 ps shift FF
+     - 0
+     - 0
+     - 1,144.9 um2 cells, 204.3 um2 macros, 53.1%
+   * - 09
+     - gbx_top
+     - 8100cca
+     - GDS and whole sign-off, SIGNOFF FAIL
+     - -422.5 ps (frm_clk), -283.6 ps (dev_clk)
+     - -35.3 ns
+     - -51 ps func FF, -424 ps shift SS
+     - 0
+     - 0 router violations, DRC clean on the sampled windows
+     - 4,361 um2 cells, 23,971 synthesized cells
 
 RTL freeze
 ----------

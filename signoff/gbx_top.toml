@@ -129,3 +129,9 @@ reason = "block resets assert at once and release through reset_sync on dev_clk_
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# Byte address bits of the register port
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words on word addresses, so the port ignores the byte address bits, as the interface states"

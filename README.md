@@ -2,30 +2,39 @@
 
 Quandong-GBX is the lane-rate gearbox of a converter-to-FPGA retimer, hardened in ASAP7 with dev_clk at 1.0625 GHz. It receives 16 JESD204B lanes at 10.625 Gb/s from eight dual-lane ADCs, reorders their samples through a 32-slot table, and sends them on 8 JESD204C lanes at 17.53125 Gb/s, at a latency that the two SYSREFs and the programmed offsets fix across power cycles and link restarts. It is built in two levels: the partition rx_port, placed eight times, and the top gbx_top with sixteen 64x64 remap banks.
 
-![gbx_top after placement, with the eight partitions along the south edge and the sixteen banks in the band (run 07)](doc/images/gbx_top.png)
+![gbx_top routed, with the eight partitions along the south edge and the sixteen banks in the band (run 09)](doc/images/gbx_top.png)
 
-The design is **not signed off**. rx_port is routed and streamed, and its first whole sign-off run left a few open items. gbx_top is placed and has a clock tree, but is not routed yet. The table gives every target against the figure measured so far, with the run in `runs/` that gave it. Open items stand in `signoff/pending`. The RTL is frozen as of commit 978db7d (see `runs/runs.rst`).
+The design is **not signed off**. rx_port is routed and streamed and gives SIGNOFF PASS. gbx_top is routed and streamed with no router violations, but its first whole sign-off run fails, mainly on timing: the stock clock tree misses the plan's clock budget by several hundred picoseconds. The other open items are slew on the remap's select nets, static IR drop in the bank field, wells without a tap and the comparison of the netlist with the RTL (run 09). The table gives every target against the figure measured so far, with the run in `runs/` that gave it. Open items stand in `signoff/pending`. The RTL is frozen as of commit 978db7d (see `runs/runs.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 128 bits every dev_clk cycle | 128 | workload run of the bench, commit b2ed1b3 |
-| dev_clk at SS with OCV | 941 ps, per level and flat | gbx_top placed +72.9 ps WNS, routed not yet | run 07 |
-| Setup at SS, rx_port | no negative slack | +1.456 ns func, +2.531 ns shift | run 06 |
-| Hold at SS, TT and FF, rx_port | no negative slack, both modes | func +0.040 / +0.022 / +0.010 ns; shift -0.109 / -0.088 / -0.076 ns (open) | run 06 |
-| Insertion, rx_lclk | 350 ps | 213 and 217 ps | run 06, own clock check |
-| Insertion, frm_clk in rx_port | 80 ps for the gate and tree (plan) | 55 to 97 ps (17 ps over) | run 06, own clock check |
-| Skew within rx_port | 80 ps per clock | frm_clk 41.9, rx_lclk 39.9 and 41.5 ps | run 06, own clock check |
-| Insertion and skew, gbx_top | dev_clk 350 ps, 80 ps; frm_clk 714 ps, 100 ps across placements and to dev_clk | dev_clk 326 / 145 ps, frm_clk 562 ps, 257 and 293 ps (open, stock tree) | run 07, estimated |
-| Hold buffers | under 8% (rx_port), 10% (gbx_top) | 2.7%, 6.8% (after the tree) | runs 06 and 07 |
-| Idle power | under 15% of full-load standard-cell power | rx_port 5.8% | idle-power check on run 06, RTL activity, estimate |
-| SLVT | under 25% of cells | 0% at both levels | runs 06 and 07 |
-| Utilization, rx_port | 54% | 53.1% | run 06 |
+| Sign-off, rx_port | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | run 08 |
+| Sign-off, gbx_top | SIGNOFF PASS | SIGNOFF FAIL, every failure listed in `signoff/pending` | run 09 |
+| Throughput | 128 bits every dev_clk cycle | 128 | workload run, run 08 |
+| Setup at SS with OCV, rx_port | no negative slack, both modes | func +1.453 ns, shift +2.527 ns | run 08 |
+| Hold at SS, TT and FF, rx_port | no negative slack, both modes | func +0.042 / +0.024 / +0.011 ns; shift +0.049 / +0.022 / +0.008 ns | run 08 |
+| dev_clk at SS with OCV, gbx_top | 941 ps | routed: dev_clk -283.6 ps, frm_clk -422.5 ps (placed: +72.9 ps, run 07) | run 09 |
+| Hold, gbx_top | no negative slack at SS, TT and FF, both modes | func -0.012 / -0.029 / -0.051 ns, tx_data output hold -0.133 ns at SS, shift -0.424 ns | run 09 |
+| Flat timing | setup at SS, hold at SS, TT and FF, both modes | func setup -760.7 ps at SS; hold func -496 / -398 / -349 ps, shift -784 / -613 / -513 ps (the top's SDC lacks the partitions' own exceptions in the flat netlist) | run 09 |
+| Insertion, rx_lclk | 350 ps | 211 and 220 ps | run 08, own clock check |
+| Insertion, frm_clk in rx_port | 80 ps for the gate and tree (plan) | 55 to 98 ps (18 ps over) | run 08, own clock check |
+| Skew within rx_port | 80 ps per clock | frm_clk 43.3 ps, rx_lclk about 40 ps | run 08, own clock check |
+| Insertion and skew, gbx_top | dev_clk 350 ps and 80 ps; frm_clk 714 ps through both levels, 100 ps across placements and to dev_clk | dev_clk 686.5 ps and 245.1 ps; frm_clk 728.5 ps, 196.7 ps across placements, 154.3 ps to dev_clk | run 09 |
+| Hold buffers | under 8% (rx_port), 10% (gbx_top) | rx_port 4.4%, gbx_top 6.7% | run 08, run 09 |
+| Idle power | under 15% of full-load standard-cell power | rx_port 5.8% (estimate from RTL activity), gbx_top 0.65% (estimate) | idle-power check on run 06 |
+| SLVT | under 25% of cells | 0% at both levels | runs 07 and 08 |
+| Utilization, rx_port | 54% | 53.1% | run 08 |
 | Top channels | 12 um at most | 11.976 um | run 07 |
-| Static IR drop | 1.0% in rx_port, 2.0% in gbx_top | rx_port 0.84%, gbx_top not yet | run 06 |
-| Routing, DRC, LVS, rx_port | clean | 0 router violations, 0 DRC violations, LVS pass | run 06 |
-| Coverage | 90% of lines and branches | gbx_top 99.4% / 98.0%, rx_port 99.8% / 97.8% | commit b2ed1b3 |
+| Static IR drop | 1.0% in rx_port, 2.0% in gbx_top | rx_port 0.84%, gbx_top 2.49% on VDD and 2.56% on VSS (over) | run 08, run 09 |
+| Routing, DRC, LVS | clean at both levels | rx_port 0 router violations, DRC and LVS pass; gbx_top 0 router violations, DRC clean on the sampled windows, 1,056 n-wells without a tap | run 08, run 09 |
+| Coverage | 90% of lines and branches | gbx_top 99.4% / 98.0%, rx_port 99.8% / 97.8% | commit b2ed1b3, run 08 |
 | Mutants | 85% of 30, 70% of 20 in control | gbx_top 26/30, 19/20; rx_port 28/30, 15/20 | commit b2ed1b3 |
-| Scan shift, four-state start-up | every chain shifts, no control output unknown after reset | rx_port 3 chains, 0 wrong bits; four-state pass | own checks on run 06 and the RTL |
+| Scan shift | every chain shifts | rx_port 3 chains, 0 wrong bits; gbx_top 27 chains, 0 wrong bits | own check on run 08 |
+| Four-state start-up | no control output unknown after reset | pass | own check on the RTL at commit 978db7d |
+
+## Open work
+
+The next run of gbx_top builds the dev_clk trunk and the divider gate to the plan's clock budget and removes the delay buffers that the stock tree put on its three trees, repairs hold at the fast corner with tx_data included, places the tx_frm_clk register beside its pin, keeps the remap's stage-1 selects near their loads, and closes what is left by an ECO round on the routed database (run 09 gives the groups of failing paths and what each fix should recover). The bank field needs a denser grid for its 2.0% share of IR drop, the fill must reach every row, the top's SDC needs the partitions' own crossing exceptions for flat timing, and the comparison of the top's netlist with its RTL has to be explained.
 
 ## Documents
 
