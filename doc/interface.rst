@@ -1,7 +1,7 @@
 Quandong-GBX interface
 ======================
 
-This document gives everything that is seen at the pins of gbx_top and of the partition rx_port: ports, clocking of each port, the register map and the outcome wherever two requests can meet. The behaviour behind the ports is described in the plan (``doc/plan.rst``). Bit 0 of every bus is its least significant bit.
+This document gives everything that is seen at the pins of gbx_top and of the partition rx_port: ports, clocking of each port, the register map and the outcome wherever two requests can meet. The behaviour behind the ports is described in *Quandong-GBX specification*. Bit 0 of every bus is its least significant bit.
 
 Top-level ports (gbx_top)
 -------------------------

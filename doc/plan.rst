@@ -3,7 +3,7 @@ Quandong-GBX specification
 
 Quandong-GBX is the lane-rate gearbox of a converter-to-FPGA retimer. It receives 16 JESD204B lanes at 10.625 Gb/s from eight dual-lane ADCs and sends the same samples, reordered by a programmable table, on 8 JESD204C lanes at 17.53125 Gb/s. The latency from a sample at the RX pins to the same sample at the TX pins depends only on the two SYSREFs and the programmed offsets, so it is the same after every power cycle and link restart. The block is built in ASAP7 with dev_clk at 1.0625 GHz (941 ps).
 
-Ports, registers and the outcome of colliding requests are in ``doc/interface.rst``. This document gives the behaviour behind them, the clocking, the floorplan and the budgets that the implementation is held to.
+Ports, registers and the outcome of colliding requests are in *Quandong-GBX interface*. This document gives the behaviour behind them, the clocking, the floorplan and the budgets that the implementation is held to.
 
 Levels and units
 ----------------
@@ -474,4 +474,4 @@ Verification
 
 The reference model (``model/``) is written in Python from this specification. It takes lane streams and configuration and gives the expected TX blocks and status.
 
-The testbench gbx_top_tb is written from this specification alone and checks rx_port where it stands, in all eight copies. Its runs are listed in ``doc/design_review.rst`` against the findings they cover. The workload run streams all 16 lanes through CGS, ILAS and data, checks every TX block against the model, prints ``FIGURE throughput_bits_per_cycle`` and marks an idle window (links in reset, clocks running) and a full-load window with FIGURE lines for the power analysis.
+The testbench gbx_top_tb is written from this specification alone and checks rx_port where it stands, in all eight copies. Its runs are listed against the findings they cover in *Design review*. The workload run streams all 16 lanes through CGS, ILAS and data, checks every TX block against the model, prints ``FIGURE throughput_bits_per_cycle`` and marks an idle window (links in reset, clocks running) and a full-load window with FIGURE lines for the power analysis.

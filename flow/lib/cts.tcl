@@ -1,4 +1,4 @@
-# Clock tree helpers
+# Clock tree procedures
 
 source $::env(FLOW_DIR)/lib/netlist.tcl
 

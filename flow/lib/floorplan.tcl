@@ -1,4 +1,4 @@
-# Floorplan helpers
+# Floorplan procedures
 
 # Return the block's ports that match a glob, bus bits in index order
 proc ports_matching { pattern } {
