@@ -111,12 +111,6 @@ from = ["rx_rst_n_*"]
 to = ["u_port_*"]
 reason = "lane resets run straight into the partitions, which release them through their own reset_sync on rx_lclk and frm_clk"
 
-[[crossing]]
-scheme = "other"
-from = ["u_port_*"]
-to = ["scan_out*"]
-reason = "the partitions' chain outputs carry no clock arc in their timing views, and rx_port's own shift mode times those chains"
-
 # Resets
 [[crossing]]
 scheme = "reset"
