@@ -100,3 +100,5 @@ Sign-off. The whole ``signoff run signoff/gbx_top.toml`` on this database gave S
 Other figures of the run: 23,971 synthesized cells, 4,361 um2 of cell area, 69,541 um2 of die, 185.9 mW at the workload, each partition counted with the 5.72 mW of its own run.
 
 The project's own checks on the same database: hold buffers 6.68% of cell area, SLVT 0%, channels 11.976 um, all passing. The clock check fails: dev_clk insertion 686.5 ps (350 ps) and skew 245.1 ps (80 ps), frm_clk insertion 728.5 ps through both levels (714 ps) and skew 64.5 ps at the top's own sinks (80 ps, passing), 196.7 ps across the nine placements (100 ps) and 154.3 ps to dev_clk at the gearbox registers (100 ps). Flat timing in sta with both final netlists and their SPEF fails: func setup -760.7 ps at SS, func hold -496.1 / -397.5 / -349.0 ps and shift hold -784.3 / -612.8 / -513.0 ps at SS / TT / FF, shift setup +933.3 ps. The worst flat setup paths are the lanes' configuration copies, which the top's SDC times from cfg_clk as synchronous because it does not yet carry the partitions' own crossing exceptions. All 27 scan chains of the top shift with no wrong bit (1,789, 1,320 and 630 flip-flops in the top's own chains). The idle-power check reads 0.65% for the top and 5.77% for each partition, 1.33% in all, from RTL activity on 3,027 of 108,159 pins, so these are estimates.
+
+A second whole run on the same database, after the crossing entry that matched nothing was dropped and the byte address bits were listed under [[allow]], gave ``SIGNOFF FAIL gbx_top (not signed off): 23 passed; failed: record; open: rtl, ir, lvs, slack, clocks, electrical``. Structure (7 of 7) and crossings (9 of 9) passed, and record failed only because its pending row no longer covered a failure once ``--record`` had written the top's row to runs/signoff.csv. With that row removed, every failure of the top stands in signoff/pending.

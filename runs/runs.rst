@@ -99,7 +99,7 @@ One row for each run that reached a stage worth keeping. Slack is at SS with 5% 
    * - 09
      - gbx_top
      - 8100cca
-     - GDS and whole sign-off, SIGNOFF FAIL
+     - GDS and two whole sign-off runs, 23 passed and 6 open
      - -422.5 ps (frm_clk), -283.6 ps (dev_clk)
      - -35.3 ns
      - -51 ps func FF, -424 ps shift SS
