@@ -4,7 +4,7 @@ Quandong-GBX is the lane-rate gearbox of a converter-to-FPGA retimer, hardened i
 
 ![gbx_top routed, with the eight partitions along the south edge and the sixteen banks in the band (run 09)](doc/images/gbx_top.png)
 
-The design is **not signed off**. rx_port is routed and streamed and gives SIGNOFF PASS. gbx_top is routed and streamed with no router violations, but its first whole sign-off run fails, mainly on timing: the stock clock tree misses the plan's clock budget by several hundred picoseconds. The other open items are slew on the remap's select nets, static IR drop in the bank field, wells without a tap and the comparison of the netlist with the RTL (run 09). Every other check of the top passes, DRC and gate-level simulation included. The table gives every target against the figure measured so far, with the run in `runs/` that gave it. Open items stand in `signoff/pending`. The RTL is frozen as of commit 978db7d (see `runs/runs.rst`).
+The design is **not signed off**. rx_port is routed and streamed and gives SIGNOFF PASS. gbx_top is routed and streamed with no router violations, but its whole sign-off runs fail, mainly on timing: the stock clock tree misses the plan's clock budget by several hundred picoseconds. The other open items are slew on the remap's select nets, static IR drop in the bank field, wells without a tap and the comparison of the netlist with the RTL (run 09). Every other check of the top passes, DRC and gate-level simulation included. The table gives every target against the figure measured so far, with the run in `runs/` that gave it. Open items stand in `signoff/pending`. The RTL is frozen as of commit 978db7d (see `runs/runs.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -21,7 +21,7 @@ The design is **not signed off**. rx_port is routed and streamed and gives SIGNO
 | Skew within rx_port | 80 ps per clock | frm_clk 43.3 ps, rx_lclk about 40 ps | run 08, own clock check |
 | Insertion and skew, gbx_top | dev_clk 350 ps and 80 ps; frm_clk 714 ps through both levels, 100 ps across placements and to dev_clk | dev_clk 686.5 ps and 245.1 ps; frm_clk 728.5 ps, 196.7 ps across placements, 154.3 ps to dev_clk | run 09 |
 | Hold buffers | under 8% (rx_port), 10% (gbx_top) | rx_port 4.4%, gbx_top 6.7% | run 08, run 09 |
-| Idle power | under 15% of full-load standard-cell power | rx_port 5.8% (estimate from RTL activity), gbx_top 0.65% (estimate) | idle-power check on run 06 |
+| Idle power | under 15% of full-load standard-cell power | rx_port 5.8%, gbx_top 0.65%, 1.3% in all (estimates from RTL activity) | idle-power check on runs 08 and 09 |
 | SLVT | under 25% of cells | 0% at both levels | runs 07 and 08 |
 | Utilization, rx_port | 54% | 53.1% | run 08 |
 | Top channels | 12 um at most | 11.976 um | run 07 |
@@ -29,7 +29,7 @@ The design is **not signed off**. rx_port is routed and streamed and gives SIGNO
 | Routing, DRC, LVS | clean at both levels | rx_port 0 router violations, DRC and LVS pass; gbx_top 0 router violations, DRC clean on the sampled windows, 1,056 n-wells without a tap | run 08, run 09 |
 | Coverage | 90% of lines and branches | gbx_top 99.4% / 98.0%, rx_port 99.8% / 97.8% | commit b2ed1b3, run 08 |
 | Mutants | 85% of 30, 70% of 20 in control | gbx_top 26/30, 19/20; rx_port 28/30, 15/20 | commit b2ed1b3 |
-| Scan shift | every chain shifts | rx_port 3 chains, 0 wrong bits; gbx_top 27 chains, 0 wrong bits | own check on run 08 |
+| Scan shift | every chain shifts | rx_port 3 chains, 0 wrong bits; gbx_top 27 chains, 0 wrong bits | own check on runs 08 and 09 |
 | Four-state start-up | no control output unknown after reset | pass | own check on the RTL at commit 978db7d |
 
 ## Open work
