@@ -343,6 +343,8 @@ The pipeline is fixed:
    * - 4
      - gearbox_out beat register
 
+At edge 1 the crossbar select is also decoded into a one-hot stage-1 select, held in four copies, one for each group of four banks. A select bit then drives only the 16 AND gates of its group, rather than 64 across the bank field, and can be placed beside them. The copies carry a keep attribute, because synthesis would otherwise merge them.
+
 Delay window. A frame may only be read once its last octet is written, and must be read before its entry is written again 512 positions later. A bank is also never read in a cycle in which either half of the same entry is written. With the pipeline above this gives
 
    4 x release_offset + 24 <= remap_delay <= 4 x release_offset + 504.

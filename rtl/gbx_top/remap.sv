@@ -35,7 +35,8 @@ module remap #(
     logic [1:0]  select_sample_q [8];
 
     logic [63:0] bank_rdata [16];
-    logic [15:0] stage1_select_q [8];
+    // The group copies of the select stay in one flat vector. As an unpacked array they would become a memory in synthesis and lose the keep attribute, and Icarus cannot index a packed array of arrays with a variable.
+    logic [511:0] stage1_select_q;
     logic [1:0]  stage1_group_q [8];
     logic [15:0] candidate [4][16];
     logic [15:0] stage1_next [8][4];
@@ -120,10 +121,20 @@ module remap #(
         );
     end
 
-    // Decode the select during the bank read, so that the bank outputs meet only an AND-OR before stage 1
+    // Decode the select during the bank read, so that the bank outputs meet only an AND-OR before stage 1.
+    // Each group of four banks gets a copy that drives only that group's AND gates and can be placed beside them.
+    // The keep attribute stops synthesis from merging the copies into one.
+    (* keep *) always_ff @(posedge dev_clk) begin
+        for (int j = 0; j < 8; j++) begin
+            for (int g = 0; g < 4; g++) begin
+                stage1_select_q[64*j + 16*g +: 16] <= 16'b1 << {select_lane_q[j][1:0], select_sample_q[j]};
+            end
+        end
+    end
+
+    // Carry each output's group to stage 2
     always_ff @(posedge dev_clk) begin
         for (int j = 0; j < 8; j++) begin
-            stage1_select_q[j] <= 16'b1 << {select_lane_q[j][1:0], select_sample_q[j]};
             stage1_group_q[j] <= select_lane_q[j][3:2];
         end
     end
@@ -145,7 +156,7 @@ module remap #(
             for (int g = 0; g < 4; g++) begin
                 stage1_next[j][g] = '0;
                 for (int k = 0; k < 16; k++) begin
-                    stage1_next[j][g] = stage1_next[j][g] | (candidate[g][k] & {16{stage1_select_q[j][k]}});
+                    stage1_next[j][g] = stage1_next[j][g] | (candidate[g][k] & {16{stage1_select_q[64*j + 16*g + k]}});
                 end
             end
         end
