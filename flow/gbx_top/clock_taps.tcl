@@ -65,7 +65,7 @@ proc tap_pin_name { iterm } {
 # register arrival. One timing update serves every pin, so this stays fast on
 # a tree with hundreds of nets. A second round moves the pins that still miss
 # by more than 15 ps.
-proc attach_clock_taps { lead tap_delay wire_ps tap_master_name } {
+proc attach_clock_taps { lead tap_delay wire_ps tap_master_name { reach 1e9 } } {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set tap_master [[ord::get_db] findMaster $tap_master_name]
@@ -142,14 +142,26 @@ proc attach_clock_taps { lead tap_delay wire_ps tap_master_name } {
       lassign [[$tap findITerm A] getAvgXY] found tap_x tap_y
       set best ""
       set best_miss 0.0
+      set nearest ""
+      set nearest_distance 0.0
       foreach candidate $candidates {
         lassign $candidate net arrival x y
         set distance [expr { (abs($x - $tap_x) + abs($y - $tap_y)) / double($dbu) }]
+        if { $nearest eq "" || $distance < $nearest_distance } {
+          set nearest $net
+          set nearest_distance $distance
+        }
+        if { $distance > $reach } {
+          continue
+        }
         set miss [expr { abs($arrival + $tap_delay + $wire_ps * $distance - $target) }]
         if { $best eq "" || $miss < $best_miss } {
           set best $net
           set best_miss $miss
         }
+      }
+      if { $best eq "" } {
+        set best $nearest
       }
       set input [$tap findITerm A]
       if { [$input getNet] ne $best } {
@@ -236,4 +248,53 @@ proc bypass_delay_buffers { gate_name } {
   }
   utl::info FLW 790 "Removed $removed delay buffers in front of $gate_name."
   return $removed
+}
+
+# Mean late arrival at a list of pins, in ps
+proc mean_arrival { pins } {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr { $total + [get_property [get_pins $pin] arrival_max_rise] }]
+  }
+  return [expr { $total / [llength $pins] }]
+}
+
+# Hold back a branch whose registers arrive early: put buffers one at a time in
+# front of the branch's first pins, which share one net, at their centre, until
+# the mean arrival at the measured pins reaches the target. Returns the number of buffers.
+proc balance_branch { name inputs measured target master_name } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set first [lindex $inputs 0]
+  set added 0
+  estimate_parasitics -placement
+  set arrival [mean_arrival $measured]
+  while { $arrival < $target - 12.0 && $added < 8 } {
+    set source [$first getNet]
+    set buffer [odb::dbInst_create $block $master ${name}_$added]
+    set output [odb::dbNet_create $block ${name}_net_$added]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer getFirstOutput] connect $output
+    foreach iterm $inputs {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $inputs {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr { $sum_x / [llength $inputs] }]
+    set y [expr { $sum_y / [llength $inputs] }]
+    $buffer setLocation [expr { $x - [$master getWidth] - 200 }] [expr { $y - [$master getHeight] / 2 }]
+    $buffer setPlacementStatus PLACED
+    incr added
+    estimate_parasitics -placement
+    set arrival [mean_arrival $measured]
+  }
+  utl::info FLW 953 [format "%s: %d buffers, mean arrival %.1f ps against %.1f ps." $name $added $arrival $target]
+  return $added
 }

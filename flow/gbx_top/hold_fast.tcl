@@ -17,9 +17,6 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 
-# Keep tx_data to the forwarded clock, which is balanced by placement and not by buffers
-set_false_path -hold -to [get_ports tx_data_*]
-
 # Repair hold and legalize
 estimate_parasitics -placement
 report_worst_slack -min

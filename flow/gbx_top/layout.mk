@@ -4,7 +4,7 @@
 # LVT buffers, clock wires estimated on M5 and stronger root gates, as in the partitions.
 # The banks' clock pins are detached in PRE_CTS_TCL and hung on early taps in POST_CTS_TCL.
 export CTS_BUF_LIST      = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
-export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_L
+export CLOCK_GATE_MASTER = ICGx8DC_ASAP7_75t_L
 export PRE_CTS_TCL    = $(BLOCK_DIR)/pre_cts.tcl
 export POST_CTS_TCL   = $(BLOCK_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -22,3 +22,16 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # Check that no net runs through a partition
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/post_global_route.tcl
+
+# Clock trunk from the scan mux to the hub, the ungated and frm_clk branches
+# back to the west fences, and the tree to the partitions' frm_clk pins
+export CLOCK_TRUNK_MASTER   = BUFx16f_ASAP7_75t_L
+export CLOCK_TRUNK_SPACING  = 90
+export CLOCK_BRANCH_SPACING = 33
+export CLOCK_PORT_SPACING   = 100
+export CLOCK_LEAF_MASTER    = BUFx12f_ASAP7_75t_L
+# Mean frm_clk latency from rx_port's pin to its registers (gate and tree, 91 ps at SS)
+export CLOCK_PORT_INSIDE    = 90
+
+# ECO
+export ECO_HOLD_MARGIN = 15
