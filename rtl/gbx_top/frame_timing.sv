@@ -94,7 +94,7 @@ module frame_timing (
     logic       tx_off_frm_q;
     logic       armed_q;
     logic       multiframe_next;
-    logic [1:0] quiet_count_q [8];
+    logic [7:0][1:0] quiet_count_q;
     logic [7:0] sync_n_q;
 
     // Bring the controls into dev_clk

@@ -14,7 +14,7 @@ module gearbox_out (
 );
 
     logic [127:0] beat_q;
-    logic [127:0] hold_q [3];
+    logic [2:0][127:0] hold_q;
     logic [511:0] block_next;
 
     // Register the beat (edge 4)
@@ -32,15 +32,14 @@ module gearbox_out (
     end
 
     // Interleave the beats into each TX lane's block, first octet on top
-    always_comb begin
-        for (int j = 0; j < 8; j++) begin
-            for (int b = 0; b < 3; b++) begin
-                block_next[64*j + 16*b +: 8] = hold_q[b][16*j + 8 +: 8];
-                block_next[64*j + 16*b + 8 +: 8] = hold_q[b][16*j +: 8];
-            end
-            block_next[64*j + 48 +: 8] = beat_q[16*j + 8 +: 8];
-            block_next[64*j + 56 +: 8] = beat_q[16*j +: 8];
+    // The loops run over genvars, because Icarus selects within an element of a packed array only at a constant index.
+    for (genvar j = 0; j < 8; j++) begin : g_lane
+        for (genvar b = 0; b < 3; b++) begin : g_beat
+            assign block_next[64*j + 16*b +: 8] = hold_q[b][16*j + 8 +: 8];
+            assign block_next[64*j + 16*b + 8 +: 8] = hold_q[b][16*j +: 8];
         end
+        assign block_next[64*j + 48 +: 8] = beat_q[16*j + 8 +: 8];
+        assign block_next[64*j + 56 +: 8] = beat_q[16*j +: 8];
     end
 
     // Take all four beats at the edge that ends beat 3

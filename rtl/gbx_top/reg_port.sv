@@ -92,7 +92,7 @@ module reg_port #(
     logic [3:0]  bid_q;
     logic [7:0]  m_minus_1_q;
     logic [4:0]  s_minus_1_q;
-    logic [5:0]  slot_q [REMAP_SLOTS];
+    logic [REMAP_SLOTS-1:0][5:0] slot_q;
 
     logic [STATUS_BITS-1:0] status_sync;
     logic        aligned_rx_sync;

@@ -20,7 +20,7 @@ module remap #(
     localparam int CYCLES = REMAP_SLOTS / 8;
     localparam logic [2:0] CYCLE_LIMIT = 3'(CYCLES - 1);
 
-    logic [5:0]  slot_q [REMAP_SLOTS];
+    logic [REMAP_SLOTS-1:0][5:0] slot_q;
     logic [2:0]  frame_mask;
     logic [1:0]  sample_mask;
     logic [8:0]  read_position;
@@ -30,19 +30,19 @@ module remap #(
     logic [1:0]  select_sample_next [8];
 
     logic        read_enable_q;
-    logic [5:0]  read_address_q [16];
-    logic [3:0]  select_lane_q [8];
-    logic [1:0]  select_sample_q [8];
+    logic [15:0][5:0] read_address_q;
+    logic [7:0][3:0]  select_lane_q;
+    logic [7:0][1:0]  select_sample_q;
 
     logic [63:0] bank_rdata [16];
     // The group copies of the select stay in one flat vector. As an unpacked array they would become a memory in synthesis and lose the keep attribute, and Icarus cannot index a packed array of arrays with a variable.
     logic [511:0] stage1_select_q;
-    logic [1:0]  stage1_group_q [8];
+    logic [7:0][1:0] stage1_group_q;
     logic [15:0] candidate [4][16];
     logic [15:0] stage1_next [8][4];
 
-    logic [15:0] stage1_q [8][4];
-    logic [3:0]  stage2_select_q [8];
+    logic [7:0][3:0][15:0] stage1_q;
+    logic [7:0][3:0] stage2_select_q;
     logic [15:0] stage2_next [8];
 
     // Copy the slot table while both links are stopped
@@ -124,8 +124,9 @@ module remap #(
     // Decode the select during the bank read, so that the bank outputs meet only an AND-OR before stage 1.
     // Each group of four banks gets a copy that drives only that group's AND gates and can be placed beside them.
     // The keep attribute stops synthesis from merging the copies into one.
-    (* keep *) always_ff @(posedge dev_clk) begin
-        for (int j = 0; j < 8; j++) begin
+    // Loops that select within an element of a packed register run over genvars, because Icarus selects there only at a constant index.
+    for (genvar j = 0; j < 8; j++) begin : g_select
+        (* keep *) always_ff @(posedge dev_clk) begin
             for (int g = 0; g < 4; g++) begin
                 stage1_select_q[64*j + 16*g +: 16] <= 16'b1 << {select_lane_q[j][1:0], select_sample_q[j]};
             end
@@ -133,8 +134,8 @@ module remap #(
     end
 
     // Carry each output's group to stage 2
-    always_ff @(posedge dev_clk) begin
-        for (int j = 0; j < 8; j++) begin
+    for (genvar j = 0; j < 8; j++) begin : g_group
+        always_ff @(posedge dev_clk) begin
             stage1_group_q[j] <= select_lane_q[j][3:2];
         end
     end
@@ -162,8 +163,8 @@ module remap #(
         end
     end
 
-    always_ff @(posedge dev_clk) begin
-        for (int j = 0; j < 8; j++) begin
+    for (genvar j = 0; j < 8; j++) begin : g_stage1
+        always_ff @(posedge dev_clk) begin
             for (int g = 0; g < 4; g++) begin
                 stage1_q[j][g] <= stage1_next[j][g];
             end
@@ -172,8 +173,8 @@ module remap #(
     end
 
     // Pick the group for every output (edge 3)
-    always_comb begin
-        for (int j = 0; j < 8; j++) begin
+    for (genvar j = 0; j < 8; j++) begin : g_stage2
+        always_comb begin
             stage2_next[j] = '0;
             for (int g = 0; g < 4; g++) begin
                 stage2_next[j] = stage2_next[j] | (stage1_q[j][g] & {16{stage2_select_q[j][g]}});
