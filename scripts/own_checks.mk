@@ -21,7 +21,7 @@ PORT_LATENCY := $(CHECKS)/rx_port/frm_clk_latency.tcl
 # Every check is a target of its own, so that make -k runs them all.
 RX_PORT_CHECKS := rx_port-hold rx_port-cells rx_port-clock
 GBX_TOP_CHECKS := gbx_top-hold gbx_top-cells gbx_top-channels gbx_top-clock
-.PHONY: own-checks own-checks-rx_port own-checks-gbx_top own-checks-flat
+.PHONY: own-checks own-checks-rx_port own-checks-gbx_top own-checks-flat check-flat-constraints
 .PHONY: $(addprefix check-,$(RX_PORT_CHECKS) $(GBX_TOP_CHECKS) rx_port-database gbx_top-database)
 own-checks: own-checks-rx_port own-checks-gbx_top own-checks-flat
 own-checks-rx_port: $(addprefix check-,$(RX_PORT_CHECKS))
@@ -68,20 +68,38 @@ check-gbx_top-clock: check-gbx_top-database
 	  $(OPENROAD) scripts/clock_tree.tcl
 
 # Flat timing views
-# The flow's final netlist and SPEF are used once both exist. Until then the latest database is written out
-# with parasitics estimated from placement.
+# Best first: the sign-off command's extraction of each corner, when it is newer than the level's final database,
+# then the flow's final netlist and SPEF, then the latest database written out with parasitics estimated from
+# placement. The flow extracts one SPEF only, so that one serves every corner. A SPEF name may hold CORNER.
 FLAT := $(CHECKS)/flat
+SIGNOFF_OUT := $(BUILD)/signoff
 RX_PORT_FINAL := $(BUILD)/rx_port/results/asap7/rx_port/base/6_final
 GBX_TOP_FINAL := $(BUILD)/gbx_top/results/asap7/gbx_top/base/6_final
-FINAL_VIEWS := $(wildcard $(RX_PORT_FINAL).v $(RX_PORT_FINAL).spef $(GBX_TOP_FINAL).v $(GBX_TOP_FINAL).spef)
-ifeq ($(words $(FINAL_VIEWS)),4)
-PORT_VIEWS  := $(RX_PORT_FINAL)
-TOP_VIEWS   := $(GBX_TOP_FINAL)
-FLAT_SOURCE := final netlists, extracted parasitics
+CORNERS := slow typical fast
+
+# Extraction of a level by the sign-off command, if newer than its final database
+# $(1) level name, $(2) the level's final database prefix
+signoff_views = $(and $(filter 3,$(words $(wildcard $(foreach corner,$(CORNERS),$(SIGNOFF_OUT)/$(1)/parasitics/$(corner).spef)))), \
+  $(shell test -f $(2).odb && find $(SIGNOFF_OUT)/$(1)/layout/final.v -newer $(2).odb 2>/dev/null),yes)
+
+ifeq ($(call signoff_views,rx_port,$(RX_PORT_FINAL))$(call signoff_views,gbx_top,$(GBX_TOP_FINAL)),yesyes)
+PORT_NETLIST ?= $(SIGNOFF_OUT)/rx_port/layout/final.v
+PORT_SPEF    ?= $(SIGNOFF_OUT)/rx_port/parasitics/CORNER.spef
+TOP_NETLIST  ?= $(SIGNOFF_OUT)/gbx_top/layout/final.v
+TOP_SPEF     ?= $(SIGNOFF_OUT)/gbx_top/parasitics/CORNER.spef
+FLAT_SOURCE  ?= final netlists, sign-off extraction of each corner
+else ifeq ($(words $(wildcard $(RX_PORT_FINAL).v $(RX_PORT_FINAL).spef $(GBX_TOP_FINAL).v $(GBX_TOP_FINAL).spef)),4)
+PORT_NETLIST ?= $(RX_PORT_FINAL).v
+PORT_SPEF    ?= $(RX_PORT_FINAL).spef
+TOP_NETLIST  ?= $(GBX_TOP_FINAL).v
+TOP_SPEF     ?= $(GBX_TOP_FINAL).spef
+FLAT_SOURCE  ?= final netlists, the flow's one SPEF at every corner
 else
-PORT_VIEWS  := $(FLAT)/rx_port_estimated
-TOP_VIEWS   := $(FLAT)/gbx_top_estimated
-FLAT_SOURCE := $(notdir $(RX_PORT_ODB)) and $(notdir $(GBX_TOP_ODB)), parasitics estimated from placement
+PORT_NETLIST ?= $(FLAT)/rx_port_estimated.v
+PORT_SPEF    ?= $(FLAT)/rx_port_estimated.spef
+TOP_NETLIST  ?= $(FLAT)/gbx_top_estimated.v
+TOP_SPEF     ?= $(FLAT)/gbx_top_estimated.spef
+FLAT_SOURCE  ?= $(notdir $(RX_PORT_ODB)) and $(notdir $(GBX_TOP_ODB)), parasitics estimated from placement
 endif
 
 $(FLAT)/rx_port_estimated.v: $(RX_PORT_ODB)
@@ -94,20 +112,52 @@ $(FLAT)/gbx_top_estimated.v: $(GBX_TOP_ODB)
 	mkdir -p $(FLAT)
 	FLAT_ODB=$(GBX_TOP_ODB) FLAT_VIEWS=$(FLAT)/gbx_top_estimated FLAT_PORT_LIB=$(RX_PORT_LIB) $(OPENROAD) scripts/flat_timing.tcl
 
+# Partition exceptions for the flat netlist
+# The committed files must match what the generator gives from the current SDCs and RTL.
+FLAT_EXCEPTIONS := constraints/flat/rx_port
+
+check-flat-constraints:
+	@mkdir -p $(FLAT)/constraints
+	@python3 scripts/flat_constraints.py --out $(FLAT)/constraints > $(FLAT)/constraints.log 2>&1 || \
+	  { cat $(FLAT)/constraints.log; exit 1; }
+	@for mode in func shift; do \
+	  cmp -s $(FLAT)/constraints/rx_port.$$mode.sdc $(FLAT_EXCEPTIONS).$$mode.sdc || \
+	    { echo "FAIL flat_constraints: $(FLAT_EXCEPTIONS).$$mode.sdc is not what scripts/flat_constraints.py writes now"; exit 1; }; \
+	done
+	@echo "flat_constraints: $(FLAT_EXCEPTIONS).func.sdc and .shift.sdc are up to date"
+
 # Flat timing, one mode and corner a session
-# Every session runs, and the target fails afterwards if any of them failed.
-own-checks-flat: $(PORT_VIEWS).v $(TOP_VIEWS).v
-	mkdir -p $(FLAT)
-	status=0; \
+# Setup is timed at the slow corner and hold at every corner. Every session runs, and the target fails afterwards
+# if any of them failed, timed out or gave no result.
+FLAT_TIMEOUT ?= 3600
+
+own-checks-flat: check-flat-constraints $(PORT_NETLIST) $(TOP_NETLIST)
+	@echo "flat_timing: $(FLAT_SOURCE)"
+	@status=0; results=0; failed=0; \
 	for mode in func shift; do \
-	  for corner in slow typical fast; do \
-	    echo "flat_timing: $$mode $$corner, log in $(FLAT)/$${mode}_$${corner}.log"; \
+	  for corner in $(CORNERS); do \
+	    log=$(FLAT)/$${mode}_$${corner}.log; \
+	    echo "flat_timing: $$mode $$corner, log in $$log"; \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SOURCE="$(FLAT_SOURCE)" \
-	    FLAT_PORT_NETLIST=$(PORT_VIEWS).v FLAT_PORT_SPEF=$(PORT_VIEWS).spef \
-	    FLAT_TOP_NETLIST=$(TOP_VIEWS).v FLAT_TOP_SPEF=$(TOP_VIEWS).spef \
-	    FLAT_SDC=constraints/gbx_top.$$mode.sdc \
-	      $(STA) scripts/flat_timing.tcl > $(FLAT)/$${mode}_$${corner}.log 2>&1 || status=1; \
-	    grep -E '^(PASS|FAIL) ' $(FLAT)/$${mode}_$${corner}.log || { echo "FAIL flat_timing $$mode $$corner: no result, see the log"; status=1; }; \
+	    FLAT_PORT_NETLIST=$(PORT_NETLIST) FLAT_PORT_SPEF=$(subst CORNER,$$corner,$(PORT_SPEF)) \
+	    FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_TOP_SPEF=$(subst CORNER,$$corner,$(TOP_SPEF)) \
+	    FLAT_SDC=constraints/gbx_top.$$mode.sdc FLAT_EXCEPTIONS=$(FLAT_EXCEPTIONS).$$mode.sdc \
+	      timeout $(FLAT_TIMEOUT) $(STA) scripts/flat_timing.tcl > $$log 2>&1 || \
+	      { [ $$? = 124 ] && echo "FAIL flat_timing $$mode $$corner: timed out after $(FLAT_TIMEOUT) s"; status=1; }; \
+	    grep -E "^FAIL flat_timing " $$log; \
+	    checks=hold; \
+	    if [ $$corner = slow ]; then checks="setup hold"; fi; \
+	    for check in $$checks; do \
+	      results=$$((results + 1)); \
+	      grep -E "^(PASS|FAIL) flat_$$check $$mode $$corner " $$log || \
+	        { echo "FAIL flat_$$check $$mode $$corner: no result, see $$log"; status=1; }; \
+	      grep -qE "^PASS flat_$$check $$mode $$corner " $$log || failed=$$((failed + 1)); \
+	    done; \
 	  done; \
 	done; \
+	if [ $$status = 0 ] && [ $$failed = 0 ]; then \
+	  echo "PASS flat_timing: $$results of $$results results pass"; \
+	else \
+	  echo "FAIL flat_timing: $$failed of $$results results fail or are missing"; \
+	fi; \
 	exit $$status
