@@ -28,6 +28,20 @@ gbx_top_INPUTS := $(wildcard $(RX_PORT_VIEWS)/rx_port.lef $(RX_PORT_VIEWS)/rx_po
 gbx_top_AFTER_CTS = $(gbx_top_LAYOUT) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/gbx_top/hold_fast.tcl \
 	RUN_LOG_NAME_STEM=4_2_hold_fast
 
+# gbx_top closes the last violations on the routed database: setup at the slow
+# corner, then hold at the fast one in each mode, each round in a session of
+# its own on the changes of the rounds before, then one incremental route
+gbx_top_ECO_RUN = $(gbx_top_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/gbx_top/eco_$(1).tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)
+gbx_top_ECO_CHANGES = $(foreach step,$(1),$(gbx_top_RESULTS)/eco_$(step).tcl)
+gbx_top_ECO = cp $(gbx_top_RESULTS)/5_route.odb $(gbx_top_RESULTS)/5_route_pre_eco.odb && \
+	$(call gbx_top_ECO_RUN,repair,setup) CORNERS=slow ECO_STEP=setup ECO_SDC=$(CURDIR)/constraints/gbx_top.func.sdc \
+	  ECO_REPLAY= && \
+	$(call gbx_top_ECO_RUN,repair,hold) CORNERS=fast ECO_STEP=hold ECO_SDC=$(CURDIR)/constraints/gbx_top.func.sdc \
+	  ECO_REPLAY='$(call gbx_top_ECO_CHANGES,setup)' && \
+	$(call gbx_top_ECO_RUN,repair,shift_hold) CORNERS=fast ECO_STEP=shift_hold ECO_SDC=$(CURDIR)/constraints/gbx_top.shift.sdc \
+	  ECO_REPLAY='$(call gbx_top_ECO_CHANGES,setup hold)' && \
+	$(call gbx_top_ECO_RUN,route,route) ECO_REPLAY='$(call gbx_top_ECO_CHANGES,setup hold shift_hold)'
+
 # Content hash of a file list, names included, and of the settings made here
 SETTINGS_HASH := $(shell echo '$(DONT_USE)' | sha1sum | cut -c1-8)
 hash = $(shell sha1sum $(sort $(1)) | sha1sum | cut -c1-16)$(SETTINGS_HASH)
@@ -39,6 +53,7 @@ help:
 	@echo "  L-abstract                                routed LEF and Liberty per corner"
 	@echo "  L-clean                                   remove the level's build folder"
 	@echo "  rx_port-check                             floorplan and scan targets of the placed partition"
+	@echo "  signoff, handoff                          sign-off summary of both levels; views for integration in build/handoff"
 
 # Flow of one level
 # $(1) level name
@@ -51,6 +66,10 @@ $(1)_RESULTS  := $$($(1)_WORK)/results/asap7/$(1)/base
 $(1)_STAMPS   := $$($(1)_WORK)/stamps
 $(1)_RTL      := $$(shell python3 flow/scripts/rtl_files.py $(CURDIR) $(1))
 $(1)_SCRIPTS  := $$(wildcard flow/lib/*.tcl flow/scripts/* flow/$(1)/*)
+# Clock tree and ECO scripts start their own stages, so that editing them keeps the placement
+$(1)_CTS_SCRIPTS := $$(wildcard flow/$(1)/layout.mk flow/$(1)/*cts*.tcl flow/$(1)/clock_*.tcl flow/$(1)/*hold*.tcl flow/$(1)/changes.tcl)
+$(1)_ECO_SCRIPTS := $$(wildcard flow/$(1)/eco_*.tcl)
+$(1)_PLACE_SCRIPTS := $$(filter-out $$($(1)_CTS_SCRIPTS) $$($(1)_ECO_SCRIPTS),$$($(1)_SCRIPTS))
 
 $(1)_ORFS = $$(MAKE) --no-print-directory -C $$($(1)_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_WORK) NUM_CORES=$(NUM_CORES) \
@@ -59,10 +78,11 @@ $(1)_LAYOUT = $$(subst '$(DONT_USE)','$(LAYOUT_DONT_USE)',$$($(1)_ORFS))
 
 # Each stamp is named by the hash of its inputs and the stamp before it
 $(1)_SYNTH_HASH := $$(call hash,$$($(1)_RTL) $$($(1)_SDC) $$($(1)_CONFIG) flow/scripts/rtl_files.py)
-$(1)_PLACE_HASH := $$(call hash,$$($(1)_SCRIPTS) $$($(1)_SDC) $$($(1)_INPUTS))$$($(1)_SYNTH_HASH)
-$(1)_CTS_HASH   := $$($(1)_PLACE_HASH)$$(shell echo '$(LAYOUT_DONT_USE)' | sha1sum | cut -c1-8)
+$(1)_PLACE_HASH := $$(call hash,$$($(1)_PLACE_SCRIPTS) $$($(1)_SDC) $$($(1)_INPUTS))$$($(1)_SYNTH_HASH)
+$(1)_CTS_HASH   := $$(call hash,$$($(1)_CTS_SCRIPTS))$$(shell echo '$(LAYOUT_DONT_USE)' | sha1sum | cut -c1-8)$$($(1)_PLACE_HASH)
 $(1)_ROUTE_HASH := $$($(1)_CTS_HASH)
-$(1)_FINAL_HASH := $$($(1)_ROUTE_HASH)
+$(1)_ECO_HASH   := $$(if $$($(1)_ECO_SCRIPTS),$$(call hash,$$($(1)_ECO_SCRIPTS)))$$($(1)_ROUTE_HASH)
+$(1)_FINAL_HASH := $$($(1)_ECO_HASH)
 
 $$($(1)_STAMPS)/synth.$$($(1)_SYNTH_HASH):
 	@test -f $$($(1)_SDC) || { echo "$(1): constraints $$($(1)_SDC) not found"; exit 1; }
@@ -88,7 +108,15 @@ $$($(1)_STAMPS)/route.$$($(1)_ROUTE_HASH): $$($(1)_STAMPS)/cts.$$($(1)_CTS_HASH)
 	$$($(1)_LAYOUT) do-route
 	touch $$@
 
-$$($(1)_STAMPS)/final.$$($(1)_FINAL_HASH): $$($(1)_STAMPS)/route.$$($(1)_ROUTE_HASH)
+# A level with an ECO repairs the routed database in a stage of its own
+$$($(1)_STAMPS)/eco.$$($(1)_ECO_HASH): $$($(1)_STAMPS)/route.$$($(1)_ROUTE_HASH)
+	rm -f $$($(1)_STAMPS)/eco.* $$($(1)_STAMPS)/final.*
+	$$($(1)_ECO)
+	touch $$@
+
+$(1)_ROUTED = $$(if $$($(1)_ECO),$$($(1)_STAMPS)/eco.$$($(1)_ECO_HASH),$$($(1)_STAMPS)/route.$$($(1)_ROUTE_HASH))
+
+$$($(1)_STAMPS)/final.$$($(1)_FINAL_HASH): $$($(1)_ROUTED)
 	rm -f $$($(1)_STAMPS)/final.*
 	$$($(1)_LAYOUT) do-finish do-gds
 	touch $$@
@@ -125,6 +153,9 @@ include flow/gbx_top/Makefile.inc
 
 # Full rebuild and sign-off, outside CI
 include signoff.mk
+
+# Hand-off views of both levels
+include handoff.mk
 
 # Tests and checks that CI runs
 include ci.mk

@@ -1,9 +1,25 @@
 # Full rebuild and sign-off of both levels, outside CI
 
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES   ?= 8
+SIGNOFF_SUMMARY ?= $(BUILD)/signoff-summary
+SIGNOFF_LEVELS  := rx_port gbx_top
 
-.PHONY: signoff signoff-build signoff-rx_port signoff-gbx_top signoff-own
-signoff: signoff-build signoff-rx_port signoff-gbx_top signoff-own
+# Own checks, in the order they run
+OWN_TIMING_CHECKS := rx_port-hold rx_port-cells rx_port-clock gbx_top-hold gbx_top-cells gbx_top-channels gbx_top-clock
+OWN_CHECKS := $(OWN_TIMING_CHECKS) flat_timing scan_shift-rx_port scan_shift-gbx_top four_state idle_power
+
+.PHONY: signoff signoff-build signoff-own signoff-summary
+.PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix own-,$(OWN_CHECKS))
+
+# The partition is signed off first. Every step runs, even after a failure,
+# so that all figures are read, and only the summary gives the exit status.
+signoff:
+	$(MAKE) --no-print-directory signoff-build
+	rm -rf $(SIGNOFF_SUMMARY)
+	$(MAKE) --no-print-directory signoff-rx_port
+	$(MAKE) --no-print-directory signoff-gbx_top
+	$(MAKE) --no-print-directory signoff-own
+	$(MAKE) --no-print-directory signoff-summary
 
 # Build both levels to GDS, the partition's views before the top
 signoff-build:
@@ -11,18 +27,65 @@ signoff-build:
 	$(MAKE) --no-print-directory rx_port-abstract
 	$(MAKE) --no-print-directory gbx_top-final
 
-# Run the sign-off command at each level, every mode, the partition first
-# A failing level does not stop the next, so that every figure is read.
-signoff-rx_port:
-	-signoff run signoff/rx_port.toml -j $(SIGNOFF_CORES)
+# Run a step and keep its log, its exit status and its last line, without failing
+# $(1) step name, $(2) command
+define signoff_step
+	mkdir -p $(SIGNOFF_SUMMARY)
+	rm -f $(SIGNOFF_SUMMARY)/$(1).status $(SIGNOFF_SUMMARY)/$(1).verdict
+	status=0; { $(2); } 2>&1 | tee $(SIGNOFF_SUMMARY)/$(1).log || status=$$?; \
+	echo $$status > $(SIGNOFF_SUMMARY)/$(1).status; \
+	grep -v '^[[:space:]]*$$' $(SIGNOFF_SUMMARY)/$(1).log | tail -n 1 > $(SIGNOFF_SUMMARY)/$(1).verdict || true
+endef
 
-signoff-gbx_top:
-	-signoff run signoff/gbx_top.toml -j $(SIGNOFF_CORES)
+# Sign-off command at one level
+$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
+	$(call signoff_step,$*,signoff run signoff/$*.toml -j $(SIGNOFF_CORES))
 
-# Run the project's own checks on the final databases
+# Own checks on the final databases
+# They run one at a time, because the top's clock check reads the frm_clk
+# latency that the partition's clock check writes.
 signoff-own:
-	-$(MAKE) --no-print-directory -k -f scripts/own_checks.mk own-checks
-	-python3 scripts/scan_shift.py --level rx_port
-	-python3 scripts/scan_shift.py --level gbx_top
-	-python3 scripts/four_state.py
-	-python3 scripts/idle_power.py --levels rx_port gbx_top
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory own-$$check; \
+	done
+
+$(addprefix own-,$(OWN_TIMING_CHECKS)): own-%:
+	$(call signoff_step,$*,$(MAKE) --no-print-directory -f scripts/own_checks.mk check-$*)
+
+own-flat_timing:
+	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory -f scripts/own_checks.mk own-checks-flat)
+
+own-scan_shift-rx_port own-scan_shift-gbx_top: own-scan_shift-%:
+	$(call signoff_step,scan_shift-$*,python3 scripts/scan_shift.py --level $*)
+
+own-four_state:
+	$(call signoff_step,four_state,python3 scripts/four_state.py)
+
+own-idle_power:
+	$(call signoff_step,idle_power,python3 scripts/idle_power.py --levels rx_port gbx_top)
+
+# Print one line per level and per own check, and fail unless all passed
+# A level passes only on SIGNOFF PASS with exit 0. A missing or empty status counts as a failure.
+signoff-summary:
+	@status=0; \
+	echo "Sign-off summary from $(SIGNOFF_SUMMARY)"; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  code=$$(cat $(SIGNOFF_SUMMARY)/$$level.status 2>/dev/null || true); \
+	  verdict=$$(cat $(SIGNOFF_SUMMARY)/$$level.verdict 2>/dev/null || true); \
+	  case "$$code:$$verdict" in \
+	    "0:SIGNOFF PASS"|"0:SIGNOFF PASS "*) ;; \
+	    *) status=1 ;; \
+	  esac; \
+	  printf '  %-20s exit %-7s %s\n' "$$level" "$${code:-missing}" "$${verdict:-no verdict}"; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  code=$$(cat $(SIGNOFF_SUMMARY)/$$check.status 2>/dev/null || true); \
+	  if [ "$$code" = 0 ]; then result=PASS; else result=FAIL; status=1; fi; \
+	  printf '  %-20s exit %-7s %s\n' "$$check" "$${code:-missing}" "$$result"; \
+	done; \
+	if [ $$status = 0 ]; then \
+	  echo "Signed off: every level gave SIGNOFF PASS and every own check passed"; \
+	else \
+	  echo "Not signed off: see the lines above and the logs in $(SIGNOFF_SUMMARY)"; \
+	fi; \
+	exit $$status

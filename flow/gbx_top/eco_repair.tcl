@@ -1,0 +1,54 @@
+# gbx_top ECO repair at one corner
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/rx_port/changes.tcl
+source $::env(FLOW_DIR)/lib/netlist.tcl
+if { [llength $::env(CORNERS)] != 1 } {
+  utl::error FLW 960 "An ECO repair needs one corner loaded, not: $::env(CORNERS)"
+}
+
+# Read the routed layout with the mode's constraints
+# The placed constraints come first, since reading the project's over the routed
+# stage's written copy crashed OpenSTA (enqueueRefPinInputDelays).
+load_design 5_route_pre_eco.odb 3_place.sdc
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Extract the routed wires, then replay the earlier rounds
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/eco_$::env(ECO_STEP).spef
+write_spef $spef
+foreach changes $::env(ECO_REPLAY) {
+  source $changes
+}
+read_spef $spef
+
+# Free the scan enable in shift, and the gates' enables that scan_mode holds
+if { [string match *shift* $::env(ECO_SDC)] } {
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+  set enables {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [is_clock_gate [[$inst getMaster] getName]] } {
+      lappend enables "[$inst getName]/ENA"
+    }
+  }
+  set_logic_dc [get_pins $enables]
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair and hand the changes to the routing session
+set before [netlist_state]
+if { $::env(ECO_STEP) eq "setup" } {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 10 -repair_tns 100
+} else {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
+}
+report_worst_slack -max
+report_worst_slack -min
+write_changes $before $::env(RESULTS_DIR)/eco_$::env(ECO_STEP).tcl

@@ -1,0 +1,90 @@
+# Hand-off views of each level
+
+HANDOFF_DIR     ?= $(BUILD)/handoff
+HANDOFF_WORK    := $(HANDOFF_DIR)/work
+HANDOFF_CORNERS := slow typical fast
+
+# Partitions whose layout a level's GDS must contain
+rx_port_PARTITIONS :=
+gbx_top_PARTITIONS := rx_port
+
+# The top's flow settings have no typical corner, so give it the kit's
+# typical cells and the partition's typical model here.
+rx_port_HANDOFF_SETTINGS :=
+gbx_top_HANDOFF_SETTINGS := TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS) $$(RX_PORT_VIEWS)/rx_port_typical.lib'
+
+.PHONY: handoff
+handoff:
+	$(MAKE) --no-print-directory rx_port-handoff
+	$(MAKE) --no-print-directory gbx_top-handoff
+
+# Views of one level
+# $(1) level name
+define level_handoff
+
+$(1)_HANDOFF_SOURCE ?= $$($(1)_RESULTS)
+$(1)_HANDOFF        := $(HANDOFF_DIR)/$(1)
+$(1)_HANDOFF_INPUTS  = $$(addprefix $$($(1)_HANDOFF_SOURCE)/6_final.,odb gds spef sdc) \
+	$$(foreach partition,$$($(1)_PARTITIONS),$$($$(partition)_HANDOFF_SOURCE)/6_final.gds) \
+	constraints/$(1).func.sdc constraints/$(1).shift.sdc
+$(1)_HANDOFF_VIEWS  := $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
+	$(1).v $(1).pg.v $(1).spef $(1).func.sdc $(1).shift.sdc \
+	constraints/$(1).func.sdc constraints/$(1).shift.sdc
+
+# ORFS session on the level's final database, logs kept with the hand-off
+$(1)_HANDOFF_RUN = $$($(1)_LAYOUT) run RESULTS_DIR=$$($(1)_HANDOFF_SOURCE) LOG_DIR=$(HANDOFF_WORK)/$(1) \
+	HANDOFF_DIR=$$($(1)_HANDOFF) $$($(1)_HANDOFF_SETTINGS)
+
+.PHONY: $(1)-handoff $(1)-handoff-check
+$(1)-handoff: $(1)-final
+	@missing=0; \
+	for input in $$($(1)_HANDOFF_INPUTS); do \
+	  test -s $$$$input || { echo "$(1)-handoff: input $$$$input is missing or empty"; missing=1; }; \
+	done; \
+	test $$$$missing = 0
+	rm -rf $$($(1)_HANDOFF) $(HANDOFF_WORK)/$(1)
+	mkdir -p $$($(1)_HANDOFF)/constraints $(HANDOFF_WORK)/$(1)
+
+# Merge the partitions' layout into the level's GDS where it is missing
+	klayout -b -r scripts/handoff_gds.py -rd level_gds=$$($(1)_HANDOFF_SOURCE)/6_final.gds \
+	  -rd partitions="$$(foreach partition,$$($(1)_PARTITIONS),$$(partition)=$$($$(partition)_HANDOFF_SOURCE)/6_final.gds)" \
+	  -rd output=$$($(1)_HANDOFF)/$(1).gds
+
+# Write LEF and Liberty, one corner a session
+# The models are written from the functional SDC without its input drivers,
+# since write_timing_model would count the clock port's driver into every arc.
+	sed '/^[[:space:]]*set_driving_cell/d' constraints/$(1).func.sdc > $(HANDOFF_WORK)/$(1)/$(1).func.sdc
+	! grep -v '^[[:space:]]*#' $(HANDOFF_WORK)/$(1)/$(1).func.sdc | grep -n set_driving_cell
+	for corner in $(HANDOFF_CORNERS); do \
+	  $$($(1)_HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
+	    SDC_FILE=$(HANDOFF_WORK)/$(1)/$(1).func.sdc CORNERS=$$$$corner ABSTRACT_LEF_CORNER=slow \
+	    ABSTRACT_STAGE=6_final ABSTRACT_DIR=$$($(1)_HANDOFF); \
+	done
+
+# Write the netlists and the shift SDC at the slow corner
+	$$($(1)_HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=views CORNERS=slow \
+	  HANDOFF_SHIFT_SDC=$(CURDIR)/constraints/$(1).shift.sdc
+
+# Copy the parasitics and constraints
+# The kit's extraction rules hold one RC corner, so the flow's SPEF serves all three corners.
+	cp $$($(1)_HANDOFF_SOURCE)/6_final.spef $$($(1)_HANDOFF)/$(1).spef
+	cp $$($(1)_HANDOFF_SOURCE)/6_final.sdc $$($(1)_HANDOFF)/$(1).func.sdc
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $$($(1)_HANDOFF)/constraints/
+
+	$$(MAKE) --no-print-directory $(1)-handoff-check
+
+# Fail on any view that is missing or empty
+$(1)-handoff-check:
+	@missing=0; \
+	for view in $$($(1)_HANDOFF_VIEWS); do \
+	  if test -s $$($(1)_HANDOFF)/$$$$view; then \
+	    echo "$(1)-handoff: $$$$view"; \
+	  else \
+	    echo "$(1)-handoff: $$$$view is missing or empty"; missing=1; \
+	  fi; \
+	done; \
+	test $$$$missing = 0 && echo "$(1)-handoff: all views in $$($(1)_HANDOFF)"
+
+endef
+
+$(foreach level,rx_port gbx_top,$(eval $(call level_handoff,$(level))))
