@@ -28,9 +28,9 @@ gbx_top_INPUTS := $(wildcard $(RX_PORT_VIEWS)/rx_port.lef $(RX_PORT_VIEWS)/rx_po
 gbx_top_AFTER_CTS = $(gbx_top_LAYOUT) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/gbx_top/hold_fast.tcl \
 	RUN_LOG_NAME_STEM=4_2_hold_fast
 
-# gbx_top closes the last violations on the routed database: setup at the slow
-# corner, then hold at the fast one in each mode, each round in a session of
-# its own on the changes of the rounds before, then one incremental route
+# gbx_top closes the last violations on the routed database: setup and slew at
+# the slow corner, then func hold at the fast one, each round in a session of
+# its own on the changes of the round before, then one incremental route
 gbx_top_ECO_RUN = $(gbx_top_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/gbx_top/eco_$(1).tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)
 gbx_top_ECO_CHANGES = $(foreach step,$(1),$(gbx_top_RESULTS)/eco_$(step).tcl)
 gbx_top_ECO = cp $(gbx_top_RESULTS)/5_route.odb $(gbx_top_RESULTS)/5_route_pre_eco.odb && \
@@ -38,9 +38,7 @@ gbx_top_ECO = cp $(gbx_top_RESULTS)/5_route.odb $(gbx_top_RESULTS)/5_route_pre_e
 	  ECO_REPLAY= && \
 	$(call gbx_top_ECO_RUN,repair,hold) CORNERS=fast ECO_STEP=hold ECO_SDC=$(CURDIR)/constraints/gbx_top.func.sdc \
 	  ECO_REPLAY='$(call gbx_top_ECO_CHANGES,setup)' && \
-	$(call gbx_top_ECO_RUN,repair,shift_hold) CORNERS=fast ECO_STEP=shift_hold ECO_SDC=$(CURDIR)/constraints/gbx_top.shift.sdc \
-	  ECO_REPLAY='$(call gbx_top_ECO_CHANGES,setup hold)' && \
-	$(call gbx_top_ECO_RUN,route,route) ECO_REPLAY='$(call gbx_top_ECO_CHANGES,setup hold shift_hold)'
+	$(call gbx_top_ECO_RUN,route,route) ECO_REPLAY='$(call gbx_top_ECO_CHANGES,setup hold)'
 
 # Content hash of a file list, names included, and of the settings made here
 SETTINGS_HASH := $(shell echo '$(DONT_USE)' | sha1sum | cut -c1-8)

@@ -7,10 +7,9 @@ if { [llength $::env(CORNERS)] != 1 } {
   utl::error FLW 960 "An ECO repair needs one corner loaded, not: $::env(CORNERS)"
 }
 
-# Read the routed layout with the mode's constraints
-# The placed constraints come first, since reading the project's over the routed
-# stage's written copy crashed OpenSTA (enqueueRefPinInputDelays).
-load_design 5_route_pre_eco.odb 3_place.sdc
+# Read the routed layout with the project's constraints alone, not the flow's written copy
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route_pre_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -26,17 +25,6 @@ foreach changes $::env(ECO_REPLAY) {
 }
 read_spef $spef
 
-# Free the scan enable in shift, and the gates' enables that scan_mode holds
-if { [string match *shift* $::env(ECO_SDC)] } {
-  unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
-  set enables {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [is_clock_gate [[$inst getMaster] getName]] } {
-      lappend enables "[$inst getName]/ENA"
-    }
-  }
-  set_logic_dc [get_pins $enables]
-}
 report_worst_slack -max
 report_worst_slack -min
 report_tns

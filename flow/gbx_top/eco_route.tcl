@@ -66,8 +66,7 @@ foreach name [dict keys $touched] {
 }
 utl::info FLW 961 "ECO: [dict size $moving] new or resized cells, $rerouted nets rerouted."
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -verbose 1
 
 # Fill and connect the supplies again
 filler_placement $::env(FILL_CELLS)
