@@ -29,6 +29,7 @@ rx_port,excepted_endpoints,408
 rx_port,exceptions,22
 rx_port,hold_slack_ns,0.007542
 rx_port,max_delays_ns,4.5
+rx_port,outline_aspect,1.94286
 rx_port,period_ns,3.764
 rx_port,power_mw,5.72002
 rx_port,setup_slack_ns,1.45275
