@@ -106,8 +106,30 @@ One row for each run that reached a stage worth keeping. Slack is at SS with 5% 
      - 0
      - 0 router violations, DRC clean on the sampled windows
      - 4,361 um2 cells, 23,971 synthesized cells
+   * - 10
+     - gbx_top
+     - a9c3ed4
+     - clock tree, three structures
+     - +1.9 ps (placement parasitics)
+     - 0
+     - -67.3 ps FF before the hold session, +11.3 ps after
+     - 
+     - 
+     - 2,578 hold buffers
+   * - 11
+     - gbx_top
+     - 2cfcf3d
+     - route, ECO, GDS and whole sign-off
+     - -80.5 ps (dev_clk)
+     - -0.28 ns
+     - -18.7 ps func SS, -1.40 ns shift SS
+     - 0
+     - 0 router violations after the ECO route
+     - 4,663.1 um2 cells, 24,561 synthesized cells
 
 RTL freeze
 ----------
 
 The RTL is frozen as it stands at commit 978db7d, its last change. By then both levels placed within the period, and the testbench reached 99% of lines and 98% of branches at both levels with both mutant bars met. Any later RTL change needs a reason from a report, a review finding or a failing test, and its run record names it.
+
+Two changes were made after the freeze, each for a reason from a report. Commit 62f94b7 keeps one copy of the remap's stage-1 select per bank group, from run 09's slew and setup report on the select nets. Commit c62420d declares the top's register arrays packed, from the rtl check of run 11, which paired the wrong bits of the arrays that synthesis had widened. Both pass the bench, coverage and mutants as before.

@@ -32,6 +32,9 @@ report_tns
 # Repair and hand the changes to the routing session
 set before [netlist_state]
 if { $::env(ECO_STEP) eq "setup" } {
+  # Keep the hold buffer out of the wire and setup repairs. In run 11 repair_design
+  # chose HB1xp67 for long wires, which then took 120 to 175 ps each on setup paths.
+  set_dont_use [get_lib_cells */HB*]
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 10 -repair_tns 100
 } else {

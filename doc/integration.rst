@@ -1,0 +1,354 @@
+Integrating gbx_top
+===================
+
+gbx_top is one hard block of 406.242 x 171.18 um that holds the whole gearbox. Eight rx_port partitions stand in a row along its south edge, and the band above them holds the sixteen remap banks, both gearboxes, the framers along the north edge, and frame_timing, top_clocking and the register port at the west side. You connect it to the RX PHYs below, the TX PHYs above, the clock chip, the SYSREF sources and the register host on the west, and the tester on the east. Ports, registers and the behaviour behind them are given in *Quandong-GBX interface* and *Quandong-GBX specification*. The block is not signed off, and what is still open is listed at the end.
+
+.. figure:: images/gbx_top.png
+
+   gbx_top routed in run 11, with the partitions along the south edge and the banks in the band
+
+Outline and placement
+---------------------
+
+The die is 406.242 x 171.18 um (runs 07 and 09). The core lies 1.08 um inside it on every side, and that ring holds only the pins, since cells and supply metal stop at the core edge. The partitions are placed R0 at y = 6.48 um, which leaves a 5.4 um strip of rows under them for the RX input buffers. Partition p stands at x = 9.984 + 49.776 p um, so the channels between partitions are 11.976 um wide (run 07).
+
+Place the block with its south edge towards the RX PHYs and its north edge towards the TX PHYs. The RX pins are in PHY lane order and the TX pins in FPGA lane order, so no lane has to cross another.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Place
+   * - South
+     - rx_data_N, rx_lclk_N and rx_rst_n_N, N = 0 to 15
+     - M5
+     - Each pin right below the partition pin that it feeds, from x = 23.6 to 381.8 um
+   * - North
+     - tx_data_0 to tx_data_7 and tx_frm_clk
+     - M5
+     - Lane N centred over partition column N (x = 28.884 + 49.776 N um) at a 0.672 um pitch, bit 0 at the west end. tx_frm_clk at the middle of the edge (x = 203.1 um), between lanes 3 and 4
+   * - West, north to south
+     - sync_n, reg_ack, reg_rdata, sysref_tx, dev_clk, sysref_rx, dev_rst_n, cfg_clk, cfg_rst_n, reg_req, reg_write, reg_addr, reg_wdata, each bus with bit 0 first
+     - M4
+     - 0.768 um pitch from y = 160.33 down to 89.68 um, centred on the band. dev_clk is at y = 128.08 um
+   * - East, north to south
+     - scan_clk, scan_mode, scan_en, scan_in[0] to [26], scan_out[0] to [26]
+     - M4
+     - 0.768 um pitch from y = 146.51 down to 103.50 um
+
+Every pin is 0.024 x 0.192 um and touches the die edge. The block routes signals on M2 to M7 and uses M1 for its rails, so the chip must route over the block on M8 and M9 only. The block was checked on its own, so the halo that you leave around it must keep your cells and wires legal against its edge pins and its outermost M7 straps, which stand 3.5 um from the west edge and 2.6 um from the east edge.
+
+Supply pins and the grid above
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block pins of VDD and VSS are its M7 straps. They run north to south over the whole core height, from y = 1.07 to 170.11 um, and alternate every 5.4 um.
+
+.. list-table:: M7 supply straps
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Width
+     - Pitch
+     - First strap centre
+   * - VSS
+     - 38
+     - 0.544 um
+     - 10.8 um
+     - x = 3.78 um
+   * - VDD
+     - 37
+     - 0.544 um
+     - 10.8 um
+     - x = 9.18 um
+
+The grid script sets the first strap 2.7 um from the west core edge and leaves 4.856 um between a VDD and a VSS strap. Below M7 the block has M6 and M5 straps at a 5.4 um pitch and M1 and M2 rails, and the partitions' own M6 straps are joined to the top's M7 straps where they cross.
+
+The block has no metal on M8 or M9. Your grid must reach every M7 strap of both nets from M8, with M9 above it. The sign-off's IR-drop analysis fed each net as an ideal supply over all of its M7 straps at once, so the block's figures hold only when every strap is connected, and any drop in your own grid adds to them.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Relation
+     - Uncertainty, setup / hold
+   * - dev_clk
+     - West, input
+     - 941 ps
+     - Main clock, samples both SYSREFs
+     - 30 / 10 ps
+   * - tx_frm_clk
+     - North, output
+     - 3764 ps, 50% duty
+     - dev_clk divided by 4 inside the block, forwarded to the TX PHYs
+     - 100 / 10 ps
+   * - rx_lclk_0 to rx_lclk_15
+     - South, input
+     - 3763 ps
+     - One a lane, asynchronous to every other clock
+     - 100 / 10 ps
+   * - cfg_clk
+     - West, input
+     - 20 ns
+     - Asynchronous to every other clock
+     - 600 / 10 ps
+   * - scan_clk
+     - East, input
+     - 8 ns
+     - Scan shift only
+     - 240 / 10 ps
+
+You supply dev_clk from the board clock chip at its west pin. Inside the block it passes a scan mux and a trunk to the divider gate in the middle of the die, which makes frm_clk, the frame clock of the band and the partitions. frm_clk has no pin of its own. At the clock-tree stage of run 10 (SS, placement parasitics) dev_clk reached the registers about 510 ps after its pin, against the specification's 350 ps. The figure on a routed database is recorded with its run in runs/ (run 09, with the stock tree, gave 686.5 ps).
+
+tx_frm_clk is driven by a dev_clk register, which stands beside its pin from run 10 on. It is high in beats 0 and 1 of the divider count and low in beats 2 and 3, so its rising edge follows frm_clk's by that register's clock-to-output. tx_data is launched on frm_clk and timed at the pins against tx_frm_clk, with 1.7 ns of output delay for setup and 0 for hold. At the block's pins each tx_data bit therefore changes after a rising edge of tx_frm_clk and is stable at least 1.7 ns before the next one, so the TX PHYs capture on the rising edge. Route tx_frm_clk and the tx_data bits with matched delays, because the block's margins end at its pins. tx_frm_clk is held low during dev_rst_n and starts with the divider count after the release.
+
+Each rx_lclk_N comes from its lane's CDR at 265.625 MHz and 200 ppm, and is timed at 3763 ps. It enters at its south pin and stays in its lane's column of the partition. Its insertion there was 211 and 220 ps for the two lanes of a partition (run 08). cfg_clk comes from the SPI block, and scan_clk is used only in shift (see Scan).
+
+Port budgets
+~~~~~~~~~~~~
+
+Every budget except tx_data's is counted from the mean arrival of its clock at the block's registers, not from the clock pin. At the pins each window therefore lies later by the insertion delay of its clock, so take chip-level figures from the block's Liberty views, which ``make handoff`` writes for the slow, typical and fast corners. The block was timed with a BUFx4_ASAP7_75t_R driving every input and 5 fF on every output. The constraints of both modes are constraints/gbx_top.func.sdc and constraints/gbx_top.shift.sdc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Delay outside the block, max / min
+     - Counted from
+   * - sysref_rx, sysref_tx (in)
+     - dev_clk
+     - 470 / 0 ps
+     - Mean dev_clk arrival
+   * - sync_n[7:0] (out)
+     - frm_clk
+     - 2.0 / 0 ns
+     - Mean frm_clk arrival
+   * - rx_data_N (in)
+     - rx_lclk_N
+     - 1.5 / 0 ns
+     - Mean rx_lclk_N arrival
+   * - tx_data_N (out)
+     - tx_frm_clk
+     - 1.7 / 0 ns
+     - tx_frm_clk at its pin
+   * - reg_req, reg_write, reg_addr, reg_wdata (in)
+     - cfg_clk
+     - 10 / 0 ns
+     - Mean cfg_clk arrival
+   * - reg_ack, reg_rdata (out)
+     - cfg_clk
+     - 10 / 0 ns
+     - Mean cfg_clk arrival
+   * - scan_in, scan_out, in shift
+     - scan_clk
+     - 2.0 / 0 ns
+     - Mean scan_clk arrival
+
+dev_rst_n, cfg_rst_n and rx_rst_n_N are asynchronous and can change at any time, since each is released through a synchronizer in its own domain.
+
+SYSREF and resets
+-----------------
+
+Both SYSREFs are sampled by dev_clk in registers at the west edge beside their pins. A capture is a cycle in which the sampled value is 1 and was 0 in the cycle before, so a pulse must stay high for at least one dev_clk cycle. The SYSREF periods must follow these rules:
+
+- The sysref_rx period is a multiple of the LMFC period, which is F x K dev_clk cycles (32 to 128, always a multiple of 4).
+- The sysref_tx period is a multiple of 128 dev_clk cycles, one multiblock.
+
+Only the first capture after the block is armed is used. dev_rst_n, cfg_rst_n, a write to LINK and the arm command (CONTROL bit 8) each arm it. The next sysref_rx capture then aligns the divider, the LMFC and the position counter, and the next sysref_tx capture aligns the LEMC. Later captures are only compared, and one that misses its phase sets sysref_rx_moved or sysref_tx_moved in ALIGN without moving anything. A single pulse on each SYSREF after every arming therefore serves as well as a periodic one.
+
+While the divider realigns, its count holds for one to three dev_clk cycles, so one period of tx_frm_clk is stretched by that many cycles and neither of its phases is shortened. This happens only while the links are stopped, because LINK and arm are refused while a link is enabled.
+
+Start-up
+~~~~~~~~
+
+Every flip-flop outside the reset synchronizers has a synchronous reset, so keep dev_clk, cfg_clk and the lane clocks running while their resets are asserted. Bring the block up in this order:
+
+1. Assert dev_rst_n, cfg_rst_n and every rx_rst_n_N.
+2. Release cfg_rst_n and dev_rst_n. The register port serves a request from the first cycle after cfg_rst_n is released.
+3. Write LINK, RELEASE, REMAP_DELAY, ILAS and the slot table. LINK must come before the SYSREFs because a write to it clears the alignment.
+4. Release the lane resets, in any order.
+5. Send an edge on each SYSREF and read ALIGN until aligned_rx and aligned_tx are 1.
+6. Set rx_enable and tx_enable in CONTROL. An enable written before both counters are aligned is refused and sets enable_refused.
+
+sync_n then rises at an LMFC edge, the ADCs go through CGS and the ILAS, the lanes are released, and the framers start at the next multiblock.
+
+.. list-table:: Each reset alone
+   :header-rows: 1
+
+   * - Reset
+     - What it does
+     - Seen at the pins
+   * - dev_rst_n
+     - Resets every dev_clk and frm_clk register of both levels, clears aligned_rx and aligned_tx and sets armed. The register port keeps its values, so links that stay enabled restart by themselves once both SYSREFs have realigned the counters
+     - sync_n all low, tx_data zero and tx_frm_clk low. frm_clk runs at the dev_clk rate during the reset and for four frm_clk cycles after it
+   * - rx_rst_n_N
+     - Resets lane N's rx_lclk logic and write pointer and puts its read side into HOLD at once. The other lanes go on
+     - Lane N's data is zero and its buffer errors are masked. sync_n of its ADC goes low, so both lanes of that ADC restart from CGS after the release
+   * - cfg_rst_n
+     - Resets the register port and every register to its reset value. The enables fall, so every link stops, and the alignment is cleared
+     - reg_ack stays low during the reset and in the cycle of its release. The counters must be realigned before the next enable
+
+The block is idle, with its root clock gates closed, while dev_rst_n is released, every rx_rst_n_N is held low and both enables are off. Keep the clocks running in that state.
+
+Scan
+----
+
+The block has 27 scan chains, chain k on scan_in[k] and scan_out[k]. Every flip-flop is a scan flip-flop except the two in each reset synchronizer. Each chain stays in one clock domain, so no lockup latches are needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Owner
+     - Functional clock
+   * - 0
+     - gbx_top
+     - dev_clk
+   * - 1
+     - gbx_top
+     - frm_clk
+   * - 2
+     - gbx_top
+     - cfg_clk
+   * - 3 + 3p
+     - u_port_p, lane 0
+     - rx_lclk_(2p)
+   * - 4 + 3p
+     - u_port_p, lane 1
+     - rx_lclk_(2p + 1)
+   * - 5 + 3p
+     - u_port_p
+     - frm_clk
+
+In run 09 the top's own chains 0, 1 and 2 held 1,789, 1,320 and 630 flip-flops, and all 27 chains shifted with no wrong bit.
+
+Shift works as follows:
+
+1. Hold scan_mode high for the whole test. The scan muxes then pass scan_clk to the dev_clk, cfg_clk and rx_lclk roots and, through the open divider gate, to frm_clk. Every clock gate is open and the reset synchronizers are held released, so the other clock and reset pins do not matter (the shift simulation holds them low).
+2. Hold scan_en high while you shift.
+3. Clock scan_clk at 125 MHz on its east pin, with scan_in and scan_out inside their 2.0 ns budgets.
+
+The SDFH scan flip-flops of the kit have only a QN output, and the chains are stitched from QN to the next SI, so every flip-flop inverts the data. ``scripts/scan_shift.py`` traces each chain through the netlist, counts its inversions (flip-flops, inverters and the partitions' segments) and expects scan_out to be the complement of the bit shifted in when the count is odd. It prints the length and polarity of every chain, so take them from its run on the netlist that you receive.
+
+Only shift is timed. A capture cycle, with scan_mode high and scan_en low, is covered by neither mode's constraints. In functional operation hold scan_mode and scan_en low, as the functional constraints assume.
+
+Power and IR drop
+-----------------
+
+.. list-table:: Power at the workload
+   :header-rows: 1
+
+   * - Level
+     - Full-load power
+     - Idle ratio
+     - Run
+   * - rx_port, each of the eight
+     - 5.72 mW
+     - 7.70%
+     - 11
+   * - gbx_top, own cells
+     - 
+     - 12.96%
+     - 11, before the ECO
+   * - gbx_top with its partitions
+     - 186.5 mW
+     - 10.63%
+     - 11
+
+The full-load figure of gbx_top counts each partition with the 5.72 mW of its own run and adds the specification's 2.0 mW for each bank. The idle ratio is idle power over full-load standard-cell power, with a limit of 15%. It is measured by ``scripts/idle_power.py`` from gate-level activity of the final netlists in the bench's idle and load windows, with every pin annotated. Glitch power is left out, since the simulation has no delays.
+
+The specification allows 3% of static drop on each rail, shared as 1.0% inside rx_port and 2.0% in gbx_top, because the drops of the two levels add.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Drop
+     - Run
+   * - rx_port
+     - 1.0%
+     - 0.84% on the worse rail
+     - 08
+   * - gbx_top
+     - 2.0%
+     - 2.49% on VDD, 2.56% on VSS
+     - 11
+   * - Both levels
+     - 3.0%
+     - 3.33% on VDD, 3.40% on VSS
+     - 08 and 11
+
+The sums add rx_port's figure to each of the top's rails. Both are over the specification's 3%, because the top's grid is too sparse over the bank field (banks 10 and 11).
+
+Hold buffers
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - Share of standard-cell area
+     - Run
+   * - rx_port
+     - 8%
+     - 4.4% (858 cells, 50.0 um2)
+     - 08
+   * - gbx_top
+     - 10%
+     - 7.92%
+     - 11
+
+The figure of gbx_top is taken from its latest routed run.
+
+What the sign-off covers
+------------------------
+
+rx_port gave SIGNOFF PASS with 28 checks passed (run 08). gbx_top is not signed off. Its last whole run passed 23 checks and left 6 open: rtl, ir, lvs, slack, clocks and electrical (run 09). The checks and their settings are configured in signoff/. Note the following limits of what they show:
+
+- Setup is timed at SS with 5% OCV and hold at SS, TT and FF, in both modes, with parasitics extracted from the layout. The kit has one set of extraction rules, so one SPEF serves every corner.
+- The kit's two register files have only a typical Liberty view, which is derated by 10% at every corner. Every timing figure that involves a bank or an elastic buffer is therefore an estimate.
+- The register files have no layout in the kit. The GDS holds them as empty cells, and DRC and LVS see only their LEF pins.
+- At the top the partitions are timed through their abstract Liberty views, so the top's slack leaves out the paths inside them. Flat timing of both levels is the project's own check and still fails (see Open items). Whether the budgets of the two levels match is not judged.
+- The kit has no sign-off DRC deck. DRC runs the flow's KLayout deck, and markers in rule classes that stock blocks also break are counted but not judged. In run 09 the top was checked on 148 of its 738 windows of 10 um, so the rest of the die is unchecked.
+- LVS traces the metal and vias of the GDS to every pin, supplies included, holds each cell's layout to its library's and checks that every n-well reaches a tap. No device is extracted.
+- IR drop is static, at the workload's power, with ideal supplies on the M7 straps. Current density is not judged.
+- The kit has no antenna rules, so the antenna check does not apply.
+
+Open items
+----------
+
+Each open item stands as a row in signoff/pending, with the run that measured it. The rows that change what you see at the pins are the shift-mode hold at the scan_out ports and the clock slew at the tx_frm_clk register, and the IR drop, which sets the supply margin that you must leave for the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - gbx_top:ir
+     - Static drop 2.49% on VDD and 2.56% on VSS at banks 10 and 11 against the top's 2.0% share (run 11, grid of run 09); the denser grid of commit 3a4aeac reads 0.82% / 0.99% in OpenROAD's analysis on the same database but is not yet routed
+   * - gbx_top:lvs
+     - 1,056 n-wells reach no tap (run 11); they are the partitions' own 8 x 132 wells, whose taps lie inside rx_port, and every row of the top is filled; not yet shown whether the check or the layout is wrong
+   * - gbx_top:slack
+     - Setup at SS -80.5 ps on 11 endpoints (position[0] to gearbox_in bank write data, behind two HB1xp67 wire buffers that the ECO's repair_design chose); func hold at SS -18.7 ps on 44 bank read data endpoints; shift hold -1.31 ns at SS (partition status into the cfg_clk synchronizers, slot table, tx_scrambling) and scan_out output hold -1.40 ns (run 11)
+   * - gbx_top:clocks
+     - Clock slew 60.01 ps against 60 ps at TT on the tx_frm_clk register's clock pin (run 11)
+   * - gbx_top:electrical
+     - Slew over the limit on 128 pins at SS (worst 0.792 ns on ECO wire buffers) and on 90 to 118 pins at TT and FF (scan_en to the tx_frm_clk register and the data-path gate), capacitance on 1 pin, 33.0 fF against 23.0 fF (run 11)
+   * - gbx_top:levels
+     - Rx_port's whole run passed before the top's register arrays were declared packed (commit c62420d); its design files include the top's RTL, so it needs a new whole run
+   * - gbx_top:record
+     - Run 11's figures (setup -0.0805 ns, hold -1.4025 ns, cell area 4,663.1 um2) are not yet written to runs/signoff.csv by a --record run
+   * - flat_timing
+     - Flat timing of both final netlists (run 11): func setup at SS -80.5 ps, func hold -18.7 ps at SS and met at TT and FF, shift setup +933.7 ps, shift hold -371.7 / -316.1 / -278.2 ps at SS / TT / FF, the paths that sign-off reports
+   * - clock_tree
+     - At SS (run 11): dev_clk insertion 570.9 ps (350 ps) and skew 312.5 ps over all sinks with the banks' early taps and the tx_frm_clk register (80 ps), frm_clk to dev_clk at the gearbox registers 105.4 ps (100 ps); frm_clk insertion 546.4 ps, 80.9 ps across placements and 44.8 ps at the top pass

@@ -2,39 +2,41 @@
 
 Quandong-GBX is the lane-rate gearbox of a converter-to-FPGA retimer, hardened in ASAP7 with dev_clk at 1.0625 GHz. It receives 16 JESD204B lanes at 10.625 Gb/s from eight dual-lane ADCs, reorders their samples through a 32-slot table, and sends them on 8 JESD204C lanes at 17.53125 Gb/s, at a latency that the two SYSREFs and the programmed offsets fix across power cycles and link restarts. It is built in two levels: the partition rx_port, placed eight times, and the top gbx_top with sixteen 64x64 remap banks.
 
-![gbx_top routed, with the eight partitions along the south edge and the sixteen banks in the band (run 09)](doc/images/gbx_top.png)
+![gbx_top routed, with the eight partitions along the south edge and the sixteen banks in the band (run 11)](doc/images/gbx_top.png)
 
-The design is **not signed off**. rx_port is routed and streamed and gives SIGNOFF PASS. gbx_top is routed and streamed with no router violations, but its whole sign-off runs fail, mainly on timing: the stock clock tree misses the plan's clock budget by several hundred picoseconds. The other open items are slew on the remap's select nets, static IR drop in the bank field, wells without a tap and the comparison of the netlist with the RTL (run 09). Every other check of the top passes, DRC and gate-level simulation included. The table gives every target against the figure measured so far, with the run in `runs/` that gave it. Open items stand in `signoff/pending`. The RTL is frozen as of commit 978db7d (see `runs/runs.rst`).
+The design is **not signed off**. rx_port gives SIGNOFF PASS in a whole run on this session's rebuild. gbx_top is routed with its own clock structure, closed by the scripted ECO stage and streamed, but its whole sign-off run fails: 22 checks pass, among them rtl, equiv, gatesim, crossings, drc and power, and the SYSREF port skew is met; ir, lvs, slack, clocks and electrical stay open, levels waits for a new whole run of rx_port after the RTL change, and record for a `--record` run (run 11). Every open item stands in `signoff/pending` with its figure. The table gives every target against the figure measured, with the run in `runs/` that gave it. The routed top of run 11 was built at commit 62f94b7 of the RTL. Two later changes are not yet in a routed database: the register arrays declared packed (commit c62420d, which the rtl check needs) and the denser bank-field grid (commit 3a4aeac, which the IR drop needs). Both were checked before routing only, as their commits say.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, rx_port | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | run 08 |
-| Sign-off, gbx_top | SIGNOFF PASS | not signed off: 23 checks passed, 6 open (rtl, ir, lvs, slack, clocks, electrical), each in `signoff/pending` | run 09 |
-| Throughput | 128 bits every dev_clk cycle | 128 | workload run, run 08 |
-| Setup at SS with OCV, rx_port | no negative slack, both modes | func +1.453 ns, shift +2.527 ns | run 08 |
-| Hold at SS, TT and FF, rx_port | no negative slack, both modes | func +0.042 / +0.024 / +0.011 ns; shift +0.049 / +0.022 / +0.008 ns | run 08 |
-| dev_clk at SS with OCV, gbx_top | 941 ps | routed: dev_clk -283.6 ps, frm_clk -422.5 ps (placed: +72.9 ps, run 07) | run 09 |
-| Hold, gbx_top | no negative slack at SS, TT and FF, both modes | func -0.012 / -0.029 / -0.051 ns, tx_data output hold -0.133 ns at SS, shift -0.424 ns | run 09 |
-| Flat timing | setup at SS, hold at SS, TT and FF, both modes | func setup -760.7 ps at SS; hold func -496 / -398 / -349 ps, shift -784 / -613 / -513 ps (the top's SDC lacks the partitions' own exceptions in the flat netlist) | run 09 |
-| Insertion, rx_lclk | 350 ps | 211 and 220 ps | run 08, own clock check |
-| Insertion, frm_clk in rx_port | 80 ps for the gate and tree (plan) | 55 to 98 ps (18 ps over) | run 08, own clock check |
-| Skew within rx_port | 80 ps per clock | frm_clk 43.3 ps, rx_lclk about 40 ps | run 08, own clock check |
-| Insertion and skew, gbx_top | dev_clk 350 ps and 80 ps; frm_clk 714 ps through both levels, 100 ps across placements and to dev_clk | dev_clk 686.5 ps and 245.1 ps; frm_clk 728.5 ps, 196.7 ps across placements, 154.3 ps to dev_clk | run 09 |
-| Hold buffers | under 8% (rx_port), 10% (gbx_top) | rx_port 4.4%, gbx_top 6.7% | run 08, run 09 |
-| Idle power | under 15% of full-load standard-cell power | rx_port 5.8%, gbx_top 0.65%, 1.3% in all (estimates from RTL activity) | idle-power check on runs 08 and 09 |
-| SLVT | under 25% of cells | 0% at both levels | runs 07 and 08 |
-| Utilization, rx_port | 54% | 53.1% | run 08 |
-| Top channels | 12 um at most | 11.976 um | run 07 |
-| Static IR drop | 1.0% in rx_port, 2.0% in gbx_top | rx_port 0.84%, gbx_top 2.49% on VDD and 2.56% on VSS (over) | run 08, run 09 |
-| Routing, DRC, LVS | clean at both levels | rx_port 0 router violations, DRC and LVS pass; gbx_top 0 router violations, DRC clean on the sampled windows, 1,056 n-wells without a tap | run 08, run 09 |
-| Coverage | 90% of lines and branches | gbx_top 99.4% / 98.0%, rx_port 99.8% / 97.8% | commit b2ed1b3, run 08 |
-| Mutants | 85% of 30, 70% of 20 in control | gbx_top 26/30, 19/20; rx_port 28/30, 15/20 | commit b2ed1b3 |
-| Scan shift | every chain shifts | rx_port 3 chains, 0 wrong bits; gbx_top 27 chains, 0 wrong bits | own check on runs 08 and 09 |
-| Four-state start-up | no control output unknown after reset | pass | own check on the RTL at commit 978db7d |
+| Sign-off, rx_port | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | run 11 (rebuild of run 08) |
+| Sign-off, gbx_top | SIGNOFF PASS | not signed off: 22 passed; open ir, lvs, slack, clocks, electrical; failed levels and record, each in `signoff/pending` | run 11 |
+| Throughput | 128 bits every dev_clk cycle | 128 | workload run, runs 08 and 11 |
+| Setup at SS with OCV, rx_port | no negative slack, both modes | func +1.453 ns, shift +2.527 ns | runs 08 and 11 |
+| Hold at SS, TT and FF, rx_port | no negative slack, both modes | worst +0.0075 ns | run 11 |
+| Setup at SS with OCV, gbx_top | dev_clk 941 ps, both modes | func -80.5 ps at SS on 11 endpoints (run 09: -422.5 ps on 322), shift met | run 11 |
+| Hold, gbx_top | no negative slack at SS, TT and FF, both modes | func -18.7 ps at SS on 44 endpoints, met at TT and FF; tx_data met; shift -1.31 ns at SS and scan_out output hold -1.40 ns | run 11 |
+| Flat timing | setup at SS, hold at SS, TT and FF, both modes | func setup -80.5 ps at SS; func hold -18.7 ps at SS, +22.0 ps TT, +9.2 ps FF; shift setup +933.7 ps; shift hold -371.7 / -316.1 / -278.2 ps (run 09: -760.7 ps setup) | run 11, own flat check |
+| Insertion, rx_lclk | 350 ps | 211.3 and 219.9 ps | run 11, own clock check |
+| Skew within rx_port | 80 ps per clock | frm_clk 43.3 ps, rx_lclk 38.6 and 42.1 ps | run 11, own clock check |
+| Insertion, dev_clk | 350 ps | 570.9 ps (run 09: 686.5 ps) | run 11, own clock check |
+| Skew, dev_clk | 80 ps | 312.5 ps over all 2,207 sinks, banks' early taps and the tx_frm_clk register included (run 09: 245.1 ps) | run 11, own clock check |
+| Insertion, frm_clk | 714 ps through both levels | 546.4 ps (run 09: 728.5 ps) | run 11, own clock check |
+| Skew, frm_clk | 80 ps at the top, 100 ps across all nine placements and to dev_clk at the gearbox registers | 44.8 ps at the top, 80.9 ps across placements, 105.4 ps to dev_clk (run 09: 64.5, 196.7 and 154.3 ps) | run 11, own clock check |
+| Hold buffers | under 8% (rx_port), 10% (gbx_top) | rx_port 4.39%, gbx_top 7.92% | run 11, own check |
+| Idle power | under 15% of full-load standard-cell power | 10.63% in all from gate-level activity of the final netlists, every pin annotated (rx_port 7.70%, gbx_top 12.96% on the top before its ECO) | run 11, own idle-power check |
+| SLVT | under 25% of cells | 0% at both levels | run 11, own check |
+| Utilization, rx_port | 54% | 53.8% with fill counted, 53.1% without (run 08) | run 11 |
+| Top channels | 12 um at most | 11.976 um | run 11 |
+| Static IR drop | 3% per rail, shared 1.0% rx_port and 2.0% gbx_top | rx_port 0.84%; gbx_top 2.49% on VDD and 2.56% on VSS (over its share), 3.33% and 3.40% summed (over); the grid of commit 3a4aeac reads 0.82% / 0.99% in OpenROAD analysis, not yet routed | runs 08 and 11 |
+| Routing, DRC, LVS | clean at both levels | rx_port clean; gbx_top 0 router violations, DRC clean on the sampled windows, LVS open on 1,056 partition n-wells | run 11 |
+| Coverage | 90% of lines and branches | gbx_top 99.35% / 97.97%, rx_port 99.8% / 97.8% | commit c62420d, run 11 |
+| Mutants | 85% of 30, 70% of 20 in control | gbx_top 26/30, 19/20; rx_port 28/30, 15/20 | commit c62420d, run 11 |
+| Scan shift | every chain shifts | rx_port 3 chains, gbx_top 27 chains, 0 wrong bits | own check, run 11 |
+| Four-state start-up | no control output unknown after reset | pass | own check on the RTL at commit c62420d |
 
 ## Open work
 
-The next run of gbx_top builds the dev_clk trunk and the divider gate to the plan's clock budget and removes the delay buffers that the stock tree put on its three trees, repairs hold at the fast corner with tx_data included, places the tx_frm_clk register beside its pin, keeps the remap's stage-1 selects near their loads, and closes what is left by an ECO round on the routed database (run 09 gives the groups of failing paths and what each fix should recover). The bank field needs a denser grid for its 2.0% share of IR drop, the fill must reach every row, the top's SDC needs the partitions' own crossing exceptions for flat timing, and the comparison of the top's netlist with its RTL has to be explained.
+The next run rebuilds the top from commit c62420d with the grid of commit 3a4aeac, then gives rx_port a new whole run (levels) and records both levels. The ECO's setup round now keeps HB1xp67 out of the wire repairs, which caused the 11 setup misses and most of the slew. Hold at SS needs a round of its own for the bank read data. Shift hold needs a lock-up or retiming latch at the partitions' scan_out ports and a decision on the D-pin paths of crossings that shift times as one clock. dev_clk's insertion and skew miss their targets after three structures (runs 09 and 10); the data-path tree of the tree builder is the largest share. doc/integration.rst gives the block's use in the chip, with every open item.
 
 ## Documents
 
@@ -62,7 +64,8 @@ Other targets:
 | `make rx_port-place`, `make gbx_top-place` | synthesis, floorplan, scan swap and stitch, placement |
 | `make rx_port-final`, `make gbx_top-final` | clock tree, routing, fill and GDS |
 | `make rx_port-abstract` | the partition's LEF and Liberty for each corner, one corner a session |
-| `make signoff` | rebuilds both levels to GDS and runs `signoff run` at rx_port and then gbx_top, then the project's own checks |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff run` at rx_port and then gbx_top and then the project's own checks, and prints one line for each level and check; it fails unless both levels give SIGNOFF PASS and every check passes |
+| `make handoff` | writes the views of each level from its final database to `build/handoff/LEVEL/`: GDS, LEF, Liberty at slow, typical and fast, the netlist with and without supplies, one SPEF for all corners (the kit has one set of extraction rules), and the SDC of both modes, as the tool wrote it and as written by hand |
 | `python3 model/gen_workload.py` | regenerates the workload vectors in `tests/cases/workload` |
 
 Each stage keeps its database under `build/` and is redone when the content of its inputs changes.
