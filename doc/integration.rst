@@ -105,7 +105,7 @@ Clocks
      - Scan shift only
      - 240 / 10 ps
 
-You supply dev_clk from the board clock chip at its west pin. Inside the block it passes a scan mux and a trunk to the divider gate in the middle of the die, which makes frm_clk, the frame clock of the band and the partitions. frm_clk has no pin of its own. At the clock-tree stage of run 10 (SS, placement parasitics) dev_clk reached the registers about 510 ps after its pin, against the specification's 350 ps. The figure on a routed database is recorded with its run in runs/ (run 09, with the stock tree, gave 686.5 ps).
+You supply dev_clk from the board clock chip at its west pin. Inside the block it passes a scan mux and a trunk to the divider gate in the middle of the die, which makes frm_clk, the frame clock of the band and the partitions. frm_clk has no pin of its own. On the routed database of run 11 (SS, extracted) dev_clk reaches its registers at up to 570.9 ps after its pin, against the specification's 350 ps (run 09, with the stock tree, gave 686.5 ps).
 
 tx_frm_clk is driven by a dev_clk register, which stands beside its pin from run 10 on. It is high in beats 0 and 1 of the divider count and low in beats 2 and 3, so its rising edge follows frm_clk's by that register's clock-to-output. tx_data is launched on frm_clk and timed at the pins against tx_frm_clk, with 1.7 ns of output delay for setup and 0 for hold. At the block's pins each tx_data bit therefore changes after a rising edge of tx_frm_clk and is stable at least 1.7 ns before the next one, so the TX PHYs capture on the rising edge. Route tx_frm_clk and the tx_data bits with matched delays, because the block's margins end at its pins. tx_frm_clk is held low during dev_rst_n and starts with the divider count after the release.
 
