@@ -4,7 +4,7 @@ Quandong-GBX is the lane-rate gearbox of a converter-to-FPGA retimer, hardened i
 
 ![gbx_top routed, with the eight partitions along the south edge and the sixteen banks in the band (run 11)](doc/images/gbx_top.png)
 
-The design is **not signed off**. rx_port gives SIGNOFF PASS in a whole run on this session's rebuild. gbx_top is routed with its own clock structure, closed by the scripted ECO stage and streamed, but its whole sign-off run fails: 22 checks pass, among them rtl, equiv, gatesim, crossings, drc and power, and the SYSREF port skew is met; ir, lvs, slack, clocks and electrical stay open, levels waits for a new whole run of rx_port after the RTL change, and record for a `--record` run (run 11). Every open item stands in `signoff/pending` with its figure. The table gives every target against the figure measured, with the run in `runs/` that gave it. The routed top of run 11 was built at commit 62f94b7 of the RTL. Two later changes are not yet in a routed database: the register arrays declared packed (commit c62420d, which the rtl check needs) and the denser bank-field grid (commit 3a4aeac, which the IR drop needs). Both were checked before routing only, as their commits say.
+The design is **not signed off**. rx_port gives SIGNOFF PASS in a whole run on its rebuild from an empty build folder (run 11). gbx_top is routed with its own clock structure, closed by the scripted ECO stage and streamed, but its whole sign-off run fails: 22 checks pass, among them rtl, equiv, gatesim, crossings, drc and power, and the SYSREF port skew is met; ir, lvs, slack, clocks and electrical stay open, levels waits for a new whole run of rx_port after the RTL change, and record for a `--record` run (run 11). Every open item stands in `signoff/pending` with its figure. The table gives every target against the figure measured, with the run in `runs/` that gave it. The routed top of run 11 was built at commit 62f94b7 of the RTL. Two later changes are not yet in a routed database: the register arrays declared packed (commit c62420d, with which the rtl check passes on run 11's netlist) and the denser bank-field grid (commit 3a4aeac, which the IR drop needs and which was checked before routing only).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -43,6 +43,7 @@ The next run rebuilds the top from commit c62420d with the grid of commit 3a4aea
 - `doc/plan.rst`: the specification, with clocking, floorplan, budgets and verification.
 - `doc/interface.rst`: ports, register map, protocol, resets and the outcome of colliding requests.
 - `doc/design_review.rst`: the review findings, their fixes and the run that covers each.
+- `doc/integration.rst`: how to place gbx_top in the chip: outline, pins, clocks, scan, power and the open items.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Tools
