@@ -59,6 +59,7 @@ define level_flow
 
 $(1)_CONFIG   := $(CURDIR)/flow/$(1)/config.mk
 $(1)_SDC      ?= constraints/$(1).func.sdc
+$(1)_VIEWS_SDC ?= $$(or $$(wildcard constraints/$(1).views.sdc),$$($(1)_SDC))
 $(1)_WORK     := $(BUILD)/$(1)
 $(1)_RESULTS  := $$($(1)_WORK)/results/asap7/$(1)/base
 $(1)_STAMPS   := $$($(1)_WORK)/stamps
@@ -126,10 +127,12 @@ $(1)-cts: $$($(1)_STAMPS)/cts.$$($(1)_CTS_HASH)
 $(1)-route: $$($(1)_STAMPS)/route.$$($(1)_ROUTE_HASH)
 $(1)-final: $$($(1)_STAMPS)/final.$$($(1)_FINAL_HASH)
 
-# Views for the level above, from the routed level, one corner a session
+# Views for the level above, from the routed level, one corner a session, with
+# the level's view constraints where it has them
 $(1)-abstract: $(1)-final
 	for corner in slow typical fast; do \
-	  $$($(1)_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
+	  $$($(1)_LAYOUT) SDC_FILE=$(CURDIR)/$$($(1)_VIEWS_SDC) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
 	    CORNERS=$$$$corner ABSTRACT_LEF_CORNER=slow ABSTRACT_STAGE=6_final ABSTRACT_DIR=$$($(1)_WORK)/abstract; \
 	done
 

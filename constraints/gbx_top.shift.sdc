@@ -1,9 +1,8 @@
 # gbx_top scan shift constraints
 
 # Clock
-# scan_clk reaches dev_clk_root and cfg_clk_root through the scan muxes, and frm_clk through the open divider gate.
-# The partitions' timing views are functional, so their lane registers hang on the rx_lclk pins. scan_clk is put on the rx_lclk ports as well, since those registers shift on scan_clk through the partitions' own muxes.
-create_clock -name scan_clk -period 8000 [get_ports {scan_clk rx_lclk_*}]
+# scan_clk reaches dev_clk_root and cfg_clk_root through the scan muxes, frm_clk through the open divider gate, and the partitions' lane registers through their scan_clk pins and lane muxes.
+create_clock -name scan_clk -period 8000 [get_ports scan_clk]
 set_clock_uncertainty -setup 240 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
@@ -50,3 +49,7 @@ set_output_delay {*}$outside -min 0 $functional_outputs
 set_max_delay -ignore_clock_latency -from [get_ports rx_rst_n_*] 1000
 # Drop removal on the lane resets because the pins are asynchronous.
 set_false_path -hold -from [get_ports rx_rst_n_*]
+
+# Scan flip-flop data pins
+# With scan_en held at 1 every scan flip-flop captures SI, yet the timer keeps the unconditional D checks of SDFH. Hold is dropped on those D pins in this mode alone, and the scan shift check holds scan_en at 1 through every shift.
+set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ SDFH*"] -filter "name == D"]
