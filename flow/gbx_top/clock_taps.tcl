@@ -61,11 +61,14 @@ proc tap_pin_name { iterm } {
 
 # Give each detached pin a tap buffer of its own beside the pin, fed from the
 # tree net whose driver arrival, plus the tap's own delay and wire_ps for every
-# um between driver and pin, lands nearest lead ps ahead of the tree's mean
-# register arrival. One timing update serves every pin, so this stays fast on
-# a tree with hundreds of nets. A second round moves the pins that still miss
-# by more than 15 ps.
-proc attach_clock_taps { lead tap_delay wire_ps tap_master_name { reach 1e9 } } {
+# um between driver and pin, lands latest while still lead ps ahead of the
+# tree's mean register arrival. A pin that no net within reach serves in time
+# is served from up to three times as far, or else takes the earliest net.
+# One timing update serves every pin, so this stays fast on a tree with
+# hundreds of nets. A second round moves the pins that still miss by more than
+# 15 ps, and a pin that is still early is then held back by pad buffers in
+# front of its tap.
+proc attach_clock_taps { lead tap_delay wire_ps tap_master_name { reach 1e9 } { pad_master_name "" } } {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set tap_master [[ord::get_db] findMaster $tap_master_name]
@@ -140,28 +143,37 @@ proc attach_clock_taps { lead tap_delay wire_ps tap_master_name { reach 1e9 } } 
       lassign [dict get $roots $root_name] mean candidates
       set target [expr { $mean - $lead - [lindex $corrections $index] }]
       lassign [[$tap findITerm A] getAvgXY] found tap_x tap_y
-      set best ""
-      set best_miss 0.0
-      set nearest ""
-      set nearest_distance 0.0
-      foreach candidate $candidates {
-        lassign $candidate net arrival x y
-        set distance [expr { (abs($x - $tap_x) + abs($y - $tap_y)) / double($dbu) }]
-        if { $nearest eq "" || $distance < $nearest_distance } {
-          set nearest $net
-          set nearest_distance $distance
+      # Look three times as far for a pin that no near net serves in time
+      foreach limit [list $reach [expr { 3 * $reach }]] {
+        set best ""
+        set best_landing 0.0
+        set earliest ""
+        set earliest_landing 0.0
+        foreach candidate $candidates {
+          lassign $candidate net arrival x y
+          set distance [expr { (abs($x - $tap_x) + abs($y - $tap_y)) / double($dbu) }]
+          if { $distance > $limit } {
+            continue
+          }
+          set landing [expr { $arrival + $tap_delay + $wire_ps * $distance }]
+          if { $earliest eq "" || $landing < $earliest_landing } {
+            set earliest $net
+            set earliest_landing $landing
+          }
+          if { $landing <= $target + 5.0 && ($best eq "" || $landing > $best_landing) } {
+            set best $net
+            set best_landing $landing
+          }
         }
-        if { $distance > $reach } {
-          continue
-        }
-        set miss [expr { abs($arrival + $tap_delay + $wire_ps * $distance - $target) }]
-        if { $best eq "" || $miss < $best_miss } {
-          set best $net
-          set best_miss $miss
+        if { $best ne "" } {
+          break
         }
       }
       if { $best eq "" } {
-        set best $nearest
+        set best $earliest
+      }
+      if { $best eq "" } {
+        utl::error FLW 791 "No tree net within [expr { 3 * $reach }] um of the tap for $inst_name/$pin_name."
       }
       set input [$tap findITerm A]
       if { [$input getNet] ne $best } {
@@ -191,6 +203,65 @@ proc attach_clock_taps { lead tap_delay wire_ps tap_master_name { reach 1e9 } } 
       incr index
     }
     utl::info FLW 788 "Round $round: $late of [llength $taps] taps miss their target by more than 15 ps."
+  }
+  if { $pad_master_name ne "" } {
+    pad_early_taps $taps $lead $pad_master_name
+  }
+}
+
+# Put pad buffers in front of each tap whose pin still comes more than 10 ps
+# ahead of its target, one a round for every pin, up to six.
+proc pad_early_taps { taps lead pad_master_name } {
+  set block [ord::get_db_block]
+  set pad_master [[ord::get_db] findMaster $pad_master_name]
+  if { $pad_master eq "NULL" } {
+    utl::error FLW 792 "Pad buffer master $pad_master_name not found."
+  }
+  set means {}
+  foreach entry $::macro_clocks {
+    set root_name [lindex $entry 2]
+    if { ![dict exists $means $root_name] } {
+      lassign [walk_tree [$block findNet $root_name]] nets sinks
+      dict set means $root_name [mean_arrival [lmap sink $sinks { tap_pin_name $sink }]]
+    }
+  }
+  set added 0
+  for { set round 0 } { $round < 6 } { incr round } {
+    set early 0
+    foreach entry $::macro_clocks tap $taps {
+      lassign $entry inst_name pin_name root_name
+      set target [expr { [dict get $means $root_name] - $lead }]
+      set arrival [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]
+      if { $arrival > $target - 10.0 } {
+        continue
+      }
+      set input [$tap findITerm A]
+      set source [$input getNet]
+      set pad [odb::dbInst_create $block $pad_master clock_pad_$added]
+      set pad_net [odb::dbNet_create $block clock_pad_net_$added]
+      $pad_net setSigType CLOCK
+      [$pad findITerm A] connect $source
+      [$pad getFirstOutput] connect $pad_net
+      $input disconnect
+      $input connect $pad_net
+      lassign [$tap getLocation] x y
+      $pad setLocation [expr { $x - [$pad_master getWidth] }] $y
+      $pad setPlacementStatus PLACED
+      incr added
+      incr early
+    }
+    if { $early == 0 } {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  utl::info FLW 793 "Added $added pad buffers in front of early taps."
+  foreach entry $::macro_clocks {
+    lassign $entry inst_name pin_name root_name
+    set mean [dict get $means $root_name]
+    set arrival [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]
+    utl::info FLW 794 [format "%s/%s at %.1f ps, %.1f ps ahead of its registers." \
+      $inst_name $pin_name $arrival [expr { $mean - $arrival }]]
   }
 }
 

@@ -205,13 +205,16 @@ lay_chain $frame_net $frame_loads [list [list $hub_x $hub_y] [list $frame_x $hub
   $trunk_master $::env(CLOCK_BRANCH_SPACING) clock_frame frm_clk_own
 flatten_tree frm_clk_own $::env(CLOCK_LEAF_MASTER) 20
 
-# Stand the tx_frm_clk register beside its north pin, on a buffer of its own at the hub
+# Stand the tx_frm_clk register beside its north pin, on a chain of its own from the hub
+# The chain's last buffer stands beside the register, which keeps its clock pin's slew under the limit.
 lassign [pin_location tx_frm_clk] tx_x tx_y
-place_at $tx_register $tx_x [expr { $core_uy - 1.0 }]
+set tx_row_y [expr { $core_uy - 1.0 }]
+place_at $tx_register $tx_x $tx_row_y
 foreach buffer $tx_buffers {
-  place_at $buffer [expr { $tx_x + 2.0 }] [expr { $core_uy - 1.0 }]
+  place_at $buffer [expr { $tx_x + 2.0 }] $tx_row_y
 }
-lay_chain $hub_net [list [$tx_register findITerm CLK]] [list [list $hub_x $hub_y] [list $hub_x $hub_y]] \
+lay_chain $hub_net [list [$tx_register findITerm CLK]] \
+  [list [list $hub_x $hub_y] [list $tx_x $hub_y] [list [expr { $tx_x - 2.0 }] $tx_row_y]] \
   $trunk_master $spacing clock_tx dev_clk_tx
 utl::info FLW 945 "Moved [$tx_register getName] and [llength $tx_buffers] buffers beside tx_frm_clk."
 
@@ -246,6 +249,31 @@ set cfg_net [[$block findBTerm cfg_clk] getNet]
 while { [llength [$cfg_net getITerms]] == 1 } {
   set cfg_net [[[[lindex [$cfg_net getITerms] 0] getInst] getFirstOutput] getNet]
 }
+
+# Run cfg_clk's root out to the hub and back to its registers, the way the
+# ungated dev_clk branch goes. In shift, scan_clk drives both roots from the
+# west edge, and the register port's outputs would otherwise change some 300 ps
+# ahead of the dev_clk registers that set the port budgets.
+set cfg_loads {}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm [$cfg_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    lappend cfg_loads $iterm
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr { $sum_x + $x / double($dbu) }]
+    set sum_y [expr { $sum_y + $y / double($dbu) }]
+  }
+}
+set cfg_x [expr { $sum_x / [llength $cfg_loads] }]
+set cfg_y [expr { $sum_y / [llength $cfg_loads] }]
+lassign [[net_driver $cfg_net] getAvgXY] found root_x root_y
+set root_x [expr { $root_x / double($dbu) }]
+set root_y [expr { $root_y / double($dbu) }]
+set cfg_hub [lay_chain $cfg_net {} [list [list $root_x $root_y] [list $root_x $hub_y] [list $hub_x $hub_y]] \
+  $trunk_master $spacing clock_cfg_out cfg_clk_hub]
+set cfg_net [lay_chain $cfg_hub $cfg_loads [list [list $hub_x $hub_y] [list $cfg_x $hub_y] [list $cfg_x $cfg_y]] \
+  $trunk_master $::env(CLOCK_BRANCH_SPACING) clock_cfg cfg_clk_branch]
 lappend tree_nets [$cfg_net getName]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -buf_list $::env(CTS_BUF_LIST) -clk_nets $tree_nets]

@@ -21,7 +21,7 @@ bypass_delay_buffers u_top_clocking/u_datapath_gate/u_icg
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC_FILE)
 set_propagated_clock [all_clocks]
-set tree_roots {dev_clk_free dev_clk_dp frm_clk_own frm_clk_tx}
+set tree_roots {dev_clk_free dev_clk_dp frm_clk_own frm_clk_tx cfg_clk_branch}
 estimate_parasitics -placement
 foreach pin {u_top_clocking/u_datapath_gate/u_icg/CLK u_top_clocking/u_divider_gate/u_icg/GCLK
   u_top_clocking/u_framer_gate/u_icg/CLK clock_free_0/A clock_frame_0/A} {
@@ -30,11 +30,12 @@ foreach pin {u_top_clocking/u_datapath_gate/u_icg/CLK u_top_clocking/u_divider_g
 report_tree_arrivals $tree_roots
 
 # Clock each bank about 40 ps ahead of its registers. A BUFx12f tap with its
-# own delay is about 20 ps, and the wire to it about 0.3 ps an um at SS.
+# own delay is about 20 ps, and the wire to it about 0.3 ps an um at SS. Taps
+# that still come early are held back by BUFx2 pads.
 set ::macro_clocks $::bank_clocks
-attach_clock_taps 40 20 0.3 BUFx12f_ASAP7_75t_L 40
+attach_clock_taps 40 20 0.3 BUFx12f_ASAP7_75t_L 40 BUFx2_ASAP7_75t_L
 foreach inst [$block getInsts] {
-  if { [string match clock_tap_* [$inst getName]] } {
+  if { [string match clock_tap_* [$inst getName]] || [string match clock_pad_* [$inst getName]] } {
     $inst rename bank_[$inst getName]
     [[$inst getFirstOutput] getNet] rename bank_[[[$inst getFirstOutput] getNet] getName]
   }
@@ -69,6 +70,15 @@ balance_branch clock_frame_hold [list [[$block findInst clock_frame_0] findITerm
   $frame_target $leaf_master
 balance_branch clock_port_hold [list [[$block findInst clock_port_0_0] findITerm A] [[$block findInst clock_port_1_0] findITerm A]] \
   [lmap entry $::port_clocks { format %s/frm_clk [lindex $entry 0] }] [expr { $frame_target - $::env(CLOCK_PORT_INSIDE) }] $leaf_master
+
+# Bring cfg_clk's registers level with the data-path registers in shift. Each
+# is counted from its own scan mux, since scan_clk drives both muxes there.
+set dev_root [tap_pin_name [net_driver [[[$block findInst clock_trunk_0] findITerm A] getNet]]]
+set cfg_root [tap_pin_name [net_driver [[[$block findInst clock_cfg_out_0] findITerm A] getNet]]]
+set cfg_target [expr { [get_property [get_pins $cfg_root] arrival_max_rise] + $data_mean \
+  - [get_property [get_pins $dev_root] arrival_max_rise] }]
+balance_branch clock_cfg_hold [list [[$block findInst clock_cfg_0] findITerm A]] [branch_pins cfg_clk_branch] \
+  $cfg_target $leaf_master
 
 # Hang the SYSREF registers on one leaf, level with the mean dev_clk register arrival
 set dev_arrivals {}
