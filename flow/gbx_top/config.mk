@@ -66,6 +66,11 @@ export MACRO_ROWS_HALO_Y = 1.08
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Tap cells
+# The top takes rx_port's tap cell, since sign-off's well check counts as taps
+# only the masters that the top itself places, and would miss the partitions' own.
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+
 # Placement
 # Timing-driven global placement stops in the resizer's rebuffering with an
 # assertion in OpenSTA (RequiredCmp::requiredsSave), so it is switched off.
