@@ -37,9 +37,10 @@ define signoff_step
 	grep -v '^[[:space:]]*$$' $(SIGNOFF_SUMMARY)/$(1).log | tail -n 1 > $(SIGNOFF_SUMMARY)/$(1).verdict || true
 endef
 
-# Sign-off command at one level
+# Sign-off command at one level. The run writes its figures to runs/signoff.csv,
+# which the next run's record check compares against.
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
-	$(call signoff_step,$*,signoff run signoff/$*.toml -j $(SIGNOFF_CORES))
+	$(call signoff_step,$*,signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --record)
 
 # Own checks on the final databases
 # They run one at a time, because the top's clock check reads the frm_clk
