@@ -202,30 +202,23 @@ def is_scan_flop(cell):
     return cell.startswith("SDF")
 
 
-def is_lockup_latch(cell):
-    return cell.startswith("DLL")
-
-
-def scan_targets(netlist, net, out_nets, partitions, inversions=0, latches=0, depth=0):
-    # Look through buffers, inverters and lock-up latches, since a QN also
-    # drives functional logic through its own inverter and only some branches
-    # carry the chain.
+def scan_targets(netlist, net, out_nets, partitions, inversions=0, depth=0):
+    # Look through buffers and inverters, since a QN also drives functional
+    # logic through its own inverter and only some branches carry the chain.
     targets = []
     if depth > 64:
         return targets
     if net in out_nets:
-        targets.append(("out", out_nets[net], inversions, latches))
+        targets.append(("out", out_nets[net], inversions))
     for name, pin in netlist.loads.get(net, []):
         cell, pins = netlist.instances[name]
         if is_scan_flop(cell) and pin == "SI":
-            targets.append(("flop", name, inversions, latches))
+            targets.append(("flop", name, inversions))
         elif cell in partitions and pin.startswith("scan_in["):
-            targets.append(("partition", name, inversions, latches, pin))
+            targets.append(("partition", name, inversions, pin))
         elif re.match(r"(BUF|HB|INV)", cell) and pin == "A" and pins.get("Y"):
             flip = 1 if cell.startswith("INV") else 0
-            targets.extend(scan_targets(netlist, netlist.find(pins["Y"]), out_nets, partitions, inversions + flip, latches, depth + 1))
-        elif is_lockup_latch(cell) and pin == "D" and pins.get("Q"):
-            targets.extend(scan_targets(netlist, netlist.find(pins["Q"]), out_nets, partitions, inversions, latches + 1, depth + 1))
+            targets.extend(scan_targets(netlist, netlist.find(pins["Y"]), out_nets, partitions, inversions + flip, depth + 1))
     return targets
 
 
@@ -235,7 +228,6 @@ def trace_chain(netlist, index, partitions):
     flops = []
     length = 0
     inversions = 0
-    latches = 0
     visited = set()
     while True:
         if net in visited:
@@ -249,11 +241,10 @@ def trace_chain(netlist, index, partitions):
             raise CheckError(f"chain {index} forks {where} on net {net}: {[step[:2] for step in steps[:4]]}")
         step = steps[0]
         inversions += step[2]
-        latches += step[3]
         if step[0] == "out":
             if step[1] != index:
                 raise CheckError(f"chain {index} comes out at scan_out[{step[1]}]")
-            return flops, length, inversions, latches
+            return flops, length, inversions
         name = step[1]
         cell, pins = netlist.instances[name]
         if step[0] == "flop":
@@ -262,7 +253,7 @@ def trace_chain(netlist, index, partitions):
             inversions += 1
             net = netlist.find(pins.get("QN", ""))
         else:
-            inner = int(re.match(r"scan_in\[(\d+)\]", step[4]).group(1))
+            inner = int(re.match(r"scan_in\[(\d+)\]", step[3]).group(1))
             segment = partitions[cell][inner]
             length += segment["length"]
             inversions += segment["inversions"]
@@ -392,8 +383,6 @@ module scan_shift_tb;
             scan_clk = 1'b1;
             #{half};
             scan_clk = 1'b0;
-            // Strobe late in the low phase, once the lock-up latches have passed the last bit
-            #{half / 2};
             for (chain = 0; chain < {width}; chain = chain + 1) begin
                 if (expected[cycle][chain] !== 1'bx) begin
                     checked[chain] = checked[chain] + 1;
@@ -515,7 +504,7 @@ def main():
     on_chain = {}
     for index in range(chain_count(ports)):
         try:
-            flops, length, inversions, latches = trace_chain(netlist, index, partitions)
+            flops, length, inversions = trace_chain(netlist, index, partitions)
         except CheckError as error:
             problems.append(str(error))
             say(f"chain {index}: BROKEN: {error}")
@@ -526,10 +515,8 @@ def main():
         clock = None
         if flops:
             clock = instances[flops[0]][1].get("CLK")
-        chains.append({"length": length, "inversions": inversions, "flops": len(flops), "latches": latches,
-                       "first": flops[0] if flops else None, "clock_net": clock})
-        say(f"chain {index}: {length} stages ({len(flops)} flops here), {latches} lock-up latches, {inversions} inversions, "
-            f"scan_out {'inverted' if inversions % 2 else 'true'}")
+        chains.append({"length": length, "inversions": inversions, "flops": len(flops), "first": flops[0] if flops else None, "clock_net": clock})
+        say(f"chain {index}: {length} stages ({len(flops)} flops here), {inversions} inversions, scan_out {'inverted' if inversions % 2 else 'true'}")
     scan_flops = [name for name, (cell, _) in instances.items() if is_scan_flop(cell)]
     missing = [name for name in scan_flops if name not in on_chain]
     twice = [name for name, found in on_chain.items() if len(found) > 1]

@@ -84,12 +84,9 @@ export POST_RESIZE_TCL = $(BLOCK_DIR)/post_resize.tcl
 
 # Scan
 # Flops are swapped after the floorplan, ahead of the fences, and stitched by
-# location after global placement. Each chain follows one clock root. The
-# partitions' lane chain outputs and frm_clk chain inputs pass lock-up latches.
+# location after global placement. Each chain follows one clock root.
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_CHAINS = 0 dev_clk 1 u_top_clocking/u_divider_gate/u_icg/GCLK 2 cfg_clk
-export SCAN_LOCKUP_MASTER = DLLx1_ASAP7_75t_L
-export SCAN_LOCKUP_PINS = scan_out[0] scan_out[1] scan_in[2]
 export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/post_floorplan.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/post_global_place.tcl
 

@@ -1,6 +1,5 @@
 # gbx_top after global placement
 
 source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
-source $::env(BLOCK_DIR)/scan_lockup.tcl
 source $::env(BLOCK_DIR)/channels.tcl
 gbx::lift_from_channels
