@@ -24,9 +24,12 @@ LEVELS += $(if $(wildcard flow/gbx_top/config.mk),gbx_top)
 RX_PORT_VIEWS ?= $(BUILD)/rx_port/abstract
 gbx_top_INPUTS := $(wildcard $(RX_PORT_VIEWS)/rx_port.lef $(RX_PORT_VIEWS)/rx_port_*.lib)
 
-# gbx_top repairs hold after the tree in a session with the fast corner alone
+# gbx_top repairs hold after the tree in a session with the fast corner alone,
+# then the shift paths' hold on the shift constraints
 gbx_top_AFTER_CTS = $(gbx_top_LAYOUT) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/gbx_top/hold_fast.tcl \
-	RUN_LOG_NAME_STEM=4_2_hold_fast
+	RUN_LOG_NAME_STEM=4_2_hold_fast && \
+	$(gbx_top_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/gbx_top/hold_shift.tcl RUN_LOG_NAME_STEM=4_3_hold_shift
+gbx_top_CTS_INPUTS := constraints/gbx_top.shift.sdc
 
 # gbx_top closes the last violations on the routed database: setup and slew at
 # the slow corner, then func hold at the fast one, each round in a session of
@@ -78,7 +81,7 @@ $(1)_LAYOUT = $$(subst '$(DONT_USE)','$(LAYOUT_DONT_USE)',$$($(1)_ORFS))
 # Each stamp is named by the hash of its inputs and the stamp before it
 $(1)_SYNTH_HASH := $$(call hash,$$($(1)_RTL) $$($(1)_SDC) $$($(1)_CONFIG) flow/scripts/rtl_files.py)
 $(1)_PLACE_HASH := $$(call hash,$$($(1)_PLACE_SCRIPTS) $$($(1)_SDC) $$($(1)_INPUTS))$$($(1)_SYNTH_HASH)
-$(1)_CTS_HASH   := $$(call hash,$$($(1)_CTS_SCRIPTS))$$(shell echo '$(LAYOUT_DONT_USE)' | sha1sum | cut -c1-8)$$($(1)_PLACE_HASH)
+$(1)_CTS_HASH   := $$(call hash,$$($(1)_CTS_SCRIPTS) $$($(1)_CTS_INPUTS))$$(shell echo '$(LAYOUT_DONT_USE)' | sha1sum | cut -c1-8)$$($(1)_PLACE_HASH)
 $(1)_ROUTE_HASH := $$($(1)_CTS_HASH)
 $(1)_ECO_HASH   := $$(if $$($(1)_ECO_SCRIPTS),$$(call hash,$$($(1)_ECO_SCRIPTS)))$$($(1)_ROUTE_HASH)
 $(1)_FINAL_HASH := $$($(1)_ECO_HASH)

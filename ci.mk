@@ -70,7 +70,8 @@ ci-checks:
 
 # Early sign-off of both levels
 # The level's own partition views come from the routed partition, which CI does not build.
-# The top is synthesized and judged against views of the placed partition instead, written by the same script.
+# The top is synthesized and judged against views of the placed partition instead, written by the same script
+# from the same view constraints.
 PORT_VIEWS := $(CI_DIR)/port_views
 TOP_NETLIST := $(BUILD)/gbx_top/results/asap7/gbx_top/base/1_2_yosys.v
 
@@ -78,7 +79,8 @@ TOP_NETLIST := $(BUILD)/gbx_top/results/asap7/gbx_top/base/1_2_yosys.v
 ci-early:
 	signoff run signoff/rx_port.toml --early $(PLACED_ODB) --out $(CI_DIR)/rx_port_early -j $(NUM_CORES)
 	for corner in slow typical fast; do \
-	  $(CI_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	  $(CI_ORFS) SDC_FILE=$(CURDIR)/$(rx_port_VIEWS_SDC) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    CORNERS=$$corner ABSTRACT_LEF_CORNER=slow ABSTRACT_STAGE=3_place ABSTRACT_DIR=$(CURDIR)/$(PORT_VIEWS); \
 	done
 	$(MAKE) --no-print-directory gbx_top-synth RX_PORT_VIEWS=$(CURDIR)/$(PORT_VIEWS)

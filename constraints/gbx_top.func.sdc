@@ -45,6 +45,8 @@ set_clock_uncertainty -hold 10 [get_clocks cfg_clk]
 set_case_analysis 0 [get_ports scan_mode]
 # Hold scan_en low so that the flops take D and the clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
+# Hold scan_clk low, since it is quiet in func and the partitions' views clock their lane registers from it as well.
+set_case_analysis 0 [get_ports scan_clk]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

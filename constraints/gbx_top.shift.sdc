@@ -9,6 +9,8 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 # Mode
 # Hold scan_mode high so that every root mux passes scan_clk and the reset synchronizers stay released.
 set_case_analysis 1 [get_ports scan_mode]
+# Hold the lane clocks low, since the PHYs are quiet in shift and the partitions' lane muxes pass scan_clk.
+set_case_analysis 0 [get_ports rx_lclk_*]
 # Hold scan_en high so that every flop shifts and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
@@ -51,5 +53,6 @@ set_max_delay -ignore_clock_latency -from [get_ports rx_rst_n_*] 1000
 set_false_path -hold -from [get_ports rx_rst_n_*]
 
 # Scan flip-flop data pins
-# With scan_en held at 1 every scan flip-flop captures SI, yet the timer keeps the unconditional D checks of SDFH. Hold is dropped on those D pins in this mode alone, and the scan shift check holds scan_en at 1 through every shift.
-set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ SDFH*"] -filter "name == D"]
+# With scan_en held at 1 every scan flip-flop captures SI, yet the timer keeps the unconditional D checks of SDFH. Hold is dropped on paths into those D pins from registers and partitions in this mode alone, and the scan shift check holds scan_en at 1 through every shift. Paths from the ports keep their hold check.
+set scan_data_pins [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ SDFH*"] -filter "name == D"]
+set_false_path -hold -from [concat [all_registers] [get_cells * -filter "ref_name == rx_port"]] -to $scan_data_pins

@@ -425,7 +425,13 @@ Modes and scan
 
 In func, scan_mode and scan_en are 0. In shift, both are 1. The scan muxes on dev_clk, cfg_clk and each rx_lclk then select scan_clk, every clock gate is open, the reset synchronizers are held inactive, and every scan flip-flop shifts on scan_clk. frm_clk carries scan_clk into the partitions through the open divider gate.
 
-Every flip-flop is a scan flip-flop except the reset synchronizers' flip-flops (two in each reset_sync). Scan flip-flops are swapped in after synthesis by the project's own odb script, since scan_replace does not work on ASAP7. Each chain stays in one clock domain, so no lockup latches are needed, and no chain ends on a synchronizer's first stage. rx_port has one chain for each lane and one for frm_clk. The top has chains for dev_clk, frm_clk and cfg_clk and brings the partitions' chains to its own ports.
+Every flip-flop is a scan flip-flop except the reset synchronizers' flip-flops (two in each reset_sync). Scan flip-flops are swapped in after synthesis by the project's own odb script, since scan_replace does not work on ASAP7. Each chain stays in one clock domain, and no chain ends on a synchronizer's first stage. rx_port has one chain for each lane and one for frm_clk. The top has chains for dev_clk, frm_clk and cfg_clk and brings the partitions' chains to its own ports.
+
+In shift the clock branches do not arrive together, although every chain is on scan_clk. The partitions' lane registers take scan_clk from the top's scan_clk net through each partition's scan_clk pin and lane mux, some 700 ps ahead of the top's data-path registers, whose mean arrival sets the chain ports' budgets. Their frm_clk registers take it through the top's dev_clk trunk, divider gate and frm_clk tree, about 200 ps after those registers. cfg_clk's root runs out to the clock hub and back to the register port, like the ungated dev_clk branch, so that in shift the register port's flip-flops land with the data-path registers. The chain ports that remain short of hold in shift, mainly the partitions' lane chain outputs and frm_clk chain inputs, get hold buffers from a repair on the shift constraints after the tree.
+
+Lock-up latches do not serve at the partition boundary. A latch on a partition's scan_in pin has no counterpart in the RTL, so equivalence fails on that pin, and a latch clocked from the partitions' early scan_clk branch is a port register more than 400 ps from the mean arrival, which the port skew rule does not allow.
+
+rx_port's timing views carry both clock paths of the lane registers, from rx_lclk and from scan_clk, and the top times shift through the partitions' scan_clk pins with the lane clocks held low. In func, scan_clk is held low. With scan_en held at 1 a scan flip-flop captures SI, but the timer keeps the unconditional D checks of SDFH, so in shift hold is dropped on paths from registers and partitions into the D pins. Paths from the ports keep their hold check. The scan shift check holds scan_en at 1 through every shift.
 
 Memories
 --------

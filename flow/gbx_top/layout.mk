@@ -13,6 +13,10 @@ export LAYOUT_SDC_FILE := $(SDC_FILE)
 # Timing repair
 export HOLD_SLACK_MARGIN  = 12
 export SETUP_SLACK_MARGIN = 0
+# Shift paths get a hold repair of their own after the tree, on the shift
+# constraints at both corners
+export SHIFT_SDC_FILE    := $(dir $(SDC_FILE))gbx_top.shift.sdc
+export SHIFT_HOLD_MARGIN  = 20
 
 # Routing
 # Global routing skips its own timing repair. With both corners loaded it sees

@@ -1,0 +1,28 @@
+# gbx_top hold repair of the shift paths
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(BLOCK_DIR)/channels.tcl
+
+# Read the tree with the shift constraints alone
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SHIFT_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+
+# Repair hold at the chain and register ports, which the branches' arrivals in
+# shift leave short, and legalize. The func hold repair before this has seen
+# the same paths on the func clocks only.
+estimate_parasitics -placement
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
+gbx::lift_from_channels
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -min
+report_worst_slack -max
+
+orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
