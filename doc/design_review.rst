@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the architecture and then the plan were worked through with concrete cases: ordinary traffic, limits, errors and mode changes, and the budgets. Findings R1 to R14 come from the architecture and S1 to S6 from the plan, each with the case that fails, and every fix below is part of the plan as it now stands. The last column names the testbench run (``gbx_top_tb +test=NAME``) or the check that covers the finding.
+Before design work the architecture and then the plan were worked through with concrete cases: ordinary traffic, limits, errors and mode changes, and the budgets. Findings R1 to R14 come from the architecture and S1 to S6 from the plan, each with the case that fails, and every fix below is part of the plan as it now stands. C1 to C9 come from a later review of two architecture changes: the shift clocking of the partitions (their views with scan_clk, the shift constraints, lock-up latches at first, and the cfg_clk branch by the hub) and the bank clock taps. The last column names the testbench run (``gbx_top_tb +test=NAME``) or the check that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,48 @@ Before design work the architecture and then the plan were worked through with c
      - High
      - Both lanes of an ADC share sync_n, and while it is low both are held and restart from the new ILAS.
      - reset_lane
+   * - C1
+     - Dropping hold on every scan flip-flop's D pin in shift leaves reg_req, reg_write, reg_addr, reg_wdata and both SYSREF inputs with no hold path in shift, since they reach only D pins, and sign-off's port hold item fails.
+     - High
+     - The exception starts only at registers and partitions, so paths from the ports keep their hold check, and the shift hold repair after the tree pads them.
+     - Run 12 (tree stage), run 13 (sign-off timing, constrained)
+   * - C2
+     - With scan_clk on its own port only, the rx_lclk ports carry neither a clock nor a constant in shift but still reach the views' rx_lclk arcs, so their inputs lack an input delay and the partitions' rx_lclk pins are unclocked.
+     - High
+     - The shift constraints hold rx_lclk low, as the scan shift check already drives it.
+     - Run 13 (sign-off timing, constrained)
+   * - C3
+     - In func the views' new scan_clk arcs hang on a port with no clock, so the partitions' scan_clk pins are unclocked and scan_clk lacks an input delay.
+     - High
+     - The func constraints hold scan_clk low.
+     - Run 13 (sign-off timing, constrained)
+   * - C4
+     - The 24 lock-up latches are latches that the netlist may not hold unless allowed.
+     - High
+     - The latches were taken out (C6).
+     - Run 12
+   * - C5
+     - A latch on a partition's scan_in pin has no counterpart in the RTL, so equivalence differs on those eight partition inputs.
+     - High
+     - The latches were taken out (C6).
+     - Run 12
+   * - C6
+     - A latch clocked from the partitions' scan_clk branch, 1,043 to 1,231 ps at SS against a mean of about 1,767 ps, is a port register more than the 400 ps from the mean that the clock check allows at 8 ns.
+     - High
+     - No latches at the partition boundary. The chain ports that miss hold in shift get buffers from a hold repair on the shift constraints after the tree.
+     - Run 12, run 13 (sign-off timing, clocks)
+   * - C7
+     - CI wrote the placed partition's views from its functional constraints, so its early top run in shift would have seen no clock on the lane registers while sign-off sees scan_clk.
+     - Medium
+     - CI writes the views from the view constraints, as the abstract target does.
+     - CI (signoff run --early at gbx_top)
+   * - C8
+     - The scan shift check, once changed for the latches, shifted at a 10 ns period while reporting 8 ns, and did not hold the latch count to the plan.
+     - Low
+     - The change was reverted with the latches.
+     - Scan shift check
+   * - C9
+     - The plan still said that no lock-up latches were needed because each chain stays in one clock domain, although in shift the branches arrive up to 700 ps apart.
+     - Low
+     - The plan gives the shift clocking, the branches' arrivals and why latches do not serve at the partition boundary.
+     - Plan, Modes and scan

@@ -235,8 +235,22 @@ foreach iterm [$scan_net getITerms] {
   }
 }
 lassign [pin_location scan_clk] scan_x scan_y
-lay_chain $scan_net $scan_loads [list [list [expr { $core_ux - 2.0 }] $scan_y] [list [expr { $core_ux - 2.0 }] $hub_y] \
-  [list $edge_x $hub_y] [list $edge_x $pin_y]] $trunk_master 60 clock_scan scan_clk_west
+set scan_west [lay_chain $scan_net $scan_loads [list [list [expr { $core_ux - 2.0 }] $scan_y] \
+  [list [expr { $core_ux - 2.0 }] $hub_y] [list $edge_x $hub_y] [list $edge_x $pin_y]] $trunk_master 60 clock_scan scan_clk_west]
+
+# Carry scan_clk from the chain's west end back to the hub, as the dev_clk trunk
+# runs, and down a balanced tree to the partitions' scan_clk pins, as frm_clk
+# runs. In shift the partitions' lane registers then land near the top's
+# registers, rather than some 700 ps ahead of them.
+set scan_port_pins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "rx_port" } {
+    lappend scan_port_pins [$inst findITerm scan_clk]
+  }
+}
+set scan_hub [lay_chain $scan_west {} [list [list $edge_x $hub_y] [list $hub_x $hub_y]] $trunk_master $spacing \
+  clock_scan_hub scan_clk_hub]
+lay_balanced_tree $scan_hub $::clock_hub $scan_port_pins $trunk_master $::env(CLOCK_PORT_SPACING) clock_scan_port
 
 # Give the tree builder the gated nets and cfg_clk's root, so that the trunk and branches are not buffered again
 set tree_nets {dev_clk_dp frm_clk_tx}

@@ -35,6 +35,12 @@ if { $::env(ECO_STEP) eq "setup" } {
   # Keep the hold buffer out of the wire and setup repairs. In run 11 repair_design
   # chose HB1xp67 for long wires, which then took 120 to 175 ps each on setup paths.
   set_dont_use [get_lib_cells */HB*]
+  # Free the scan ports, which the func constraints hold constant, so that their
+  # nets are repaired too. The clock structure moved the gates and the tx_frm_clk
+  # register that scan_en reaches after the first repair.
+  foreach name {scan_en scan_mode scan_clk} {
+    unset_case_analysis [get_ports $name]
+  }
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 10 -repair_tns 100
 } else {
