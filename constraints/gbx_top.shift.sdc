@@ -54,5 +54,10 @@ set_false_path -hold -from [get_ports rx_rst_n_*]
 
 # Scan flip-flop data pins
 # With scan_en held at 1 every scan flip-flop captures SI, yet the timer keeps the unconditional D checks of SDFH. Hold is dropped on paths into those D pins from registers and partitions in this mode alone, and the scan shift check holds scan_en at 1 through every shift. Paths from the ports keep their hold check.
-set scan_data_pins [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ SDFH*"] -filter "name == D"]
-set_false_path -hold -from [concat [all_registers] [get_cells * -filter "ref_name == rx_port"]] -to $scan_data_pins
+# Scan flip-flops are swapped in after the floorplan, so the synthesized netlist has none.
+set scan_flops [get_cells -quiet -hierarchical * -filter "ref_name =~ SDFH*"]
+if {[llength $scan_flops] > 0} {
+    # Drop hold into the scan flip-flops' D pins from registers and partitions, as above.
+    set_false_path -hold -from [concat [all_registers] [get_cells * -filter "ref_name == rx_port"]] \
+        -to [get_pins -of_objects $scan_flops -filter "name == D"]
+}
