@@ -201,7 +201,7 @@ The block is idle, with its root clock gates closed, while dev_rst_n is released
 Scan
 ----
 
-The block has 27 scan chains, chain k on scan_in[k] and scan_out[k]. Every flip-flop is a scan flip-flop except the two in each reset synchronizer. Each chain stays in one clock domain, so no lockup latches are needed.
+The block has 27 scan chains, chain k on scan_in[k] and scan_out[k]. Every flip-flop is a scan flip-flop except the two in each reset synchronizer. Each chain stays in one clock domain and has no lock-up latch.
 
 .. list-table::
    :header-rows: 1
@@ -232,9 +232,13 @@ In run 09 the top's own chains 0, 1 and 2 held 1,789, 1,320 and 630 flip-flops, 
 
 Shift works as follows:
 
-1. Hold scan_mode high for the whole test. The scan muxes then pass scan_clk to the dev_clk, cfg_clk and rx_lclk roots and, through the open divider gate, to frm_clk. Every clock gate is open and the reset synchronizers are held released, so the other clock and reset pins do not matter (the shift simulation holds them low).
+1. Hold scan_mode high for the whole test. The scan muxes then pass scan_clk to the dev_clk, cfg_clk and rx_lclk roots and, through the open divider gate, to frm_clk. Every clock gate is open and the reset synchronizers are held released. Hold rx_lclk_0 to rx_lclk_15 low, as the shift constraints assume. The other clock and reset pins do not matter (the shift simulation holds them low).
 2. Hold scan_en high while you shift.
 3. Clock scan_clk at 125 MHz on its east pin, with scan_in and scan_out inside their 2.0 ns budgets.
+
+In shift, scan_clk reaches the partitions' lane registers through each partition's scan_clk pin and lane mux, and the top's registers and the partitions' frm_clk registers through the scan muxes at the west edge, the dev_clk trunk and the trees. Both routes run out to the clock hub at the die centre, so that the branches land close together, and the chain ports that are still short of hold in shift get hold buffers after the tree. rx_port's Liberty views carry the lane registers' clock from both rx_lclk and scan_clk pins, so your own shift timing of the block sees the same paths. In func, hold scan_clk low.
+
+With scan_en held at 1 a scan flip-flop captures SI, not D. The shift constraints therefore drop hold on paths from registers and partitions into the scan flip-flops' D pins, and keep it on paths from the block's pins.
 
 The SDFH scan flip-flops of the kit have only a QN output, and the chains are stitched from QN to the next SI, so every flip-flop inverts the data. ``scripts/scan_shift.py`` traces each chain through the netlist, counts its inversions (flip-flops, inverters and the partitions' segments) and expects scan_out to be the complement of the bit shifted in when the count is odd. It prints the length and polarity of every chain, so take them from its run on the netlist that you receive.
 

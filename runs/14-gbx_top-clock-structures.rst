@@ -1,0 +1,87 @@
+gbx_top dev_clk structures D and E at the tree stage
+====================================================
+
+Run 10 tried three dev_clk structures (the stock tree of run 09, and trunks A and B/C that differed in spacing) and left insertion at 570.9 ps and skew at 312.5 ps on the routed top of run 11, against 350 ps and 80 ps. This run designs two more, D and E, and judges them at the tree stage on one placement (run 11's, the flow of commit 5b46b4c), with the figures read after the post-tree script, so after the bank taps, branch balancing and setup repair, at SS from the dev_clk pin. The hold sessions were not run for D and E, and nothing here is detail-routed.
+
+The platform estimates clock wires at 51.4 ohm/um, four times M7's 12.5 ohm/um. D and E route every clock net above the leaves on M6 and M7 (``set_routing_layers -clock``, which the global router applies to clock nets that drive no register) at double width and spacing, so the tree stage estimates their wires as M7. The current structure is given with both estimates. A global route of E's tree stage put the 152 upper clock nets on M6 (3,859 um) and M7 (1,436 um), with 30 um on M5 and 18 um on M4, and read the gate at 132 ps and the sinks at a mean of 363 ps and a maximum of 381 ps, 6 ps inside the M7 estimate.
+
+Structures
+----------
+
+D keeps the tree builder for the data path and moves the rest: the hub and data-path gate at the centroid of the data-path sinks (188.6, 131.7 um, nearly level with the dev_clk pin at 128.1 um), a BUFx24 beside the scan mux, whose AO21 output is weak, a straight trunk of BUFx24 east to the hub, the divider at the die centre on a chain of its own, and the double rule on M6 and M7 for every upper net. The trunk came out 66 ps faster, but the tree builder's data-path tree still took about 250 ps from the gate in four or five levels, with one leaf net spanning 127 um (126 ps slew), so D was stopped after one run.
+
+E lays the data-path distribution by script: the gate at the centre of the data-path registers' box (295.9 x 84.2 um), two BUFx24 halves at a quarter of the width, four BUFx24 quarters, and sixteen BUFx16f taps at equal distance, so that every tap has the same wire and buffers from the gate. Each register goes to its nearest tap (a tap with fewer than 20 registers gives its registers to the next), and each tap drives one level of BUFx12f leaves over groups of at most 20. The tree builder then builds only frm_clk's framer tree and cfg_clk. The trunk's last buffer stands one step short of the gate (E2), which saved 37 ps at the gate against E1. Inverters for the halves and quarters (E3) were slower, and holding the tx_frm_clk register back by eight buffers (E4) took the skew over all sinks to 61 ps but tx_data's hold at the pins at SS from +24.8 ps to -103.7 ps, so both were dropped.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS, ps from the dev_clk pin
+     - Current, M5 estimate
+     - Current, M7 estimate
+     - D
+     - E1
+     - E2
+   * - Data-path gate CLK
+     - 230.9
+     - 200.8
+     - 164.4
+     - 183.2
+     - 146.3
+   * - Data-path registers (2,101), min / mean / max
+     - 476 / 502 / 550
+     - 435 / 455 / 496
+     - 407 / 432 / 488
+     - 370 / 401 / 411
+     - 341 / 372 / 382
+   * - Bank clock pins (32), min / mean / max
+     - 467 / 494 / 593
+     - 425 / 451 / 541
+     - 387 / 437 / 521
+     - 373 / 389 / 416
+     - 344 / 360 / 387
+   * - Ungated registers (71)
+     - 496 to 500
+     - 460 to 465
+     - 424 to 430
+     - 399 to 404
+     - 361 to 366
+   * - tx_frm_clk register
+     - 268
+     - 233
+     - 198
+     - 217
+     - 195
+   * - Insertion (max)
+     - 593
+     - 541
+     - 521
+     - 416
+     - 387
+   * - Skew, all 2,207 sinks
+     - 325
+     - 308
+     - 323
+     - 199
+     - 192
+   * - Skew without the tx_frm_clk register
+     - 126
+     - 116
+     - 135
+     - 46
+     - 46
+   * - dev_clk clock buffers
+     - 347
+     - 347
+     - 369
+     - 260
+     - 258
+
+E2's insertion splits into 30 ps for the pin and scan mux, 116 ps of trunk to the gate, 43 ps in the gate and four buffer stages of about 40 ps each. E2 is taken into the flow (commit after this record): the only structure of the five whose skew over the data path and banks meets 80 ps, with insertion 37 ps over the target at the tree stage.
+
+What stays open
+---------------
+
+The tx_frm_clk register stands about 190 ps ahead of the other dev_clk sinks, since tx_data's zero minimum output delay at the pin relies on the forwarded clock leaving early (E4). Skew over every dev_clk sink cannot meet 80 ps while that holds, so the rule and tx_data's hold budget conflict; the register's offset is not yet stated in the plan with a path report, and the skew over all sinks stays open. With the faster data path, the branches that can only be held back land late against their targets: the partitions' frm_clk pins at 378.5 ps against 347.2 ps, frm_clk's own registers at 448 ps against 437 ps, and cfg_clk at 421 ps against 389 ps. The bank taps, chosen from the H-tree's nets, land 12 ps ahead of their registers on average instead of 40 ps. The data-path gate's clock pin slew was 116 ps at the tree stage, not compared with a limit. Hold, the fast corner and routing of E are judged in the routed run that follows.
