@@ -17,20 +17,6 @@ bypass_delay_buffers u_top_clocking/u_divider_gate/u_icg
 bypass_delay_buffers u_top_clocking/u_framer_gate/u_icg
 bypass_delay_buffers u_top_clocking/u_datapath_gate/u_icg
 
-# Give the upper levels of the built trees the trunk's rule
-set upper 0
-foreach name {dev_clk_dp frm_clk_tx cfg_clk_branch frm_clk_north} {
-  lassign [walk_tree [$block findNet $name]] nets sinks
-  foreach net $nets {
-    if { [is_upper_clock $net] } {
-      $net setSigType CLOCK
-      $net setNonDefaultRule $::clock_ndr
-      incr upper
-    }
-  }
-}
-utl::info FLW 956 "Gave $upper upper tree nets the rule [$::clock_ndr getName]."
-
 # Time from the built tree, with the port budgets moved to the mean arrivals
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC_FILE)
@@ -87,15 +73,8 @@ balance_branch clock_port_hold [list [[$block findInst clock_port_0_0] findITerm
 
 # Bring cfg_clk's registers level with the data-path registers in shift. Each
 # is counted from its own scan mux, since scan_clk drives both muxes there.
-proc mux_output { buffer_name } {
-  set driver [net_driver [[[[ord::get_db_block] findInst $buffer_name] findITerm A] getNet]]
-  while { [string match BUF* [[[$driver getInst] getMaster] getName]] } {
-    set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
-  }
-  return [tap_pin_name $driver]
-}
-set dev_root [mux_output clock_mux_0]
-set cfg_root [mux_output clock_cfg_out_0]
+set dev_root [tap_pin_name [net_driver [[[$block findInst clock_trunk_0] findITerm A] getNet]]]
+set cfg_root [tap_pin_name [net_driver [[[$block findInst clock_cfg_out_0] findITerm A] getNet]]]
 set cfg_target [expr { [get_property [get_pins $cfg_root] arrival_max_rise] + $data_mean \
   - [get_property [get_pins $dev_root] arrival_max_rise] }]
 balance_branch clock_cfg_hold [list [[$block findInst clock_cfg_0] findITerm A]] [branch_pins cfg_clk_branch] \
