@@ -5,20 +5,24 @@ SIGNOFF_SUMMARY ?= $(BUILD)/signoff-summary
 SIGNOFF_LEVELS  := rx_port gbx_top
 
 # Own checks, in the order they run
+PARTITION_CHECKS := rx_port-hold rx_port-cells rx_port-clock scan_shift-rx_port
+TOP_CHECKS := gbx_top-hold gbx_top-cells gbx_top-channels gbx_top-clock flat_timing scan_shift-gbx_top four_state idle_power
 OWN_TIMING_CHECKS := rx_port-hold rx_port-cells rx_port-clock gbx_top-hold gbx_top-cells gbx_top-channels gbx_top-clock
-OWN_CHECKS := $(OWN_TIMING_CHECKS) flat_timing scan_shift-rx_port scan_shift-gbx_top four_state idle_power
+OWN_CHECKS := $(PARTITION_CHECKS) $(TOP_CHECKS)
 
-.PHONY: signoff signoff-build signoff-own signoff-summary
+.PHONY: signoff signoff-build signoff-partition signoff-own signoff-summary
 .PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix own-,$(OWN_CHECKS))
 
-# The partition is signed off first. Every step runs, even after a failure,
-# so that all figures are read, and only the summary gives the exit status.
+# The partition is signed off, and its own checks run, while the top is built.
+# Every step runs, even after a failure, so that all figures are read, and only
+# the summary gives the exit status.
 signoff:
-	$(MAKE) --no-print-directory signoff-build
+	$(MAKE) --no-print-directory rx_port-final
+	$(MAKE) --no-print-directory rx_port-abstract
 	rm -rf $(SIGNOFF_SUMMARY)
-	$(MAKE) --no-print-directory signoff-rx_port
+	$(MAKE) --no-print-directory -j 2 signoff-partition gbx_top-final
 	$(MAKE) --no-print-directory signoff-gbx_top
-	$(MAKE) --no-print-directory signoff-own
+	$(MAKE) --no-print-directory signoff-own CHECKS='$(TOP_CHECKS)'
 	$(MAKE) --no-print-directory signoff-summary
 
 # Build both levels to GDS, the partition's views before the top
@@ -26,6 +30,11 @@ signoff-build:
 	$(MAKE) --no-print-directory rx_port-final
 	$(MAKE) --no-print-directory rx_port-abstract
 	$(MAKE) --no-print-directory gbx_top-final
+
+# Sign off the partition and run its own checks
+signoff-partition:
+	$(MAKE) --no-print-directory signoff-rx_port
+	$(MAKE) --no-print-directory signoff-own CHECKS='$(PARTITION_CHECKS)'
 
 # Run a step and keep its log, its exit status and its last line, without failing
 # $(1) step name, $(2) command
@@ -43,10 +52,11 @@ $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	$(call signoff_step,$*,signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --record)
 
 # Own checks on the final databases
-# They run one at a time, because the top's clock check reads the frm_clk
-# latency that the partition's clock check writes.
+# They run one at a time, the partition's first, because the top's clock check
+# reads the frm_clk latency that the partition's clock check writes.
+CHECKS ?= $(OWN_CHECKS)
 signoff-own:
-	for check in $(OWN_CHECKS); do \
+	for check in $(CHECKS); do \
 	  $(MAKE) --no-print-directory own-$$check; \
 	done
 

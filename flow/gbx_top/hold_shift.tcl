@@ -17,7 +17,38 @@ set_wire_rc -clock -layer M5
 # the same paths on the func clocks only.
 estimate_parasitics -placement
 report_worst_slack -min
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
+
+# Put each new buffer in the fence of the cell that it drives. Most of them pad
+# the register port's inputs, and outside its fence they crowded the cells
+# beside it out of legal sites (DPL-0036).
+set joined 0
+for { set round 0 } { $round < 8 } { incr round } {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if { [dict exists $before [$inst getName]] || [$inst getGroup] ne "NULL" } {
+      continue
+    }
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+      set group [[$iterm getInst] getGroup]
+      if { [$iterm isInputSignal] && $group ne "NULL" } {
+        $group addInst $inst
+        incr moved
+        break
+      }
+    }
+  }
+  incr joined $moved
+  if { $moved == 0 } {
+    break
+  }
+}
+utl::info FLW 963 "Put $joined new hold buffers in the fences of their loads."
 gbx::lift_from_channels
 detailed_placement
 check_placement -verbose
