@@ -146,35 +146,43 @@ The dev_clk cycle in which the count is 0 is called beat 0, and a frm_clk rising
 Clock budget
 ~~~~~~~~~~~~
 
-The skew rules (80 ps within a level, frm_clk within 100 ps across all nine placements and of dev_clk at the gearbox registers) mean the trunk and the divider gate are planned rather than left to the tree builder.
+The skew rules (80 ps within a level, frm_clk within 100 ps across all nine placements and of dev_clk at the gearbox registers) mean the trunk, the data-path distribution and the divider gate are planned rather than left to the tree builder. The first budget gave the trunk 170 ps and the tree 160 ps. The structures that keep the tree builder for the data path (runs 09 to 11, and C, which the flow builds) put the data-path tree alone at about 250 ps from its gate. Structure E lays the data path as an H-tree by script instead (run 14), and the table gives its measured budget at the tree stage. It is not yet in the flow, since its frm_clk branches still land about 130 ps after its data path at the gearbox_out crossing.
 
 .. list-table::
    :header-rows: 1
 
-   * - Segment at SS
-     - Budget
+   * - Segment at SS, structure E at the tree stage (run 14)
+     - Measured
      - Arrival
    * - dev_clk pin and scan mux
      - 30 ps
      - 30 ps
-   * - Trunk to the centre, LVT BUFx12 on double-width M7
-     - 140 ps
-     - 170 ps
-   * - dev_clk tree in the band, to registers and banks
-     - 160 ps
-     - 330 ps at most
-   * - Divider gate at the centre
-     - 30 ps
-     - 200 ps
-   * - frm_clk trunk to the partitions' frm_clk pins
-     - 110 ps
-     - 310 ps
-   * - rx_port's frm_clk root gate and tree
-     - 80 ps
-     - 390 ps at most
-   * - gbx_top's own frm_clk sinks
+   * - Trunk of BUFx24 on M6 and M7 to the data-path gate
+     - 116 ps
+     - 146 ps
+   * - Data-path gate (ICGx8DC)
+     - 43 ps
+     - 189 ps
+   * - Halves, quarters, taps and leaves of the H-tree, about 40 ps a stage
+     - 152 to 193 ps
+     - 341 to 382 ps
+   * - Bank clock pins, on taps and pads from the H-tree's nets
      - 
-     - 300 to 390 ps
+     - 344 to 387 ps
+   * - tx_frm_clk register, early for tx_data's hold at the pin
+     - 
+     - 195 ps
+   * - Divider gate and the balanced tree to the partitions' frm_clk pins
+     - 
+     - 378 ps
+   * - rx_port's frm_clk root gate and tree
+     - 90 ps
+     - about 470 ps
+   * - gbx_top's own frm_clk registers and framers
+     - 
+     - 408 to 494 ps
+
+At 387 ps E's insertion is 37 ps over the specification's 350 ps, and the tx_frm_clk register stands about 190 ps ahead of the data-path registers, so the skew over every dev_clk sink is 192 ps against 80 ps. Its frm_clk branches, which can only be held back, land after the faster data path, up to about 130 ps at the framers. These stay open in signoff/pending.
 
 Banks and buffers take their clock from a tap about 40 ps ahead of the registers that drive their inputs, so that their 50 ps input hold needs fewer buffers and their read data gains the same time. rx_lclk stays inside its lane's column of the partition and has the only scan mux in rx_port.
 
