@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the architecture and then the plan were worked through with concrete cases: ordinary traffic, limits, errors and mode changes, and the budgets. Findings R1 to R14 come from the architecture and S1 to S6 from the plan, each with the case that fails, and every fix below is part of the plan as it now stands. C1 to C9 come from a later review of two architecture changes: the shift clocking of the partitions (their views with scan_clk, the shift constraints, lock-up latches at first, and the cfg_clk branch by the hub) and the bank clock taps. The last column names the testbench run (``gbx_top_tb +test=NAME``) or the check that covers the finding.
+Before design work the architecture and then the plan were worked through with concrete cases: ordinary traffic, limits, errors and mode changes, and the budgets. Findings R1 to R14 come from the architecture and S1 to S6 from the plan, each with the case that fails, and every fix below is part of the plan as it now stands. C1 to C9 come from a later review of two architecture changes: the shift clocking of the partitions (their views with scan_clk, the shift constraints, lock-up latches at first, and the cfg_clk branch by the hub) and the bank clock taps. E1 to E9 come from a review of dev_clk structure E, the data-path H-tree, at its tree stage. The last column names the testbench run (``gbx_top_tb +test=NAME``) or the check that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,48 @@ Before design work the architecture and then the plan were worked through with c
      - Low
      - The plan gives the shift clocking, the branches' arrivals and why latches do not serve at the partition boundary.
      - Plan, Modes and scan
+   * - E1
+     - With the data path on the H-tree, frm_clk still runs from a divider behind its own chain through the framer chain, gate and a five-level tree, so the gearbox_out block_data registers capture 130 ps on average and 212 ps at worst after the data-path registers that launch into them. All 512 endpoints miss hold (-144.8 ps at SS, -102.5 ps at FF), about 3,300 hold buffers, and the crossing misses its 100 ps rule.
+     - High
+     - E was taken out of the flow (commit e9bee10). Before it returns the divider stands beside the data-path gate, and the frm_clk branches are laid or balanced to the crossing registers.
+     - Run 14
+   * - E2
+     - E's insertion is 387.1 ps against 350 ps, its latest sink a bank pin, and the tx_frm_clk register at 195.4 ps puts the skew over all dev_clk sinks at 191.7 ps against 80 ps.
+     - High
+     - Open in signoff/pending with its best figure. The tx_frm_clk register's offset needs a stated reason and path report.
+     - Run 14
+   * - E3
+     - The bank taps hang on the H-tree's half and gate nets (fanout 10 and 8 instead of 2) and land as the latest dev_clk sinks, 3 ps instead of 40 ps ahead of their registers on banks 12 and 14.
+     - Medium
+     - A level of the H-tree of its own for the banks, with targets from each bank's own registers.
+     - Run 14 (not yet in the flow)
+   * - E4
+     - The shift hold repair estimated clock wires on M5 while E's tree stage used M7, which moved the partitions' scan_clk pins by about 115 ps in its picture.
+     - Medium
+     - Goes with E. The structure now in the flow estimates M5 throughout.
+     - Run 14
+   * - E5
+     - E's framer tree, still built by the tree builder, reaches 81.7 ps of clock-pin slew at TT against 60 ps, and the data-path gate's clock pin 114 ps.
+     - Medium
+     - Goes with E: lay the framer tree by script, or estimate leaf nets on their layer; buffer the hub's side branches.
+     - Run 14
+   * - E6
+     - With the partitions' own frm_clk tree of 22 to 67 ps from their view, frm_clk spreads over about 122 ps across the nine placements under E, against 100 ps.
+     - Medium
+     - Goes with E1's fix; take the partitions' inside delay from the view loaded, not a fixed 90 ps.
+     - Run 14
+   * - E7
+     - The scan_clk tree to the partitions is planned from the die centre while its driver stands at E's hub, 38 um away.
+     - Low
+     - Goes with E: start the tree at the hub it is fed from.
+     - Run 14
+   * - E8
+     - E's halves, quarters and taps move up to 14 um in legalization, so quarter-to-tap wires run 20 to 63 um against 39.5 um designed, and one outlier register moves the whole box.
+     - Low
+     - Goes with E: place by legalized locations and load centroids.
+     - Run 14
+   * - E9
+     - 82 upper clock nets made after E's rule pass, the frm_clk star and the partition tree among them, have no double-width rule.
+     - Low
+     - Goes with E: run the rule pass over every clock net at the end of the tree step.
+     - Run 14

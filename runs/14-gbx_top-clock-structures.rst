@@ -79,9 +79,11 @@ Results
      - 260
      - 258
 
-E2's insertion splits into 30 ps for the pin and scan mux, 116 ps of trunk to the gate, 43 ps in the gate and four buffer stages of about 40 ps each. E2 is taken into the flow (commit after this record): the only structure of the five whose skew over the data path and banks meets 80 ps, with insertion 37 ps over the target at the tree stage.
+E2's insertion splits into 30 ps for the pin and scan mux, 116 ps of trunk to the gate, 43 ps in the gate and four buffer stages of about 40 ps each. It is the only structure of the five whose skew over the data path and banks meets 80 ps, with insertion 37 ps over the target at the tree stage.
+
+E2 went into the flow (commit f72fa86) and came out again (commit e9bee10) after an independent review of its tree stage, on a later placement with the shift clocking of run 12, found that its frm_clk branches do not follow the faster data path. The divider stands at the die centre behind a chain of its own, and frm_clk then passes the framer chain, the framer gate and a five-level tree, so the gearbox_out registers that capture from the data path land 130 ps after it on average and 212 ps at worst. All 512 block_data endpoints then miss hold (-144.8 ps at SS, -115.3 ps at TT, -102.5 ps at FF), which would take some 3,300 hold buffers, and the crossing misses its 100 ps rule. The same review found the bank taps landing as the latest dev_clk sinks (3 ps instead of 40 ps ahead of the registers on banks 12 and 14, hung on the H-tree's half and gate nets), framer leaf slews up to 81.7 ps at TT against 60 ps, frm_clk spread over the nine placements at about 122 ps with the partitions' view, the shift hold repair still estimating clock wires on M5, and 82 upper clock nets without the double rule. The routed build of E was stopped at its tree stage for the same reason, so E has no routed figures yet.
 
 What stays open
 ---------------
 
-The tx_frm_clk register stands about 190 ps ahead of the other dev_clk sinks, since tx_data's zero minimum output delay at the pin relies on the forwarded clock leaving early (E4). Skew over every dev_clk sink cannot meet 80 ps while that holds, so the rule and tx_data's hold budget conflict; the register's offset is not yet stated in the plan with a path report, and the skew over all sinks stays open. With the faster data path, the branches that can only be held back land late against their targets: the partitions' frm_clk pins at 378.5 ps against 347.2 ps, frm_clk's own registers at 448 ps against 437 ps, and cfg_clk at 421 ps against 389 ps. The bank taps, chosen from the H-tree's nets, land 12 ps ahead of their registers on average instead of 40 ps. The data-path gate's clock pin slew was 116 ps at the tree stage, not compared with a limit. Hold, the fast corner and routing of E are judged in the routed run that follows.
+Before E returns, the divider must stand beside the data-path gate at the hub, frm_clk's branches must be laid or balanced so that frm_clk minus dev_clk stays within 100 ps at every crossing register, and the bank taps need a level of their own. The tx_frm_clk register stands about 190 ps ahead of the other dev_clk sinks, since tx_data's zero minimum output delay at the pin relies on the forwarded clock leaving early (E4). Skew over every dev_clk sink cannot meet 80 ps while that holds, so the rule and tx_data's hold budget conflict; the register's offset is not yet stated in the plan with a path report, and the skew over all sinks stays open. With the faster data path, the branches that can only be held back land late against their targets: the partitions' frm_clk pins at 378.5 ps against 347.2 ps, frm_clk's own registers at 448 ps against 437 ps, and cfg_clk at 421 ps against 389 ps. The bank taps, chosen from the H-tree's nets, land 12 ps ahead of their registers on average instead of 40 ps. The data-path gate's clock pin slew was 116 ps at the tree stage, not compared with a limit. Hold after repair, the fast corner beyond the review's figures, and routing of E were not judged.
