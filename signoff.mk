@@ -22,7 +22,7 @@ signoff:
 	rm -rf $(SIGNOFF_SUMMARY)
 	$(MAKE) --no-print-directory -j 2 signoff-partition gbx_top-final
 	$(MAKE) --no-print-directory signoff-gbx_top
-	$(MAKE) --no-print-directory signoff-own CHECKS='$(TOP_CHECKS)'
+	$(MAKE) --no-print-directory signoff-own OWN_LIST='$(TOP_CHECKS)'
 	$(MAKE) --no-print-directory signoff-summary
 
 # Build both levels to GDS, the partition's views before the top
@@ -34,7 +34,7 @@ signoff-build:
 # Sign off the partition and run its own checks
 signoff-partition:
 	$(MAKE) --no-print-directory signoff-rx_port
-	$(MAKE) --no-print-directory signoff-own CHECKS='$(PARTITION_CHECKS)'
+	$(MAKE) --no-print-directory signoff-own OWN_LIST='$(PARTITION_CHECKS)'
 
 # Run a step and keep its log, its exit status and its last line, without failing
 # $(1) step name, $(2) command
@@ -54,9 +54,9 @@ $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 # Own checks on the final databases
 # They run one at a time, the partition's first, because the top's clock check
 # reads the frm_clk latency that the partition's clock check writes.
-CHECKS ?= $(OWN_CHECKS)
+OWN_LIST ?= $(OWN_CHECKS)
 signoff-own:
-	for check in $(CHECKS); do \
+	for check in $(OWN_LIST); do \
 	  $(MAKE) --no-print-directory own-$$check; \
 	done
 

@@ -3,7 +3,7 @@
 FLOW_HOME     ?= /opt/orfs/flow
 BUILD         ?= $(CURDIR)/build
 CHECK_THREADS ?= 3
-CHECKS        := $(BUILD)/checks_sta
+CHECK_DIR     := $(BUILD)/checks_sta
 export FLOW_HOME
 
 OPENROAD := openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
@@ -16,7 +16,7 @@ latest_odb = $(lastword $(wildcard $(foreach stage,3_place 4_cts 5_route 6_final
 RX_PORT_ODB  ?= $(call latest_odb,rx_port)
 GBX_TOP_ODB  ?= $(call latest_odb,gbx_top)
 RX_PORT_LIB  ?= $(BUILD)/rx_port/abstract/rx_port_slow.lib
-PORT_LATENCY := $(CHECKS)/rx_port/frm_clk_latency.tcl
+PORT_LATENCY := $(CHECK_DIR)/rx_port/frm_clk_latency.tcl
 
 # Every check is a target of its own, so that make -k runs them all.
 RX_PORT_CHECKS := rx_port-hold rx_port-cells rx_port-clock
@@ -30,12 +30,12 @@ own-checks-gbx_top: $(addprefix check-,$(GBX_TOP_CHECKS))
 # Databases
 check-rx_port-database:
 	@test -n "$(RX_PORT_ODB)" || { echo "FAIL rx_port: no database under $(BUILD)/rx_port"; exit 1; }
-	@mkdir -p $(CHECKS)/rx_port
+	@mkdir -p $(CHECK_DIR)/rx_port
 	@echo "own checks: rx_port on $(RX_PORT_ODB)"
 
 check-gbx_top-database:
 	@test -n "$(GBX_TOP_ODB)" || { echo "FAIL gbx_top: no database under $(BUILD)/gbx_top"; exit 1; }
-	@mkdir -p $(CHECKS)/gbx_top
+	@mkdir -p $(CHECK_DIR)/gbx_top
 	@echo "own checks: gbx_top on $(GBX_TOP_ODB)"
 
 # Partition checks
@@ -47,7 +47,7 @@ check-rx_port-cells: check-rx_port-database
 
 check-rx_port-clock: check-rx_port-database
 	CHECK_LEVEL=rx_port CHECK_ODB=$(RX_PORT_ODB) CHECK_SPEF=$(RX_PORT_ODB:.odb=.spef) \
-	  CHECK_SDC=constraints/rx_port.func.sdc CHECK_OUT=$(CHECKS)/rx_port \
+	  CHECK_SDC=constraints/rx_port.func.sdc CHECK_OUT=$(CHECK_DIR)/rx_port \
 	  $(OPENROAD) scripts/clock_tree.tcl
 
 # Top checks
@@ -63,7 +63,7 @@ check-gbx_top-channels: check-gbx_top-database
 # The top's clock check adds the frm_clk latency that the partition's clock check writes, so own-checks runs that one first.
 check-gbx_top-clock: check-gbx_top-database
 	CHECK_LEVEL=gbx_top CHECK_ODB=$(GBX_TOP_ODB) CHECK_SPEF=$(GBX_TOP_ODB:.odb=.spef) \
-	  CHECK_SDC=constraints/gbx_top.func.sdc CHECK_OUT=$(CHECKS)/gbx_top \
+	  CHECK_SDC=constraints/gbx_top.func.sdc CHECK_OUT=$(CHECK_DIR)/gbx_top \
 	  CHECK_PORT_LIB=$(RX_PORT_LIB) CHECK_PORT_LATENCY=$(PORT_LATENCY) \
 	  $(OPENROAD) scripts/clock_tree.tcl
 
@@ -71,7 +71,7 @@ check-gbx_top-clock: check-gbx_top-database
 # Best first: the sign-off command's extraction of each corner, when it is newer than the level's final database,
 # then the flow's final netlist and SPEF, then the latest database written out with parasitics estimated from
 # placement. The flow extracts one SPEF only, so that one serves every corner. A SPEF name may hold CORNER.
-FLAT := $(CHECKS)/flat
+FLAT := $(CHECK_DIR)/flat
 SIGNOFF_OUT := $(BUILD)/signoff
 RX_PORT_FINAL := $(BUILD)/rx_port/results/asap7/rx_port/base/6_final
 GBX_TOP_FINAL := $(BUILD)/gbx_top/results/asap7/gbx_top/base/6_final
