@@ -48,7 +48,7 @@ The next run rebuilds the top from commit c62420d with the grid of commit 3a4aea
 
 ## Tools
 
-The project needs the machine's sign-off command `signoff`, which judges the design; only its verdict SIGNOFF PASS signs a level off. It also uses OpenROAD-flow-scripts with the ASAP7 platform in place under `$FLOW_HOME`, OpenROAD, Yosys with its built-in slang front end, Verilator, Icarus Verilog and Python 3 with pytest.
+The project needs the machine's sign-off command `signoff`, which judges the design; only its verdict SIGNOFF PASS signs a level off. Its lvs check counts as well taps only the tap masters that the level itself places, so gbx_top places rx_port's tap cell (TAPCELL_ASAP7_75t_R) to have the partitions' taps counted (run 12). It also uses OpenROAD-flow-scripts with the ASAP7 platform in place under `$FLOW_HOME`, OpenROAD, Yosys with its built-in slang front end, Verilator, Icarus Verilog and Python 3 with pytest.
 
 ## Building and testing
 
@@ -65,7 +65,7 @@ Other targets:
 | `make rx_port-place`, `make gbx_top-place` | synthesis, floorplan, scan swap and stitch, placement |
 | `make rx_port-final`, `make gbx_top-final` | clock tree, routing, fill and GDS |
 | `make rx_port-abstract` | the partition's LEF and Liberty for each corner, one corner a session |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff run --record` at rx_port and then gbx_top and then the project's own checks, and prints one line for each level and check; it fails unless both levels give SIGNOFF PASS and every check passes |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff run --record` and the own checks at rx_port while gbx_top is built, then at gbx_top, and prints one line for each level and check; it fails unless both levels give SIGNOFF PASS and every check passes. Give it `NUM_CORES=8`, with which the top of run 13 was built |
 | `make handoff` | writes the views of each level from its final database to `build/handoff/LEVEL/`: GDS, LEF, Liberty at slow, typical and fast, the netlist with and without supplies, one SPEF for all corners (the kit has one set of extraction rules), and the SDC of both modes, as the tool wrote it and as written by hand |
 | `python3 model/gen_workload.py` | regenerates the workload vectors in `tests/cases/workload` |
 
