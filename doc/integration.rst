@@ -331,7 +331,7 @@ rx_port gave SIGNOFF PASS with 28 checks passed (run 08). gbx_top is not signed 
 Open items
 ----------
 
-Each open item stands as a row in signoff/pending, with the run that measured it. The rows that change what you see at the pins are the shift-mode hold at the scan_out ports and the clock slew at the tx_frm_clk register, and the IR drop, which sets the supply margin that you must leave for the block.
+Each open item stands as a row in signoff/pending, with the run that measured it. The rows that change what you see at the pins are the shift-mode hold at the chain and register ports, the clock slew at the tx_frm_clk register, and the IR drop, which sets the supply margin that you must leave for the block. The lvs row of run 11 is gone: the n-wells that the check reported were the partitions' own, whose taps the check did not count while the top placed another tap master (run 12), and the top now places rx_port's tap cell, which its next sign-off run confirms or not.
 
 .. list-table::
    :header-rows: 1
@@ -339,20 +339,18 @@ Each open item stands as a row in signoff/pending, with the run that measured it
    * - Item
      - Figure
    * - gbx_top:ir
-     - Static drop 2.49% on VDD and 2.56% on VSS at banks 10 and 11 against the top's 2.0% share (run 11, grid of run 09); the denser grid of commit 3a4aeac reads 0.82% / 0.99% in OpenROAD's analysis on the same database but is not yet routed
-   * - gbx_top:lvs
-     - 1,056 n-wells reach no tap (run 11); they are the partitions' own 8 x 132 wells, whose taps lie inside rx_port, and every row of the top is filled; not yet shown whether the check or the layout is wrong
+     - Static drop 2.49% on VDD and 2.56% on VSS at banks 10 and 11 against the top's 2.0% share (run 11, grid of run 09); the denser grid of commit 3a4aeac reads 0.82% / 0.99% in OpenROAD's analysis on run 11's database, and its first routed build (run 13) had not reached sign-off at the end of the session
    * - gbx_top:slack
-     - Setup at SS -80.5 ps on 11 endpoints (position[0] to gearbox_in bank write data, behind two HB1xp67 wire buffers that the ECO's repair_design chose); func hold at SS -18.7 ps on 44 bank read data endpoints; shift hold -1.31 ns at SS (partition status into the cfg_clk synchronizers, slot table, tx_scrambling) and scan_out output hold -1.40 ns (run 11)
+     - Run 11: setup at SS -80.5 ps on 11 endpoints behind two HB1xp67 wire buffers, func hold at SS -18.7 ps on 44 bank read data endpoints, shift hold -1.31 ns and scan_out output hold -1.40 ns; on run 11's database with the shift constraints of run 12 the shift misses fall to -307.8 ps on 53 port paths, which the shift hold repair of the tree stage now pads (run 12); not yet signed off on a routed build
    * - gbx_top:clocks
-     - Clock slew 60.01 ps against 60 ps at TT on the tx_frm_clk register's clock pin (run 11)
+     - Clock slew 60.01 ps against 60 ps at TT on the tx_frm_clk register's clock pin (run 11); its clock now ends on a buffer beside it (16.1 ps at SS at the tree stage, run 14), not yet signed off on a routed build
    * - gbx_top:electrical
-     - Slew over the limit on 128 pins at SS (worst 0.792 ns on ECO wire buffers) and on 90 to 118 pins at TT and FF (scan_en to the tx_frm_clk register and the data-path gate), capacitance on 1 pin, 33.0 fF against 23.0 fF (run 11)
+     - Slew over the limit on 128 pins at SS (worst 0.792 ns on ECO wire buffers) and on 90 to 118 scan_en pins at TT and FF, capacitance on 1 pin (run 11); the ECO now keeps HB cells out of its wire repair and frees the scan ports for repair_design, not yet signed off on a routed build
    * - gbx_top:levels
-     - Rx_port's whole run passed before the top's register arrays were declared packed (commit c62420d); its design files include the top's RTL, so it needs a new whole run
+     - rx_port passed its whole run on the rebuild of run 13, but the top's own sign-off of that build had not run at the end of the session
    * - gbx_top:record
-     - Run 11's figures (setup -0.0805 ns, hold -1.4025 ns, cell area 4,663.1 um2) are not yet written to runs/signoff.csv by a --record run
+     - runs/signoff.csv holds no whole run of gbx_top yet; make signoff now records each level's figures (run 13 had not reached the top's sign-off)
    * - flat_timing
-     - Flat timing of both final netlists (run 11): func setup at SS -80.5 ps, func hold -18.7 ps at SS and met at TT and FF, shift setup +933.7 ps, shift hold -371.7 / -316.1 / -278.2 ps at SS / TT / FF, the paths that sign-off reports
+     - Flat timing of both final netlists (run 11): func setup at SS -80.5 ps, func hold -18.7 ps at SS and met at TT and FF, shift setup +933.7 ps, shift hold -371.7 / -316.1 / -278.2 ps at SS / TT / FF; not yet rerun with the shift constraints of run 12
    * - clock_tree
-     - At SS (run 11): dev_clk insertion 570.9 ps (350 ps) and skew 312.5 ps over all sinks with the banks' early taps and the tx_frm_clk register (80 ps), frm_clk to dev_clk at the gearbox registers 105.4 ps (100 ps); frm_clk insertion 546.4 ps, 80.9 ps across placements and 44.8 ps at the top pass
+     - At SS: dev_clk insertion 570.9 ps (350 ps) and skew 312.5 ps (80 ps) on the routed top of run 11, frm_clk to dev_clk at the gearbox registers 105.4 ps (100 ps); structure E at the tree stage reaches 387 ps and 46 ps over the data path and banks, 192 ps over all sinks with the tx_frm_clk register early for tx_data's hold, and leaves frm_clk 130 ps behind at the gearbox_out crossing (run 14); five structures tried (runs 09, 10, 14)
