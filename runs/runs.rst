@@ -126,6 +126,36 @@ One row for each run that reached a stage worth keeping. Slack is at SS with 5% 
      - 0
      - 0 router violations after the ECO route
      - 4,663.1 um2 cells, 24,561 synthesized cells
+   * - 12
+     - gbx_top
+     - 5b46b4c, 2c917ce
+     - timing on run 11's database, tree stage on run 11's placement
+     - 
+     - 
+     - shift -307.8 ps on 53 port paths with the new shift constraints (was -1,310.5 ps); +20.0 ps after the shift hold repair, estimated
+     - 
+     - 
+     - 648 shift hold buffers at the tree stage
+   * - 13
+     - rx_port, gbx_top
+     - 7b1c4b4
+     - rx_port whole sign-off; gbx_top detailed route, stopped
+     - rx_port +1.453 ns; gbx_top -30.4 ps at the tree stage, estimated
+     - 
+     - rx_port +7.5 ps; gbx_top func -102.8 ps (tx_data), shift +45.1 ps at the tree stage, estimated
+     - 0
+     - rx_port 0; gbx_top about 150 router violations on M5, not converging
+     - rx_port 1,144.9 um2 cells, SIGNOFF PASS
+   * - 14
+     - gbx_top
+     - f72fa86
+     - tree stage, structures D and E
+     - 
+     - 
+     - E: gearbox_out hold -144.8 ps at SS before repair
+     - 
+     - 
+     - E: dev_clk insertion 387 ps, skew 46 ps over the data path and banks
 
 RTL freeze
 ----------
