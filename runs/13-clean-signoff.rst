@@ -39,7 +39,7 @@ Read at the tree stage with placement parasitics (the flow's estimate, not sign-
      - -102.8 ps, 518 endpoints
      - -30.8 ps, 406 endpoints
 
-The func hold misses are the tx_data outputs, since the tx_frm_clk register's clock now ends on a buffer beside it and the forwarded clock leaves later than in run 11 (tx_data hold +92.2 ps at SS there), and the SYSREF sample registers (-30.4 ps). The ECO stage, which was not reached, repairs func hold at FF only, so the SS misses would have stayed. The buffer goes back to the hub, as a BUFx24, in the commit after this run.
+The func hold misses are the tx_data outputs, which are timed against the forwarded tx_frm_clk at its pin, and the SYSREF sample registers (-30.4 ps). Before the hold sessions tx_data's worst hold was -26.1 ps at SS. The shift hold session then padded the forwarded clock's own path, which misses its shift output hold by about 10 ps, with an HB4xp67 between the tx_frm_clk register and its output inverter (``u_top_clocking/hold5782``), and the forwarded clock left about 90 ps later. The tx_frm_clk register's clock arrival was the same with its new buffer beside it as with run 11's buffer at the hub (266.8 and 268.2 ps, with clock-pin slews of 10.8 and 53.9 ps at SS). The ECO stage, which was not reached, repairs func hold at FF only, so the SS misses would have stayed. The shift hold session now leaves the forwarded clock's path alone (commit after this record).
 
 Routing
 -------

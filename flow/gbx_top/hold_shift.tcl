@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(BLOCK_DIR)/channels.tcl
+source $::env(FLOW_DIR)/lib/netlist.tcl
 
 # Read the tree with the shift constraints alone
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -22,7 +23,22 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
+# Leave the forwarded tx_frm_clk's path to its pin alone. tx_data's func hold
+# at the pin relies on that clock leaving early, and in run 13 a shift hold
+# buffer there cost tx_data about 90 ps of hold at SS.
+set forwarded {}
+set net [[$block findBTerm tx_frm_clk] getNet]
+while { $net ne "NULL" } {
+  lappend forwarded [$net getName]
+  set driver [net_driver $net]
+  if { $driver eq "NULL" || [is_storage [$driver getInst]] } {
+    break
+  }
+  set net [[lindex [signal_inputs [$driver getInst]] 0] getNet]
+}
+set_dont_touch [get_nets $forwarded]
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
+unset_dont_touch [get_nets $forwarded]
 
 # Put each new buffer in the fence of the cell that it drives. Most of them pad
 # the register port's inputs, and outside its fence they crowded the cells
