@@ -146,6 +146,20 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_flow,$(level))))
 
+# Save a picture of one stage of a level from an offscreen GUI session, since
+# display controls work only there
+# $(1) level, $(2) stage, $(3) picture name
+level_picture = mkdir -p $($(1)_WORK)/pictures && \
+	QT_QPA_PLATFORM=offscreen $($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/layout_picture.tcl \
+		PICTURE_STAGE=$(2) PICTURE_NAME=$(3) PICTURE_DIR=$($(1)_WORK)/pictures PICTURE_WIDTH=$(or $($(1)_PICTURE_WIDTH),900) \
+		RUN_LOG_NAME_STEM=picture_$(3) OPENROAD_CMD="openroad -gui -no_init -threads $(NUM_CORES)"
+
+# Routed picture of each level, in build/LEVEL/pictures
+rx_port_PICTURE_WIDTH := 360
+.PHONY: $(addsuffix -picture,$(LEVELS))
+$(addsuffix -picture,$(LEVELS)): %-picture: %-final
+	$(call level_picture,$*,6_final,routed)
+
 # Floorplan and scan targets of the placed partition
 .PHONY: rx_port-check
 rx_port-check: rx_port-place

@@ -68,3 +68,5 @@ What was not run
 ----------------
 
 The top's ECO, finish, GDS and sign-off, the top's own checks (clocks, flat timing, scan shift, four-state, idle power, hold buffers), and rx_port's clock check. The figures above for the top rest on the tree stage's estimate.
+
+The routed rx_port of this run, from ``make rx_port-picture``, is doc/images/rx_port.png: the two elastic-buffer macros at the north corners and the lanes' logic below them.

@@ -1,4 +1,4 @@
-# gbx_top layout pictures
+# Layout pictures of a level
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(PICTURE_STAGE)
@@ -27,7 +27,7 @@ show "Misc/Detailed view" true
 if { ![string match 6_* $stage] } {
   show "Nets/*" false
 }
-save_image -area $area -width 900 $picture_dir/gbx_top_$name.png
+save_image -area $area -width $::env(PICTURE_WIDTH) $picture_dir/$::env(DESIGN_NAME)_$name.png
 
 # Add the estimated routing congestion before routing, smaller, to keep the file under 300 KB
 if { [string match 3_* $stage] } {
