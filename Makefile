@@ -52,6 +52,7 @@ help:
 	@echo "Targets for each level L in: $(LEVELS)"
 	@echo "  L-synth L-place L-cts L-route L-final   ORFS stages, redone when their inputs change"
 	@echo "  L-abstract                                routed LEF and Liberty per corner"
+	@echo "  L-picture                                 routed layout picture in build/L/pictures"
 	@echo "  L-clean                                   remove the level's build folder"
 	@echo "  rx_port-check                             floorplan and scan targets of the placed partition"
 	@echo "  signoff, handoff                          sign-off summary of both levels; views for integration in build/handoff"
