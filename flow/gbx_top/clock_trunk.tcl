@@ -113,6 +113,34 @@ proc lay_balanced_tree { input_net point loads master spacing prefix } {
   }
 }
 
+# A clock net whose loads are all buffers or clock gates
+proc is_upper_clock { net } {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if { [$master isBlock] || ![regexp {^(BUF|ICG)} [$master getName]] } {
+      return 0
+    }
+    incr loads
+  }
+  return [expr { $loads > 0 }]
+}
+
+# Put a clock buffer at a point in um, fed from a net. Returns its output net.
+proc add_clock_buffer { input_net master name x y } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer getFirstOutput] connect $output
+  place_at $buffer {*}[clear_of_banks $x $y]
+  return $output
+}
+
 # Find the scan mux that drives both dev_clk gates
 set divider [find_inst u_top_clocking/u_divider_gate/u_icg]
 set datapath [find_inst u_top_clocking/u_datapath_gate/u_icg]
@@ -122,6 +150,7 @@ if { [[$datapath findITerm CLK] getNet] ne $root } {
   utl::error FLW 941 "The divider and data-path gates are not on one dev_clk net."
 }
 set mux [[net_driver $root] getInst]
+$root setSigType CLOCK
 utl::info FLW 942 "dev_clk root [$root getName] is driven by [$mux getName] ([[$mux getMaster] getName])."
 
 # Stand the scan mux beside the dev_clk pin
@@ -133,12 +162,58 @@ set core_uy [expr { [$core yMax] / double($dbu) }]
 set edge_x [expr { $core_lx + 2.0 }]
 place_at $mux $edge_x $pin_y
 
-# Put the hub in the middle of the die, in the strip above the partitions
-set die [$block getDieArea]
-set hub_x [expr { ([$die xMin] + [$die xMax]) / 2.0 / $dbu }]
-set hub_y [expr { ([$die yMin] + [$die yMax]) / 2.0 / $dbu }]
-place_at $divider $hub_x $hub_y
-place_at $datapath [expr { $hub_x - 3.0 }] $hub_y
+# Move a point in um sideways off any bank that it lands on, to the nearer channel
+proc clear_of_banks { x y } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin 3.0
+  set halo 1.1
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set left [expr { [$box xMin] / double($dbu) - $margin }]
+    set right [expr { [$box xMax] / double($dbu) + $margin }]
+    set bottom [expr { [$box yMin] / double($dbu) - $halo }]
+    set top [expr { [$box yMax] / double($dbu) + $halo }]
+    if { $x > $left && $x < $right && $y > $bottom && $y < $top } {
+      set x [expr { $x - $left < $right - $x ? $left : $right }]
+    }
+  }
+  return [list $x $y]
+}
+
+# Find the box of the data-path registers. The H-tree's root and the data-path gate stand at its centre.
+set dp_registers {}
+set low_x 1e9
+set low_y 1e9
+set high_x -1e9
+set high_y -1e9
+foreach iterm [[[$datapath findITerm GCLK] getNet] getITerms] {
+  if { [$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock] } {
+    lappend dp_registers $iterm
+    lassign [$iterm getAvgXY] found x y
+    set low_x [expr { min($low_x, $x / double($dbu)) }]
+    set low_y [expr { min($low_y, $y / double($dbu)) }]
+    set high_x [expr { max($high_x, $x / double($dbu)) }]
+    set high_y [expr { max($high_y, $y / double($dbu)) }]
+  }
+}
+set tree_x [expr { ($low_x + $high_x) / 2.0 }]
+set tree_y [expr { ($low_y + $high_y) / 2.0 }]
+set tree_width [expr { $high_x - $low_x }]
+set tree_height [expr { $high_y - $low_y }]
+lassign [clear_of_banks $tree_x $tree_y] hub_x hub_y
+utl::info FLW 955 [format "Hub at %.1f %.1f um for %d data-path registers in %.1f x %.1f um, dev_clk pin at %.1f %.1f um." \
+  $hub_x $hub_y [llength $dp_registers] $tree_width $tree_height $pin_x $pin_y]
+place_at $datapath $hub_x $hub_y
+
+# Stand the divider gate beside the data-path gate, so that frm_clk leaves the
+# hub one gate after dev_clk, as the data-path clock does
+set divider_x [expr { $hub_x + 3.0 }]
+set divider_y $hub_y
+place_at $divider $divider_x $divider_y
 
 # Sort the root's loads into the gates and the ungated registers
 set gate_loads {}
@@ -166,9 +241,149 @@ foreach iterm [$root getITerms] {
   }
 }
 
-# Lay the trunk down the west edge to the strip and along the strip to the hub
-set hub_net [lay_chain $root $gate_loads [list [list $edge_x $pin_y] [list $edge_x $hub_y] [list $hub_x $hub_y]] \
-  $trunk_master $spacing clock_trunk dev_clk_hub]
+# Lay the trunk east from the pin to the hub, after a buffer beside the scan mux, whose AO21 output is weak
+set mux_net [lay_chain $root {} [list [list $edge_x $pin_y] [list [expr { $edge_x + 2.0 }] $pin_y]] \
+  $trunk_master $spacing clock_mux dev_clk_mux]
+
+# The trunk's last buffer stands one step short of the hub and drives the hub's
+# loads over that step, since a buffer at the hub itself would add a stage for a few um of wire.
+set trunk_start [expr { $edge_x + 2.0 }]
+set trunk_length [expr { abs($hub_x - $trunk_start) + abs($hub_y - $pin_y) }]
+set trunk_steps [expr { int(ceil($trunk_length / $spacing)) }]
+if { $trunk_steps > 1 } {
+  set trunk_end [expr { $trunk_start + ($hub_x - $trunk_start) * ($trunk_steps - 1) / double($trunk_steps) }]
+  set hub_net [lay_chain $mux_net [list [$datapath findITerm CLK]] [list [list $trunk_start $pin_y] [list $trunk_end $pin_y]] \
+    $trunk_master [expr { $trunk_length / $trunk_steps + 1.0 }] clock_trunk dev_clk_hub]
+} else {
+  [$datapath findITerm CLK] disconnect
+  [$datapath findITerm CLK] connect $mux_net
+  $mux_net rename dev_clk_hub
+  set hub_net $mux_net
+}
+
+# Feed the divider straight from the hub
+[$divider findITerm CLK] disconnect
+[$divider findITerm CLK] connect $hub_net
+
+# Lay an H-tree from a gate to taps over the box of its registers. Two halves,
+# then two quarters, each quarter feeding four taps at equal distance, so every
+# tap has the same wire and buffers from the gate. With halves set to 0 the gate
+# drives the four quarters itself, which saves a stage for a tree that comes
+# a gate later than the others.
+proc lay_h_tree { gate prefix tap_stem { halves 1 } } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_MASTER)]
+  set tap_master [[ord::get_db] findMaster $::env(CLOCK_TAP_MASTER)]
+  set gate_net [[$gate findITerm GCLK] getNet]
+
+  # Find the box of the registers
+  set registers {}
+  set low_x 1e9
+  set low_y 1e9
+  set high_x -1e9
+  set high_y -1e9
+  foreach iterm [$gate_net getITerms] {
+    if { [$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock] } {
+      lappend registers $iterm
+      lassign [$iterm getAvgXY] found x y
+      set low_x [expr { min($low_x, $x / double($dbu)) }]
+      set low_y [expr { min($low_y, $y / double($dbu)) }]
+      set high_x [expr { max($high_x, $x / double($dbu)) }]
+      set high_y [expr { max($high_y, $y / double($dbu)) }]
+    }
+  }
+  set tree_x [expr { ($low_x + $high_x) / 2.0 }]
+  set tree_y [expr { ($low_y + $high_y) / 2.0 }]
+  set tree_width [expr { $high_x - $low_x }]
+  set tree_height [expr { $high_y - $low_y }]
+  utl::info FLW 958 [format "H-tree %s: %d registers in %.1f x %.1f um centred at %.1f %.1f um." \
+    $prefix [llength $registers] $tree_width $tree_height $tree_x $tree_y]
+
+  # Lay the halves, quarters and tap points
+  set taps {}
+  set half_index 0
+  set quarter_index 0
+  foreach half {-1 1} {
+    set half_x [expr { $tree_x + $half * $tree_width / 4.0 }]
+    if { $halves } {
+      set half_net [add_clock_buffer $gate_net $trunk_master clock_${prefix}_half_$half_index $half_x $tree_y]
+      incr half_index
+    } else {
+      set half_net $gate_net
+    }
+    foreach quarter {-1 1} {
+      set quarter_x [expr { $half_x + $quarter * $tree_width / 8.0 }]
+      set quarter_net [add_clock_buffer $half_net $trunk_master clock_${prefix}_quarter_$quarter_index $quarter_x $tree_y]
+      incr quarter_index
+      foreach column {-1 1} {
+        foreach row {-1 1} {
+          set tap_x [expr { $quarter_x + $column * $tree_width / 16.0 }]
+          set tap_y [expr { $tree_y + $row * $tree_height / 4.0 }]
+          lappend taps [list $tap_x $tap_y $quarter_net]
+        }
+      }
+    }
+  }
+
+  # Give each register to its nearest tap. A tap that would get less than one
+  # leaf's worth gives its registers to the next nearest, since its lighter load
+  # would bring them early.
+  set counts [lrepeat [llength $taps] 0]
+  foreach iterm $registers {
+    set index [nearest_tap $iterm $taps [lrepeat [llength $taps] 1]]
+    lset counts $index [expr { [lindex $counts $index] + 1 }]
+  }
+  set allowed [lmap count $counts { expr { $count >= $::env(CLOCK_LEAF_SIZE) } }]
+  set members [lrepeat [llength $taps] {}]
+  foreach iterm $registers {
+    set index [nearest_tap $iterm $taps $allowed]
+    lset members $index [concat [lindex $members $index] [list $iterm]]
+  }
+  set tap_nets {}
+  set index 0
+  foreach tap $taps group $members {
+    lassign $tap tap_x tap_y quarter_net
+    if { [llength $group] > 0 } {
+      set tap_net [add_clock_buffer $quarter_net $tap_master clock_${prefix}_tap_$index $tap_x $tap_y]
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $tap_net
+      }
+      $tap_net rename ${tap_stem}_tap_$index
+      lappend tap_nets ${tap_stem}_tap_$index
+      utl::info FLW 957 [format "Tap %s %d at %.1f %.1f um: %d registers." $prefix $index $tap_x $tap_y [llength $group]]
+    }
+    incr index
+  }
+
+  # Drive each tap's registers from one level of leaf buffers
+  foreach name $tap_nets {
+    flatten_tree $name $::env(CLOCK_LEAF_MASTER) $::env(CLOCK_LEAF_SIZE)
+  }
+}
+
+proc nearest_tap { iterm taps allowed } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  set best -1
+  set best_distance 1e9
+  set index 0
+  foreach tap $taps {
+    set distance [expr { abs($x / double($dbu) - [lindex $tap 0]) + abs($y / double($dbu) - [lindex $tap 1]) }]
+    if { [lindex $allowed $index] && $distance < $best_distance } {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+# Give the data-path registers and the framer registers one H-tree each. The
+# framer gate stands behind the divider, so its tree is one stage shorter.
+lay_h_tree $datapath dp dev_clk_dp
+place_at $framer [expr { $hub_x - 3.0 }] $hub_y
+lay_h_tree $framer tx frm_clk_tx 0
 
 # Run the ungated branch from the hub back west to its registers, which stand
 # in the fences beside the west pins, and hang them on leaf buffers there
@@ -201,7 +416,7 @@ foreach iterm [$frame_net getITerms] {
 }
 set frame_x [expr { $sum_x / [llength $frame_loads] }]
 set frame_y [expr { $sum_y / [llength $frame_loads] }]
-lay_chain $frame_net $frame_loads [list [list $hub_x $hub_y] [list $frame_x $hub_y] [list $frame_x $frame_y]] \
+lay_chain $frame_net $frame_loads [list [list $divider_x $divider_y] [list $frame_x $divider_y] [list $frame_x $frame_y]] \
   $trunk_master $::env(CLOCK_BRANCH_SPACING) clock_frame frm_clk_own
 flatten_tree frm_clk_own $::env(CLOCK_LEAF_MASTER) 20
 
@@ -218,10 +433,8 @@ lay_chain $hub_net [list [$tx_register findITerm CLK]] \
   $trunk_master $spacing clock_tx dev_clk_tx
 utl::info FLW 945 "Moved [$tx_register getName] and [llength $tx_buffers] buffers beside tx_frm_clk."
 
-# Stand the framer gate at the middle of the framer rows. It is fed from the hub after the tree.
-set ::clock_hub [list $hub_x $hub_y]
-set ::framer_point [list $hub_x [expr { $core_uy - 6.0 }]]
-place_at $framer {*}$::framer_point
+# The framer gate, at the hub, is fed from frm_clk after the tree
+set ::clock_hub [list $divider_x $divider_y]
 
 # Carry scan_clk from the east pin along the strip to both scan muxes at the west edge
 set scan_net [[$block findBTerm scan_clk] getNet]
@@ -252,13 +465,9 @@ set scan_hub [lay_chain $scan_west {} [list [list $edge_x $hub_y] [list $hub_x $
   clock_scan_hub scan_clk_hub]
 lay_balanced_tree $scan_hub $::clock_hub $scan_port_pins $trunk_master $::env(CLOCK_PORT_SPACING) clock_scan_port
 
-# Give the tree builder the gated nets and cfg_clk's root, so that the trunk and branches are not buffered again
-set tree_nets {dev_clk_dp frm_clk_tx}
-foreach name $tree_nets {
-  if { [$block findNet $name] eq "NULL" } {
-    utl::error FLW 946 "Clock net $name not found."
-  }
-}
+# Give the tree builder cfg_clk's root only. The register trees are laid
+# above, and the trunk and branches must not be buffered again.
+set tree_nets {}
 set cfg_net [[$block findBTerm cfg_clk] getNet]
 while { [llength [$cfg_net getITerms]] == 1 } {
   set cfg_net [[[[lindex [$cfg_net getITerms] 0] getInst] getFirstOutput] getNet]
@@ -289,6 +498,18 @@ set cfg_hub [lay_chain $cfg_net {} [list [list $root_x $root_y] [list $root_x $h
 set cfg_net [lay_chain $cfg_hub $cfg_loads [list [list $hub_x $hub_y] [list $cfg_x $hub_y] [list $cfg_x $cfg_y]] \
   $trunk_master $::env(CLOCK_BRANCH_SPACING) clock_cfg cfg_clk_branch]
 lappend tree_nets [$cfg_net getName]
+
+# Keep every clock net that drives no register on the upper layers, at double width and spacing
+set_routing_layers -clock $::env(CLOCK_TRUNK_LAYERS)
+set ndr_layers [string map {- :} $::env(CLOCK_TRUNK_LAYERS)]
+create_ndr -name clock_double -width "$ndr_layers *2" -spacing "$ndr_layers *2"
+set ::clock_ndr [$block findNonDefaultRule clock_double]
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK" && [is_upper_clock $net] } {
+    $net setNonDefaultRule $::clock_ndr
+  }
+}
+
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -buf_list $::env(CTS_BUF_LIST) -clk_nets $tree_nets]
 utl::info FLW 947 "Trees below the trunk: $tree_nets"

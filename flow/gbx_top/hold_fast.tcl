@@ -14,7 +14,7 @@ if { [llength $::env(CORNERS)] != 1 } {
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC_FILE)
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 
 # Repair hold and legalize

@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 # Repair hold at the chain and register ports, which the branches' arrivals in
 # shift leave short, and legalize. The func hold repair before this has seen

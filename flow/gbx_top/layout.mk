@@ -1,7 +1,7 @@
 # gbx_top clock tree, routing and finish
 
 # Clock tree
-# LVT buffers, clock wires estimated on M5 and stronger root gates, as in the partitions.
+# LVT buffers and stronger root gates, as in the partitions.
 # The banks' clock pins are detached in PRE_CTS_TCL and hung on early taps in POST_CTS_TCL.
 export CTS_BUF_LIST      = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export CLOCK_GATE_MASTER = ICGx8DC_ASAP7_75t_L
@@ -29,11 +29,18 @@ export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/post_global_route.tcl
 
 # Clock trunk from the scan mux to the hub, the ungated and frm_clk branches
 # back to the west fences, and the tree to the partitions' frm_clk pins
-export CLOCK_TRUNK_MASTER   = BUFx16f_ASAP7_75t_L
-export CLOCK_TRUNK_SPACING  = 90
+export CLOCK_TRUNK_MASTER   = BUFx24_ASAP7_75t_L
+export CLOCK_TRUNK_SPACING  = 100
+# Every clock net above the leaves is routed on M6 and M7 at double width and
+# spacing, and the tree stage estimates clock wires as M7.
+export CLOCK_TRUNK_LAYERS   = M6-M7
+export CLOCK_WIRE_LAYER     = M7
 export CLOCK_BRANCH_SPACING = 33
 export CLOCK_PORT_SPACING   = 100
 export CLOCK_LEAF_MASTER    = BUFx12f_ASAP7_75t_L
+# Data-path H-tree: taps and leaf groups of at most 20 registers
+export CLOCK_LEAF_SIZE      = 20
+export CLOCK_TAP_MASTER     = BUFx16f_ASAP7_75t_L
 # Mean frm_clk latency from rx_port's pin to its registers (gate and tree, 91 ps at SS)
 export CLOCK_PORT_INSIDE    = 90
 

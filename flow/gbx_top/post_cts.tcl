@@ -7,15 +7,28 @@ source $::env(BLOCK_DIR)/channels.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Feed the framer gate from the frm_clk root at the hub, up a chain of its own
+# Feed the framer gate from frm_clk beside it at the hub
 set framer [$block findInst u_top_clocking/u_framer_gate/u_icg]
-lay_chain [$block findNet $::framer_root] [list [$framer findITerm CLK]] [list $::clock_hub $::framer_point] \
-  [[ord::get_db] findMaster $::env(CLOCK_TRUNK_MASTER)] $::env(CLOCK_TRUNK_SPACING) clock_framer frm_clk_north
+[$framer findITerm CLK] connect [$block findNet $::framer_root]
 
 # Take out any delay buffers in front of the gates
 bypass_delay_buffers u_top_clocking/u_divider_gate/u_icg
 bypass_delay_buffers u_top_clocking/u_framer_gate/u_icg
 bypass_delay_buffers u_top_clocking/u_datapath_gate/u_icg
+
+# Give the upper levels of the built trees the trunk's rule
+set upper 0
+foreach name {dev_clk_dp frm_clk_tx cfg_clk_branch} {
+  lassign [walk_tree [$block findNet $name]] nets sinks
+  foreach net $nets {
+    if { [is_upper_clock $net] } {
+      $net setSigType CLOCK
+      $net setNonDefaultRule $::clock_ndr
+      incr upper
+    }
+  }
+}
+utl::info FLW 956 "Gave $upper upper tree nets the rule [$::clock_ndr getName]."
 
 # Time from the built tree, with the port budgets moved to the mean arrivals
 set ::clock_tree_built 1
@@ -49,10 +62,9 @@ foreach entry $::port_clocks {
 lay_balanced_tree [$block findNet frm_clk] $::clock_hub $port_pins \
   [[ord::get_db] findMaster $::env(CLOCK_TRUNK_MASTER)] $::env(CLOCK_PORT_SPACING) clock_port
 
-# Balance the branches by their first buffers. The ungated registers meet the
-# data-path tree, and frm_clk's own registers and the partitions' registers,
-# which sit a partition's gate and tree behind their pins, meet halfway between
-# the data-path tree and the framers.
+# Balance the branches by their first buffers. The ungated registers, frm_clk's
+# own registers and the partitions' registers, which sit a partition's gate and
+# tree behind their pins, all meet the data-path tree.
 proc branch_pins { root_name } {
   lassign [walk_tree [[ord::get_db_block] findNet $root_name]] nets sinks
   return [lmap sink $sinks { tap_pin_name $sink }]
@@ -60,7 +72,7 @@ proc branch_pins { root_name } {
 estimate_parasitics -placement
 set data_mean [mean_arrival [branch_pins dev_clk_dp]]
 set framer_mean [mean_arrival [branch_pins frm_clk_tx]]
-set frame_target [expr { ($data_mean + $framer_mean) / 2.0 }]
+set frame_target $data_mean
 utl::info FLW 954 [format "Data-path registers at %.1f ps, framers at %.1f ps, frm_clk target %.1f ps." \
   $data_mean $framer_mean $frame_target]
 set leaf_master $::env(CLOCK_LEAF_MASTER)
@@ -73,8 +85,15 @@ balance_branch clock_port_hold [list [[$block findInst clock_port_0_0] findITerm
 
 # Bring cfg_clk's registers level with the data-path registers in shift. Each
 # is counted from its own scan mux, since scan_clk drives both muxes there.
-set dev_root [tap_pin_name [net_driver [[[$block findInst clock_trunk_0] findITerm A] getNet]]]
-set cfg_root [tap_pin_name [net_driver [[[$block findInst clock_cfg_out_0] findITerm A] getNet]]]
+proc mux_output { buffer_name } {
+  set driver [net_driver [[[[ord::get_db_block] findInst $buffer_name] findITerm A] getNet]]
+  while { [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+  }
+  return [tap_pin_name $driver]
+}
+set dev_root [mux_output clock_mux_0]
+set cfg_root [mux_output clock_cfg_out_0]
 set cfg_target [expr { [get_property [get_pins $cfg_root] arrival_max_rise] + $data_mean \
   - [get_property [get_pins $dev_root] arrival_max_rise] }]
 balance_branch clock_cfg_hold [list [[$block findInst clock_cfg_0] findITerm A]] [branch_pins cfg_clk_branch] \

@@ -3,8 +3,8 @@
 source $::env(FLOW_DIR)/lib/cts.tcl
 source $::env(BLOCK_DIR)/clock_taps.tcl
 
-# Estimate clock wires on M5, whose resistance is a third of the platform's clock figure
-set_wire_rc -clock -layer M5
+# Estimate clock wires on the trunk's layer, whose resistance is a quarter of the platform's clock figure
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 # Drive each root tree from a stronger gate
 size_clock_gates $::env(CLOCK_GATE_MASTER)
