@@ -160,8 +160,8 @@ Before design work the architecture and then the plan were worked through with c
    * - E1
      - With the data path on the H-tree, frm_clk still runs from a divider behind its own chain through the framer chain, gate and a five-level tree, so the gearbox_out block_data registers capture 130 ps on average and 212 ps at worst after the data-path registers that launch into them. All 512 endpoints miss hold (-144.8 ps at SS, -102.5 ps at FF), about 3,300 hold buffers, and the crossing misses its 100 ps rule.
      - High
-     - E was taken out of the flow (commit e9bee10). Before it returns the divider stands beside the data-path gate, and the frm_clk branches are laid or balanced to the crossing registers.
-     - Run 14
+     - E was taken out of the flow (commit e9bee10) and came back with the divider and framer gates beside the data-path gate and the framer tree laid as an H-tree (commit 26a2bc9): the crossing is within 52 ps at worst at the tree stage.
+     - Run 14 (tree stage); not yet routed
    * - E2
      - E's insertion is 387.1 ps against 350 ps, its latest sink a bank pin, and the tx_frm_clk register at 195.4 ps puts the skew over all dev_clk sinks at 191.7 ps against 80 ps.
      - High
@@ -175,12 +175,12 @@ Before design work the architecture and then the plan were worked through with c
    * - E4
      - The shift hold repair estimated clock wires on M5 while E's tree stage used M7, which moved the partitions' scan_clk pins by about 115 ps in its picture.
      - Medium
-     - Goes with E. The structure now in the flow estimates M5 throughout.
+     - The shift hold session estimates clock wires on the tree stage's layer (commit 26a2bc9).
      - Run 14
    * - E5
      - E's framer tree, still built by the tree builder, reaches 81.7 ps of clock-pin slew at TT against 60 ps, and the data-path gate's clock pin 114 ps.
      - Medium
-     - Goes with E: lay the framer tree by script, or estimate leaf nets on their layer; buffer the hub's side branches.
+     - The framer tree is laid as an H-tree by script (commit 26a2bc9); its routed slew is not yet measured.
      - Run 14
    * - E6
      - With the partitions' own frm_clk tree of 22 to 67 ps from their view, frm_clk spreads over about 122 ps across the nine placements under E, against 100 ps.
@@ -190,7 +190,7 @@ Before design work the architecture and then the plan were worked through with c
    * - E7
      - The scan_clk tree to the partitions is planned from the die centre while its driver stands at E's hub, 38 um away.
      - Low
-     - Goes with E: start the tree at the hub it is fed from.
+     - The tree now starts at the hub, where its feed ends (commit 26a2bc9).
      - Run 14
    * - E8
      - E's halves, quarters and taps move up to 14 um in legalization, so quarter-to-tap wires run 20 to 63 um against 39.5 um designed, and one outlier register moves the whole box.

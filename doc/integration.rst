@@ -353,4 +353,4 @@ Each open item stands as a row in signoff/pending, with the run that measured it
    * - flat_timing
      - Flat timing of both final netlists (run 11): func setup at SS -80.5 ps, func hold -18.7 ps at SS and met at TT and FF, shift setup +933.7 ps, shift hold -371.7 / -316.1 / -278.2 ps at SS / TT / FF; not yet rerun with the shift constraints of run 12
    * - clock_tree
-     - At SS: dev_clk insertion 570.9 ps (350 ps) and skew 312.5 ps (80 ps) on the routed top of run 11, frm_clk to dev_clk at the gearbox registers 105.4 ps (100 ps); structure E at the tree stage reaches 387 ps and 46 ps over the data path and banks, 192 ps over all sinks with the tx_frm_clk register early for tx_data's hold, and leaves frm_clk 130 ps behind at the gearbox_out crossing (run 14); five structures tried (runs 09, 10, 14)
+     - gbx_top at SS: dev_clk insertion 570.9 ps (350 ps) and skew 312.5 ps (80 ps) on the routed top of run 11, frm_clk to dev_clk at the gearbox registers 105.4 ps (100 ps); structure E, now in the flow with frm_clk's gates at the hub, reaches at the tree stage 390 ps with 48 ps over the data path and banks, about 190 ps over all sinks with the tx_frm_clk register early for tx_data's hold, and the gearbox_out crossing within 52 ps, not yet routed (run 14); structures tried: the stock tree, A, B/C, D and E (runs 09, 10, 14)

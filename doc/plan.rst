@@ -146,7 +146,7 @@ The dev_clk cycle in which the count is 0 is called beat 0, and a frm_clk rising
 Clock budget
 ~~~~~~~~~~~~
 
-The skew rules (80 ps within a level, frm_clk within 100 ps across all nine placements and of dev_clk at the gearbox registers) mean the trunk, the data-path distribution and the divider gate are planned rather than left to the tree builder. The first budget gave the trunk 170 ps and the tree 160 ps. The structures that keep the tree builder for the data path (runs 09 to 11, and C, which the flow builds) put the data-path tree alone at about 250 ps from its gate. Structure E lays the data path as an H-tree by script instead (run 14), and the table gives its measured budget at the tree stage. It is not yet in the flow, since its frm_clk branches still land about 130 ps after its data path at the gearbox_out crossing.
+The skew rules (80 ps within a level, frm_clk within 100 ps across all nine placements and of dev_clk at the gearbox registers) mean the trunk, the data-path distribution and the divider gate are planned rather than left to the tree builder. The first budget gave the trunk 170 ps and the tree 160 ps. The structures that keep the tree builder for the data path (runs 09 to 11, and C, which the flow builds) put the data-path tree alone at about 250 ps from its gate. Structure E, which the flow now builds, lays the data path and the framer tree as H-trees by script, with the divider and framer gates beside the data-path gate at the hub (run 14). The table gives E's measured budget at the tree stage, before the frm_clk branches were moved to the hub.
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +182,7 @@ The skew rules (80 ps within a level, frm_clk within 100 ps across all nine plac
      - 
      - 408 to 494 ps
 
-At 387 ps E's insertion is 37 ps over the specification's 350 ps, and the tx_frm_clk register stands about 190 ps ahead of the data-path registers, so the skew over every dev_clk sink is 192 ps against 80 ps. Its frm_clk branches, which can only be held back, land after the faster data path, up to about 130 ps at the framers. These stay open in signoff/pending.
+At 387 ps E's insertion is 37 ps over the specification's 350 ps, and the tx_frm_clk register stands about 190 ps ahead of the data-path registers, so the skew over every dev_clk sink is 192 ps against 80 ps. With the gates at the hub the framers land 379 to 409 ps and the gearbox_out crossing within 52 ps of the data path at worst, while frm_clk's own registers and the partitions' registers stay about 30 and 64 ps after it (run 14). These stay open in signoff/pending until a routed run measures them.
 
 Banks and buffers take their clock from a tap about 40 ps ahead of the registers that drive their inputs, so that their 50 ps input hold needs fewer buffers and their read data gains the same time. rx_lclk stays inside its lane's column of the partition and has the only scan mux in rx_port.
 

@@ -83,7 +83,59 @@ E2's insertion splits into 30 ps for the pin and scan mux, 116 ps of trunk to th
 
 E2 went into the flow (commit f72fa86) and came out again (commit e9bee10) after an independent review of its tree stage, on a later placement with the shift clocking of run 12, found that its frm_clk branches do not follow the faster data path. The divider stands at the die centre behind a chain of its own, and frm_clk then passes the framer chain, the framer gate and a five-level tree, so the gearbox_out registers that capture from the data path land 130 ps after it on average and 212 ps at worst. All 512 block_data endpoints then miss hold (-144.8 ps at SS, -115.3 ps at TT, -102.5 ps at FF), which would take some 3,300 hold buffers, and the crossing misses its 100 ps rule. The same review found the bank taps landing as the latest dev_clk sinks (3 ps instead of 40 ps ahead of the registers on banks 12 and 14, hung on the H-tree's half and gate nets), framer leaf slews up to 81.7 ps at TT against 60 ps, frm_clk spread over the nine placements at about 122 ps with the partitions' view, the shift hold repair still estimating clock wires on M5, and 82 upper clock nets without the double rule. The routed build of E was stopped at its tree stage for the same reason, so E has no routed figures yet.
 
+frm_clk branches under E
+------------------------
+
+Three further tree stages on E2's placement took frm_clk to the data path, all read at SS with the M7 estimate before hold repair:
+
+- F1 stands the divider gate 3 um beside the data-path gate at the hub, fed from the hub net with no chain of its own, and the framer gate beside it, fed from frm_clk with no chain; the partitions' balanced tree starts at the hub, and the post-tree step balances frm_clk's own registers and the partitions' pins to the data-path mean rather than halfway to the framers.
+- F2 lays the framer tree frm_clk_tx as an H-tree by script like the data path, so the tree builder builds only cfg_clk.
+- F3 lets the framer gate drive the framer H-tree's four quarter buffers directly, one stage fewer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS, ps from the dev_clk pin
+     - E2
+     - F1
+     - F2
+     - F3
+   * - Data-path registers, min / mean / max
+     - 341 / 372 / 382
+     - 338 / 369 / 379
+     - 338 / 369 / 379
+     - 338 / 369 / 379
+   * - gearbox_out block_data, min / mean / max
+     - 489 / 502 / 519
+     - 404 / 418 / 434
+     - 402 / 411 / 418
+     - 383 / 399 / 413
+   * - frm_clk's own registers, mean
+     - 448
+     - 405
+     - 399
+     - 399
+   * - Partitions' frm_clk pins, mean
+     - 379
+     - 348
+     - 343
+     - 343
+   * - Crossing frm_clk minus dev_clk at block_data, mean / worst
+     - 132 / 166
+     - 51 / 84
+     - 44 / 65
+     - 32 / 52
+   * - Worst hold at block_data before repair, endpoints short
+     - -145.1 ps, 512
+     - -65.3 ps, 468
+     - -41.4 ps, 444
+     - -29.3 ps, 312
+
+F3 brings the crossing inside its 100 ps rule. What is left at block_data is mostly on-chip variation between the early launch and the late capture arrival over a 76 ps data path, which hold repair pads. frm_clk's own registers stay about 30 ps and the partitions' registers about 64 ps after the data path, since balancing only adds delay, and hanging the partitions' tree on frm_clk slows the divider's output by about 16 ps.
+
+E with F3 went into the flow at commit 26a2bc9. On run 13's placement, through the whole tree stage of the flow, the data path lands at 341 to 390 ps with its banks (31 to 49 ps ahead of their registers) against 440 to 511 ps with C, the framers at 379 to 409 ps, frm_clk's own registers at 401 ps and cfg_clk at 422 ps. The fast-corner hold session added 2,806 buffers (C: 2,481), the shift session 714, leaving +20.0 ps, and setup was +312 ps. It is not yet routed.
+
 What stays open
 ---------------
 
-Before E returns, the divider must stand beside the data-path gate at the hub, frm_clk's branches must be laid or balanced so that frm_clk minus dev_clk stays within 100 ps at every crossing register, and the bank taps need a level of their own. The tx_frm_clk register stands about 190 ps ahead of the other dev_clk sinks, since tx_data's zero minimum output delay at the pin relies on the forwarded clock leaving early (E4). Skew over every dev_clk sink cannot meet 80 ps while that holds, so the rule and tx_data's hold budget conflict; the register's offset is not yet stated in the plan with a path report, and the skew over all sinks stays open. With the faster data path, the branches that can only be held back land late against their targets: the partitions' frm_clk pins at 378.5 ps against 347.2 ps, frm_clk's own registers at 448 ps against 437 ps, and cfg_clk at 421 ps against 389 ps. The bank taps, chosen from the H-tree's nets, land 12 ps ahead of their registers on average instead of 40 ps. The data-path gate's clock pin slew was 116 ps at the tree stage, not compared with a limit. Hold after repair, the fast corner beyond the review's figures, and routing of E were not judged.
+The tx_frm_clk register stands about 190 ps ahead of the other dev_clk sinks, since tx_data's zero minimum output delay at the pin relies on the forwarded clock leaving early (E4). Skew over every dev_clk sink cannot meet 80 ps while that holds, so the rule and tx_data's hold budget conflict; the register's offset is not yet stated in the plan with a path report, and the skew over all sinks stays open. With the faster data path, the branches that can only be held back land late against their targets: the partitions' frm_clk pins at 378.5 ps against 347.2 ps, frm_clk's own registers at 448 ps against 437 ps, and cfg_clk at 421 ps against 389 ps. The bank taps, chosen from the H-tree's nets, land 12 ps ahead of their registers on average instead of 40 ps. The data-path gate's clock pin slew was 116 ps at the tree stage, not compared with a limit. Hold after repair, the fast corner beyond the review's figures, and routing of E were not judged.

@@ -18,8 +18,8 @@ The design is **not signed off**. rx_port gives SIGNOFF PASS in a whole run of `
 | Flat timing | setup at SS, hold at SS, TT and FF, both modes | func setup -80.5 ps at SS; func hold -18.7 ps at SS, +22.0 ps TT, +9.2 ps FF; shift setup +933.7 ps; shift hold -371.7 / -316.1 / -278.2 ps (run 09: -760.7 ps setup) | run 11, own flat check |
 | Insertion, rx_lclk | 350 ps | 211.3 and 219.9 ps | run 11, own clock check |
 | Skew within rx_port | 80 ps per clock | frm_clk 43.3 ps, rx_lclk 38.6 and 42.1 ps | run 11, own clock check |
-| Insertion, dev_clk | 350 ps | 570.9 ps routed (run 09: 686.5 ps); structure E 387 ps at the tree stage, not in the flow (run 14) | run 11, own clock check; run 14 |
-| Skew, dev_clk | 80 ps | 312.5 ps over all 2,207 sinks, banks' early taps and the tx_frm_clk register included (run 09: 245.1 ps); structure E 46 ps over the data path and banks and 192 ps with the early tx_frm_clk register, at the tree stage | run 11, own clock check; run 14 |
+| Insertion, dev_clk | 350 ps | 570.9 ps routed (run 09: 686.5 ps); structure E, now in the flow, 390 ps at the tree stage, not yet routed (run 14) | run 11, own clock check; run 14 |
+| Skew, dev_clk | 80 ps | 312.5 ps over all 2,207 sinks, banks' early taps and the tx_frm_clk register included (run 09: 245.1 ps); structure E 48 ps over the data path and banks and about 190 ps with the early tx_frm_clk register, at the tree stage | run 11, own clock check; run 14 |
 | Insertion, frm_clk | 714 ps through both levels | 546.4 ps (run 09: 728.5 ps) | run 11, own clock check |
 | Skew, frm_clk | 80 ps at the top, 100 ps across all nine placements and to dev_clk at the gearbox registers | 44.8 ps at the top, 80.9 ps across placements, 105.4 ps to dev_clk (run 09: 64.5, 196.7 and 154.3 ps) | run 11, own clock check |
 | Hold buffers | under 8% (rx_port), 10% (gbx_top) | rx_port 4.39% (run 13), gbx_top 7.92% (run 11) | runs 11 and 13, own check |
@@ -36,7 +36,7 @@ The design is **not signed off**. rx_port gives SIGNOFF PASS in a whole run of `
 
 ## Open work
 
-The next run routes the top of run 13 clean: its detailed routing stalled at about 150 violations, nearly all end-of-line, spacing and short rules on M5 beside the straps of the denser bank grid, which run 11's grid did not have. Once routed, its sign-off shows whether the shift clocking of run 12, the tap cell, the grid and the ECO's wire repair close ir, lvs, slack, clocks and electrical, and the top's levels and record checks run on the same build as rx_port's pass. dev_clk's insertion and skew miss their targets with the structure in the flow (C, runs 10 and 11). Structure E, an H-tree of the data path laid by script, reaches 387 ps and 46 ps over the data path and banks at the tree stage (run 14), but it returns to the flow only once its frm_clk branches land within 100 ps of the data path at the gearbox_out crossing. The tx_frm_clk register's early offset, which tx_data's hold relies on, conflicts with the 80 ps rule over all dev_clk sinks. doc/integration.rst gives the block's use in the chip, with every open item.
+The next run routes the top of run 13 clean: its detailed routing stalled at about 150 violations, nearly all end-of-line, spacing and short rules on M5 beside the straps of the denser bank grid, which run 11's grid did not have. Once routed, its sign-off shows whether the shift clocking of run 12, the tap cell, the grid and the ECO's wire repair close ir, lvs, slack, clocks and electrical, and the top's levels and record checks run on the same build as rx_port's pass. dev_clk's insertion and skew missed their targets with structure C, which run 13 built (runs 10 and 11). The flow now builds structure E, H-trees of the data path and the framer tree laid by script with the divider and framer gates at the hub, which at the tree stage of run 13's placement reaches 390 ps with 48 ps of skew over the data path and banks and keeps the gearbox_out crossing within 52 ps (run 14); it is not yet routed. The tx_frm_clk register's early offset, which tx_data's hold relies on, conflicts with the 80 ps rule over all dev_clk sinks. doc/integration.rst gives the block's use in the chip, with every open item.
 
 ## Documents
 
