@@ -4,7 +4,7 @@ Quandong-GBX is the lane-rate gearbox of a converter-to-FPGA retimer, hardened i
 
 ![gbx_top routed, with the eight partitions along the south edge and the sixteen banks in the band (run 11)](doc/images/gbx_top.png)
 
-The design is **not signed off**. rx_port gives SIGNOFF PASS in a whole run of `make signoff` on a fresh clone with an empty build folder (run 13). gbx_top's last whole sign-off run is run 11's: routed with its own clock structure, closed by the scripted ECO stage and streamed, with 22 checks passing, among them rtl, equiv, gatesim, crossings, drc and power; ir, lvs, slack, clocks and electrical failed, and levels and record waited for reruns. Since then the shift timing goes through the partitions' scan_clk pins, the chain ports get a shift hold repair, cfg_clk and scan_clk run by the clock hub, the bank taps are chosen by arrival, the top places rx_port's tap cell, and the ECO keeps HB cells out of its wire repair (runs 12 and 13). The top of run 13 carries all of these and the denser bank grid of commit 3a4aeac, but its detailed routing stalled at about 150 violations on M5 beside the grid's straps, and its sign-off did not run in this session. Every open item stands in `signoff/pending` with its figure. The table gives every target against the figure measured, with the run in `runs/` that gave it.
+The design is **not signed off**. rx_port gives SIGNOFF PASS in a whole run of `make signoff` on a fresh clone with an empty build folder (run 13). gbx_top's last whole sign-off run is run 11's: routed with its own clock structure, closed by the scripted ECO stage and streamed, with 22 checks passing, among them rtl, equiv, gatesim, crossings, drc and power; ir, lvs, slack, clocks and electrical failed, and levels and record waited for reruns. Since then the shift timing goes through the partitions' scan_clk pins, the chain ports get a shift hold repair, cfg_clk and scan_clk run by the clock hub, the bank taps are chosen by arrival, the top places rx_port's tap cell, and the ECO keeps HB cells out of its wire repair (runs 12 and 13). The top of run 13 carries all of these and the denser bank grid of commit 3a4aeac, but its detailed routing stalled at about 150 violations on M5 beside the grid's straps, and its sign-off did not run in this session. The flow has since moved to clock structure E (run 14), which no routed run has built yet. Every open item stands in `signoff/pending` with its figure. The table gives every target against the figure measured, with the run in `runs/` that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,7 +36,7 @@ The design is **not signed off**. rx_port gives SIGNOFF PASS in a whole run of `
 
 ## Open work
 
-The next run routes the top of run 13 clean: its detailed routing stalled at about 150 violations, nearly all end-of-line, spacing and short rules on M5 beside the straps of the denser bank grid, which run 11's grid did not have. Once routed, its sign-off shows whether the shift clocking of run 12, the tap cell, the grid and the ECO's wire repair close ir, lvs, slack, clocks and electrical, and the top's levels and record checks run on the same build as rx_port's pass. dev_clk's insertion and skew missed their targets with structure C, which run 13 built (runs 10 and 11). The flow now builds structure E, H-trees of the data path and the framer tree laid by script with the divider and framer gates at the hub, which at the tree stage of run 13's placement reaches 390 ps with 48 ps of skew over the data path and banks and keeps the gearbox_out crossing within 52 ps (run 14); it is not yet routed. The tx_frm_clk register's early offset, which tx_data's hold relies on, conflicts with the 80 ps rule over all dev_clk sinks. doc/integration.rst gives the block's use in the chip, with every open item.
+The next run keeps the core's M5 straps off the partitions' north edge and routes the top clean: run 13's detailed routing stalled at about 150 violations, nearly all end-of-line, spacing and short rules on M5 beside the straps of the denser bank grid, which run 11's grid did not have. Once routed, its sign-off shows whether the shift clocking of run 12, the tap cell, the grid and the ECO's wire repair close ir, lvs, slack, clocks and electrical, and the top's levels and record checks run on the same build as rx_port's pass. dev_clk's insertion and skew missed their targets with structure C, which run 13 built (runs 10 and 11). The flow now builds structure E, H-trees of the data path and the framer tree laid by script with the divider and framer gates at the hub, which at the tree stage of run 13's placement reaches 390 ps with 48 ps of skew over the data path and banks and keeps the gearbox_out crossing within 52 ps (run 14); it is not yet routed. The tx_frm_clk register's early offset, which tx_data's hold relies on, conflicts with the 80 ps rule over all dev_clk sinks. doc/integration.rst gives the block's use in the chip, with every open item.
 
 ## Documents
 
