@@ -162,6 +162,29 @@ set core_uy [expr { [$core yMax] / double($dbu) }]
 set edge_x [expr { $core_lx + 2.0 }]
 place_at $mux $edge_x $pin_y
 
+# Return the register clock pins on a net, macros left out, with the centre,
+# width and height of their box in um
+proc register_box { net } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set registers {}
+  set low_x 1e9
+  set low_y 1e9
+  set high_x -1e9
+  set high_y -1e9
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock] } {
+      lappend registers $iterm
+      lassign [$iterm getAvgXY] found x y
+      set low_x [expr { min($low_x, $x / double($dbu)) }]
+      set low_y [expr { min($low_y, $y / double($dbu)) }]
+      set high_x [expr { max($high_x, $x / double($dbu)) }]
+      set high_y [expr { max($high_y, $y / double($dbu)) }]
+    }
+  }
+  return [list $registers [expr { ($low_x + $high_x) / 2.0 }] [expr { ($low_y + $high_y) / 2.0 }] \
+    [expr { $high_x - $low_x }] [expr { $high_y - $low_y }]]
+}
+
 # Move a point in um sideways off any bank that it lands on, to the nearer channel
 proc clear_of_banks { x y } {
   set block [ord::get_db_block]
@@ -185,25 +208,7 @@ proc clear_of_banks { x y } {
 }
 
 # Find the box of the data-path registers. The H-tree's root and the data-path gate stand at its centre.
-set dp_registers {}
-set low_x 1e9
-set low_y 1e9
-set high_x -1e9
-set high_y -1e9
-foreach iterm [[[$datapath findITerm GCLK] getNet] getITerms] {
-  if { [$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock] } {
-    lappend dp_registers $iterm
-    lassign [$iterm getAvgXY] found x y
-    set low_x [expr { min($low_x, $x / double($dbu)) }]
-    set low_y [expr { min($low_y, $y / double($dbu)) }]
-    set high_x [expr { max($high_x, $x / double($dbu)) }]
-    set high_y [expr { max($high_y, $y / double($dbu)) }]
-  }
-}
-set tree_x [expr { ($low_x + $high_x) / 2.0 }]
-set tree_y [expr { ($low_y + $high_y) / 2.0 }]
-set tree_width [expr { $high_x - $low_x }]
-set tree_height [expr { $high_y - $low_y }]
+lassign [register_box [[$datapath findITerm GCLK] getNet]] dp_registers tree_x tree_y tree_width tree_height
 lassign [clear_of_banks $tree_x $tree_y] hub_x hub_y
 utl::info FLW 955 [format "Hub at %.1f %.1f um for %d data-path registers in %.1f x %.1f um, dev_clk pin at %.1f %.1f um." \
   $hub_x $hub_y [llength $dp_registers] $tree_width $tree_height $pin_x $pin_y]
@@ -277,25 +282,7 @@ proc lay_h_tree { gate prefix tap_stem { halves 1 } } {
   set gate_net [[$gate findITerm GCLK] getNet]
 
   # Find the box of the registers
-  set registers {}
-  set low_x 1e9
-  set low_y 1e9
-  set high_x -1e9
-  set high_y -1e9
-  foreach iterm [$gate_net getITerms] {
-    if { [$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock] } {
-      lappend registers $iterm
-      lassign [$iterm getAvgXY] found x y
-      set low_x [expr { min($low_x, $x / double($dbu)) }]
-      set low_y [expr { min($low_y, $y / double($dbu)) }]
-      set high_x [expr { max($high_x, $x / double($dbu)) }]
-      set high_y [expr { max($high_y, $y / double($dbu)) }]
-    }
-  }
-  set tree_x [expr { ($low_x + $high_x) / 2.0 }]
-  set tree_y [expr { ($low_y + $high_y) / 2.0 }]
-  set tree_width [expr { $high_x - $low_x }]
-  set tree_height [expr { $high_y - $low_y }]
+  lassign [register_box $gate_net] registers tree_x tree_y tree_width tree_height
   utl::info FLW 958 [format "H-tree %s: %d registers in %.1f x %.1f um centred at %.1f %.1f um." \
     $prefix [llength $registers] $tree_width $tree_height $tree_x $tree_y]
 
