@@ -24,7 +24,8 @@ set_clock_uncertainty -setup 100 [get_clocks frm_clk]
 set_clock_uncertainty -hold 10 [get_clocks frm_clk]
 
 # tx_frm_clk
-create_generated_clock -name tx_frm_clk -source [get_ports dev_clk] -master_clock dev_clk -divide_by 4 [get_ports tx_frm_clk]
+# The forwarded clock rises one dev_clk cycle before each frm_clk edge and falls one cycle after it (edges 7, 11 and 15 against frm_clk's 1, 2 and 9), so the PHYs take each tx_data word three cycles after its launch.
+create_generated_clock -name tx_frm_clk -source [get_ports dev_clk] -master_clock dev_clk -edges {7 11 15} [get_ports tx_frm_clk]
 set_clock_uncertainty -setup 100 [get_clocks tx_frm_clk]
 set_clock_uncertainty -hold 10 [get_clocks tx_frm_clk]
 

@@ -223,17 +223,6 @@ place_at $divider $divider_x $divider_y
 # Sort the root's loads into the gates and the ungated registers
 set gate_loads {}
 set free_loads {}
-set tx_register ""
-set tx_driver [net_driver [[$block findBTerm tx_frm_clk] getNet]]
-set tx_buffers {}
-while { $tx_driver ne "NULL" && ![is_storage [$tx_driver getInst]] } {
-  lappend tx_buffers [$tx_driver getInst]
-  set tx_driver [net_driver [[lindex [signal_inputs [$tx_driver getInst]] 0] getNet]]
-}
-if { $tx_driver eq "NULL" } {
-  utl::error FLW 944 "No register drives tx_frm_clk."
-}
-set tx_register [$tx_driver getInst]
 foreach iterm [$root getITerms] {
   if { ![$iterm isInputSignal] } {
     continue
@@ -241,7 +230,7 @@ foreach iterm [$root getITerms] {
   set inst [$iterm getInst]
   if { $inst eq $divider || $inst eq $datapath } {
     lappend gate_loads $iterm
-  } elseif { $inst ne $tx_register } {
+  } else {
     lappend free_loads $iterm
   }
 }
@@ -406,19 +395,6 @@ set frame_y [expr { $sum_y / [llength $frame_loads] }]
 lay_chain $frame_net $frame_loads [list [list $divider_x $divider_y] [list $frame_x $divider_y] [list $frame_x $frame_y]] \
   $trunk_master $::env(CLOCK_BRANCH_SPACING) clock_frame frm_clk_own
 flatten_tree frm_clk_own $::env(CLOCK_LEAF_MASTER) 20
-
-# Stand the tx_frm_clk register beside its north pin, on a chain of its own from the hub
-# The chain's last buffer stands beside the register, which keeps its clock pin's slew under the limit.
-lassign [pin_location tx_frm_clk] tx_x tx_y
-set tx_row_y [expr { $core_uy - 1.0 }]
-place_at $tx_register $tx_x $tx_row_y
-foreach buffer $tx_buffers {
-  place_at $buffer [expr { $tx_x + 2.0 }] $tx_row_y
-}
-lay_chain $hub_net [list [$tx_register findITerm CLK]] \
-  [list [list $hub_x $hub_y] [list $tx_x $hub_y] [list [expr { $tx_x - 2.0 }] $tx_row_y]] \
-  $trunk_master $spacing clock_tx dev_clk_tx
-utl::info FLW 945 "Moved [$tx_register getName] and [llength $tx_buffers] buffers beside tx_frm_clk."
 
 # The framer gate, at the hub, is fed from frm_clk after the tree
 set ::clock_hub [list $divider_x $divider_y]

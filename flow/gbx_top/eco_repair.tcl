@@ -36,8 +36,8 @@ if { $::env(ECO_STEP) eq "setup" } {
   # chose HB1xp67 for long wires, which then took 120 to 175 ps each on setup paths.
   set_dont_use [get_lib_cells */HB*]
   # Free the scan ports, which the func constraints hold constant, so that their
-  # nets are repaired too. The clock structure moved the gates and the tx_frm_clk
-  # register that scan_en reaches after the first repair.
+  # nets are repaired too. The clock structure moved the gates that scan_en
+  # reaches after the first repair.
   foreach name {scan_en scan_mode scan_clk} {
     unset_case_analysis [get_ports $name]
   }

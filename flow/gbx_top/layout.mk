@@ -45,4 +45,6 @@ export CLOCK_TAP_MASTER     = BUFx16f_ASAP7_75t_L
 export CLOCK_PORT_INSIDE    = 90
 
 # ECO
+# Hold is repaired at the typical corner as well, so it needs that corner's views.
 export ECO_HOLD_MARGIN = 15
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(RX_PORT_VIEWS)/rx_port_typical.lib

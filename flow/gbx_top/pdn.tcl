@@ -36,6 +36,9 @@ add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 
 # Join the partitions' M6 straps to the M7 straps that cross them
+# The north halo stops the core's M5 and M6 straps 1.08 um above each partition,
+# where the rows stop too. With no halo the M5 ends met the pin wires along the
+# north edge, and detailed routing stalled there in run 13.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells rx_port \
-  -orient {R0} -halo {0 0 0 0}
+  -orient {R0} -halo {0 0 0 1.08}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}

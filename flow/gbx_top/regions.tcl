@@ -75,11 +75,10 @@ gbx::fence gearbox_out {^u_gearbox_out/} \
   [expr { $gbx::field_ux + 44.0 }] [expr { $gbx::framer_ly - 0.54 }]
 
 # Fence frame_timing and top_clocking at the west side of the field
-# The tx_frm_clk register stays out, so that it can sit by its north pin, and so
-# does the divider gate, which the clock tree step moves to the middle of the die.
+# The divider gate stays out, since the clock tree step moves it to the middle of the die.
 gbx::fence field_west {^u_frame_timing/ ^u_top_clocking/} \
   [expr { $gbx::field_lx - 44.0 }] $gbx::field_ly [expr { $gbx::field_lx - 4.0 }] $gbx::field_uy \
-  {tx_frm_clk|u_divider_gate}
+  {u_divider_gate}
 
 # Fence reg_port and the SYSREF capture at the west edge, beside their pins
 # Leave a 10.8 um strip along the edge for the port buffers, which join no fence.

@@ -193,8 +193,10 @@ module frame_timing (
 
     assign divider_enable = (count_next == 2'd0);
 
-    // Keep tx_frm_clk high in beats 0 and 1, never for beat 1 alone
-    assign tx_frm_clk_next = (count_next == 2'd0) || ((count_next == 2'd1) && beat_high_q);
+    // Raise tx_frm_clk one cycle ahead of the frm_clk edge and keep it high in beats 3 and 0
+    // The PHYs take each tx_data word on the rising edge three cycles after its launch, which leaves
+    // one dev_clk cycle of hold at the pins without an early clock on the tx_frm_clk register.
+    assign tx_frm_clk_next = (count_next == 2'd3) || ((count_next == 2'd0) && beat_high_q);
 
     // Track the alignment
     always_ff @(posedge dev_clk) begin
