@@ -34,8 +34,9 @@ gbx_top_CTS_INPUTS := constraints/gbx_top.shift.sdc
 # gbx_top closes the last violations on the routed database: setup and slew at
 # the slow corner, then hold in both modes at the slow, typical and fast corners,
 # each round in a session of its own on the changes of the rounds before, then
-# one incremental route
-gbx_top_ECO_HOLD_ROUNDS := func_slow func_typical func_fast shift_slow shift_typical shift_fast
+# one incremental route. The func rounds come last, so that their hold repair
+# guards func setup after every shift buffer is in.
+gbx_top_ECO_HOLD_ROUNDS := shift_slow shift_typical shift_fast func_slow func_typical func_fast
 gbx_top_ECO_RUN = $(gbx_top_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/gbx_top/eco_$(1).tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)
 gbx_top_ECO_CHANGES = $(foreach step,$(1),$(gbx_top_RESULTS)/eco_$(step).tcl)
 gbx_top_ECO_HOLD = $(call gbx_top_ECO_RUN,repair,$(1)) CORNERS=$(lastword $(subst _, ,$(1))) ECO_STEP=$(1) \
@@ -43,12 +44,12 @@ gbx_top_ECO_HOLD = $(call gbx_top_ECO_RUN,repair,$(1)) CORNERS=$(lastword $(subs
 gbx_top_ECO = cp $(gbx_top_RESULTS)/5_route.odb $(gbx_top_RESULTS)/5_route_pre_eco.odb && \
 	$(call gbx_top_ECO_RUN,repair,setup) CORNERS=slow ECO_STEP=setup ECO_SDC=$(CURDIR)/constraints/gbx_top.func.sdc \
 	  ECO_REPLAY= && \
-	$(call gbx_top_ECO_HOLD,func_slow,setup) && \
-	$(call gbx_top_ECO_HOLD,func_typical,setup func_slow) && \
-	$(call gbx_top_ECO_HOLD,func_fast,setup func_slow func_typical) && \
-	$(call gbx_top_ECO_HOLD,shift_slow,setup func_slow func_typical func_fast) && \
-	$(call gbx_top_ECO_HOLD,shift_typical,setup func_slow func_typical func_fast shift_slow) && \
-	$(call gbx_top_ECO_HOLD,shift_fast,setup func_slow func_typical func_fast shift_slow shift_typical) && \
+	$(call gbx_top_ECO_HOLD,shift_slow,setup) && \
+	$(call gbx_top_ECO_HOLD,shift_typical,setup shift_slow) && \
+	$(call gbx_top_ECO_HOLD,shift_fast,setup shift_slow shift_typical) && \
+	$(call gbx_top_ECO_HOLD,func_slow,setup shift_slow shift_typical shift_fast) && \
+	$(call gbx_top_ECO_HOLD,func_typical,setup shift_slow shift_typical shift_fast func_slow) && \
+	$(call gbx_top_ECO_HOLD,func_fast,setup shift_slow shift_typical shift_fast func_slow func_typical) && \
 	$(call gbx_top_ECO_RUN,route,route) ECO_REPLAY='$(call gbx_top_ECO_CHANGES,setup $(gbx_top_ECO_HOLD_ROUNDS))'
 
 # Content hash of a file list, names included, and of the settings made here

@@ -28,6 +28,8 @@ set_clock_uncertainty -hold 10 [get_clocks frm_clk]
 create_generated_clock -name tx_frm_clk -source [get_ports dev_clk] -master_clock dev_clk -edges {7 11 15} [get_ports tx_frm_clk]
 set_clock_uncertainty -setup 100 [get_clocks tx_frm_clk]
 set_clock_uncertainty -hold 10 [get_clocks tx_frm_clk]
+# Hold the forwarded clock's edge at its pin to the clock slew limit. Its net runs from the west of the field to the middle of the north edge and is neither a tree net nor a timed path.
+set_max_transition 60 [get_ports tx_frm_clk]
 
 # rx_lclk
 for {set lane 0} {$lane < 16} {incr lane} {

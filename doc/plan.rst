@@ -119,7 +119,7 @@ Clocks
      - 100 / 10 ps
      - 714 ps through both levels
    * - tx_frm_clk
-     - dev_clk register at the north edge, forwarded
+     - dev_clk register, forwarded to the north pin
      - 3764 ps, 50% duty
      - 100 / 10 ps
      - 
@@ -141,7 +141,24 @@ Clocks
 
 The divider is an ICG on dev_clk, enabled in one dev_clk cycle of four by a two-bit count. Because an ICG passes the high phase of its clock, frm_clk is high for half a dev_clk period (edges 1, 2 and 9 of dev_clk in SDC terms), not for a whole one. frm_clk is a generated clock on the gate output, so it shares the dev_clk trunk, and no register's clock-to-output is in its path.
 
-The dev_clk cycle in which the count is 0 is called beat 0, and a frm_clk rising edge starts every beat 0. tx_frm_clk is a dev_clk register that is high in beats 0 and 1 and low in beats 2 and 3, so its rising edge follows the frm_clk rising edge by the register's clock-to-output. tx_data is timed against tx_frm_clk at the pin.
+The dev_clk cycle in which the count is 0 is called beat 0, and a frm_clk rising edge starts every beat 0. tx_frm_clk is a dev_clk register that is high in beats 3 and 0 and low in beats 1 and 2 (edges 7, 11 and 15 of dev_clk in SDC terms). Its rising edge therefore comes one dev_clk cycle before the frm_clk edge that launches a tx_data word, and the TX PHYs take that word on the next rising edge, three dev_clk cycles after its launch. The register is clocked like every other ungated dev_clk register and stands with them in the west of the field.
+
+tx_data is timed against tx_frm_clk at the pins, with 1.7 ns of output delay for setup and 0 for hold. Let D be the arrival of a tx_data bit at its pin minus the arrival of tx_frm_clk's rising edge at its pin, both counted from the same dev_clk edge. Each includes the launching register's clock arrival, its clock-to-output and the path to the pin. The setup check is then against the edge three cycles after launch and the hold check against the edge one cycle before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slack at the pins
+     - D for zero slack
+   * - Setup
+     - 3 x 941 - 1700 - 100 - D = 1023 - D ps
+     - 1023 ps
+   * - Hold
+     - 941 - 10 + D = 931 + D ps
+     - -931 ps
+
+Both registers sit on balanced dev_clk branches, so D is the difference of two clock-to-output and pin paths, one across the band from the framers and one from the west of the field to the middle of the north edge. Those paths lie within a few hundred ps of each other at SS and closer at FF, where every delay is shorter, so both checks keep most of a dev_clk cycle at every corner and hold needs no clock skew and no hold buffers at the pins. The routed figures are in the run records.
 
 Clock budget
 ~~~~~~~~~~~~

@@ -23,9 +23,9 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
-# Leave the forwarded tx_frm_clk's path to its pin alone. tx_data's func hold
-# at the pin relies on that clock leaving early, and in run 13 a shift hold
-# buffer there cost tx_data about 90 ps of hold at SS.
+# Leave the forwarded tx_frm_clk's path to its pin alone, since a shift hold
+# buffer there moves the clock's edge against tx_data in func (about 90 ps at
+# SS in run 13).
 set forwarded {}
 set net [[$block findBTerm tx_frm_clk] getNet]
 while { $net ne "NULL" } {

@@ -77,7 +77,6 @@ module frame_timing (
     logic [6:0] lemc_next;
     logic [1:0] count_q;
     logic [1:0] count_next;
-    logic       beat_high_q;
 
     logic       aligned_rx_q;
     logic       aligned_tx_q;
@@ -183,11 +182,9 @@ module frame_timing (
 
     always_ff @(posedge dev_clk) begin
         if (!dev_rst_n) begin
-            count_q     <= '0;
-            beat_high_q <= 1'b0;
+            count_q <= '0;
         end else begin
-            count_q     <= count_next;
-            beat_high_q <= tx_frm_clk_next;
+            count_q <= count_next;
         end
     end
 
@@ -196,7 +193,7 @@ module frame_timing (
     // Raise tx_frm_clk one cycle ahead of the frm_clk edge and keep it high in beats 3 and 0
     // The PHYs take each tx_data word on the rising edge three cycles after its launch, which leaves
     // one dev_clk cycle of hold at the pins without an early clock on the tx_frm_clk register.
-    assign tx_frm_clk_next = (count_next == 2'd3) || ((count_next == 2'd0) && beat_high_q);
+    assign tx_frm_clk_next = (count_next == 2'd3) || (count_next == 2'd0);
 
     // Track the alignment
     always_ff @(posedge dev_clk) begin
