@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the architecture and then the plan were worked through with concrete cases: ordinary traffic, limits, errors and mode changes, and the budgets. Findings R1 to R14 come from the architecture and S1 to S6 from the plan, each with the case that fails, and every fix below is part of the plan as it now stands. C1 to C9 come from a later review of two architecture changes: the shift clocking of the partitions (their views with scan_clk, the shift constraints, lock-up latches at first, and the cfg_clk branch by the hub) and the bank clock taps. E1 to E9 come from a review of dev_clk structure E, the data-path H-tree, at its tree stage. The last column names the testbench run (``gbx_top_tb +test=NAME``) or the check that covers the finding.
+Before design work the architecture and then the plan were worked through with concrete cases: ordinary traffic, limits, errors and mode changes, and the budgets. Findings R1 to R14 come from the architecture and S1 to S6 from the plan, each with the case that fails, and every fix below is part of the plan as it now stands. C1 to C9 come from a later review of two architecture changes: the shift clocking of the partitions (their views with scan_clk, the shift constraints, lock-up latches at first, and the cfg_clk branch by the hub) and the bank clock taps. E1 to E9 come from a review of dev_clk structure E, the data-path H-tree, at its tree stage. T1 to T8 come from a review of the forwarded clock's new phase (commit b84ffe6), an RTL and interface change made after run 14 had shown tx_data's hold resting on clock skew. The last column names the testbench run (``gbx_top_tb +test=NAME``) or the check that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +202,43 @@ Before design work the architecture and then the plan were worked through with c
      - Low
      - Goes with E: run the rule pass over every clock net at the end of the tree step.
      - Run 14
+   * - T1
+     - tx_data's hold at the pins (0 ns minimum output delay against tx_frm_clk) rested on the tx_frm_clk register's clock arriving about 190 ps before every other dev_clk sink, which broke the 80 ps skew rule over dev_clk's sinks, and it still missed at SS (-26.1 ps before hold repair, run 13).
+     - High
+     - tx_frm_clk is high in beats 3 and 0, so it rises one dev_clk cycle before the frm_clk edge that launches a word and the PHYs take the word three cycles after launch. Hold at the pins is 931 ps plus the difference of the two pin paths, and setup 1023 ps minus it. The register is clocked with the other ungated dev_clk registers (commit b84ffe6).
+     - Sign-off slack and clocks checks, run 15; testbench phase assertion
+   * - T2
+     - The testbench took tx_data at the falling edge of tx_frm_clk and counted its block from two cycles before it, which at the new phase names the cycle before the launch, so every block fails.
+     - High
+     - The testbench takes each word on the rising edge, three cycles after its launch, as the PHYs do.
+     - Every testbench run
+   * - T3
+     - With the new phase the count reaches 0 only from 3, so the beat register that kept tx_frm_clk from rising in a beat alone was always 1 where it was read, and a mutant that ties it to 1 could not be killed.
+     - Medium
+     - The register was removed (commit a9c563d).
+     - Mutation run
+   * - T4
+     - The forwarded clock now leads frm_clk by one dev_clk cycle. A PHY that takes the rising edge as the frame or LEMC boundary sees it one cycle early, and the latency to the PHY's capture is one cycle shorter.
+     - Medium
+     - *Quandong-GBX interface* gives the edges against dev_clk, frm_clk and the word, and the capture edge.
+     - Interface, TX timing; testbench phase assertion
+   * - T5
+     - While the divider realigns, a count held at 1 or 2 puts the rising edge four or five cycles after the launch, and a count held at 3 keeps tx_frm_clk high for five cycles. The one-cycle lead holds only while the links run steadily.
+     - Low
+     - No phase is shortened and exactly one rising edge falls between consecutive frm_clk edges, at least three cycles after the first and one before the second. The testbench asserts that in every window and the exact phase in steady running.
+     - Testbench phase assertion
+   * - T6
+     - In func the net from the tx_frm_clk register to its pin is neither a tree net nor a timed path, so only Liberty's limit held its slew over the 120 to 170 um from the west of the field to the middle of the north edge.
+     - Low
+     - The func constraints give the port the 60 ps clock slew limit (commit a9c563d).
+     - Sign-off electrical check, run 15
+   * - T7
+     - The shift hold session, signoff/pending, the README and the plan still gave the early tx_frm_clk register as the reason for their settings and figures.
+     - Low
+     - The reasons are restated, and the figures are replaced by run 15's.
+     - Documents
+   * - T8
+     - The ECO ended with the shift hold rounds, so a shift buffer on a port path could cost func setup that no later round sees.
+     - Low
+     - The func hold rounds run after the shift rounds, and each checks func setup at its corner (commit a9c563d). Sign-off times every mode and corner after the ECO.
+     - Sign-off slack check, run 15

@@ -107,7 +107,7 @@ Clocks
 
 You supply dev_clk from the board clock chip at its west pin. Inside the block it passes a scan mux and a trunk to the divider gate in the middle of the die, which makes frm_clk, the frame clock of the band and the partitions. frm_clk has no pin of its own. On the routed database of run 11 (SS, extracted) dev_clk reaches its registers at up to 570.9 ps after its pin, against the specification's 350 ps (run 09, with the stock tree, gave 686.5 ps).
 
-tx_frm_clk is driven by a dev_clk register, which stands beside its pin from run 10 on. It is high in beats 0 and 1 of the divider count and low in beats 2 and 3, so its rising edge follows frm_clk's by that register's clock-to-output. tx_data is launched on frm_clk and timed at the pins against tx_frm_clk, with 1.7 ns of output delay for setup and 0 for hold. At the block's pins each tx_data bit therefore changes after a rising edge of tx_frm_clk and is stable at least 1.7 ns before the next one, so the TX PHYs capture on the rising edge. Route tx_frm_clk and the tx_data bits with matched delays, because the block's margins end at its pins. tx_frm_clk is held low during dev_rst_n and starts with the divider count after the release.
+tx_frm_clk is driven by a dev_clk register. The register stands with the other ungated dev_clk registers in the west fence of the field and is clocked from the same balanced ungated branch, not from a branch of its own beside the pin. It is high in beats 3 and 0 of the divider count and low in beats 1 and 2, so its rising edge comes one dev_clk cycle before the frm_clk edge that launches each tx_data word, and its falling edge one cycle after it. tx_data is timed at the pins against the rising edge of tx_frm_clk, with 1.7 ns of output delay for setup and 0 for hold. The TX PHYs must take each word on the rising edge three dev_clk cycles after its launch, which gives that budget a window of three dev_clk cycles (about 2.8 ns) and leaves one dev_clk cycle of hold, so hold at the pins does not rest on clock skew. Route tx_frm_clk and the tx_data bits with matched delays, because the block's margins end at its pins. tx_frm_clk is held low during dev_rst_n and starts with the divider count after the release. *Quandong-GBX interface* (TX clocking) gives the waveform beat by beat.
 
 Each rx_lclk_N comes from its lane's CDR at 265.625 MHz and 200 ppm, and is timed at 3763 ps. It enters at its south pin and stays in its lane's column of the partition. Its insertion there was 211 and 220 ps for the two lanes of a partition (run 08). cfg_clk comes from the SPI block, and scan_clk is used only in shift (see Scan).
 
@@ -164,7 +164,7 @@ Both SYSREFs are sampled by dev_clk in registers at the west edge beside their p
 
 Only the first capture after the block is armed is used. dev_rst_n, cfg_rst_n, a write to LINK and the arm command (CONTROL bit 8) each arm it. The next sysref_rx capture then aligns the divider, the LMFC and the position counter, and the next sysref_tx capture aligns the LEMC. Later captures are only compared, and one that misses its phase sets sysref_rx_moved or sysref_tx_moved in ALIGN without moving anything. A single pulse on each SYSREF after every arming therefore serves as well as a periodic one.
 
-While the divider realigns, its count holds for one to three dev_clk cycles, so one period of tx_frm_clk is stretched by that many cycles and neither of its phases is shortened. This happens only while the links are stopped, because LINK and arm are refused while a link is enabled.
+While the divider realigns, its count holds for one to three dev_clk cycles, so one period of tx_frm_clk is stretched by that many cycles and neither of its phases is shortened. A count held in beat 3 lengthens the high phase, so the rising edge then comes more than one dev_clk cycle before the frm_clk edge, and a count held in beat 1 or 2 lengthens the low phase. This happens only while the links are stopped, because LINK and arm are refused while a link is enabled.
 
 Start-up
 ~~~~~~~~
@@ -343,7 +343,7 @@ Each open item stands as a row in signoff/pending, with the run that measured it
    * - gbx_top:slack
      - Run 11: setup at SS -80.5 ps on 11 endpoints behind two HB1xp67 wire buffers, func hold at SS -18.7 ps on 44 bank read data endpoints, shift hold -1.31 ns and scan_out output hold -1.40 ns; on run 11's database with the shift constraints of run 12 the shift misses fall to -307.8 ps on 53 port paths, which the shift hold repair of the tree stage now pads (run 12); not yet signed off on a routed build
    * - gbx_top:clocks
-     - Clock slew 60.01 ps against 60 ps at TT on the tx_frm_clk register's clock pin (run 11); its clock now ends on a buffer beside it (16.1 ps at SS at the tree stage, run 14), not yet signed off on a routed build
+     - Clock slew 60.01 ps against 60 ps at TT on the tx_frm_clk register's clock pin (run 11), and 16.1 ps at SS at the tree stage of run 14, when its clock ended on a buffer beside it. The register now hangs on the ungated branch in the west fence, and the net from it to its pin carries the slew limit, neither yet measured on a routed build
    * - gbx_top:electrical
      - Slew over the limit on 128 pins at SS (worst 0.792 ns on ECO wire buffers) and on 90 to 118 scan_en pins at TT and FF, capacitance on 1 pin (run 11); the ECO now keeps HB cells out of its wire repair and frees the scan ports for repair_design, not yet signed off on a routed build
    * - gbx_top:levels

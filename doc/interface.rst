@@ -60,12 +60,12 @@ Every functional port is a scalar or a packed vector. The parameter ``SCAN_CHAIN
      - out
      - 66
      - tx_frm_clk
-     - 64b/66b block of TX lane N
+     - 64b/66b block of TX lane N, taken on the rising edge of tx_frm_clk
    * - ``tx_frm_clk``
      - out
      - 1
      - 
-     - frm_clk forwarded to the TX PHYs, 50% duty
+     - Frame clock forwarded to the TX PHYs, dev_clk / 4 with 50% duty, high in beats 3 and 0, low during dev_rst_n
    * - ``cfg_clk``
      - in
      - 1
@@ -133,6 +133,34 @@ Every functional port is a scalar or a packed vector. The parameter ``SCAN_CHAIN
      - Chain outputs
 
 Scan chain k of the top is on ``scan_in[k]`` and ``scan_out[k]``: chains 0, 1 and 2 are the top's dev_clk, frm_clk and cfg_clk chains, and chains 3 + 3p to 5 + 3p belong to partition u_port_p (its lane 0, lane 1 and frm_clk chains). In RTL the scan outputs are tied low, and the chains are stitched after placement.
+
+TX clocking
+-----------
+
+The divider counts dev_clk cycles from 0 to 3, and the cycle in which the count is b is called beat b. The frm_clk edge that starts each beat 0 launches a new word on every ``tx_data_N``. ``tx_frm_clk`` comes from a dev_clk register and is high in beats 3 and 0. Its rising edge therefore comes one dev_clk cycle before the frm_clk edge that launches a word, and it falls one cycle after that edge. The TX PHY takes each word on the next rising edge of ``tx_frm_clk``, three dev_clk cycles after its launch.
+
+.. list-table:: One frm_clk period at the pins
+   :header-rows: 1
+
+   * - Beat
+     - ``tx_frm_clk``
+     - ``tx_data_N``
+   * - 0
+     - High
+     - Word n, launched at the start of the beat
+   * - 1
+     - Falls at the start of the beat
+     - Word n
+   * - 2
+     - Low
+     - Word n
+   * - 3
+     - Rises at the start of the beat, where the PHY takes word n
+     - Word n
+
+A word thus changes only at the start of the last cycle of a high phase, and it is held from its launch until after the next rising edge. The output delay of ``tx_data_N`` (1.7 ns maximum, 0 minimum) is counted from the rising edge of ``tx_frm_clk`` at its pin. Setup is checked at the edge three cycles after the launch and hold at the edge one cycle before it.
+
+``tx_frm_clk`` is held low during dev_rst_n. After the release it starts with the divider count, so its first high phase is a beat 3 and a beat 0. When a SYSREF realigns the divider, the count holds for one to three dev_clk cycles, and one high or low phase of ``tx_frm_clk`` is stretched by that many cycles. Apart from a phase that dev_rst_n cuts short, no phase is shorter than two dev_clk cycles, and a word still changes only at the start of the last cycle of a high phase. Realignment happens only while the links are stopped, so the TX lanes then send zero blocks.
 
 Partition ports (rx_port)
 -------------------------
