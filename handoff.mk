@@ -8,10 +8,9 @@ HANDOFF_CORNERS := slow typical fast
 rx_port_PARTITIONS :=
 gbx_top_PARTITIONS := rx_port
 
-# The top's flow settings have no typical corner, so give it the kit's
-# typical cells and the partition's typical model here.
+# Settings that a level's views need beyond its flow settings
 rx_port_HANDOFF_SETTINGS :=
-gbx_top_HANDOFF_SETTINGS := TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS) $$(RX_PORT_VIEWS)/rx_port_typical.lib'
+gbx_top_HANDOFF_SETTINGS :=
 
 .PHONY: handoff
 handoff:

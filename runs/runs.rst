@@ -162,4 +162,4 @@ RTL freeze
 
 The RTL is frozen as it stands at commit 978db7d, its last change. By then both levels placed within the period, and the testbench reached 99% of lines and 98% of branches at both levels with both mutant bars met. Any later RTL change needs a reason from a report, a review finding or a failing test, and its run record names it.
 
-Two changes were made after the freeze, each for a reason from a report. Commit 62f94b7 keeps one copy of the remap's stage-1 select per bank group, from run 09's slew and setup report on the select nets. Commit c62420d declares the top's register arrays packed, from the rtl check of run 11, which paired the wrong bits of the arrays that synthesis had widened. Both pass the bench, coverage and mutants as before.
+Three changes were made after the freeze, each for a reason from a report. Commit 62f94b7 keeps one copy of the remap's stage-1 select per bank group, from run 09's slew and setup report on the select nets. Commit c62420d declares the top's register arrays packed, from the rtl check of run 11, which paired the wrong bits of the arrays that synthesis had widened. Commits b84ffe6 and a9c563d move tx_frm_clk's high phase to beats 3 and 0, from run 14's clock report, in which tx_data's hold at the pins rested on the tx_frm_clk register's clock arriving about 190 ps before every other dev_clk sink. That change also changes the interface, so it was reviewed before the rebuild (findings T1 to T8 in the review table), and the testbench asserts the new phase. All three pass the bench, coverage and mutants as before.

@@ -41,6 +41,16 @@ if { $::env(ECO_STEP) eq "setup" } {
   foreach name {scan_en scan_mode scan_clk} {
     unset_case_analysis [get_ports $name]
   }
+
+  # Drive the forwarded clock's pin from a strong buffer. repair_design takes the
+  # net for part of tx_frm_clk's source path and leaves it alone, and the port
+  # buffer from placement gave the pin 109 ps of slew at SS against the 60 ps
+  # limit (run 15, tree stage estimate), over 56 um of wire to the north edge.
+  set port_driver [net_driver [[[ord::get_db_block] findBTerm tx_frm_clk] getNet]]
+  if { $port_driver eq "NULL" || ![string match BUF* [[[$port_driver getInst] getMaster] getName]] } {
+    utl::error FLW 961 "tx_frm_clk is not driven by a port buffer."
+  }
+  replace_cell [[$port_driver getInst] getName] BUFx16f_ASAP7_75t_L
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 10 -repair_tns 100
 } else {
