@@ -15,6 +15,10 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Give repair_design the platform's wire estimate for the nets that it buffers.
+# Without it the setup round stopped with RSZ-0089 in run 15.
+source $::env(PLATFORM_DIR)/setRC.tcl
+
 # Extract the routed wires, then replay the earlier rounds
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
