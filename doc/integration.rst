@@ -343,14 +343,14 @@ Each open item stands as a row in signoff/pending, with the run that measured it
    * - gbx_top:slack
      - Run 11: setup at SS -80.5 ps on 11 endpoints behind two HB1xp67 wire buffers, func hold at SS -18.7 ps on 44 bank read data endpoints, shift hold -1.31 ns and scan_out output hold -1.40 ns; on run 11's database with the shift constraints of run 12 the shift misses fall to -307.8 ps on 53 port paths, which the shift hold repair of the tree stage now pads (run 12); not yet signed off on a routed build
    * - gbx_top:clocks
-     - Clock slew 60.01 ps against 60 ps at TT on the tx_frm_clk register's clock pin (run 11), and 16.1 ps at SS at the tree stage of run 14, when its clock ended on a buffer beside it. The register now hangs on the ungated branch in the west fence, and the net from it to its pin carries the slew limit, neither yet measured on a routed build
+     - Clock slew 60.01 ps against 60 ps at TT on the tx_frm_clk register's clock pin (run 11); the register now hangs on the balanced ungated branch, and the forwarded clock's pin gets a BUFx16f port buffer in the ECO (run 15), not yet read by a sign-off of the routed build
    * - gbx_top:electrical
      - Slew over the limit on 128 pins at SS (worst 0.792 ns on ECO wire buffers) and on 90 to 118 scan_en pins at TT and FF, capacitance on 1 pin (run 11); the ECO now keeps HB cells out of its wire repair and frees the scan ports for repair_design, not yet signed off on a routed build
    * - gbx_top:levels
-     - rx_port passed its whole run on the rebuild of run 13, but the top's own sign-off of that build had not run at the end of the session
+     - Rx_port passed its whole run on the rebuild of run 13, but the top's own sign-off of that build had not run at the end of the session
    * - gbx_top:record
-     - runs/signoff.csv holds no whole run of gbx_top yet; make signoff now records each level's figures (run 13 had not reached the top's sign-off)
+     - Runs/signoff.csv holds no whole run of gbx_top yet; make signoff now records each level's figures (run 13 had not reached the top's sign-off)
    * - flat_timing
      - Flat timing of both final netlists (run 11): func setup at SS -80.5 ps, func hold -18.7 ps at SS and met at TT and FF, shift setup +933.7 ps, shift hold -371.7 / -316.1 / -278.2 ps at SS / TT / FF; not yet rerun with the shift constraints of run 12
    * - clock_tree
-     - gbx_top at SS: dev_clk insertion 570.9 ps (350 ps) and skew 312.5 ps (80 ps) on the routed top of run 11, frm_clk to dev_clk at the gearbox registers 105.4 ps (100 ps); structure E, now in the flow with frm_clk's gates at the hub, reaches at the tree stage 390 ps with 48 ps over the data path and banks, about 190 ps over all sinks with the tx_frm_clk register early for tx_data's hold, and the gearbox_out crossing within 52 ps, not yet routed (run 14); structures tried: the stock tree, A, B/C, D and E (runs 09, 10, 14)
+     - gbx_top at SS, routed with structure E before the ECO (run 15): dev_clk insertion 533.6 ps (350 ps) and skew 164.8 ps (80 ps) over all 2,206 sinks, frm_clk 111.0 ps at the top (80 ps), 168.5 ps across the nine placements (100 ps) and 154.1 ps to dev_clk at the gearbox registers (100 ps), the tree stage having estimated 390 ps and 48 ps; routed clock nets detour along the clock strip (a 50 um quarter net of the partition tree routed 195 um); structures tried: the stock tree, A, B/C (runs 09 to 11, C routed at 570.9 ps and 312.5 ps), D (run 14, tree stage only) and E (runs 14 and 15)

@@ -158,7 +158,7 @@ tx_data is timed against tx_frm_clk at the pins, with 1.7 ns of output delay for
      - 941 - 10 + D = 931 + D ps
      - -931 ps
 
-Both registers sit on balanced dev_clk branches, so D is the difference of two clock-to-output and pin paths, one across the band from the framers and one from the west of the field to the middle of the north edge. Those paths lie within a few hundred ps of each other at SS and closer at FF, where every delay is shorter, so both checks keep most of a dev_clk cycle at every corner and hold needs no clock skew and no hold buffers at the pins. The routed figures are in the run records.
+Both registers sit on balanced dev_clk branches, so D is the difference of two clock-to-output and pin paths, one across the band from the framers and one from the west of the field to the middle of the north edge. Those paths lie within a few hundred ps of each other at SS and closer at FF, where every delay is shorter, so both checks keep most of a dev_clk cycle at every corner and hold needs no clock skew and no hold buffers at the pins. At the tree stage of run 15 (placement parasitics) the worst tx_data pin had 945 ps of setup slack and 713 ps of hold slack at SS, and 807 ps of hold slack at FF. The routed figures are in the run records.
 
 Clock budget
 ~~~~~~~~~~~~
@@ -186,9 +186,9 @@ The skew rules (80 ps within a level, frm_clk within 100 ps across all nine plac
    * - Bank clock pins, on taps and pads from the H-tree's nets
      - 
      - 344 to 387 ps
-   * - tx_frm_clk register, early for tx_data's hold at the pin
+   * - Ungated registers, the tx_frm_clk register among them, on the balanced branch (run 15)
      - 
-     - 195 ps
+     - 354 ps mean
    * - Divider gate and the balanced tree to the partitions' frm_clk pins
      - 
      - 378 ps
@@ -199,7 +199,7 @@ The skew rules (80 ps within a level, frm_clk within 100 ps across all nine plac
      - 
      - 408 to 494 ps
 
-At 387 ps E's insertion is 37 ps over the specification's 350 ps, and the tx_frm_clk register stands about 190 ps ahead of the data-path registers, so the skew over every dev_clk sink is 192 ps against 80 ps. With the gates at the hub the framers land 379 to 409 ps and the gearbox_out crossing within 52 ps of the data path at worst, while frm_clk's own registers and the partitions' registers stay about 30 and 64 ps after it (run 14). These stay open in signoff/pending until a routed run measures them.
+At 387 ps E's insertion is 37 ps over the specification's 350 ps. In run 14 the tx_frm_clk register stood about 190 ps ahead of the data-path registers for tx_data's hold at the pins, which put the skew over every dev_clk sink at 192 ps against 80 ps. With the forwarded clock's new phase the register hangs on the balanced ungated branch, whose registers land at 354 ps on average against the data path's 356 ps at the tree stage of run 15. With the gates at the hub the framers land 379 to 409 ps and the gearbox_out crossing within 52 ps of the data path at worst, while frm_clk's own registers and the partitions' registers stay about 30 and 64 ps after it (run 14). These stay open in signoff/pending until a routed run measures them.
 
 Banks and buffers take their clock from a tap about 40 ps ahead of the registers that drive their inputs, so that their 50 ps input hold needs fewer buffers and their read data gains the same time. rx_lclk stays inside its lane's column of the partition and has the only scan mux in rx_port.
 

@@ -4,31 +4,31 @@ Quandong-GBX is the lane-rate gearbox of a converter-to-FPGA retimer, hardened i
 
 ![gbx_top routed, with the eight partitions along the south edge and the sixteen banks in the band (run 11)](doc/images/gbx_top.png)
 
-The design is **not signed off**. rx_port gives SIGNOFF PASS in a whole run of `make signoff` on a fresh clone with an empty build folder (run 13). gbx_top's last whole sign-off run is run 11's: routed with its own clock structure, closed by the scripted ECO stage and streamed, with 22 checks passing, among them rtl, equiv, gatesim, crossings, drc and power; ir, lvs, slack, clocks and electrical failed, and levels and record waited for reruns. Since then the shift timing goes through the partitions' scan_clk pins, the chain ports get a shift hold repair, cfg_clk and scan_clk run by the clock hub, the bank taps are chosen by arrival, the top places rx_port's tap cell, and the ECO keeps HB cells out of its wire repair (runs 12 and 13). The top of run 13 carries all of these and the denser bank grid of commit 3a4aeac, but its detailed routing stalled at about 150 violations on M5 beside the grid's straps, and its sign-off did not run in this session. The flow has since moved to clock structure E (run 14), which no routed run has built yet. Every open item stands in `signoff/pending` with its figure. The table gives every target against the figure measured, with the run in `runs/` that gave it.
+The design is **not signed off**. rx_port gives SIGNOFF PASS with all its own checks passing, in run 15 as in run 13, each a build from a fresh clone with an empty build folder. Run 15 routed the top for the first time with clock structure E, the forwarded clock's new phase (tx_frm_clk high in beats 3 and 0, commits b84ffe6 and a9c563d) and the partitions' grid halo: detailed routing converged to 0 violations, and the ECO repaired setup at SS and hold in both modes at SS, TT and FF. On the routed top before the ECO, dev_clk reaches its sinks at 368.9 to 533.6 ps and frm_clk spreads over 168.5 ps across the nine placements, so insertion and skew miss their targets although the tree stage's estimate had them near 390 ps and within 50 ps. The top's whole sign-off of run 15 is recorded in `runs/` when it has run. Every open item stands in `signoff/pending` with its figure. The table gives every target against the figure measured, with the run in `runs/` that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, rx_port | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, from `make signoff` on an empty build folder | run 13 (commit 7b1c4b4) |
+| Sign-off, rx_port | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, on a fresh clone with an empty build folder | runs 13 and 15 (commit 566fa3c) |
 | Sign-off, gbx_top | SIGNOFF PASS | not signed off: 22 passed; open ir, lvs, slack, clocks, electrical; failed levels and record, each in `signoff/pending` (run 11); run 13's top did not reach sign-off | run 11 |
 | Throughput | 128 bits every dev_clk cycle | 128 | workload run, runs 08 and 11 |
-| Setup at SS with OCV, rx_port | no negative slack, both modes | func +1.453 / +1.467 / +1.475 ns and shift +2.527 / +2.679 / +2.764 ns at SS / TT / FF | run 13 |
-| Hold at SS, TT and FF, rx_port | no negative slack, both modes | func +42.5 / +23.8 / +11.5 ps, shift +48.9 / +22.3 / +7.5 ps | run 13 |
+| Setup at SS with OCV, rx_port | no negative slack, both modes | func +1.453 / +1.467 / +1.475 ns and shift +2.527 / +2.679 / +2.764 ns at SS / TT / FF | runs 13 and 15 |
+| Hold at SS, TT and FF, rx_port | no negative slack, both modes | func +42.5 / +23.8 / +11.5 ps, shift +48.9 / +22.3 / +7.5 ps | runs 13 and 15 |
 | Setup at SS with OCV, gbx_top | dev_clk 941 ps, both modes | func -80.5 ps at SS on 11 endpoints (run 09: -422.5 ps on 322), shift met | run 11 |
 | Hold, gbx_top | no negative slack at SS, TT and FF, both modes | func -18.7 ps at SS on 44 endpoints, met at TT and FF; tx_data met; shift -1.31 ns at SS and scan_out output hold -1.40 ns (run 11); with run 12's shift constraints on the same database, -307.8 ps on 53 port paths, which the tree stage's shift hold repair now pads | runs 11 and 12 |
 | Flat timing | setup at SS, hold at SS, TT and FF, both modes | func setup -80.5 ps at SS; func hold -18.7 ps at SS, +22.0 ps TT, +9.2 ps FF; shift setup +933.7 ps; shift hold -371.7 / -316.1 / -278.2 ps (run 09: -760.7 ps setup) | run 11, own flat check |
-| Insertion, rx_lclk | 350 ps | 211.3 and 219.9 ps | run 11, own clock check |
-| Skew within rx_port | 80 ps per clock | frm_clk 43.3 ps, rx_lclk 38.6 and 42.1 ps | run 11, own clock check |
-| Insertion, dev_clk | 350 ps | 570.9 ps routed (run 09: 686.5 ps); structure E, now in the flow, 390 ps at the tree stage, not yet routed (run 14) | run 11, own clock check; run 14 |
-| Skew, dev_clk | 80 ps | 312.5 ps over all 2,207 sinks, banks' early taps and the tx_frm_clk register included (run 09: 245.1 ps); structure E 48 ps over the data path and banks and about 190 ps with the early tx_frm_clk register, at the tree stage | run 11, own clock check; run 14 |
-| Insertion, frm_clk | 714 ps through both levels | 546.4 ps (run 09: 728.5 ps) | run 11, own clock check |
-| Skew, frm_clk | 80 ps at the top, 100 ps across all nine placements and to dev_clk at the gearbox registers | 44.8 ps at the top, 80.9 ps across placements, 105.4 ps to dev_clk (run 09: 64.5, 196.7 and 154.3 ps) | run 11, own clock check |
+| Insertion, rx_lclk | 350 ps | 211.3 and 219.9 ps | run 15, own clock check |
+| Skew within rx_port | 80 ps per clock | frm_clk 43.3 ps, rx_lclk 38.6 and 42.1 ps | run 15, own clock check |
+| Insertion, dev_clk | 350 ps | 533.6 ps routed with structure E, before the ECO (tree-stage estimate 390 ps); 570.9 ps with structure C (run 11) | run 15, own clock check on the routed database before the ECO |
+| Skew, dev_clk | 80 ps | 164.8 ps over all 2,206 sinks, the tx_frm_clk register on the balanced ungated branch and the banks' taps included, routed with E before the ECO; 312.5 ps with C (run 11) | run 15, own clock check before the ECO |
+| Insertion, frm_clk | 714 ps through both levels | 569.9 ps routed with E before the ECO (run 11: 546.4 ps) | run 15, own clock check before the ECO |
+| Skew, frm_clk | 80 ps at the top, 100 ps across all nine placements and to dev_clk at the gearbox registers | 111.0 ps at the top, 168.5 ps across placements, 154.1 ps to dev_clk, routed with E before the ECO (run 11: 44.8, 80.9 and 105.4 ps) | run 15, own clock check before the ECO |
 | Hold buffers | under 8% (rx_port), 10% (gbx_top) | rx_port 4.39% (run 13), gbx_top 7.92% (run 11) | runs 11 and 13, own check |
 | Idle power | under 15% of full-load standard-cell power | 10.63% in all from gate-level activity of the final netlists, every pin annotated (rx_port 7.70%, gbx_top 12.96% on the top before its ECO) | run 11, own idle-power check |
 | SLVT | under 25% of cells | 0% at both levels | run 11, own check |
 | Utilization, rx_port | 54% | 53.8% with fill counted, 53.1% without (run 08) | run 11 |
 | Top channels | 12 um at most | 11.976 um | run 11 |
-| Static IR drop | 3% per rail, shared 1.0% rx_port and 2.0% gbx_top | rx_port 0.84% (run 13); gbx_top 2.49% on VDD and 2.56% on VSS (over its share), 3.33% and 3.40% summed (over); the grid of commit 3a4aeac reads 0.82% / 0.99% in OpenROAD analysis, not yet routed | runs 08 and 11 |
-| Routing, DRC, LVS | clean at both levels | rx_port clean (run 13); gbx_top 0 router violations, DRC clean on the sampled windows, LVS open on 1,056 partition n-wells that the check did not see tied (run 11, cause in run 12); run 13's top stalled at about 150 router violations on M5 | runs 11 to 13 |
+| Static IR drop | 3% per rail, shared 1.0% rx_port and 2.0% gbx_top | rx_port 0.84% (runs 13 and 15); gbx_top 2.49% on VDD and 2.56% on VSS, 3.33% and 3.40% summed (run 11, old grid); the grid of commit 3a4aeac with the north halo is routed in run 15, its sign-off figure not yet read | runs 11, 13 and 15 |
+| Routing, DRC, LVS | clean at both levels | rx_port clean (runs 13 and 15); gbx_top 0 router violations after 9 iterations with the north halo (run 15, before the ECO), DRC clean on the sampled windows and LVS open on 1,056 partition n-wells in run 11 (cause in run 12, tap cell of commit f853cda not yet signed off) | runs 11, 12 and 15 |
 | Coverage | 90% of lines and branches | gbx_top 99.35% / 97.97%, rx_port 99.8% / 97.8% | commit c62420d, run 11 |
 | Mutants | 85% of 30, 70% of 20 in control | gbx_top 26/30, 19/20; rx_port 28/30, 15/20 | commit c62420d, run 11 |
 | Scan shift | every chain shifts | rx_port 3 chains (run 13), gbx_top 27 chains (run 11), 0 wrong bits | own check, runs 11 and 13 |
@@ -36,7 +36,7 @@ The design is **not signed off**. rx_port gives SIGNOFF PASS in a whole run of `
 
 ## Open work
 
-The next run keeps the core's M5 straps off the partitions' north edge and routes the top clean: run 13's detailed routing stalled at about 150 violations, nearly all end-of-line, spacing and short rules on M5 beside the straps of the denser bank grid, which run 11's grid did not have. Once routed, its sign-off shows whether the shift clocking of run 12, the tap cell, the grid and the ECO's wire repair close ir, lvs, slack, clocks and electrical, and the top's levels and record checks run on the same build as rx_port's pass. dev_clk's insertion and skew missed their targets with structure C, which run 13 built (runs 10 and 11). The flow now builds structure E, H-trees of the data path and the framer tree laid by script with the divider and framer gates at the hub, which at the tree stage of run 13's placement reaches 390 ps with 48 ps of skew over the data path and banks and keeps the gearbox_out crossing within 52 ps (run 14); it is not yet routed. The tx_frm_clk register's early offset, which tx_data's hold relies on, conflicts with the 80 ps rule over all dev_clk sinks. doc/integration.rst gives the block's use in the chip, with every open item.
+The top now routes clean, and the forwarded clock no longer needs an early register, but dev_clk and frm_clk miss their insertion and skew targets on the routed structure E by far more than the tree stage's estimate showed (run 15): the data-path sinks spread from 368.9 to 533.6 ps and the partitions' frm_clk pins from 390.8 to 471.8 ps, against 341 to 390 ps and 327 to 330 ps estimated. The next step is to find where the routed clock nets lose that time (their layers, their detours and the double-width rule against the M7 estimate) and to balance the trees on the routed parasitics. dev_clk's insertion may stay open with its three structures C, D and E, but the skew rules may not. The hold-buffer share and the idle ratio of the final top are read by the own checks of run 15's sign-off. doc/integration.rst gives the block's use in the chip, with every open item.
 
 ## Documents
 
