@@ -179,7 +179,11 @@ def top_clocks(path):
         text = line.strip()
         assignment = re.match(r"set\s+(\w+)\s+(\[get_\w+\s+[^\]]+\])$", text)
         if assignment:
-            variables[assignment.group(1)] = parse_query(assignment.group(2))
+            # Keep only the queries that can name a clock source
+            try:
+                variables[assignment.group(1)] = parse_query(assignment.group(2))
+            except GeneratorError:
+                variables[assignment.group(1)] = None
             continue
         if not re.match(r"create_(generated_)?clock\b", text):
             continue
@@ -189,7 +193,7 @@ def top_clocks(path):
         if target.startswith("$"):
             query = variables.get(target[1:])
             if query is None:
-                raise GeneratorError(f"clock {name}: variable {target} is not set in {path}")
+                raise GeneratorError(f"clock {name}: variable {target} is not set to a query that is handled in {path}")
         else:
             query = parse_query(target)
         clocks[name] = query
