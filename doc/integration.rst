@@ -338,19 +338,19 @@ Each open item stands as a row in signoff/pending, with the run that measured it
 
    * - Item
      - Figure
-   * - gbx_top:ir
-     - Static drop 2.49% on VDD and 2.56% on VSS at banks 10 and 11 against the top's 2.0% share (run 11, grid of run 09); the denser grid of commit 3a4aeac reads 0.82% / 0.99% in OpenROAD's analysis on run 11's database, and its first routed build (run 13) had not reached sign-off at the end of the session
    * - gbx_top:slack
-     - Run 11: setup at SS -80.5 ps on 11 endpoints behind two HB1xp67 wire buffers, func hold at SS -18.7 ps on 44 bank read data endpoints, shift hold -1.31 ns and scan_out output hold -1.40 ns; on run 11's database with the shift constraints of run 12 the shift misses fall to -307.8 ps on 53 port paths, which the shift hold repair of the tree stage now pads (run 12); not yet signed off on a routed build
-   * - gbx_top:clocks
-     - Clock slew 60.01 ps against 60 ps at TT on the tx_frm_clk register's clock pin (run 11); the register now hangs on the balanced ungated branch, and the forwarded clock's pin gets a BUFx16f port buffer in the ECO (run 15), not yet read by a sign-off of the routed build
+     - Run 15, routed with the ECO: setup at SS -150.2 ps on 7 endpoints, from u_frame_timing/rx_on_q in the west fence to the data-path gate's enable at the hub, whose clock arrives about 220 ps before the registers' under structure E; shift hold -12.2 ps at TT and -25.2 ps at FF on 2 and 5 endpoints of the scan_in[23] path into u_port_6, which the ECO's shift rounds read as met; func hold met at every corner
    * - gbx_top:electrical
-     - Slew over the limit on 128 pins at SS (worst 0.792 ns on ECO wire buffers) and on 90 to 118 scan_en pins at TT and FF, capacitance on 1 pin (run 11); the ECO now keeps HB cells out of its wire repair and frees the scan ports for repair_design, not yet signed off on a routed build
+     - Run 15: slew over 0.32 ns on 138 pins at SS (worst 0.506 ns into the ECO's wire buffers on bank 14's inputs), 132 at TT and 178 at FF (the framers' scan_en pins, worst 0.391 ns at FF); the ECO repairs slew at SS only
+   * - gbx_top:routing
+     - Run 15: 7 M6 spacing violations in sign-off's routing check along the clock strip at y = 122.6 to 123.7 um, between upper clock nets with the double-width rule (clock_dp_quarter_1_net, clock_free_net_0, clock_scan_port_0_net and others) and signal nets; the router itself reported 0 violations
    * - gbx_top:levels
      - Rx_port passed its whole run on the rebuild of run 13, but the top's own sign-off of that build had not run at the end of the session
    * - gbx_top:record
      - Runs/signoff.csv holds no whole run of gbx_top yet; make signoff now records each level's figures (run 13 had not reached the top's sign-off)
    * - flat_timing
-     - Flat timing of both final netlists (run 11): func setup at SS -80.5 ps, func hold -18.7 ps at SS and met at TT and FF, shift setup +933.7 ps, shift hold -371.7 / -316.1 / -278.2 ps at SS / TT / FF; not yet rerun with the shift constraints of run 12
+     - Flat timing of both final netlists with run 12's shift constraints (run 15): func setup at SS -150.2 ps, the same enable path as gbx_top:slack; func hold +38.0 / +22.1 / +3.8 ps and shift hold +42.9 / +22.6 / +5.8 ps at SS / TT / FF; shift setup +933.3 ps
    * - clock_tree
      - gbx_top at SS, routed with structure E before the ECO (run 15): dev_clk insertion 533.6 ps (350 ps) and skew 164.8 ps (80 ps) over all 2,206 sinks, frm_clk 111.0 ps at the top (80 ps), 168.5 ps across the nine placements (100 ps) and 154.1 ps to dev_clk at the gearbox registers (100 ps), the tree stage having estimated 390 ps and 48 ps; routed clock nets detour along the clock strip (a 50 um quarter net of the partition tree routed 195 um); structures tried: the stock tree, A, B/C (runs 09 to 11, C routed at 570.9 ps and 312.5 ps), D (run 14, tree stage only) and E (runs 14 and 15)
+   * - hold_buffers
+     - gbx_top's hold buffers take 10.22% of its cell area against 10% (run 15): the ECO's fast-corner rounds added 1,363 shift and 1,726 func hold buffers at a 15 ps margin, most on endpoints that already met hold; rx_port 4.39%

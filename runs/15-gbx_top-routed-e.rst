@@ -127,3 +127,34 @@ The project's clock check, run on the routed database before the ECO with the EC
 At the tree stage the flow's estimate (clock wires at M7's resistance) had put the data-path registers at 341 to 390 ps and the partitions' frm_clk pins within 2.5 ps of each other. Routed and extracted, the same trees spread by 165 ps and 81 ps. The balanced partition tree, whose eight branches have equal buffers and lengths by construction, now reaches u_port_6 and u_port_7 at 391 ps and u_port_2 and u_port_3 at 466 to 472 ps, so the branches' wires differ in layer or length from the design, which the estimate does not see. That is the cause to find next, for example from each clock net's routed layers and length against its designed path. It was not found in this session, and no tree was rebalanced on routed parasitics.
 
 A first look at the routed wires (``report_wire_length -detailed_route`` on the routed database) points at detours along the clock strip at y = 123 um, not at the buffers' places. The partition tree's quarter net ``clock_port_0_1_net``, which feeds u_port_2 and u_port_3 from (152.6, 123.1) um to loads 25 um either side of it, is routed 195.2 um long (94.9 um on M5, 57.8 on M6, 41.7 on M7), while its twins ``clock_port_0_0_net`` and ``clock_port_1_1_net`` are 50.6 and 51.6 um, nearly all on M6. The last stage of the same tree runs its 43 um on M3 for some branches and on M5 for others, since those nets carry no rule. The hub's own nets are long by design (``dev_clk_hub`` 242.7 um, ``dev_clk_dp`` 418.4 um and ``frm_clk`` 382.6 um, nearly all on M6 and M7), and every horizontal branch of the trunk, the partition tree, the scan and cfg_clk feeds and the ungated and frame chains shares the same few rows of the strip with a double-width, double-spacing rule on M6. The working hypothesis for the next session is that the strip's M6 tracks run out near the hub and the router detours the later nets. Spreading the branches over several rows or layers, and giving the last stage a layer of its own, would have to be shown at global route before another full build.
+
+Sign-off
+--------
+
+rx_port: ``SIGNOFF PASS rx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, with the same figures as run 13: setup func +1.453 / +1.467 / +1.475 ns and shift +2.527 / +2.679 / +2.764 ns at SS / TT / FF, hold func +42.5 / +23.8 / +11.5 ps and shift +48.9 / +22.3 / +7.5 ps, IR drop 0.84%, die 2,776 um2. Its own checks passed: hold buffers 4.39% of cell area, 0% SLVT, rx_lclk insertion 211.3 and 219.9 ps with 38.6 and 42.1 ps of skew, frm_clk skew 43.3 ps, and all three chains shifting. This is the first run of rx_port's clock check on a routed build since run 11.
+
+gbx_top, ``signoff run signoff/gbx_top.toml -j 8 --record`` on the final database:
+
+::
+
+    PASS  lvs          7 of 7 items passed
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 138 pins over; worst u_remap/bank[14].u_ram/wire1945/A 0.5064 ns (at most 0.32)
+            fail slew/func/FF: 178 pins over; worst u_framer_5/tx_data[63]$_SDFF_PP0_/SE 0.3913 ns (at most 0.32)
+    OPEN  slack        36 of 39 items passed
+            fail setup/func/SS: -0.15022 ns, u_frame_timing/rx_on_q$_SDFF_PN0_/QN to u_top_clocking/u_datapath_gate/u_icg/ENA; 7 of 11497 endpoints miss
+            fail hold/shift/TT: -0.012209 ns, scan_in[23] to u_port_6/scan_in[2]; 2 of 7433 endpoints miss
+            fail hold/shift/FF: -0.025215 ns, scan_in[23] to u_port_6/scan_in[2]; 5 of 7433 endpoints miss
+    PASS  rtl          7 of 7 items passed
+    FAIL  clocks       16 of 17 items passed
+            fail pending/*: nothing fails under the pending row gbx_top:clocks: remove the row
+    FAIL  ir           2 of 3 items passed
+            fail pending/*: nothing fails under the pending row gbx_top:ir: remove the row
+
+The ir and clocks rows failed only because their items now pass: the static drop is 1.00% on VDD and 1.20% on VSS (7.0 and 8.4 mV), under the top's 2.0% share, and 1.84% and 2.04% summed with rx_port's 0.84%, under 3%. The tap cell of commit f853cda closes the 1,056 wells of run 11, since lvs passes. Both rows are removed from signoff/pending after this run.
+
+The classes that stay open, each with its cause:
+
+- Setup at SS, -150.2 ps on 7 endpoints: the data-path gate's enable comes from ``rx_on_q`` and its neighbours in the west fence, while E puts the gate at the hub, where its clock pin arrives at about 134 ps against the registers' 355 ps. The enable path therefore loses about 220 ps of clock skew and crosses 130 um. The register that drives the enable has to stand beside the gate, or the gate's enable be retimed there.
+- Shift hold at TT and FF, -12.2 and -25.2 ps on the scan_in[23] path into u_port_6: a port path that the ECO's shift rounds left met in their own reading (+15.0 ps at FF), so the sign-off's reading of the partition's view differs from the flow's there by about 40 ps.
+- Slew: 138 to 178 pins over 0.32 ns. At SS the worst are the inputs of wire buffers that the ECO's repair_design put on bank 14's input nets (0.506 ns); at TT and FF the framers' scan_en pins (0.391 ns at FF). The ECO repairs slew at SS only, and the scan_en tree's slew grows at FF, where the limit is the same.

@@ -156,6 +156,16 @@ One row for each run that reached a stage worth keeping. Slack is at SS with 5% 
      - 
      - 
      - E: dev_clk insertion 387 ps, skew 46 ps over the data path and banks
+   * - 15
+     - rx_port, gbx_top
+     - a9c563d, ECO at ad4abd4
+     - rx_port whole sign-off; gbx_top routed with structure E, ECO, GDS
+     - rx_port +1.453 ns; gbx_top -81.5 ps routed before the ECO, +11.5 ps after its setup round
+     - gbx_top -167.1 ps before the ECO
+     - rx_port +7.5 ps; gbx_top -27.0 ps func SS before the ECO, +15.0 ps or more after each hold round
+     - 0
+     - 0 router violations after routing and after the ECO
+     - dev_clk insertion 533.6 ps, skew 164.8 ps routed before the ECO
 
 RTL freeze
 ----------

@@ -2,7 +2,7 @@
 
 Quandong-GBX is the lane-rate gearbox of a converter-to-FPGA retimer, hardened in ASAP7 with dev_clk at 1.0625 GHz. It receives 16 JESD204B lanes at 10.625 Gb/s from eight dual-lane ADCs, reorders their samples through a 32-slot table, and sends them on 8 JESD204C lanes at 17.53125 Gb/s, at a latency that the two SYSREFs and the programmed offsets fix across power cycles and link restarts. It is built in two levels: the partition rx_port, placed eight times, and the top gbx_top with sixteen 64x64 remap banks.
 
-![gbx_top routed, with the eight partitions along the south edge and the sixteen banks in the band (run 11)](doc/images/gbx_top.png)
+![gbx_top routed, with the eight partitions along the south edge and the sixteen banks in the band (run 15)](doc/images/gbx_top.png)
 
 The design is **not signed off**. rx_port gives SIGNOFF PASS with all its own checks passing, in run 15 as in run 13, each a build from a fresh clone with an empty build folder. Run 15 routed the top for the first time with clock structure E, the forwarded clock's new phase (tx_frm_clk high in beats 3 and 0, commits b84ffe6 and a9c563d) and the partitions' grid halo: detailed routing converged to 0 violations, and the ECO repaired setup at SS and hold in both modes at SS, TT and FF. On the routed top before the ECO, dev_clk reaches its sinks at 368.9 to 533.6 ps and frm_clk spreads over 168.5 ps across the nine placements, so insertion and skew miss their targets although the tree stage's estimate had them near 390 ps and within 50 ps. The top's whole sign-off of run 15 is recorded in `runs/` when it has run. Every open item stands in `signoff/pending` with its figure. The table gives every target against the figure measured, with the run in `runs/` that gave it.
 
@@ -13,26 +13,26 @@ The design is **not signed off**. rx_port gives SIGNOFF PASS with all its own ch
 | Throughput | 128 bits every dev_clk cycle | 128 | workload run, runs 08 and 11 |
 | Setup at SS with OCV, rx_port | no negative slack, both modes | func +1.453 / +1.467 / +1.475 ns and shift +2.527 / +2.679 / +2.764 ns at SS / TT / FF | runs 13 and 15 |
 | Hold at SS, TT and FF, rx_port | no negative slack, both modes | func +42.5 / +23.8 / +11.5 ps, shift +48.9 / +22.3 / +7.5 ps | runs 13 and 15 |
-| Setup at SS with OCV, gbx_top | dev_clk 941 ps, both modes | func -80.5 ps at SS on 11 endpoints (run 09: -422.5 ps on 322), shift met | run 11 |
-| Hold, gbx_top | no negative slack at SS, TT and FF, both modes | func -18.7 ps at SS on 44 endpoints, met at TT and FF; tx_data met; shift -1.31 ns at SS and scan_out output hold -1.40 ns (run 11); with run 12's shift constraints on the same database, -307.8 ps on 53 port paths, which the tree stage's shift hold repair now pads | runs 11 and 12 |
-| Flat timing | setup at SS, hold at SS, TT and FF, both modes | func setup -80.5 ps at SS; func hold -18.7 ps at SS, +22.0 ps TT, +9.2 ps FF; shift setup +933.7 ps; shift hold -371.7 / -316.1 / -278.2 ps (run 09: -760.7 ps setup) | run 11, own flat check |
+| Setup at SS with OCV, gbx_top | dev_clk 941 ps, both modes | func -150.2 ps at SS on 7 endpoints, the data-path gate's enable from the west fence to the hub; shift met | run 15 |
+| Hold, gbx_top | no negative slack at SS, TT and FF, both modes | func met at SS, TT and FF, tx_data at the pins with about 0.7 ns; shift -12.2 ps at TT and -25.2 ps at FF on the scan_in[23] path into u_port_6 (2 and 5 endpoints) | run 15 |
+| Flat timing | setup at SS, hold at SS, TT and FF, both modes | func setup -150.2 ps at SS; func hold +38.0 / +22.1 / +3.8 ps; shift setup +933.3 ps; shift hold +42.9 / +22.6 / +5.8 ps at SS / TT / FF | run 15, own flat check |
 | Insertion, rx_lclk | 350 ps | 211.3 and 219.9 ps | run 15, own clock check |
 | Skew within rx_port | 80 ps per clock | frm_clk 43.3 ps, rx_lclk 38.6 and 42.1 ps | run 15, own clock check |
 | Insertion, dev_clk | 350 ps | 533.6 ps routed with structure E, before the ECO (tree-stage estimate 390 ps); 570.9 ps with structure C (run 11) | run 15, own clock check on the routed database before the ECO |
 | Skew, dev_clk | 80 ps | 164.8 ps over all 2,206 sinks, the tx_frm_clk register on the balanced ungated branch and the banks' taps included, routed with E before the ECO; 312.5 ps with C (run 11) | run 15, own clock check before the ECO |
 | Insertion, frm_clk | 714 ps through both levels | 569.9 ps routed with E before the ECO (run 11: 546.4 ps) | run 15, own clock check before the ECO |
 | Skew, frm_clk | 80 ps at the top, 100 ps across all nine placements and to dev_clk at the gearbox registers | 111.0 ps at the top, 168.5 ps across placements, 154.1 ps to dev_clk, routed with E before the ECO (run 11: 44.8, 80.9 and 105.4 ps) | run 15, own clock check before the ECO |
-| Hold buffers | under 8% (rx_port), 10% (gbx_top) | rx_port 4.39% (run 13), gbx_top 7.92% (run 11) | runs 11 and 13, own check |
-| Idle power | under 15% of full-load standard-cell power | 10.63% in all from gate-level activity of the final netlists, every pin annotated (rx_port 7.70%, gbx_top 12.96% on the top before its ECO) | run 11, own idle-power check |
-| SLVT | under 25% of cells | 0% at both levels | run 11, own check |
+| Hold buffers | under 8% (rx_port), 10% (gbx_top) | rx_port 4.39%, gbx_top 10.22% (over) | run 15, own check |
+| Idle power | under 15% of full-load standard-cell power | 10.64% in all from gate-level activity of the final netlists, every pin annotated (rx_port 7.70%, gbx_top 12.91%) | run 15, own idle-power check |
+| SLVT | under 25% of cells | 0% at both levels | run 15, own check |
 | Utilization, rx_port | 54% | 53.8% with fill counted, 53.1% without (run 08) | run 11 |
-| Top channels | 12 um at most | 11.976 um | run 11 |
-| Static IR drop | 3% per rail, shared 1.0% rx_port and 2.0% gbx_top | rx_port 0.84% (runs 13 and 15); gbx_top 2.49% on VDD and 2.56% on VSS, 3.33% and 3.40% summed (run 11, old grid); the grid of commit 3a4aeac with the north halo is routed in run 15, its sign-off figure not yet read | runs 11, 13 and 15 |
+| Top channels | 12 um at most | 11.976 um | run 15 |
+| Static IR drop | 3% per rail, shared 1.0% rx_port and 2.0% gbx_top | rx_port 0.84%; gbx_top 1.00% on VDD and 1.20% on VSS, 1.84% and 2.04% summed | run 15 |
 | Routing, DRC, LVS | clean at both levels | rx_port clean (runs 13 and 15); gbx_top 0 router violations after 9 iterations with the north halo (run 15, before the ECO), DRC clean on the sampled windows and LVS open on 1,056 partition n-wells in run 11 (cause in run 12, tap cell of commit f853cda not yet signed off) | runs 11, 12 and 15 |
 | Coverage | 90% of lines and branches | gbx_top 99.35% / 97.97%, rx_port 99.8% / 97.8% | commit c62420d, run 11 |
 | Mutants | 85% of 30, 70% of 20 in control | gbx_top 26/30, 19/20; rx_port 28/30, 15/20 | commit c62420d, run 11 |
-| Scan shift | every chain shifts | rx_port 3 chains (run 13), gbx_top 27 chains (run 11), 0 wrong bits | own check, runs 11 and 13 |
-| Four-state start-up | no control output unknown after reset | pass | own check on the RTL at commit c62420d |
+| Scan shift | every chain shifts | rx_port 3 chains, gbx_top 27 chains, 0 wrong bits | run 15, own check |
+| Four-state start-up | no control output unknown after reset | pass | run 15, own check on the RTL |
 
 ## Open work
 
