@@ -331,7 +331,7 @@ rx_port gave SIGNOFF PASS with 28 checks passed (run 08). gbx_top is not signed 
 Open items
 ----------
 
-Each open item stands as a row in signoff/pending, with the run that measured it. The rows that change what you see at the pins are the shift-mode hold at the chain and register ports, the clock slew at the tx_frm_clk register, and the IR drop, which sets the supply margin that you must leave for the block. The lvs row of run 11 is gone: the n-wells that the check reported were the partitions' own, whose taps the check did not count while the top placed another tap master (run 12), and the top now places rx_port's tap cell, which its next sign-off run confirms or not.
+Each open item stands as a row in signoff/pending, with the run that measured it. The rows that change what you see at the pins are the shift-mode hold on the scan_in[23] path and the clock skews, which set how far the block's registers spread in time. The ir, lvs and clocks rows are gone: run 15 gives 1.00% and 1.20% of drop, the partitions' wells are tied once the top places rx_port's tap cell, and the forwarded clock no longer needs an early register.
 
 .. list-table::
    :header-rows: 1
@@ -344,10 +344,8 @@ Each open item stands as a row in signoff/pending, with the run that measured it
      - Run 15: slew over 0.32 ns on 138 pins at SS (worst 0.506 ns into the ECO's wire buffers on bank 14's inputs), 132 at TT and 178 at FF (the framers' scan_en pins, worst 0.391 ns at FF); the ECO repairs slew at SS only
    * - gbx_top:routing
      - Run 15: 7 M6 spacing violations in sign-off's routing check along the clock strip at y = 122.6 to 123.7 um, between upper clock nets with the double-width rule (clock_dp_quarter_1_net, clock_free_net_0, clock_scan_port_0_net and others) and signal nets; the router itself reported 0 violations
-   * - gbx_top:levels
-     - Rx_port passed its whole run on the rebuild of run 13, but the top's own sign-off of that build had not run at the end of the session
-   * - gbx_top:record
-     - Runs/signoff.csv holds no whole run of gbx_top yet; make signoff now records each level's figures (run 13 had not reached the top's sign-off)
+   * - gbx_top:drc
+     - Run 15: 270 M6.W.3 and 63 M7.W.3 markers ('width may not be an even integer multiple of its minimum width') on the upper clock nets, whose rule clock_double doubles the width on M6 and M7; the rule needs an odd multiple or a width that is no multiple
    * - flat_timing
      - Flat timing of both final netlists with run 12's shift constraints (run 15): func setup at SS -150.2 ps, the same enable path as gbx_top:slack; func hold +38.0 / +22.1 / +3.8 ps and shift hold +42.9 / +22.6 / +5.8 ps at SS / TT / FF; shift setup +933.3 ps
    * - clock_tree

@@ -199,7 +199,7 @@ The skew rules (80 ps within a level, frm_clk within 100 ps across all nine plac
      - 
      - 408 to 494 ps
 
-At 387 ps E's insertion is 37 ps over the specification's 350 ps. In run 14 the tx_frm_clk register stood about 190 ps ahead of the data-path registers for tx_data's hold at the pins, which put the skew over every dev_clk sink at 192 ps against 80 ps. With the forwarded clock's new phase the register hangs on the balanced ungated branch, whose registers land at 354 ps on average against the data path's 356 ps at the tree stage of run 15. With the gates at the hub the framers land 379 to 409 ps and the gearbox_out crossing within 52 ps of the data path at worst, while frm_clk's own registers and the partitions' registers stay about 30 and 64 ps after it (run 14). These stay open in signoff/pending until a routed run measures them.
+At 387 ps E's insertion is 37 ps over the specification's 350 ps. In run 14 the tx_frm_clk register stood about 190 ps ahead of the data-path registers for tx_data's hold at the pins, which put the skew over every dev_clk sink at 192 ps against 80 ps. With the forwarded clock's new phase the register hangs on the balanced ungated branch, whose registers land at 354 ps on average against the data path's 356 ps at the tree stage of run 15. With the gates at the hub the framers land 379 to 409 ps and the gearbox_out crossing within 52 ps of the data path at worst, while frm_clk's own registers and the partitions' registers stay about 30 and 64 ps after it (run 14). Routed and extracted in run 15, the same structure gave 535.9 ps of insertion and 166.7 ps of skew over every dev_clk sink, and frm_clk spread over 166.7 ps across the placements, because the clock nets detour along the clock strip, so E's figures stand in signoff/pending with the routed values.
 
 Banks and buffers take their clock from a tap about 40 ps ahead of the registers that drive their inputs, so that their 50 ps input hold needs fewer buffers and their read data gains the same time. rx_lclk stays inside its lane's column of the partition and has the only scan mux in rx_port.
 

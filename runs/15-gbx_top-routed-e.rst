@@ -158,3 +158,48 @@ The classes that stay open, each with its cause:
 - Setup at SS, -150.2 ps on 7 endpoints: the data-path gate's enable comes from ``rx_on_q`` and its neighbours in the west fence, while E puts the gate at the hub, where its clock pin arrives at about 134 ps against the registers' 355 ps. The enable path therefore loses about 220 ps of clock skew and crosses 130 um. The register that drives the enable has to stand beside the gate, or the gate's enable be retimed there.
 - Shift hold at TT and FF, -12.2 and -25.2 ps on the scan_in[23] path into u_port_6: a port path that the ECO's shift rounds left met in their own reading (+15.0 ps at FF), so the sign-off's reading of the partition's view differs from the flow's there by about 40 ps.
 - Slew: 138 to 178 pins over 0.32 ns. At SS the worst are the inputs of wire buffers that the ECO's repair_design put on bank 14's input nets (0.506 ns); at TT and FF the framers' scan_en pins (0.391 ns at FF). The ECO repairs slew at SS only, and the scan_en tree's slew grows at FF, where the limit is the same.
+- Routing and drc: sign-off's routing check finds 7 M6 spacing violations along the clock strip (between ``clock_dp_quarter_1_net``, ``clock_free_net_0``, ``clock_scan_port_0_net`` and others and signal nets), which the router did not report, and the rule deck marks 270 M6.W.3 and 63 M7.W.3 ("width may not be an even integer multiple of its minimum width") on 148 of the die's 738 windows. Both come from structure E's rule clock_double, which doubles the width of the upper clock nets on M6 and M7: the deck forbids even multiples, and the router held those nets to its own rule, not to the spacing that the wider wire needs. The rule has to take an odd multiple or another width.
+- Hold buffers: 10.22% of the top's cell area against 10%. The ECO's fast-corner rounds added 1,363 shift and 1,726 func hold buffers at a 15 ps margin, most of them on endpoints that already met hold.
+
+``SIGNOFF FAIL gbx_top (not signed off): 22 passed; failed: routing, ir, drc, clocks, levels, record; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults``. ir, clocks, levels and record failed only on their pending rows (``nothing fails under the pending row ...: remove the row``), so all four rows are removed.
+
+Own checks of the top: hold buffers 10.22% (fail), SLVT 0%, channels 11.976 um, clock check as above on the final database (dev_clk insertion 535.9 ps and skew 166.7 ps, frm_clk 109.7 ps at the top, 166.7 ps across the placements and 153.1 ps to dev_clk, insertion 569.8 ps through both levels), 27 chains shifting, four-state start-up passing, and the idle ratio 10.64% in all (rx_port 7.70%, gbx_top 12.91%) from gate-level activity of the final netlists. Flat timing at first failed to run, because the flat constraints generator could not read the shift constraints' filtered get_cells query (fixed in commit fc786a2); run again, it gives func setup -150.2 ps at SS, func hold +38.0 / +22.1 / +3.8 ps, shift setup +933.3 ps and shift hold +42.9 / +22.6 / +5.8 ps at SS / TT / FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gbx_top
+     - Run 11 (structure C)
+     - Run 15 (structure E)
+   * - Router violations
+     - 0
+     - 0 (run 13 stalled at about 150)
+   * - Setup at SS, func
+     - -80.5 ps
+     - -150.2 ps
+   * - Hold, func, SS / TT / FF
+     - -18.7 / +22.0 / +9.2 ps
+     - +38.0 / +22.1 / +3.8 ps
+   * - Hold, shift, SS / TT / FF
+     - -1,310.5 / -954.9 / -761.2 ps
+     - +4.9 / -12.2 / -25.2 ps
+   * - IR, VDD / VSS
+     - 2.49% / 2.56%
+     - 1.00% / 1.20%
+   * - LVS
+     - 1,056 untied n-wells
+     - clean
+   * - dev_clk insertion, skew
+     - 570.9 ps, 312.5 ps
+     - 535.9 ps, 166.7 ps
+   * - frm_clk across placements, to dev_clk
+     - 80.9 ps, 105.4 ps
+     - 166.7 ps, 153.1 ps
+   * - Hold buffers
+     - 7.92%
+     - 10.22%
+   * - Idle ratio in all
+     - 10.63%
+     - 10.64%
+
+What went unchecked: the drc check ran on 148 of 738 windows (its default draw), and no further seeds were run. No hand-off views were written, and no release run was made. The clock nets' detours were read on a handful of nets only. This run is not one ``make signoff`` invocation, as described at the top, and the next one should be.

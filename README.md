@@ -4,17 +4,17 @@ Quandong-GBX is the lane-rate gearbox of a converter-to-FPGA retimer, hardened i
 
 ![gbx_top routed, with the eight partitions along the south edge and the sixteen banks in the band (run 15)](doc/images/gbx_top.png)
 
-The design is **not signed off**. rx_port gives SIGNOFF PASS with all its own checks passing, in run 15 as in run 13, each a build from a fresh clone with an empty build folder. Run 15 routed the top for the first time with clock structure E, the forwarded clock's new phase (tx_frm_clk high in beats 3 and 0, commits b84ffe6 and a9c563d) and the partitions' grid halo: detailed routing converged to 0 violations, and the ECO repaired setup at SS and hold in both modes at SS, TT and FF. On the routed top before the ECO, dev_clk reaches its sinks at 368.9 to 533.6 ps and frm_clk spreads over 168.5 ps across the nine placements, so insertion and skew miss their targets although the tree stage's estimate had them near 390 ps and within 50 ps. The top's whole sign-off of run 15 is recorded in `runs/` when it has run. Every open item stands in `signoff/pending` with its figure. The table gives every target against the figure measured, with the run in `runs/` that gave it.
+The design is **not signed off**. rx_port gives SIGNOFF PASS with all its own checks passing, in run 15 as in run 13, each a build from a fresh clone with an empty build folder. Run 15 routed the top for the first time with clock structure E, the forwarded clock's new phase (tx_frm_clk high in beats 3 and 0, commits b84ffe6 and a9c563d) and the partitions' grid halo: detailed routing converged to 0 violations, and the ECO repaired setup at SS and hold in both modes at SS, TT and FF. On the routed top before the ECO, dev_clk reaches its sinks at 368.9 to 533.6 ps and frm_clk spreads over 168.5 ps across the nine placements, so insertion and skew miss their targets although the tree stage's estimate had them near 390 ps and within 50 ps. The top's sign-off of run 15 gives SIGNOFF FAIL with 22 checks passing, lvs and ir among them; routing and drc fail on the double-width clock rule of structure E, and slack and electrical stay open. Every open item stands in `signoff/pending` with its figure. The table gives every target against the figure measured, with the run in `runs/` that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off, rx_port | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, on a fresh clone with an empty build folder | runs 13 and 15 (commit 566fa3c) |
-| Sign-off, gbx_top | SIGNOFF PASS | not signed off: 22 passed; open ir, lvs, slack, clocks, electrical; failed levels and record, each in `signoff/pending` (run 11); run 13's top did not reach sign-off | run 11 |
+| Sign-off, gbx_top | SIGNOFF PASS | SIGNOFF FAIL: 22 passed (lvs, rtl, gatesim, equiv, crossings, power, mutants and bench among them); failed routing (7 M6 spacings) and drc (M6.W.3, M7.W.3 on the double-width clock rule); open slack and electrical; ir, clocks, levels and record failed only on their pending rows, which their passing items made stale and which are now removed | run 15 |
 | Throughput | 128 bits every dev_clk cycle | 128 | workload run, runs 08 and 11 |
 | Setup at SS with OCV, rx_port | no negative slack, both modes | func +1.453 / +1.467 / +1.475 ns and shift +2.527 / +2.679 / +2.764 ns at SS / TT / FF | runs 13 and 15 |
 | Hold at SS, TT and FF, rx_port | no negative slack, both modes | func +42.5 / +23.8 / +11.5 ps, shift +48.9 / +22.3 / +7.5 ps | runs 13 and 15 |
 | Setup at SS with OCV, gbx_top | dev_clk 941 ps, both modes | func -150.2 ps at SS on 7 endpoints, the data-path gate's enable from the west fence to the hub; shift met | run 15 |
-| Hold, gbx_top | no negative slack at SS, TT and FF, both modes | func met at SS, TT and FF, tx_data at the pins with about 0.7 ns; shift -12.2 ps at TT and -25.2 ps at FF on the scan_in[23] path into u_port_6 (2 and 5 endpoints) | run 15 |
+| Hold, gbx_top | no negative slack at SS, TT and FF, both modes | func +38.0 / +22.1 / +3.8 ps at SS / TT / FF, output hold +124.9 / +83.4 / +56.8 ps with the tx_data pins among them; shift +4.9 ps at SS, -12.2 ps at TT and -25.2 ps at FF on the scan_in[23] path into u_port_6 (2 and 5 endpoints) | run 15 |
 | Flat timing | setup at SS, hold at SS, TT and FF, both modes | func setup -150.2 ps at SS; func hold +38.0 / +22.1 / +3.8 ps; shift setup +933.3 ps; shift hold +42.9 / +22.6 / +5.8 ps at SS / TT / FF | run 15, own flat check |
 | Insertion, rx_lclk | 350 ps | 211.3 and 219.9 ps | run 15, own clock check |
 | Skew within rx_port | 80 ps per clock | frm_clk 43.3 ps, rx_lclk 38.6 and 42.1 ps | run 15, own clock check |
@@ -28,7 +28,7 @@ The design is **not signed off**. rx_port gives SIGNOFF PASS with all its own ch
 | Utilization, rx_port | 54% | 53.8% with fill counted, 53.1% without (run 08) | run 11 |
 | Top channels | 12 um at most | 11.976 um | run 15 |
 | Static IR drop | 3% per rail, shared 1.0% rx_port and 2.0% gbx_top | rx_port 0.84%; gbx_top 1.00% on VDD and 1.20% on VSS, 1.84% and 2.04% summed | run 15 |
-| Routing, DRC, LVS | clean at both levels | rx_port clean (runs 13 and 15); gbx_top 0 router violations after 9 iterations with the north halo (run 15, before the ECO), DRC clean on the sampled windows and LVS open on 1,056 partition n-wells in run 11 (cause in run 12, tap cell of commit f853cda not yet signed off) | runs 11, 12 and 15 |
+| Routing, DRC, LVS | clean at both levels | rx_port clean (runs 13 and 15); gbx_top: router 0 violations, sign-off's routing check 7 M6 spacings along the clock strip, DRC 270 M6.W.3 and 63 M7.W.3 markers on the double-width clock rule (148 of 738 windows), LVS clean | run 15 |
 | Coverage | 90% of lines and branches | gbx_top 99.35% / 97.97%, rx_port 99.8% / 97.8% | commit c62420d, run 11 |
 | Mutants | 85% of 30, 70% of 20 in control | gbx_top 26/30, 19/20; rx_port 28/30, 15/20 | commit c62420d, run 11 |
 | Scan shift | every chain shifts | rx_port 3 chains, gbx_top 27 chains, 0 wrong bits | run 15, own check |
