@@ -4,7 +4,7 @@ Quandong-GBX is the lane-rate gearbox of a converter-to-FPGA retimer, hardened i
 
 ![gbx_top routed, with the eight partitions along the south edge and the sixteen banks in the band (run 15)](doc/images/gbx_top.png)
 
-The design is **not signed off**. rx_port gives SIGNOFF PASS with all its own checks passing, in run 15 as in run 13, each a build from a fresh clone with an empty build folder. Run 15 routed the top for the first time with clock structure E, the forwarded clock's new phase (tx_frm_clk high in beats 3 and 0, commits b84ffe6 and a9c563d) and the partitions' grid halo: detailed routing converged to 0 violations, and the ECO repaired setup at SS and hold in both modes at SS, TT and FF. On the routed top before the ECO, dev_clk reaches its sinks at 368.9 to 533.6 ps and frm_clk spreads over 168.5 ps across the nine placements, so insertion and skew miss their targets although the tree stage's estimate had them near 390 ps and within 50 ps. The top's sign-off of run 15 gives SIGNOFF FAIL with 22 checks passing, lvs and ir among them; routing and drc fail on the double-width clock rule of structure E, and slack and electrical stay open. Every open item stands in `signoff/pending` with its figure. The table gives every target against the figure measured, with the run in `runs/` that gave it.
+The design is **not signed off**. rx_port gives SIGNOFF PASS with all its own checks passing, in run 15 as in run 13, each a build from a fresh clone with an empty build folder. Run 15 routed the top for the first time with clock structure E, the forwarded clock's new phase (tx_frm_clk high in beats 3 and 0, commits b84ffe6 and a9c563d) and the partitions' grid halo: detailed routing converged to 0 violations, and the ECO repaired setup at SS and hold in both modes at SS, TT and FF. On the routed top before the ECO, dev_clk reaches its sinks at 368.9 to 533.6 ps and frm_clk spreads over 168.5 ps across the nine placements, so insertion and skew miss their targets although the tree stage's estimate had them near 390 ps and within 50 ps. The top's sign-off of run 15 gives SIGNOFF FAIL with 22 checks passing, lvs and ir among them; routing and drc fail on the double-width clock rule of structure E, and slack and electrical stay open. Run 15 was built in one fresh clone with an empty build folder, but in steps (rx_port, then the top, restarted twice at its ECO) rather than by one `make signoff`, as its record in `runs/` describes. Every open item stands in `signoff/pending` with its figure. The table gives every target against the figure measured, with the run in `runs/` that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
