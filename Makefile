@@ -31,8 +31,9 @@ gbx_top_AFTER_CTS = $(gbx_top_LAYOUT) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow
 	$(gbx_top_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/gbx_top/hold_shift.tcl RUN_LOG_NAME_STEM=4_3_hold_shift
 gbx_top_CTS_INPUTS := constraints/gbx_top.shift.sdc
 
-# gbx_top closes the last violations on the routed database: setup and slew at
-# the slow corner, then hold in both modes at the slow, typical and fast corners,
+# gbx_top closes the last violations on the routed database: the clock branches
+# balanced on the extracted wires at the slow corner, setup and slew at the slow
+# corner, then hold and slew in both modes at the slow, typical and fast corners,
 # each round in a session of its own on the changes of the rounds before, then
 # one incremental route. The func rounds come last, so that their hold repair
 # guards func setup after every shift buffer is in.
@@ -42,15 +43,17 @@ gbx_top_ECO_CHANGES = $(foreach step,$(1),$(gbx_top_RESULTS)/eco_$(step).tcl)
 gbx_top_ECO_HOLD = $(call gbx_top_ECO_RUN,repair,$(1)) CORNERS=$(lastword $(subst _, ,$(1))) ECO_STEP=$(1) \
 	ECO_SDC=$(CURDIR)/constraints/gbx_top.$(firstword $(subst _, ,$(1))).sdc ECO_REPLAY='$(call gbx_top_ECO_CHANGES,$(2))'
 gbx_top_ECO = cp $(gbx_top_RESULTS)/5_route.odb $(gbx_top_RESULTS)/5_route_pre_eco.odb && \
-	$(call gbx_top_ECO_RUN,repair,setup) CORNERS=slow ECO_STEP=setup ECO_SDC=$(CURDIR)/constraints/gbx_top.func.sdc \
+	$(call gbx_top_ECO_RUN,repair,clock) CORNERS=slow ECO_STEP=clock ECO_SDC=$(CURDIR)/constraints/gbx_top.func.sdc \
 	  ECO_REPLAY= && \
-	$(call gbx_top_ECO_HOLD,shift_slow,setup) && \
-	$(call gbx_top_ECO_HOLD,shift_typical,setup shift_slow) && \
-	$(call gbx_top_ECO_HOLD,shift_fast,setup shift_slow shift_typical) && \
-	$(call gbx_top_ECO_HOLD,func_slow,setup shift_slow shift_typical shift_fast) && \
-	$(call gbx_top_ECO_HOLD,func_typical,setup shift_slow shift_typical shift_fast func_slow) && \
-	$(call gbx_top_ECO_HOLD,func_fast,setup shift_slow shift_typical shift_fast func_slow func_typical) && \
-	$(call gbx_top_ECO_RUN,route,route) ECO_REPLAY='$(call gbx_top_ECO_CHANGES,setup $(gbx_top_ECO_HOLD_ROUNDS))'
+	$(call gbx_top_ECO_RUN,repair,setup) CORNERS=slow ECO_STEP=setup ECO_SDC=$(CURDIR)/constraints/gbx_top.func.sdc \
+	  ECO_REPLAY='$(call gbx_top_ECO_CHANGES,clock)' && \
+	$(call gbx_top_ECO_HOLD,shift_slow,clock setup) && \
+	$(call gbx_top_ECO_HOLD,shift_typical,clock setup shift_slow) && \
+	$(call gbx_top_ECO_HOLD,shift_fast,clock setup shift_slow shift_typical) && \
+	$(call gbx_top_ECO_HOLD,func_slow,clock setup shift_slow shift_typical shift_fast) && \
+	$(call gbx_top_ECO_HOLD,func_typical,clock setup shift_slow shift_typical shift_fast func_slow) && \
+	$(call gbx_top_ECO_HOLD,func_fast,clock setup shift_slow shift_typical shift_fast func_slow func_typical) && \
+	$(call gbx_top_ECO_RUN,route,route) ECO_REPLAY='$(call gbx_top_ECO_CHANGES,clock setup $(gbx_top_ECO_HOLD_ROUNDS))'
 
 # Content hash of a file list, names included, and of the settings made here
 SETTINGS_HASH := $(shell echo '$(DONT_USE)' | sha1sum | cut -c1-8)

@@ -1,6 +1,14 @@
 # Full rebuild and sign-off of both levels, outside CI
 
 SIGNOFF_CORES   ?= 8
+# Thread count of each level's build stages, pinned, since a stage repeats
+# exactly only at one thread count: rx_port at 8, as in runs 13 and 15, and the
+# top at 12, which runs alone in its routing stages. The partition's sign-off
+# runs beside the top's build with a few threads, so that the two keep to the
+# machine's 15 cores.
+rx_port_CORES   := 8
+gbx_top_CORES   := 12
+BESIDE_CORES    := 3
 SIGNOFF_SUMMARY ?= $(BUILD)/signoff-summary
 SIGNOFF_LEVELS  := rx_port gbx_top
 
@@ -17,19 +25,19 @@ OWN_CHECKS := $(PARTITION_CHECKS) $(TOP_CHECKS)
 # Every step runs, even after a failure, so that all figures are read, and only
 # the summary gives the exit status.
 signoff:
-	$(MAKE) --no-print-directory rx_port-final
-	$(MAKE) --no-print-directory rx_port-abstract
+	$(MAKE) --no-print-directory rx_port-final NUM_CORES=$(rx_port_CORES)
+	$(MAKE) --no-print-directory rx_port-abstract NUM_CORES=$(rx_port_CORES)
 	rm -rf $(SIGNOFF_SUMMARY)
-	$(MAKE) --no-print-directory -j 2 signoff-partition gbx_top-final
+	$(MAKE) --no-print-directory -j 2 signoff-partition gbx_top-final NUM_CORES=$(gbx_top_CORES) SIGNOFF_CORES=$(BESIDE_CORES)
 	$(MAKE) --no-print-directory signoff-gbx_top
 	$(MAKE) --no-print-directory signoff-own OWN_LIST='$(TOP_CHECKS)'
 	$(MAKE) --no-print-directory signoff-summary
 
 # Build both levels to GDS, the partition's views before the top
 signoff-build:
-	$(MAKE) --no-print-directory rx_port-final
-	$(MAKE) --no-print-directory rx_port-abstract
-	$(MAKE) --no-print-directory gbx_top-final
+	$(MAKE) --no-print-directory rx_port-final NUM_CORES=$(rx_port_CORES)
+	$(MAKE) --no-print-directory rx_port-abstract NUM_CORES=$(rx_port_CORES)
+	$(MAKE) --no-print-directory gbx_top-final NUM_CORES=$(gbx_top_CORES)
 
 # Sign off the partition and run its own checks
 signoff-partition:

@@ -66,7 +66,7 @@ proc lay_chain { input_net loads path master spacing prefix last_name } {
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer getFirstOutput] connect $output
-    place_at $buffer $x $y
+    place_at $buffer {*}[clear_of_banks $x $y]
     set net $output
   }
   foreach iterm $loads {
@@ -213,6 +213,36 @@ lassign [clear_of_banks $tree_x $tree_y] hub_x hub_y
 utl::info FLW 955 [format "Hub at %.1f %.1f um for %d data-path registers in %.1f x %.1f um, dev_clk pin at %.1f %.1f um." \
   $hub_x $hub_y [llength $dp_registers] $tree_width $tree_height $pin_x $pin_y]
 place_at $datapath $hub_x $hub_y
+
+# Rows for the branches that run west from the hub. In run 15 every branch ran
+# on the M6 tracks of the hub's row through the bank field, and the later ones
+# detoured (clock_free_net_0, designed 26 um, routed 106 um, by 37 um north).
+# A trial on run 15's placement gave each branch a row of its own 2.7 um apart
+# inside the field, and global routing still sent them round the field's busy
+# M6 to the free M6 above the banks (33 of 82 upper clock nets over 10%). The
+# branches now rise from the hub on M7, which the signals hardly use, run west
+# on rows of their own in the band above the banks and the fences, and drop to
+# their loads on M7.
+set north_low -1e9
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "rx_port" } {
+    set north_low [expr { max($north_low, [[$inst getBBox] yMax] / double($dbu)) }]
+  }
+}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    set north_low [expr { max($north_low, [$box yMax] / double($dbu)) }]
+  }
+}
+set row_step $::env(CLOCK_ROW_STEP)
+proc north_row { low step count } {
+  return [expr { $low + 1.0 + $count * $step }]
+}
+if { [north_row $north_low $row_step 4] > $core_uy - 0.5 } {
+  utl::error FLW 946 [format "The band above the banks and fences, from %.2f to %.2f um, holds no five clock rows." \
+    $north_low $core_uy]
+}
+utl::info FLW 948 [format "West branches on rows from %.2f um, %.2f um apart." [north_row $north_low $row_step 0] $row_step]
 
 # Stand the divider gate beside the data-path gate, so that frm_clk leaves the
 # hub one gate after dev_clk, as the data-path clock does
@@ -373,7 +403,9 @@ foreach iterm $free_loads {
 set free_x [expr { $sum_x / [llength $free_loads] }]
 set free_y [expr { $sum_y / [llength $free_loads] }]
 # The branch's buffers stand closer than the trunk's, so that it lands with the data-path tree.
-lay_chain $hub_net $free_loads [list [list $hub_x $hub_y] [list $free_x $hub_y] [list $free_x $free_y]] \
+set free_row [north_row $north_low $row_step 0]
+lay_chain $hub_net $free_loads [list [list $hub_x $hub_y] [list $hub_x $free_row] [list $free_x $free_row] \
+  [list $free_x $free_y]] \
   $trunk_master $::env(CLOCK_BRANCH_SPACING) clock_free dev_clk_free
 flatten_tree dev_clk_free $::env(CLOCK_LEAF_MASTER) 20
 
@@ -392,14 +424,47 @@ foreach iterm [$frame_net getITerms] {
 }
 set frame_x [expr { $sum_x / [llength $frame_loads] }]
 set frame_y [expr { $sum_y / [llength $frame_loads] }]
-lay_chain $frame_net $frame_loads [list [list $divider_x $divider_y] [list $frame_x $divider_y] [list $frame_x $frame_y]] \
+set frame_row [north_row $north_low $row_step 1]
+lay_chain $frame_net $frame_loads [list [list $divider_x $divider_y] [list $divider_x $frame_row] \
+  [list $frame_x $frame_row] [list $frame_x $frame_y]] \
   $trunk_master $::env(CLOCK_BRANCH_SPACING) clock_frame frm_clk_own
 flatten_tree frm_clk_own $::env(CLOCK_LEAF_MASTER) 20
 
 # The framer gate, at the hub, is fed from frm_clk after the tree
 set ::clock_hub [list $divider_x $divider_y]
 
-# Carry scan_clk from the east pin along the strip to both scan muxes at the west edge
+# Rows for the long runs to and along the partitions. In run 15 every upper
+# clock net ran on the M6 tracks of the strip at the hub's row, and the later
+# ones detoured (a 50 um quarter net of the partition tree routed 195 um). The
+# partition tree, the scan_clk tree to the partitions and scan_clk's run from
+# the east pin take rows of their own in the band between the partitions'
+# north edge and the banks' south edge, where no other clock net runs.
+set port_top -1e9
+set bank_bottom 1e9
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { $master eq "rx_port" } {
+    set port_top [expr { max($port_top, [[$inst getBBox] yMax] / double($dbu)) }]
+  } elseif { [[$inst getMaster] isBlock] } {
+    set bank_bottom [expr { min($bank_bottom, [[$inst getBBox] yMin] / double($dbu)) }]
+  }
+}
+if { $bank_bottom - $port_top < 8.0 } {
+  utl::error FLW 944 [format "The band between the partitions and the banks is %.1f um, too narrow for the clock rows." \
+    [expr { $bank_bottom - $port_top }]]
+}
+proc band_row { fraction } {
+  return [expr { $::clock_band_low + $fraction * ($::clock_band_high - $::clock_band_low) }]
+}
+set ::clock_band_low $port_top
+set ::clock_band_high $bank_bottom
+set ::clock_port_row [band_row 0.5]
+set scan_port_row [band_row 0.3]
+set scan_row [band_row 0.7]
+utl::info FLW 945 [format "Clock rows: partition tree %.2f um, scan_clk to the partitions %.2f um, scan_clk run %.2f um." \
+  $::clock_port_row $scan_port_row $scan_row]
+
+# Carry scan_clk from the east pin along its row to both scan muxes at the west edge
 set scan_net [[$block findBTerm scan_clk] getNet]
 while { [llength [$scan_net getITerms]] == 1 } {
   set scan_net [[[[lindex [$scan_net getITerms] 0] getInst] getFirstOutput] getNet]
@@ -412,7 +477,7 @@ foreach iterm [$scan_net getITerms] {
 }
 lassign [pin_location scan_clk] scan_x scan_y
 set scan_west [lay_chain $scan_net $scan_loads [list [list [expr { $core_ux - 2.0 }] $scan_y] \
-  [list [expr { $core_ux - 2.0 }] $hub_y] [list $edge_x $hub_y] [list $edge_x $pin_y]] $trunk_master 60 clock_scan scan_clk_west]
+  [list [expr { $core_ux - 2.0 }] $scan_row] [list $edge_x $scan_row] [list $edge_x $pin_y]] $trunk_master 60 clock_scan scan_clk_west]
 
 # Carry scan_clk from the chain's west end back to the hub, as the dev_clk trunk
 # runs, and down a balanced tree to the partitions' scan_clk pins, as frm_clk
@@ -424,9 +489,11 @@ foreach inst [$block getInsts] {
     lappend scan_port_pins [$inst findITerm scan_clk]
   }
 }
-set scan_hub [lay_chain $scan_west {} [list [list $edge_x $hub_y] [list $hub_x $hub_y]] $trunk_master $spacing \
+set scan_hub_row [north_row $north_low $row_step 2]
+set scan_hub [lay_chain $scan_west {} [list [list $edge_x $scan_hub_row] [list $hub_x $scan_hub_row]] $trunk_master $spacing \
   clock_scan_hub scan_clk_hub]
-lay_balanced_tree $scan_hub $::clock_hub $scan_port_pins $trunk_master $::env(CLOCK_PORT_SPACING) clock_scan_port
+lay_balanced_tree $scan_hub [list $hub_x $scan_port_row] $scan_port_pins $trunk_master $::env(CLOCK_PORT_SPACING) \
+  clock_scan_port
 
 # Give the tree builder cfg_clk's root only. The register trees are laid
 # above, and the trunk and branches must not be buffered again.
@@ -456,17 +523,24 @@ set cfg_y [expr { $sum_y / [llength $cfg_loads] }]
 lassign [[net_driver $cfg_net] getAvgXY] found root_x root_y
 set root_x [expr { $root_x / double($dbu) }]
 set root_y [expr { $root_y / double($dbu) }]
-set cfg_hub [lay_chain $cfg_net {} [list [list $root_x $root_y] [list $root_x $hub_y] [list $hub_x $hub_y]] \
+set cfg_out_row [north_row $north_low $row_step 3]
+set cfg_branch_row [north_row $north_low $row_step 4]
+set cfg_hub [lay_chain $cfg_net {} [list [list $root_x $root_y] [list $root_x $cfg_out_row] [list $hub_x $cfg_out_row]] \
   $trunk_master $spacing clock_cfg_out cfg_clk_hub]
-set cfg_net [lay_chain $cfg_hub $cfg_loads [list [list $hub_x $hub_y] [list $cfg_x $hub_y] [list $cfg_x $cfg_y]] \
+set cfg_net [lay_chain $cfg_hub $cfg_loads [list [list $hub_x $cfg_out_row] [list $hub_x $cfg_branch_row] \
+  [list $cfg_x $cfg_branch_row] [list $cfg_x $cfg_y]] \
   $trunk_master $::env(CLOCK_BRANCH_SPACING) clock_cfg cfg_clk_branch]
 lappend tree_nets [$cfg_net getName]
 
-# Keep every clock net that drives no register on the upper layers, at double width and spacing
+# Keep every clock net that drives no register on the upper layers, at the
+# minimum width and double spacing. Run 15's rule doubled the width too: the
+# deck forbids a width at an even multiple of the minimum on M6 and M7 (270
+# M6.W.3 and 63 M7.W.3 markers at sign-off), and the wider wires needed more
+# spacing than the router gave them (7 M6 spacings in sign-off's routing check).
 set_routing_layers -clock $::env(CLOCK_TRUNK_LAYERS)
 set ndr_layers [string map {- :} $::env(CLOCK_TRUNK_LAYERS)]
-create_ndr -name clock_double -width "$ndr_layers *2" -spacing "$ndr_layers *2"
-set ::clock_ndr [$block findNonDefaultRule clock_double]
+create_ndr -name clock_spaced -spacing "$ndr_layers *2"
+set ::clock_ndr [$block findNonDefaultRule clock_spaced]
 foreach net [$block getNets] {
   if { [$net getSigType] eq "CLOCK" && [is_upper_clock $net] } {
     $net setNonDefaultRule $::clock_ndr

@@ -20,7 +20,10 @@ unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 # Repair hold and legalize
 estimate_parasitics -placement
 report_worst_slack -min
+source $::env(BLOCK_DIR)/critical.tcl
+hold_critical_nets $::env(RESULTS_DIR)/4_critical.tcl 1
 repair_timing_helper -hold
+hold_critical_nets $::env(RESULTS_DIR)/4_critical.tcl 0
 gbx::lift_from_channels
 detailed_placement
 check_placement -verbose

@@ -4,8 +4,15 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(BLOCK_DIR)/channels.tcl
 source $::env(FLOW_DIR)/lib/netlist.tcl
 
-# Read the tree with the shift constraints alone
+# Read the tree with the shift constraints alone. The kit's clock gate arcs
+# are read as they stand, so the paths behind the divider gate, which scan_en
+# holds open, are left to the ECO's shift rounds, which time them on the
+# routed and balanced clocks as sign-off does. In a trial on run 15's
+# placement, reading them here added 2,963 shift hold buffers instead of about
+# 630, for frm_clk branches that the tree stage's estimate puts 35 ps behind
+# the data-path tree and that the ECO's clock round evens out.
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(BLOCK_DIR)/critical.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC_FILE)
@@ -37,7 +44,9 @@ while { $net ne "NULL" } {
   set net [[lindex [signal_inputs [$driver getInst]] 0] getNet]
 }
 set_dont_touch [get_nets $forwarded]
+hold_critical_nets $::env(RESULTS_DIR)/4_critical.tcl 1
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
+hold_critical_nets $::env(RESULTS_DIR)/4_critical.tcl 0
 unset_dont_touch [get_nets $forwarded]
 
 # Put each new buffer in the fence of the cell that it drives. Most of them pad

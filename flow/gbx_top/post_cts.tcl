@@ -54,12 +54,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Feed the partitions' frm_clk pins from the hub by a balanced tree along the strip
+# Feed the partitions' frm_clk pins from the hub by a balanced tree along its
+# row in the band above the partitions
 set port_pins {}
 foreach entry $::port_clocks {
   lappend port_pins [[$block findInst [lindex $entry 0]] findITerm frm_clk]
 }
-lay_balanced_tree [$block findNet frm_clk] $::clock_hub $port_pins \
+lay_balanced_tree [$block findNet frm_clk] [list [lindex $::clock_hub 0] $::clock_port_row] $port_pins \
   [[ord::get_db] findMaster $::env(CLOCK_TRUNK_MASTER)] $::env(CLOCK_PORT_SPACING) clock_port
 
 # Balance the branches by their first buffers. The ungated registers, frm_clk's
@@ -182,3 +183,7 @@ estimate_parasitics -placement
 report_tree_arrivals $tree_roots
 report_worst_slack -max
 report_worst_slack -min
+
+# List the setup-critical nets, which the hold sessions after this leave alone
+source $::env(BLOCK_DIR)/critical.tcl
+write_critical_nets $::env(RESULTS_DIR)/4_critical.tcl $::env(CRITICAL_SLACK)
