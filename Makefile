@@ -144,13 +144,22 @@ $(1)-route: $$($(1)_STAMPS)/route.$$($(1)_ROUTE_HASH)
 $(1)-final: $$($(1)_STAMPS)/final.$$($(1)_FINAL_HASH)
 
 # Views for the level above, from the routed level, one corner a session, with
-# the level's view constraints where it has them
-$(1)-abstract: $(1)-final
+# the level's view constraints where it has them. They are written again only
+# when the routed level or their script changes, since write_timing_model may
+# order a pin's arcs differently from one session to the next, and the level
+# above hashes the views' content.
+$(1)_ABSTRACT_HASH := $$(call hash,flow/lib/abstract.tcl $$($(1)_VIEWS_SDC))$$($(1)_FINAL_HASH)
+
+$$($(1)_STAMPS)/abstract.$$($(1)_ABSTRACT_HASH): $$($(1)_STAMPS)/final.$$($(1)_FINAL_HASH)
+	rm -f $$($(1)_STAMPS)/abstract.*
 	for corner in slow typical fast; do \
 	  $$($(1)_LAYOUT) SDC_FILE=$(CURDIR)/$$($(1)_VIEWS_SDC) \
 	    run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
 	    CORNERS=$$$$corner ABSTRACT_LEF_CORNER=slow ABSTRACT_STAGE=6_final ABSTRACT_DIR=$$($(1)_WORK)/abstract; \
 	done
+	touch $$@
+
+$(1)-abstract: $$($(1)_STAMPS)/abstract.$$($(1)_ABSTRACT_HASH)
 
 $(1)-clean:
 	rm -rf $$($(1)_WORK)
