@@ -56,8 +56,10 @@ gbx_top_ECO = cp $(gbx_top_RESULTS)/5_route.odb $(gbx_top_RESULTS)/5_route_pre_e
 	$(call gbx_top_ECO_RUN,route,route) ECO_REPLAY='$(call gbx_top_ECO_CHANGES,clock setup $(gbx_top_ECO_HOLD_ROUNDS))'
 
 # Content hash of a file list, names included, and of the settings made here
+# Names are taken relative to the checkout, so that a clean checkout elsewhere
+# with build/ linked to the same folder finds its stages up to date.
 SETTINGS_HASH := $(shell echo '$(DONT_USE)' | sha1sum | cut -c1-8)
-hash = $(shell sha1sum $(sort $(1)) | sha1sum | cut -c1-16)$(SETTINGS_HASH)
+hash = $(shell cd $(CURDIR) && sha1sum $(sort $(patsubst $(CURDIR)/%,%,$(1))) | sha1sum | cut -c1-16)$(SETTINGS_HASH)
 
 .PHONY: help
 help:
