@@ -18,6 +18,9 @@ read_spef $source/6_final.spef
 write_verilog -remove_cells [find_physical_only_masters] $output/$level.v
 write_verilog -include_pwr_gnd $output/$level.pg.v
 
+# Write the chain list
+source [file join [file dirname [info script]] scan_chains.tcl]
+
 # Write the shift constraints as the tool reads them
 # The chain budgets are set against the routed clock arrival, so the SDC is
 # read with the tree marked as built and written with the chosen reference pins.
@@ -26,4 +29,4 @@ read_sdc $::env(HANDOFF_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $output/$level.shift.sdc
 
-utl::info FLW 795 "Wrote the netlists and shift constraints of $level from $source."
+utl::info FLW 795 "Wrote the netlists, chain list and shift constraints of $level from $source."

@@ -67,7 +67,7 @@ Other targets:
 | `make rx_port-abstract` | the partition's LEF and Liberty for each corner, one corner a session |
 | `make rx_port-picture`, `make gbx_top-picture` | the routed layout picture of the level, in `build/LEVEL/pictures/` |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff run --record` and the own checks at rx_port while gbx_top is built, then at gbx_top, and prints one line for each level and check; it fails unless both levels give SIGNOFF PASS and every check passes. Give it `NUM_CORES=8`, with which the top of run 13 was built |
-| `make handoff` | writes the views of each level from its final database to `build/handoff/LEVEL/`: GDS, LEF, Liberty at slow, typical and fast, the netlist with and without supplies, one SPEF for all corners (the kit has one set of extraction rules), and the SDC of both modes, as the tool wrote it and as written by hand |
+| `make handoff` | writes the views of each level from its final database to `build/handoff/LEVEL/`: GDS, LEF, Liberty at slow, typical and fast (rx_port's with the shift clock path through scan_clk), the netlist with and without supplies, the list of scan chains in `LEVEL.chains.csv` (scan-in and scan-out port, flops at the level, partitions passed through, length and scan_out polarity), one SPEF for all corners (the kit has one set of extraction rules), and the SDC of both modes, as the tool wrote it and as written by hand. With `LEVEL_HANDOFF_SOURCE=FOLDER` it takes a level's views from the 6_final files in that folder without building the level |
 | `python3 model/gen_workload.py` | regenerates the workload vectors in `tests/cases/workload` |
 
 Each stage keeps its database under `build/` and is redone when the content of its inputs changes.
