@@ -186,6 +186,111 @@ ECO
 
 The rounds added 197 hold buffers, against 3,237 in run 15, and no round left an endpoint for the fallback cell. No round found slew or capacitance to repair at its corner with the scan ports free. Func setup at SS read +9.5 ps in the last func round at SS.
 
+*Incremental route.* The ECO placed 749 new or resized cells and rerouted 435 nets. Detailed routing went from 3,421 violations to 222, 147, 12 and 0 in 47 min at 12 threads (peak 26.3 GB). The second build's detailed routing, the ECO's rounds and the incremental route gave the same counts as the first build's, iteration by iteration, and the same cells in every round.
+
+*GDS.* In the second build the first ``make signoff`` stopped at the GDS merge of the top, where KLayout could not open 6_final.def (``RuntimeError: Unable to open file ... 6_final.def (errno=2) in Layout.read``), although the final report had written that file seven minutes before and it was in place afterwards. The same merge command, run again by hand on the same files, read the DEF and wrote the GDS in 21 s. ``make signoff`` was started again on the same clone at 13:22 UTC, found every stage up to the ECO up to date, and made the final stage again (fill, final report and GDS), which passed. The cause of the failed read was not found.
+
+*Sign-off steps.* To finish within the session, the second ``make signoff`` was stopped after the top's final stage, and its remaining steps were run by the same make targets from 13:33 UTC: ``make signoff-gbx_top`` (8 threads) beside ``make signoff-partition`` (4 threads), then the top's own checks (``make signoff-own``) and ``make signoff-summary``. ``make signoff`` runs the top's sign-off after the partition's; here the two ran side by side on the same build.
+
+Routed clock nets and branches
+------------------------------
+
+On the final database (``make gbx_top-clock-report``, ``6_clock_lengths.txt``) 3 of 78 upper clock nets are more than 10% longer than designed, against 18 at global route and 28 of 80 in run 15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pins
+     - Designed
+     - Routed
+     - Ratio
+   * - dev_clk_dp
+     - 9
+     - 166.2 um
+     - 281.9 um
+     - 1.70
+   * - clock_dp_quarter_1_net
+     - 5
+     - 116.6 um
+     - 148.5 um
+     - 1.27
+   * - clock_scan_port_0_net
+     - 3
+     - 99.6 um
+     - 111.9 um
+     - 1.12
+   * - dev_clk_dp_tap_8
+     - 14
+     - 126.2 um
+     - 138.8 um
+     - 1.10
+   * - clock_scan_port_1_net
+     - 3
+     - 99.6 um
+     - 108.7 um
+     - 1.09
+   * - clknet_1_0__leaf_cfg_clk_branch
+     - 17
+     - 41.8 um
+     - 45.0 um
+     - 1.07
+   * - clock_scan_port_1_0_net
+     - 3
+     - 49.8 um
+     - 53.0 um
+     - 1.06
+   * - clock_cfg_out_net_0
+     - 2
+     - 89.8 um
+     - 94.6 um
+     - 1.05
+   * - clknet_0_cfg_clk_branch
+     - 3
+     - 24.6 um
+     - 25.7 um
+     - 1.05
+   * - dev_clk_dp_tap_0
+     - 4
+     - 43.4 um
+     - 45.3 um
+     - 1.04
+
+The issue's bound of 10% is met by every upper clock net but the data-path H-tree's root net dev_clk_dp and its quarter net clock_dp_quarter_1_net, which leave the data-path gate at the hub through the bank field, and the scan_clk feed clock_scan_port_0_net. The short nets that global routing had rounded up by a few um are within bounds once routed in detail.
+
+The branch table of the same report reads each branch's aim at SS from the final database's extracted wires (registers' mean arrival, banks' arrival plus 40 ps, partition pins plus rx_port's 77 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branches
+     - Count
+     - Before the clock round (routed, run 16)
+     - Planned by the round
+     - After (final database)
+   * - Register leaves
+     - 188
+     - 348.3 to 408.2 ps
+     - 
+     - 400.6 to 449.2 ps
+   * - Bank taps
+     - 32
+     - 389.6 to 455.3 ps
+     - 
+     - 425.5 to 446.8 ps
+   * - Partition pins of the frm_clk tree
+     - 8
+     - 426.4 to 439.7 ps
+     - 
+     - 435.2 to 451.3 ps
+   * - All
+     - 228
+     - 348.3 to 455.3 ps (107.0 ps)
+     - 425.8 to 455.3 ps (29.5 ps)
+     - 400.6 to 451.3 ps (50.7 ps)
+
+The balancing halved the spread of the branches, but it missed its plan by 21 ps. The round plans each branch from the delay of one BUFx2 driving the branch's whole net, 26 to 31 ps, while a BUFx2 step that drives only the next step's input on a short wire gives less. The earliest branch after the round, the leaf clock_leaf_net_dev_clk_dp_tap_1_3 under the data-path tap 1, was planned from 366.4 to 425.8 ps with two steps and lands at 400.6 ps, so each step gave about 17 ps. The same holds for the other leaves of tap 1, which now form the early end of the table. A round that measures each step's delay on its own short wire, or a second round on the routed result, would close most of the remaining gap.
+
 Sign-off
 --------
 
