@@ -5,7 +5,7 @@ gbx_top is one hard block of 406.242 x 171.18 um that holds the whole gearbox. E
 
 .. figure:: images/gbx_top.png
 
-   gbx_top routed in run 11, with the partitions along the south edge and the banks in the band
+   gbx_top routed in run 16, with the partitions along the south edge and the banks in the band
 
 Outline and placement
 ---------------------
@@ -105,11 +105,11 @@ Clocks
      - Scan shift only
      - 240 / 10 ps
 
-You supply dev_clk from the board clock chip at its west pin. Inside the block it passes a scan mux and a trunk to the divider gate in the middle of the die, which makes frm_clk, the frame clock of the band and the partitions. frm_clk has no pin of its own. On the routed database of run 11 (SS, extracted) dev_clk reaches its registers at up to 570.9 ps after its pin, against the specification's 350 ps (run 09, with the stock tree, gave 686.5 ps).
+You supply dev_clk from the board clock chip at its west pin. Inside the block it passes a scan mux and a trunk to the divider gate in the middle of the die, which makes frm_clk, the frame clock of the band and the partitions. frm_clk has no pin of its own. On the final database of run 16 (SS, extracted) dev_clk reaches its 2,206 sinks, the banks' clock pins included, 385.5 to 446.7 ps after its pin, against the specification's 350 ps of insertion, with 61.2 ps of skew. frm_clk reaches the top's own registers within 31.7 ps of each other, the registers of all nine placements within 59.4 ps, and at most 472.4 ps after the dev_clk pin through both levels.
 
 tx_frm_clk is driven by a dev_clk register. The register stands with the other ungated dev_clk registers in the west fence of the field and is clocked from the same balanced ungated branch, not from a branch of its own beside the pin. It is high in beats 3 and 0 of the divider count and low in beats 1 and 2, so its rising edge comes one dev_clk cycle before the frm_clk edge that launches each tx_data word, and its falling edge one cycle after it. tx_data is timed at the pins against the rising edge of tx_frm_clk, with 1.7 ns of output delay for setup and 0 for hold. The TX PHYs must take each word on the rising edge three dev_clk cycles after its launch, which gives that budget a window of three dev_clk cycles (about 2.8 ns) and leaves one dev_clk cycle of hold, so hold at the pins does not rest on clock skew. Route tx_frm_clk and the tx_data bits with matched delays, because the block's margins end at its pins. tx_frm_clk is held low during dev_rst_n and starts with the divider count after the release. *Quandong-GBX interface* (TX clocking) gives the waveform beat by beat.
 
-Each rx_lclk_N comes from its lane's CDR at 265.625 MHz and 200 ppm, and is timed at 3763 ps. It enters at its south pin and stays in its lane's column of the partition. Its insertion there was 211 and 220 ps for the two lanes of a partition (run 08). cfg_clk comes from the SPI block, and scan_clk is used only in shift (see Scan).
+Each rx_lclk_N comes from its lane's CDR at 265.625 MHz and 200 ppm, and is timed at 3763 ps. It enters at its south pin and stays in its lane's column of the partition. Its insertion there is 211.3 and 219.9 ps for the two lanes of a partition, with 38.6 and 42.1 ps of skew (run 16). cfg_clk comes from the SPI block, and scan_clk is used only in shift (see Scan).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -228,7 +228,7 @@ The block has 27 scan chains, chain k on scan_in[k] and scan_out[k]. Every flip-
      - u_port_p
      - frm_clk
 
-In run 09 the top's own chains 0, 1 and 2 held 1,789, 1,320 and 630 flip-flops, and all 27 chains shifted with no wrong bit.
+In run 16 the top's own chains 0, 1 and 2 hold 2,172, 1,320 and 630 flip-flops, and chains 3 to 26 each pass through one partition chain of 512, 512 or 142 flip-flops (the stitch log of run 16).
 
 Shift works as follows:
 
@@ -281,17 +281,17 @@ The specification allows 3% of static drop on each rail, shared as 1.0% inside r
    * - rx_port
      - 1.0%
      - 0.84% on the worse rail
-     - 08
+     - 16
    * - gbx_top
      - 2.0%
-     - 2.49% on VDD, 2.56% on VSS
-     - 11
+     - 1.00% on VDD, 1.20% on VSS
+     - 16
    * - Both levels
      - 3.0%
-     - 3.33% on VDD, 3.40% on VSS
-     - 08 and 11
+     - 1.84% on VDD, 2.04% on VSS
+     - 16
 
-The sums add rx_port's figure to each of the top's rails. Both are over the specification's 3%, because the top's grid is too sparse over the bank field (banks 10 and 11).
+The sums add rx_port's figure to each of the top's rails. The drop is static, at the workload's power, with the supplies fed at the top's M7 pin shapes.
 
 Hold buffers
 ------------
@@ -305,25 +305,23 @@ Hold buffers
      - Run
    * - rx_port
      - 8%
-     - 4.4% (858 cells, 50.0 um2)
-     - 08
+     - 4.39%
+     - 16
    * - gbx_top
      - 10%
-     - 7.92%
-     - 11
-
-The figure of gbx_top is taken from its latest routed run.
+     - 7.58% (3,584 buffers, 357.1 um2 of 4,710.5 um2)
+     - 16
 
 What the sign-off covers
 ------------------------
 
-rx_port gave SIGNOFF PASS with 28 checks passed (run 08). gbx_top is not signed off. Its last whole run passed 23 checks and left 6 open: rtl, ir, lvs, slack, clocks and electrical (run 09). The checks and their settings are configured in signoff/. Note the following limits of what they show:
+rx_port gives SIGNOFF PASS with 28 checks passed (run 16). gbx_top is not signed off: run 16 passed 27 checks and failed electrical, on slew at every corner, and levels, because its sign-off ran before the partition's had ended (levels passes once it has). The checks and their settings are configured in signoff/. Note the following limits of what they show:
 
 - Setup is timed at SS with 5% OCV and hold at SS, TT and FF, in both modes, with parasitics extracted from the layout. The kit has one set of extraction rules, so one SPEF serves every corner.
 - The kit's two register files have only a typical Liberty view, which is derated by 10% at every corner. Every timing figure that involves a bank or an elastic buffer is therefore an estimate.
 - The register files have no layout in the kit. The GDS holds them as empty cells, and DRC and LVS see only their LEF pins.
-- At the top the partitions are timed through their abstract Liberty views, so the top's slack leaves out the paths inside them. Flat timing of both levels is the project's own check and still fails (see Open items). Whether the budgets of the two levels match is not judged.
-- The kit has no sign-off DRC deck. DRC runs the flow's KLayout deck, and markers in rule classes that stock blocks also break are counted but not judged. In run 09 the top was checked on 148 of its 738 windows of 10 um, so the rest of the die is unchecked.
+- At the top the partitions are timed through their abstract Liberty views, so the top's slack leaves out the paths inside them. Flat timing of both levels is the project's own check, and in run 16 it passes in both modes at every corner. Whether the budgets of the two levels match is not judged.
+- The kit has no sign-off DRC deck. DRC runs the flow's KLayout deck, and markers in rule classes that stock blocks also break are counted but not judged. In run 16 the top was checked on 148 of its 738 windows of 10 um, so the rest of the die is unchecked.
 - LVS traces the metal and vias of the GDS to every pin, supplies included, holds each cell's layout to its library's and checks that every n-well reaches a tap. No device is extracted.
 - IR drop is static, at the workload's power, with ideal supplies on the M7 straps. Current density is not judged.
 - The kit has no antenna rules, so the antenna check does not apply.
@@ -331,24 +329,14 @@ rx_port gave SIGNOFF PASS with 28 checks passed (run 08). gbx_top is not signed 
 Open items
 ----------
 
-Each open item stands as a row in signoff/pending, with the run that measured it. The rows that change what you see at the pins are the shift-mode hold on the scan_in[23] path and the clock skews, which set how far the block's registers spread in time. The ir, lvs and clocks rows are gone: run 15 gives 1.00% and 1.20% of drop, the partitions' wells are tied once the top places rx_port's tap cell, and the forwarded clock no longer needs an early register.
+Each open item stands as a row in signoff/pending, with the run that measured it. The slew misses change what you see at the block's pins only through the delays of the affected paths, all of which meet setup and hold in sign-off. dev_clk's insertion sets how late the block's registers are clocked after the dev_clk pin, which the budgets already count from.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - gbx_top:slack
-     - Run 15, routed with the ECO: setup at SS -150.2 ps on 7 endpoints, from u_frame_timing/rx_on_q in the west fence to the data-path gate's enable at the hub, whose clock arrives about 220 ps before the registers' under structure E; shift hold -12.2 ps at TT and -25.2 ps at FF on 2 and 5 endpoints of the scan_in[23] path into u_port_6, which the ECO's shift rounds read as met; func hold met at every corner
    * - gbx_top:electrical
-     - Run 15: slew over 0.32 ns on 138 pins at SS (worst 0.506 ns into the ECO's wire buffers on bank 14's inputs), 132 at TT and 178 at FF (the framers' scan_en pins, worst 0.391 ns at FF); the ECO repairs slew at SS only
-   * - gbx_top:routing
-     - Run 15: 7 M6 spacing violations in sign-off's routing check along the clock strip at y = 122.6 to 123.7 um, between upper clock nets with the double-width rule (clock_dp_quarter_1_net, clock_free_net_0, clock_scan_port_0_net and others) and signal nets; the router itself reported 0 violations
-   * - gbx_top:drc
-     - Run 15: 270 M6.W.3 and 63 M7.W.3 markers ('width may not be an even integer multiple of its minimum width') on the upper clock nets, whose rule clock_double doubles the width on M6 and M7; the rule needs an odd multiple or a width that is no multiple
-   * - flat_timing
-     - Flat timing of both final netlists with run 12's shift constraints (run 15): func setup at SS -150.2 ps, the same enable path as gbx_top:slack; func hold +38.0 / +22.1 / +3.8 ps and shift hold +42.9 / +22.6 / +5.8 ps at SS / TT / FF; shift setup +933.3 ps
+     - Run 16: slew over 0.32 ns on 95, 104 and 152 pins at SS, TT and FF in both modes, worst 0.546 ns at SS on the D pins of four remap stage-1 select registers behind a wire buffer on a 73 um net, and about 0.37 ns on scan_en's SE pins of remap and gearbox_in registers. The ECO's later rounds read the nets that earlier rounds changed without their routed wires and repaired none of them. A second ECO pass on the routed result (commit 566c262) is not yet built.
    * - clock_tree
-     - gbx_top at SS, routed with structure E before the ECO (run 15): dev_clk insertion 533.6 ps (350 ps) and skew 164.8 ps (80 ps) over all 2,206 sinks, frm_clk 111.0 ps at the top (80 ps), 168.5 ps across the nine placements (100 ps) and 154.1 ps to dev_clk at the gearbox registers (100 ps), the tree stage having estimated 390 ps and 48 ps; routed clock nets detour along the clock strip (a 50 um quarter net of the partition tree routed 195 um); structures tried: the stock tree, A, B/C (runs 09 to 11, C routed at 570.9 ps and 312.5 ps), D (run 14, tree stage only) and E (runs 14 and 15)
-   * - hold_buffers
-     - gbx_top's hold buffers take 10.22% of its cell area against 10% (run 15): the ECO's fast-corner rounds added 1,363 shift and 1,726 func hold buffers at a 15 ps margin, most on endpoints that already met hold; rx_port 4.39%
+     - Run 16, final database at SS: dev_clk insertion 446.7 ps against 350 ps; every skew rule met (dev_clk 61.2 ps, frm_clk 31.7 ps at the top, 59.4 ps across the nine placements, 71.8 ps to dev_clk at the gearbox registers). Structures tried: the stock tree, A, B/C (runs 09 to 11), D (run 14) and E (runs 14 to 16).

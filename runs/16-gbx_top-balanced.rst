@@ -294,4 +294,101 @@ The balancing halved the spread of the branches, but it missed its plan by 21 ps
 Sign-off
 --------
 
-(to be filled in from the build)
+rx_port gives SIGNOFF PASS with 28 checks passed, with the same figures as runs 13 and 15 (setup +1.453 ns at SS, hold +7.5 ps at FF in shift). A release run of rx_port on the same build (``signoff run signoff/rx_port.toml --release``) also gives SIGNOFF PASS, 29 passed.
+
+The top gives SIGNOFF FAIL with 27 checks passed:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 492 s
+           fail slew/func/SS: 95 pins over; worst u_remap/stage1_select_q[291]$_DFF_P_/D 0.5459 ns (at most 0.32)
+           fail slew/func/TT: 104 pins over; worst u_remap/stage1_select_q[291]$_DFF_P_/D 0.5029 ns (at most 0.32)
+           fail slew/func/FF: 152 pins over; worst u_remap/stage1_select_q[291]$_DFF_P_/D 0.4821 ns (at most 0.32)
+   PASS  slack        39 of 39 items passed, 499 s
+   PASS  routing      6 of 6 items passed, 2107 s
+   PASS  drc          3 of 3 items passed, 3241 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail rx_port: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL gbx_top (not signed off): 27 passed; failed: electrical, levels
+
+*levels* failed because the top's sign-off ran beside rx_port's, whose folder its first step had emptied. Once rx_port's run had ended with SIGNOFF PASS, ``signoff run signoff/gbx_top.toml --only levels`` on the same build passed (1 of 1). In ``make signoff`` the two run one after the other, so this failure comes from the way the steps were run here, not from the design.
+
+*electrical* fails on slew at every corner, in both modes. The worst pins are the D pins of four stage-1 select registers of the remap, behind the wire buffer wire6671, a BUFx2 on a 73 um net with 37.6 fF (0.546 ns at SS, 175 ps of wire delay), an output buffer to scan_out[15] over 149 um, and scan_en's SE pins on the remap and gearbox_in registers, at about 0.37 ns. The ECO's logs show the cause. Its setup round found 115 slew violations at SS and repaired them with 106 buffers, and every hold round after it found some (56 at SS, 6 at TT, 7 at FF) and added none. Each round replays the earlier rounds' changes on the routed database and reads the changed nets with wires that no longer fit their pins, so repair_design's own estimate found those nets within the limit. On the final database, with every net routed and extracted, a session of repair_design at SS found 25 violating nets and repaired 24 of them with 8 buffers and one resized cell. Commit 566c262 adds a second ECO pass that does this at SS, TT and FF on the routed result of the first pass and routes the changes again; its readings and its routing are described under Trial below.
+
+The other checks pass: lvs, ir, drc (148 of 738 windows, 0 judged markers), routing, slack, clocks, corners, gatesim, equiv, crossings, power, mutants (26 of 30, 19 of 20 in control), bench and coverage (99.35% of lines, 97.97% of branches).
+
+.. list-table::
+   :header-rows: 1
+
+   * - gbx_top at sign-off
+     - Run 15
+     - Run 16
+   * - Setup, func, SS / TT / FF
+     - -150.2 ps at SS
+     - +14.1 / +215.7 / +273.3 ps
+   * - Setup, shift, SS / TT / FF
+     - met
+     - +958.7 / +972.1 / +981.7 ps
+   * - Hold, func, SS / TT / FF
+     - +38.0 / +22.1 / +3.8 ps
+     - +29.9 / +17.6 / +5.4 ps
+   * - Hold, shift, SS / TT / FF
+     - +4.9 / -12.2 / -25.2 ps
+     - +29.9 / +17.6 / +5.8 ps
+   * - Slew over 0.32 ns, pins at SS / TT / FF
+     - 138 / 132 / 178
+     - 95 / 104 / 152
+   * - Routing check, DRC
+     - 7 M6 spacings; 270 M6.W.3 and 63 M7.W.3
+     - clean; clean
+   * - IR drop, VDD / VSS
+     - 1.00% / 1.20%
+     - 1.00% / 1.20%
+   * - Cell area, power at the workload
+     - 4,817.7 um2, 186.4 mW
+     - 4,710.8 um2, 140.7 mW
+
+Own checks
+----------
+
+All on the final databases of both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 15
+     - Run 16
+   * - Clock, gbx_top at SS
+     - dev_clk 533.6 ps, skew 164.8 ps; frm_clk 111.0 / 168.5 / 154.1 ps (before the ECO)
+     - dev_clk insertion 446.7 ps (fails 350 ps), skew 61.2 ps; frm_clk skew 31.7 ps at the top, 59.4 ps across the nine placements, 71.8 ps to dev_clk at the gearbox registers; frm_clk insertion 472.4 ps through both levels
+   * - Clock, rx_port at SS
+     - rx_lclk 211.3 / 219.9 ps, skew 38.6 / 42.1 ps, frm_clk 43.3 ps
+     - the same
+   * - Flat timing, run 12's shift constraints
+     - func setup -150.2 ps
+     - 8 of 8 pass: func setup +14.1 ps, func hold +29.9 / +17.6 / +5.4 ps, shift setup +932.6 ps, shift hold +29.9 / +17.6 / +8.4 ps
+   * - Hold buffers
+     - gbx_top 10.22%, rx_port 4.39%
+     - gbx_top 7.58% (3,584 buffers, 357.1 um2 of 4,710.5 um2), rx_port 4.39%
+   * - SLVT share
+     - 0%
+     - 0% at both levels
+   * - Channels
+     - 11.976 um
+     - 11.976 um
+   * - Scan shift
+     - 27 chains at the top, 3 in rx_port
+     - see the summary below
+
+The top's clock check fails on dev_clk's insertion alone, which the specification's closure rules let stand in signoff/pending with its structures. The data-path gate's enable path, which missed by 150.2 ps in run 15, reads +74.2 ps at SS from rx_on_q to the gate's ENA pin in a session on the final database with the flow's SPEF (sign-off's worst setup path, at +14.1 ps, runs from u_frame_timing/position[0] to a gearbox_in bank write register), since the hold repairs left the nets of every path under 150 ps alone and no hold buffer went onto rx_on_q's net. The shift hold on the scan_in[23] path into u_port_6 is met at every corner, since the ECO now times the paths behind the ICG cells as sign-off does.
+
+Trial
+-----
+
+(to be filled in)
+
+What was not checked
+--------------------
+
+The second ECO pass (commit 566c262) was not built by make and not signed off. Whether it keeps hold at FF (+5.4 ps at sign-off now) is not known until it is. The drc check ran on 148 of the top's 738 windows. The balancing round's step delay is taken from one buffer driving the whole branch net, and the routed result missed its plan by 21 ps.

@@ -166,6 +166,16 @@ One row for each run that reached a stage worth keeping. Slack is at SS with 5% 
      - 0
      - 0 router violations after routing and after the ECO
      - dev_clk insertion 533.6 ps, skew 164.8 ps routed before the ECO
+   * - 16
+     - rx_port, gbx_top
+     - b176131
+     - both levels from an empty build folder; gbx_top routed with E on rows of its own, ECO with the clock branches balanced on the routed wires, GDS, whole sign-off
+     - rx_port +1.453 ns; gbx_top met in both modes at every corner in sign-off, flat +14.1 ps at SS
+     - 0
+     - rx_port +7.5 ps; gbx_top met at SS, TT and FF in both modes, flat +29.9 / +17.6 ps at SS / TT
+     - 0
+     - 0 router violations after routing and after the ECO; sign-off electrical fails on 95 / 104 / 152 slew pins at SS / TT / FF
+     - dev_clk insertion 446.7 ps, skew 61.2 ps; hold buffers 7.58%
 
 RTL freeze
 ----------
