@@ -257,15 +257,15 @@ Power and IR drop
    * - rx_port, each of the eight
      - 5.72 mW
      - 7.70%
-     - 11
+     - 16
    * - gbx_top, own cells
      - 
-     - 12.96%
-     - 11, before the ECO
+     - 12.63%
+     - 16
    * - gbx_top with its partitions
-     - 186.5 mW
-     - 10.63%
-     - 11
+     - 140.7 mW
+     - 10.48%
+     - 16
 
 The full-load figure of gbx_top counts each partition with the 5.72 mW of its own run and adds the specification's 2.0 mW for each bank. The idle ratio is idle power over full-load standard-cell power, with a limit of 15%. It is measured by ``scripts/idle_power.py`` from gate-level activity of the final netlists in the bench's idle and load windows, with every pin annotated. Glitch power is left out, since the simulation has no delays.
 

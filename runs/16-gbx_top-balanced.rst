@@ -379,7 +379,22 @@ All on the final databases of both levels:
      - 11.976 um
    * - Scan shift
      - 27 chains at the top, 3 in rx_port
-     - see the summary below
+     - 27 chains at the top (its own 2,172, 1,320 and 630 flops, and 24 through the partitions), 3 in rx_port, 0 wrong bits
+   * - Four-state start-up
+     - pass
+     - pass
+   * - Idle ratio
+     - 10.64% (rx_port 7.70%, gbx_top 12.91%)
+     - 10.48% (rx_port 7.70%, gbx_top 12.63%), every pin annotated
+
+``make signoff-summary`` ends with every own check passing but the top's clock check, and the two sign-off verdicts:
+
+.. code-block:: text
+
+   rx_port              exit 0       SIGNOFF PASS rx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   gbx_top              exit 1       SIGNOFF FAIL gbx_top (not signed off): 27 passed; failed: electrical, levels; ...
+   gbx_top-clock        exit 2       FAIL
+   Not signed off: see the lines above and the logs in /work/run16/build/signoff-summary
 
 The top's clock check fails on dev_clk's insertion alone, which the specification's closure rules let stand in signoff/pending with its structures. The data-path gate's enable path, which missed by 150.2 ps in run 15, reads +74.2 ps at SS from rx_on_q to the gate's ENA pin in a session on the final database with the flow's SPEF (sign-off's worst setup path, at +14.1 ps, runs from u_frame_timing/position[0] to a gearbox_in bank write register), since the hold repairs left the nets of every path under 150 ps alone and no hold buffer went onto rx_on_q's net. The shift hold on the scan_in[23] path into u_port_6 is met at every corner, since the ECO now times the paths behind the ICG cells as sign-off does.
 

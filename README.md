@@ -24,7 +24,7 @@ The design is **not signed off**. rx_port gives SIGNOFF PASS with all its own ch
 | Insertion, frm_clk | 714 ps through both levels | 472.4 ps | run 16, own clock check |
 | Skew, frm_clk | 80 ps at the top, 100 ps across all nine placements and to dev_clk at the gearbox registers | 31.7 ps at the top, 59.4 ps across placements, 71.8 ps to dev_clk | run 16, own clock check |
 | Hold buffers | under 8% (rx_port), 10% (gbx_top) | rx_port 4.39%, gbx_top 7.58% | run 16, own check |
-| Idle power | under 15% of full-load standard-cell power | 10.64% in all (rx_port 7.70%, gbx_top 12.91%) | run 15, own idle-power check |
+| Idle power | under 15% of full-load standard-cell power | 10.48% in all from gate-level activity of the final netlists, every pin annotated (rx_port 7.70%, gbx_top 12.63%) | run 16, own idle-power check |
 | SLVT | under 25% of cells | 0% at both levels | run 16, own check |
 | Utilization, rx_port | 54% | 53.8% with fill counted | run 16 |
 | Die area, gbx_top | | 406.242 x 171.18 um (69,540.5 um2) | run 16 |
@@ -33,8 +33,8 @@ The design is **not signed off**. rx_port gives SIGNOFF PASS with all its own ch
 | Routing, DRC, LVS | clean at both levels | clean at both levels; the top's DRC on 148 of its 738 windows | run 16 |
 | Coverage | 90% of lines and branches | gbx_top 99.35% / 97.97%, rx_port 99.8% / 97.8% | run 16 |
 | Mutants | 85% of 30, 70% of 20 in control | gbx_top 26/30, 19/20; rx_port 28/30, 15/20 | run 16 |
-| Scan shift | every chain shifts | rx_port 3 chains; gbx_top 27 chains | run 16 (rx_port), run 15 (gbx_top), own check |
-| Four-state start-up | no control output unknown after reset | pass | run 15, own check on the RTL |
+| Scan shift | every chain shifts | rx_port 3 chains; gbx_top 27 chains (its own 2,172, 1,320 and 630 flops, and 24 through the partitions), 0 wrong bits | run 16, own check |
+| Four-state start-up | no control output unknown after reset | pass | run 16, own check on the RTL |
 
 ## Open work
 
