@@ -401,7 +401,33 @@ The top's clock check fails on dev_clk's insertion alone, which the specificatio
 Trial
 -----
 
-(to be filled in)
+The second ECO pass of commit 566c262 was tried in a scratch folder on a copy of run 16's routed database after the first pass (5_route.odb after the incremental route), with the same scripts and settings that make gives it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Violations found (nets)
+     - Cells added or resized
+     - Setup at the corner, before and after
+     - Hold at the corner
+   * - slew_slow
+     - 25
+     - 8 buffers (3 BUFx2, 5 BUFx24), 1 resized, 24 nets repaired
+     - +14.1 to +16.9 ps
+     - +29.9 ps
+   * - slew_typical
+     - 7
+     - none
+     - +230.5 ps
+     - +17.6 ps
+   * - slew_fast
+     - 9
+     - none
+     - +275.8 ps
+     - +5.4 ps
+
+The round at SS, on wires that are all routed and extracted, repaired what the first pass had left. The rounds at TT and FF read the SS round's new nets without routed wires, as the first pass did, and found a few nets that they did not repair, so whether the TT and FF misses of sign-off are gone is known only from the routed result. The incremental route of the trial (8 threads, 9 new or resized cells, 10 nets rerouted) went from 476 violations in its first iteration to 363 in its second and had not ended when this record was written, so the trial gives no routed slew figure.
 
 What was not checked
 --------------------
