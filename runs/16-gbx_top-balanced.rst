@@ -427,7 +427,7 @@ The second ECO pass of commit 566c262 was tried in a scratch folder on a copy of
      - +275.8 ps
      - +5.4 ps
 
-The round at SS, on wires that are all routed and extracted, repaired what the first pass had left. The rounds at TT and FF read the SS round's new nets without routed wires, as the first pass did, and found a few nets that they did not repair, so whether the TT and FF misses of sign-off are gone is known only from the routed result. The incremental route of the trial (8 threads, 9 new or resized cells, 10 nets rerouted) went from 476 violations in its first iteration to 363 in its second and had not ended when this record was written, so the trial gives no routed slew figure.
+The round at SS, on wires that are all routed and extracted, repaired what the first pass had left. The rounds at TT and FF found 7 and 9 violating nets and repaired none. Which nets these are was not read: they may be the SS round's new nets, which those rounds read without routed wires as the first pass did, or clock nets, which repair_design leaves alone. Whether sign-off's misses at TT and FF are gone is known only from the routed result. The incremental route of the trial (8 threads, 9 new or resized cells, 10 nets rerouted) went from 476 violations in its first iteration to 363 in its second and had not ended when this record was written, so the trial gives no routed slew figure.
 
 What was not checked
 --------------------
