@@ -240,7 +240,7 @@ In shift, scan_clk reaches the partitions' lane registers through each partition
 
 With scan_en held at 1 a scan flip-flop captures SI, not D. The shift constraints therefore drop hold on paths from registers and partitions into the scan flip-flops' D pins, and keep it on paths from the block's pins.
 
-The SDFH scan flip-flops of the kit have only a QN output, and the chains are stitched from QN to the next SI, so every flip-flop inverts the data. ``scripts/scan_shift.py`` traces each chain through the netlist, counts its inversions (flip-flops, inverters and the partitions' segments) and expects scan_out to be the complement of the bit shifted in when the count is odd. It prints the length and polarity of every chain, so take them from its run on the netlist that you receive.
+The SDFH scan flip-flops of the kit have only a QN output, and the chains are stitched from QN to the next SI, so every flip-flop inverts the data. ``scripts/scan_shift.py`` traces each chain through the netlist, counts its inversions (flip-flops, inverters and the partitions' segments) and expects scan_out to be the complement of the bit shifted in when the count is odd. It prints the length and polarity of every chain. ``make handoff`` also writes each level's chain list (LEVEL.chains.csv: chain, scan-in and scan-out port, flip-flops at the level, partitions passed through, length and scan_out polarity), traced from the final database.
 
 Only shift is timed. A capture cycle, with scan_mode high and scan_en low, is covered by neither mode's constraints. In functional operation hold scan_mode and scan_en low, as the functional constraints assume.
 
