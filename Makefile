@@ -36,20 +36,16 @@ gbx_top_CTS_INPUTS := constraints/gbx_top.shift.sdc
 # corner, then hold and slew in both modes at the slow, typical and fast corners,
 # each round in a session of its own on the changes of the rounds before, then
 # one incremental route. The func rounds come last, so that their hold repair
-# guards func setup after every shift buffer is in. A second pass repairs slew
-# and capacitance at each corner on that routed result and routes again, since
-# the first pass reads the nets that it changed without their routed wires.
+# guards func setup after every shift buffer is in.
 gbx_top_ECO_HOLD_ROUNDS := shift_slow shift_typical shift_fast func_slow func_typical func_fast
 gbx_top_ECO_RUN = $(gbx_top_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/gbx_top/eco_$(1).tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)
 gbx_top_ECO_CHANGES = $(foreach step,$(1),$(gbx_top_RESULTS)/eco_$(step).tcl)
-gbx_top_ECO_FIRST = $(call gbx_top_ECO_RUN,repair,$(1)) ECO_BASE=5_route_pre_eco.odb ECO_STEP=$(1)
-gbx_top_ECO_HOLD = $(call gbx_top_ECO_FIRST,$(1)) CORNERS=$(lastword $(subst _, ,$(1))) \
+gbx_top_ECO_HOLD = $(call gbx_top_ECO_RUN,repair,$(1)) CORNERS=$(lastword $(subst _, ,$(1))) ECO_STEP=$(1) \
 	ECO_SDC=$(CURDIR)/constraints/gbx_top.$(firstword $(subst _, ,$(1))).sdc ECO_REPLAY='$(call gbx_top_ECO_CHANGES,$(2))'
-gbx_top_ECO_SLEW = $(call gbx_top_ECO_RUN,repair,$(1)) ECO_BASE=5_route_first_eco.odb ECO_STEP=$(1) \
-	CORNERS=$(lastword $(subst _, ,$(1))) ECO_SDC=$(CURDIR)/constraints/gbx_top.func.sdc ECO_REPLAY='$(call gbx_top_ECO_CHANGES,$(2))'
 gbx_top_ECO = cp $(gbx_top_RESULTS)/5_route.odb $(gbx_top_RESULTS)/5_route_pre_eco.odb && \
-	$(call gbx_top_ECO_FIRST,clock) CORNERS=slow ECO_SDC=$(CURDIR)/constraints/gbx_top.func.sdc ECO_REPLAY= && \
-	$(call gbx_top_ECO_FIRST,setup) CORNERS=slow ECO_SDC=$(CURDIR)/constraints/gbx_top.func.sdc \
+	$(call gbx_top_ECO_RUN,repair,clock) CORNERS=slow ECO_STEP=clock ECO_SDC=$(CURDIR)/constraints/gbx_top.func.sdc \
+	  ECO_REPLAY= && \
+	$(call gbx_top_ECO_RUN,repair,setup) CORNERS=slow ECO_STEP=setup ECO_SDC=$(CURDIR)/constraints/gbx_top.func.sdc \
 	  ECO_REPLAY='$(call gbx_top_ECO_CHANGES,clock)' && \
 	$(call gbx_top_ECO_HOLD,shift_slow,clock setup) && \
 	$(call gbx_top_ECO_HOLD,shift_typical,clock setup shift_slow) && \
@@ -57,14 +53,7 @@ gbx_top_ECO = cp $(gbx_top_RESULTS)/5_route.odb $(gbx_top_RESULTS)/5_route_pre_e
 	$(call gbx_top_ECO_HOLD,func_slow,clock setup shift_slow shift_typical shift_fast) && \
 	$(call gbx_top_ECO_HOLD,func_typical,clock setup shift_slow shift_typical shift_fast func_slow) && \
 	$(call gbx_top_ECO_HOLD,func_fast,clock setup shift_slow shift_typical shift_fast func_slow func_typical) && \
-	$(call gbx_top_ECO_RUN,route,route) ECO_BASE=5_route_pre_eco.odb \
-	  ECO_REPLAY='$(call gbx_top_ECO_CHANGES,clock setup $(gbx_top_ECO_HOLD_ROUNDS))' && \
-	cp $(gbx_top_RESULTS)/5_route.odb $(gbx_top_RESULTS)/5_route_first_eco.odb && \
-	$(call gbx_top_ECO_SLEW,slew_slow,) && \
-	$(call gbx_top_ECO_SLEW,slew_typical,slew_slow) && \
-	$(call gbx_top_ECO_SLEW,slew_fast,slew_slow slew_typical) && \
-	$(call gbx_top_ECO_RUN,route,route_slew) ECO_BASE=5_route_first_eco.odb \
-	  ECO_REPLAY='$(call gbx_top_ECO_CHANGES,slew_slow slew_typical slew_fast)'
+	$(call gbx_top_ECO_RUN,route,route) ECO_REPLAY='$(call gbx_top_ECO_CHANGES,clock setup $(gbx_top_ECO_HOLD_ROUNDS))'
 
 # Content hash of a file list, names included, and of the settings made here
 # Names are taken relative to the checkout, so that a clean checkout elsewhere

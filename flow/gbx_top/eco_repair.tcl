@@ -12,7 +12,7 @@ if { [llength $::env(CORNERS)] != 1 } {
 source $::env(BLOCK_DIR)/liberty.tcl
 source $::env(BLOCK_DIR)/critical.tcl
 read_corner_liberty
-read_db $::env(RESULTS_DIR)/$::env(ECO_BASE)
+read_db $::env(RESULTS_DIR)/5_route_pre_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -140,15 +140,6 @@ if { $::env(ECO_STEP) eq "clock" } {
   set_case_analysis 0 [get_ports scan_clk]
   write_critical_nets $::env(RESULTS_DIR)/eco_critical.tcl $::env(ECO_CRITICAL_SLACK)
   count_new_cells $before "Setup and slew at SS"
-} elseif { [string match slew_* $::env(ECO_STEP)] } {
-  # Repair slew and capacitance on the routed result of the first pass. The
-  # first pass's rounds read the nets that earlier rounds had changed without
-  # their routed parasitics, and in run 16 they found 56 slew violations at SS
-  # and repaired none, while sign-off read 95 pins over the limit at SS and
-  # 152 at FF once the changes were routed.
-  set_dont_use [get_lib_cells */HB*]
-  repair_electrical
-  count_new_cells $before "Slew and capacitance, $::env(ECO_STEP)"
 } else {
   # Leave the nets of setup-critical paths at SS alone, then repair hold, then
   # slew at this corner
