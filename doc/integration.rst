@@ -337,6 +337,6 @@ Each open item stands as a row in signoff/pending, with the run that measured it
    * - Item
      - Figure
    * - gbx_top:electrical
-     - Run 16: slew over 0.32 ns on 95, 104 and 152 pins at SS, TT and FF in both modes, worst 0.546 ns at SS on the D pins of four remap stage-1 select registers behind a wire buffer on a 73 um net, and about 0.37 ns on scan_en's SE pins of remap and gearbox_in registers. The ECO's later rounds read the nets that earlier rounds changed without their routed wires and repaired none of them. A second ECO pass on the routed result (commit 566c262) is not yet built.
+     - Run 16: slew over 0.32 ns on 95, 104 and 152 pins at SS, TT and FF in both modes, worst 0.546 ns at SS on the D pins of four remap stage-1 select registers behind a wire buffer on a 73 um net, and about 0.37 ns on scan_en's SE pins of remap and gearbox_in registers. The ECO's later rounds read the nets that earlier rounds changed without their routed wires and repaired none of them. A second pass of repair_design on the routed result, tried on run 16's routed database, left the worst pins as they were.
    * - clock_tree
      - Run 16, final database at SS: dev_clk insertion 446.7 ps against 350 ps; every skew rule met (dev_clk 61.2 ps, frm_clk 31.7 ps at the top, 59.4 ps across the nine placements, 71.8 ps to dev_clk at the gearbox registers). Structures tried: the stock tree, A, B/C (runs 09 to 11), D (run 14) and E (runs 14 to 16).

@@ -313,7 +313,7 @@ The top gives SIGNOFF FAIL with 27 checks passed:
 
 *levels* failed because the top's sign-off ran beside rx_port's, whose folder its first step had emptied. Once rx_port's run had ended with SIGNOFF PASS, ``signoff run signoff/gbx_top.toml --only levels`` on the same build passed (1 of 1). In ``make signoff`` the two run one after the other, so this failure comes from the way the steps were run here, not from the design.
 
-*electrical* fails on slew at every corner, in both modes. The worst pins are the D pins of four stage-1 select registers of the remap, behind the wire buffer wire6671, a BUFx2 on a 73 um net with 37.6 fF (0.546 ns at SS, 175 ps of wire delay), an output buffer to scan_out[15] over 149 um, and scan_en's SE pins on the remap and gearbox_in registers, at about 0.37 ns. The ECO's logs show the cause. Its setup round found 115 slew violations at SS and repaired them with 106 buffers, and every hold round after it found some (56 at SS, 6 at TT, 7 at FF) and added none. Each round replays the earlier rounds' changes on the routed database and reads the changed nets with wires that no longer fit their pins, so repair_design's own estimate found those nets within the limit. On the final database, with every net routed and extracted, a session of repair_design at SS found 25 violating nets and repaired 24 of them with 8 buffers and one resized cell. Commit 566c262 adds a second ECO pass that does this at SS, TT and FF on the routed result of the first pass and routes the changes again; its readings and its routing are described under Trial below.
+*electrical* fails on slew at every corner, in both modes. The worst pins are the D pins of four stage-1 select registers of the remap, behind the wire buffer wire6671, a BUFx2 on a 73 um net with 37.6 fF (0.546 ns at SS, 175 ps of wire delay), an output buffer to scan_out[15] over 149 um, and scan_en's SE pins on the remap and gearbox_in registers, at about 0.37 ns. The ECO's logs show the cause. Its setup round found 115 slew violations at SS and repaired them with 106 buffers, and every hold round after it found some (56 at SS, 6 at TT, 7 at FF) and added none. Each round replays the earlier rounds' changes on the routed database and reads the changed nets with wires that no longer fit their pins, so repair_design's own estimate found those nets within the limit. On the final database, with every net routed and extracted, a session of repair_design at SS found 25 violating nets and repaired 24 of them with 8 buffers and one resized cell. Commit 566c262 added a second ECO pass that runs repair_design at SS, TT and FF on the routed result of the first pass and routes the changes again. Its trial, under Trial below, showed that it leaves the worst pins as they were, and it was taken out again.
 
 The other checks pass: lvs, ir, drc (148 of 738 windows, 0 judged markers), routing, slack, clocks, corners, gatesim, equiv, crossings, power, mutants (26 of 30, 19 of 20 in control), bench and coverage (99.35% of lines, 97.97% of branches).
 
@@ -427,9 +427,17 @@ The second ECO pass of commit 566c262 was tried in a scratch folder on a copy of
      - +275.8 ps
      - +5.4 ps
 
-The round at SS, on wires that are all routed and extracted, repaired what the first pass had left. The rounds at TT and FF found 7 and 9 violating nets and repaired none. Which nets these are was not read: they may be the SS round's new nets, which those rounds read without routed wires as the first pass did, or clock nets, which repair_design leaves alone. Whether sign-off's misses at TT and FF are gone is known only from the routed result. The incremental route of the trial (8 threads, 9 new or resized cells, 10 nets rerouted) went from 476 violations in its first iteration to 363 in its second and had not ended when this record was written, so the trial gives no routed slew figure.
+The round at SS, on wires that are all routed and extracted, repaired what the first pass had left. The rounds at TT and FF found 7 and 9 violating nets and repaired none. Which nets these are was not read: they may be the SS round's new nets, which those rounds read without routed wires as the first pass did, or clock nets, which repair_design leaves alone. Whether sign-off's misses at TT and FF are gone is known only from the routed result. The incremental route of the trial (8 threads, 9 new or resized cells, 10 nets rerouted) went from 476 violations to 363 and then to 0. Read on the routed result with the ECO's own extraction, 104 pins are over 0.32 ns at SS and 169 at FF, and the worst pins are exactly those of sign-off, at the same slews:
+
+.. code-block:: text
+
+   u_remap/stage1_select_q[291]$_DFF_P_/D  320.000  545.884 -225.884 (VIOLATED)
+   u_remap/stage1_select_q[361]$_DFF_P_/D  320.000  527.648 -207.648 (VIOLATED)
+   u_remap/stage1_select_q[111]$_DFF_P_/SE 320.000  377.193  -57.193 (VIOLATED)
+
+The same reading on the database before the pass was not made, so the difference against sign-off's 95 and 152 pins may come from the two extractions as well as from the pass. Either way repair_design leaves the nets of the worst pins alone even with every wire routed and extracted. It counts them among its violations and then judges each net on its own wire estimate, which puts wire6671's 73 um net within the limit. The pass was taken out again, and the class needs a repair that measures each net over the limit on its extracted wires and buffers or resizes it in place, as mend_hold_ends does for hold.
 
 What was not checked
 --------------------
 
-The second ECO pass (commit 566c262) was not built by make and not signed off. Whether it keeps hold at FF (+5.4 ps at sign-off now) is not known until it is. The drc check ran on 148 of the top's 738 windows. The balancing round's step delay is taken from one buffer driving the whole branch net, and the routed result missed its plan by 21 ps.
+The second ECO pass (commit 566c262, taken out again) was tried on a copy of the routed database only, and its result was read with the project's own extraction, not by sign-off. The drc check ran on 148 of the top's 738 windows. The balancing round's step delay is taken from one buffer driving the whole branch net, and the routed result missed its plan by 21 ps.

@@ -4,7 +4,7 @@ Quandong-GBX is the lane-rate gearbox of a converter-to-FPGA retimer, hardened i
 
 ![gbx_top routed, with the eight partitions along the south edge and the sixteen banks in the band (run 16)](doc/images/gbx_top.png)
 
-The design is **not signed off**. rx_port gives SIGNOFF PASS with all its own checks passing (run 16, as in runs 13 and 15). Run 16 built both levels from an empty build folder at commit b176131, with the top's clock branches on rows of their own, the minimum-width clock rule with double spacing, and an ECO that balances the clock branches on the routed wires and times the paths behind the clock gates as sign-off does. A session stop cut its first build, so it was made again from an empty folder, and its sign-off steps were run by their own make targets after the final stage rather than within one `make signoff`, as its record in `runs/` describes. The top's sign-off gives SIGNOFF FAIL with 27 checks passing, slack, routing, drc, lvs and ir among them. It fails on slew (electrical: 95, 104 and 152 pins over 0.32 ns at SS, TT and FF), which the ECO's later rounds found but did not repair because they read the nets changed by earlier rounds without their routed wires, and on levels, only because the top's sign-off ran beside the partition's in that run (it passes once the partition's run has ended). Commit 566c262 adds an ECO pass that repairs slew on the routed result, which has not been built by make yet. Every skew rule is met on the routed top, and dev_clk's insertion, 446.7 ps against 350 ps, stays open with its structures. Every open item stands in `signoff/pending` with its figure. The table gives every target against the figure measured, with the run in `runs/` that gave it.
+The design is **not signed off**. rx_port gives SIGNOFF PASS with all its own checks passing (run 16, as in runs 13 and 15). Run 16 built both levels from an empty build folder at commit b176131, with the top's clock branches on rows of their own, the minimum-width clock rule with double spacing, and an ECO that balances the clock branches on the routed wires and times the paths behind the clock gates as sign-off does. A session stop cut its first build, so it was made again from an empty folder, and its sign-off steps were run by their own make targets after the final stage rather than within one `make signoff`, as its record in `runs/` describes. The top's sign-off gives SIGNOFF FAIL with 27 checks passing, slack, routing, drc, lvs and ir among them. It fails on slew (electrical: 95, 104 and 152 pins over 0.32 ns at SS, TT and FF), which the ECO's later rounds found but did not repair because they read the nets changed by earlier rounds without their routed wires, and on levels, only because the top's sign-off ran beside the partition's in that run (it passes once the partition's run has ended). A second repair_design pass on the routed result, tried on run 16's routed database, left the worst pins as they were, so that fix was taken out again. Every skew rule is met on the routed top, and dev_clk's insertion, 446.7 ps against 350 ps, stays open with its structures. Every open item stands in `signoff/pending` with its figure. The table gives every target against the figure measured, with the run in `runs/` that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,7 +38,7 @@ The design is **not signed off**. rx_port gives SIGNOFF PASS with all its own ch
 
 ## Open work
 
-The top's slew misses are the one failing check that the design itself causes. The ECO's second pass (commit 566c262) repairs slew and capacitance at SS, TT and FF on the routed result of the first pass and routes the changes again. The next `make signoff` builds it, and it must keep hold at FF, which is +5.4 ps now. dev_clk's insertion stays open at 446.7 ps: the ECO holds every branch back to the latest ones, the partition tree's pins and the banks, and a shorter trunk or partition tree is the way to bring it down. The release (views, release runs and the tag) follows a run that signs off. doc/integration.rst gives the block's use in the chip, with every open item.
+The top's slew misses are the one failing check that the design itself causes. repair_design does not see them even on the routed and extracted result, as the trial in run 16's record shows, so the next step is a repair that reads each net over the limit on its extracted wires and buffers or resizes it in place, as the ECO's hold rounds already do for the hold endpoints that repair_timing leaves. It must keep hold at FF, which is +5.4 ps now. dev_clk's insertion stays open at 446.7 ps: the ECO holds every branch back to the latest ones, the partition tree's pins and the banks, and a shorter trunk or partition tree is the way to bring it down. The release (views, release runs and the tag) follows a run that signs off. doc/integration.rst gives the block's use in the chip, with every open item.
 
 ## Documents
 
