@@ -53,7 +53,37 @@ gbx_top_ECO = cp $(gbx_top_RESULTS)/5_route.odb $(gbx_top_RESULTS)/5_route_pre_e
 	$(call gbx_top_ECO_HOLD,func_slow,clock setup shift_slow shift_typical shift_fast) && \
 	$(call gbx_top_ECO_HOLD,func_typical,clock setup shift_slow shift_typical shift_fast func_slow) && \
 	$(call gbx_top_ECO_HOLD,func_fast,clock setup shift_slow shift_typical shift_fast func_slow func_typical) && \
-	$(call gbx_top_ECO_RUN,route,route) ECO_REPLAY='$(call gbx_top_ECO_CHANGES,clock setup $(gbx_top_ECO_HOLD_ROUNDS))'
+	$(call gbx_top_ECO_RUN,route,route) ECO_ROUTE_BASE=5_route_pre_eco.odb ECO_ROUTE_STEP=eco_route \
+	  ECO_REPLAY='$(call gbx_top_ECO_CHANGES,clock setup $(gbx_top_ECO_HOLD_ROUNDS))' && \
+	cp $(gbx_top_RESULTS)/5_route.odb $(gbx_top_RESULTS)/5_route_eco.odb
+
+# Then it mends the nets near or over the slew limit on their extracted wires.
+# Each round reads every corner in a session of its own, side by side, mends on
+# the slow corner's extraction, and routes the changes. A last reading gives the
+# result.
+gbx_top_MEND_ROUNDS := 1 2
+gbx_top_MEND_CORNERS := slow typical fast
+gbx_top_MEND_STEP = $(gbx_top_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/gbx_top/mend_slew.tcl \
+	RUN_LOG_NAME_STEM=5_5_$(1)_$(2) CORNERS=$(2) ECO_STEP=$(1) ECO_MEND_PART=$(3) \
+	ECO_MEND_CORNERS='$(gbx_top_MEND_CORNERS)' ECO_SDC=$(CURDIR)/constraints/gbx_top.func.sdc
+gbx_top_MEND_READ = pids=; \
+	for corner in $(gbx_top_MEND_CORNERS); do \
+	  $(call gbx_top_MEND_STEP,$(1),$$corner,read) NUM_CORES=4 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || exit 1; done
+gbx_top_MEND = cp $(gbx_top_RESULTS)/5_route_eco.odb $(gbx_top_RESULTS)/5_route.odb && \
+	for round in $(gbx_top_MEND_ROUNDS); do \
+	  cp $(gbx_top_RESULTS)/5_route.odb $(gbx_top_RESULTS)/5_route_mend_$$round.odb || exit 1; \
+	  $(call gbx_top_MEND_READ,mend_$$round); \
+	  $(call gbx_top_MEND_STEP,mend_$$round,slow,mend) || exit 1; \
+	  if [ ! -f $(gbx_top_RESULTS)/eco_mend_$$round.tcl ]; then \
+	    break; \
+	  fi; \
+	  $(call gbx_top_ECO_RUN,route,route_mend_$$round) ECO_ROUTE_BASE=5_route_mend_$$round.odb \
+	    ECO_ROUTE_STEP=eco_route_mend_$$round ECO_REPLAY=$(gbx_top_RESULTS)/eco_mend_$$round.tcl || exit 1; \
+	done && \
+	$(call gbx_top_MEND_READ,mend_final)
 
 # Content hash of a file list, names included, and of the settings made here
 # Names are taken relative to the checkout, so that a clean checkout elsewhere
@@ -86,7 +116,8 @@ $(1)_SCRIPTS  := $$(wildcard flow/lib/*.tcl flow/scripts/* flow/$(1)/*)
 # Clock tree and ECO scripts start their own stages, so that editing them keeps the placement
 $(1)_CTS_SCRIPTS := $$(wildcard flow/$(1)/layout.mk flow/$(1)/*cts*.tcl flow/$(1)/clock_*.tcl flow/$(1)/*hold*.tcl flow/$(1)/changes.tcl)
 $(1)_ECO_SCRIPTS := $$(wildcard flow/$(1)/eco_*.tcl)
-$(1)_PLACE_SCRIPTS := $$(filter-out $$($(1)_CTS_SCRIPTS) $$($(1)_ECO_SCRIPTS),$$($(1)_SCRIPTS))
+$(1)_MEND_SCRIPTS := $$(wildcard flow/$(1)/mend_*.tcl)
+$(1)_PLACE_SCRIPTS := $$(filter-out $$($(1)_CTS_SCRIPTS) $$($(1)_ECO_SCRIPTS) $$($(1)_MEND_SCRIPTS),$$($(1)_SCRIPTS))
 
 $(1)_ORFS = $$(MAKE) --no-print-directory -C $$($(1)_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_WORK) NUM_CORES=$(NUM_CORES) \
@@ -99,7 +130,8 @@ $(1)_PLACE_HASH := $$(call hash,$$($(1)_PLACE_SCRIPTS) $$($(1)_SDC) $$($(1)_INPU
 $(1)_CTS_HASH   := $$(call hash,$$($(1)_CTS_SCRIPTS) $$($(1)_CTS_INPUTS))$$(shell echo '$(LAYOUT_DONT_USE)' | sha1sum | cut -c1-8)$$($(1)_PLACE_HASH)
 $(1)_ROUTE_HASH := $$($(1)_CTS_HASH)
 $(1)_ECO_HASH   := $$(if $$($(1)_ECO_SCRIPTS),$$(call hash,$$($(1)_ECO_SCRIPTS)))$$($(1)_ROUTE_HASH)
-$(1)_FINAL_HASH := $$($(1)_ECO_HASH)
+$(1)_MEND_HASH  := $$(if $$($(1)_MEND_SCRIPTS),$$(call hash,$$($(1)_MEND_SCRIPTS)))$$($(1)_ECO_HASH)
+$(1)_FINAL_HASH := $$($(1)_MEND_HASH)
 
 $$($(1)_STAMPS)/synth.$$($(1)_SYNTH_HASH):
 	@test -f $$($(1)_SDC) || { echo "$(1): constraints $$($(1)_SDC) not found"; exit 1; }
@@ -110,28 +142,34 @@ $$($(1)_STAMPS)/synth.$$($(1)_SYNTH_HASH):
 	touch $$@
 
 $$($(1)_STAMPS)/place.$$($(1)_PLACE_HASH): $$($(1)_STAMPS)/synth.$$($(1)_SYNTH_HASH)
-	rm -f $$($(1)_STAMPS)/place.* $$($(1)_STAMPS)/cts.* $$($(1)_STAMPS)/route.* $$($(1)_STAMPS)/final.*
+	rm -f $$($(1)_STAMPS)/place.* $$($(1)_STAMPS)/cts.* $$($(1)_STAMPS)/route.* $$($(1)_STAMPS)/eco.* $$($(1)_STAMPS)/mend.* $$($(1)_STAMPS)/final.*
 	$$($(1)_ORFS) do-floorplan do-place
 	touch $$@
 
 $$($(1)_STAMPS)/cts.$$($(1)_CTS_HASH): $$($(1)_STAMPS)/place.$$($(1)_PLACE_HASH)
-	rm -f $$($(1)_STAMPS)/cts.* $$($(1)_STAMPS)/route.* $$($(1)_STAMPS)/final.*
+	rm -f $$($(1)_STAMPS)/cts.* $$($(1)_STAMPS)/route.* $$($(1)_STAMPS)/eco.* $$($(1)_STAMPS)/mend.* $$($(1)_STAMPS)/final.*
 	$$($(1)_LAYOUT) do-cts
 	$$($(1)_AFTER_CTS)
 	touch $$@
 
 $$($(1)_STAMPS)/route.$$($(1)_ROUTE_HASH): $$($(1)_STAMPS)/cts.$$($(1)_CTS_HASH)
-	rm -f $$($(1)_STAMPS)/route.* $$($(1)_STAMPS)/final.*
+	rm -f $$($(1)_STAMPS)/route.* $$($(1)_STAMPS)/eco.* $$($(1)_STAMPS)/mend.* $$($(1)_STAMPS)/final.*
 	$$($(1)_LAYOUT) do-route
 	touch $$@
 
 # A level with an ECO repairs the routed database in a stage of its own
 $$($(1)_STAMPS)/eco.$$($(1)_ECO_HASH): $$($(1)_STAMPS)/route.$$($(1)_ROUTE_HASH)
-	rm -f $$($(1)_STAMPS)/eco.* $$($(1)_STAMPS)/final.*
+	rm -f $$($(1)_STAMPS)/eco.* $$($(1)_STAMPS)/mend.* $$($(1)_STAMPS)/final.*
 	$$($(1)_ECO)
 	touch $$@
 
-$(1)_ROUTED = $$(if $$($(1)_ECO),$$($(1)_STAMPS)/eco.$$($(1)_ECO_HASH),$$($(1)_STAMPS)/route.$$($(1)_ROUTE_HASH))
+# and mends the routed result in another
+$$($(1)_STAMPS)/mend.$$($(1)_MEND_HASH): $$($(1)_STAMPS)/eco.$$($(1)_ECO_HASH)
+	rm -f $$($(1)_STAMPS)/mend.* $$($(1)_STAMPS)/final.*
+	$$($(1)_MEND)
+	touch $$@
+
+$(1)_ROUTED = $$(if $$($(1)_MEND),$$($(1)_STAMPS)/mend.$$($(1)_MEND_HASH),$$(if $$($(1)_ECO),$$($(1)_STAMPS)/eco.$$($(1)_ECO_HASH),$$($(1)_STAMPS)/route.$$($(1)_ROUTE_HASH)))
 
 $$($(1)_STAMPS)/final.$$($(1)_FINAL_HASH): $$($(1)_ROUTED)
 	rm -f $$($(1)_STAMPS)/final.*

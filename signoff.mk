@@ -22,8 +22,9 @@ OWN_CHECKS := $(PARTITION_CHECKS) $(TOP_CHECKS)
 .PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix own-,$(OWN_CHECKS))
 
 # The partition is signed off, and its own checks run, while the top is built.
-# Every step runs, even after a failure, so that all figures are read, and only
-# the summary gives the exit status.
+# The top's sign-off starts only after both have ended, since its levels check
+# reads the partition's verdict. Every step runs, even after a failure, so that
+# all figures are read, and only the summary gives the exit status.
 signoff:
 	$(MAKE) --no-print-directory rx_port-final NUM_CORES=$(rx_port_CORES)
 	$(MAKE) --no-print-directory rx_port-abstract NUM_CORES=$(rx_port_CORES)

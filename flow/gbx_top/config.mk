@@ -78,7 +78,17 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
 
-# Buffer the scan enable and mode, and keep cells out of the channels beside the partitions
+# Wire repair margins
+# Run 16's routed nets behind slew misses carried 1.46 times the capacitance and
+# 2.27 times the resistance that the placement estimate gave them, so
+# repair_design keeps 30% of the slew and capacitance limits in hand. A BUFx2
+# drives a single far load under the limit less 25 ps on 160 um of M3 as
+# extracted (41.2 ohm and 0.138 fF per um), which bounds every wire.
+export SLEW_MARGIN     = 30
+export CAP_MARGIN      = 30
+export MAX_WIRE_LENGTH = 160
+
+# Keep cells out of the channels beside the partitions, and bound the wires
 export PRE_RESIZE_TCL = $(BLOCK_DIR)/pre_resize.tcl
 export POST_RESIZE_TCL = $(BLOCK_DIR)/post_resize.tcl
 

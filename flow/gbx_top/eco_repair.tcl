@@ -45,7 +45,7 @@ proc repair_electrical { } {
   foreach name $held {
     unset_case_analysis [get_ports $name]
   }
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH)
   # Restore the mode's case analysis
   set value [expr { [string match *shift* $::env(ECO_SDC)] ? 1 : 0 }]
   foreach name $held {
@@ -133,7 +133,7 @@ if { $::env(ECO_STEP) eq "clock" } {
     utl::error FLW 961 "tx_frm_clk is not driven by a port buffer."
   }
   replace_cell [[$port_driver getInst] getName] BUFx16f_ASAP7_75t_L
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH)
   repair_timing -setup -setup_margin 10 -repair_tns 100
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_mode]

@@ -3,7 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/rx_port/changes.tcl
 source $::env(BLOCK_DIR)/channels.tcl
-load_design 5_route_pre_eco.odb 3_place.sdc
+load_design $::env(ECO_ROUTE_BASE) 3_place.sdc
 set block [ord::get_db_block]
 
 # Take out the fill and open the routed design for incremental routing on the flow's layers
@@ -66,7 +66,7 @@ foreach name [dict keys $touched] {
 }
 utl::info FLW 961 "ECO: [dict size $moving] new or resized cells, $rerouted nets rerouted."
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_$::env(ECO_ROUTE_STEP)_drc.rpt -verbose 1
 
 # Fill and connect the supplies again
 filler_placement $::env(FILL_CELLS)

@@ -83,3 +83,15 @@ export ECO_MEND_SETUP_SLACK = 100
 export ECO_CRITICAL_SLACK = 150
 # Hold is repaired at the typical corner as well, so it needs that corner's views.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(RX_PORT_VIEWS)/rx_port_typical.lib
+
+# Slew mend on the routed wires, after the ECO's route: pins within the margin
+# of the limit at any corner, a repeater among loads beyond the reach, and a
+# stronger driver unless the net's hold slack is under the guard (ps)
+export SLEW_LIMIT            = 320
+export ECO_MEND_SLEW_MARGIN  = 25
+export ECO_MEND_REACH        = 30
+export ECO_MEND_REPEATER     = BUFx4f_ASAP7_75t_L
+export ECO_MEND_HOLD_GUARD   = 25
+# A group of far loads above this count gets the stronger repeater
+export ECO_MEND_GROUP_LOADS     = 12
+export ECO_MEND_STRONG_REPEATER = BUFx8_ASAP7_75t_L

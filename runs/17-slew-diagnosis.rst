@@ -1,0 +1,379 @@
+Slew misses of the top on run 16's final database
+==================================================
+
+This record reads every net behind a slew miss of the top from run 16's final database (commit b176131, ``6_final.odb``) with the flow's OpenRCX extraction and the project's constraints of both modes. The figures come from ``scripts/slew_nets.tcl``. It runs one measure session per corner and mode, each with that corner's Liberty alone, and each extracts the routed wires itself before it reads the slews. A merge session then joins the six, extracts once more to split R and C by layer, and runs the placement estimate. Unless a figure says otherwise, it comes from these sessions.
+
+Counts against sign-off
+-----------------------
+
+Each session lists the same pins as sign-off's own reports, pin for pin, in both modes and at every corner.
+
+.. list-table:: Pins over 0.32 ns (run 16, commit b176131, final database)
+   :header-rows: 1
+
+   * - Session
+     - SS
+     - TT
+     - FF
+   * - Sign-off, func and shift alike
+     - 95
+     - 104
+     - 152
+   * - Measure session, func
+     - 95
+     - 104
+     - 152
+   * - Measure session, shift
+     - 95
+     - 104
+     - 152
+
+The worst pin, ``u_remap/stage1_select_q[291]/D``, reads 0.5459 ns at SS and 0.4821 ns at FF, as in sign-off (0.545901 and 0.482132 ns). An earlier session that held all three corners at once read TT and FF a few ps low (58 pins at FF), so the script now loads one corner per session.
+
+Nets over the limit
+-------------------
+
+All pins over the limit lie on 10 nets. Length, layers, R, C, wire delay and driver slew come from the SS func session. Slews are the worst load of the net in ns, over both modes. Wire delay runs from the driver to that load. R and C are the extracted totals of the net. C includes coupling, which the extraction adds at a Miller factor of 1.
+
+.. list-table:: Nets behind the slew misses (run 16, commit b176131, final database, measure sessions)
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Fanout
+     - Routed length
+     - Layers (um), vias
+     - R
+     - C
+     - Wire delay at SS
+     - Driver slew SS / TT / FF
+     - Load slew SS / TT / FF
+     - Pins over SS / TT / FF
+     - Made by
+     - Class
+   * - net6670
+     - wire6671, BUFx2 LVT
+     - 2
+     - 270.4 um
+     - M2 110, M3 141, M4 2, M5 17, 94 vias
+     - 9.71 kohm
+     - 36.5 fF
+     - 167 ps
+     - 0.244 / 0.142 / 0.073
+     - 0.546 / 0.503 / 0.482
+     - 2 / 2 / 2
+     - wire buffer, ECO setup round
+     - wire-dominated
+   * - net6653
+     - wire6654, BUFx2 LVT
+     - 2
+     - 287.4 um
+     - M2 102, M3 184, M4 1, 76 vias
+     - 10.16 kohm
+     - 34.0 fF
+     - 163 ps
+     - 0.228 / 0.132 / 0.066
+     - 0.528 / 0.488 / 0.469
+     - 2 / 2 / 2
+     - wire buffer, ECO setup round
+     - wire-dominated
+   * - net6657
+     - wire6658, BUFx2 LVT
+     - 2
+     - 208.3 um
+     - M2 78, M3 130, 61 vias
+     - 7.47 kohm
+     - 29.9 fF
+     - 111 ps
+     - 0.207 / 0.130 / 0.081
+     - 0.378 / 0.339 / 0.321
+     - 2 / 1 / 1
+     - wire buffer, ECO setup round
+     - wire-dominated
+   * - net3138
+     - load_slew3139, BUFx24 RVT
+     - 78
+     - 86.6 um
+     - M2 25, M3 55, M4 6, 220 vias
+     - 6.49 kohm
+     - 16.0 fF
+     - 118 ps
+     - 0.051 / 0.025 / 0.020
+     - 0.377 / 0.381 / 0.400
+     - 57 / 57 / 59
+     - load buffer, placement repair
+     - scan_en distribution
+   * - net6708
+     - wire6709, BUFx24 RVT
+     - 99
+     - 92.3 um
+     - M2 25, M3 51, M4 15, M5 1, 253 vias
+     - 7.10 kohm
+     - 15.0 fF
+     - 111 ps
+     - 0.091 / 0.042 / 0.018
+     - 0.351 / 0.352 / 0.368
+     - 26 / 25 / 36
+     - wire buffer, ECO setup round
+     - scan_en distribution
+   * - net6714
+     - wire6715, BUFx24 RVT
+     - 69
+     - 84.0 um
+     - M2 30, M3 38, M4 16, 200 vias
+     - 5.87 kohm
+     - 12.2 fF
+     - 101 ps
+     - 0.051 / 0.016 / 0.012
+     - 0.320 / 0.323 / 0.339
+     - 4 / 13 / 26
+     - wire buffer, ECO setup round
+     - scan_en distribution
+   * - net3155
+     - load_slew3156, BUFx24 RVT
+     - 66
+     - 84.9 um
+     - M2 37, M3 38, M4 10, 192 vias
+     - 5.87 kohm
+     - 13.4 fF
+     - 100 ps
+     - 0.059 / 0.031 / 0.024
+     - 0.320 / 0.323 / 0.337
+     - 0 / 4 / 18
+     - load buffer, placement repair
+     - scan_en distribution
+   * - net3156
+     - load_slew3157, BUFx24 RVT
+     - 64
+     - 74.5 um
+     - M2 24, M3 37, M4 14, 176 vias
+     - 5.23 kohm
+     - 12.6 fF
+     - 95 ps
+     - 0.055 / 0.022 / 0.017
+     - 0.303 / 0.306 / 0.322
+     - 0 / 0 / 8
+     - load buffer, placement repair
+     - scan_en distribution
+   * - u_top_clocking/u_datapath_gate/net6683
+     - load_slew6684, BUFx2 RVT
+     - 1
+     - 201.8 um
+     - M2 101, M3 30, M4 39, M5 31, 39 vias
+     - 5.92 kohm
+     - 29.0 fF
+     - 87 ps
+     - 0.247 / 0.152 / 0.097
+     - 0.349 / 0.287 / 0.261
+     - 1 / 0 / 0
+     - load buffer, ECO setup round
+     - scan_en distribution
+   * - scan_out[15]
+     - output769, BUFx2 RVT
+     - 1
+     - 187.1 um
+     - M2 147, M3 39, M4 2, 7 vias
+     - 5.72 kohm
+     - 40.3 fF
+     - 195 ps
+     - 0.377 / 0.223 / 0.121
+     - 0.668 / 0.587 / 0.545
+     - 1 / 0 / 0
+     - port buffer, global placement
+     - port net
+
+The miss on scan_out[15] is the driver's own output pin (output769/Y), since the port carries no limit. A net is called wire-dominated when its worst load slew exceeds the driver's own output slew by more than a quarter. By that rule every scan_en net is wire-dominated too, but its class names the tree. "Made by" names the step where the driver first appears among the stage databases (global placement, placement repair, clock tree, global route, detailed route) or the ECO round whose change file created it. No driver was resized after it was made. No net is load-dominated.
+
+Three classes explain the 95 pins at SS: 6 pins behind the ECO's wire buffers, 88 pins on the scan_en tree and 1 port buffer.
+
+Resistance and capacitance per layer
+------------------------------------
+
+The merge session extracts the database again and gives each RC segment the layer of the routed segment that holds both its ends. A segment of zero length is a via. Segments that run across a layer change are counted as mixed. R and C per micron use the length of the segments counted on that layer.
+
+.. list-table:: Extracted R and C per layer over the 10 nets (run 16, commit b176131, final database, merge session), against setRC.tcl
+   :header-rows: 1
+
+   * - Layer
+     - Routed length
+     - Length counted
+     - Extracted R per um
+     - Extracted C per um
+     - setRC R per um
+     - setRC C per um
+   * - M2
+     - 679.6 um
+     - 629.2 um
+     - 36.1 ohm
+     - 0.165 fF
+     - 46.2 ohm
+     - 0.185 fF
+   * - M3
+     - 742.7 um
+     - 683.2 um
+     - 41.2 ohm
+     - 0.138 fF
+     - 36.3 ohm
+     - 0.154 fF
+   * - M4
+     - 106.3 um
+     - 78.1 um
+     - 28.6 ohm
+     - 0.163 fF
+     - 20.3 ohm
+     - 0.189 fF
+   * - M5
+     - 48.8 um
+     - 48.3 um
+     - 20.0 ohm
+     - 0.107 fF
+     - 19.3 ohm
+     - 0.172 fF
+   * - M6, M7
+     - not used
+     - none
+     - not measured
+     - not measured
+     - 11.9, 12.5 ohm
+     - 0.176, 0.147 fF
+
+Of the 69.6 kohm on these nets, 54.0 kohm lies in segments on one layer, 10.3 kohm in mixed segments, 4.9 kohm in separate via segments and 0.3 kohm at the driver pins. The nets hold 1318 vias (V2 1049). At the platform's via values they make 22.6 kohm, a third of the total, so the extraction merges most vias into the wire segments next to them. The M2 and M3 figures above therefore include part of the via resistance. Over the routed length the nets average 44.1 ohm and 0.152 fF per um with vias included.
+
+Over the 10 nets the extracted wire C is 1.46 times the placement estimate and the extracted R is 2.27 times it. The estimate takes 32.3 ohm and 0.173 fF per um on every layer. The groups differ widely, as the table shows.
+
+.. list-table:: Extraction over estimate (run 16, commit b176131, final database, merge session)
+   :header-rows: 1
+
+   * - Nets
+     - Routed over estimated length
+     - C ratio
+     - R ratio
+   * - 3 wire-buffer nets
+     - 3.42
+     - 2.59
+     - 3.78
+   * - 5 scan_en nets on BUFx24
+     - 1.00
+     - 0.94
+     - 2.23
+
+On the scan_en nets the length is right, but the route steps between M2 and M3 at every SE pin (about 200 vias, nearly all V2, on 85 um), so R is more than twice the estimate.
+
+Wire length bound for repair_design
+-----------------------------------
+
+The bound was found by timing a test netlist in OpenSTA with the SS Liberty. Each driver drives one SDFHx1 D pin through a uniform wire of 20 RC sections, with 100 ps on the driver's input, and the length is stepped by 10 um. The session used the standalone OpenSTA with its default delay calculator and the Liberty files that sign-off reads. The same set-up with net6670's figures (BUFx2 LVT, 270 um, 35.9 ohm and 0.135 fF per um) gives 0.539 ns at the load against the 0.546 ns measured, so it tracks the real nets.
+
+.. list-table:: Longest wire with one far load under 0.295 ns at SS (0.32 ns less 25 ps), run 16's extracted M3 (41.2 ohm and 0.138 fF per um)
+   :header-rows: 1
+
+   * - Driver
+     - RVT
+     - LVT
+     - Load slew at 200 um, RVT
+   * - BUFx2
+     - 160 um
+     - 170 um
+     - 0.393 ns
+   * - BUFx4f
+     - 180 um
+     - 190 um
+     - 0.328 ns
+   * - BUFx8
+     - 190 um
+     - 200 um
+     - 0.300 ns
+
+M3 carries the most length and has the highest R per micron of these nets, so it sets the bound. With the via-inclusive average of the three wire-buffer nets (35.7 ohm and 0.131 fF per um) the bounds are 180, 200 and 210 um for RVT. A stronger driver gains little, because the wire's own RC sets the far slew beyond about 150 um. Note that repair_design compares the bound with its estimated length. The wire-buffer nets were routed 3.4 times longer than estimated, so an estimated bound of about 160 um still lets such a net through.
+
+The net of wire6671
+-------------------
+
+wire6671 drives stage1_select_q[291] and [307]. The two loads lie about 72 um apart from the driver along one row. The routed wire leaves that row, runs about 60 um north and returns, and climbs between M2 and M3 87 times on the way.
+
+.. list-table:: wire6671's net, estimate against extraction (run 16, commit b176131, final database, SS func and merge sessions)
+   :header-rows: 1
+
+   * - Layer
+     - Length
+     - Extracted R
+     - Extracted C
+     - Placement estimate
+   * - M2
+     - 110.2 um
+     - 3771 ohm
+     - 15.05 fF
+     - none by layer
+   * - M3
+     - 141.3 um
+     - 4816 ohm
+     - 19.07 fF
+     - none by layer
+   * - M4
+     - 1.5 um
+     - 104 ohm
+     - 0.30 fF
+     - none by layer
+   * - M5
+     - 17.3 um
+     - 330 ohm
+     - 1.85 fF
+     - none by layer
+   * - Vias and mixed segments
+     - 94 vias
+     - 690 ohm
+     - 0.28 fF
+     - none
+   * - Total
+     - 270.4 um
+     - 9711 ohm
+     - 36.5 fF
+     - 73.2 um, 2366 ohm, 12.7 fF
+
+The estimate takes the Steiner length between the three pins and one value per micron, and so reads a 73 um net. The extraction's C per micron (0.135 fF) is in fact lower than the estimate's. The difference comes from length, since the route is 3.7 times the Steiner tree, and from the staircase of vias. With the placement estimate the load reads 0.099 ns at SS (the earlier three-corner session on the same database), so repair_design had no reason to mend the net. Why the router took the long way was not checked.
+
+Why FF has more pins over than SS
+---------------------------------
+
+Sign-off and the sessions list 60 pins over at FF that are not over at SS, and 3 pins over at SS that are not over at FF (output769/Y, stage1_select_q[172]/D on net6657 and the data-path gate's SE pin). 95 less 3 plus 60 gives 152. The 60 pins are all SE pins and buffer inputs on five scan_en nets driven by BUFx24: net6714 (22), net3155 (18), net6708 (10), net3156 (8) and net3138 (2). They include the framers' tx_data and crc_q registers, u_gearbox_out's block_data and block_next, u_reg_port's status registers, wire3185/A and load_slew3155/A.
+
+On these nets the pins, not the wire, hold most of the load. The SE pin of SDFHx1 RVT is 1.023 fF at SS and 1.155 fF at FF, and over a net the pin load grows by about 21% (net3138: 63.2 fF at SS, 68.8 fF at TT, 76.7 fF at FF, against 16.0 fF of wire). The wire's R is the same at every corner, so the RC delay to the far pins grows (net3138: 118 ps at SS, 126 ps at FF) and so does the slew there (0.377 ns to 0.400 ns). The driver's faster edge cannot offset this, because it is only 0.05 to 0.09 ns at SS already.
+
+The Liberty tables rule out the drivers themselves. The scan_en tree holds 65 BUFx24 RVT, one BUFx4f LVT and one BUFx2 RVT (load_slew6684). At the same load and 40 ps input slew each of them is about twice as fast at FF, as the table shows (linear interpolation in the kit's NLDM tables). The limit is 320 ps in the SS and FF Liberty alike.
+
+.. list-table:: Output slew from the kit's Liberty tables at 40 ps input slew
+   :header-rows: 1
+
+   * - Cell
+     - Load
+     - SS
+     - FF
+   * - BUFx24 RVT
+     - 80 fF
+     - 70.3 ps
+     - 40.0 ps
+   * - BUFx2 LVT
+     - 40 fF
+     - 235.0 ps
+     - 108.9 ps
+   * - BUFx2 RVT
+     - 40 fF
+     - 288.1 ps
+     - 121.8 ps
+   * - BUFx4f LVT
+     - 40 fF
+     - 120.8 ps
+     - 57.0 ps
+
+On the wire-buffer nets the loads are two D pins of about 0.9 fF against 30 to 37 fF of wire. There the faster driver wins, and the slews fall from SS to FF.
+
+The kit also holds a newer RVT SIMPLE FF Liberty (nldm_250407). Sign-off, the flow and the script all read nldm_211120. The two files hold the same text once unpacked. That library holds no buffer, inverter or flip-flop of the scan_en tree in any case, so it plays no part here.
+
+What failed or was not checked
+------------------------------
+
+- The extraction merges vias into wire segments, so the per-layer R of M2 and M3 includes part of the via resistance. The split could not be made cleaner from the database's RC segments.
+- M6 and M7 carry none of these nets, so no R or C per micron was measured for them.
+- The wire length bounds come from a uniform wire with one load and 100 ps on the driver's input. Branching nets, other input slews and TT or FF were not swept.
+- Why the router took wire6671's net 60 um out of its row was not checked.
+- The length sweep and the Liberty table readings were made in sessions outside the repository. ``scripts/slew_nets.tcl`` does not repeat them.
