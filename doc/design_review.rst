@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the architecture and then the plan were worked through with concrete cases: ordinary traffic, limits, errors and mode changes, and the budgets. Findings R1 to R14 come from the architecture and S1 to S6 from the plan, each with the case that fails, and every fix below is part of the plan as it now stands. C1 to C9 come from a later review of two architecture changes: the shift clocking of the partitions (their views with scan_clk, the shift constraints, lock-up latches at first, and the cfg_clk branch by the hub) and the bank clock taps. E1 to E9 come from a review of dev_clk structure E, the data-path H-tree, at its tree stage. T1 to T8 come from a review of the forwarded clock's new phase (commit b84ffe6), an RTL and interface change made after run 14 had shown tx_data's hold resting on clock skew. The last column names the testbench run (``gbx_top_tb +test=NAME``) or the check that covers the finding.
+Before design work the architecture and then the plan were worked through with concrete cases: ordinary traffic, limits, errors and mode changes, and the budgets. Findings R1 to R14 come from the architecture and S1 to S6 from the plan, each with the case that fails, and every fix below is part of the plan as it now stands. C1 to C9 come from a later review of two architecture changes: the shift clocking of the partitions (their views with scan_clk, the shift constraints, lock-up latches at first, and the cfg_clk branch by the hub) and the bank clock taps. E1 to E9 come from a review of dev_clk structure E, the data-path H-tree, at its tree stage. T1 to T8 come from a review of the forwarded clock's new phase (commit b84ffe6), an RTL and interface change made after run 14 had shown tx_data's hold resting on clock skew. L1 to L4 come from the diagnosis of run 16's slew misses at the top, read on its final database. The last column names the testbench run (``gbx_top_tb +test=NAME``) or the check that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -242,3 +242,23 @@ Before design work the architecture and then the plan were worked through with c
      - Low
      - The func hold rounds run after the shift rounds, and each checks func setup at its corner (commit a9c563d). Sign-off times every mode and corner after the ECO.
      - Sign-off slack check, run 15
+   * - L1
+     - The ECO's setup round put BUFx2 wire buffers on nets that its estimate read as 73 um. Routed, they ran 270 to 287 um with a via every 3 um, and u_remap/stage1_select_q[291]/D saw 0.546 ns at SS against 0.32 ns.
+     - High
+     - A mend stage after the ECO reads every pin on the extracted wires at each corner and puts repeaters among the far loads of each net over the limit, with a stronger driver where hold allows. The repairs keep 30% margins and a 160 um wire bound.
+     - Sign-off electrical check, run 17
+   * - L2
+     - scan_en reached its pins through BUFx24 drivers on nets of about 85 um that step between M2 and M3 at every SE pin. The far SE pins saw 0.377 ns at SS and 0.400 ns at FF, where the SE pin's capacitance is 13% higher, so 60 more pins were over at FF than at SS.
+     - High
+     - scan_en and scan_mode get a tree by region at placement, with leaves of at most 16 pins within 20 um, and the trees are dont_touch from then on.
+     - Sign-off electrical check, run 17
+   * - L3
+     - scan_out[15]'s port buffer, a BUFx2, stood by the chain's last flip-flop and drove 149 um of wire to the pin, 0.377 ns at SS.
+     - Medium
+     - Each scan port's buffer stands at its pin, with repeaters at most 60 um apart to the chain's end.
+     - Sign-off electrical check, run 17
+   * - L4
+     - A session with all three corners loaded read 58 pins over at FF where sign-off read 152, and FF hold 75 ps low, so a repair judged in it misses pins.
+     - Medium
+     - The mend stage reads each corner in a session of its own. On run 16's database its readings gave sign-off's 95, 104 and 152 pins and its setup and hold figures.
+     - Mend stage readings against sign-off, run 16 and run 17

@@ -484,6 +484,8 @@ Every flip-flop is a scan flip-flop except the reset synchronizers' flip-flops (
 
 In shift the clock branches do not arrive together, although every chain is on scan_clk. The partitions' lane registers take scan_clk from the top's scan_clk net through each partition's scan_clk pin and lane mux, some 700 ps ahead of the top's data-path registers, whose mean arrival sets the chain ports' budgets. Their frm_clk registers take it through the top's dev_clk trunk, divider gate and frm_clk tree, about 200 ps after those registers. cfg_clk's root runs out to the clock hub and back to the register port, like the ungated dev_clk branch, so that in shift the register port's flip-flops land with the data-path registers. The chain ports that remain short of hold in shift, mainly the partitions' lane chain outputs and frm_clk chain inputs, get hold buffers from a repair on the shift constraints after the tree.
 
+scan_en and scan_mode are held constant in each mode, so the repairs pass them over, and they get a designed tree at placement instead. Each region (remap, gearbox_in, gearbox_out, framers, the west edge, the rest of the field, the root clock gates and the partitions' pins) gets leaves of at most 16 pins within 20 um on BUFx4f, BUFx8 above them and BUFx12f higher up, with BUFx12f repeaters on every branch over 60 um and a BUFx16f at the port. The trees are dont_touch from then on. Each scan port's buffer stands at its pin, with BUFx4f repeaters at most 60 um apart to the chain's end.
+
 Lock-up latches do not serve at the partition boundary. A latch on a partition's scan_in pin has no counterpart in the RTL, so equivalence fails on that pin, and a latch clocked from the partitions' early scan_clk branch is a port register more than 400 ps from the mean arrival, which the port skew rule does not allow.
 
 rx_port's timing views carry both clock paths of the lane registers, from rx_lclk and from scan_clk, and the top times shift through the partitions' scan_clk pins with the lane clocks held low. In func, scan_clk is held low. With scan_en held at 1 a scan flip-flop captures SI, but the timer keeps the unconditional D checks of SDFH, so in shift hold is dropped on paths from registers and partitions into the D pins. Paths from the ports keep their hold check. The scan shift check holds scan_en at 1 through every shift.
@@ -529,6 +531,8 @@ A dev_clk stage has 941 ps. Less 30 ps of uncertainty and 5% OCV on clock and da
 Port budgets of gbx_top are the specification's: rx_data 1.5 ns input delay on rx_lclk, tx_data 1.7 ns output delay against tx_frm_clk at the pin, the SYSREFs 470 ps on dev_clk, sync_n 2.0 ns on frm_clk, and the register port 10 ns each way on cfg_clk.
 
 rx_port's budgets follow from the top. rx_data enters the partition straight from the south pins, so it keeps 1.5 ns of input delay, plus 100 ps for the top's wire, 1.6 ns. The north-edge frm_clk ports meet registers at the top's gearbox_in and frame_timing, which sit within about 60 um of the partitions. A frm_clk cycle is 3764 ps, and the top's side of each crossing is given 40% of it, so lane_data, sync_req, release_strobe, sync_n and frm_rst_n each get 1.5 ns outside the partition, with every port registered inside it. The configuration inputs are asynchronous to every partition clock and are bounded by set_max_delay alone.
+
+Every pin must stay under 0.32 ns of slew at every corner. The placement estimate gives a routed net too little load. Over the nets behind run 16's slew misses the extraction found 1.46 times the estimate's capacitance and 2.27 times its resistance, so the placement and ECO repairs keep 30% of the slew and capacitance limits in hand (1 - 1/1.46 is 0.32). Every wire is bounded at 160 um, the longest M3 wire at the extracted 41.2 ohm and 0.138 fF per um on which a BUFx2 keeps one far load 25 ps under the limit at SS. A routed net can still run several times its estimated length (wire6671's net in run 16: 73 um estimated, 270 um routed), so after the ECO the flow reads every pin on the extracted wires, one corner a session, and mends each net whose worst pin comes within 25 ps of the limit.
 
 Hold needs 10 ps plus the skew, and 50 ps at every macro input. Hold buffers must stay under 8% of the standard-cell area in rx_port and 10% in gbx_top. SLVT cells must stay under 25% of the cells. Idle power must stay under 15% of full-load standard-cell power.
 
