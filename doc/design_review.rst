@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the architecture and then the plan were worked through with concrete cases: ordinary traffic, limits, errors and mode changes, and the budgets. Findings R1 to R14 come from the architecture and S1 to S6 from the plan, each with the case that fails, and every fix below is part of the plan as it now stands. C1 to C9 come from a later review of two architecture changes: the shift clocking of the partitions (their views with scan_clk, the shift constraints, lock-up latches at first, and the cfg_clk branch by the hub) and the bank clock taps. E1 to E9 come from a review of dev_clk structure E, the data-path H-tree, at its tree stage. T1 to T8 come from a review of the forwarded clock's new phase (commit b84ffe6), an RTL and interface change made after run 14 had shown tx_data's hold resting on clock skew. L1 to L4 come from the diagnosis of run 16's slew misses at the top, read on its final database. The last column names the testbench run (``gbx_top_tb +test=NAME``) or the check that covers the finding.
+Before design work the architecture and then the plan were worked through with concrete cases: ordinary traffic, limits, errors and mode changes, and the budgets. Findings R1 to R14 come from the architecture and S1 to S6 from the plan, each with the case that fails, and every fix below is part of *Quandong-GBX specification* as it now stands. C1 to C9 come from a later review of two architecture changes: the shift clocking of the partitions (their views with scan_clk, the shift constraints, lock-up latches at first, and the cfg_clk branch by the hub) and the bank clock taps. E1 to E9 come from a review of dev_clk structure E, the data-path H-tree, at its tree stage. T1 to T8 come from a review of the forwarded clock's new phase (commit b84ffe6), an RTL and interface change made after run 14 had shown tx_data's hold resting on clock skew. L1 to L4 come from the diagnosis of run 16's slew misses at the top, read on its final database. The last column names the testbench run (``gbx_top_tb +test=NAME``) or the check that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -156,12 +156,12 @@ Before design work the architecture and then the plan were worked through with c
      - The plan still said that no lock-up latches were needed because each chain stays in one clock domain, although in shift the branches arrive up to 700 ps apart.
      - Low
      - The plan gives the shift clocking, the branches' arrivals and why latches do not serve at the partition boundary.
-     - Plan, Modes and scan
+     - *Quandong-GBX specification*, section "Modes and scan"
    * - E1
      - With the data path on the H-tree, frm_clk still runs from a divider behind its own chain through the framer chain, gate and a five-level tree, so the gearbox_out block_data registers capture 130 ps on average and 212 ps at worst after the data-path registers that launch into them. All 512 endpoints miss hold (-144.8 ps at SS, -102.5 ps at FF), about 3,300 hold buffers, and the crossing misses its 100 ps rule.
      - High
-     - E was taken out of the flow (commit e9bee10) and came back with the divider and framer gates beside the data-path gate and the framer tree laid as an H-tree (commit 26a2bc9): the crossing is within 52 ps at worst at the tree stage.
-     - Run 14 (tree stage); not yet routed
+     - E was taken out of the flow (commit e9bee10) and came back with the divider and framer gates beside the data-path gate and the framer tree laid as an H-tree (commit 26a2bc9). The crossing is then within 52 ps at worst at the tree stage.
+     - Run 14 (tree stage), not yet routed
    * - E2
      - E's insertion is 387.1 ps against 350 ps, its latest sink a bank pin, and the tx_frm_clk register at 195.4 ps puts the skew over all dev_clk sinks at 191.7 ps against 80 ps.
      - High
@@ -180,12 +180,12 @@ Before design work the architecture and then the plan were worked through with c
    * - E5
      - E's framer tree, still built by the tree builder, reaches 81.7 ps of clock-pin slew at TT against 60 ps, and the data-path gate's clock pin 114 ps.
      - Medium
-     - The framer tree is laid as an H-tree by script (commit 26a2bc9); its routed slew is not yet measured.
+     - The framer tree is laid as an H-tree by script (commit 26a2bc9). Its routed slew is not yet measured.
      - Run 14
    * - E6
      - With the partitions' own frm_clk tree of 22 to 67 ps from their view, frm_clk spreads over about 122 ps across the nine placements under E, against 100 ps.
      - Medium
-     - Goes with E1's fix; take the partitions' inside delay from the view loaded, not a fixed 90 ps.
+     - Goes with E1's fix. Take the partitions' inside delay from the view loaded, not a fixed 90 ps.
      - Run 14
    * - E7
      - The scan_clk tree to the partitions is planned from the die centre while its driver stands at E's hub, 38 um away.
@@ -195,18 +195,18 @@ Before design work the architecture and then the plan were worked through with c
    * - E8
      - E's halves, quarters and taps move up to 14 um in legalization, so quarter-to-tap wires run 20 to 63 um against 39.5 um designed, and one outlier register moves the whole box.
      - Low
-     - Goes with E: place by legalized locations and load centroids.
+     - Goes with E. Place by legalized locations and load centroids.
      - Run 14
    * - E9
      - 82 upper clock nets made after E's rule pass, the frm_clk star and the partition tree among them, have no double-width rule.
      - Low
-     - Goes with E: run the rule pass over every clock net at the end of the tree step.
+     - Goes with E. Run the rule pass over every clock net at the end of the tree step.
      - Run 14
    * - T1
      - tx_data's hold at the pins (0 ns minimum output delay against tx_frm_clk) rested on the tx_frm_clk register's clock arriving about 190 ps before every other dev_clk sink, which broke the 80 ps skew rule over dev_clk's sinks, and it still missed at SS (-26.1 ps before hold repair, run 13).
      - High
      - tx_frm_clk is high in beats 3 and 0, so it rises one dev_clk cycle before the frm_clk edge that launches a word and the PHYs take the word three cycles after launch. Hold at the pins is 931 ps plus the difference of the two pin paths, and setup 1023 ps minus it. The register is clocked with the other ungated dev_clk registers (commit b84ffe6).
-     - Sign-off slack and clocks checks, run 15; testbench phase assertion
+     - Sign-off slack and clocks checks, run 15, and the testbench phase assertion
    * - T2
      - The testbench took tx_data at the falling edge of tx_frm_clk and counted its block from two cycles before it, which at the new phase names the cycle before the launch, so every block fails.
      - High
@@ -221,7 +221,7 @@ Before design work the architecture and then the plan were worked through with c
      - The forwarded clock now leads frm_clk by one dev_clk cycle. A PHY that takes the rising edge as the frame or LEMC boundary sees it one cycle early, and the latency to the PHY's capture is one cycle shorter.
      - Medium
      - *Quandong-GBX interface* gives the edges against dev_clk, frm_clk and the word, and the capture edge.
-     - Interface, TX timing; testbench phase assertion
+     - *Quandong-GBX interface*, section "TX clocking", and the testbench phase assertion
    * - T5
      - While the divider realigns, a count held at 1 or 2 puts the rising edge four or five cycles after the launch, and a count held at 3 keeps tx_frm_clk high for five cycles. The one-cycle lead holds only while the links run steadily.
      - Low

@@ -269,7 +269,7 @@ Power and IR drop
 
 The full-load figure of gbx_top counts each partition with the 5.72 mW of its own run and adds the specification's 2.0 mW for each bank. The idle ratio is idle power over full-load standard-cell power, with a limit of 15%. It is measured by ``scripts/idle_power.py`` from gate-level activity of the final netlists in the bench's idle and load windows, with every pin annotated. Glitch power is left out, since the simulation has no delays.
 
-The specification allows 3% of static drop on each rail, shared as 1.0% inside rx_port and 2.0% in gbx_top, because the drops of the two levels add.
+The specification allows 3% of static drop on each rail, divided as 1.0% inside rx_port and 2.0% in gbx_top, because the drops of the two levels add.
 
 .. list-table:: Static IR drop
    :header-rows: 1
@@ -337,6 +337,6 @@ Each open item stands as a row in signoff/pending, with the run that measured it
    * - Item
      - Figure
    * - gbx_top:electrical
-     - Run 16: slew over 0.32 ns on 95, 104 and 152 pins at SS, TT and FF in both modes, worst 0.546 ns at SS on the D pins of four remap stage-1 select registers behind a wire buffer on a 73 um net, and about 0.37 ns on scan_en's SE pins of remap and gearbox_in registers. The ECO's later rounds read the nets that earlier rounds changed without their routed wires and repaired none of them. A second pass of repair_design on the routed result, tried on run 16's routed database, left the worst pins as they were.
+     - In run 16, 95, 104 and 152 pins are over 0.32 ns of slew at SS, TT and FF in both modes. The worst is 0.546 ns at SS on the D pins of four remap stage-1 select registers behind a wire buffer on a 73 um net, and scan_en's SE pins of remap and gearbox_in registers reach about 0.37 ns. The ECO's later rounds read the nets that earlier rounds changed without their routed wires and repaired none of them. A second pass of repair_design on the routed result, tried on run 16's routed database, left the worst pins as they were.
    * - clock_tree
-     - Run 16, final database at SS: dev_clk insertion 446.7 ps against 350 ps; every skew rule met (dev_clk 61.2 ps, frm_clk 31.7 ps at the top, 59.4 ps across the nine placements, 71.8 ps to dev_clk at the gearbox registers). Structures tried: the stock tree, A, B/C (runs 09 to 11), D (run 14) and E (runs 14 to 16).
+     - On run 16's final database at SS, dev_clk's insertion is 446.7 ps against 350 ps. Every skew rule is met (dev_clk 61.2 ps, frm_clk 31.7 ps at the top, 59.4 ps across the nine placements, 71.8 ps to dev_clk at the gearbox registers). The structures tried are the stock tree, A, B/C (runs 09 to 11), D (run 14) and E (runs 14 to 16).

@@ -1,7 +1,7 @@
 Quandong-GBX interface
 ======================
 
-This document gives everything that is seen at the pins of gbx_top and of the partition rx_port: ports, clocking of each port, the register map and the outcome wherever two requests can meet. The behaviour behind the ports is described in *Quandong-GBX specification*. Bit 0 of every bus is its least significant bit.
+gbx_top and its partition rx_port, which is placed eight times inside it, are seen by their neighbours only at their pins. The behaviour behind the ports is described in *Quandong-GBX specification*. Bit 0 of every bus is its least significant bit.
 
 Top-level ports (gbx_top)
 -------------------------
@@ -132,7 +132,7 @@ Every functional port is a scalar or a packed vector. The parameter ``SCAN_CHAIN
      - scan_clk
      - Chain outputs
 
-Scan chain k of the top is on ``scan_in[k]`` and ``scan_out[k]``: chains 0, 1 and 2 are the top's dev_clk, frm_clk and cfg_clk chains, and chains 3 + 3p to 5 + 3p belong to partition u_port_p (its lane 0, lane 1 and frm_clk chains). In RTL the scan outputs are tied low, and the chains are stitched after placement.
+Scan chain k of the top is on ``scan_in[k]`` and ``scan_out[k]``. Chains 0, 1 and 2 are the top's dev_clk, frm_clk and cfg_clk chains, and chains 3 + 3p to 5 + 3p belong to partition u_port_p (its lane 0, lane 1 and frm_clk chains). In RTL the scan outputs are tied low, and the chains are stitched after placement.
 
 TX clocking
 -----------
@@ -511,7 +511,7 @@ The W1C bits of LANE_FAULT and LANE_CODE are set on a rising edge of the synchro
 Link parameters
 ---------------
 
-F is 2 or 4 and K is at most 32. F x K must be a multiple of 4 from 32 to 128. A LINK write with any other value is refused: LINK keeps its value and config_refused is set. release_offset must be less than F x K / 4, and remap_delay must meet the rule in the plan. Values outside these ranges are not refused, but the links then do not reach a fixed latency.
+F is 2 or 4 and K is at most 32. F x K must be a multiple of 4 from 32 to 128. A LINK write with any other value is refused. LINK then keeps its value, and config_refused is set. release_offset must be less than F x K / 4, and remap_delay must lie inside the delay window given in *Quandong-GBX specification*, section "Remap (gbx_top, dev_clk)". Values that you program outside these ranges are not refused, but the links then do not reach a fixed latency.
 
 Where requests meet
 -------------------

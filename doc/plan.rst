@@ -3,7 +3,7 @@ Quandong-GBX specification
 
 Quandong-GBX is the lane-rate gearbox of a converter-to-FPGA retimer. It receives 16 JESD204B lanes at 10.625 Gb/s from eight dual-lane ADCs and sends the same samples, reordered by a programmable table, on 8 JESD204C lanes at 17.53125 Gb/s. The latency from a sample at the RX pins to the same sample at the TX pins depends only on the two SYSREFs and the programmed offsets, so it is the same after every power cycle and link restart. The block is built in ASAP7 with dev_clk at 1.0625 GHz (941 ps).
 
-Ports, registers and the outcome of colliding requests are in *Quandong-GBX interface*. This document gives the behaviour behind them, the clocking, the floorplan and the budgets that the implementation is held to.
+Ports, registers and the outcome of colliding requests are in *Quandong-GBX interface*.
 
 Levels and units
 ----------------
@@ -199,7 +199,7 @@ The skew rules (80 ps within a level, frm_clk within 100 ps across all nine plac
      - 
      - 408 to 494 ps
 
-As built from run 16, E routes its upper clock nets on M6 and M7 at the minimum width with double spacing, and gives each branch a row of its own. The partition tree, the scan_clk tree to the partitions and scan_clk's run from the east pin lie in the band between the partitions and the banks; the ungated branch, the frame chain, the scan feed to the hub and both cfg_clk runs rise from the hub on M7 to rows above the banks and the fences, run west there and drop to their loads, with a buffer every 60 um. In run 15 every branch ran through the bank field on the hub's row, and routed clock nets detoured by up to 4.3 times their designed length. After detailed routing the ECO's first round reads each branch's arrival at SS from the extracted wires and holds the early branches back with BUFx2 steps in front of their last driver, so that every register branch, every partition pin with rx_port's 77 ps behind it, and every bank with its 40 ps lead meet the latest branch.
+As built from run 16, E routes its upper clock nets on M6 and M7 at the minimum width with double spacing, and gives each branch a row of its own. The partition tree, the scan_clk tree to the partitions and scan_clk's run from the east pin lie in the band between the partitions and the banks. The ungated branch, the frame chain, the scan feed to the hub and both cfg_clk runs rise from the hub on M7 to rows above the banks and the fences, run west there and drop to their loads, with a buffer every 60 um. In run 15 every branch ran through the bank field on the hub's row, and routed clock nets detoured by up to 4.3 times their designed length. After detailed routing the ECO's first round reads each branch's arrival at SS from the extracted wires and holds the early branches back with BUFx2 steps in front of their last driver, so that every register branch, every partition pin with rx_port's 77 ps behind it, and every bank with its 40 ps lead meet the latest branch.
 
 At 387 ps E's insertion is 37 ps over the specification's 350 ps. In run 14 the tx_frm_clk register stood about 190 ps ahead of the data-path registers for tx_data's hold at the pins, which put the skew over every dev_clk sink at 192 ps against 80 ps. With the forwarded clock's new phase the register hangs on the balanced ungated branch, whose registers land at 354 ps on average against the data path's 356 ps at the tree stage of run 15. With the gates at the hub the framers land 379 to 409 ps and the gearbox_out crossing within 52 ps of the data path at worst, while frm_clk's own registers and the partitions' registers stay about 30 and 64 ps after it (run 14). Routed and extracted in run 15, the same structure gave 533.6 ps of insertion and 164.8 ps of skew over every dev_clk sink, and frm_clk spread over 168.5 ps across the placements, because the clock nets detoured along the clock strip. With the branches on rows of their own and balanced on the routed wires, run 16's final database gives the figures of the table below at SS, and every skew rule is met. Insertion stays 97 ps over the specification's 350 ps. Before the balancing the earliest data-path leaves were at 348 ps, and the ECO brings every branch up to the latest ones, the partition tree's pins with rx_port's latency behind them and the banks with their 40 ps lead, near 450 ps. It stands in signoff/pending with its routed figure.
 
@@ -236,7 +236,7 @@ Banks and buffers take their clock from a tap about 40 ps ahead of the registers
 Alignment: SYSREF, LMFC, position and LEMC
 ------------------------------------------
 
-This follows the SYSREF rules of *Multi-Device Synchronization of JESD204B Data Converters* (sections "What is SYSREF?", "Basic SYSREF Frequency Requirements" and "1 Step Synchronization of Devices"): SYSREF aligns both the local multiframe clocks and the clock divider, and its period must be a multiple of the LMFC period. Here the sysref_rx period must also be a multiple of four dev_clk cycles, which F x K being a multiple of 4 gives, and the sysref_tx period must be a multiple of 128 dev_clk cycles.
+This follows the SYSREF rules of *Multi-Device Synchronization of JESD204B Data Converters* (sections "What is SYSREF?", "Basic SYSREF Frequency Requirements" and "1 Step Synchronization of Devices"). SYSREF aligns both the local multiframe clocks and the clock divider, and its period must be a multiple of the LMFC period. Here the sysref_rx period must also be a multiple of four dev_clk cycles, which F x K being a multiple of 4 gives, and the sysref_tx period must be a multiple of 128 dev_clk cycles.
 
 Each SYSREF is sampled by dev_clk. A capture cycle is a cycle in which the sampled value is 1 and was 0 in the cycle before. Three counters run on the ungated dev_clk from dev_rst_n onward, so they keep their phase while the block is idle:
 
@@ -248,7 +248,7 @@ Arming. dev_rst_n, a change of LINK, a cfg_rst_n and the arm command each set ar
 
 Divider alignment. The divider count follows LMFC modulo 4. In each cycle, if the count equals LMFC modulo 4 it advances with it, and otherwise it holds. After an alignment it therefore holds for one to three cycles, so one frm_clk period is stretched by that many dev_clk cycles and its high phase is never shortened. Once aligned, beat 0 is a cycle with P and LMFC both multiples of 4.
 
-Later edges. A capture while aligned is compared, not used: a sysref_rx capture in a cycle whose LMFC is not F x K - 1 sets sysref_rx_moved, and a sysref_tx capture whose LEMC is not 127 sets sysref_tx_moved.
+Later edges. A capture while aligned is compared, not used. A sysref_rx capture in a cycle whose LMFC is not F x K - 1 sets sysref_rx_moved, and a sysref_tx capture whose LEMC is not 127 sets sysref_tx_moved.
 
 Link run conditions. In the dev_clk domain, rx_on is rx_enable (synchronized) with aligned_rx and aligned_tx, and tx_on is tx_enable (synchronized) with both aligned bits. They are carried into frm_clk by a frm_clk register. A link whose enable bit is set does not run until both SYSREFs have realigned the counters after dev_rst_n.
 
@@ -342,7 +342,7 @@ Release (rx_port, frm_clk)
 
 The release point follows *Multi-Device Synchronization of JESD204B Data Converters*, sections "How Do We Guarantee Deterministic Latency?" and "Buffer Release Point": every lane is released at the same point after its LMFC edge, and that point must lie after the latest lane has arrived. Here the offset (release_offset) is counted in frm_clk cycles, not in frames, because the buffer is read a whole word at a time.
 
-frame_timing raises release_strobe for one frm_clk cycle in every multiframe: the strobe register is high in the frm_clk cycle that starts release_offset frm_clk cycles after an LMFC edge. rx_port registers the strobe and sync_n at its north edge.
+frame_timing raises release_strobe for one frm_clk cycle in every multiframe. The strobe register is high in the frm_clk cycle that starts release_offset frm_clk cycles after an LMFC edge. rx_port registers the strobe and sync_n at its north edge.
 
 SYNC~. sync_n[k] is low while rx_on is low, during the frm_clk reset, and from the cycle after rx_port k raises sync_req. It rises only in the frm_clk cycle that starts at an LMFC edge, and only when sync_req has been low in every cycle of the two multiframes before it. So sync_n stays low for at least two multiframes, which covers the time for both lanes to restart CGS.
 
@@ -404,7 +404,7 @@ Delay window. A frame may only be read once its last octet is written, and must 
 
    4 x release_offset + 24 <= remap_delay <= 4 x release_offset + 504.
 
-The bounds can pass 511. Because the window is narrower than 512 positions, a delay d inside it is programmed as d modulo 512 without ambiguity. Because both sides use P, the latency from a bank write to its read is remap_delay plus constants, whatever the SYSREF edges.
+The bounds can pass 511. Because the window is narrower than 512 positions, you can program a delay d inside it as d modulo 512 without ambiguity. Because both sides use P, the latency from a bank write to its read is remap_delay plus constants, whatever the SYSREF edges.
 
 TX path (gbx_top, frm_clk)
 --------------------------
@@ -512,25 +512,63 @@ Memories
      - 8.36 x 28.00
      - Write and read on dev_clk, write mask
 
-Both macros read synchronously: the address is taken at the rising edge of rclk when ren_in is high, and rdata_out changes about 220 ps later. A write takes place at the rising edge of wclk when wen_in is high, on the bits whose wmask_in is 1. A read of an entry in the same cycle as a write of it is never made by this design. The kit's Verilog models have the wrong ports, so the project has its own behavioural models. Only typical Liberty exists for them, so sign-off derates them by 10%, and every figure that rests on them is an estimate. All signal pins are on the left edge in M4, so a macro is placed R0 or MY with its pins towards its logic.
+Both macros read synchronously. The address is taken at the rising edge of rclk when ren_in is high, and rdata_out changes about 220 ps later. A write takes place at the rising edge of wclk when wen_in is high, on the bits whose wmask_in is 1. A read of an entry in the same cycle as a write of it is never made by this design. The kit's Verilog models have the wrong ports, so the project has its own behavioural models. Only typical Liberty exists for them, so sign-off derates them by 10%, and every figure that rests on them is an estimate. All signal pins are on the left edge in M4, so a macro is placed R0 or MY with its pins towards its logic.
 
 Floorplan
 ---------
 
-rx_port. The plan first sized the partition from 18,000 cells at about 0.11 um2 a cell, with 12% for scan, 15% for the tree and repair, 8% for hold buffers and the two buffers: about 2,960 um2, a core of 5,480 um2 at 54% and an outline of 52 x 105 um. The RTL at full size came to 8,284 cells, and the trial placement on that outline reached only 24% utilization. At RTL freeze the core was therefore set from the measured area: at global route the partition held 1,132 um2 of cells and 204 um2 of buffers, and with the taps of the smaller core about 1,355 um2, which at 54% needs 2,510 um2. The core is 35.64 x 71.28 um (2:1, long side north to south, 660 sites by 264 rows) in a die of 37.8 x 73.44 um. Lane 0 takes the west half and lane 1 the east half. Data flows north from the RX pins, which sit on the south edge in lane order, to the buffers and port registers at the north edge, where frm_clk and the other north-edge ports sit. The two buffers stand near the north edge against the west and east sides, lane 0's as MY with its pins to the east, lane 1's as R0 with its pins to the west, so that both face the read logic between them, and no M5 strap runs over their pin columns. Routing uses M1 to M6, and the supply pins are M6 straps.
+rx_port. The plan first sized the partition from 18,000 cells at about 0.11 um2 a cell, with 12% for scan, 15% for the tree and repair, 8% for hold buffers and the two buffers. That gave about 2,960 um2, a core of 5,480 um2 at 54% and an outline of 52 x 105 um. The RTL at full size came to 8,284 cells, and the trial placement on that outline reached only 24% utilization. At RTL freeze the core was therefore set from the measured area. At global route the partition held 1,132 um2 of cells and 204 um2 of buffers, and with the taps of the smaller core about 1,355 um2, which at 54% needs 2,510 um2. The core is 35.64 x 71.28 um (2:1, long side north to south, 660 sites by 264 rows) in a die of 37.8 x 73.44 um. Lane 0 takes the west half and lane 1 the east half. Data flows north from the RX pins, which sit on the south edge in lane order, to the buffers and port registers at the north edge, where frm_clk and the other north-edge ports sit. The two buffers stand near the north edge against the west and east sides, lane 0's as MY with its pins to the east, lane 1's as R0 with its pins to the west, so that both face the read logic between them, and no M5 strap runs over their pin columns. Routing uses M1 to M6, and the supply pins are M6 straps.
 
-gbx_top. The eight partitions stand in one row along the south edge, R0, 5.4 um above it so that the RX input buffers have room below them, with channels of 12 um at most between them. With the partition's final outline that makes the die 406.2 um wide and 171.2 um tall, and the band north of the row, about 90 um tall, holds the top's logic. The bank field sits in the middle of the band as two rows of eight banks, each pair facing a shared logic channel, with gearbox_in south of the field, gearbox_out north of it, and frame_timing and top_clocking at its west side. The framers form a row along the north edge, each under its tx_data_N pins. reg_port and the SYSREF capture registers sit at the west edge beside their pins. Routing uses M1 to M7, and the top's M7 straps connect to the partitions' M6 pins.
+gbx_top. The eight partitions stand in one row along the south edge, R0, 5.4 um above it so that the RX input buffers have room below them, with channels of 12 um at most between them. With the partition's final outline that makes the die 406.2 um wide and 171.2 um tall, and the band north of the row, about 90 um tall, holds the top's logic. The bank field sits in the middle of the band as two rows of eight banks, each pair facing a common logic channel, with gearbox_in south of the field, gearbox_out north of it, and frame_timing and top_clocking at its west side. The framers form a row along the north edge, each under its tx_data_N pins. reg_port and the SYSREF capture registers sit at the west edge beside their pins. Routing uses M1 to M7, and the top's M7 straps connect to the partitions' M6 pins.
 
-Static IR drop is 3% a rail, shared as 1.0% inside rx_port and 2.0% in gbx_top. It counts 2.0 mW for each bank and 0.6 mW for each buffer. The top's analysis loads each partition's M6 supply pins with that partition's full-load power, its buffers included, since the partitions draw through the top's straps.
+Static IR drop is 3% a rail, divided as 1.0% inside rx_port and 2.0% in gbx_top. It counts 2.0 mW for each bank and 0.6 mW for each buffer. The top's analysis loads each partition's M6 supply pins with that partition's full-load power, its buffers included, since the partitions draw through the top's straps.
 
 Budgets
 -------
 
 A dev_clk stage has 941 ps. Less 30 ps of uncertainty and 5% OCV on clock and data, a register-to-register path may take about 830 ps at SS, and a path from a bank output about 590 ps after the bank's derated 240 ps.
 
-Port budgets of gbx_top are the specification's: rx_data 1.5 ns input delay on rx_lclk, tx_data 1.7 ns output delay against tx_frm_clk at the pin, the SYSREFs 470 ps on dev_clk, sync_n 2.0 ns on frm_clk, and the register port 10 ns each way on cfg_clk.
+The port budgets of gbx_top are the specification's, and rx_port's follow from the top. rx_data enters the partition straight from the south pins, so it keeps the top's 1.5 ns of input delay and adds 100 ps for the top's wire. The north-edge frm_clk ports meet registers at the top's gearbox_in and frame_timing, which sit within about 60 um of the partitions. The top's side of each of these crossings is given 40% of the 3764 ps frm_clk cycle, and every port is registered inside the partition. The configuration inputs are asynchronous to every partition clock and are bounded by set_max_delay alone.
 
-rx_port's budgets follow from the top. rx_data enters the partition straight from the south pins, so it keeps 1.5 ns of input delay, plus 100 ps for the top's wire, 1.6 ns. The north-edge frm_clk ports meet registers at the top's gearbox_in and frame_timing, which sit within about 60 um of the partitions. A frm_clk cycle is 3764 ps, and the top's side of each crossing is given 40% of it, so lane_data, sync_req, release_strobe, sync_n and frm_rst_n each get 1.5 ns outside the partition, with every port registered inside it. The configuration inputs are asynchronous to every partition clock and are bounded by set_max_delay alone.
+.. list-table:: Port budgets outside each level
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Clock
+     - Budget
+   * - gbx_top
+     - rx_data
+     - rx_lclk
+     - 1.5 ns input delay
+   * - gbx_top
+     - tx_data
+     - tx_frm_clk at the pin
+     - 1.7 ns output delay
+   * - gbx_top
+     - sysref_rx, sysref_tx
+     - dev_clk
+     - 470 ps
+   * - gbx_top
+     - sync_n
+     - frm_clk
+     - 2.0 ns
+   * - gbx_top
+     - Register port
+     - cfg_clk
+     - 10 ns each way
+   * - rx_port
+     - rx_data
+     - rx_lclk
+     - 1.6 ns
+   * - rx_port
+     - lane_data, sync_req, release_strobe, sync_n, frm_rst_n
+     - frm_clk
+     - 1.5 ns
+   * - rx_port
+     - Configuration inputs
+     - none, asynchronous
+     - set_max_delay alone
 
 Every pin must stay under 0.32 ns of slew at every corner. The placement estimate gives a routed net too little load. Over the nets behind run 16's slew misses the extraction found 1.46 times the estimate's capacitance and 2.27 times its resistance, so the placement and ECO repairs keep 30% of the slew and capacitance limits in hand (1 - 1/1.46 is 0.32). Every wire is bounded at 160 um, the longest M3 wire at the extracted 41.2 ohm and 0.138 fF per um on which a BUFx2 keeps one far load 25 ps under the limit at SS. A routed net can still run several times its estimated length (wire6671's net in run 16: 73 um estimated, 270 um routed), so after the ECO the flow reads every pin on the extracted wires, one corner a session, and mends each net whose worst pin comes within 25 ps of the limit.
 

@@ -1,7 +1,7 @@
 rx_port first synthesis
 =======================
 
-The first synthesis of rx_port at WC used the closing notes' cell mix, LVT, RVT and SLVT, with an empty adder map. It gave 8,275 cells and 1,170 flip-flops, and SLVT cells made up 33.5% of them, above the 25% target.
+The first synthesis of rx_port at WC used a cell mix of LVT, RVT and SLVT, with an empty adder map. It gave 8,275 cells and 1,170 flip-flops, and SLVT cells made up 33.5% of them, above the 25% target.
 
 The SLVT cells were spread over the comma search and the decoders, which have more than 3 ns of slack at frm_clk and rx_lclk. The Vt list was therefore changed to RVT first and LVT second, with no SLVT.
 

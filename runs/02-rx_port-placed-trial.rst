@@ -1,5 +1,5 @@
-rx_port placed on the planned outline
-=====================================
+rx_port placement trial
+=======================
 
 rx_port was placed on the plan's outline of 52 x 105 um with the scan flip-flops swapped in after the floorplan and three chains stitched by location after global placement. The run took about two minutes on four threads.
 

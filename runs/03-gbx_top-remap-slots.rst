@@ -1,5 +1,5 @@
-gbx_top first synthesis and REMAP_SLOTS
-=======================================
+gbx_top remap slots
+===================
 
 REMAP_SLOTS is set once, after the first synthesis, to the value that brings gbx_top nearest its planned 20,000 cells. gbx_top was synthesized at WC with rx_port as a black box, first at 64 slots and then at 32 with the same settings.
 

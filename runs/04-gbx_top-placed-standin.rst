@@ -1,5 +1,5 @@
-gbx_top placed with a stand-in partition
-========================================
+gbx_top stand-in placement
+==========================
 
 The top was floorplanned and placed with a stand-in LEF of the partition (52 x 105 um, no Liberty): eight partitions in one row with 11.984 um channels, sixteen banks in two rows of eight, each pair facing its group channel, and fences for gearbox_in, gearbox_out, the field's west side and the west edge. Placement was legal with 26,616 cells.
 

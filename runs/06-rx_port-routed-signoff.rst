@@ -1,11 +1,11 @@
-rx_port routed at its final size, first whole sign-off
-======================================================
+rx_port first sign-off
+======================
 
 The core was set again from the measured area. At global route on the trial outline the partition held 1,369 um2: 1,132 of cells, 33 of taps and 204 of the two buffers. Taps shrink with the rows to about 18 um2, which leaves about 1,355 um2, and 54% of that needs about 2,510 um2. At 2:1 on the site grid the core became 35.64 x 71.28 um (660 sites by 264 rows) inside a die of 37.8 x 73.44 um.
 
 The M5 straps were moved off the buffers' pin columns (offset 0.3 to 4.2 um), which took detailed routing from 2,345 violations to none. The port's frm_clk gate is now fed straight from the pin and its tree is one level of BUFx12f, which took its insertion from 181 ps to 55 to 97 ps.
 
-The whole `signoff run signoff/rx_port.toml` gave SIGNOFF FAIL. Its figures:
+The whole ``signoff run signoff/rx_port.toml`` gave SIGNOFF FAIL with these figures.
 
 .. list-table::
    :header-rows: 1
@@ -48,4 +48,22 @@ The checks that failed, with the tool's lines:
 - gatesim: ``sync_n[1] fell`` at t = -1113 in every run. The bench judged sync_n before the first reset had acted, from the random start of the netlist. The bench now judges outputs only from the end of its first reset.
 - record: runs/signoff.csv had no row for rx_port.
 
-The project's own checks passed on the final database: insertion and skew (frm_clk 55 to 97 ps with 41.9 ps of skew, rx_lclk_0 213 ps with 39.9 ps, rx_lclk_1 217 ps with 41.5 ps), hold-buffer share, SLVT share (0%) and utilization. frm_clk remains 17 ps over the plan's 80 ps for the partition's gate and tree. The buffers' write clocks lead their registers by about 32 ps, but their read clocks lag by 8 to 12 ps, so the read tap needs to move to the gate output.
+The project's own checks passed on the final database: insertion and skew, hold-buffer share, SLVT share (0%) and utilization.
+
+.. list-table:: Clock insertion and skew, own check
+   :header-rows: 1
+
+   * - Clock
+     - Insertion
+     - Skew
+   * - frm_clk
+     - 55 to 97 ps
+     - 41.9 ps
+   * - rx_lclk_0
+     - 213 ps
+     - 39.9 ps
+   * - rx_lclk_1
+     - 217 ps
+     - 41.5 ps
+
+frm_clk remains 17 ps over the plan's 80 ps for the partition's gate and tree. The buffers' write clocks lead their registers by about 32 ps, but their read clocks lag by 8 to 12 ps, so the read tap needs to move to the gate output.

@@ -1,5 +1,5 @@
-gbx_top placed around the routed partition, first clock tree and global route
-=============================================================================
+gbx_top first clock tree
+========================
 
 The top was floorplanned on rx_port's routed outline (37.8 x 73.44 um), which gives a die of 406.2 x 171.2 um with channels of 11.976 um. The partitions were first placed flush with the south edge, and every RX input buffer then had to route through a 1 um strip below them, which overflowed, so the row now stands 5.4 um above the edge. The gearbox_in fence made global placement diverge (GPL-0305) and was removed. The scan swap recreates every flip-flop, which dropped them from their fences, so the fences are now built after the swap.
 

@@ -1,5 +1,5 @@
-rx_port with shift-mode hold repair
-===================================
+rx_port shift hold
+==================
 
 Run 06 left three real failures in the partition. This run fixed each in the flow and took the partition to GDS again on the same outline.
 
@@ -7,7 +7,7 @@ Run 06 left three real failures in the partition. This run fixed each in the flo
 - Hold is repaired in shift mode as well. Reading the shift SDC in the flow's own session crashed OpenSTA (a fault in ``enqueueRefPinInputDelays``) whichever way the first SDC was cleared, so the flow writes the database, repairs shift hold in a second session and replays the inserted buffers in the first. In shift mode the scan enable holds the port gate open, and the flow's timer then left the port registers untimed, so that session frees scan_en and marks the gates' enables as don't-care. Hold there went from -114.3 ps to +18.0 ps with 344 buffers on 74 endpoints, and func setup stayed at +1444.6 ps. The same pass covered the lane_data outputs.
 - Each scan_out gets a buffer after the chains are stitched.
 
-Moving the buffers' read-clock pins onto the port gate's output was tried and undone: the port's registers moved from a mean of 94 to 132 ps and their spread from 12 to 46 ps, for a lead of only 3 ps. The read taps stay 8 to 12 ps behind their registers.
+Moving the buffers' read-clock pins onto the port gate's output was tried and undone. The port's registers moved from a mean of 94 to 132 ps and their spread from 12 to 46 ps, for a lead of only 3 ps. The read taps stay 8 to 12 ps behind their registers.
 
 .. list-table:: Slack from the whole sign-off run (ns)
    :header-rows: 1

@@ -8,7 +8,7 @@ Structure
 
 - A trunk of BUFx16f from the scan mux, which now stands beside the dev_clk pin, down the west edge and along the strip above the partitions to a hub in the middle of the die. The divider and data-path gates (ICGx8DC) stand at the hub.
 - The ungated dev_clk registers, which sit in the two west fences, get a branch of their own from the hub back west, ending on leaf buffers over clusters of at most 20 registers. frm_clk's own 32 registers get the same kind of branch from the divider gate.
-- The partitions' frm_clk pins are fed from the divider gate by a balanced binary tree along the strip: the same number of buffers and the same length of wire to each of the eight pins.
+- The partitions' frm_clk pins are fed from the divider gate by a balanced binary tree along the strip, with the same number of buffers and the same length of wire to each of the eight pins.
 - The framer gate stands in the middle of the framer rows and is fed from the divider gate by a chain of its own.
 - The tx_frm_clk register and its output buffers stand beside their north pin, on a buffer of their own at the hub.
 - The SYSREF sample and edge registers share one leaf buffer.

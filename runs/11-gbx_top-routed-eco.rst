@@ -1,7 +1,7 @@
-gbx_top routed with the laid clock structure, and its ECO
-=========================================================
+gbx_top first ECO
+=================
 
-This run routes the top of run 10 (CTS iteration C, flow at commit a9c3ed4, RTL at commit 62f94b7) and closes it with the scripted ECO stage. rx_port is the partition of this session's rebuild, signed off in its own whole run (``SIGNOFF PASS rx_port: 28 passed``).
+This run routes the top of run 10 (CTS iteration C, flow at commit a9c3ed4, RTL at commit 62f94b7) and closes it with the scripted ECO stage. rx_port is the partition of the same rebuild, signed off in its own whole run (``SIGNOFF PASS rx_port: 28 passed``).
 
 Routing
 -------
@@ -11,7 +11,7 @@ The fast-corner hold session after the tree inserted 2,578 hold buffers (-67.3 p
 ECO
 ---
 
-The ECO stage reads the routed database with the project's constraints, extracts it with the kit's rules, and repairs in one session a corner: setup and slew at SS, then func hold at FF on the setup round's changes. One routing session replays both rounds, legalizes only the new and resized cells, and reroutes the nets on them.
+The ECO stage reads the routed database with the project's constraints, extracts it with the kit's rules, and repairs in one session a corner. Setup and slew are repaired at SS, then func hold at FF on the setup round's changes. One routing session replays both rounds, legalizes only the new and resized cells, and reroutes the nets on them.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +94,7 @@ The frm_clk figures now meet their targets but for 5.4 ps at the gearboxes. The 
 RTL comparison
 --------------
 
-The rtl check, run on the placed netlist of this build (``signoff run ... --only rtl``), failed as in run 09: 767 registers differ or go unmatched and 89 bank address pins differ. points.txt names only registers of quiet_count_q, sync_n, select_lane_q, select_sample_q, stage1_group_q, stage1_q, beat_data and stage1_select_q, all of which are unpacked register arrays or lie behind them. Synthesis made each such array a memory and widened it into one word, so the netlist names quiet_count_q's 16 bits [0][0] to [0][15], while the check's reading of the RTL names them [0][0] to [7][1]. Names that exist in both, such as [0][1], then pair different bits. Commit c62420d declares the arrays packed, and the check then passes on a fresh synthesis (7 of 7 items, 96 framer CRC points on random cycles). The routed database of this run predates that commit, so the rtl check still fails on it.
+The rtl check, run on the placed netlist of this build (``signoff run ... --only rtl``), failed as in run 09. 767 registers differ or go unmatched and 89 bank address pins differ. points.txt names only registers of quiet_count_q, sync_n, select_lane_q, select_sample_q, stage1_group_q, stage1_q, beat_data and stage1_select_q, all of which are unpacked register arrays or lie behind them. Synthesis made each such array a memory and widened it into one word, so the netlist names quiet_count_q's 16 bits [0][0] to [0][15], while the check's reading of the RTL names them [0][0] to [7][1]. Names that exist in both, such as [0][1], then pair different bits. Commit c62420d declares the arrays packed, and the check then passes on a fresh synthesis (7 of 7 items, 96 framer CRC points on random cycles). The routed database of this run predates that commit, so the rtl check still fails on it.
 
 IR drop and wells
 -----------------
@@ -106,7 +106,7 @@ Every row of the top is filled and tapped (0 of 4,658 rows with an empty site be
 Sign-off
 --------
 
-The whole ``signoff run signoff/gbx_top.toml`` on this database gave ``SIGNOFF FAIL gbx_top (not signed off): 22 passed; failed: rtl, levels, record; open: ir, lvs, slack, clocks, electrical``. rtl failed only because its pending row no longer covered a failure: the check passes on this netlist against the RTL of commit c62420d, and the row is removed. levels failed because rx_port's passing run predates that commit, whose files rx_port's design also lists, and record because this run's figures differ from run 09's row.
+The whole ``signoff run signoff/gbx_top.toml`` on this database gave ``SIGNOFF FAIL gbx_top (not signed off): 22 passed; failed: rtl, levels, record; open: ir, lvs, slack, clocks, electrical``. rtl failed only because its pending row no longer covered a failure. The check passes on this netlist against the RTL of commit c62420d, and the row is removed. levels failed because rx_port's passing run predates that commit, whose files rx_port's design also lists, and record because this run's figures differ from run 09's row.
 
 .. list-table::
    :header-rows: 1
@@ -139,4 +139,24 @@ The whole ``signoff run signoff/gbx_top.toml`` on this database gave ``SIGNOFF F
      - 2.49% / 2.56%
      - 2.49% / 2.56% (same grid)
 
-The 11 setup misses run from position[0] to gearbox_in's bank write data through two HB1xp67 cells that the ECO's repair_design chose as wire buffers (120 and 175 ps). The ECO's setup round now sets HB cells dont_use; that change has not been run. The own checks on this database: hold buffers 7.92% (10%), SLVT 0%, channels 11.976 um, scan shift on all 27 chains with no wrong bit, idle power 10.63% in all from gate-level activity (every pin annotated), flat timing as in signoff/pending, and the clock check as above.
+The 11 setup misses run from position[0] to gearbox_in's bank write data through two HB1xp67 cells that the ECO's repair_design chose as wire buffers (120 and 175 ps). The ECO's setup round now sets HB cells dont_use, but that change has not been run.
+
+.. list-table:: Own checks on this database
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - Hold buffers
+     - 7.92% (10%)
+   * - SLVT
+     - 0%
+   * - Channels
+     - 11.976 um
+   * - Scan shift
+     - all 27 chains, no wrong bit
+   * - Idle power, from gate-level activity (every pin annotated)
+     - 10.63% in all
+   * - Flat timing
+     - as in signoff/pending
+   * - Clock check
+     - as above

@@ -1,5 +1,5 @@
-gbx_top shift clocking, bank taps and well taps
-===============================================
+gbx_top shift clocking
+======================
 
 This run takes the open classes of run 11 to their causes on run 11's routed database and on a tree stage of the current flow, before a new routed build. Nothing in it is signed off. Timing on run 11's database was read with ``signoff run --only timing`` (views passed with ``-D port_views``) and with short OpenSTA sessions on sign-off's extracted SS parasitics. The tree stage was run from run 11's placement (flow commits 5b46b4c and 2c917ce).
 
@@ -31,7 +31,13 @@ The 53 that are left are port paths: the partitions' lane chain outputs, which l
 Lock-up latches
 ---------------
 
-DLLx1 latches, open while scan_clk is low and clocked from each partition's scan_clk net, were put on every partition's two lane chain outputs and its frm_clk chain input (24 latches, by odb on run 11's database). In shift at SS they cleared those paths (scan_out[3] hold +3,783 ps and setup +2,001 ps, u_port_0/scan_in[2] hold +3,452 ps). An independent review of the change then found that sign-off would fail it: a latch on a partition's scan_in pin has no counterpart in the RTL, so equivalence differs on those eight partition inputs; a latch clocked from the partitions' scan_clk branch is a port register 536 to 724 ps from the mean arrival, against the 400 ps that the clock check allows at 8 ns; and the netlist may hold no latch that is not allowed. The latches were taken out again (commit c68557f), and the port paths get a hold repair on the shift constraints after the tree instead.
+DLLx1 latches, open while scan_clk is low and clocked from each partition's scan_clk net, were put on every partition's two lane chain outputs and its frm_clk chain input (24 latches, by odb on run 11's database). In shift at SS they cleared those paths (scan_out[3] hold +3,783 ps and setup +2,001 ps, u_port_0/scan_in[2] hold +3,452 ps). An independent review of the change then found that sign-off would fail it:
+
+- A latch on a partition's scan_in pin has no counterpart in the RTL, so equivalence differs on those eight partition inputs.
+- A latch clocked from the partitions' scan_clk branch is a port register 536 to 724 ps from the mean arrival, against the 400 ps that the clock check allows at 8 ns.
+- The netlist may hold no latch that is not allowed.
+
+The latches were taken out again (commit c68557f), and the port paths get a hold repair on the shift constraints after the tree instead.
 
 The review also found that dropping hold on every D pin left ten ports with no hold path in shift, which sign-off's port hold item fails, that the lane clocks had neither a clock nor a constant in shift, and that scan_clk reached the views' new arcs with no clock in func. The D-pin exception now starts only at registers and partitions, rx_lclk is held low in shift and scan_clk in func.
 
@@ -71,4 +77,4 @@ The lvs check reported 1,056 n-wells of run 11's merged GDS with no tap. Every r
 What was not checked
 --------------------
 
-Nothing here is routed: the shift repair, the cfg_clk branch and the taps are judged on the tree stage's estimate. The flat shift timing was not rerun, and the review's note that the latches would also have needed a crossing entry in func was not tried.
+Nothing here is routed. The shift repair, the cfg_clk branch and the taps are judged on the tree stage's estimate. The flat shift timing was not rerun, and the review's note that the latches would also have needed a crossing entry in func was not tried.

@@ -1,7 +1,7 @@
-Clean make signoff of both levels
-=================================
+Clean build of both levels
+==========================
 
-This run builds both levels from an empty build folder on a fresh clone of main by make alone, to sign them off. rx_port was signed off. The top stalled in detailed routing and was stopped there, so its sign-off and the top's own checks did not run. rx_port was built by ``make rx_port-final rx_port-abstract`` (default 4 threads) at commit f853cda, whose rx_port inputs are those of every later commit here, and the rest by ``make signoff NUM_CORES=8``. The first ``make signoff`` (commit c9b5c88) stopped in the tree stage's shift hold session with DPL-0036; the fix (commit e48ca9d) changed only a tree-stage script, so the second ``make signoff`` (commit 7b1c4b4) kept the synthesized and placed top and went on from the tree stage. The list of own checks that make signoff passed down overrode the own checks' output folder and stopped rx_port's clock check (Error 127); commit 4f23319 fixes that, and rx_port's clock check was not rerun.
+This run builds both levels from an empty build folder on a fresh clone of main by make alone, to sign them off. rx_port was signed off. The top stalled in detailed routing and was stopped there, so its sign-off and the top's own checks did not run. rx_port was built by ``make rx_port-final rx_port-abstract`` (default 4 threads) at commit f853cda, whose rx_port inputs are those of every later commit here, and the rest by ``make signoff NUM_CORES=8``. The first ``make signoff`` (commit c9b5c88) stopped in the tree stage's shift hold session with DPL-0036. The fix (commit e48ca9d) changed only a tree-stage script, so the second ``make signoff`` (commit 7b1c4b4) kept the synthesized and placed top and went on from the tree stage. The list of own checks that make signoff passed down overrode the own checks' output folder and stopped rx_port's clock check (Error 127). Commit 4f23319 fixes that, and rx_port's clock check was not rerun.
 
 Tree stage
 ----------
@@ -16,7 +16,23 @@ Each new buffer now joins the fence of the cell that it drives (554 of 589 did),
 rx_port
 -------
 
-``SIGNOFF PASS rx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``. The figures equal run 11's: setup func +1.453 / +1.467 / +1.475 ns and shift +2.527 / +2.679 / +2.764 ns at SS / TT / FF, hold func +42.5 / +23.8 / +11.5 ps and shift +48.9 / +22.3 / +7.5 ps, IR drop 0.837%, die 37.8 x 73.44 um. The partition's own checks gave 4.39% hold-buffer area, 0% SLVT and all three chains shifting.
+``SIGNOFF PASS rx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``. The figures equal run 11's.
+
+.. list-table:: rx_port at sign-off
+   :header-rows: 1
+
+   * - Slack
+     - SS / TT / FF
+   * - Setup, func
+     - +1.453 / +1.467 / +1.475 ns
+   * - Setup, shift
+     - +2.527 / +2.679 / +2.764 ns
+   * - Hold, func
+     - +42.5 / +23.8 / +11.5 ps
+   * - Hold, shift
+     - +48.9 / +22.3 / +7.5 ps
+
+IR drop is 0.837%, and the die is 37.8 x 73.44 um. The partition's own checks gave 4.39% hold-buffer area, 0% SLVT and all three chains shifting.
 
 Top at the tree stage
 ---------------------
@@ -69,4 +85,4 @@ What was not run
 
 The top's ECO, finish, GDS and sign-off, the top's own checks (clocks, flat timing, scan shift, four-state, idle power, hold buffers), and rx_port's clock check. The figures above for the top rest on the tree stage's estimate.
 
-The routed rx_port of this run, from ``make rx_port-picture``, is doc/images/rx_port.png: the two elastic-buffer macros at the north corners and the lanes' logic below them.
+The routed rx_port of this run, from ``make rx_port-picture``, is doc/images/rx_port.png. It shows the two elastic-buffer macros at the north corners and the lanes' logic below them.

@@ -1,5 +1,5 @@
-gbx_top dev_clk structures D and E at the tree stage
-====================================================
+dev_clk structures D and E
+==========================
 
 Run 10 tried three dev_clk structures (the stock tree of run 09, and trunks A and B/C that differed in spacing) and left insertion at 570.9 ps and skew at 312.5 ps on the routed top of run 11, against 350 ps and 80 ps. This run designs two more, D and E, and judges them at the tree stage on one placement (run 11's, the flow of commit 5b46b4c), with the figures read after the post-tree script, so after the bank taps, branch balancing and setup repair, at SS from the dev_clk pin. The hold sessions were not run for D and E, and nothing here is detail-routed.
 
@@ -88,7 +88,7 @@ frm_clk branches under E
 
 Three further tree stages on E2's placement took frm_clk to the data path, all read at SS with the M7 estimate before hold repair:
 
-- F1 stands the divider gate 3 um beside the data-path gate at the hub, fed from the hub net with no chain of its own, and the framer gate beside it, fed from frm_clk with no chain; the partitions' balanced tree starts at the hub, and the post-tree step balances frm_clk's own registers and the partitions' pins to the data-path mean rather than halfway to the framers.
+- F1 stands the divider gate 3 um beside the data-path gate at the hub, fed from the hub net with no chain of its own, and the framer gate beside it, fed from frm_clk with no chain. The partitions' balanced tree starts at the hub, and the post-tree step balances frm_clk's own registers and the partitions' pins to the data-path mean rather than halfway to the framers.
 - F2 lays the framer tree frm_clk_tx as an H-tree by script like the data path, so the tree builder builds only cfg_clk.
 - F3 lets the framer gate drive the framer H-tree's four quarter buffers directly, one stage fewer.
 
@@ -138,4 +138,4 @@ E with F3 went into the flow at commit 26a2bc9. On run 13's placement, through t
 What stays open
 ---------------
 
-The tx_frm_clk register stands about 190 ps ahead of the other dev_clk sinks, since tx_data's zero minimum output delay at the pin relies on the forwarded clock leaving early (E4). Skew over every dev_clk sink cannot meet 80 ps while that holds, so the rule and tx_data's hold budget conflict; the register's offset is not yet stated in the plan with a path report, and the skew over all sinks stays open. With the faster data path, the branches that can only be held back land late against their targets: the partitions' frm_clk pins at 378.5 ps against 347.2 ps, frm_clk's own registers at 448 ps against 437 ps, and cfg_clk at 421 ps against 389 ps. The bank taps, chosen from the H-tree's nets, land 12 ps ahead of their registers on average instead of 40 ps. The data-path gate's clock pin slew was 116 ps at the tree stage, not compared with a limit. Hold after repair, the fast corner beyond the review's figures, and routing of E were not judged.
+The tx_frm_clk register stands about 190 ps ahead of the other dev_clk sinks, since tx_data's zero minimum output delay at the pin relies on the forwarded clock leaving early (E4). Skew over every dev_clk sink cannot meet 80 ps while that holds, so the rule and tx_data's hold budget conflict. The register's offset is not yet stated in the plan with a path report, and the skew over all sinks stays open. With the faster data path, the branches that can only be held back land late against their targets: the partitions' frm_clk pins at 378.5 ps against 347.2 ps, frm_clk's own registers at 448 ps against 437 ps, and cfg_clk at 421 ps against 389 ps. The bank taps, chosen from the H-tree's nets, land 12 ps ahead of their registers on average instead of 40 ps. The data-path gate's clock pin slew was 116 ps at the tree stage, not compared with a limit. Hold after repair, the fast corner beyond the review's figures, and routing of E were not judged.

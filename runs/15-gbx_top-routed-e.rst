@@ -1,5 +1,5 @@
-Top routed with structure E and the forwarded clock's new phase
-================================================================
+gbx_top routed with structure E
+===============================
 
 This run builds both levels on a fresh clone of main with an empty build folder, with 8 threads throughout, to route the top with dev_clk structure E for the first time and sign both levels off. rx_port was built by ``make rx_port-abstract NUM_CORES=8`` at commit b84ffe6, whose rx_port inputs are those of every later commit here, and signed off by ``make signoff-partition`` at commit 566fa3c. The top was built by ``make gbx_top-final NUM_CORES=8`` from commit a9c563d. That make was stopped once the route stage had ended and started again at commit 050dfff, which changes only the ECO script (the forwarded clock's port buffer, below), and once more at commit ad4abd4 after the ECO's first round had stopped with RSZ-0089. Both restarts kept the routed database, so the top's placement, tree and routing are those of a9c563d.
 
@@ -14,7 +14,27 @@ Changes built
 Tree stage
 ----------
 
-Structure E placed the hub at (200.1, 123.1) um for 2,101 data-path registers. Read with placement parasitics at SS (the flow's estimate, not sign-off), the data-path registers land at 355.5 ps on average, the framers at 386.6 ps, the ungated registers with the tx_frm_clk register at 354.1 ps after two balancing buffers, frm_clk's own registers at 386.7 ps, the partitions' frm_clk pins at 327.3 to 329.6 ps against a target of 265.5 ps, and the banks' clock pins 7 to 50 ps ahead of their registers. The fast-corner hold session added 2,344 buffers (worst hold -67.3 ps before, +11.1 ps after) and the shift session 630, 524 of them in their loads' fences (+17.0 ps after).
+Structure E placed the hub at (200.1, 123.1) um for 2,101 data-path registers. The clock arrivals are read with placement parasitics at SS (the flow's estimate, not sign-off).
+
+.. list-table:: Clock arrivals at the tree stage, SS, estimated
+   :header-rows: 1
+
+   * - Sinks
+     - Arrival
+   * - Data-path registers, mean
+     - 355.5 ps
+   * - Framers
+     - 386.6 ps
+   * - Ungated registers with the tx_frm_clk register, after two balancing buffers
+     - 354.1 ps
+   * - frm_clk's own registers
+     - 386.7 ps
+   * - Partitions' frm_clk pins, against a target of 265.5 ps
+     - 327.3 to 329.6 ps
+   * - Banks' clock pins
+     - 7 to 50 ps ahead of their registers
+
+The fast-corner hold session added 2,344 buffers (worst hold -67.3 ps before, +11.1 ps after). The shift session added 630, 524 of them in their loads' fences (+17.0 ps after).
 
 In a separate session on the tree stage's database (placement parasitics, func constraints), the worst tx_data pin had +945.1 ps of setup slack and +712.7 ps of hold slack at SS and +806.9 ps of hold slack at FF, so hold at the pins no longer rests on clock skew. The same session showed the forwarded clock's pin at 109.5 ps of slew at SS against its 60 ps limit, since the placement's BUFx2 port buffer stands 56 um south of the pin and repair_design leaves the net alone as part of tx_frm_clk's source path. A BUFx16f in its place met the limit in the same estimate, and the ECO makes that swap.
 
@@ -124,14 +144,30 @@ The project's clock check, run on the routed database before the ECO with the EC
     FAIL frm_clk_skew_placements 168.5 ps (limit 100 ps) over all nine placements
     FAIL frm_to_dev_skew 154.1 ps (limit 100 ps) at the gearbox registers
 
-At the tree stage the flow's estimate (clock wires at M7's resistance) had put the data-path registers at 341 to 390 ps and the partitions' frm_clk pins within 2.5 ps of each other. Routed and extracted, the same trees spread by 165 ps and 81 ps. The balanced partition tree, whose eight branches have equal buffers and lengths by construction, now reaches u_port_6 and u_port_7 at 391 ps and u_port_2 and u_port_3 at 466 to 472 ps, so the branches' wires differ in layer or length from the design, which the estimate does not see. That is the cause to find next, for example from each clock net's routed layers and length against its designed path. It was not found in this session, and no tree was rebalanced on routed parasitics.
+At the tree stage the flow's estimate (clock wires at M7's resistance) had put the data-path registers at 341 to 390 ps and the partitions' frm_clk pins within 2.5 ps of each other. Routed and extracted, the same trees spread by 165 ps and 81 ps. The balanced partition tree, whose eight branches have equal buffers and lengths by construction, now reaches u_port_6 and u_port_7 at 391 ps and u_port_2 and u_port_3 at 466 to 472 ps, so the branches' wires differ in layer or length from the design, which the estimate does not see. That is the cause to find next, for example from each clock net's routed layers and length against its designed path. It was not found in this run, and no tree was rebalanced on routed parasitics.
 
-A first look at the routed wires (``report_wire_length -detailed_route`` on the routed database) points at detours along the clock strip at y = 123 um, not at the buffers' places. The partition tree's quarter net ``clock_port_0_1_net``, which feeds u_port_2 and u_port_3 from (152.6, 123.1) um to loads 25 um either side of it, is routed 195.2 um long (94.9 um on M5, 57.8 on M6, 41.7 on M7), while its twins ``clock_port_0_0_net`` and ``clock_port_1_1_net`` are 50.6 and 51.6 um, nearly all on M6. The last stage of the same tree runs its 43 um on M3 for some branches and on M5 for others, since those nets carry no rule. The hub's own nets are long by design (``dev_clk_hub`` 242.7 um, ``dev_clk_dp`` 418.4 um and ``frm_clk`` 382.6 um, nearly all on M6 and M7), and every horizontal branch of the trunk, the partition tree, the scan and cfg_clk feeds and the ungated and frame chains shares the same few rows of the strip with a double-width, double-spacing rule on M6. The working hypothesis for the next session is that the strip's M6 tracks run out near the hub and the router detours the later nets. Spreading the branches over several rows or layers, and giving the last stage a layer of its own, would have to be shown at global route before another full build.
+A first look at the routed wires (``report_wire_length -detailed_route`` on the routed database) points at detours along the clock strip at y = 123 um, not at the buffers' places. The partition tree's quarter net ``clock_port_0_1_net``, which feeds u_port_2 and u_port_3 from (152.6, 123.1) um to loads 25 um either side of it, is routed 195.2 um long (94.9 um on M5, 57.8 on M6, 41.7 on M7), while its twins ``clock_port_0_0_net`` and ``clock_port_1_1_net`` are 50.6 and 51.6 um, nearly all on M6. The last stage of the same tree runs its 43 um on M3 for some branches and on M5 for others, since those nets carry no rule. The hub's own nets are long by design (``dev_clk_hub`` 242.7 um, ``dev_clk_dp`` 418.4 um and ``frm_clk`` 382.6 um, nearly all on M6 and M7), and every horizontal branch of the trunk, the partition tree, the scan and cfg_clk feeds and the ungated and frame chains shares the same few rows of the strip with a double-width, double-spacing rule on M6. The working hypothesis for the next run is that the strip's M6 tracks run out near the hub and the router detours the later nets. Spreading the branches over several rows or layers, and giving the last stage a layer of its own, would have to be shown at global route before another full build.
 
 Sign-off
 --------
 
-rx_port: ``SIGNOFF PASS rx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, with the same figures as run 13: setup func +1.453 / +1.467 / +1.475 ns and shift +2.527 / +2.679 / +2.764 ns at SS / TT / FF, hold func +42.5 / +23.8 / +11.5 ps and shift +48.9 / +22.3 / +7.5 ps, IR drop 0.84%, die 2,776 um2. Its own checks passed: hold buffers 4.39% of cell area, 0% SLVT, rx_lclk insertion 211.3 and 219.9 ps with 38.6 and 42.1 ps of skew, frm_clk skew 43.3 ps, and all three chains shifting. This is the first run of rx_port's clock check on a routed build since run 11.
+rx_port gave ``SIGNOFF PASS rx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, with the same figures as run 13.
+
+.. list-table:: rx_port at sign-off
+   :header-rows: 1
+
+   * - Slack
+     - SS / TT / FF
+   * - Setup, func
+     - +1.453 / +1.467 / +1.475 ns
+   * - Setup, shift
+     - +2.527 / +2.679 / +2.764 ns
+   * - Hold, func
+     - +42.5 / +23.8 / +11.5 ps
+   * - Hold, shift
+     - +48.9 / +22.3 / +7.5 ps
+
+Its IR drop is 0.84% and its die 2,776 um2. Its own checks passed: hold buffers 4.39% of cell area, 0% SLVT, rx_lclk insertion 211.3 and 219.9 ps with 38.6 and 42.1 ps of skew, frm_clk skew 43.3 ps, and all three chains shifting. This is the first run of rx_port's clock check on a routed build since run 11.
 
 gbx_top, ``signoff run signoff/gbx_top.toml -j 8 --record`` on the final database:
 
@@ -151,19 +187,43 @@ gbx_top, ``signoff run signoff/gbx_top.toml -j 8 --record`` on the final databas
     FAIL  ir           2 of 3 items passed
             fail pending/*: nothing fails under the pending row gbx_top:ir: remove the row
 
-The ir and clocks rows failed only because their items now pass: the static drop is 1.00% on VDD and 1.20% on VSS (7.0 and 8.4 mV), under the top's 2.0% share, and 1.84% and 2.04% summed with rx_port's 0.84%, under 3%. The tap cell of commit f853cda closes the 1,056 wells of run 11, since lvs passes. Both rows are removed from signoff/pending after this run.
+The ir and clocks rows failed only because their items now pass. The static drop is 1.00% on VDD and 1.20% on VSS (7.0 and 8.4 mV), under the top's 2.0% share, and 1.84% and 2.04% summed with rx_port's 0.84%, under 3%. The tap cell of commit f853cda closes the 1,056 wells of run 11, since lvs passes. Both rows are removed from signoff/pending after this run.
 
 The classes that stay open, each with its cause:
 
 - Setup at SS, -150.2 ps on 7 endpoints: the data-path gate's enable comes from ``rx_on_q`` and its neighbours in the west fence, while E puts the gate at the hub, where its clock pin arrives at about 134 ps against the registers' 355 ps. The enable path therefore loses about 220 ps of clock skew and crosses 130 um. The register that drives the enable has to stand beside the gate, or the gate's enable be retimed there.
 - Shift hold at TT and FF, -12.2 and -25.2 ps on the scan_in[23] path into u_port_6: a port path that the ECO's shift rounds left met in their own reading (+15.0 ps at FF), so the sign-off's reading of the partition's view differs from the flow's there by about 40 ps.
-- Slew: 138 to 178 pins over 0.32 ns. At SS the worst are the inputs of wire buffers that the ECO's repair_design put on bank 14's input nets (0.506 ns); at TT and FF the framers' scan_en pins (0.391 ns at FF). The ECO repairs slew at SS only, and the scan_en tree's slew grows at FF, where the limit is the same.
-- Routing and drc: sign-off's routing check finds 7 M6 spacing violations along the clock strip (between ``clock_dp_quarter_1_net``, ``clock_free_net_0``, ``clock_scan_port_0_net`` and others and signal nets), which the router did not report, and the rule deck marks 270 M6.W.3 and 63 M7.W.3 ("width may not be an even integer multiple of its minimum width") on 148 of the die's 738 windows. Both come from structure E's rule clock_double, which doubles the width of the upper clock nets on M6 and M7: the deck forbids even multiples, and the router held those nets to its own rule, not to the spacing that the wider wire needs. The rule has to take an odd multiple or another width.
+- Slew: 138 to 178 pins over 0.32 ns. At SS the worst are the inputs of wire buffers that the ECO's repair_design put on bank 14's input nets (0.506 ns). At TT and FF the worst are the framers' scan_en pins (0.391 ns at FF). The ECO repairs slew at SS only, and the scan_en tree's slew grows at FF, where the limit is the same.
+- Routing and drc: sign-off's routing check finds 7 M6 spacing violations along the clock strip (between ``clock_dp_quarter_1_net``, ``clock_free_net_0``, ``clock_scan_port_0_net`` and others and signal nets), which the router did not report, and the rule deck marks 270 M6.W.3 and 63 M7.W.3 ("width may not be an even integer multiple of its minimum width") on 148 of the die's 738 windows. Both come from structure E's rule clock_double, which doubles the width of the upper clock nets on M6 and M7. The deck forbids even multiples, and the router held those nets to its own rule, not to the spacing that the wider wire needs. The rule has to take an odd multiple or another width.
 - Hold buffers: 10.22% of the top's cell area against 10%. The ECO's fast-corner rounds added 1,363 shift and 1,726 func hold buffers at a 15 ps margin, most of them on endpoints that already met hold.
 
 ``SIGNOFF FAIL gbx_top (not signed off): 22 passed; failed: routing, ir, drc, clocks, levels, record; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults``. ir, clocks, levels and record failed only on their pending rows (``nothing fails under the pending row ...: remove the row``), so all four rows are removed.
 
-Own checks of the top: hold buffers 10.22% (fail), SLVT 0%, channels 11.976 um, clock check as above on the final database (dev_clk insertion 535.9 ps and skew 166.7 ps, frm_clk 109.7 ps at the top, 166.7 ps across the placements and 153.1 ps to dev_clk, insertion 569.8 ps through both levels), 27 chains shifting, four-state start-up passing, and the idle ratio 10.64% in all (rx_port 7.70%, gbx_top 12.91%) from gate-level activity of the final netlists. Flat timing at first failed to run, because the flat constraints generator could not read the shift constraints' filtered get_cells query (fixed in commit fc786a2); run again, it gives func setup -150.2 ps at SS, func hold +38.0 / +22.1 / +3.8 ps, shift setup +933.3 ps and shift hold +42.9 / +22.6 / +5.8 ps at SS / TT / FF.
+.. list-table:: Own checks of the top
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - Hold buffers
+     - 10.22% (fail)
+   * - SLVT
+     - 0%
+   * - Channels
+     - 11.976 um
+   * - Clock check, as above, on the final database
+     - dev_clk insertion 535.9 ps and skew 166.7 ps, frm_clk 109.7 ps at the top, 166.7 ps across the placements and 153.1 ps to dev_clk, insertion 569.8 ps through both levels
+   * - Scan shift
+     - 27 chains shifting
+   * - Four-state start-up
+     - pass
+   * - Idle ratio, from gate-level activity of the final netlists
+     - 10.64% in all (rx_port 7.70%, gbx_top 12.91%)
+   * - Flat timing, func
+     - setup -150.2 ps at SS, hold +38.0 / +22.1 / +3.8 ps at SS / TT / FF
+   * - Flat timing, shift
+     - setup +933.3 ps, hold +42.9 / +22.6 / +5.8 ps at SS / TT / FF
+
+Flat timing at first failed to run, because the flat constraints generator could not read the shift constraints' filtered get_cells query (fixed in commit fc786a2). Its figures above come from the run after that fix.
 
 .. list-table::
    :header-rows: 1
