@@ -1,10 +1,65 @@
-Slew misses of the top on run 16's final database
-==================================================
+gbx_top slew at its causes
+==========================
+
+This run builds both levels by one ``make signoff`` in a fresh clone of main (/work/run17) at commit 1f9c8ff with an empty build folder (/var/cache/quandong-run17), started 2026-12-21 17:02 UTC. It closes run 16's last class that the design causes, slew at the top, at its causes: the ECO's wire buffers on nets that routed far longer than estimated, the scan_en nets, and one scan port buffer. The thread counts are run 16's: rx_port at 8, the top at 12, and rx_port's sign-off beside the top's build at 3.
+
+Changes built
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause (run 16)
+     - Change
+   * - ECO wire buffers whose nets routed 3.4 times their estimate
+     - A mend stage after the ECO. It reads every corner on the extracted wires in a session of its own, mends each net whose worst pin is within 25 ps of the limit on the slow corner's extraction, and routes the changes incrementally, for two rounds, then reads every corner again. A net over the limit gets BUFx4f repeaters (BUFx8 for more than 12 loads) among its loads beyond 30 um, half way where they lie beyond 60 um, and a driver at least twice as strong unless a load has less than 25 ps of hold. A net within the margin gets the stronger driver alone.
+   * - Repairs on the placement estimate
+     - repair_design at placement and in the ECO keeps 30% slew and capacitance margins and bounds every wire at 160 um, from the figures of the diagnosis below (*Quandong-GBX specification*, section "Budgets").
+   * - scan_en nets of about 85 um on BUFx24 drivers
+     - scan_en and scan_mode get a tree by region after global placement, dont_touch from then on.
+   * - scan_out[15]'s port buffer 149 um from its pin
+     - Each scan port's buffer stands at its pin, with BUFx4f repeaters at most 60 um apart to the chain's end.
+   * - The top's sign-off started beside the partition's in run 16
+     - Unchanged in ``make signoff``, which already starts the top's sign-off after the partition's. Run 16's order came from running the targets by hand.
+
+Mend stage on run 16's database
+-------------------------------
+
+Before the build, the mend stage's first round was tried on run 16's routed database after its ECO (5_route.odb, commit b176131), in a scratch folder with the stage's own scripts at 4 threads a reading and 8 for the route. Its readings reproduce sign-off's counts and timing, which a session with all three corners loaded does not.
+
+.. list-table:: Readings of the trial (run 16's routed database)
+   :header-rows: 1
+
+   * - Reading
+     - Pins over at SS / TT / FF
+     - Worst pin
+     - Setup WNS at SS
+     - Hold WNS at SS / TT / FF
+   * - Sign-off, run 16
+     - 95 / 104 / 152
+     - 0.546 ns
+     - +14.1 ps
+     - +29.9 / +17.6 / +5.4 ps
+   * - Before the round
+     - 95 / 104 / 152
+     - 0.546 ns
+     - +14.1 ps
+     - +29.9 / +17.6 / +5.4 ps
+   * - After one round
+     - 7 / 4 / 4
+     - 0.365 ns (a repeater's input)
+     - +6.1 ps
+     - +29.8 / +17.5 / +5.1 ps
+
+The round mended 23 nets (76 repeaters, 14 drivers resized) and left one scan_en net with no far loads. Its incremental route ran 51 minutes to 0 violations beside the build's rx_port stages. The pins still over are the inputs of repeaters on nets whose first leg routed long, which is what the second round reads. The trial's first round also put repeaters on eight nets that were within the margin but under the limit (the configuration nets to the partitions). The stage then gives such a net a stronger driver alone, as built. The setup path at +6.1 ps (u_frame_timing/position[0] to u_gearbox_in/bank_wdata[73]) holds no mended net, and why it lost 8 ps was not read.
+
+Diagnosis on run 16's database
+------------------------------
 
 This record reads every net behind a slew miss of the top from run 16's final database (commit b176131, ``6_final.odb``) with the flow's OpenRCX extraction and the project's constraints of both modes. The figures come from ``scripts/slew_nets.tcl``. It runs one measure session per corner and mode, each with that corner's Liberty alone, and each extracts the routed wires itself before it reads the slews. A merge session then joins the six, extracts once more to split R and C by layer, and runs the placement estimate. Unless a figure says otherwise, it comes from these sessions.
 
 Counts against sign-off
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Each session lists the same pins as sign-off's own reports, pin for pin, in both modes and at every corner.
 
@@ -31,7 +86,7 @@ Each session lists the same pins as sign-off's own reports, pin for pin, in both
 The worst pin, ``u_remap/stage1_select_q[291]/D``, reads 0.5459 ns at SS and 0.4821 ns at FF, as in sign-off (0.545901 and 0.482132 ns). An earlier session that held all three corners at once read TT and FF a few ps low (58 pins at FF), so the script now loads one corner per session.
 
 Nets over the limit
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 All pins over the limit lie on 10 nets. Length, layers, R, C, wire delay and driver slew come from the SS func session. Slews are the worst load of the net in ns, over both modes. Wire delay runs from the driver to that load. R and C are the extracted totals of the net. C includes coupling, which the extraction adds at a Miller factor of 1.
 
@@ -187,7 +242,7 @@ The miss on scan_out[15] is the driver's own output pin (output769/Y), since the
 Three classes explain the 95 pins at SS: 6 pins behind the ECO's wire buffers, 88 pins on the scan_en tree and 1 port buffer.
 
 Resistance and capacitance per layer
-------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The merge session extracts the database again and gives each RC segment the layer of the routed segment that holds both its ends. A segment of zero length is a via. Segments that run across a layer change are counted as mixed. R and C per micron use the length of the segments counted on that layer.
 
@@ -260,7 +315,7 @@ Over the 10 nets the extracted wire C is 1.46 times the placement estimate and t
 On the scan_en nets the length is right, but the route steps between M2 and M3 at every SE pin (about 200 vias, nearly all V2, on 85 um), so R is more than twice the estimate.
 
 Wire length bound for repair_design
------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bound was found by timing a test netlist in OpenSTA with the SS Liberty. Each driver drives one SDFHx1 D pin through a uniform wire of 20 RC sections, with 100 ps on the driver's input, and the length is stepped by 10 um. The session used the standalone OpenSTA with its default delay calculator and the Liberty files that sign-off reads. The same set-up with net6670's figures (BUFx2 LVT, 270 um, 35.9 ohm and 0.135 fF per um) gives 0.539 ns at the load against the 0.546 ns measured, so it tracks the real nets.
 
@@ -287,7 +342,7 @@ The bound was found by timing a test netlist in OpenSTA with the SS Liberty. Eac
 M3 carries the most length and has the highest R per micron of these nets, so it sets the bound. With the via-inclusive average of the three wire-buffer nets (35.7 ohm and 0.131 fF per um) the bounds are 180, 200 and 210 um for RVT. A stronger driver gains little, because the wire's own RC sets the far slew beyond about 150 um. Note that repair_design compares the bound with its estimated length. The wire-buffer nets were routed 3.4 times longer than estimated, so an estimated bound of about 160 um still lets such a net through.
 
 The net of wire6671
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 wire6671 drives stage1_select_q[291] and [307]. The two loads lie about 72 um apart from the driver along one row. The routed wire leaves that row, runs about 60 um north and returns, and climbs between M2 and M3 87 times on the way.
 
@@ -333,7 +388,7 @@ wire6671 drives stage1_select_q[291] and [307]. The two loads lie about 72 um ap
 The estimate takes the Steiner length between the three pins and one value per micron, and so reads a 73 um net. The extraction's C per micron (0.135 fF) is in fact lower than the estimate's. The difference comes from length, since the route is 3.7 times the Steiner tree, and from the staircase of vias. With the placement estimate the load reads 0.099 ns at SS (the earlier three-corner session on the same database), so repair_design had no reason to mend the net. Why the router took the long way was not checked.
 
 Why FF has more pins over than SS
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off and the sessions list 60 pins over at FF that are not over at SS, and 3 pins over at SS that are not over at FF (output769/Y, stage1_select_q[172]/D on net6657 and the data-path gate's SE pin). 95 less 3 plus 60 gives 152. The 60 pins are all SE pins and buffer inputs on five scan_en nets driven by BUFx24: net6714 (22), net3155 (18), net6708 (10), net3156 (8) and net3138 (2). They include the framers' tx_data and crc_q registers, u_gearbox_out's block_data and block_next, u_reg_port's status registers, wire3185/A and load_slew3155/A.
 
@@ -370,7 +425,7 @@ On the wire-buffer nets the loads are two D pins of about 0.9 fF against 30 to 3
 The kit also holds a newer RVT SIMPLE FF Liberty (nldm_250407). Sign-off, the flow and the script all read nldm_211120. The two files hold the same text once unpacked. That library holds no buffer, inverter or flip-flop of the scan_en tree in any case, so it plays no part here.
 
 What failed or was not checked
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The extraction merges vias into wire segments, so the per-layer R of M2 and M3 includes part of the via resistance. The split could not be made cleaner from the database's RC segments.
 - M6 and M7 carry none of these nets, so no R or C per micron was measured for them.
