@@ -161,7 +161,7 @@ Before design work the architecture and then the plan were worked through with c
      - With the data path on the H-tree, frm_clk still runs from a divider behind its own chain through the framer chain, gate and a five-level tree, so the gearbox_out block_data registers capture 130 ps on average and 212 ps at worst after the data-path registers that launch into them. All 512 endpoints miss hold (-144.8 ps at SS, -102.5 ps at FF), about 3,300 hold buffers, and the crossing misses its 100 ps rule.
      - High
      - E was taken out of the flow (commit e9bee10) and came back with the divider and framer gates beside the data-path gate and the framer tree laid as an H-tree (commit 26a2bc9). The crossing is then within 52 ps at worst at the tree stage.
-     - Run 14 (tree stage), not yet routed
+     - Run 14 (tree stage). Routed in run 16, the crossing is within 71.8 ps against the 100 ps rule (the project's clock check).
    * - E2
      - E's insertion is 387.1 ps against 350 ps, its latest sink a bank pin, and the tx_frm_clk register at 195.4 ps puts the skew over all dev_clk sinks at 191.7 ps against 80 ps.
      - High

@@ -163,7 +163,7 @@ Both registers sit on balanced dev_clk branches, so D is the difference of two c
 Clock budget
 ~~~~~~~~~~~~
 
-The skew rules (80 ps within a level, frm_clk within 100 ps across all nine placements and of dev_clk at the gearbox registers) mean the trunk, the data-path distribution and the divider gate are planned rather than left to the tree builder. The first budget gave the trunk 170 ps and the tree 160 ps. The structures that keep the tree builder for the data path (runs 09 to 11, and C, which the flow builds) put the data-path tree alone at about 250 ps from its gate. Structure E, which the flow now builds, lays the data path and the framer tree as H-trees by script, with the divider and framer gates beside the data-path gate at the hub (run 14). The table gives E's measured budget at the tree stage, before the frm_clk branches were moved to the hub.
+The skew rules (80 ps within a level, frm_clk within 100 ps across all nine placements and of dev_clk at the gearbox registers) mean the trunk, the data-path distribution and the divider gate are planned rather than left to the tree builder. The first budget gave the trunk 170 ps and the tree 160 ps. The structures that keep the tree builder for the data path (B and C, runs 09 to 11) put the data-path tree alone at about 250 ps from its gate. Structure E, which the flow now builds, lays the data path and the framer tree as H-trees by script, with the divider and framer gates beside the data-path gate at the hub (run 14). The table gives E's measured budget at the tree stage, before the frm_clk branches were moved to the hub.
 
 .. list-table::
    :header-rows: 1
