@@ -22,6 +22,96 @@ Changes built
    * - The top's sign-off started beside the partition's in run 16
      - Unchanged in ``make signoff``, which already starts the top's sign-off after the partition's. Run 16's order came from running the targets by hand.
 
+Build
+-----
+
+.. list-table:: Stages of the build (run 17, commit 1f9c8ff)
+   :header-rows: 1
+
+   * - Stage
+     - Ended (UTC)
+     - Result
+   * - rx_port to its views
+     - 17:35
+     - Routed, views written
+   * - rx_port sign-off, beside the top's build
+     - 18:00
+     - SIGNOFF PASS, 28 checks passed
+   * - gbx_top placement
+     - 17:50
+     - Scan trees and port repeaters built, 2,666 repair buffers
+   * - Tree and hold sessions
+     - 18:01
+     - 2,382 and 1,001 hold buffers (run 16: 2,386 and 1,001)
+   * - Global route
+     - 18:10
+     - 0 overflow, 486,107 um (run 16: 472,820 um)
+   * - Detailed route
+     - 19:23
+     - 0 violations
+   * - ECO rounds and route
+     - 20:31
+     - 727 new or resized cells, 417 nets rerouted, 3,110 to 0 violations in 39 minutes
+   * - Mend stage
+     - 21:23
+     - 0 pins over at every corner before and after its rounds
+
+At placement the scan_en tree took 1,447 remap, 1,024 gearbox_out, 776 framer, 634 west-edge, 142 gearbox_in, 99 field and 3 clock-gate sinks and the 8 partition pins, with 53 repeaters, and scan_mode's took 16 sinks with 14 repeaters. The 54 scan ports got their buffers at their pins and 216 repeaters, up to 6 on the longest runs (344 um to scan_out[8]'s chain end). With the 30% margins the placement repair found 748 slew and 16 capacitance violations and put 2,607 buffers on 732 nets (run 16: 637, 1 and 1,772 on 616), and the 160 um bound added 59 buffers on 40 long wires. The ECO's setup round added 121 BUFx2 and 1 BUFx3 (run 16: 100 BUFx2 and 6 BUFx24 on scan_en's nets, which are now dont_touch), and its six hold rounds 190 HB1xp67 with 4 more at the endpoints.
+
+The mend stage read the ECO's routed result with no pin over the limit at any corner. Its first round gave four BUFx2 wire buffers of the ECO's setup round a BUFx4, each on a net of about 150 um to 4 loads whose worst pin was 1.1 to 17.7 ps under the limit, and its incremental route rerouted 8 nets in 32 minutes (234, 1, 0 violations). The second round read one pin within the margin, wire3986/A at 299.7 ps at SS on a BUFx24 net of 159 um, with no stronger driver to give, so it changed nothing and the rounds ended. The make recipe names the logs of a round's readings and mend session without the round's number, so the second round's logs replaced the first's under build/gbx_top/logs. Copies of both were kept outside the build folder.
+
+.. list-table:: Mend stage readings (run 17, commit 1f9c8ff; one session a corner)
+   :header-rows: 1
+
+   * - Reading
+     - Pins over at SS / TT / FF
+     - Within 25 ps at SS / TT / FF
+     - Worst pin
+     - Setup WNS at SS
+     - Hold WNS at SS / TT / FF
+   * - Round 1, after the ECO
+     - 0 / 0 / 0
+     - 5 / 1 / 1
+     - wire3979/A, 318.9 ps at SS
+     - +29.2 ps
+     - +24.2 / +13.5 / +6.6 ps
+   * - Round 2
+     - 0 / 0 / 0
+     - 1 / 1 / 1
+     - wire3986/A, 299.7 ps at SS
+     - +29.2 ps
+     - +24.2 / +13.5 / +6.6 ps
+   * - Last reading
+     - 0 / 0 / 0
+     - 1 / 1 / 1
+     - wire3986/A, 299.7 ps at SS
+     - +29.2 ps
+     - +24.2 / +13.5 / +6.6 ps
+
+Each class of run 16's misses was read again on the mend stage's last extraction of run 17, at SS and FF with the func constraints, in a session outside the flow. The table gives the worst pin of each class.
+
+.. list-table:: Worst slew per class, run 16 and run 17 (ns at SS / FF)
+   :header-rows: 1
+
+   * - Class
+     - Run 16 (final database)
+     - Run 17 (mend stage's last reading)
+   * - Remap stage-1 select D pins behind the ECO's wire buffers
+     - 0.546 / 0.482
+     - 0.136 / 0.105
+   * - scan_en SE pins
+     - 0.377 / 0.400
+     - 0.084 / 0.048 (remap, the highest of every unit)
+   * - scan_en and scan_mode tree buffer inputs
+     - 
+     - 0.110 / 0.107
+   * - Scan port nets
+     - 0.377 / 0.121 (output769/Y)
+     - 0.219 / 0.099 (scan_out_8_channel_repeater/A)
+   * - Any pin
+     - 0.546 / 0.482
+     - 0.300 / 0.296 (wire3986/A)
+
 Mend stage on run 16's database
 -------------------------------
 
