@@ -88,7 +88,7 @@ The mend stage read the ECO's routed result with no pin over the limit at any co
      - +29.2 ps
      - +24.2 / +13.5 / +6.6 ps
 
-The top's final stage then failed at 21:30 in the GDS merge, as run 16's did once: KLayout found no 6_final.def. The build log shows the cause. ``make signoff`` builds the top on a line with ``-j 2``, so that the partition's sign-off runs beside it, and the job slots pass down to the flow's make, which then ran ``do-finish`` and ``do-gds`` side by side. The merge started right after the fill step, before the final report had written 6_final.def. rx_port, built without ``-j``, ran them in turn. ``make signoff`` was run again at 21:51 on the same commit in the same clone and build folder. It found every stage up to the mend stage up to date, and ran rx_port's sign-off again, since the recipe clears the summary folder, beside the top's final stage. On this second pass the merge can read the 6_final.def that the first pass wrote from the same database. The fix, running the two steps in turn, changes a file that make reads, so it waits until the release has been made from this build.
+The top's final stage then failed at 21:24 in the GDS merge, as run 16's did once: KLayout found no 6_final.def. The build log shows the cause. ``make signoff`` builds the top on a line with ``-j 2``, so that the partition's sign-off runs beside it, and the job slots pass down to the flow's make, which then ran ``do-finish`` and ``do-gds`` side by side. The merge started right after the fill step, before the final report had written 6_final.def. rx_port, built without ``-j``, ran them in turn. ``make signoff`` was run again at 21:51 on the same commit in the same clone and build folder. It found every stage up to the mend stage up to date, and ran rx_port's sign-off again, since the recipe clears the summary folder, beside the top's final stage. On this second pass the merge can read the 6_final.def that the first pass wrote from the same database. The fix, running the two steps in turn, changes a file that make reads, so it waits until the release has been made from this build.
 
 Each class of run 16's misses was read again on the mend stage's last extraction of run 17, at SS and FF with the func constraints, in a session outside the flow. The table gives the worst pin of each class.
 
