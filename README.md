@@ -4,7 +4,9 @@ Quandong-GBX is the lane-rate gearbox of a converter-to-FPGA retimer, hardened i
 
 ![gbx_top routed, with the eight partitions along the south edge and the sixteen banks in the band (run 16)](doc/images/gbx_top.png)
 
-The design is **not signed off**. rx_port gives SIGNOFF PASS with all its own checks passing (run 16, as in runs 13 and 15). Run 16 built both levels from an empty build folder at commit b176131, with the top's clock branches on rows of their own, the minimum-width clock rule with double spacing, and an ECO that balances the clock branches on the routed wires and times the paths behind the clock gates as sign-off does. A session stop cut its first build, so it was made again from an empty folder, and its sign-off steps were run by their own make targets after the final stage rather than within one `make signoff`, as its record in `runs/` describes. The top's sign-off gives SIGNOFF FAIL with 27 checks passing, slack, routing, drc, lvs and ir among them. It fails on slew (electrical: 95, 104 and 152 pins over 0.32 ns at SS, TT and FF), which the ECO's later rounds found but did not repair because they read the nets changed by earlier rounds without their routed wires, and on levels, only because the top's sign-off ran beside the partition's in that run (it passes once the partition's run has ended). A second repair_design pass on the routed result, tried on run 16's routed database, left the worst pins as they were, so that fix was taken out again. Every skew rule is met on the routed top, and dev_clk's insertion, 446.7 ps against 350 ps, stays open with its structures. Every open item stands in `signoff/pending` with its figure. The table gives every target against the figure measured, with the run in `runs/` that gave it.
+The design is **not signed off**. Run 17 (commit 1f9c8ff, record in `runs/`) rebuilt both levels by one `make signoff` from an empty build folder with the slew fixes: designed scan_en and scan_mode trees, scan port buffers at their pins, 30% repair margins with a 160 um wire bound, and a mend stage on the extracted wires after the ECO. Its mend stage read no pin over the slew limit at SS, TT or FF (worst 299.7 ps against 320 ps), with setup at +29.2 ps at SS and hold at +24.2, +13.5 and +6.6 ps at SS, TT and FF. rx_port gave SIGNOFF PASS there with 28 checks passed. The top's final stage failed once in the GDS merge, which the `-j 2` of `make signoff` ran beside the final report, and `make signoff` was run again on the same commit. The session ended before the top's sign-off and own checks had finished, so run 17 has no verdict for the top yet, and the figures below are still run 16's.
+
+Run 16: rx_port gives SIGNOFF PASS with all its own checks passing (run 16, as in runs 13 and 15). Run 16 built both levels from an empty build folder at commit b176131, with the top's clock branches on rows of their own, the minimum-width clock rule with double spacing, and an ECO that balances the clock branches on the routed wires and times the paths behind the clock gates as sign-off does. A session stop cut its first build, so it was made again from an empty folder, and its sign-off steps were run by their own make targets after the final stage rather than within one `make signoff`, as its record in `runs/` describes. The top's sign-off gives SIGNOFF FAIL with 27 checks passing, slack, routing, drc, lvs and ir among them. It fails on slew (electrical: 95, 104 and 152 pins over 0.32 ns at SS, TT and FF), which the ECO's later rounds found but did not repair because they read the nets changed by earlier rounds without their routed wires, and on levels, only because the top's sign-off ran beside the partition's in that run (it passes once the partition's run has ended). A second repair_design pass on the routed result, tried on run 16's routed database, left the worst pins as they were, so that fix was taken out again. Every skew rule is met on the routed top, and dev_clk's insertion, 446.7 ps against 350 ps, stays open with its structures. Every open item stands in `signoff/pending` with its figure. The table gives every target against the figure measured, with the run in `runs/` that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,7 +40,7 @@ The design is **not signed off**. rx_port gives SIGNOFF PASS with all its own ch
 
 ## Open work
 
-The top's slew misses are the one failing check that the design itself causes. repair_design does not see them even on the routed and extracted result, as the trial in run 16's record shows, so the next step is a repair that reads each net over the limit on its extracted wires and buffers or resizes it in place, as the ECO's hold rounds already do for the hold endpoints that repair_timing leaves. It must keep hold at FF, which is +5.4 ps now. dev_clk's insertion stays open at 446.7 ps: the ECO holds every branch back to the latest ones, the partition tree's pins and the banks, and a shorter trunk or partition tree is the way to bring it down. The release (views, release runs and the tag) follows a run that signs off. doc/integration.rst gives the block's use in the chip, with every open item.
+Run 17's top must finish its sign-off and own checks, resumed by make on commit 1f9c8ff from its build folder. Its mend stage reads no slew miss, so the top's electrical check is expected to pass there, but only sign-off's verdict counts. The final stage's race between the final report and the GDS merge under `make signoff`'s `-j 2` is not yet fixed in the Makefile, because the release must be made from the files that built run 17. dev_clk's insertion stays open at 446.7 ps: the ECO holds every branch back to the latest ones, the partition tree's pins and the banks, and a shorter trunk or partition tree is the way to bring it down. The release (views, release runs and the tag) follows a run that signs off. doc/integration.rst gives the block's use in the chip, with every open item.
 
 ## Documents
 
