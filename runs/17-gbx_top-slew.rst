@@ -528,6 +528,6 @@ What failed or was not checked
 State at the end of the session
 -------------------------------
 
-The session ended while the second ``make signoff`` was in the top's final stage and the partition's sign-off, so the top's ``signoff run`` and its own checks have not run on this build. The next step is ``make signoff`` again on commit 1f9c8ff, from a clone with build/ linked to /var/cache/quandong-run17.
+On the second pass the top's final stage ended at 21:57 with the GDS merge passing. The session then ended during the partition's sign-off beside it, so the top's ``signoff run`` and its own checks have not run on this build. The next step is ``make signoff`` again on commit 1f9c8ff, from a clone with build/ linked to /var/cache/quandong-run17.
 
 Two weaknesses of the mend stage as built were found in this run and are not fixed, since the release must be made from the files that built it. The make recipe names the logs of a round's readings and of its mend session without the round's number. The mend report says "no far loads" for a net that it leaves because the net is within the margin but under the limit and its driver has no stronger size, which is not the reason.
