@@ -74,14 +74,14 @@ gbx_top_MEND_READ = pids=; \
 	for pid in $$pids; do wait $$pid || exit 1; done
 gbx_top_MEND = cp $(gbx_top_RESULTS)/5_route_eco.odb $(gbx_top_RESULTS)/5_route.odb && \
 	for round in $(gbx_top_MEND_ROUNDS); do \
-	  cp $(gbx_top_RESULTS)/5_route.odb $(gbx_top_RESULTS)/5_route_mend_$$round.odb || exit 1; \
-	  $(call gbx_top_MEND_READ,mend_$$round); \
-	  $(call gbx_top_MEND_STEP,mend_$$round,slow,mend) || exit 1; \
-	  if [ ! -f $(gbx_top_RESULTS)/eco_mend_$$round.tcl ]; then \
+	  cp $(gbx_top_RESULTS)/5_route.odb $(gbx_top_RESULTS)/5_route_mend_$${round}.odb || exit 1; \
+	  $(call gbx_top_MEND_READ,mend_$${round}); \
+	  $(call gbx_top_MEND_STEP,mend_$${round},slow,mend) || exit 1; \
+	  if [ ! -f $(gbx_top_RESULTS)/eco_mend_$${round}.tcl ]; then \
 	    break; \
 	  fi; \
-	  $(call gbx_top_ECO_RUN,route,route_mend_$$round) ECO_ROUTE_BASE=5_route_mend_$$round.odb \
-	    ECO_ROUTE_STEP=eco_route_mend_$$round ECO_REPLAY=$(gbx_top_RESULTS)/eco_mend_$$round.tcl || exit 1; \
+	  $(call gbx_top_ECO_RUN,route,route_mend_$${round}) ECO_ROUTE_BASE=5_route_mend_$${round}.odb \
+	    ECO_ROUTE_STEP=eco_route_mend_$${round} ECO_REPLAY=$(gbx_top_RESULTS)/eco_mend_$${round}.tcl || exit 1; \
 	done && \
 	$(call gbx_top_MEND_READ,mend_final)
 
@@ -173,7 +173,8 @@ $(1)_ROUTED = $$(if $$($(1)_MEND),$$($(1)_STAMPS)/mend.$$($(1)_MEND_HASH),$$(if 
 
 $$($(1)_STAMPS)/final.$$($(1)_FINAL_HASH): $$($(1)_ROUTED)
 	rm -f $$($(1)_STAMPS)/final.*
-	$$($(1)_LAYOUT) do-finish do-gds
+	$$($(1)_LAYOUT) do-finish
+	$$($(1)_LAYOUT) do-gds
 	touch $$@
 
 .PHONY: $(1)-synth $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-abstract $(1)-clean
