@@ -85,6 +85,11 @@ gbx_top_MEND = cp $(gbx_top_RESULTS)/5_route_eco.odb $(gbx_top_RESULTS)/5_route.
 	done && \
 	$(call gbx_top_MEND_READ,mend_final)
 
+# Before its final stage, gbx_top ties the supply pins that late stages left on
+# no net (the scan trees' dont_touch buffers), without changing a shape
+gbx_top_BEFORE_FINAL = $(gbx_top_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/gbx_top/final_supplies.tcl \
+	RUN_LOG_NAME_STEM=5_6_final_supplies
+
 # Content hash of a file list, names included, and of the settings made here
 # Names are taken relative to the checkout, so that a clean checkout elsewhere
 # with build/ linked to the same folder finds its stages up to date.
@@ -117,7 +122,8 @@ $(1)_SCRIPTS  := $$(wildcard flow/lib/*.tcl flow/scripts/* flow/$(1)/*)
 $(1)_CTS_SCRIPTS := $$(wildcard flow/$(1)/layout.mk flow/$(1)/*cts*.tcl flow/$(1)/clock_*.tcl flow/$(1)/*hold*.tcl flow/$(1)/changes.tcl)
 $(1)_ECO_SCRIPTS := $$(wildcard flow/$(1)/eco_*.tcl)
 $(1)_MEND_SCRIPTS := $$(wildcard flow/$(1)/mend_*.tcl)
-$(1)_PLACE_SCRIPTS := $$(filter-out $$($(1)_CTS_SCRIPTS) $$($(1)_ECO_SCRIPTS) $$($(1)_MEND_SCRIPTS),$$($(1)_SCRIPTS))
+$(1)_FINAL_SCRIPTS := $$(wildcard flow/$(1)/final_*.tcl)
+$(1)_PLACE_SCRIPTS := $$(filter-out $$($(1)_CTS_SCRIPTS) $$($(1)_ECO_SCRIPTS) $$($(1)_MEND_SCRIPTS) $$($(1)_FINAL_SCRIPTS),$$($(1)_SCRIPTS))
 
 $(1)_ORFS = $$(MAKE) --no-print-directory -C $$($(1)_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_WORK) NUM_CORES=$(NUM_CORES) \
@@ -131,7 +137,7 @@ $(1)_CTS_HASH   := $$(call hash,$$($(1)_CTS_SCRIPTS) $$($(1)_CTS_INPUTS))$$(shel
 $(1)_ROUTE_HASH := $$($(1)_CTS_HASH)
 $(1)_ECO_HASH   := $$(if $$($(1)_ECO_SCRIPTS),$$(call hash,$$($(1)_ECO_SCRIPTS)))$$($(1)_ROUTE_HASH)
 $(1)_MEND_HASH  := $$(if $$($(1)_MEND_SCRIPTS),$$(call hash,$$($(1)_MEND_SCRIPTS)))$$($(1)_ECO_HASH)
-$(1)_FINAL_HASH := $$($(1)_MEND_HASH)
+$(1)_FINAL_HASH := $$(if $$($(1)_FINAL_SCRIPTS),$$(call hash,$$($(1)_FINAL_SCRIPTS)))$$($(1)_MEND_HASH)
 
 $$($(1)_STAMPS)/synth.$$($(1)_SYNTH_HASH):
 	@test -f $$($(1)_SDC) || { echo "$(1): constraints $$($(1)_SDC) not found"; exit 1; }
@@ -173,6 +179,7 @@ $(1)_ROUTED = $$(if $$($(1)_MEND),$$($(1)_STAMPS)/mend.$$($(1)_MEND_HASH),$$(if 
 
 $$($(1)_STAMPS)/final.$$($(1)_FINAL_HASH): $$($(1)_ROUTED)
 	rm -f $$($(1)_STAMPS)/final.*
+	$$($(1)_BEFORE_FINAL)
 	$$($(1)_LAYOUT) do-finish
 	$$($(1)_LAYOUT) do-gds
 	touch $$@
