@@ -85,10 +85,18 @@ gbx_top_MEND = cp $(gbx_top_RESULTS)/5_route_eco.odb $(gbx_top_RESULTS)/5_route.
 	done && \
 	$(call gbx_top_MEND_READ,mend_final)
 
-# Before its final stage, gbx_top ties the supply pins that late stages left on
-# no net (the scan trees' dont_touch buffers), without changing a shape
-gbx_top_BEFORE_FINAL = $(gbx_top_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/gbx_top/final_supplies.tcl \
-	RUN_LOG_NAME_STEM=5_6_final_supplies
+# Before its final stage, gbx_top takes out the clock steps that a nested branch
+# got twice in the ECO's clock round, on the routed wires at SS, and routes that
+# change. Then it ties the supply pins that late stages left on no net (the scan
+# trees' dont_touch buffers), without changing a shape.
+gbx_top_BEFORE_FINAL = cp $(gbx_top_RESULTS)/5_route.odb $(gbx_top_RESULTS)/5_route_pre_clock_nest.odb && \
+	$(gbx_top_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/gbx_top/final_clock_nest.tcl RUN_LOG_NAME_STEM=5_6_final_clock_nest \
+	  CORNERS=slow ECO_STEP=clock_nest ECO_SDC=$(CURDIR)/constraints/gbx_top.func.sdc && \
+	if [ -f $(gbx_top_RESULTS)/eco_clock_nest.tcl ]; then \
+	  $(call gbx_top_ECO_RUN,route,route_clock_nest) ECO_ROUTE_BASE=5_route_pre_clock_nest.odb \
+	    ECO_ROUTE_STEP=eco_route_clock_nest ECO_REPLAY=$(gbx_top_RESULTS)/eco_clock_nest.tcl || exit 1; \
+	fi && \
+	$(gbx_top_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/gbx_top/final_supplies.tcl RUN_LOG_NAME_STEM=5_6_final_supplies
 
 # Content hash of a file list, names included, and of the settings made here
 # Names are taken relative to the checkout, so that a clean checkout elsewhere
