@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the architecture and then the plan were worked through with concrete cases: ordinary traffic, limits, errors and mode changes, and the budgets. Findings R1 to R14 come from the architecture and S1 to S6 from the plan, each with the case that fails, and every fix below is part of *Quandong-GBX specification* as it now stands. C1 to C9 come from a later review of two architecture changes: the shift clocking of the partitions (their views with scan_clk, the shift constraints, lock-up latches at first, and the cfg_clk branch by the hub) and the bank clock taps. E1 to E9 come from a review of dev_clk structure E, the data-path H-tree, at its tree stage. T1 to T8 come from a review of the forwarded clock's new phase (commit b84ffe6), an RTL and interface change made after run 14 had shown tx_data's hold resting on clock skew. L1 to L4 come from the diagnosis of run 16's slew misses at the top, read on its final database. The last column names the testbench run (``gbx_top_tb +test=NAME``) or the check that covers the finding.
+Before design work the architecture and then the plan were worked through with concrete cases: ordinary traffic, limits, errors and mode changes, and the budgets. Findings R1 to R14 come from the architecture and S1 to S6 from the plan, each with the case that fails, and every fix below is part of *Quandong-GBX specification* as it now stands. C1 to C9 come from a later review of two architecture changes: the shift clocking of the partitions (their views with scan_clk, the shift constraints, lock-up latches at first, and the cfg_clk branch by the hub) and the bank clock taps. E1 to E9 come from a review of dev_clk structure E, the data-path H-tree, at its tree stage. T1 to T8 come from a review of the forwarded clock's new phase (commit b84ffe6), an RTL and interface change made after run 14 had shown tx_data's hold resting on clock skew. L1 to L4 come from the diagnosis of run 16's slew misses at the top, read on its final database, and L5 and L6 from run 17's first top sign-offs. The last column names the testbench run (``gbx_top_tb +test=NAME``) or the check that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -262,3 +262,13 @@ Before design work the architecture and then the plan were worked through with c
      - Medium
      - The mend stage reads each corner in a session of its own. On run 16's database its readings gave sign-off's 95, 104 and 152 pins and its setup and hold figures.
      - Mend stage readings against sign-off, run 16 and run 17
+   * - L5
+     - The scan_en and scan_mode tree buffers are made at placement and marked dont_touch before their supplies are tied, and global_connect skips a dont_touch instance, so in run 17 the VDD and VSS pins of 438 of them were on no net in the final database (876 pins).
+     - Medium
+     - A step ahead of the final stage ties every supply pin on no net, lifting dont_touch for the call, and stops if any pin stays open (flow/gbx_top/final_supplies.tcl).
+     - Sign-off grid check, run 17
+   * - L6
+     - The ECO's clock round holds back each early branch on its own reading, and does not count the steps that a branch inherits from a branch above it. In run 17 the tree stage had hung the SYSREF leaf on the net of a dev_clk leaf that got 3 steps, and the SYSREF leaf got 2 of its own, so the SYSREF registers came 67 ps after the mean dev_clk register arrival at SS, against the 47 ps that sign-off allows the registers on port paths.
+     - High
+     - A step ahead of the final stage reads the routed branches at SS, finds each branch below another that has steps of its own, takes out those that put it past the round's target, and routes the change (flow/gbx_top/final_clock_nest.tcl). The clock round itself still reads each branch alone.
+     - Sign-off clocks check, run 17

@@ -88,7 +88,7 @@ The mend stage read the ECO's routed result with no pin over the limit at any co
      - +29.2 ps
      - +24.2 / +13.5 / +6.6 ps
 
-The top's final stage then failed at 21:24 in the GDS merge, as run 16's did once: KLayout found no 6_final.def. The build log shows the cause. ``make signoff`` builds the top on a line with ``-j 2``, so that the partition's sign-off runs beside it, and the job slots pass down to the flow's make, which then ran ``do-finish`` and ``do-gds`` side by side. The merge started right after the fill step, before the final report had written 6_final.def. rx_port, built without ``-j``, ran them in turn. ``make signoff`` was run again at 21:51 on the same commit in the same clone and build folder. It found every stage up to the mend stage up to date, and ran rx_port's sign-off again, since the recipe clears the summary folder, beside the top's final stage. On this second pass the merge can read the 6_final.def that the first pass wrote from the same database. The fix, running the two steps in turn, changes a file that make reads, so it waits until the release has been made from this build.
+The top's final stage then failed at 21:24 in the GDS merge, as run 16's did once: KLayout found no 6_final.def. The build log shows the cause. ``make signoff`` builds the top on a line with ``-j 2``, so that the partition's sign-off runs beside it, and the job slots pass down to the flow's make, which then ran ``do-finish`` and ``do-gds`` side by side. The merge started right after the fill step, before the final report had written 6_final.def. rx_port, built without ``-j``, ran them in turn. ``make signoff`` was run again at 21:51 on the same commit in the same clone and build folder. It found every stage up to the mend stage up to date, and ran rx_port's sign-off again, since the recipe clears the summary folder, beside the top's final stage. On this second pass the merge can read the 6_final.def that the first pass wrote from the same database. The fix, running the two steps in turn, landed before the sign-off was resumed (section *Sign-off, resumed*).
 
 Each class of run 16's misses was read again on the mend stage's last extraction of run 17, at SS and FF with the func constraints, in a session outside the flow. The table gives the worst pin of each class.
 
@@ -525,9 +525,29 @@ What failed or was not checked
 - Why the router took wire6671's net 60 um out of its row was not checked.
 - The length sweep and the Liberty table readings were made in sessions outside the repository. ``scripts/slew_nets.tcl`` does not repeat them.
 
-State at the end of the session
--------------------------------
+Sign-off, resumed
+-----------------
 
-On the second pass the top's final stage ended at 21:57 with the GDS merge passing. The session then ended during the partition's sign-off beside it, so the top's ``signoff run`` and its own checks have not run on this build. The next step is ``make signoff`` again on commit 1f9c8ff, from a clone with build/ linked to /var/cache/quandong-run17.
+The resume started at 22:31 UTC on 2026-12-21 in a fresh clone (/work/run17) with build/ linked to run 17's build folder. Before it, two make fixes landed (commit fdfaec1). The final stage runs ``do-finish`` and ``do-gds`` as two make calls in turn, so that no ``-j`` reaches the merge before the final report has written 6_final.def, and the mend stage's rounds pass their number as ``${round}``, so that each round's logs keep their own names. The top-level Makefile is not among any stage's hashed inputs, and ``make -n signoff`` in the clone printed "Nothing to be done" for rx_port-final, rx_port-abstract and gbx_top-final.
 
-Two weaknesses of the mend stage as built were found in this run and are not fixed, since the release must be made from the files that built it. The make recipe names the logs of a round's readings and of its mend session without the round's number. The mend report says "no far loads" for a net that it leaves because the net is within the margin but under the limit and its driver has no stronger size, which is not the reason.
+The first top sign-off on this build (log kept as /var/cache/quandong-run17-signoff-top-1.log) failed two checks by 571 s, when it was stopped with lvs passed:
+
+- grid: 876 supply pins on no net, the VDD and VSS pins of 438 buffers of the scan_en and scan_mode trees (81 BUFx12f, 2 BUFx16f, 301 BUFx4f, 54 BUFx8). flow/gbx_top/scan_distribution.tcl makes them with dbInst_create at placement and marks them dont_touch, and OpenROAD's global_connect skips a dont_touch instance (ODB-0383), in the ECO's and the mend stage's routes as well. The pins lie on the rails, so routing, DRC and LVS saw nothing wrong, but the database tied them to no net.
+- electrical: every item passed, and the check failed only because signoff/pending still held the row gbx_top:electrical, with nothing failing under it.
+
+The electrical row came off the pending list (commit 3f25cb4). A new step ahead of the final stage, flow/gbx_top/final_supplies.tcl (commit 85e1d7d), ties every supply pin on no net by the level's global connection rules, lifting dont_touch for the call and setting it again, and stops if any pin stays open. It changes no shape. It has a hash of its own that only the final stage takes, so ``make signoff`` redid the top's final stage alone: the step found 438 cells with an open supply pin, all dont_touch, and left none (FLW-0990, FLW-0992). Its check was seen to fail once: a copy of the step that keeps dont_touch, run on the mend stage's round-2 database, stopped with FLW-0991 on 438 cells. scan_distribution.tcl itself is unchanged, since it is an input of the placement stage and the release is made from this build, so the tree buffers stay on no supply net from placement until the final stage.
+
+The second ``make signoff`` started at 22:53. The final stage's steps ran in turn: fill to 22:54:23, the final report to 23:00:21 and the GDS merge from then to 23:00:44 (15 s), with 6_final.def written before the merge began.
+
+The top's second sign-off (log kept as /var/cache/quandong-run17-signoff-top-2.log) gave SIGNOFF FAIL with 28 checks passed, grid and electrical among them, and one failed, clocks:
+
+- port_skew/func/SS/dev_clk: 0.068 ns against at most 0.047 ns (5% of the period), u_sysref_tx/sample_q at 0.4564 ns against a mean of 0.3882 ns, 2 of 4 port registers over; at TT 0.049 ns, and at FF 0.036 ns, which passes. In run 16 the same item read 0.029 ns.
+
+Both SYSREF sample registers hang on sysref_leaf, which the tree stage (post_cts.tcl) places level with the mean dev_clk arrival on the nearest free-branch net. In run 17 that net was the output of clock_leaf_dev_clk_free_1, a leaf that drives registers itself; in run 16 it was a trunk net above the leaves. The ECO's clock round (clock_balance.tcl) then held the leaf's net back by 3 BUFx2 steps (363.7 to 441.2 ps planned) and sysref_leaf_net by 2 more of its own (386.4 to 431.4 ps planned), each on its own reading, so the SYSREF registers inherited both: on the final database at SS, with sign-off's extraction, they read 491.3 ps against a mean of 424.7 ps over the 3,494 register clock pins of the top, in a session outside the flow. No other branch lies below another branch.
+
+A second step ahead of the final stage, flow/gbx_top/final_clock_nest.tcl (commit 129abdc), reads the routed branches at SS on freshly extracted wires, finds each branch below another branch that has steps of its own, and takes out those of its steps that put it past the clock round's target, the latest aim of the other register and partition branches. The change goes through the ECO route as a replay script. On the final database of the second sign-off it found the one nested branch and took out both of its steps (target 453.4 ps, aim 491.3 to 447.2 ps). The clock round is an input of the tree stage and stays as it is, so this step stands in for its missing count of inherited steps.
+
+The own checks that ran after the second sign-off, on the database that it judged, are not counted, since the final stage was then redone. They were stopped with the flat timing partly run.
+
+The third ``make signoff`` started at 00:02 UTC on 2026-12-22, with the partition's sign-off beside the top's final stage as designed.
+
