@@ -1,11 +1,11 @@
 Integrating gbx_top
 ===================
 
-gbx_top is one hard block of 406.242 x 171.18 um that holds the whole gearbox. Eight rx_port partitions stand in a row along its south edge, and the band above them holds the sixteen remap banks, both gearboxes, the framers along the north edge, and frame_timing, top_clocking and the register port at the west side. You connect it to the RX PHYs below, the TX PHYs above, the clock chip, the SYSREF sources and the register host on the west, and the tester on the east. Ports, registers and the behaviour behind them are given in *Quandong-GBX interface* and *Quandong-GBX specification*. The block is not signed off, and what is still open is listed at the end.
+gbx_top is one hard block of 406.242 x 171.18 um that holds the whole gearbox. Eight rx_port partitions stand in a row along its south edge, and the band above them holds the sixteen remap banks, both gearboxes, the framers along the north edge, and frame_timing, top_clocking and the register port at the west side. You connect it to the RX PHYs below, the TX PHYs above, the clock chip, the SYSREF sources and the register host on the west, and the tester on the east. Ports, registers and the behaviour behind them are given in *Quandong-GBX interface* and *Quandong-GBX specification*. Both levels are signed off in run 17. The one target still open, dev_clk's insertion delay, is listed at the end with what the checks leave out.
 
 .. figure:: images/gbx_top.png
 
-   gbx_top routed in run 16, with the partitions along the south edge and the banks in the band
+   gbx_top routed in run 17, with the partitions along the south edge and the banks in the band
 
 Outline and placement
 ---------------------
@@ -105,11 +105,11 @@ Clocks
      - Scan shift only
      - 240 / 10 ps
 
-You supply dev_clk from the board clock chip at its west pin. Inside the block it passes a scan mux and a trunk to the divider gate in the middle of the die, which makes frm_clk, the frame clock of the band and the partitions. frm_clk has no pin of its own. On the final database of run 16 (SS, extracted) dev_clk reaches its 2,206 sinks, the banks' clock pins included, 385.5 to 446.7 ps after its pin, against the specification's 350 ps of insertion, with 61.2 ps of skew. frm_clk reaches the top's own registers within 31.7 ps of each other, the registers of all nine placements within 59.4 ps, and at most 472.4 ps after the dev_clk pin through both levels.
+You supply dev_clk from the board clock chip at its west pin. Inside the block it passes a scan mux and a trunk to the divider gate in the middle of the die, which makes frm_clk, the frame clock of the band and the partitions. frm_clk has no pin of its own. On the final database of run 17 (SS, extracted) dev_clk reaches its 2,206 sinks, the banks' clock pins included, 385.7 to 446.7 ps after its pin, against the specification's 350 ps of insertion, with 61.1 ps of skew. frm_clk reaches the top's own registers within 25.2 ps of each other, the registers of all nine placements within 59.3 ps, and at most 474.5 ps after the dev_clk pin through both levels. At the gearbox registers frm_clk and dev_clk land within 68.7 ps of each other.
 
 tx_frm_clk is driven by a dev_clk register. The register stands with the other ungated dev_clk registers in the west fence of the field and is clocked from the same balanced ungated branch, not from a branch of its own beside the pin. It is high in beats 3 and 0 of the divider count and low in beats 1 and 2, so its rising edge comes one dev_clk cycle before the frm_clk edge that launches each tx_data word, and its falling edge one cycle after it. tx_data is timed at the pins against the rising edge of tx_frm_clk, with 1.7 ns of output delay for setup and 0 for hold. The TX PHYs must take each word on the rising edge three dev_clk cycles after its launch, which gives that budget a window of three dev_clk cycles (about 2.8 ns) and leaves one dev_clk cycle of hold, so hold at the pins does not rest on clock skew. Route tx_frm_clk and the tx_data bits with matched delays, because the block's margins end at its pins. tx_frm_clk is held low during dev_rst_n and starts with the divider count after the release. *Quandong-GBX interface* (TX clocking) gives the waveform beat by beat.
 
-Each rx_lclk_N comes from its lane's CDR at 265.625 MHz and 200 ppm, and is timed at 3763 ps. It enters at its south pin and stays in its lane's column of the partition. Its insertion there is 211.3 and 219.9 ps for the two lanes of a partition, with 38.6 and 42.1 ps of skew (run 16). cfg_clk comes from the SPI block, and scan_clk is used only in shift (see Scan).
+Each rx_lclk_N comes from its lane's CDR at 265.625 MHz and 200 ppm, and is timed at 3763 ps. It enters at its south pin and stays in its lane's column of the partition. Its insertion there is 211.3 and 219.9 ps for the two lanes of a partition, with 38.6 and 42.1 ps of skew (run 17). cfg_clk comes from the SPI block, and scan_clk is used only in shift (see Scan).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -228,7 +228,7 @@ The block has 27 scan chains, chain k on scan_in[k] and scan_out[k]. Every flip-
      - u_port_p
      - frm_clk
 
-In run 16 the top's own chains 0, 1 and 2 hold 2,172, 1,320 and 630 flip-flops, and chains 3 to 26 each pass through one partition chain of 512, 512 or 142 flip-flops (the stitch log of run 16).
+In run 17 the top's own chains 0, 1 and 2 hold 2,172, 1,320 and 630 flip-flops, and chains 3 to 26 each pass through one partition chain of 512, 512 or 142 flip-flops (the chain list of run 17's hand-off), 4,122 scan flip-flops at the top in all.
 
 Shift works as follows:
 
@@ -257,17 +257,17 @@ Power and IR drop
    * - rx_port, each of the eight
      - 5.72 mW
      - 7.70%
-     - 16
+     - 17
    * - gbx_top, own cells
      - 
      - 12.63%
-     - 16
+     - 17
    * - gbx_top with its partitions
-     - 140.7 mW
+     - 186.7 mW
      - 10.48%
-     - 16
+     - 17
 
-The full-load figure of gbx_top counts each partition with the 5.72 mW of its own run and adds the specification's 2.0 mW for each bank. The idle ratio is idle power over full-load standard-cell power, with a limit of 15%. It is measured by ``scripts/idle_power.py`` from gate-level activity of the final netlists in the bench's idle and load windows, with every pin annotated. Glitch power is left out, since the simulation has no delays.
+The full-load figure of gbx_top is sign-off's at TT. It counts each partition with the 5.72 mW of its own run and adds the specification's 2.0 mW for each bank to the banks' Liberty power. The idle ratio is idle power over full-load standard-cell power, with a limit of 15%. It is measured by ``scripts/idle_power.py`` from gate-level activity of the final netlists in the bench's idle and load windows, with every pin annotated. Glitch power is left out, since the simulation has no delays.
 
 The specification allows 3% of static drop on each rail, divided as 1.0% inside rx_port and 2.0% in gbx_top, because the drops of the two levels add.
 
@@ -281,15 +281,15 @@ The specification allows 3% of static drop on each rail, divided as 1.0% inside 
    * - rx_port
      - 1.0%
      - 0.84% on the worse rail
-     - 16
+     - 17
    * - gbx_top
      - 2.0%
      - 1.00% on VDD, 1.20% on VSS
-     - 16
+     - 17
    * - Both levels
      - 3.0%
      - 1.84% on VDD, 2.04% on VSS
-     - 16
+     - 17
 
 The sums add rx_port's figure to each of the top's rails. The drop is static, at the workload's power, with the supplies fed at the top's M7 pin shapes.
 
@@ -306,22 +306,27 @@ Hold buffers
    * - rx_port
      - 8%
      - 4.39%
-     - 16
+     - 17
    * - gbx_top
      - 10%
-     - 7.58% (3,584 buffers, 357.1 um2 of 4,710.5 um2)
-     - 16
+     - 7.33% (3,573 buffers, 356.4 um2 of 4,860.3 um2)
+     - 17
+
+Views
+-----
+
+``make handoff`` writes each level's views from its final database to build/handoff/LEVEL/: the GDS with the partitions' layout merged in, the abstract LEF, Liberty at SS, TT and FF, the scan-inserted netlist with and without supplies, the chain list, one SPEF for every corner, and the SDC of both modes as the tool wrote it and as written by hand. The README's hand-off table gives their sizes for release 1.0. rx_port's Liberty views carry the lane registers' clock from scan_clk as well as from rx_lclk. The Liberty views are written without input drivers, one corner a session.
 
 What the sign-off covers
 ------------------------
 
-rx_port gives SIGNOFF PASS with 28 checks passed (run 16). gbx_top is not signed off: run 16 passed 27 checks and failed electrical, on slew at every corner, and levels, because its sign-off ran before the partition's had ended (levels passes once it has). The checks and their settings are configured in signoff/. Note the following limits of what they show:
+rx_port gives SIGNOFF PASS with 28 checks passed and gbx_top with 29 (run 17). The checks and their settings are configured in signoff/. Note the following limits of what they show:
 
 - Setup is timed at SS with 5% OCV and hold at SS, TT and FF, in both modes, with parasitics extracted from the layout. The kit has one set of extraction rules, so one SPEF serves every corner.
 - The kit's two register files have only a typical Liberty view, which is derated by 10% at every corner. Every timing figure that involves a bank or an elastic buffer is therefore an estimate.
 - The register files have no layout in the kit. The GDS holds them as empty cells, and DRC and LVS see only their LEF pins.
-- At the top the partitions are timed through their abstract Liberty views, so the top's slack leaves out the paths inside them. Flat timing of both levels is the project's own check, and in run 16 it passes in both modes at every corner. Whether the budgets of the two levels match is not judged.
-- The kit has no sign-off DRC deck. DRC runs the flow's KLayout deck, and markers in rule classes that stock blocks also break are counted but not judged. In run 16 the top was checked on 148 of its 738 windows of 10 um, so the rest of the die is unchecked.
+- At the top the partitions are timed through their abstract Liberty views, so the top's slack leaves out the paths inside them. Flat timing of both levels is the project's own check, and in run 17 it passes in both modes at every corner. Whether the budgets of the two levels match is not judged.
+- The kit has no sign-off DRC deck. DRC runs the flow's KLayout deck, and markers in rule classes that stock blocks also break are counted but not judged. In run 17 the top was checked on 148 of its 738 windows of 10 um, and @@SEEDS@@
 - LVS traces the metal and vias of the GDS to every pin, supplies included, holds each cell's layout to its library's and checks that every n-well reaches a tap. No device is extracted.
 - IR drop is static, at the workload's power, with ideal supplies on the M7 straps. Current density is not judged.
 - The kit has no antenna rules, so the antenna check does not apply.
@@ -329,14 +334,19 @@ rx_port gives SIGNOFF PASS with 28 checks passed (run 16). gbx_top is not signed
 Open items
 ----------
 
-Each open item stands as a row in signoff/pending, with the run that measured it. The slew misses change what you see at the block's pins only through the delays of the affected paths, all of which meet setup and hold in sign-off. dev_clk's insertion sets how late the block's registers are clocked after the dev_clk pin, which the budgets already count from.
+Each open item stands as a row in signoff/pending, with the run that measured it. dev_clk's insertion sets how late the block's registers are clocked after the dev_clk pin, which the budgets already count from.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - gbx_top:electrical
-     - In run 16, 95, 104 and 152 pins are over 0.32 ns of slew at SS, TT and FF in both modes. The worst is 0.546 ns at SS on the D pins of four remap stage-1 select registers behind a wire buffer on a 73 um net, and scan_en's SE pins of remap and gearbox_in registers reach about 0.37 ns. The ECO's later rounds read the nets that earlier rounds changed without their routed wires and repaired none of them. A second pass of repair_design on the routed result, tried on run 16's routed database, left the worst pins as they were.
    * - clock_tree
-     - On run 16's final database at SS, dev_clk's insertion is 446.7 ps against 350 ps. Every skew rule is met (dev_clk 61.2 ps, frm_clk 31.7 ps at the top, 59.4 ps across the nine placements, 71.8 ps to dev_clk at the gearbox registers). The structures tried are the stock tree, A, B/C (runs 09 to 11), D (run 14) and E (runs 14 to 16).
+     - On run 17's final database at SS, dev_clk's insertion is 446.7 ps against 350 ps. Every skew rule is met (dev_clk 61.1 ps, frm_clk 25.2 ps at the top, 59.3 ps across the nine placements, 68.7 ps to dev_clk at the gearbox registers). The structures tried are the stock tree, A, B/C (runs 09 to 11), D (run 14) and E (runs 14 to 17).
+
+The flow has weaknesses that do not change the released layout but that a rebuild should know of:
+
+- The ECO's clock round counts no step that a branch inherits from a branch above it. A step ahead of the final stage takes out the double steps on the routed wires (one branch in run 17, the SYSREF leaf).
+- The scan_en and scan_mode tree buffers are made dont_touch before their supplies are tied, so they stay on no supply net until a step ahead of the final stage ties them.
+- The mend stage's report says "no far loads" for a net that it leaves because the net is under the limit and its driver has no stronger size.
+- @@MUTANTS@@

@@ -201,32 +201,32 @@ The skew rules (80 ps within a level, frm_clk within 100 ps across all nine plac
 
 As built from run 16, E routes its upper clock nets on M6 and M7 at the minimum width with double spacing, and gives each branch a row of its own. The partition tree, the scan_clk tree to the partitions and scan_clk's run from the east pin lie in the band between the partitions and the banks. The ungated branch, the frame chain, the scan feed to the hub and both cfg_clk runs rise from the hub on M7 to rows above the banks and the fences, run west there and drop to their loads, with a buffer every 60 um. In run 15 every branch ran through the bank field on the hub's row, and routed clock nets detoured by up to 4.3 times their designed length. After detailed routing the ECO's first round reads each branch's arrival at SS from the extracted wires and holds the early branches back with BUFx2 steps in front of their last driver, so that every register branch, every partition pin with rx_port's 77 ps behind it, and every bank with its 40 ps lead meet the latest branch.
 
-At 387 ps E's insertion is 37 ps over the specification's 350 ps. In run 14 the tx_frm_clk register stood about 190 ps ahead of the data-path registers for tx_data's hold at the pins, which put the skew over every dev_clk sink at 192 ps against 80 ps. With the forwarded clock's new phase the register hangs on the balanced ungated branch, whose registers land at 354 ps on average against the data path's 356 ps at the tree stage of run 15. With the gates at the hub the framers land 379 to 409 ps and the gearbox_out crossing within 52 ps of the data path at worst, while frm_clk's own registers and the partitions' registers stay about 30 and 64 ps after it (run 14). Routed and extracted in run 15, the same structure gave 533.6 ps of insertion and 164.8 ps of skew over every dev_clk sink, and frm_clk spread over 168.5 ps across the placements, because the clock nets detoured along the clock strip. With the branches on rows of their own and balanced on the routed wires, run 16's final database gives the figures of the table below at SS, and every skew rule is met. Insertion stays 97 ps over the specification's 350 ps. Before the balancing the earliest data-path leaves were at 348 ps, and the ECO brings every branch up to the latest ones, the partition tree's pins with rx_port's latency behind them and the banks with their 40 ps lead, near 450 ps. It stands in signoff/pending with its routed figure.
+At 387 ps E's insertion is 37 ps over the specification's 350 ps. In run 14 the tx_frm_clk register stood about 190 ps ahead of the data-path registers for tx_data's hold at the pins, which put the skew over every dev_clk sink at 192 ps against 80 ps. With the forwarded clock's new phase the register hangs on the balanced ungated branch, whose registers land at 354 ps on average against the data path's 356 ps at the tree stage of run 15. With the gates at the hub the framers land 379 to 409 ps and the gearbox_out crossing within 52 ps of the data path at worst, while frm_clk's own registers and the partitions' registers stay about 30 and 64 ps after it (run 14). Routed and extracted in run 15, the same structure gave 533.6 ps of insertion and 164.8 ps of skew over every dev_clk sink, and frm_clk spread over 168.5 ps across the placements, because the clock nets detoured along the clock strip. With the branches on rows of their own and balanced on the routed wires, run 17's final database gives the figures of the table below at SS, as run 16's did within 7 ps, and every skew rule is met. Insertion stays 97 ps over the specification's 350 ps. Before the balancing the earliest data-path leaves were at 348 ps, and the ECO brings every branch up to the latest ones, the partition tree's pins with rx_port's latency behind them and the banks with their 40 ps lead, near 450 ps. It stands in signoff/pending with its routed figure.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock figure at SS, run 16 final
+   * - Clock figure at SS, run 17 final
      - Specification
      - Routed
    * - dev_clk insertion, all 2,206 sinks
      - 350 ps
-     - 446.7 ps (arrivals from 385.5 ps)
+     - 446.7 ps (arrivals from 385.7 ps)
    * - dev_clk skew, all sinks
      - 80 ps
-     - 61.2 ps
+     - 61.1 ps
    * - frm_clk skew at the top, 1,320 sinks
      - 80 ps
-     - 31.7 ps
+     - 25.2 ps
    * - frm_clk skew across the nine placements
      - 100 ps
-     - 59.4 ps
+     - 59.3 ps
    * - frm_clk to dev_clk at the gearbox registers
      - 100 ps
-     - 71.8 ps
+     - 68.7 ps
    * - frm_clk insertion through both levels
      - 714 ps
-     - 472.4 ps
+     - 474.5 ps
    * - rx_lclk insertion and skew in rx_port
      - 350 ps and 80 ps
      - 211.3 and 219.9 ps, 38.6 and 42.1 ps
@@ -570,7 +570,7 @@ The port budgets of gbx_top are the specification's, and rx_port's follow from t
      - none, asynchronous
      - set_max_delay alone
 
-Every pin must stay under 0.32 ns of slew at every corner. The placement estimate gives a routed net too little load. Over the nets behind run 16's slew misses the extraction found 1.46 times the estimate's capacitance and 2.27 times its resistance, so the placement and ECO repairs keep 30% of the slew and capacitance limits in hand (1 - 1/1.46 is 0.32). Every wire is bounded at 160 um, the longest M3 wire at the extracted 41.2 ohm and 0.138 fF per um on which a BUFx2 keeps one far load 25 ps under the limit at SS. A routed net can still run several times its estimated length (wire6671's net in run 16: 73 um estimated, 270 um routed), so after the ECO the flow reads every pin on the extracted wires, one corner a session, and mends each net whose worst pin comes within 25 ps of the limit.
+Every pin must stay under 0.32 ns of slew at every corner. The placement estimate gives a routed net too little load. Over the nets behind run 16's slew misses the extraction found 1.46 times the estimate's capacitance and 2.27 times its resistance, so the placement and ECO repairs keep 30% of the slew and capacitance limits in hand (1 - 1/1.46 is 0.32). Every wire is bounded at 160 um, the longest M3 wire at the extracted 41.2 ohm and 0.138 fF per um on which a BUFx2 keeps one far load 25 ps under the limit at SS. A routed net can still run several times its estimated length (wire6671's net in run 16: 73 um estimated, 270 um routed), so after the ECO the flow reads every pin on the extracted wires, one corner a session, and mends each net whose worst pin comes within 25 ps of the limit. Built with these budgets in run 17, the top had no pin over the limit at any corner in sign-off, and its worst pin read 0.300 ns at SS.
 
 Hold needs 10 ps plus the skew, and 50 ps at every macro input. Hold buffers must stay under 8% of the standard-cell area in rx_port and 10% in gbx_top. SLVT cells must stay under 25% of the cells. Idle power must stay under 15% of full-load standard-cell power.
 

@@ -551,3 +551,86 @@ The own checks that ran after the second sign-off, on the database that it judge
 
 The third ``make signoff`` started at 00:02 UTC on 2026-12-22, with the partition's sign-off beside the top's final stage as designed.
 
+Sign-off of the release build
+-----------------------------
+
+The third ``make signoff`` redid the top's final stage alone. The nested-branch step took out the SYSREF leaf's two steps, the ECO route rerouted one net (clock_leaf_net_dev_clk_free_1) with 0 violations by 00:34, the supply step found every pin on its net, and the final report and the merge ran in turn (00:35 to 00:40). rx_port's sign-off ran beside it at 3 threads, and the top's followed at 8.
+
+.. code-block:: text
+
+   SIGNOFF PASS rx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS gbx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  clocks       16 of 16 items passed, 751 s
+   PASS  electrical   13 of 13 items passed, 187 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 2156 s
+           note: the deck ran on 148 of the die's 738 windows; --seed draws others
+
+Every check of both levels passed: lock, size, placement, structure, design, grid, equiv, parasitics, electrical, slack, corners, crossings, power, lvs, macros, clocks, exceptions, constrained, sdc, coverage, ir, routing, bench, rtl, gatesim, mutants, drc, levels and goals at the top, and the same less levels at rx_port. The levels check passed in order, since the partition's run had ended before the top's began.
+
+.. list-table:: gbx_top at sign-off, run 16 and run 17
+   :header-rows: 1
+
+   * - Figure
+     - Run 16
+     - Run 17
+   * - Verdict
+     - SIGNOFF FAIL (electrical, levels)
+     - SIGNOFF PASS, 29 checks
+   * - Slew pins over 0.32 ns at SS / TT / FF
+     - 95 / 104 / 152
+     - 0 / 0 / 0 (worst 0.300 ns)
+   * - Setup WNS, func, SS / TT / FF
+     - +14.1 / +215.7 / +273.3 ps
+     - +29.2 / +164.4 / +238.4 ps
+   * - Hold WNS, func, SS / TT / FF
+     - +29.9 / +17.6 / +5.4 ps
+     - +24.2 / +13.5 / +6.6 ps
+   * - Hold WNS, shift, SS / TT / FF
+     - +29.9 / +17.6 / +5.8 ps
+     - +24.2 / +13.5 / +5.7 ps
+   * - dev_clk port registers against the mean arrival, SS
+     - 29.3 ps
+     - 26.7 ps (47.1 ps allowed)
+   * - Static IR drop, VDD / VSS
+     - 1.00% / 1.20%
+     - 1.00% / 1.20%
+   * - Cell area, wire length
+     - 4,710.8 um2, 414,194 um
+     - 4,860.6 um2, 424,320 um
+   * - Power at the workload, TT
+     - 140.7 mW
+     - 186.7 mW
+   * - Coverage, lines / branches
+     - 99.35% / 97.97%
+     - 99.35% / 97.97%
+   * - Mutants, all / control
+     - 26 of 30 / 19 of 20
+     - 26 of 30 / 19 of 20
+
+Run 16's 140.7 mW is its instance table (108.7 mW) and the sixteen banks at 2.0 mW each. Run 17's 186.7 mW adds the eight partitions at the 5.72 mW of their own run (108.9 + 32.0 + 45.8 mW), as the check's note says. Run 16's power check printed no such note. Its top sign-off ran before the partition's had ended, which is the likely reason that it counted no partition.
+
+The own checks ran on the same final databases:
+
+.. list-table:: Own checks, run 17
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Clock tree, rx_port
+     - PASS: rx_lclk 211.3 and 219.9 ps of insertion, 38.6 and 42.1 ps of skew; frm_clk 43.3 ps of skew
+   * - Clock tree, gbx_top
+     - FAIL on dev_clk insertion alone: 446.7 ps against 350 ps (arrivals 385.7 to 446.7 ps over 2,206 sinks); dev_clk skew 61.1 ps, frm_clk 25.2 ps at the top, 59.3 ps across the nine placements, 68.7 ps to dev_clk at the gearbox registers, frm_clk insertion 474.5 ps through both levels
+   * - Flat timing, both netlists
+     - PASS, 8 of 8: func setup +31.9 ps at SS, hold +24.2 / +13.5 / +6.6 ps; shift setup +932.7 ps, hold +37.0 / +20.8 / +7.7 ps
+   * - Hold buffers
+     - PASS: rx_port 4.39%, gbx_top 7.33% (3,573 buffers, 356.4 of 4,860.3 um2)
+   * - SLVT, channels
+     - PASS: 0% SLVT at both levels; channels 11.976 um
+   * - Scan shift
+     - @@SCAN@@
+   * - Four-state start-up
+     - @@FOURSTATE@@
+   * - Idle power
+     - @@IDLE@@
+

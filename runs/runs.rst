@@ -176,6 +176,16 @@ One row for each run that reached a stage worth keeping. Slack is at SS with 5% 
      - 0
      - 0 router violations after routing and after the ECO; sign-off electrical fails on 95 / 104 / 152 slew pins at SS / TT / FF
      - dev_clk insertion 446.7 ps, skew 61.2 ps; hold buffers 7.58%
+   * - 17
+     - rx_port, gbx_top
+     - 1f9c8ff; top's final stage at 129abdc
+     - both levels from an empty build folder with the slew fixes (scan trees, port buffers, repair margins, mend stage); the top's final stage redone with the supply and nested-branch steps; whole sign-off and release runs
+     - rx_port +1.453 ns; gbx_top +29.2 ps func at SS, flat +31.9 ps
+     - 0
+     - rx_port +7.5 ps; gbx_top +24.2 / +13.5 / +5.7 ps at SS / TT / FF
+     - 0
+     - 0 router violations; sign-off SIGNOFF PASS at both levels (29 checks at the top), slew met at every corner
+     - dev_clk insertion 446.7 ps, skew 61.1 ps; hold buffers 7.33%
 
 RTL freeze
 ----------
