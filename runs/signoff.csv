@@ -4,19 +4,19 @@ gbx_top,bench_idle_start_ns,3303
 gbx_top,bench_load_end_ns,7936
 gbx_top,bench_load_start_ns,6009
 gbx_top,bench_throughput_bits_per_cycle,128
-gbx_top,cell_area_um2,4710.8
+gbx_top,cell_area_um2,4860.58
 gbx_top,core_area_um2,68297.9
 gbx_top,die_area_um2,69540.5
 gbx_top,excepted_endpoints,6746
 gbx_top,exceptions,26
-gbx_top,hold_slack_ns,0.00535
+gbx_top,hold_slack_ns,0.005701
 gbx_top,max_delays_ns,8.264
 gbx_top,period_ns,0.941
-gbx_top,power_mw,140.713
-gbx_top,setup_slack_ns,0.014073
+gbx_top,power_mw,186.701
+gbx_top,setup_slack_ns,0.029203
 gbx_top,synth_cells,24770
 gbx_top,timed_endpoints,24189
-gbx_top,wire_length_um,414194
+gbx_top,wire_length_um,424320
 rx_port,bench_idle_end_ns,4303
 rx_port,bench_idle_start_ns,3303
 rx_port,bench_load_end_ns,7936
