@@ -260,7 +260,7 @@ Power and IR drop
      - 17
    * - gbx_top, own cells
      - 
-     - 12.63%
+     - 12.59%
      - 17
    * - gbx_top with its partitions
      - 186.7 mW
@@ -326,7 +326,7 @@ rx_port gives SIGNOFF PASS with 28 checks passed and gbx_top with 29 (run 17). T
 - The kit's two register files have only a typical Liberty view, which is derated by 10% at every corner. Every timing figure that involves a bank or an elastic buffer is therefore an estimate.
 - The register files have no layout in the kit. The GDS holds them as empty cells, and DRC and LVS see only their LEF pins.
 - At the top the partitions are timed through their abstract Liberty views, so the top's slack leaves out the paths inside them. Flat timing of both levels is the project's own check, and in run 17 it passes in both modes at every corner. Whether the budgets of the two levels match is not judged.
-- The kit has no sign-off DRC deck. DRC runs the flow's KLayout deck, and markers in rule classes that stock blocks also break are counted but not judged. In run 17 the top was checked on 148 of its 738 windows of 10 um, and @@SEEDS@@
+- The kit has no sign-off DRC deck. DRC runs the flow's KLayout deck, and markers in rule classes that stock blocks also break are counted but not judged. In run 17 the top was checked on 148 of its 738 windows of 10 um in sign-off, and on two more draws of 148 windows with the seeds 2 and 3, each with no violation. How many windows the three draws share was not counted, so part of the die is still unchecked.
 - LVS traces the metal and vias of the GDS to every pin, supplies included, holds each cell's layout to its library's and checks that every n-well reaches a tap. No device is extracted.
 - IR drop is static, at the workload's power, with ideal supplies on the M7 straps. Current density is not judged.
 - The kit has no antenna rules, so the antenna check does not apply.
@@ -349,4 +349,7 @@ The flow has weaknesses that do not change the released layout but that a rebuil
 - The ECO's clock round counts no step that a branch inherits from a branch above it. A step ahead of the final stage takes out the double steps on the routed wires (one branch in run 17, the SYSREF leaf).
 - The scan_en and scan_mode tree buffers are made dont_touch before their supplies are tied, so they stay on no supply net until a step ahead of the final stage ties them.
 - The mend stage's report says "no far loads" for a net that it leaves because the net is under the limit and its driver has no stronger size.
-- @@MUTANTS@@
+
+The testbench of release 1.0 leaves some mutants of the sign-off draw alive (rx_port 2 of 30 and 5 of 20 in control logic, gbx_top 4 and 1, listed in run 17's record).
+
+A test written after the sign-off runs found one erratum. While both lanes of a partition are held in reset, the partition's frame-clock gate is shut, so dev_rst_n does not clear that partition's late and buffer-error flags, which the reset table of *Quandong-GBX interface* requires. A lane that was late before such a reset then never sets LANE_FAULT's late bit again, so you must not rely on that bit after a dev_rst_n taken with both lanes of the partition in reset. The fix is an RTL change and a rebuild of both levels.

@@ -628,9 +628,84 @@ The own checks ran on the same final databases:
    * - SLVT, channels
      - PASS: 0% SLVT at both levels; channels 11.976 um
    * - Scan shift
-     - @@SCAN@@
+     - PASS: rx_port 3 chains; gbx_top 27 chains, 4,122 scan flip-flops at the top, every flip-flop on a chain, 0 wrong bits at any scan_out over 8,690 shift cycles (walking one, walking zero and random bits)
    * - Four-state start-up
-     - @@FOURSTATE@@
+     - PASS: 3,248 samples after the resets' release at 200 ns, none with an unknown control output, and tx_data zero in every sample from 260.2 ns
    * - Idle power
-     - @@IDLE@@
+     - PASS: 10.48% in all against 15% (rx_port 7.70% over its eight placements, gbx_top's own cells 12.59%), every pin annotated in both windows
+
+Hand-off views and release runs
+-------------------------------
+
+``make handoff`` wrote rx_port's views at 23:07 and gbx_top's again from 00:48 to 00:54, after the final stage was redone, from the final databases of this build. Their SHA-1 sums:
+
+.. code-block:: text
+
+   e9068b66b79425dba719923ff68b3cd4218f494a  gbx_top/constraints/gbx_top.func.sdc
+   06931df7ada1db0c6a513af93487ae0cb16787c9  gbx_top/constraints/gbx_top.shift.sdc
+   a51642ad031d66a21683ffa19a48c829e91cc568  gbx_top/gbx_top.chains.csv
+   3e14f304ae85fef0679b3d63f323f3745ede3f2d  gbx_top/gbx_top.func.sdc
+   c4d7e073439edcc03c3f8a247a9c0523dd8c7184  gbx_top/gbx_top.gds
+   e82bd30ef1ab12e956922a4ea5afae97b3b81343  gbx_top/gbx_top.lef
+   bbcaf2b7facbe1ccb91b540282a70a094433ba9a  gbx_top/gbx_top.pg.v
+   228b888a57dd98896c915e0444b9d695c50b93b2  gbx_top/gbx_top.shift.sdc
+   c3d21e8990e5e0f410e8ec5341d80669b59c766f  gbx_top/gbx_top.spef
+   29286c65795588e0937909837cce0e67eeab0d1e  gbx_top/gbx_top.v
+   86ef6ba34c3d1a6c1e6ce1d7926cf4f92d3e204f  gbx_top/gbx_top_fast.lib
+   df40365b311098807d71bb62df06b969aa1b890c  gbx_top/gbx_top_slow.lib
+   ff849b754573afe0480e31230086763182f5839d  gbx_top/gbx_top_typical.lib
+   f95fd11748738fbe1bee0cdc2fe9f36629dc91ed  rx_port/constraints/rx_port.func.sdc
+   e14781e450a13d5ce8d352fa04b44d484223c64a  rx_port/constraints/rx_port.shift.sdc
+   25d85c589c91d30a6c7e7eb2c085e49adfcff078  rx_port/rx_port.chains.csv
+   80153a66c7d35735ce5a4069bc0e3514fd0090c9  rx_port/rx_port.func.sdc
+   9110506818d0af7ead8bd0f08bd6f002ac4fd796  rx_port/rx_port.gds
+   b9ecece132be78079050042c14e37430414c369e  rx_port/rx_port.lef
+   642db5bb1547aa68e82d18237f2ec7ce211b5bf9  rx_port/rx_port.pg.v
+   66f6915471ed84d1bc0c80a7aa7ceeba02e59844  rx_port/rx_port.shift.sdc
+   9bafa10cbf6e8a17509b078fa052f4a048e2440c  rx_port/rx_port.spef
+   cfee187d0fb792e9c419eebc8cdb5de156c18103  rx_port/rx_port.v
+   aafa2c5b908190a21c5222be6e1f84cd77dbd038  rx_port/rx_port_fast.lib
+   a887d8a2c701f014736aa59273496139ce58d7b3  rx_port/rx_port_slow.lib
+   3d0a9e326055255f641369ae2692661be78f662d  rx_port/rx_port_typical.lib
+
+A release run of rx_port (``signoff run signoff/rx_port.toml --release``) on this build, which the later steps did not change, gave SIGNOFF PASS with 29 checks passed (22:50). A release run of gbx_top on the build after its final stage was redone gave SIGNOFF PASS with 30 checks passed (02:50, 10 threads). A first release run, at 01:23, compared its figures with run 16's record, since run 17's recorded figures had not yet been committed, and failed only the record check, on cell area (4,860.6 against 4,710.8 um2), power (186.7 against 140.71 mW) and wire length; the figures were committed and the run made again. ``signoff`` refuses ``--record`` with ``--release`` ("CI and releases compare figures with the record; write it in a run of your own"), so runs/signoff.csv holds the figures of the sign-off runs above, and the release runs compared their figures with it (record check passed at rx_port).
+
+The top's DRC ran on two more draws of 148 of its 738 windows of 10 um (``--only drc --seed 2`` and ``--seed 3``, each with 3 threads): both passed with no violation, with 94,689 and 89,849 markers in the rule classes that stock blocks break too, against 91,777 in the sign-off draw. The different marker counts show that the draws differ. How many windows the three draws share was not counted.
+
+Mutants that survived
+~~~~~~~~~~~~~~~~~~~~~
+
+Both levels meet the mutant bars, but the draw left these mutants alive in run 17's sign-off, the same as in run 16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+   * - rx_port
+     - 9 (all): clock_mux, scan_clk stuck at 1 in the lane mux (no run toggles scan_clk)
+   * - rx_port
+     - 24 (all): dec_8b10b, abcdei[4] stuck at 1 in the compare with 6'b110000
+   * - rx_port
+     - 93 (control): octet_align, '!disparity_error[k]' stuck at 1 in lane_start
+   * - rx_port
+     - 94 (control): ilas_check, the CGS synchronizer's rst_n stuck at 1
+   * - rx_port
+     - 96 (control): comma_align, found inverted after a match
+   * - rx_port
+     - 97 (control): rx_lane, enable_sync stuck at 0 ahead of scrambling_q
+   * - rx_port
+     - 105 (control): comma_align, the negative-disparity comma compare stuck at 0
+   * - gbx_top
+     - 8 (all): char_restore, restored[17] stuck at 0 in u_port_4's lane 1
+   * - gbx_top
+     - 18 (all): port_clocking, port_active stuck at 1 in u_port_7's clock gate enable
+   * - gbx_top
+     - 23 (all): clock_mux, scan_clk inverted in u_port_0's lane mux
+   * - gbx_top
+     - 24 (all): gearbox_in, bit 3 of group_q's reset value inverted
+   * - gbx_top
+     - 109 (control): octet_align, the comma compare stuck at 1 in u_port_1's lane 1
+
+Tests for these were written after the sign-off runs, outside the testbench of release 1.0. One of them, for mutant 18 at the top, fails on the design: while both lanes of a partition are held in reset, the partition's frame-clock gate (u_port_gate) is shut, so the port's frm_clk registers never see dev_rst_n, and the elastic buffers' late and buffer-error flags keep their values. A lane that was late before such a reset then never sets LANE_FAULT's late bit again (read 0x0, expected 0x4000). The mutant, which holds the gate open, behaves as *Quandong-GBX interface* (reset table) asks. The testbench's idle run also fails with +seed=2 and +seed=3 ("lanes not running", then a sync_n fall); sign-off runs it with the first seed only, and the cause was not looked into.
 
