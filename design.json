@@ -32,7 +32,7 @@
   "clocks": [
     {"port": "dev_clk", "period_ns": 0.941, "target_ns": 0.941},
     {"port": "cfg_clk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 8.0},
+    {"port": "scan_clk", "period_ns": 8.0, "target_ns": 8.0},
     {"port": "rx_lclk_0", "period_ns": 3.763, "target_ns": 3.763},
     {"port": "rx_lclk_1", "period_ns": 3.763, "target_ns": 3.763},
     {"port": "rx_lclk_2", "period_ns": 3.763, "target_ns": 3.763},
@@ -87,7 +87,8 @@
       "+test=late",
       "+test=errors",
       "+test=table",
-      "+test=idle"
+      "+test=idle",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",

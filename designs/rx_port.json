@@ -21,7 +21,7 @@
   "inc": [],
   "clocks": [
     {"port": "frm_clk", "period_ns": 3.764, "target_ns": 3.764},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 8.0},
+    {"port": "scan_clk", "period_ns": 8.0, "target_ns": 8.0},
     {"port": "rx_lclk_0", "period_ns": 3.763, "target_ns": 3.763},
     {"port": "rx_lclk_1", "period_ns": 3.763, "target_ns": 3.763}
   ],
@@ -61,7 +61,8 @@
       "+test=late",
       "+test=errors",
       "+test=table",
-      "+test=idle"
+      "+test=idle",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",
