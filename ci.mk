@@ -1,7 +1,7 @@
 # Tests and checks that CI runs
 
 CI_DIR       := build/ci
-CI_STEPS     ?= lock model bench place checks early floorplan
+CI_STEPS     ?= lock model bench misses place checks early floorplan
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Run the steps in order, stop at the first failure and keep each step's time
@@ -43,6 +43,45 @@ ci-model:
 ci-bench:
 	signoff run signoff/rx_port.toml --only $(BENCH_CHECKS) --out $(CI_DIR)/rx_port_bench -j $(NUM_CORES)
 	signoff run signoff/gbx_top.toml --only $(BENCH_CHECKS) --out $(CI_DIR)/gbx_top_bench -j $(NUM_CORES)
+
+# Listed misses
+# Each is a run of the testbench that fails on the design as it stands, with the
+# error that it must print. The step fails if a miss passes or fails otherwise,
+# so that its listing is taken out once the design is fixed. Sign-off's runs
+# leave them out, since it allows 12 runs and a failing run stops its coverage
+# and mutant checks.
+MISSES_DIR := $(CI_DIR)/misses
+MISSES     := late_dev
+late_dev_ERROR := EXPT late bit set again after dev_rst_n
+
+.PHONY: ci-misses
+ci-misses:
+	rm -rf $(MISSES_DIR)
+	mkdir -p $(MISSES_DIR)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir $(MISSES_DIR)/obj --cc --main --exe --top-module gbx_top_tb \
+	  -o bench --x-initial unique --x-assign unique -Irtl/common -Irtl/gbx_top -Irtl/rx_port -Itb \
+	  sim/fakeregfile_32x46.sv sim/fakeregfile_64x64.sv scripts/power/ICGx1_ASAP7_75t_R.sv $(gbx_top_RTL) tb/gbx_tb_pkg.sv tb/gbx_top_tb.sv \
+	  > $(MISSES_DIR)/compile.log 2>&1 || { tail -n 20 $(MISSES_DIR)/compile.log; exit 1; }
+	$(MAKE) -s -C $(MISSES_DIR)/obj -f Vgbx_top_tb.mk -j $(NUM_CORES) > $(MISSES_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(MISSES_DIR)/build.log; exit 1; }
+	@$(foreach test,$(MISSES),$(call run_miss,$(test),$($(test)_ERROR)))
+	@echo "ci-misses: $(words $(MISSES)) listed misses fail as listed"
+
+# Run one listed miss and expect its error
+# $(1) test name, $(2) error text
+define run_miss
+echo "ci-misses: running +test=$(1)"; \
+$(MISSES_DIR)/obj/bench +verilator+seed+1 +test=$(1) > $(MISSES_DIR)/$(1).log 2>&1; \
+if grep -q '^BENCH PASS' $(MISSES_DIR)/$(1).log; then \
+  echo "FAIL ci-misses: $(1) passes now; take it off the list of misses"; exit 1; \
+fi; \
+grep -q 'BENCH FAIL' $(MISSES_DIR)/$(1).log \
+  || { echo "FAIL ci-misses: $(1) printed no verdict, see $(MISSES_DIR)/$(1).log"; exit 1; }; \
+grep -q '$(2)' $(MISSES_DIR)/$(1).log \
+  || { echo "FAIL ci-misses: $(1) failed without its listed error, see $(MISSES_DIR)/$(1).log"; exit 1; }; \
+echo "ci-misses: $(1) fails as listed: $$(grep -m1 '$(2)' $(MISSES_DIR)/$(1).log)";
+endef
 
 # Partition through placement
 .PHONY: ci-place
