@@ -350,6 +350,6 @@ The flow has weaknesses that do not change the released layout but that a rebuil
 - The scan_en and scan_mode tree buffers are made dont_touch before their supplies are tied, so they stay on no supply net until a step ahead of the final stage ties them.
 - The mend stage's report says "no far loads" for a net that it leaves because the net is under the limit and its driver has no stronger size.
 
-The testbench of release 1.0 leaves some mutants of the sign-off draw alive (rx_port 2 of 30 and 5 of 20 in control logic, gbx_top 4 and 1, listed in run 17's record).
+The testbench of release 1.0 leaves some mutants of the sign-off draw alive (rx_port 2 of 30 and 5 of 20 in control logic, gbx_top 4 and 1). Tests added after the release catch four of them, and run 17's record gives each one's outcome.
 
 A test written after the sign-off runs found one erratum. While both lanes of a partition are held in reset, the partition's frame-clock gate is shut, so dev_rst_n does not clear that partition's late and buffer-error flags, which the reset table of *Quandong-GBX interface* requires. A lane that was late before such a reset then never sets LANE_FAULT's late bit again, so you must not rely on that bit after a dev_rst_n taken with both lanes of the partition in reset. The fix is an RTL change and a rebuild of both levels.

@@ -707,5 +707,40 @@ Both levels meet the mutant bars, but the draw left these mutants alive in run 1
    * - gbx_top
      - 109 (control): octet_align, the comma compare stuck at 1 in u_port_1's lane 1
 
-Tests for these were written after the sign-off runs, outside the testbench of release 1.0. One of them, for mutant 18 at the top, fails on the design: while both lanes of a partition are held in reset, the partition's frame-clock gate (u_port_gate) is shut, so the port's frm_clk registers never see dev_rst_n, and the elastic buffers' late and buffer-error flags keep their values. A lane that was late before such a reset then never sets LANE_FAULT's late bit again (read 0x0, expected 0x4000). The mutant, which holds the gate open, behaves as *Quandong-GBX interface* (reset table) asks. The testbench's idle run also fails with +seed=2 and +seed=3 ("lanes not running", then a sync_n fall); sign-off runs it with the first seed only, and the cause was not looked into.
+Tests for these were written after the sign-off runs and landed after the tag v1.0, so the testbench of release 1.0 does not hold them. Each was checked by ``signoff run --only bench,coverage,mutants`` in a clone of its own, where sign-off reports the mutant as caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Outcome
+   * - rx_port 9
+     - Caught by the new scan run, which captures on scan_clk with scan_mode set and scan_en low and reads cgs_done through the register port
+   * - rx_port 93
+     - Caught by the octet run, which now sends a K28.0 with a disparity error before the ILAS
+   * - rx_port 94
+     - Caught by the reset_lane run, which now resets the odd lanes 16 words into their ILAS
+   * - gbx_top 109
+     - Caught by the octet run's new phases with a K28.0 right after a K28.1
+   * - gbx_top 8
+     - Equivalent: octet 2 ends a frame only with F = 1, which the LINK register refuses
+   * - gbx_top 18
+     - Caught only by the late_dev run, which fails on the design (below)
+   * - rx_port 24
+     - Alive: changes only the decoded value of the invalid 6b code 100000, which is flagged as not in the table; the value of an invalid code group is not specified
+   * - rx_port 96
+     - Alive: delays taking the comma offset in CGS by one to four words; the next CGS realigns, so only the time of cgs_done moves, which is not specified
+   * - rx_port 97
+     - Alive: the LINK register refuses writes while a link is enabled, so the scrambling enable can change only in two rx_lclk cycles after cfg_rst_n; a partition-level bench would be needed
+   * - rx_port 105
+     - Alive: in a valid CGS K28.5 alternates disparity, so the positive-disparity matches give the same offset
+   * - gbx_top 23
+     - Alive: moves lane 0's capture edge by half a scan_clk period in scan mode, which no port shows in the RTL; the netlist's scan shift check covers the chains
+   * - gbx_top 24
+     - Alive: changes banks 12 to 15 at one entry during dev_rst_n, which is read only in the first blocks after a restart, before it is written again; the bench takes those blocks as don't care
+
+With these tests, the last such runs gave at rx_port 18 bench items passed, 99.77% of lines and 98.32% of branches, and 29 of 30 and 17 of 20 mutants caught; at gbx_top 33 items, 99.61% and 98.64%, and 26 of 30 and 20 of 20 (clones at the tests' last commit, outside the repository).
+ The test for mutant 18 at the top, the late_dev run, fails on the design: while both lanes of a partition are held in reset, the partition's frame-clock gate (u_port_gate) is shut, so the port's frm_clk registers never see dev_rst_n, and the elastic buffers' late and buffer-error flags keep their values. A lane that was late before such a reset then never sets LANE_FAULT's late bit again (read 0x0, expected 0x4000). The mutant, which holds the gate open, behaves as *Quandong-GBX interface* (reset table) asks. The testbench's idle run also fails with +seed=2 and +seed=3 ("lanes not running", then a sync_n fall); sign-off runs it with the first seed only, and the cause was not looked into.
+
+The late_dev run stays in the testbench as a listed miss. Sign-off allows 12 runs, and a failing run stops its coverage and mutant checks, so its run list leaves late_dev out, and the CI step ``ci-misses`` runs it instead. The step passes only while the run fails with its listed error, and it was seen to fail when given another error text to expect.
 

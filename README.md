@@ -11,7 +11,7 @@ Both levels are signed off against the testbench of release 1.0, with one erratu
 Version 1.0 is the tag `v1.0` on the commit that carries this note. Its RTL, constraints and flow files are those that built run 17: both levels from an empty build folder at commit 1f9c8ff, and the top's final stage redone at commit 129abdc with two steps ahead of it, one that takes out the clock steps a nested branch got twice and one that ties the scan trees' supply pins. The commits between 129abdc and the tag change only the documents, the run records and the recorded sign-off figures.
 
 - Closed: SIGNOFF PASS at both levels, the top's slew (no pin over 0.32 ns at any corner, against 95, 104 and 152 in run 16), the SYSREF registers' place against the mean dev_clk arrival (26.7 ps of 47.1 ps at SS), every own check but one, the hand-off views of both levels, and the release runs.
-- Open: dev_clk's insertion delay, 446.7 ps at SS against 350 ps (`signoff/pending`), and the mutants that the sign-off draw leaves alive (rx_port 2 of 30 and 5 of 20 in control logic, gbx_top 4 and 1), which are listed in run 17's record.
+- Open: dev_clk's insertion delay, 446.7 ps at SS against 350 ps (`signoff/pending`), and the mutants that the sign-off draw leaves alive (rx_port 2 of 30 and 5 of 20 in control logic, gbx_top 4 and 1), which are listed in run 17's record. Tests added after the tag catch four of them.
 - Erratum, found after the sign-off runs by a new test (late_dev, which landed after the tag as a listed miss that CI runs): while both lanes of a partition are held in reset, that partition's frame-clock gate is shut, so dev_rst_n does not clear its late and buffer-error flags, against the reset table of *Quandong-GBX interface*. A lane that was late before such a reset then never sets LANE_FAULT's late bit again. Release 1.0 is signed off against the testbench without that test; the fix is an RTL change and a rebuild of both levels.
 - Known weaknesses of the flow, which do not change the released layout, are listed in `doc/integration.rst`.
 
@@ -76,7 +76,7 @@ The test command is
 
     make test
 
-which `.ci/run` calls. It compares the locked limits, runs the model's tests, runs the testbench with coverage and mutants at both levels through `signoff run --only`, takes rx_port through placement, holds the placed partition to its constraints, macros and supplies, runs `signoff run --early` at both levels, and checks the floorplan and scan targets.
+which `.ci/run` calls. It compares the locked limits, runs the model's tests, runs the testbench with coverage and mutants at both levels through `signoff run --only`, runs the listed misses (the late_dev run, which must fail with its listed error until the erratum is fixed), takes rx_port through placement, holds the placed partition to its constraints, macros and supplies, runs `signoff run --early` at both levels, and checks the floorplan and scan targets.
 
 Other targets:
 
