@@ -739,7 +739,7 @@ Tests for these were written after the sign-off runs and landed after the tag v1
    * - gbx_top 24
      - Alive: changes banks 12 to 15 at one entry during dev_rst_n, which is read only in the first blocks after a restart, before it is written again; the bench takes those blocks as don't care
 
-With these tests, the last such runs gave at rx_port 18 bench items passed, 99.77% of lines and 98.32% of branches, and 29 of 30 and 17 of 20 mutants caught; at gbx_top 33 items, 99.61% and 98.64%, and 26 of 30 and 20 of 20 (clones at the tests' last commit, outside the repository).
+With these tests, the last such runs gave at rx_port 18 bench items passed, 99.77% of lines and 98.32% of branches, and 29 of 30 and 17 of 20 mutants caught; at gbx_top 33 items, 99.61% and 98.64%, and 26 of 30 and 20 of 20 (the bench step of ``.ci/run`` in a fresh clone at commit 523af35).
  The test for mutant 18 at the top, the late_dev run, fails on the design: while both lanes of a partition are held in reset, the partition's frame-clock gate (u_port_gate) is shut, so the port's frm_clk registers never see dev_rst_n, and the elastic buffers' late and buffer-error flags keep their values. A lane that was late before such a reset then never sets LANE_FAULT's late bit again (read 0x0, expected 0x4000). The mutant, which holds the gate open, behaves as *Quandong-GBX interface* (reset table) asks. The testbench's idle run also fails with +seed=2 and +seed=3 ("lanes not running", then a sync_n fall); sign-off runs it with the first seed only, and the cause was not looked into.
 
 The late_dev run stays in the testbench as a listed miss. Sign-off allows 12 runs, and a failing run stops its coverage and mutant checks, so its run list leaves late_dev out, and the CI step ``ci-misses`` runs it instead. The step passes only while the run fails with its listed error, and it was seen to fail when given another error text to expect.
