@@ -8,7 +8,7 @@ Both levels are signed off against the testbench of release 1.0, with one erratu
 
 ## Release 1.0
 
-Version 1.0 is the tag `v1.0` on the commit that carries this note. Its RTL, constraints and flow files are those that built run 17: both levels from an empty build folder at commit 1f9c8ff, and the top's final stage redone at commit 129abdc with two steps ahead of it, one that takes out the clock steps a nested branch got twice and one that ties the scan trees' supply pins. The commits between 129abdc and the tag change only the documents, the run records and the recorded sign-off figures.
+Version 1.0 is the tag `v1.0` on commit 89e6c13, where this note first stands. Its RTL, constraints and flow files are those that built run 17: both levels from an empty build folder at commit 1f9c8ff, and the top's final stage redone at commit 129abdc with two steps ahead of it, one that takes out the clock steps a nested branch got twice and one that ties the scan trees' supply pins. The commits between 129abdc and the tag change only the documents, the run records, the pending row's text and the recorded sign-off figures.
 
 - Closed: SIGNOFF PASS at both levels, the top's slew (no pin over 0.32 ns at any corner, against 95, 104 and 152 in run 16), the SYSREF registers' place against the mean dev_clk arrival (26.7 ps of 47.1 ps at SS), every own check but one, the hand-off views of both levels, and the release runs.
 - Open: dev_clk's insertion delay, 446.7 ps at SS against 350 ps (`signoff/pending`), and the mutants that the sign-off draw leaves alive (rx_port 2 of 30 and 5 of 20 in control logic, gbx_top 4 and 1), which are listed in run 17's record. Tests added after the tag catch four of them.
