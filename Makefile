@@ -253,5 +253,8 @@ include signoff.mk
 # Hand-off views of both levels
 include handoff.mk
 
+# ECO 1 of release 1.0
+include eco.mk
+
 # Tests and checks that CI runs
 include ci.mk

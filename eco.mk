@@ -1,0 +1,94 @@
+# ECO 1 of release 1.0: port gate open during frm_rst_n
+#
+# Release 1.0's RTL, constraints and flow scripts stay as they are, and the
+# level flows above still rebuild its databases. The ECO patches a copy of
+# rtl/, synthesizes that copy for the equivalence check, and edits release
+# 1.0's final rx_port database by script. The top keeps its database and takes
+# the new partition views and GDS.
+
+ECO1_DIR     := eco/eco1
+ECO1_BUILD   := $(BUILD)/eco1
+ECO1_STAMPS  := $(ECO1_BUILD)/stamps
+ECO1_CORES   ?= 8
+
+# Patched RTL
+# designs/rx_port_eco1.json and designs/gbx_top_eco1.json name the files of this copy.
+ECO1_RTL_SOURCES := $(sort $(wildcard rtl/*/*.sv))
+ECO1_RTL_HASH    := $(call hash,$(ECO1_RTL_SOURCES) $(ECO1_DIR)/rtl.patch)
+ECO1_RX_SOURCES   = $(shell python3 -c 'import json; print(" ".join("$(CURDIR)/" + f for f in json.load(open("designs/rx_port_eco1.json"))["files"]))')
+
+$(ECO1_STAMPS)/rtl.$(ECO1_RTL_HASH):
+	rm -rf $(ECO1_BUILD)/rtl $(ECO1_STAMPS)/rtl.*
+	mkdir -p $(ECO1_BUILD) $(ECO1_STAMPS)
+	cp -r rtl $(ECO1_BUILD)/rtl
+	patch -p1 -d $(ECO1_BUILD) --no-backup-if-mismatch < $(ECO1_DIR)/rtl.patch
+	touch $@
+
+.PHONY: eco1-rtl
+eco1-rtl: $(ECO1_STAMPS)/rtl.$(ECO1_RTL_HASH)
+
+# Synthesis of the patched partition, for the equivalence check
+ECO1_RX_SYNTH_WORK := $(ECO1_BUILD)/rx_port_synth
+ECO1_RX_SYNTH_HASH := $(call hash,designs/rx_port_eco1.json $(rx_port_SDC) $(rx_port_CONFIG))$(ECO1_RTL_HASH)
+ECO1_RX_SYNTH_ORFS  = $(subst $(rx_port_WORK),$(ECO1_RX_SYNTH_WORK),$(rx_port_ORFS))
+
+$(ECO1_STAMPS)/rx_port_synth.$(ECO1_RX_SYNTH_HASH): $(ECO1_STAMPS)/rtl.$(ECO1_RTL_HASH)
+	rm -rf $(ECO1_RX_SYNTH_WORK) $(ECO1_STAMPS)/rx_port_synth.*
+	mkdir -p $(ECO1_RX_SYNTH_WORK)
+	$(ECO1_RX_SYNTH_ORFS) NUM_CORES=$(ECO1_CORES) VERILOG_FILES='$(ECO1_RX_SOURCES)' synth
+	touch $@
+
+.PHONY: eco1-rx_port-synth
+eco1-rx_port-synth: $(ECO1_STAMPS)/rx_port_synth.$(ECO1_RX_SYNTH_HASH)
+
+# Partition: the scripted edit on release 1.0's final database, then the
+# final report, the GDS and the views for the top, one corner a session
+ECO1_RX_WORK    := $(ECO1_BUILD)/rx_port
+ECO1_RX_RESULTS := $(ECO1_RX_WORK)/results/asap7/rx_port/base
+ECO1_RX_VIEWS   := $(ECO1_RX_WORK)/abstract
+ECO1_RX_LAYOUT   = $(subst $(rx_port_WORK),$(ECO1_RX_WORK),$(rx_port_LAYOUT)) NUM_CORES=$(ECO1_CORES)
+ECO1_RX_HASH    := $(call hash,$(ECO1_DIR)/rx_port.tcl flow/lib/abstract.tcl $(rx_port_VIEWS_SDC))$(rx_port_FINAL_HASH)
+
+$(ECO1_STAMPS)/rx_port.$(ECO1_RX_HASH): $(rx_port_STAMPS)/final.$(rx_port_FINAL_HASH)
+	rm -rf $(ECO1_RX_WORK) $(ECO1_STAMPS)/rx_port.* $(ECO1_STAMPS)/gbx_top.*
+	mkdir -p $(ECO1_RX_RESULTS) $(ECO1_STAMPS)
+	cp $(rx_port_RESULTS)/6_final.odb $(ECO1_RX_RESULTS)/5_route_release.odb
+	cp $(rx_port_RESULTS)/6_final.sdc $(ECO1_RX_RESULTS)/5_route.sdc
+	$(ECO1_RX_LAYOUT) run RUN_SCRIPT=$(CURDIR)/$(ECO1_DIR)/rx_port.tcl RUN_LOG_NAME_STEM=5_4_eco1 \
+	  ECO_START=5_route_release.odb ECO_OR_MASTER=OR2x2_ASAP7_75t_L
+	$(ECO1_RX_LAYOUT) do-finish
+	$(ECO1_RX_LAYOUT) do-gds
+	for corner in slow typical fast; do \
+	  $(ECO1_RX_LAYOUT) SDC_FILE=$(CURDIR)/$(rx_port_VIEWS_SDC) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    CORNERS=$$corner ABSTRACT_LEF_CORNER=slow ABSTRACT_STAGE=6_final ABSTRACT_DIR=$(ECO1_RX_VIEWS) || exit 1; \
+	done
+	touch $@
+
+.PHONY: eco1-rx_port
+eco1-rx_port: $(ECO1_STAMPS)/rx_port.$(ECO1_RX_HASH)
+
+# Top: release 1.0's final database with the partition's new views, then the
+# final report and the GDS merged again with the new partition GDS
+ECO1_TOP_WORK    := $(ECO1_BUILD)/gbx_top
+ECO1_TOP_RESULTS := $(ECO1_TOP_WORK)/results/asap7/gbx_top/base
+ECO1_TOP_LAYOUT   = $(subst $(gbx_top_WORK),$(ECO1_TOP_WORK),$(gbx_top_LAYOUT)) NUM_CORES=$(ECO1_CORES) \
+	RX_PORT_VIEWS=$(ECO1_RX_VIEWS) ADDITIONAL_GDS=$(ECO1_RX_RESULTS)/6_final.gds
+ECO1_TOP_HASH    := $(call hash,$(ECO1_DIR)/gbx_top.tcl)$(gbx_top_FINAL_HASH)$(ECO1_RX_HASH)
+
+$(ECO1_STAMPS)/gbx_top.$(ECO1_TOP_HASH): $(gbx_top_STAMPS)/final.$(gbx_top_FINAL_HASH) $(ECO1_STAMPS)/rx_port.$(ECO1_RX_HASH)
+	rm -rf $(ECO1_TOP_WORK) $(ECO1_STAMPS)/gbx_top.*
+	mkdir -p $(ECO1_TOP_RESULTS)
+	cp $(gbx_top_RESULTS)/6_final.odb $(ECO1_TOP_RESULTS)/5_route_release.odb
+	cp $(gbx_top_RESULTS)/6_final.sdc $(ECO1_TOP_RESULTS)/5_route.sdc
+	$(ECO1_TOP_LAYOUT) run RUN_SCRIPT=$(CURDIR)/$(ECO1_DIR)/gbx_top.tcl RUN_LOG_NAME_STEM=5_4_eco1 \
+	  ECO_START=5_route_release.odb ECO_PORT_LEF=$(ECO1_RX_VIEWS)/rx_port.lef
+	$(ECO1_TOP_LAYOUT) do-finish
+	$(ECO1_TOP_LAYOUT) do-gds
+	touch $@
+
+.PHONY: eco1-gbx_top eco1-build
+eco1-gbx_top: $(ECO1_STAMPS)/gbx_top.$(ECO1_TOP_HASH)
+
+# Everything that the ECO's sign-off reads
+eco1-build: eco1-rtl eco1-rx_port-synth eco1-rx_port eco1-gbx_top
