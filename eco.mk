@@ -92,3 +92,23 @@ eco1-gbx_top: $(ECO1_STAMPS)/gbx_top.$(ECO1_TOP_HASH)
 
 # Everything that the ECO's sign-off reads
 eco1-build: eco1-rtl eco1-rx_port-synth eco1-rx_port eco1-gbx_top
+
+# Sign-off of ECO 1
+# The release's databases are built first where they are absent. The partition
+# is signed off before the top, whose levels check reads its verdict. Every step
+# runs, even after a failure, and only the summary gives the exit status.
+ECO1_SUMMARY := $(ECO1_BUILD)/signoff-summary
+
+.PHONY: eco eco1-signoff-rx_port eco1-signoff-gbx_top
+eco:
+	$(MAKE) --no-print-directory signoff-build
+	$(MAKE) --no-print-directory eco1-build
+	rm -rf $(ECO1_SUMMARY)
+	$(MAKE) --no-print-directory eco1-signoff-rx_port
+	$(MAKE) --no-print-directory eco1-signoff-gbx_top
+	$(MAKE) --no-print-directory eco1-own
+	$(MAKE) --no-print-directory eco1-summary
+
+eco1-signoff-rx_port eco1-signoff-gbx_top: SIGNOFF_SUMMARY := $(ECO1_SUMMARY)
+eco1-signoff-rx_port eco1-signoff-gbx_top: eco1-signoff-%:
+	$(call signoff_step,$*_eco1,signoff run signoff/$*_eco1.toml -j $(SIGNOFF_CORES) --record)

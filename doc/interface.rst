@@ -554,8 +554,8 @@ Each clock domain has its own reset. Assertion is asynchronous, and release is s
      - Effect
      - Seen at the ports
    * - dev_rst_n
-     - Resets every dev_clk and frm_clk register of both levels, clears aligned_rx and aligned_tx and sets armed
-     - sync_n is all zero, tx_data is zero, tx_frm_clk is low. frm_clk runs at the dev_clk rate during the reset and for four frm_clk cycles after it, so that every frm_clk register takes its reset. The links stay stopped until both SYSREFs have realigned the counters
+     - Resets every dev_clk and frm_clk register of both levels, the partitions' frm_clk registers included whatever their lanes' resets, clears aligned_rx and aligned_tx and sets armed
+     - sync_n is all zero, tx_data is zero, tx_frm_clk is low. frm_clk runs at the dev_clk rate during the reset and for four frm_clk cycles after it, so that every frm_clk register takes its reset. LANE_FAULT reads zero once the frm_clk reset has ended. The links stay stopped until both SYSREFs have realigned the counters
    * - rx_rst_n_N
      - Resets lane N's rx_lclk logic and write pointer
      - Lane N's output is zero, its buffer errors are masked, and its ADC's sync_n goes low, so both lanes of that ADC start again from CGS
@@ -564,3 +564,12 @@ Each clock domain has its own reset. Assertion is asynchronous, and release is s
      - reg_ack stays low. The enables fall, so every link stops, and the counters must be realigned before the next enable
 
 No port accepts a transfer while the logic behind it is in reset: the register port does not acknowledge, a lane in reset writes nothing into its buffer, and the TX lanes send zero blocks while dev_rst_n or the frm_clk reset holds the framers.
+
+Inside each partition, frm_clk reaches the elastic buffers' read side and the port's status registers through the port gate. The gate is open while either lane of the partition is out of reset, and also while frm_rst_n is asserted, so that the frm_clk reset acts with both lanes held in reset. It opens at the second frm_clk edge after frm_rst_n falls, because frm_rst_n is registered at the partition's edge first, and it passes the first five frm_clk edges after frm_rst_n rises, the one that registers the release and four more from the settle register. With both lanes still in reset it then closes.
+
+Release 1.0 (commit 89e6c13) keeps the port gate shut while both lanes of a partition are in reset, frm_rst_n or not. There, dev_rst_n does not clear that partition's LANE_FAULT flags, and a lane that was late before the reset does not set its late bit again after it. ECO 1 (release 1.1) adds the frm_rst_n term.
+
+Return from scan mode
+~~~~~~~~~~~~~~~~~~~~~
+
+A return from scan_mode leaves every register as the last shift or capture left it. After shifting, every register can hold any value, so cfg_rst_n, dev_rst_n and every rx_rst_n must be asserted, and the block configured again as after power-up. After captures with scan_en low, the registers hold states that the functional logic reached on scan_clk. The configuration registers keep their values, because no register write reaches them, but LANE_CODE and LANE_FAULT can hold flags raised by the words that the lanes captured, and the counters have counted scan_clk edges. Before the links are enabled again, assert dev_rst_n and every rx_rst_n, clear LANE_CODE and LANE_FAULT by writing ones, and align the counters again with a SYSREF pair.

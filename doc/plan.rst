@@ -468,12 +468,14 @@ Root clock gates save power while the block is idle. The block is idle when dev_
      - tx_on
    * - Port
      - frm_clk inside rx_port
-     - either lane out of reset
+     - either lane out of reset, or frm_rst_n asserted
    * - Lane
      - rx_lclk of one lane, after its scan mux
      - the lane out of reset
 
 Every root gate stays open for at least four cycles after its domain's reset asserts and opens at least four cycles before it is released, so that the synchronous resets take effect. Every gate is open in shift mode through its SE pin.
+
+The port gate serves two resets. A lane reset reaches the read side through the lane's reset_sync on frm_clk, and frm_rst_n reaches the port's status registers through port_rst_n. The gate therefore opens on either: it passes frm_clk from the second edge after frm_rst_n falls (the first registers it at the partition's edge) until the fifth edge after it rises (the registering edge and four from the settle register), even with both lanes in reset. Release 1.0 opened it on the lanes alone, so a dev_rst_n with both lanes of a partition in reset left that partition's late and buffer-error flags set. ECO 1 adds the frm_rst_n term. The idle ratio does not change, because in the idle window dev_rst_n is released and the gate stays shut.
 
 Modes and scan
 --------------
