@@ -38,11 +38,18 @@ ci-lock:
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model
 
-# Testbench on the RTL of both levels, each run in its own folder
-.PHONY: ci-bench
-ci-bench:
-	signoff run signoff/rx_port.toml --only $(BENCH_CHECKS) --out $(CI_DIR)/rx_port_bench -j $(NUM_CORES)
-	signoff run signoff/gbx_top.toml --only $(BENCH_CHECKS) --out $(CI_DIR)/gbx_top_bench -j $(NUM_CORES)
+# Testbench on the RTL of both levels, release 1.0's and ECO 1's, each run in
+# its own folder. A level's two configurations run side by side.
+BENCH_CONFIGS := rx_port rx_port_eco1 gbx_top gbx_top_eco1
+BENCH_CORES   ?= $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
+
+.PHONY: ci-bench $(addprefix ci-bench-,$(BENCH_CONFIGS))
+ci-bench: eco1-rtl
+	$(MAKE) --no-print-directory -j 2 ci-bench-rx_port ci-bench-rx_port_eco1
+	$(MAKE) --no-print-directory -j 2 ci-bench-gbx_top ci-bench-gbx_top_eco1
+
+$(addprefix ci-bench-,$(BENCH_CONFIGS)): ci-bench-%:
+	signoff run signoff/$*.toml --only $(BENCH_CHECKS) --out $(CI_DIR)/$*_bench -j $(BENCH_CORES)
 
 # Listed misses
 # Each is a run of the testbench that fails on the design as it stands, with the

@@ -11,6 +11,9 @@ ECO1_BUILD   := $(BUILD)/eco1
 ECO1_STAMPS  := $(ECO1_BUILD)/stamps
 ECO1_CORES   ?= 8
 
+# A stamp names the hash of its inputs' hashes, which would be too long as a file name
+short_hash = $(shell echo '$(1)' | sha1sum | cut -c1-24)
+
 # Patched RTL
 # designs/rx_port_eco1.json and designs/gbx_top_eco1.json name the files of this copy.
 ECO1_RTL_SOURCES := $(sort $(wildcard rtl/*/*.sv))
@@ -29,7 +32,7 @@ eco1-rtl: $(ECO1_STAMPS)/rtl.$(ECO1_RTL_HASH)
 
 # Synthesis of the patched partition, for the equivalence check
 ECO1_RX_SYNTH_WORK := $(ECO1_BUILD)/rx_port_synth
-ECO1_RX_SYNTH_HASH := $(call hash,designs/rx_port_eco1.json $(rx_port_SDC) $(rx_port_CONFIG))$(ECO1_RTL_HASH)
+ECO1_RX_SYNTH_HASH := $(call short_hash,$(call hash,designs/rx_port_eco1.json $(rx_port_SDC) $(rx_port_CONFIG))$(ECO1_RTL_HASH))
 ECO1_RX_SYNTH_ORFS  = $(subst $(rx_port_WORK),$(ECO1_RX_SYNTH_WORK),$(rx_port_ORFS))
 
 $(ECO1_STAMPS)/rx_port_synth.$(ECO1_RX_SYNTH_HASH): $(ECO1_STAMPS)/rtl.$(ECO1_RTL_HASH)
@@ -47,7 +50,7 @@ ECO1_RX_WORK    := $(ECO1_BUILD)/rx_port
 ECO1_RX_RESULTS := $(ECO1_RX_WORK)/results/asap7/rx_port/base
 ECO1_RX_VIEWS   := $(ECO1_RX_WORK)/abstract
 ECO1_RX_LAYOUT   = $(subst $(rx_port_WORK),$(ECO1_RX_WORK),$(rx_port_LAYOUT)) NUM_CORES=$(ECO1_CORES)
-ECO1_RX_HASH    := $(call hash,$(ECO1_DIR)/rx_port.tcl flow/lib/abstract.tcl $(rx_port_VIEWS_SDC))$(rx_port_FINAL_HASH)
+ECO1_RX_HASH    := $(call short_hash,$(call hash,$(ECO1_DIR)/rx_port.tcl $(ECO1_DIR)/route_held.py flow/lib/abstract.tcl $(rx_port_VIEWS_SDC))$(rx_port_FINAL_HASH))
 
 $(ECO1_STAMPS)/rx_port.$(ECO1_RX_HASH): $(rx_port_STAMPS)/final.$(rx_port_FINAL_HASH)
 	rm -rf $(ECO1_RX_WORK) $(ECO1_STAMPS)/rx_port.* $(ECO1_STAMPS)/gbx_top.*
@@ -56,6 +59,7 @@ $(ECO1_STAMPS)/rx_port.$(ECO1_RX_HASH): $(rx_port_STAMPS)/final.$(rx_port_FINAL_
 	cp $(rx_port_RESULTS)/6_final.sdc $(ECO1_RX_RESULTS)/5_route.sdc
 	$(ECO1_RX_LAYOUT) run RUN_SCRIPT=$(CURDIR)/$(ECO1_DIR)/rx_port.tcl RUN_LOG_NAME_STEM=5_4_eco1 \
 	  ECO_START=5_route_release.odb ECO_OR_MASTER=OR2x2_ASAP7_75t_L
+	$(ECO1_RX_LAYOUT) run RUN_SCRIPT=$(CURDIR)/$(ECO1_DIR)/route_held.py RUN_LOG_NAME_STEM=5_5_eco1_route
 	$(ECO1_RX_LAYOUT) do-finish
 	$(ECO1_RX_LAYOUT) do-gds
 	for corner in slow typical fast; do \
@@ -74,7 +78,7 @@ ECO1_TOP_WORK    := $(ECO1_BUILD)/gbx_top
 ECO1_TOP_RESULTS := $(ECO1_TOP_WORK)/results/asap7/gbx_top/base
 ECO1_TOP_LAYOUT   = $(subst $(gbx_top_WORK),$(ECO1_TOP_WORK),$(gbx_top_LAYOUT)) NUM_CORES=$(ECO1_CORES) \
 	RX_PORT_VIEWS=$(ECO1_RX_VIEWS) ADDITIONAL_GDS=$(ECO1_RX_RESULTS)/6_final.gds
-ECO1_TOP_HASH    := $(call hash,$(ECO1_DIR)/gbx_top.tcl)$(gbx_top_FINAL_HASH)$(ECO1_RX_HASH)
+ECO1_TOP_HASH    := $(call short_hash,$(call hash,$(ECO1_DIR)/gbx_top.tcl)$(gbx_top_FINAL_HASH)$(ECO1_RX_HASH))
 
 $(ECO1_STAMPS)/gbx_top.$(ECO1_TOP_HASH): $(gbx_top_STAMPS)/final.$(gbx_top_FINAL_HASH) $(ECO1_STAMPS)/rx_port.$(ECO1_RX_HASH)
 	rm -rf $(ECO1_TOP_WORK) $(ECO1_STAMPS)/gbx_top.*
@@ -112,3 +116,9 @@ eco:
 eco1-signoff-rx_port eco1-signoff-gbx_top: SIGNOFF_SUMMARY := $(ECO1_SUMMARY)
 eco1-signoff-rx_port eco1-signoff-gbx_top: eco1-signoff-%:
 	$(call signoff_step,$*_eco1,signoff run signoff/$*_eco1.toml -j $(SIGNOFF_CORES) --record)
+
+# Hand-off views of both levels from the ECO's databases
+.PHONY: eco1-handoff
+eco1-handoff:
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(ECO1_BUILD)/handoff RX_PORT_VIEWS=$(ECO1_RX_VIEWS) \
+	  rx_port_HANDOFF_SOURCE=$(ECO1_RX_RESULTS) gbx_top_HANDOFF_SOURCE=$(ECO1_TOP_RESULTS)

@@ -7,6 +7,8 @@
 # register's D pin and the gate's enable OR). Its second input is the QN net
 # of the frm_rst_n_q register, which synthesis names port_rst_n. The cell takes
 # the place of one fill or decap cell beside the loads, so no other cell moves.
+# This step makes the edit and writes the database without the fill and with
+# the three nets unrouted; route_held.py routes them and puts the fill back.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_START) 5_route.sdc
@@ -62,10 +64,14 @@ if { [llength $moved_loads] != 2 } {
   eco_fail "port_active has [llength $moved_loads] loads, expected the settle register and the enable OR"
 }
 
-# Route incrementally on the flow's layers
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
+# Keep the fill and decap cells aside, as the release routed before fill
+set fill_cells {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "CORE_SPACER" } {
+    lappend fill_cells [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+      [$inst getPlacementStatus] [$inst getSourceType]]
+  }
+}
 
 # Add the OR and move the loads to its output
 set master [[ord::get_db] findMaster $::env(ECO_OR_MASTER)]
@@ -119,40 +125,33 @@ if { $best eq "" } {
 }
 set location [$best getLocation]
 set orient [$best getOrient]
-utl::info FLW 1103 "ECO 1: [$or_inst getName] takes the place of [$best getName] ([[$best getMaster] getName]) at $location, [expr { $best_distance / 1000.0 }] um from its pins."
-odb::dbInst_destroy $best
+set replaced [$best getName]
+utl::info FLW 1103 "ECO 1: [$or_inst getName] takes the place of $replaced ([[$best getMaster] getName]) at $location, [expr { $best_distance / 1000.0 }] um from its pins."
+foreach fill $fill_cells {
+  odb::dbInst_destroy [$block findInst [lindex $fill 0]]
+}
 $or_inst setOrient $orient
 $or_inst setLocation {*}$location
 $or_inst setPlacementStatus PLACED
 global_connect
-check_placement -verbose
 
-# Reroute the three nets
-set rerouted 0
-foreach net [list $active_net $reset_low_net] {
+# Write the fill list and the nets to route for the routing step
+set fill_file [open $::env(RESULTS_DIR)/eco1_fill.tsv w]
+foreach fill $fill_cells {
+  lassign $fill name master_name location orient status source
+  if { $name ne $replaced } {
+    puts $fill_file [join [list $name $master_name {*}$location $orient $status $source] "\t"]
+  }
+}
+close $fill_file
+set nets_file [open $::env(RESULTS_DIR)/eco1_nets.txt w]
+foreach net [list $active_net $reset_low_net $open_net] {
+  puts $nets_file [$net getName]
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
-  incr rerouted
 }
-incr rerouted
-utl::info FLW 1104 "ECO 1: 1 cell added, 1 fill cell removed, $rerouted nets rerouted."
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco1_drc.rpt -droute_end_iter 64 -verbose 1
-
-# Check the result before writing it
-set unrouted {}
-foreach net [list $active_net $reset_low_net $open_net] {
-  if { [$net getWire] eq "NULL" } {
-    lappend unrouted [$net getName]
-  }
-}
-if { [llength $unrouted] > 0 } {
-  eco_fail "nets without wires after routing: $unrouted"
-}
-set drc_report $::env(REPORTS_DIR)/5_eco1_drc.rpt
-if { [file exists $drc_report] && [file size $drc_report] > 0 } {
-  eco_fail "detailed routing left violations in $drc_report"
-}
+close $nets_file
+utl::info FLW 1104 "ECO 1: 1 cell added, [llength $fill_cells] fill and decap cells set aside, 3 nets to route."
 check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_route_edit.odb
