@@ -87,7 +87,7 @@
       "+test=late",
       "+test=errors",
       "+test=table",
-      "+test=idle",
+      "+test=idle +replay_seeds=2,3,4,5",
       "+test=scan"
     ]
   },
