@@ -1,7 +1,7 @@
 # Tests and checks that CI runs
 
 CI_DIR       := build/ci
-CI_STEPS     ?= lock model bench misses place checks early floorplan
+CI_STEPS     ?= lock model bench misses seeds place checks early floorplan
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Run the steps in order, stop at the first failure and keep each step's time
@@ -44,27 +44,34 @@ ci-bench:
 	signoff run signoff/rx_port.toml --only $(BENCH_CHECKS) --out $(CI_DIR)/rx_port_bench -j $(NUM_CORES)
 	signoff run signoff/gbx_top.toml --only $(BENCH_CHECKS) --out $(CI_DIR)/gbx_top_bench -j $(NUM_CORES)
 
+# RTL testbench for the runs outside sign-off's lists
+# Built as sign-off builds its gate-level bench, and again only when a source is newer
+MISSES_DIR  := $(CI_DIR)/misses
+RTL_BENCH   := $(MISSES_DIR)/obj/bench
+BENCH_FILES := sim/fakeregfile_32x46.sv sim/fakeregfile_64x64.sv scripts/power/ICGx1_ASAP7_75t_R.sv $(gbx_top_RTL) \
+  tb/gbx_tb_pkg.sv tb/gbx_top_tb.sv
+
+$(RTL_BENCH): $(BENCH_FILES)
+	rm -rf $(MISSES_DIR)/obj
+	mkdir -p $(MISSES_DIR)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir $(MISSES_DIR)/obj --cc --main --exe --top-module gbx_top_tb \
+	  -o bench --x-initial unique --x-assign unique -Irtl/common -Irtl/gbx_top -Irtl/rx_port -Itb \
+	  $(BENCH_FILES) > $(MISSES_DIR)/compile.log 2>&1 || { tail -n 20 $(MISSES_DIR)/compile.log; exit 1; }
+	$(MAKE) -s -C $(MISSES_DIR)/obj -f Vgbx_top_tb.mk -j $(NUM_CORES) > $(MISSES_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(MISSES_DIR)/build.log; exit 1; }
+
 # Listed misses
 # Each is a run of the testbench that fails on the design as it stands, with the
 # error that it must print. The step fails if a miss passes or fails otherwise,
 # so that its listing is taken out once the design is fixed. Sign-off's runs
 # leave them out, since it allows 12 runs and a failing run stops its coverage
 # and mutant checks.
-MISSES_DIR := $(CI_DIR)/misses
 MISSES     := late_dev
 late_dev_ERROR := EXPT late bit set again after dev_rst_n
 
 .PHONY: ci-misses
-ci-misses:
-	rm -rf $(MISSES_DIR)
-	mkdir -p $(MISSES_DIR)
-	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir $(MISSES_DIR)/obj --cc --main --exe --top-module gbx_top_tb \
-	  -o bench --x-initial unique --x-assign unique -Irtl/common -Irtl/gbx_top -Irtl/rx_port -Itb \
-	  sim/fakeregfile_32x46.sv sim/fakeregfile_64x64.sv scripts/power/ICGx1_ASAP7_75t_R.sv $(gbx_top_RTL) tb/gbx_tb_pkg.sv tb/gbx_top_tb.sv \
-	  > $(MISSES_DIR)/compile.log 2>&1 || { tail -n 20 $(MISSES_DIR)/compile.log; exit 1; }
-	$(MAKE) -s -C $(MISSES_DIR)/obj -f Vgbx_top_tb.mk -j $(NUM_CORES) > $(MISSES_DIR)/build.log 2>&1 \
-	  || { tail -n 20 $(MISSES_DIR)/build.log; exit 1; }
+ci-misses: $(RTL_BENCH)
 	@$(foreach test,$(MISSES),$(call run_miss,$(test),$($(test)_ERROR)))
 	@echo "ci-misses: $(words $(MISSES)) listed misses fail as listed"
 
@@ -72,7 +79,7 @@ ci-misses:
 # $(1) test name, $(2) error text
 define run_miss
 echo "ci-misses: running +test=$(1)"; \
-$(MISSES_DIR)/obj/bench +verilator+seed+1 +test=$(1) > $(MISSES_DIR)/$(1).log 2>&1; \
+$(RTL_BENCH) +verilator+seed+1 +test=$(1) > $(MISSES_DIR)/$(1).log 2>&1; \
 if grep -q '^BENCH PASS' $(MISSES_DIR)/$(1).log; then \
   echo "FAIL ci-misses: $(1) passes now; take it off the list of misses"; exit 1; \
 fi; \
@@ -81,6 +88,25 @@ grep -q 'BENCH FAIL' $(MISSES_DIR)/$(1).log \
 grep -q '$(2)' $(MISSES_DIR)/$(1).log \
   || { echo "FAIL ci-misses: $(1) failed without its listed error, see $(MISSES_DIR)/$(1).log"; exit 1; }; \
 echo "ci-misses: $(1) fails as listed: $$(grep -m1 '$(2)' $(MISSES_DIR)/$(1).log)";
+endef
+
+# Seeds that once failed
+# Sign-off's lists replay the idle seeds inside one run, which repeats their draws but not the
+# phases of the clocks. Each seed therefore also runs here alone, and must pass.
+SEED_RUNS := idle:2 idle:3 idle:4 idle:5
+
+.PHONY: ci-seeds
+ci-seeds: $(RTL_BENCH)
+	@$(foreach run,$(SEED_RUNS),$(call run_seed,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run)))))
+	@echo "ci-seeds: $(words $(SEED_RUNS)) runs pass"
+
+# Run one test at one seed and expect it to pass
+# $(1) test name, $(2) seed
+define run_seed
+echo "ci-seeds: running +test=$(1) +seed=$(2)"; \
+$(RTL_BENCH) +verilator+seed+1 +test=$(1) +seed=$(2) > $(MISSES_DIR)/$(1)_seed_$(2).log 2>&1; \
+tail -n 8 $(MISSES_DIR)/$(1)_seed_$(2).log | grep -q '^BENCH PASS' \
+  || { echo "FAIL ci-seeds: $(1) at seed $(2), see $(MISSES_DIR)/$(1)_seed_$(2).log"; exit 1; };
 endef
 
 # Partition through placement

@@ -76,7 +76,7 @@ The test command is
 
     make test
 
-which `.ci/run` calls. It compares the locked limits, runs the model's tests, runs the testbench with coverage and mutants at both levels through `signoff run --only`, runs the listed misses (the late_dev run, which must fail with its listed error until the erratum is fixed), takes rx_port through placement, holds the placed partition to its constraints, macros and supplies, runs `signoff run --early` at both levels, and checks the floorplan and scan targets.
+which `.ci/run` calls. It compares the locked limits, runs the model's tests, runs the testbench with coverage and mutants at both levels through `signoff run --only`, runs the listed misses (the late_dev run, which must fail with its listed error until the erratum is fixed), runs the idle seeds that once failed, each alone, takes rx_port through placement, holds the placed partition to its constraints, macros and supplies, runs `signoff run --early` at both levels, and checks the floorplan and scan targets.
 
 Other targets:
 
