@@ -99,20 +99,26 @@ def main():
     parser = argparse.ArgumentParser(description="Start gbx_top's RTL in Icarus from X and look for unknown control outputs.")
     parser.add_argument("--remove-reset", metavar="FILE:REGISTER",
                         help="run on a copy of the RTL whose REGISTER in FILE has no reset, to see the check fail")
-    parser.add_argument("--work", help="build folder (default build/checks_sim/four_state)")
+    parser.add_argument("--build", type=Path, default=ROOT / "build", help="build root (default build)")
+    parser.add_argument("--design-json", type=Path, default=ROOT / "design.json", metavar="FILE",
+                        help="design file that names the RTL to simulate (default design.json)")
+    parser.add_argument("--work", help="work folder (default BUILD/checks_sim/four_state)")
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
 
-    work = Path(args.work) if args.work else ROOT / "build/checks_sim" / ("four_state_bad" if args.remove_reset else "four_state")
+    build = args.build.absolute()
+    work = Path(args.work) if args.work else build / "checks_sim" / ("four_state_bad" if args.remove_reset else "four_state")
     work.mkdir(parents=True, exist_ok=True)
     for tool in ("iverilog", "vvp"):
         if shutil.which(tool) is None:
             raise CheckError(f"{tool} not found")
 
     # Collect the sources
-    design = json.loads((ROOT / "design.json").read_text())
+    # Take the design file's paths from the project root, since an ECO's design file names its patched RTL by its path under build/.
+    say(f"RTL named by {args.design_json}, work folder {work}")
+    design = json.loads(args.design_json.read_text())
     if design["top"] != "gbx_top":
-        raise CheckError(f"design.json names top {design['top']}, the bench is for gbx_top")
+        raise CheckError(f"{args.design_json.name} names top {design['top']}, the bench is for gbx_top")
     sources = [ROOT / name for name in design["files"]]
     missing = [str(path) for path in sources + MODELS + [BENCH] if not path.exists()]
     if missing:
@@ -120,11 +126,12 @@ def main():
     if args.remove_reset:
         name, _, register = args.remove_reset.partition(":")
         original = (ROOT / name).resolve()
-        if original not in sources:
+        position = next((index for index, source in enumerate(sources) if source.resolve() == original), None)
+        if position is None:
             raise CheckError(f"{name} is not a source of gbx_top")
         copy = work / original.name
-        remove_reset(original, register, copy)
-        sources[sources.index(original)] = copy
+        remove_reset(sources[position], register, copy)
+        sources[position] = copy
     for position, source in enumerate(sources):
         copy = work / "icarus" / source.name
         copy.parent.mkdir(exist_ok=True)

@@ -30,7 +30,7 @@ BENCH_SCOPE = "power_trace/bench/dut"
 # no power of its own: each partition is measured at its own level.
 LEVELS = {
     "rx_port": {"instances": [f"u_port_{index}" for index in range(8)], "macros": ["fakeregfile_32x46"], "views": []},
-    "gbx_top": {"instances": [""], "macros": ["fakeregfile_64x64"], "views": [ROOT / "build/rx_port/abstract/rx_port_typical.lib"]},
+    "gbx_top": {"instances": [""], "macros": ["fakeregfile_64x64"], "views": ["rx_port/abstract/rx_port_typical.lib"]},
 }
 WINDOWS = {"idle": ("idle_start_ns", "idle_end_ns"), "load": ("load_start_ns", "load_end_ns")}
 STAGES = {"final": "6_final.odb", "synth": "1_2_yosys.v"}
@@ -74,11 +74,11 @@ def run(command, log, cwd, timeout, check=True, env=None):
 
 # Netlists of the levels
 
-def find_design(level, stage, overrides):
+def find_design(level, stage, overrides, build):
     if level in overrides:
         design = Path(overrides[level]).absolute()
     else:
-        design = ROOT / f"build/{level}/results/asap7/{level}/base" / STAGES[stage]
+        design = build / f"{level}/results/asap7/{level}/base" / STAGES[stage]
     if not design.exists():
         raise CheckError(f"{level}: {design} not found")
     sdc = design.with_suffix(".sdc")
@@ -150,14 +150,14 @@ def write_cell_library(path):
 
 # Workload bench on the netlists
 
-def bench_sources(work, netlists):
-    design = json.loads((ROOT / "design.json").read_text())
+def bench_sources(work, netlists, design):
     sources = [work / "cells.v"] + MACRO_MODELS
 
     # Take the RTL only of the levels that have no netlist here
+    # Find a level's files by their rtl/LEVEL/ folder, which an ECO's patched copy under build/ keeps.
     if any(level not in netlists for level in LEVELS):
         sources += [ROOT / name for name in design["files"]
-                    if not any(name.startswith(f"rtl/{level}/") for level in netlists)]
+                    if not any(re.search(rf"(^|/)rtl/{level}/", name) for level in netlists)]
     sources += list(netlists.values())
     sources += [ROOT / name for name in design["bench"]["files"]] + [POWER_DIR / "power_trace.sv"]
     missing = [str(path) for path in sources if not path.exists()]
@@ -187,9 +187,9 @@ def build_bench(work, sources):
     return binary
 
 
-def run_bench(binary, work, name, extra):
+def run_bench(binary, work, name, extra, design):
     # The bench reads its vectors relative to the project root
-    period = json.loads((ROOT / "design.json").read_text())["clocks"][0]["period_ns"]
+    period = design["clocks"][0]["period_ns"]
     command = [binary, "+test=workload", f"+verilator+seed+{SEED}", "+verilator+rand+reset+2"] + extra + [f"+period_ns={period}"]
     output = run(command, work / f"{name}.log", ROOT, 1800, check=False)
     passed = re.search(r"^BENCH PASS$", output, flags=re.M) is not None and "BENCH FAIL" not in output
@@ -301,26 +301,26 @@ def split_activity(source, window_ns, outputs, pruned):
 
 # Power in OpenROAD
 
-def liberty_files(level):
+def liberty_files(level, build):
     files = []
     for vt in ("RVT", "LVT", "SLVT"):
         files += sorted(path for path in LIB_DIR.glob(f"asap7sc7p5t_*_{vt}_TT_nldm_*") if "FAKE" not in path.name)
     files += [LIB_DIR / f"{macro}.lib" for macro in LEVELS[level]["macros"]]
-    files += LEVELS[level]["views"]
+    files += [build / view for view in LEVELS[level]["views"]]
     missing = [str(path) for path in files if not path.exists()]
     if missing or len(files) < 16:
         raise CheckError(f"Liberty files missing: {missing or 'typical standard-cell views'}")
     return files
 
 
-def session_power(level, design, instance, window, saif, work):
+def session_power(level, design, instance, window, saif, work, build):
     name = f"{level}_{instance or 'top'}_{window}"
     database = design["design"].suffix == ".odb"
     tool = "openroad" if database else "sta"
     if shutil.which(tool) is None:
         raise CheckError(f"{tool} not found")
     env = dict(os.environ, FLOW_HOME=str(FLOW_HOME),
-               POWER_LIBS=" ".join(str(path) for path in liberty_files(level)),
+               POWER_LIBS=" ".join(str(path) for path in liberty_files(level, build)),
                POWER_DESIGN=str(design["design"]), POWER_TOP=level, POWER_SDC=str(design["sdc"]),
                POWER_SPEF=str(design["spef"] or ""), POWER_SAIF=str(saif), POWER_SCOPE=instance or "dut")
     command = [tool, "-exit", "-no_init", "-no_splash", "-threads", "1", POWER_DIR / "level_power.tcl"]
@@ -362,10 +362,15 @@ def main():
     parser.add_argument("--saif", action="append", default=[], metavar="WINDOW=PATH",
                         help="use this activity file for a window instead of simulating it")
     parser.add_argument("--limit-pct", type=float, default=LIMIT_PCT)
-    parser.add_argument("--work", help="build folder (default build/checks_sim/power)")
+    parser.add_argument("--build", type=Path, default=ROOT / "build",
+                        help="build root that holds the level databases and the partition views (default build)")
+    parser.add_argument("--design-json", type=Path, default=ROOT / "design.json", metavar="FILE",
+                        help="design file that names the RTL and the bench (default design.json)")
+    parser.add_argument("--work", help="work folder (default BUILD/checks_sim/power)")
     args = parser.parse_args()
 
-    work = Path(args.work).resolve() if args.work else ROOT / "build/checks_sim/power"
+    build = args.build.absolute()
+    work = Path(args.work).resolve() if args.work else build / "checks_sim/power"
     work.mkdir(parents=True, exist_ok=True)
     overrides = dict(item.split("=", 1) for item in args.design)
     given = dict(item.split("=", 1) for item in args.saif)
@@ -373,7 +378,9 @@ def main():
         raise CheckError(f"--saif takes the windows {list(WINDOWS)}")
 
     # Find the netlists
-    designs = {level: find_design(level, args.stage, overrides) for level in args.levels}
+    say(f"build root {build}, design file {args.design_json}, work folder {work}")
+    project = json.loads(args.design_json.read_text())
+    designs = {level: find_design(level, args.stage, overrides, build) for level in args.levels}
     netlists = {}
     for level in args.levels:
         source = designs[level]["design"]
@@ -387,8 +394,8 @@ def main():
     # Build the bench and find the windows
     cell_count = write_cell_library(work / "cells.v")
     say(f"{cell_count} cell models written")
-    binary = build_bench(work, bench_sources(work, netlists))
-    passed, found = run_bench(binary, work, "workload", [])
+    binary = build_bench(work, bench_sources(work, netlists, project))
+    passed, found = run_bench(binary, work, "workload", [], project)
     # Go on after a failing workload run, so that its activity is still
     # measured, but never let the check pass on it.
     say(f"workload run {'passed' if passed else 'FAILED (see workload.log)'}, "
@@ -411,7 +418,8 @@ def main():
             traces[window] = work / f"{window}.saif"
             traces[window].unlink(missing_ok=True)
             jobs[window] = pool.submit(run_bench, binary, work, f"trace_{window}",
-                                       [f"+vcd={traces[window]}", f"+vcd_from_ps={start * 1000}", f"+vcd_to_ps={end * 1000}"])
+                                       [f"+vcd={traces[window]}", f"+vcd_from_ps={start * 1000}", f"+vcd_to_ps={end * 1000}"],
+                                       project)
         for window, job in jobs.items():
             # A traced run stops at its window's end, before the bench can pass
             _, again = job.result()
@@ -441,7 +449,7 @@ def main():
     # Power of each instance in each window
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=THREADS) as pool:
-        jobs = {key: pool.submit(session_power, key[0], designs[key[0]], key[1], key[2], saif, work)
+        jobs = {key: pool.submit(session_power, key[0], designs[key[0]], key[1], key[2], saif, work, build)
                 for key, saif in scopes.items()}
         for key, job in jobs.items():
             results[key] = job.result()

@@ -445,26 +445,34 @@ def main():
     parser.add_argument("--break-enable", type=int, metavar="CHAIN",
                         help="tie the SE of the middle flop of CHAIN low, to see the simulation fail")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--work", help="build folder (default build/checks_sim/scan/LEVEL)")
+    parser.add_argument("--build", type=Path, default=ROOT / "build",
+                        help="build root that holds the level databases (default build)")
+    parser.add_argument("--partition-checks", type=Path, metavar="FOLDER",
+                        help="folder of the partitions' own scan results, one PARTITION/chains.json each "
+                             "(default BUILD/checks_sim/scan)")
+    parser.add_argument("--work", help="work folder (default BUILD/checks_sim/scan/LEVEL)")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
     level = args.level
+    build = args.build.absolute()
+    partition_checks = args.partition_checks.absolute() if args.partition_checks else build / "checks_sim/scan"
     broken = args.break_chain is not None or args.break_enable is not None
-    work = Path(args.work) if args.work else ROOT / "build/checks_sim/scan" / (level + ("_broken" if broken else ""))
+    work = Path(args.work) if args.work else build / "checks_sim/scan" / (level + ("_broken" if broken else ""))
     work.mkdir(parents=True, exist_ok=True)
     for tool in ("iverilog", "vvp", "openroad"):
         if shutil.which(tool) is None and not (tool == "openroad" and args.netlist):
             raise CheckError(f"{tool} not found")
 
     # Write the netlist
+    say(f"build root {build}, work folder {work}")
     directions = write_cell_library(work / "cells.v")
     netlist_path = work / f"{level}.v"
     if args.netlist:
         shutil.copyfile(args.netlist, netlist_path)
         say(f"netlist {args.netlist}")
     else:
-        results = ROOT / f"build/{level}/results/asap7/{level}/base"
+        results = build / f"{level}/results/asap7/{level}/base"
         odb = Path(args.odb) if args.odb else next((path for path in (results / "6_final.odb", results / "3_place.odb") if path.exists()), None)
         if odb is None or not odb.exists():
             raise CheckError(f"no database for {level} under {results}")
@@ -487,7 +495,7 @@ def main():
     partitions = {}
     models = []
     for block in sorted(blocks):
-        report = ROOT / "build/checks_sim/scan" / block / "chains.json"
+        report = partition_checks / block / "chains.json"
         if not report.exists():
             raise CheckError(f"{level} holds {block}, whose chains are not checked yet ({report} missing)")
         partition = json.loads(report.read_text())
