@@ -122,3 +122,121 @@ eco1-signoff-rx_port eco1-signoff-gbx_top: eco1-signoff-%:
 eco1-handoff:
 	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(ECO1_BUILD)/handoff RX_PORT_VIEWS=$(ECO1_RX_VIEWS) \
 	  rx_port_HANDOFF_SOURCE=$(ECO1_RX_RESULTS) gbx_top_HANDOFF_SOURCE=$(ECO1_TOP_RESULTS)
+
+# Own checks on the ECO's databases
+# They run the release's scripts on the ECO's build folder, one at a time and
+# the partition's first, as signoff-own does. Every check runs, and only
+# eco1-summary gives the exit status.
+ECO1_CHECKS_SIM ?= $(ECO1_BUILD)/checks_sim
+ECO1_OWN_LIST   ?= $(OWN_CHECKS)
+ECO1_LEVELS     := rx_port_eco1 gbx_top_eco1
+ECO1_DESIGN     := designs/gbx_top_eco1.json
+ECO1_OWN_CHECKS := $(addprefix eco1-own-,$(OWN_CHECKS))
+
+.PHONY: eco1-own eco1-summary $(ECO1_OWN_CHECKS)
+
+eco1-own:
+	for check in $(ECO1_OWN_LIST); do \
+	  $(MAKE) --no-print-directory eco1-own-$$check; \
+	done
+
+# Keep the logs in the ECO's summary folder
+$(ECO1_OWN_CHECKS): SIGNOFF_SUMMARY = $(ECO1_SUMMARY)
+
+# Timing and layout checks
+# Each level's final database is pinned, so that no check falls back to an
+# earlier stage of the ECO. The sub-make is named through a variable, so that
+# make -n only prints these steps instead of running them to write their logs.
+ECO1_OWN_MAKE = $(MAKE) --no-print-directory -f scripts/own_checks.mk BUILD=$(ECO1_BUILD) \
+	RX_PORT_ODB=$(ECO1_RX_RESULTS)/6_final.odb GBX_TOP_ODB=$(ECO1_TOP_RESULTS)/6_final.odb
+
+$(addprefix eco1-own-,$(OWN_TIMING_CHECKS)): eco1-own-%:
+	$(call signoff_step,$*,$(ECO1_OWN_MAKE) check-$*)
+
+# Flat timing views of the ECO
+# The ECO's sign-off runs write their extraction under the release's sign-off
+# folder, which own_checks.mk does not look for below BUILD, so the views are
+# chosen here: that extraction when it is newer than the ECO's final database
+# at both levels, else the flow's final netlist and SPEF.
+ECO1_SIGNOFF_OUT := $(BUILD)/signoff
+ECO1_CORNERS     := slow typical fast
+
+# Sign-off extraction of an ECO level, if newer than its final database
+# $(1) sign-off run name, $(2) the level's final database prefix
+eco1_signoff_views = $(and $(filter 3,$(words $(wildcard $(foreach corner,$(ECO1_CORNERS),$(ECO1_SIGNOFF_OUT)/$(1)/parasitics/$(corner).spef)))), \
+  $(shell test -f $(2).odb && find $(ECO1_SIGNOFF_OUT)/$(1)/layout/final.v -newer $(2).odb 2>/dev/null),yes)
+
+ECO1_FLAT_FROM_SIGNOFF = $(filter yesyes,$(call eco1_signoff_views,rx_port_eco1,$(ECO1_RX_RESULTS)/6_final)$(call eco1_signoff_views,gbx_top_eco1,$(ECO1_TOP_RESULTS)/6_final))
+ECO1_FLAT_SIGNOFF_VIEWS := \
+	PORT_NETLIST=$(ECO1_SIGNOFF_OUT)/rx_port_eco1/layout/final.v PORT_SPEF=$(ECO1_SIGNOFF_OUT)/rx_port_eco1/parasitics/CORNER.spef \
+	TOP_NETLIST=$(ECO1_SIGNOFF_OUT)/gbx_top_eco1/layout/final.v TOP_SPEF=$(ECO1_SIGNOFF_OUT)/gbx_top_eco1/parasitics/CORNER.spef \
+	FLAT_SOURCE='ECO 1 final netlists, sign-off extraction of each corner'
+ECO1_FLAT_FINAL_VIEWS := \
+	PORT_NETLIST=$(ECO1_RX_RESULTS)/6_final.v PORT_SPEF=$(ECO1_RX_RESULTS)/6_final.spef \
+	TOP_NETLIST=$(ECO1_TOP_RESULTS)/6_final.v TOP_SPEF=$(ECO1_TOP_RESULTS)/6_final.spef \
+	FLAT_SOURCE="ECO 1 final netlists, the flow's one SPEF at every corner"
+ECO1_FLAT_VIEWS = $(if $(ECO1_FLAT_FROM_SIGNOFF),$(ECO1_FLAT_SIGNOFF_VIEWS),$(ECO1_FLAT_FINAL_VIEWS))
+
+eco1-own-flat_timing:
+	$(call signoff_step,flat_timing,$(ECO1_OWN_MAKE) $(ECO1_FLAT_VIEWS) own-checks-flat)
+
+# Simulation checks on the ECO's netlists and patched RTL
+eco1-own-scan_shift-rx_port eco1-own-scan_shift-gbx_top: eco1-own-scan_shift-%:
+	$(call signoff_step,scan_shift-$*,python3 scripts/scan_shift.py --level $* --build $(ECO1_BUILD) \
+	  --work $(ECO1_CHECKS_SIM)/scan/$* --partition-checks $(ECO1_CHECKS_SIM)/scan)
+
+eco1-own-four_state:
+	$(call signoff_step,four_state,python3 scripts/four_state.py --build $(ECO1_BUILD) --design-json $(ECO1_DESIGN) \
+	  --work $(ECO1_CHECKS_SIM)/four_state)
+
+eco1-own-idle_power:
+	$(call signoff_step,idle_power,python3 scripts/idle_power.py --levels rx_port gbx_top --build $(ECO1_BUILD) \
+	  --design-json $(ECO1_DESIGN) --work $(ECO1_CHECKS_SIM)/power)
+
+# Print one line per ECO level and per own check, and fail unless all passed
+# The top's clock check may fail on dev_clk insertion alone, which stays open
+# in signoff/pending. Its log must then be of the ECO's top database and hold
+# that one FAIL line, one PASS line for each other rule of the top and the
+# script's closing line, since a check that stopped early or broke another
+# rule prints something else.
+ECO1_CLOCK_PASSES := dev_clk_skew frm_clk_skew_top frm_clk_insertion frm_clk_skew_placements frm_to_dev_skew
+
+eco1-summary:
+	@status=0; open=0; \
+	echo "ECO 1 sign-off summary from $(ECO1_SUMMARY)"; \
+	for level in $(ECO1_LEVELS); do \
+	  code=$$(cat $(ECO1_SUMMARY)/$$level.status 2>/dev/null || true); \
+	  verdict=$$(cat $(ECO1_SUMMARY)/$$level.verdict 2>/dev/null || true); \
+	  case "$$code:$$verdict" in \
+	    "0:SIGNOFF PASS"|"0:SIGNOFF PASS "*) ;; \
+	    *) status=1 ;; \
+	  esac; \
+	  printf '  %-20s exit %-7s %s\n' "$$level" "$${code:-missing}" "$${verdict:-no verdict}"; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  code=$$(cat $(ECO1_SUMMARY)/$$check.status 2>/dev/null || true); \
+	  log=$(ECO1_SUMMARY)/$$check.log; \
+	  if [ "$$code" = 0 ]; then \
+	    result=PASS; \
+	  elif [ $$check = gbx_top-clock ] && [ -n "$$code" ] && [ -f $$log ] \
+	      && grep -qE '^clock_tree: reading .*/eco1/gbx_top/results/asap7/gbx_top/base/6_final\.odb$$' $$log \
+	      && grep -qx 'clock_tree: gbx_top FAIL' $$log \
+	      && [ "$$(grep -c '^FAIL ' $$log)" = 1 ] && grep -q '^FAIL dev_clk_insertion ' $$log \
+	      && [ "$$(grep -c '^PASS ' $$log)" = $(words $(ECO1_CLOCK_PASSES)) ] \
+	      && [ "$$(for rule in $(ECO1_CLOCK_PASSES); do grep -c "^PASS $$rule " $$log; done | sort -u)" = 1 ] \
+	      && grep -qE '^clock_tree[[:space:]]+dev_clk insertion' signoff/pending; then \
+	    result="OPEN $$(grep '^FAIL dev_clk_insertion ' $$log | cut -d' ' -f2-7), listed in signoff/pending"; \
+	    open=1; \
+	  else \
+	    result=FAIL; status=1; \
+	  fi; \
+	  printf '  %-20s exit %-7s %s\n' "$$check" "$${code:-missing}" "$$result"; \
+	done; \
+	if [ $$status = 0 ] && [ $$open = 1 ]; then \
+	  echo "ECO 1 passes: both levels gave SIGNOFF PASS and every own check passed but dev_clk insertion, which stays open"; \
+	elif [ $$status = 0 ]; then \
+	  echo "ECO 1 passes: both levels gave SIGNOFF PASS and every own check passed"; \
+	else \
+	  echo "ECO 1 does not pass: see the lines above and the logs in $(ECO1_SUMMARY)"; \
+	fi; \
+	exit $$status
