@@ -84,10 +84,10 @@
       "+test=align",
       "+test=octet",
       "+test=charrep",
-      "+test=late",
+      "+test=late_dev",
       "+test=errors",
       "+test=table",
-      "+test=idle",
+      "+test=idle +replay_seeds=2,3,4,5",
       "+test=scan"
     ]
   },

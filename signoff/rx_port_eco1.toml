@@ -11,8 +11,6 @@ gds = "build/eco1/rx_port/results/asap7/rx_port/base/6_final.gds"
 [frozen]
 start = "build/rx_port/results/asap7/rx_port/base/6_final.odb"
 keep = ["placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-except = ["FILLER_248_455"]
-reason = "the ECO's OR2 takes the place of this decap cell, the one of its width nearest to the pins it joins"
 
 # Bounds of the ECO plan
 [[goal]]

@@ -20,7 +20,7 @@ In release 1.0's final rx_port netlist, port_active is the net u_clocking/port_a
      - u_clocking/port_active, u_clocking/_19_
      - u_clocking/port_open, to the settle register's D pin and the OR5's input
 
-The ECO is functional, not metal-only. The release layout holds no spare cells, and no cell already placed can take the OR's function. The new cell takes the place of the fill or decap cell of its width (0.324 um) nearest to the pins it joins, so no other cell moves.
+The ECO is functional, not metal-only. The release layout holds no spare cells, and no cell already placed can take the OR's function. The new cell takes the place of the fill or decap cell of its width (0.324 um) nearest to the pins it joins, so no other cell moves. Sign-off's frozen check does not count fill, so the removed decap cell needs no exception.
 
 Bounds
 ------
@@ -37,7 +37,7 @@ These bounds are set before the ECO runs and stand as goals in each level's sign
    * - rx_port
      - 1
      - 3 to 10: the three nets of the edit, and neighbours that the detailed router moves to clear its own violations
-     - placement (the one fill cell aside), pins, pin order, outline, ports, clock tree
+     - placement, pins, pin order, outline, ports, clock tree
    * - gbx_top
      - 0
      - 0

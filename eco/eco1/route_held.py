@@ -1,7 +1,7 @@
 # rx_port ECO 1 routing with every other net held
 #
 # On release 1.0's routed database the detailed router finds 49 violations of
-# its own with no edit at all (run 19), at pins whose access points it now picks
+# its own with no edit at all (run 20), at pins whose access points it now picks
 # differently, and clears them by rerouting some 44 nets, the lane and frame
 # clock trees among them. To reroute only the edited nets, every other routed
 # net is held as a special net whose shapes copy its wires, and gets its own
