@@ -109,6 +109,7 @@ eco:
 	$(MAKE) --no-print-directory eco1-build
 	rm -rf $(ECO1_SUMMARY)
 	$(MAKE) --no-print-directory eco1-signoff-rx_port
+	$(MAKE) --no-print-directory eco1-top-same
 	$(MAKE) --no-print-directory eco1-signoff-gbx_top
 	$(MAKE) --no-print-directory eco1-own
 	$(MAKE) --no-print-directory eco1-summary
@@ -116,6 +117,17 @@ eco:
 eco1-signoff-rx_port eco1-signoff-gbx_top: SIGNOFF_SUMMARY := $(ECO1_SUMMARY)
 eco1-signoff-rx_port eco1-signoff-gbx_top: eco1-signoff-%:
 	$(call signoff_step,$*_eco1,signoff run signoff/$*_eco1.toml -j $(SIGNOFF_CORES) --record)
+
+# The top's final database must be release 1.0's, byte for byte: the ECO
+# changes only the partition's inside, and this comparison stands in for the
+# frozen check that sign-off cannot make on a database equal to its start.
+# RELEASE_TOP_ODB may name another database, to see the check fail.
+RELEASE_TOP_ODB ?= $(gbx_top_RESULTS)/6_final.odb
+
+.PHONY: eco1-top-same
+eco1-top-same: SIGNOFF_SUMMARY := $(ECO1_SUMMARY)
+eco1-top-same:
+	$(call signoff_step,gbx_top_eco1-same,sh $(ECO1_DIR)/same_top.sh $(RELEASE_TOP_ODB) $(ECO1_TOP_RESULTS)/6_final.odb)
 
 # Hand-off views of both levels from the ECO's databases
 .PHONY: eco1-handoff
@@ -213,7 +225,7 @@ eco1-summary:
 	  esac; \
 	  printf '  %-20s exit %-7s %s\n' "$$level" "$${code:-missing}" "$${verdict:-no verdict}"; \
 	done; \
-	for check in $(OWN_CHECKS); do \
+	for check in gbx_top_eco1-same $(OWN_CHECKS); do \
 	  code=$$(cat $(ECO1_SUMMARY)/$$check.status 2>/dev/null || true); \
 	  log=$(ECO1_SUMMARY)/$$check.log; \
 	  if [ "$$code" = 0 ]; then \
@@ -233,9 +245,9 @@ eco1-summary:
 	  printf '  %-20s exit %-7s %s\n' "$$check" "$${code:-missing}" "$$result"; \
 	done; \
 	if [ $$status = 0 ] && [ $$open = 1 ]; then \
-	  echo "ECO 1 passes: both levels gave SIGNOFF PASS and every own check passed but dev_clk insertion, which stays open"; \
+	  echo "ECO 1 passes: both levels gave SIGNOFF PASS, the top's database is release 1.0's, and every own check passed but dev_clk insertion, which stays open"; \
 	elif [ $$status = 0 ]; then \
-	  echo "ECO 1 passes: both levels gave SIGNOFF PASS and every own check passed"; \
+	  echo "ECO 1 passes: both levels gave SIGNOFF PASS, the top's database is release 1.0's, and every own check passed"; \
 	else \
 	  echo "ECO 1 does not pass: see the lines above and the logs in $(ECO1_SUMMARY)"; \
 	fi; \

@@ -20,17 +20,9 @@ gds = "build/eco1/rx_port/results/asap7/rx_port/base/6_final.gds"
 lib = { slow = "$port_views/rx_port_slow.lib", typical = "$port_views/rx_port_typical.lib", fast = "$port_views/rx_port_fast.lib" }
 report = "build/signoff/rx_port_eco1/report.json"
 
-# Release 1.0's final database, which the patch does not touch at this level
-[frozen]
-start = "build/gbx_top/results/asap7/gbx_top/base/6_final.odb"
-keep = ["placement", "pins", "pin_order", "outline", "ports", "clock_tree", "netlist", "base_layers"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "via"]
-
-# Bounds of the ECO plan
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
+# No [frozen] section and no goals: the ECO leaves the top's final database
+# byte for byte as release 1.0 built it, and sign-off's frozen check refuses a
+# start that is the final layout itself, so it would compare nothing. The
+# make target eco1-top-same compares the two databases instead, and the ECO's
+# summary fails unless they are the same. The plan's bounds for the top (no
+# cell added, no net rerouted) follow from that identity.

@@ -25,7 +25,7 @@ The ECO is functional, not metal-only. The release layout holds no spare cells, 
 Bounds
 ------
 
-These bounds are set before the ECO runs and stand as goals in each level's sign-off configuration.
+These bounds are set before the ECO runs. At rx_port they stand as goals in the sign-off configuration, with the frozen check against release 1.0's final database. At gbx_top the ECO's final database is release 1.0's byte for byte, and sign-off's frozen check refuses a start that is the final layout itself ("frozen.start is the final layout itself", first ECO sign-off of the top in run 20), so the top's configuration names no frozen check and no goals, and the make target ``eco1-top-same`` compares the two databases in their place; the ECO's summary fails unless they are equal.
 
 .. list-table::
    :header-rows: 1
