@@ -17,6 +17,24 @@ gbx_top,setup_slack_ns,0.029203
 gbx_top,synth_cells,24770
 gbx_top,timed_endpoints,24189
 gbx_top,wire_length_um,424320
+gbx_top_eco1,bench_idle_end_ns,4303
+gbx_top_eco1,bench_idle_start_ns,3303
+gbx_top_eco1,bench_load_end_ns,7936
+gbx_top_eco1,bench_load_start_ns,6009
+gbx_top_eco1,bench_throughput_bits_per_cycle,128
+gbx_top_eco1,cell_area_um2,4860.58
+gbx_top_eco1,core_area_um2,68297.9
+gbx_top_eco1,die_area_um2,69540.5
+gbx_top_eco1,excepted_endpoints,6746
+gbx_top_eco1,exceptions,26
+gbx_top_eco1,hold_slack_ns,0.005701
+gbx_top_eco1,max_delays_ns,8.264
+gbx_top_eco1,period_ns,0.941
+gbx_top_eco1,power_mw,186.701
+gbx_top_eco1,setup_slack_ns,0.029206
+gbx_top_eco1,synth_cells,24770
+gbx_top_eco1,timed_endpoints,24189
+gbx_top_eco1,wire_length_um,424320
 rx_port,bench_idle_end_ns,4303
 rx_port,bench_idle_start_ns,3303
 rx_port,bench_load_end_ns,7936
@@ -36,3 +54,22 @@ rx_port,setup_slack_ns,1.45275
 rx_port,synth_cells,8150
 rx_port,timed_endpoints,5066
 rx_port,wire_length_um,31997
+rx_port_eco1,bench_idle_end_ns,4303
+rx_port_eco1,bench_idle_start_ns,3303
+rx_port_eco1,bench_load_end_ns,7936
+rx_port_eco1,bench_load_start_ns,6009
+rx_port_eco1,bench_throughput_bits_per_cycle,128
+rx_port_eco1,cell_area_um2,1145.03
+rx_port_eco1,core_area_um2,2540.42
+rx_port_eco1,die_area_um2,2776.03
+rx_port_eco1,excepted_endpoints,408
+rx_port_eco1,exceptions,22
+rx_port_eco1,hold_slack_ns,0.007542
+rx_port_eco1,max_delays_ns,4.5
+rx_port_eco1,outline_aspect,1.94286
+rx_port_eco1,period_ns,3.764
+rx_port_eco1,power_mw,5.72003
+rx_port_eco1,setup_slack_ns,1.45275
+rx_port_eco1,synth_cells,8170
+rx_port_eco1,timed_endpoints,5066
+rx_port_eco1,wire_length_um,32009.8
