@@ -272,3 +272,18 @@ Before design work the architecture and then the plan were worked through with c
      - High
      - A step ahead of the final stage reads the routed branches at SS, finds each branch below another that has steps of its own, takes out those that put it past the round's target, and routes the change (flow/gbx_top/final_clock_nest.tcl). The clock round itself still reads each branch alone.
      - Sign-off clocks check, run 17
+   * - E1
+     - While both lanes of a partition are in reset, port_clocking's gate is shut, so dev_rst_n never reaches the partition's frm_clk registers and the late and buffer-error flags survive it (late_dev run, on release 1.0).
+     - High
+     - ECO 1 opens the gate while the registered frm_rst_n is low: one OR2x2 at rx_port in place of a decap cell, three nets routed with every other net held; the top's database unchanged.
+     - late_dev run passes on ECO 1's RTL and netlists; SIGNOFF PASS at rx_port_eco1 and gbx_top_eco1 and their release runs, run 20
+   * - E2
+     - The scan run failed at gate level from one start state (seed3): a testbench word without a value and a return from scan_mode that left LANE_CODE's ILAS half set.
+     - Medium
+     - The testbench gives the word a value and, after the return, resets every domain, clears both status registers and realigns; the rule is written in *Quandong-GBX interface*, section "Resets".
+     - gatesim 24 of 24 at rx_port and at gbx_top on release 1.0's and ECO 1's databases, run 20; cause in run 18
+   * - E3
+     - The idle run failed at seeds 2 to 5: lane delays drawn for an older release offset, and a don't-care bound set after the enable write.
+     - Medium
+     - The run draws lane delays for its own offset and sets the bound before the write; seeds 2 to 5 are replayed in both levels' run lists and run alone in CI.
+     - idle run at seeds 1 to 40 on the RTL (run 18); bench step of each sign-off in run 20

@@ -1,7 +1,7 @@
 Integrating gbx_top
 ===================
 
-gbx_top is one hard block of 406.242 x 171.18 um that holds the whole gearbox. Eight rx_port partitions stand in a row along its south edge, and the band above them holds the sixteen remap banks, both gearboxes, the framers along the north edge, and frame_timing, top_clocking and the register port at the west side. You connect it to the RX PHYs below, the TX PHYs above, the clock chip, the SYSREF sources and the register host on the west, and the tester on the east. Ports, registers and the behaviour behind them are given in *Quandong-GBX interface* and *Quandong-GBX specification*. Both levels are signed off in run 17. The one target still open, dev_clk's insertion delay, is listed at the end with what the checks leave out.
+gbx_top is one hard block of 406.242 x 171.18 um that holds the whole gearbox. Eight rx_port partitions stand in a row along its south edge, and the band above them holds the sixteen remap banks, both gearboxes, the framers along the north edge, and frame_timing, top_clocking and the register port at the west side. You connect it to the RX PHYs below, the TX PHYs above, the clock chip, the SYSREF sources and the register host on the west, and the tester on the east. Ports, registers and the behaviour behind them are given in *Quandong-GBX interface* and *Quandong-GBX specification*. Both levels are signed off in run 17 (release 1.0) and, with ECO 1, in run 20 (release 1.1). The one target still open, dev_clk's insertion delay, is listed at the end with what the checks leave out.
 
 .. figure:: images/gbx_top.png
 
@@ -352,4 +352,6 @@ The flow has weaknesses that do not change the released layout but that a rebuil
 
 The testbench of release 1.0 leaves some mutants of the sign-off draw alive (rx_port 2 of 30 and 5 of 20 in control logic, gbx_top 4 and 1). Tests added after the release catch four of them, and run 17's record gives each one's outcome.
 
-A test written after the sign-off runs found one erratum. While both lanes of a partition are held in reset, the partition's frame-clock gate is shut, so dev_rst_n does not clear that partition's late and buffer-error flags, which the reset table of *Quandong-GBX interface* requires. A lane that was late before such a reset then never sets LANE_FAULT's late bit again, so you must not rely on that bit after a dev_rst_n taken with both lanes of the partition in reset. The fix is an RTL change and a rebuild of both levels.
+A test written after release 1.0's sign-off runs found one erratum: while both lanes of a partition are held in reset, the partition's frame-clock gate is shut, so dev_rst_n does not clear that partition's late and buffer-error flags, which the reset table of *Quandong-GBX interface* requires. Release 1.1 fixes it by ECO 1 (run 20, plan in ``eco/eco1/plan.rst``): one OR2x2 cell and three nets inside rx_port open the gate while frm_rst_n is asserted. The top's database, and so its outline, pins, grid, clock tree and every figure in this document, are release 1.0's; the rx_port views and the merged GDS are new, and ``make eco1-handoff`` writes them. With release 1.0's views you must not rely on LANE_FAULT's late bit after a dev_rst_n taken with both lanes of the partition in reset.
+
+After a return from scan_mode, follow *Quandong-GBX interface*, section "Resets", subsection "Return from scan mode": assert dev_rst_n and every rx_rst_n, clear LANE_CODE and LANE_FAULT and align the counters again with SYSREF before the links are enabled, since captures leave every domain's registers in states that the function does not define.

@@ -186,6 +186,36 @@ One row for each run that reached a stage worth keeping. Slack is at SS with 5% 
      - 0
      - 0 router violations; sign-off SIGNOFF PASS at both levels (29 checks at the top), slew met at every corner
      - dev_clk insertion 446.7 ps, skew 61.1 ps; hold buffers 7.33%
+   * - 18
+     - rx_port, gbx_top
+     - 94de94c (run 17's databases)
+     - ``--only gatesim`` at both levels on release 1.0's databases, and every bench run on the RTL at seeds 1 to 5; no layout stage
+     - not rerun
+     - 0
+     - not rerun
+     - 0
+     - gatesim failure from seed3 traced to the testbench; idle seeds 2 to 5 and late_dev runs fixed
+     - none
+   * - 19
+     - rx_port, gbx_top
+     - d487ae0
+     - ``--only lock,design,bench,coverage,mutants`` at both levels with the new tests; no layout stage
+     - not rerun
+     - 0
+     - not rerun
+     - 0
+     - mutants rx_port 29 of 30 and 20 of 20, gbx_top 27 of 30 and 20 of 20
+     - none
+   * - 20
+     - rx_port, gbx_top, rx_port_eco1, gbx_top_eco1
+     - ace9384 (release 1.0 rebuilt); ECO 1 at 86554a4
+     - both levels from an empty build folder, release 1.0 sign-off, ECO 1 on the final databases (1 cell, 3 nets at rx_port; the top unchanged), ECO sign-off and release runs
+     - rx_port +1.453 ns; gbx_top +29.2 ps func at SS, flat +31.9 ps; the same after the ECO
+     - 0
+     - rx_port +7.5 ps; gbx_top +24.2 / +13.5 / +5.7 ps at SS / TT / FF; the same after the ECO
+     - 0
+     - 0 router violations; SIGNOFF PASS at all four configurations
+     - dev_clk insertion 446.7 ps, skew 61.1 ps; hold buffers 4.39% and 7.33%
 
 RTL freeze
 ----------
@@ -193,3 +223,5 @@ RTL freeze
 The RTL is frozen as it stands at commit 978db7d, its last change. By then both levels placed within the period, and the testbench reached 99% of lines and 98% of branches at both levels with both mutant bars met. Any later RTL change needs a reason from a report, a review finding or a failing test, and its run record names it.
 
 Three changes were made after the freeze, each for a reason from a report. Commit 62f94b7 keeps one copy of the remap's stage-1 select per bank group, from run 09's slew and setup report on the select nets. Commit c62420d declares the top's register arrays packed, from the rtl check of run 11, which paired the wrong bits of the arrays that synthesis had widened. Commits b84ffe6 and a9c563d move tx_frm_clk's high phase to beats 3 and 0, from run 14's clock report, in which tx_data's hold at the pins rested on the tx_frm_clk register's clock arriving about 190 ps before every other dev_clk sink. That change also changes the interface, so it was reviewed before the rebuild (findings T1 to T8 in the review table), and the testbench asserts the new phase. All three pass the bench, coverage and mutants as before.
+
+ECO 1 (run 20) changes port_clocking after release 1.0 by a patch in ``eco/eco1/rtl.patch``, for the late_dev run's failure, which goes against the reset table of *Quandong-GBX interface*. The patch is applied to a copy of the RTL under build/, so that release 1.0's sources stay as they were built.

@@ -4,20 +4,30 @@ Quandong-GBX is the lane-rate gearbox of a converter-to-FPGA retimer, hardened i
 
 ![gbx_top routed, with the eight partitions along the south edge and the sixteen banks in the band (run 17, release 1.0)](doc/images/gbx_top.png)
 
-Both levels are signed off against the testbench of release 1.0, with one erratum found after the sign-off runs (below). On run 17's build, `signoff run` gives SIGNOFF PASS for rx_port with 28 checks passed and for gbx_top with 29 passed (commit 129abdc, record in `runs/17-gbx_top-slew.rst`). One target of the specification stays open: dev_clk's insertion delay is 446.7 ps at SS against 350 ps. Sign-off does not judge it, and the project's own clock check fails it, so it stands in `signoff/pending` with its figure. Every skew rule is met. Release runs (`signoff run --release`) on the same build give SIGNOFF PASS at rx_port (29 checks) and at gbx_top (30 checks). The open items, and what the checks leave out, are listed in `doc/integration.rst`.
+On main, `make eco` gives release 1.1: ECO 1 on release 1.0's databases, with `signoff run` giving SIGNOFF PASS for rx_port_eco1 (29 checks passed) and gbx_top_eco1 (29 passed), and release runs (`signoff run --release`) giving SIGNOFF PASS for both (30 checks each), in run 20 at commit 86554a4 (record in `runs/20-eco1.rst`). Its summary passes with one item open: dev_clk's insertion delay, 446.7 ps at SS against 350 ps, which sign-off does not judge and the project's own clock check fails, so it stands in `signoff/pending` with its figure. Every skew rule is met. On the same machine, main's `make signoff` rebuilt release 1.0 from an empty build folder and gave SIGNOFF PASS for rx_port (28 checks) and gbx_top (29 checks), every figure equal to run 17's, with the same open item; its summary therefore exits with a fail (run 20, commit ace9384). The open items, and what the checks leave out, are listed in `doc/integration.rst`.
+
+## Release 1.1
+
+Release 1.1 is release 1.0 with ECO 1, built by `make eco` from release 1.0's final databases; ECO 1's files are those of commit 86554a4, and its figures are from run 20.
+
+- Fixed: the late_dev erratum of release 1.0. ECO 1 opens each partition's frame-clock gate while frm_rst_n is asserted (`eco/eco1/rtl.patch`, plan in `eco/eco1/plan.rst`), so dev_rst_n clears the elastic buffers' late and buffer-error flags as the reset table of *Quandong-GBX interface* requires. At rx_port it adds one OR2x2 cell in place of a decap cell and routes its three nets with every other net held (sign-off: 1 cell added, 3 nets rerouted, placement, pins, ports and clock tree frozen). The top's database is release 1.0's byte for byte; only its partition views and GDS are new.
+- Every timing, slew, IR, hold-buffer and idle figure is run 17's (setup and hold WNS at both levels in both modes at every corner, 0 slew pins over, IR 0.84% / 1.20%, hold buffers 4.39% / 7.33%, idle ratio 10.48%).
+- Testbench: the scan run follows the new rule for a return from scan_mode (*Quandong-GBX interface*, section "Resets"), the idle run's seeds 2 to 5 pass and are replayed in both run lists and in CI, the late_dev run replaces the late run in ECO 1's lists, and new phases catch mutants rx_port 96, 97 and 105 and gbx_top 23 (runs 18 and 19). Survivors of ECO 1's draw: rx_port 24, gbx_top 8, 18 and 24, argued in runs 19 and 20.
+- Open: dev_clk's insertion delay (`signoff/pending`).
 
 ## Release 1.0
 
-Version 1.0 is the tag `v1.0` on commit 89e6c13, where this note first stands. Its RTL, constraints and flow files are those that built run 17: both levels from an empty build folder at commit 1f9c8ff, and the top's final stage redone at commit 129abdc with two steps ahead of it, one that takes out the clock steps a nested branch got twice and one that ties the scan trees' supply pins. The commits between 129abdc and the tag change only the documents, the run records, the pending row's text and the recorded sign-off figures.
+Version 1.0 is commit 89e6c13, where this note first stood; the repository carries no tag for it. Its RTL, constraints and flow files are those that built run 17: both levels from an empty build folder at commit 1f9c8ff, and the top's final stage redone at commit 129abdc with two steps ahead of it, one that takes out the clock steps a nested branch got twice and one that ties the scan trees' supply pins. The commits between 129abdc and 89e6c13 change only the documents, the run records, the pending row's text and the recorded sign-off figures. `make signoff` on main still builds it exactly (run 20).
 
 - Closed: SIGNOFF PASS at both levels, the top's slew (no pin over 0.32 ns at any corner, against 95, 104 and 152 in run 16), the SYSREF registers' place against the mean dev_clk arrival (26.7 ps of 47.1 ps at SS), every own check but one, the hand-off views of both levels, and the release runs.
-- Open: dev_clk's insertion delay, 446.7 ps at SS against 350 ps (`signoff/pending`), and the mutants that the sign-off draw leaves alive (rx_port 2 of 30 and 5 of 20 in control logic, gbx_top 4 and 1), which are listed in run 17's record. Tests added after the tag catch four of them.
-- Erratum, found after the sign-off runs by a new test (late_dev, which landed after the tag as a listed miss that CI runs): while both lanes of a partition are held in reset, that partition's frame-clock gate is shut, so dev_rst_n does not clear its late and buffer-error flags, against the reset table of *Quandong-GBX interface*. A lane that was late before such a reset then never sets LANE_FAULT's late bit again. Release 1.0 is signed off against the testbench without that test; the fix is an RTL change and a rebuild of both levels.
+- Open: dev_clk's insertion delay, 446.7 ps at SS against 350 ps (`signoff/pending`), and the mutants that the sign-off draw left alive, listed in run 17's record.
+- Erratum (fixed in release 1.1): while both lanes of a partition are held in reset, that partition's frame-clock gate is shut, so dev_rst_n does not clear its late and buffer-error flags, against the reset table of *Quandong-GBX interface*. The late_dev run shows it and stays in CI as release 1.0's listed miss.
+- The scan run, which landed after release 1.0, failed at gate level from one start state on release 1.0's testbench; the cause was the testbench (run 18), and release 1.0's databases pass it with the fixed testbench (run 20).
 - Known weaknesses of the flow, which do not change the released layout, are listed in `doc/integration.rst`.
 
 ## Targets
 
-Every figure is from run 17 (record in `runs/17-gbx_top-slew.rst`): both levels built from an empty build folder at commit 1f9c8ff, and the top's final stage redone at commit 129abdc. Sign-off figures are from `signoff run` on that build, and the rows marked "own check" from the project's checks in `scripts/`, run by `make signoff` on the same final databases.
+Every figure is from run 17 (record in `runs/17-gbx_top-slew.rst`), and release 1.1's are the same (run 20, `runs/20-eco1.rst`): both levels built from an empty build folder at commit 1f9c8ff, and the top's final stage redone at commit 129abdc. Sign-off figures are from `signoff run` on that build, and the rows marked "own check" from the project's checks in `scripts/`, run by `make signoff` on the same final databases.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -54,21 +64,24 @@ Every figure is from run 17 (record in `runs/17-gbx_top-slew.rst`): both levels 
 
 ## Hand-off views
 
-`make handoff` writes them from the final databases of run 17 to `build/handoff/LEVEL/`. They are not committed. Sizes are in bytes.
+`make eco1-handoff` writes release 1.1's views from ECO 1's final databases to `build/eco1/handoff/LEVEL/`, and `make handoff` release 1.0's to `build/handoff/LEVEL/`. They are not committed. Sizes are in bytes, from run 20's `make eco1-handoff`, with the first 12 hex digits of each file's SHA-1.
 
 | View | rx_port | gbx_top | Contents |
 |---|---|---|---|
-| `LEVEL.gds` | 12,732,574 | 89,391,244 | GDS, with the partitions' layout merged in at the top; the register files are empty cells |
-| `LEVEL.lef` | 34,167 | 213,739 | abstract LEF, pins and obstructions |
-| `LEVEL_slow.lib`, `_typical`, `_fast` | 224,157, 223,855, 223,568 | 537,722, 537,458, 536,052 | Liberty at SS, TT and FF; rx_port's with the lane registers' clock from scan_clk too |
-| `LEVEL.v` | 1,837,560 | 5,707,743 | scan-inserted netlist |
-| `LEVEL.pg.v` | 2,822,793 | 16,850,145 | scan-inserted netlist with VDD and VSS |
-| `LEVEL.chains.csv` | 167 | 1,734 | scan chains: ports, flip-flops at the level, partitions passed, length and scan_out polarity |
-| `LEVEL.spef` | 11,800,361 | 67,881,003 | extracted parasitics, one file for every corner, since the kit has one set of extraction rules |
-| `LEVEL.func.sdc`, `LEVEL.shift.sdc` | 79,320, 79,196 | 472,480, 1,104,937 | constraints of both modes as the tool wrote them |
+| `LEVEL.gds` | 12,733,936 (c25267cf0f00) | 89,392,606 (b11789ad1525) | GDS, with the partitions' layout merged in at the top; the register files are empty cells |
+| `LEVEL.lef` | 34,167 (b9ecece132be) | 213,739 (e82bd30ef1ab) | abstract LEF, pins and obstructions |
+| `LEVEL_slow.lib` | 224,157 (a1f454a1384c) | 537,722 (9eaefb0a4b6c) | Liberty at SS; rx_port's with the lane registers' clock from scan_clk too |
+| `LEVEL_typical.lib` | 223,855 (05c1c75456da) | 537,458 (6aa250603b35) | Liberty at TT |
+| `LEVEL_fast.lib` | 223,568 (b1f7f65c5a07) | 536,052 (94865d3d8d58) | Liberty at FF |
+| `LEVEL.v` | 1,837,724 (4d21b8b93777) | 5,707,743 (29286c657955) | scan-inserted netlist |
+| `LEVEL.pg.v` | 2,822,923 (6698527c07dd) | 16,850,145 (bbcaf2b7facb) | scan-inserted netlist with VDD and VSS |
+| `LEVEL.chains.csv` | 167 (25d85c589c91) | 1,734 (a51642ad031d) | scan chains: ports, flip-flops at the level, partitions passed, length and scan_out polarity |
+| `LEVEL.spef` | 11,802,958 (2a3b8ebf8e14) | 67,881,003 (e88afeb4d84d) | extracted parasitics, one file for every corner, since the kit has one set of extraction rules |
+| `LEVEL.func.sdc` | 79,320 (80153a66c7d3) | 472,480 (3e14f304ae85) | function-mode constraints as the tool wrote them |
+| `LEVEL.shift.sdc` | 79,196 (66f6915471ed) | 1,104,937 (228b888a57dd) | shift-mode constraints as the tool wrote them |
 | `constraints/LEVEL.func.sdc`, `.shift.sdc` | 5,629, 2,633 | 8,648, 3,407 | constraints of both modes as written by hand |
 
-rx_port's views come from its build at commit 1f9c8ff and gbx_top's from its final stage at commit 129abdc, both in run 17. The SHA-1 of each view is in run 17's record.
+Against run 17's sizes, rx_port's GDS, netlists and SPEF grew by the ECO's cell and nets, the top's GDS by the new partition GDS, and both LEFs and the top's netlists and SPEF kept their sizes; release 1.0's and 1.1's views were not compared byte by byte.
 
 ## Building and testing
 
@@ -87,10 +100,12 @@ Other targets:
 | `make rx_port-abstract` | the partition's LEF and Liberty for each corner, one corner a session |
 | `make rx_port-picture`, `make gbx_top-picture` | the routed layout picture of the level, in `build/LEVEL/pictures/` |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff run --record` and the own checks at rx_port while gbx_top is built, then at gbx_top, and prints one line for each level and check; it fails unless both levels give SIGNOFF PASS and every check passes. Its thread counts are pinned in `signoff.mk` (rx_port 8, gbx_top 12, the partition's sign-off beside the top's build 3) |
+| `make eco` | release 1.1: builds release 1.0 where it is absent, ECO 1 (`make eco1-build`), compares the top's database with release 1.0's, runs `signoff run --record` on rx_port_eco1 and then gbx_top_eco1 and the own checks on ECO 1's databases, and prints one line for each; it fails unless both give SIGNOFF PASS and every own check passes, the top's clock check being allowed to fail on dev_clk insertion alone while `signoff/pending` lists it |
+| `make eco1-handoff` | release 1.1's views in `build/eco1/handoff/LEVEL/` |
 | `make handoff` | writes the views of each level from its final database to `build/handoff/LEVEL/` (table above). With `LEVEL_HANDOFF_SOURCE=FOLDER` it takes a level's views from the 6_final files in that folder without building the level |
 | `python3 model/gen_workload.py` | regenerates the workload vectors in `tests/cases/workload` |
 
-Each stage keeps its database under `build/` and is redone when the content of its inputs changes. A full `make signoff` from an empty build folder took about five and a half hours on 15 cores in run 17.
+Each stage keeps its database under `build/` and is redone when the content of its inputs changes. In run 20, on 15 cores, `make signoff-build` from an empty build folder took 1 h 52 min and `make signoff` on that build 51 min, so a full `make signoff` takes about 2 h 45 min; `make eco` then took 6 min to build ECO 1 and 49 min to sign it off.
 
 ## Tools
 
