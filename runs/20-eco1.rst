@@ -42,7 +42,7 @@ Build
      - SIGNOFF PASS gbx_top_eco1 (29 passed); the summary passes with dev_clk insertion open
    * - Release runs
      - ``signoff run signoff/rx_port_eco1.toml --release --out build/signoff/rx_port_eco1-release`` and the same for gbx_top_eco1
-     - about 8 min (rx_port_eco1, 7 threads) and about 25 min (gbx_top_eco1, 12 threads)
+     - 6 min (rx_port_eco1, 7 threads) and 17 min (gbx_top_eco1, 12 threads)
      - SIGNOFF PASS rx_port_eco1, 30 passed; SIGNOFF PASS gbx_top_eco1, 30 passed
 
 A full ``make signoff`` from an empty build folder is therefore about 2 h 45 min on this machine (1 h 52 min of build and 51 min of sign-off), and ``make eco`` on top of it about 55 min more.
