@@ -106,4 +106,4 @@ The charrep phase passed on the design with seeds 1 to 16 and random initial val
 Not checked
 -----------
 
-The new phases were not run on the netlists (``--only gatesim``). The scan phase sets scan_mode and captures on scan_clk, as the scan run does, and the cfg_rst_n phase relies on the netlist keeping the RTL's cycle counts in the lane path. The stricter rule for unwritten bank positions above was not tried.
+The new phases were not run on the netlists in this run (``--only gatesim``); run 20's sign-offs ran them there, and gatesim passed 24 of 24 items at both levels on release 1.0's and ECO 1's databases. The scan phase sets scan_mode and captures on scan_clk, as the scan run does, and the cfg_rst_n phase relies on the netlist keeping the RTL's cycle counts in the lane path. The stricter rule for unwritten bank positions above was not tried.
