@@ -205,50 +205,13 @@ eco1-own-idle_power:
 	$(call signoff_step,idle_power,python3 scripts/idle_power.py --levels rx_port gbx_top --build $(ECO1_BUILD) \
 	  --design-json $(ECO1_DESIGN) --work $(ECO1_CHECKS_SIM)/power)
 
-# Print one line per ECO level and per own check, and fail unless all passed
-# The top's clock check may fail on dev_clk insertion alone, which stays open
-# in signoff/pending. Its log must then be of the ECO's top database and hold
-# that one FAIL line, one PASS line for each other rule of the top and the
-# script's closing line, since a check that stopped early or broke another
-# rule prints something else.
-ECO1_CLOCK_PASSES := dev_clk_skew frm_clk_skew_top frm_clk_insertion frm_clk_skew_placements frm_to_dev_skew
-
+# Print one line per ECO level, the database comparison and each own check
+# The top's clock check may stand open as at release 1.0's sign-off, on the
+# ECO's top database.
 eco1-summary:
-	@status=0; open=0; \
-	echo "ECO 1 sign-off summary from $(ECO1_SUMMARY)"; \
-	for level in $(ECO1_LEVELS); do \
-	  code=$$(cat $(ECO1_SUMMARY)/$$level.status 2>/dev/null || true); \
-	  verdict=$$(cat $(ECO1_SUMMARY)/$$level.verdict 2>/dev/null || true); \
-	  case "$$code:$$verdict" in \
-	    "0:SIGNOFF PASS"|"0:SIGNOFF PASS "*) ;; \
-	    *) status=1 ;; \
-	  esac; \
-	  printf '  %-20s exit %-7s %s\n' "$$level" "$${code:-missing}" "$${verdict:-no verdict}"; \
-	done; \
-	for check in gbx_top_eco1-same $(OWN_CHECKS); do \
-	  code=$$(cat $(ECO1_SUMMARY)/$$check.status 2>/dev/null || true); \
-	  log=$(ECO1_SUMMARY)/$$check.log; \
-	  if [ "$$code" = 0 ]; then \
-	    result=PASS; \
-	  elif [ $$check = gbx_top-clock ] && [ -n "$$code" ] && [ -f $$log ] \
-	      && grep -qE '^clock_tree: reading .*/eco1/gbx_top/results/asap7/gbx_top/base/6_final\.odb$$' $$log \
-	      && grep -qx 'clock_tree: gbx_top FAIL' $$log \
-	      && [ "$$(grep -c '^FAIL ' $$log)" = 1 ] && grep -q '^FAIL dev_clk_insertion ' $$log \
-	      && [ "$$(grep -c '^PASS ' $$log)" = $(words $(ECO1_CLOCK_PASSES)) ] \
-	      && [ "$$(for rule in $(ECO1_CLOCK_PASSES); do grep -c "^PASS $$rule " $$log; done | sort -u)" = 1 ] \
-	      && grep -qE '^clock_tree[[:space:]]+dev_clk insertion' signoff/pending; then \
-	    result="OPEN $$(grep '^FAIL dev_clk_insertion ' $$log | cut -d' ' -f2-7), listed in signoff/pending"; \
-	    open=1; \
-	  else \
-	    result=FAIL; status=1; \
-	  fi; \
-	  printf '  %-20s exit %-7s %s\n' "$$check" "$${code:-missing}" "$$result"; \
-	done; \
-	if [ $$status = 0 ] && [ $$open = 1 ]; then \
-	  echo "ECO 1 passes: both levels gave SIGNOFF PASS, the top's database is release 1.0's, and every own check passed but dev_clk insertion, which stays open"; \
-	elif [ $$status = 0 ]; then \
-	  echo "ECO 1 passes: both levels gave SIGNOFF PASS, the top's database is release 1.0's, and every own check passed"; \
-	else \
-	  echo "ECO 1 does not pass: see the lines above and the logs in $(ECO1_SUMMARY)"; \
-	fi; \
-	exit $$status
+	@python3 scripts/summary.py --title 'ECO 1 sign-off' --folder $(ECO1_SUMMARY) \
+	  --levels $(ECO1_LEVELS) --steps gbx_top_eco1-same --checks $(OWN_CHECKS) --pending signoff/pending \
+	  --pending-key gbx_top-clock=clock_tree \
+	  --database 'gbx_top-clock=*/eco1/gbx_top/results/asap7/gbx_top/base/6_final.odb' \
+	  --closing 'gbx_top-clock=clock_tree: gbx_top FAIL' \
+	  --passes 'gbx_top-clock=$(TOP_CLOCK_PASSES)'

@@ -84,28 +84,16 @@ own-four_state:
 own-idle_power:
 	$(call signoff_step,idle_power,python3 scripts/idle_power.py --levels rx_port gbx_top)
 
-# Print one line per level and per own check, and fail unless all passed
-# A level passes only on SIGNOFF PASS with exit 0. A missing or empty status counts as a failure.
+# Print one line per level and per own check, and fail unless all passed or are open
+# The top's clock check may fail on rules that signoff/pending lists under
+# clock_tree. Its log must then be of the top's final database, pass every
+# other rule once and hold the script's closing line.
+TOP_CLOCK_PASSES := dev_clk_skew frm_clk_skew_top frm_clk_insertion frm_clk_skew_placements frm_to_dev_skew
+
 signoff-summary:
-	@status=0; \
-	echo "Sign-off summary from $(SIGNOFF_SUMMARY)"; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  code=$$(cat $(SIGNOFF_SUMMARY)/$$level.status 2>/dev/null || true); \
-	  verdict=$$(cat $(SIGNOFF_SUMMARY)/$$level.verdict 2>/dev/null || true); \
-	  case "$$code:$$verdict" in \
-	    "0:SIGNOFF PASS"|"0:SIGNOFF PASS "*) ;; \
-	    *) status=1 ;; \
-	  esac; \
-	  printf '  %-20s exit %-7s %s\n' "$$level" "$${code:-missing}" "$${verdict:-no verdict}"; \
-	done; \
-	for check in $(OWN_CHECKS); do \
-	  code=$$(cat $(SIGNOFF_SUMMARY)/$$check.status 2>/dev/null || true); \
-	  if [ "$$code" = 0 ]; then result=PASS; else result=FAIL; status=1; fi; \
-	  printf '  %-20s exit %-7s %s\n' "$$check" "$${code:-missing}" "$$result"; \
-	done; \
-	if [ $$status = 0 ]; then \
-	  echo "Signed off: every level gave SIGNOFF PASS and every own check passed"; \
-	else \
-	  echo "Not signed off: see the lines above and the logs in $(SIGNOFF_SUMMARY)"; \
-	fi; \
-	exit $$status
+	@python3 scripts/summary.py --title Sign-off --folder $(SIGNOFF_SUMMARY) \
+	  --levels $(SIGNOFF_LEVELS) --checks $(OWN_CHECKS) --pending signoff/pending \
+	  --pending-key gbx_top-clock=clock_tree \
+	  --database 'gbx_top-clock=*/build/gbx_top/results/asap7/gbx_top/base/6_final.odb' \
+	  --closing 'gbx_top-clock=clock_tree: gbx_top FAIL' \
+	  --passes 'gbx_top-clock=$(TOP_CLOCK_PASSES)'

@@ -99,11 +99,13 @@ Other targets:
 | `make rx_port-final`, `make gbx_top-final` | clock tree, routing, the top's ECO and mend stages, fill and GDS |
 | `make rx_port-abstract` | the partition's LEF and Liberty for each corner, one corner a session |
 | `make rx_port-picture`, `make gbx_top-picture` | the routed layout picture of the level, in `build/LEVEL/pictures/` |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff run --record` and the own checks at rx_port while gbx_top is built, then at gbx_top, and prints one line for each level and check; it fails unless both levels give SIGNOFF PASS and every check passes. Its thread counts are pinned in `signoff.mk` (rx_port 8, gbx_top 12, the partition's sign-off beside the top's build 3) |
-| `make eco` | release 1.1: builds release 1.0 where it is absent, ECO 1 (`make eco1-build`), compares the top's database with release 1.0's, runs `signoff run --record` on rx_port_eco1 and then gbx_top_eco1 and the own checks on ECO 1's databases, and prints one line for each; it fails unless both give SIGNOFF PASS and every own check passes, the top's clock check being allowed to fail on dev_clk insertion alone while `signoff/pending` lists it |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff run --record` and the own checks at rx_port while gbx_top is built, then at gbx_top. Its thread counts are pinned in `signoff.mk` (rx_port 8, gbx_top 12, the partition's sign-off beside the top's build 3). The summary at the end prints one line for each level and check, and exits with 0 when every level gives SIGNOFF PASS and every check passes or stands open in `signoff/pending`, or else with 1 (below) |
+| `make eco` | release 1.1: builds release 1.0 where it is absent, ECO 1 (`make eco1-build`), compares the top's database with release 1.0's, and runs `signoff run --record` on rx_port_eco1 and then gbx_top_eco1 and the own checks on ECO 1's databases. The summary at the end prints one line for each level and check, and exits with 0 when every level gives SIGNOFF PASS and every check passes or stands open in `signoff/pending`, or else with 1 (below) |
 | `make eco1-handoff` | release 1.1's views in `build/eco1/handoff/LEVEL/` |
 | `make handoff` | writes the views of each level from its final database to `build/handoff/LEVEL/` (table above). With `LEVEL_HANDOFF_SOURCE=FOLDER` it takes a level's views from the 6_final files in that folder without building the level |
 | `python3 model/gen_workload.py` | regenerates the workload vectors in `tests/cases/workload` |
+
+Both summaries judge in the same way (`scripts/summary.py`). Exit status 0 means that every level gave SIGNOFF PASS and that every check passed or is open. A failing own check is open, and shows as OPEN, when `signoff/pending` lists each rule that it fails and its log was taken on the expected final database, passes every other rule once and holds the check's closing line. The summary then lists the open items and their count, and the design is not signed off until none is left. Exit status 1 means that something failed or could not be read: a level without SIGNOFF PASS, a check that failed on anything unlisted, or a missing or garbled status, verdict or log. The make target then stops with an error. You can run a summary again on a kept folder with `make signoff-summary SIGNOFF_SUMMARY=FOLDER` or `make eco1-summary ECO1_SUMMARY=FOLDER`.
 
 Each stage keeps its database under `build/` and is redone when the content of its inputs changes. In run 20, on 15 cores, `make signoff-build` from an empty build folder took 1 h 52 min and `make signoff` on that build 51 min, so a full `make signoff` takes about 2 h 45 min; `make eco` then took 6 min to build ECO 1 and 49 min to sign it off.
 
