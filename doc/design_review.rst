@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the architecture and then the plan were worked through with concrete cases: ordinary traffic, limits, errors and mode changes, and the budgets. Findings R1 to R14 come from the architecture and S1 to S6 from the plan, each with the case that fails, and every fix below is part of *Quandong-GBX specification* as it now stands. C1 to C9 come from a later review of two architecture changes: the shift clocking of the partitions (their views with scan_clk, the shift constraints, lock-up latches at first, and the cfg_clk branch by the hub) and the bank clock taps. E1 to E9 come from a review of dev_clk structure E, the data-path H-tree, at its tree stage. T1 to T8 come from a review of the forwarded clock's new phase (commit b84ffe6), an RTL and interface change made after run 14 had shown tx_data's hold resting on clock skew. L1 to L4 come from the diagnosis of run 16's slew misses at the top, read on its final database, and L5 and L6 from run 17's first top sign-offs. The last column names the testbench run (``gbx_top_tb +test=NAME``) or the check that covers the finding.
+Before design work the architecture and then the plan were worked through with concrete cases: ordinary traffic, limits, errors and mode changes, and the budgets. Findings R1 to R14 come from the architecture and S1 to S6 from the plan, each with the case that fails, and every fix below is part of *Quandong-GBX specification* as it now stands. C1 to C9 come from a later review of two architecture changes: the shift clocking of the partitions (their views with scan_clk, the shift constraints, lock-up latches at first, and the cfg_clk branch by the hub) and the bank clock taps. E1 to E9 come from a review of dev_clk structure E, the data-path H-tree, at its tree stage. T1 to T8 come from a review of the forwarded clock's new phase (commit b84ffe6), an RTL and interface change made after run 14 had shown tx_data's hold resting on clock skew. L1 to L4 come from the diagnosis of run 16's slew misses at the top, read on its final database, and L5 and L6 from run 17's first top sign-offs. P1 to P5 come from a review of the derivative gbx_top_compact's floorplan, made before its build on the specification, the interface and the derivative's new section of the specification's floorplan alone. The last column names the testbench run (``gbx_top_tb +test=NAME``) or the check that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -287,3 +287,28 @@ Before design work the architecture and then the plan were worked through with c
      - Medium
      - The run draws lane delays for its own offset and sets the bound before the write; seeds 2 to 5 are replayed in both levels' run lists and run alone in CI.
      - idle run at seeds 1 to 40 on the RTL (run 18); bench step of each sign-off in run 20
+   * - P1
+     - The section put every bank pair 36 to 61 um east of its partition. With the row's west end at 59.07 um, pair 7's channel is 8.2 um west of partition 7's centre and pair 0's 55.3 um east, since pairs repeat every 37.04 um and partitions every 49.776 um.
+     - Medium
+     - The section gives each end's offset from the row's actual west end.
+     - Floorplan stage log of the derivative's build (bank positions), run 21
+   * - P2
+     - The section gave the clock rows two heights, 8 um for three rows in the gearbox_in strip and 7.4 um for five rows above the fences, and counted the framer row as if the rows took its cells' place. At the strip's pitch the five north rows would need 13.3 um, and the die would grow past 56,000 um2.
+     - Medium
+     - The section says how the tree stage lays the rows: the three south rows at fixed fractions of a strip of at least 8 um, the five north rows 1.6 um apart from 1 um above the highest fence. They are routing rows on M6 and M7, so the framers keep their cell rows.
+     - Tree stage of the derivative's build, whose row checks (FLW 944 and 946) passed, run 22
+   * - P3
+     - The hub stands in the gap between the halves of the bank row, about 205 to 215 um from the dev_clk pin, not 190 um as the section said, so dev_clk's insertion would not fall and the 350 ps target stays missed.
+     - Medium
+     - The section gives the length and expects insertion near or above gbx_top's 446.7 ps. The derivative's insertion is measured and stands in signoff/pending under a row of its own.
+     - The project's clock check on the derivative's final database, run 22
+   * - P4
+     - Moving top_clocking to the centre moves the tx_frm_clk register from the west of the field, so its setup margin of 945 ps at SS falls by about 100 ps, and frame_timing's ports are up to about 165 um from partition 0, against the 60 um that the budgets assume.
+     - Low
+     - The section states both. The margin stays positive and the 1.5 ns budget of the top's side of each frm_clk crossing covers the distance.
+     - Sign-off timing of the derivative in func at SS, run 22
+   * - P5
+     - Arithmetic: the release band is 36,558 um2 on the 406.2 um die, the partitions stand 5.4 um above the core's edge and 6.48 um above the die's, and the west pins end at 137.8 um. The section's IR figure also rested on no drop of the release.
+     - Low
+     - Corrected in the section, which now scales gbx_top's 1.00% and 1.20% by 1.5 to about 1.8%.
+     - Sign-off IR check of the derivative, run 22

@@ -523,6 +523,63 @@ rx_port. The plan first sized the partition from 18,000 cells at about 0.11 um2 
 
 gbx_top. The eight partitions stand in one row along the south edge, R0, 5.4 um above it so that the RX input buffers have room below them, with channels of 12 um at most between them. With the partition's final outline that makes the die 406.2 um wide and 171.2 um tall, and the band north of the row, about 90 um tall, holds the top's logic. The bank field sits in the middle of the band as two rows of eight banks, each pair facing a common logic channel, with gearbox_in south of the field, gearbox_out north of it, and frame_timing and top_clocking at its west side. The framers form a row along the north edge, each under its tx_data_N pins. reg_port and the SYSREF capture registers sit at the west edge beside their pins. Routing uses M1 to M7, and the top's M7 straps connect to the partitions' M6 pins.
 
+gbx_top_compact. The derivative gbx_top_compact is the same RTL as gbx_top, with release 1.1's rx_port, in a die of at most 56,000 um2. Release 1.0's band is 90 um by 406.2 um (36,558 um2) and holds the sixteen banks (3,746 um2) and 4,861 um2 of standard cells, so about a quarter of it is used. The partition row and its channels set the die's width, and the band alone sets its height, so the derivative keeps the row and redesigns the band. The row is unchanged: eight partitions, R0, in lane order 5.4 um above the core's south edge, on a pitch of 49.776 um with 11.976 um channels. Only the 10 um margins beside it go, so that the partitions stand 1.2 um from the die's west and east edges. The sizes that set the die are these.
+
+.. list-table:: Sizes of gbx_top_compact
+   :header-rows: 1
+
+   * - Size
+     - Value
+     - Set by
+   * - Die width
+     - 388.638 um
+     - 8 x 37.8 um partitions, 7 x 11.976 um channels, 1.2 um at each edge, on the 0.054 um site
+   * - South strip and partitions
+     - 5.4 + 73.44 um
+     - RX input buffers, the partition outline
+   * - gearbox_in strip
+     - 14.04 um
+     - gearbox_in's registers and the three clock rows between the partitions and the banks, which need 8 um
+   * - Bank row
+     - 28.0 um
+     - one row of sixteen banks, R0 and MY, 28 um tall
+   * - gearbox_out
+     - 1.08 + 11.15 + 0.54 um
+     - bank halo, gearbox_out's fence, gap to the framers
+   * - Framer row
+     - 8.1 um
+     - the framers and the five west-running clock rows, which need 7.4 um above the highest fence
+   * - Band
+     - 62.91 um (233 rows)
+     - sum of the four rows above
+   * - Die height
+     - 143.91 um
+     - 1.08 um core offset at each edge, 525 rows
+   * - Die area
+     - 55,928.9 um2
+     - 388.638 x 143.91 um, 71 um2 under the limit
+   * - Bank pair
+     - 32.72 um
+     - two banks of 8.36 um facing a 16 um logic channel
+   * - Bank row length
+     - 317.68 um
+     - two halves of four pairs 4.32 um apart (143.84 um each) and a 30 um gap between them
+   * - East strip
+     - 10.8 um
+     - the scan port buffers beside their pins
+
+The band holds 8,607 um2 of banks and cells in 24,313 um2, about 35%. The banks stand in one row, in lane order west to east, bank n in pair n / 2, so that pair k holds the two lanes of partition k and sits near it. With the row's west end at 59.07 um, pair 0's channel is 55.3 um east of its partition's centre, pair 3's 17.1 um and pair 4's 30.0 um east, and pair 7's 8.2 um west. Each pair faces a common logic channel, the even bank MY on the west side and the odd bank R0 on the east, as in gbx_top. A group of four banks is two neighbouring pairs, 69.8 um wide and 28 um tall, against 40.7 by 58.2 um in gbx_top, and its stage-1 crossbar registers settle in and around its two channels. gearbox_in settles in the strip below the row, between the partitions' lane_data pins and the bank inputs. gearbox_out is fenced above the row, from 2 um west of the row to its east end, and each lane's stage-2 registers sit next to it. The framers keep their row along the north edge under their tx_data pins.
+
+frame_timing and top_clocking are fenced in the 30 um gap between the two halves of the row, at the centre of the data-path registers. The tx_frm_clk register, which stands with top_clocking, moves there from the west of the field, so its clock reaches the mid-north pin sooner and its setup margin of 945 ps at SS (gbx_top, run 15) falls by about 100 ps. frame_timing's north-edge ports are then up to about 165 um from partition 0's pins, against about 60 um in gbx_top, still well within the 1.5 ns that the top's side of each frm_clk crossing is given. The clock hub stands there, as the tree stage puts it at the centre of the box of the data-path registers. frame_timing's position counter then reaches every gearbox_in write register and read address register within about 160 um, where it reached them across up to about 250 um from the field's west side in gbx_top. reg_port and the SYSREF capture registers stay at the west edge beside their pins, in a fence of 42.9 by 40.2 um, and a SYSREF capture register's output reaches frame_timing across about 190 um within one dev_clk cycle.
+
+The crossbar's longest wires run from a group's stage-1 registers to the stage-2 registers of the farthest lane in gearbox_out, about 300 um (group 0 to lane 7), within a full dev_clk cycle of 830 ps at SS. The read address registers, the bank reads and the stage-1 select copies stay inside each group. The four-cycle path from the read address register to the gearbox_out beat register is therefore unchanged in stages, and its wires are no longer than in gbx_top, where the same group-to-lane wire ran about 270 um across and 40 um up.
+
+The pins keep their sides and order. The RX pins stand under their partition pins, and the tx_data pins over each partition's column in FPGA lane order, at a pitch of 0.576 um, so that lane 0's 66 pins start on the die. The 93 west-edge pins take a pitch of 0.576 um around the band's middle (84.8 to 137.8 um), and the scan pins stay on the east edge at 0.768 um.
+
+The clock structure is gbx_top's. The tree stage derives every position from the placed database: the dev_clk trunk runs east from the west pin to the hub, H-trees serve the data-path and framer registers, the five west-running branches (ungated dev_clk, frm_clk's own registers, scan_clk to the hub and cfg_clk out and back) run on rows 1.6 um apart from 1 um above the highest fence, which take 7.4 um of the framer row, and the partition tree, scan_clk to the partitions and scan_clk's run from the east pin take rows at three tenths, half and seven tenths of the gearbox_in strip, which must be 8 um or more. These are routing rows on M6 and M7 with a buffer every 60 um, not cell rows, so the framers keep the cell rows under them. The hub now stands in the gap between the halves, about 205 to 215 um east of the dev_clk pin, where gbx_top's trunk was about 190 um long, so dev_clk's insertion is expected to stay near or above gbx_top's 446.7 ps and to miss the 350 ps target as gbx_top does. The power grid is gbx_top's, with M7 straps every 10.8 um and M5 and M6 pairs every 2.7 um. The band's current density rises by half, with the same total power in two thirds of the area, and the sixteen banks' 32 mW in one row of 317.68 by 28 um. Scaled by 1.5 from gbx_top's 1.00% on VDD and 1.20% on VSS, the drop in the band comes to about 1.8%, under the top's 2.0% share.
+
+About 1% of the top's cells are spare gates for metal-only ECOs: inverters, buffers and the common two- and three-input gates at two drive strengths, with no flip-flops. They are added after global placement, spread over the band in proportion to the logic near them, with their inputs tied to tie cells and dont_touch set.
+
 Static IR drop is 3% a rail, divided as 1.0% inside rx_port and 2.0% in gbx_top. It counts 2.0 mW for each bank and 0.6 mW for each buffer. The top's analysis loads each partition's M6 supply pins with that partition's full-load power, its buffers included, since the partitions draw through the top's straps.
 
 Budgets
