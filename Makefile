@@ -256,5 +256,8 @@ include handoff.mk
 # ECO 1 of release 1.0
 include eco.mk
 
+# Derivative of the top in a smaller outline
+include compact.mk
+
 # Tests and checks that CI runs
 include ci.mk

@@ -1,7 +1,7 @@
 # Tests and checks that CI runs
 
 CI_DIR       := build/ci
-CI_STEPS     ?= lock model bench misses seeds place checks early floorplan
+CI_STEPS     ?= lock model bench misses seeds place checks early compact floorplan
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Run the steps in order, stop at the first failure and keep each step's time
@@ -163,3 +163,22 @@ ci-early:
 .PHONY: ci-floorplan
 ci-floorplan:
 	$(MAKE) --no-print-directory rx_port-check
+
+# Derivative of the top through placement
+# It is placed around the placed partition's views that ci-early writes, with
+# the derivative's own scripts, then held to its outline, pins, macros, layers,
+# scan chains and spare gates, and judged early. Its bench runs the run list of
+# release 1.1, which it shares.
+CI_COMPACT      := $(CI_DIR)/compact
+CI_COMPACT_ODB  := $(CURDIR)/$(CI_COMPACT)/results/asap7/gbx_top/base/3_place.odb
+CI_COMPACT_ORFS  = $(subst $(COMPACT_WORK),$(CURDIR)/$(CI_COMPACT),$(subst $(ECO1_RX_VIEWS),$(CURDIR)/$(PORT_VIEWS),$(COMPACT_ORFS)))
+
+.PHONY: ci-compact
+ci-compact: compact-block
+	@test -f $(PORT_VIEWS)/rx_port.lef || { echo "ci-compact: no partition views in $(PORT_VIEWS), run ci-early first"; exit 1; }
+	mkdir -p $(CI_COMPACT)
+	$(CI_COMPACT_ORFS) synth do-floorplan do-place
+	$(call compact_check,$(PORT_VIEWS)/rx_port.lef,$(CI_COMPACT_ODB))
+	signoff run signoff/gbx_top_compact.toml --early $(CI_COMPACT_ODB) -D port_views=$(PORT_VIEWS) \
+	  --out $(CI_DIR)/gbx_top_compact_early -j $(NUM_CORES)
+	signoff run signoff/gbx_top_compact.toml --only lock,design,bench --out $(CI_DIR)/gbx_top_compact_bench -j $(NUM_CORES)

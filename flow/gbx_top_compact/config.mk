@@ -1,0 +1,17 @@
+# gbx_top_compact flow settings
+
+# gbx_top's settings, with the partition views of release 1.1
+include $(PROJECT_DIR)/flow/gbx_top/config.mk
+
+# Scripts
+# BLOCK_DIR is a run-time folder that links each of gbx_top's scripts, or the
+# derivative's own where it has one, since gbx_top's scripts source their
+# neighbours through it.
+export BLOCK_DIR = $(COMPACT_BLOCK_DIR)
+
+# Floorplan
+# The partitions stand flush with the core at both sides, and the band is
+# 62.91 um tall: 388.638 x 143.91 um, 55,928.9 um2.
+COMPACT_DIR := $(PROJECT_DIR)/flow/gbx_top_compact
+export DIE_AREA := $(shell python3 $(COMPACT_DIR)/die_area.py $(RX_PORT_LEF) die)
+export CORE_AREA := $(shell python3 $(COMPACT_DIR)/die_area.py $(RX_PORT_LEF) core)
