@@ -209,3 +209,11 @@ RELEASE_HASHES := $(foreach level,rx_port gbx_top,$(foreach stage,SYNTH PLACE CT
 .PHONY: release-hashes
 release-hashes:
 	@$(foreach name,$(RELEASE_HASHES),echo "$(name) $($(name))";)
+
+# Routed picture of the derivative, in build/compact/gbx_top/pictures
+.PHONY: compact-picture
+compact-picture: compact-final
+	mkdir -p $(COMPACT_WORK)/pictures
+	QT_QPA_PLATFORM=offscreen $(COMPACT_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/layout_picture.tcl \
+	  PICTURE_STAGE=6_final PICTURE_NAME=routed PICTURE_DIR=$(COMPACT_WORK)/pictures PICTURE_WIDTH=900 \
+	  RUN_LOG_NAME_STEM=picture_routed OPENROAD_CMD="openroad -gui -no_init -threads $(COMPACT_CORES)"

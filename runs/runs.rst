@@ -216,6 +216,16 @@ One row for each run that reached a stage worth keeping. Slack is at SS with 5% 
      - 0
      - 0 router violations; SIGNOFF PASS at all four configurations
      - dev_clk insertion 446.7 ps, skew 61.1 ps; hold buffers 4.39% and 7.33%
+   * - 21
+     - gbx_top_compact
+     - c117174
+     - placement only, without spare gates, to judge the floorplan
+     - dev_clk +117.7 ps, ideal clocks
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - fences 14.1%, 11.4% and 24.2% full
 
 RTL freeze
 ----------

@@ -345,7 +345,7 @@ def check_spares(block, dbu, band, options):
             logic += 1
     share = 100.0 * len(spares) / logic if logic else 0.0
     report(logic > 0 and options.spare_min <= share <= options.spare_max,
-           "%d spare gates and %d tie cells for %d standard cells, %.2f%% (%.1f%% to %.1f%%)"
+           "%d spare gates and %d tie cells for %d standard cells, %.2f%% (%.2f%% to %.2f%%)"
            % (len(spares), len(ties), logic, share, options.spare_min, options.spare_max))
 
     kinds = {}
