@@ -16,7 +16,7 @@ The floorplan stage placed the row and the banks as planned, and the fences came
     gbx_top_compact: fence field_centre     550 cells     81.2 um2 in   25.7 x  27.8 um, 11.4% full
     gbx_top_compact: fence west_edge       2823 cells    420.6 um2 in   43.1 x  40.2 um, 24.2% full
 
-Global placement converged with every fence (overflow 0.1 at the end), repair_design found 832 slew and 27 capacitance violations and put 3,089 buffers on 829 nets, and the 160 um bound added 50 buffers on 29 wires (gbx_top in run 17: 748, 16, 2,607 and 59). Detailed placement was legal.
+Global placement converged with every fence (overflow 0.1 at the end). Its routability mode read a weighted congestion of 1.33 with 20% of its tiles over, could not reach its target and kept its least congested iteration, so the band's routing was left to the full build's global route to judge. The first repair found 832 slew and 27 capacitance violations and put 3,089 buffers on 829 nets, and the 160 um bound added 50 buffers on 29 wires (gbx_top in run 17: 748, 16, 2,607 and 59). Detailed placement was legal.
 
 Timing at placement
 -------------------
@@ -30,4 +30,4 @@ With ideal clocks and wires estimated from the placement, every clock met its pe
     frm_clk           170.8          0.0          0
     tx_frm_clk        806.4          0.0          0
 
-The floorplan therefore went to the full build unchanged. No congestion map was read at this stage, since the band's use is about 35% and the full build's global route gives the overflow (run 22).
+The floorplan therefore went to the full build unchanged. No congestion map was read at this stage, and the placer's routability estimate above was taken as a risk for the full build's global route to settle (run 22).
