@@ -312,6 +312,46 @@ Hold buffers
      - 7.33% (3,573 buffers, 356.4 um2 of 4,860.3 um2)
      - 17
 
+gbx_top_compact
+---------------
+
+gbx_top_compact is the same block in a smaller outline, planned as release 2.0 and built from the same RTL with release 1.1's rx_port. It is not signed off yet: run 22 placed and routed it and stopped in the ECO's route, so the outline, pins and spare gates below are those of its placed and routed database, and no view of it is handed off. Its ports, registers, clocks, budgets, resets, scan and supplies are gbx_top's as described above, and only its outline, its pin positions and its band differ. It also carries spare gates for metal-only ECOs.
+
+The die is 388.638 x 143.91 um (55,928.9 um2), and the core lies 1.08 um inside it on every side. The partitions are placed R0 at y = 6.48 um as in gbx_top, and partition p stands at x = 1.2 + 49.776 p um, with the same 11.976 um channels. The sixteen banks stand in one row from x = 59.07 to 376.75 um and y = 93.98 to 121.98 um. Place the block as you would place gbx_top, south edge towards the RX PHYs and north edge towards the TX PHYs.
+
+.. list-table:: Pins of gbx_top_compact
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Place
+   * - South
+     - rx_data_N, rx_lclk_N and rx_rst_n_N, N = 0 to 15
+     - M5
+     - Each pin right below the partition pin that it feeds, 8.784 um west of its place on gbx_top
+   * - North
+     - tx_data_0 to tx_data_7 and tx_frm_clk
+     - M5
+     - Lane N centred over partition column N (x = 20.1 + 49.776 N um) at a 0.576 um pitch, bit 0 at the west end. tx_frm_clk at the middle of the edge (x = 194.3 um)
+   * - West, north to south
+     - as on gbx_top
+     - M4
+     - 0.576 um pitch from y = 137.87 down to 84.88 um. dev_clk is at y = 113.68 um
+   * - East, north to south
+     - as on gbx_top
+     - M4
+     - 0.768 um pitch from y = 132.88 down to 89.87 um
+
+Spare gates
+~~~~~~~~~~~
+
+The top carries 267 spare gates and 53 TIELOx1 tie cells, added after global placement, when they were 1% of the top's 26,730 standard cells. They come in 13 LVT kinds, INV (x1, x2), BUF (x2, x4), NAND2 (x1, x2), NOR2 (x1, x2), AND2 (x2, x4), OR2 (x2, x4), XOR2 (x1, x2), XNOR2 (x1, x2), MAJ (x2, x3), and AOI21, OAI21, AOI22 and OAI22 at x1, the smallest size that the flow allows. There are no spare flip-flops, because a dont_touch flip-flop stops the clock tree builder and a free one would join the scan and clock checks.
+
+The band north of the partitions is cut into tiles of about 25 um, and each tile gets spares in proportion to its logic cells, at least two where it has logic. They stand in clusters of at most eight in one row around one tie cell, at the tile's cell centroid, off the banks and their 1.08 um halo. A cluster inside a fence belongs to that fence (27 spares in the west-edge fence and 4 in the centre fence). Every input is tied low through the cluster's tie cell and every output is open. The spares, tie cells and tie nets are dont_touch, so repair and the hold rounds leave them, and their supply pins are tied by the same step. Their names start with spare_ (spare_tie_ for the tie cells).
+
+To use a spare in a metal-only ECO, disconnect its inputs from the tie net, connect them and its output to the nets of the patch, and route the changed nets with every other net held, as ECO 1 did at rx_port.
+
 Views
 -----
 

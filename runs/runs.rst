@@ -226,6 +226,26 @@ One row for each run that reached a stage worth keeping. Slack is at SS with 5% 
      - not routed
      - not routed
      - fences 14.1%, 11.4% and 24.2% full
+   * - 22
+     - gbx_top_compact, rx_port_eco1
+     - c117174
+     - synthesis to the ECO's repair rounds; stopped in the ECO's incremental route; rx_port_eco1 signed off again
+     - -480.9 ps routed before the ECO, +12.7 ps after its setup round
+     - -2.82 ns before the ECO
+     - not measured on a final database
+     - 0 after 13 extra iterations
+     - 0 router violations before the ECO
+     - 55,928.9 um2, band 35.6%; rx_port_eco1 SIGNOFF PASS (29)
+   * - 23
+     - gbx_top_compact
+     - 918ab2d
+     - tree stage only, on run 22's placement, partition tree with a 120 um step
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - partition pins 31.8 ps apart in run 22, 10.6 ps here
 
 RTL freeze
 ----------

@@ -4,7 +4,25 @@ Quandong-GBX is the lane-rate gearbox of a converter-to-FPGA retimer, hardened i
 
 ![gbx_top routed, with the eight partitions along the south edge and the sixteen banks in the band (run 17, release 1.0)](doc/images/gbx_top.png)
 
-On main, `make eco` gives release 1.1: ECO 1 on release 1.0's databases, with `signoff run` giving SIGNOFF PASS for rx_port_eco1 (29 checks passed) and gbx_top_eco1 (29 passed), and release runs (`signoff run --release`) giving SIGNOFF PASS for both (30 checks each), in run 20 at commit 86554a4 (record in `runs/20-eco1.rst`). Its summary passes with one item open: dev_clk's insertion delay, 446.7 ps at SS against 350 ps, which sign-off does not judge and the project's own clock check fails, so it stands in `signoff/pending` with its figure. Every skew rule is met. On the same machine, main's `make signoff` rebuilt release 1.0 from an empty build folder and gave SIGNOFF PASS for rx_port (28 checks) and gbx_top (29 checks), every figure equal to run 17's, with the same open item; its summary therefore exits with a fail (run 20, commit ace9384). The open items, and what the checks leave out, are listed in `doc/integration.rst`.
+On main, `make eco` gives release 1.1: ECO 1 on release 1.0's databases, with `signoff run` giving SIGNOFF PASS for rx_port_eco1 (29 checks passed) and gbx_top_eco1 (29 passed), and release runs (`signoff run --release`) giving SIGNOFF PASS for both (30 checks each), in run 20 at commit 86554a4 (record in `runs/20-eco1.rst`). Its summary passes with one item open: dev_clk's insertion delay, 446.7 ps at SS against 350 ps, which sign-off does not judge and the project's own clock check fails, so it stands in `signoff/pending` with its figure. Every skew rule is met. On the same machine, main's `make signoff` rebuilt release 1.0 from an empty build folder and gave SIGNOFF PASS for rx_port (28 checks) and gbx_top (29 checks), every figure equal to run 17's, with the same open item, on which that commit's summary exited with a fail (run 20, commit ace9384). Both summaries now show a miss that `signoff/pending` lists as OPEN and exit 0 on it. The derivative gbx_top_compact, the top in an outline of 55,928.9 um2 for release 2.0, is placed, routed and planned but not yet signed off (below). The open items, and what the checks leave out, are listed in `doc/integration.rst`.
+
+## Release 2.0 (gbx_top_compact), not yet made
+
+Release 2.0 is to be gbx_top_compact, the same top in an outline of at most 56,000 um2, with release 1.1's rx_port. Its floorplan is a section of *Quandong-GBX specification*, section "Floorplan": the partition row as in gbx_top, flush with the core at both sides, and a 62.91 um band with the sixteen banks in one row, which gives a die of 388.638 x 143.91 um. `make compact` builds it from an empty build folder (release 1.0's rx_port where absent, ECO 1, then the derivative), signs off rx_port_eco1 and gbx_top_compact, runs its floorplan check and the own checks on its databases, and prints its summary; `make compact-handoff` writes its views to `build/compact/handoff/`. Release 2.0 has no commit yet, because the derivative is not signed off: in run 22 the build stopped in the ECO's incremental route, after a clean detailed route, and no final database exists. The cause and the next change are in runs 22 and 23, and the item stands in `signoff/pending`.
+
+| Target | gbx_top (release 1.1, run 20) | gbx_top_compact (run 22) |
+|---|---|---|
+| Die area, 56,000 um2 at most for the derivative | 69,540.5 um2 | 55,928.9 um2 |
+| Band density | 23.5% | 35.6% routed, before the ECO |
+| Sign-off and release run | SIGNOFF PASS, 29 and 30 checks | not run |
+| Setup at SS, func | +29.2 ps | -480.9 ps routed before the ECO, +12.7 ps after its setup round; no final figure |
+| Hold at SS, TT and FF | +24.2 / +13.5 / +6.6 ps | not measured |
+| Routing | 0 violations, 424,320 um | 0 violations before the ECO, 592,446 um at global route |
+| dev_clk insertion, 350 ps | 446.7 ps, open | about 560 ps planned by the ECO's clock round, open |
+| Spare gates | none | 267 of 13 kinds, 1% of the cells at global placement |
+| Hold buffers, idle ratio, IR drop, power, own checks | 7.33%, 10.48%, 1.00% / 1.20%, 186.7 mW, all pass but dev_clk insertion | not measured |
+
+The targets build these releases: `make signoff` release 1.0, `make eco` release 1.1 and `make compact` the derivative. In run 22 the derivative took 8 min to synthesize and place, 11 min to build its tree, 1 h 31 min to route, 19 min for the ECO's repair rounds, and more than an hour in the ECO's route before it was stopped. CI places the derivative, checks its outline, pins, macros, layers, scan chains and spare gates, judges it early and runs its bench (step `compact`).
 
 ## Release 1.1
 
@@ -89,7 +107,7 @@ The test command is
 
     make test
 
-which `.ci/run` calls. It compares the locked limits, runs the model's tests, runs the testbench with coverage and mutants at both levels through `signoff run --only`, runs the listed misses (the late_dev run, which must fail with its listed error until the erratum is fixed), runs the idle seeds that once failed, each alone, takes rx_port through placement, holds the placed partition to its constraints, macros and supplies, runs `signoff run --early` at both levels, and checks the floorplan and scan targets.
+which `.ci/run` calls. It compares the locked limits, runs the model's tests, runs the testbench with coverage and mutants at both levels through `signoff run --only`, runs the listed misses (the late_dev run, which must fail with its listed error until the erratum is fixed), runs the idle seeds that once failed, each alone, takes rx_port through placement, holds the placed partition to its constraints, macros and supplies, runs `signoff run --early` at both levels, places gbx_top_compact around the placed partition's views and holds it to its outline, pins, macros, layers, scan chains and spare gates, judges it early and runs its bench, and checks the partition's floorplan and scan targets.
 
 Other targets:
 
@@ -102,6 +120,9 @@ Other targets:
 | `make signoff` | rebuilds both levels to GDS, runs `signoff run --record` and the own checks at rx_port while gbx_top is built, then at gbx_top. Its thread counts are pinned in `signoff.mk` (rx_port 8, gbx_top 12, the partition's sign-off beside the top's build 3). The summary at the end prints one line for each level and check, and exits with 0 when every level gives SIGNOFF PASS and every check passes or stands open in `signoff/pending`, or else with 1 (below) |
 | `make eco` | release 1.1: builds release 1.0 where it is absent, ECO 1 (`make eco1-build`), compares the top's database with release 1.0's, and runs `signoff run --record` on rx_port_eco1 and then gbx_top_eco1 and the own checks on ECO 1's databases. The summary at the end prints one line for each level and check, and exits with 0 when every level gives SIGNOFF PASS and every check passes or stands open in `signoff/pending`, or else with 1 (below) |
 | `make eco1-handoff` | release 1.1's views in `build/eco1/handoff/LEVEL/` |
+| `make compact` | the derivative gbx_top_compact: builds release 1.0's rx_port where absent and ECO 1's partition, then the derivative (`make compact-build`), runs `signoff run --record` on rx_port_eco1 and then gbx_top_compact, the derivative's floorplan check and the own checks on its databases. Its summary judges as the other two do |
+| `make compact-handoff`, `make compact-picture` | the derivative's views in `build/compact/handoff/LEVEL/`, and its routed picture |
+| `make release-hashes` | prints the stage hashes of releases 1.0 and 1.1, which the derivative's files leave as they are |
 | `make handoff` | writes the views of each level from its final database to `build/handoff/LEVEL/` (table above). With `LEVEL_HANDOFF_SOURCE=FOLDER` it takes a level's views from the 6_final files in that folder without building the level |
 | `python3 model/gen_workload.py` | regenerates the workload vectors in `tests/cases/workload` |
 
