@@ -38,21 +38,6 @@ def examples(items, count=4):
     return " (%s)" % ", ".join(items[:count]) if items else ""
 
 
-def read_settings(path):
-    settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-            if match and not line.lstrip().startswith("#"):
-                settings[match.group(1)] = match.group(2)
-    return settings
-
-
-def layer_level(name):
-    match = re.match(r"M(\d+)$", name or "")
-    return int(match.group(1)) if match else None
-
-
 def index_of(name):
     numbers = re.findall(r"\d+", name)
     return int(numbers[-1]) if numbers else None
@@ -265,7 +250,7 @@ def check_pins(block, dbu, ports):
 
 def check_layers(block, tech, options):
     print("Checking the routing layers")
-    top = layer_level(options.top_layer)
+    top = check_floorplan.layer_number(options.top_layer)
     if top is None:
         report(False, "top layer '%s' is a routing layer name" % options.top_layer)
         return
@@ -326,7 +311,7 @@ def check_layers(block, tech, options):
     if not found:
         report(False, "max routing layer at most %s (neither the database nor --max-layer gives one)" % options.top_layer)
         return
-    high = [(source, name) for source, name in found if layer_level(name) is None or layer_level(name) > top]
+    high = [(source, name) for source, name in found if check_floorplan.layer_number(name) is None or check_floorplan.layer_number(name) > top]
     report(not high, "max routing layer at most %s (%s)" % (options.top_layer, ", ".join("%s %s" % item for item in found)))
 
 
@@ -410,10 +395,10 @@ def main():
         if not os.path.exists(options.config):
             print("FAIL %s not found" % options.config)
             return 1
-        settings = read_settings(options.config)
+        settings = check_floorplan.read_settings(options.config)
         if options.die_area is None and re.match(r"[\d.\s]+$", settings.get("DIE_AREA", "")):
             options.die_area = settings["DIE_AREA"]
-        if options.max_layer is None and layer_level(settings.get("MAX_ROUTING_LAYER")):
+        if options.max_layer is None and check_floorplan.layer_number(settings.get("MAX_ROUTING_LAYER")):
             options.max_layer = settings["MAX_ROUTING_LAYER"]
     if not os.path.exists(options.odb):
         print("FAIL %s not found" % options.odb)

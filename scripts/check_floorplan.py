@@ -102,13 +102,17 @@ def clock_roots(net, roots, depth=0):
     return found
 
 
+# Buffers and the hold repair's delay cells, which a chain passes through after the tree
+BUFFERS = ("BUF", "HB")
+
+
 def through_buffers_to_load(net):
     """Yield the non-buffer loads of a net, looking through buffers"""
     for iterm in net.getITerms():
         if not iterm.isInputSignal():
             continue
         inst = iterm.getInst()
-        if inst.getMaster().getName().startswith("BUF"):
+        if inst.getMaster().getName().startswith(BUFFERS):
             output = inst.getFirstOutput()
             if output is not None and output.getNet() is not None:
                 yield from through_buffers_to_load(output.getNet())
@@ -122,7 +126,7 @@ def reaches_port(net, port_name):
             return True
     for iterm in net.getITerms():
         inst = iterm.getInst()
-        if iterm.isInputSignal() and inst.getMaster().getName().startswith("BUF"):
+        if iterm.isInputSignal() and inst.getMaster().getName().startswith(BUFFERS):
             output = inst.getFirstOutput()
             if output is not None and output.getNet() is not None and reaches_port(output.getNet(), port_name):
                 return True
