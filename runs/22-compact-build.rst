@@ -107,4 +107,4 @@ What failed or went unchecked
 -----------------------------
 
 - No final database, so no ``signoff run``, no release run, no own check and no hand-off views of the derivative. Its targets stay open (signoff/pending).
-- The placement stage's spare count holds at the routed database (267 of 33,951 standard cells, 0.79%), and the derivative's floorplan and scan check passed on CI's placed database (run 21's floorplan with spares).
+- The derivative's floorplan and scan check (scripts/check_compact.py) passed every rule on the routed database before the ECO, once its chain walk passed through the hold repair's delay cells (commit acccfe9): outline, partitions, banks, pins, layers, the three chains of the top with 2,172, 1,320 and 630 flops, and the 267 spare gates, 0.79% of 33,951 standard cells there. It passed on a placed database in CI's step too.
