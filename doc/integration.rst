@@ -315,7 +315,7 @@ Hold buffers
 gbx_top_compact
 ---------------
 
-gbx_top_compact is the same block in a smaller outline, planned as release 2.0 and built from the same RTL with release 1.1's rx_port. It is not signed off yet: run 22 placed and routed it and stopped in the ECO's route, so the outline, pins and spare gates below are those of its placed and routed database, and no view of it is handed off. Its ports, registers, clocks, budgets, resets, scan and supplies are gbx_top's as described above, and only its outline, its pin positions and its band differ. It also carries spare gates for metal-only ECOs.
+gbx_top_compact is the same block in a smaller outline, planned as release 2.0 and built from the same RTL with release 1.1's rx_port. It is not signed off yet: run 22 placed and routed it and was stopped in the ECO's route, so the outline, pins and spare gates below are those of its placed and routed database, and no view of it is handed off. Its ports, registers, clocks, budgets, resets, scan and supplies are gbx_top's as described above, and only its outline, its pin positions and its band differ. It also carries spare gates for metal-only ECOs.
 
 The die is 388.638 x 143.91 um (55,928.9 um2), and the core lies 1.08 um inside it on every side. The partitions are placed R0 at y = 6.48 um as in gbx_top, and partition p stands at x = 1.2 + 49.776 p um, with the same 11.976 um channels. The sixteen banks stand in one row from x = 59.07 to 376.75 um and y = 93.98 to 121.98 um. Place the block as you would place gbx_top, south edge towards the RX PHYs and north edge towards the TX PHYs.
 

@@ -1,7 +1,7 @@
 gbx_top_compact built to the ECO stage
 ======================================
 
-This run built the derivative from its synthesis with ``make compact-final NUM_CORES=12`` at commit c117174 (the flow files of that commit, and spares.tcl as it was committed there), beside release 1.1's partition, which ``make rx_port-final``, ``make eco1-rx_port`` and ``make eco1-rx_port-synth`` rebuilt on this machine first. It placed, built the tree, routed clean and ran the ECO's repair rounds, and then stayed over an hour in the ECO's incremental global route without ending. It was still there when the session had to land, so the derivative has no final database, no sign-off and no own-check figures. rx_port_eco1 was signed off again on its rebuild with ``make compact-signoff-rx_port`` and gave SIGNOFF PASS with 29 checks passed, every figure equal to run 20's.
+This run built the derivative from its synthesis with ``make compact-final NUM_CORES=12`` at commit c117174 (the flow files of that commit, and spares.tcl as it was committed there), beside release 1.1's partition, which ``make rx_port-final``, ``make eco1-rx_port`` and ``make eco1-rx_port-synth`` rebuilt on this machine first. It placed, built the tree, routed clean and ran the ECO's repair rounds. The ECO's route then took about 1 h 36 min to place and globally route its changes, and its detailed route was in its second iteration when the run was stopped at 23:45 so that the work could land. The derivative therefore has no final database, no sign-off and no own-check figures. rx_port_eco1 was signed off again on its rebuild with ``make compact-signoff-rx_port`` and gave SIGNOFF PASS with 29 checks passed, every figure equal to run 20's.
 
 Release hashes
 --------------
@@ -48,13 +48,13 @@ Stages
      - 19 min
      - clock round 1,046 BUFx2, setup round 360 BUFx2, hold rounds 366 HB1xp67 (shift 106, 17, 216; func 1, 4, 19)
    * - ECO incremental route
-     - stopped after more than 1 h
-     - 1,817 new or resized cells and 771 nets to reroute; global routing repeatedly dropped the double-spacing rule of data-path tap nets to reduce congestion and had not ended
+     - stopped after 2 h 4 min
+     - 1,817 new or resized cells and 771 nets to reroute; global routing dropped the double-spacing rule of 11 data-path and framer tap nets to reduce congestion and ended after about 1 h 36 min; detailed routing read 9,901 violations after its first iteration (19 min) and 7,425 at 30% of its second when it was stopped
 
 Why the ECO grew
 ----------------
 
-The clock round reads every dev_clk and frm_clk branch at SS on the extracted routed wires and holds each back to the latest one. The latest were the partition tree's west pins (u_port_0 to u_port_3 at 457.9 to 472.6 ps, against 408.4 to 409.5 ps for u_port_4 to u_port_7), whose aim with the partitions' mean inside latency is 549.6 ps. Every other branch was held back to it, 1,046 BUFx2 in all (gbx_top in run 16: 401), for planned aims from 533.6 to 564.1 ps. That puts dev_clk's insertion near 560 ps, more than 100 ps over gbx_top's 446.7 ps. Setup read -480.9 ps at SS (TNS -2.82 ns) on the routed database ahead of the rounds, and +12.7 ps after the setup round. The clock round's buffers stand by the taps and branch drivers in the band, and the incremental route of their nets is what did not end.
+The clock round reads every dev_clk and frm_clk branch at SS on the extracted routed wires and holds each back to the latest one. The latest were the partition tree's west pins (u_port_0 to u_port_3 at 457.9 to 472.6 ps, against 408.4 to 409.5 ps for u_port_4 to u_port_7), whose aim with the partitions' mean inside latency is 549.6 ps. Every other branch was held back to it, 1,046 BUFx2 in all (gbx_top in run 16: 401), for planned aims from 533.6 to 564.1 ps. That puts dev_clk's insertion near 560 ps, more than 100 ps over gbx_top's 446.7 ps. Setup read -480.9 ps at SS (TNS -2.82 ns) on the routed database ahead of the rounds, and +12.7 ps after the setup round. The clock round's buffers stand by the taps and branch drivers in the band, and the incremental route of their nets is what took the time: release 1.0's whole ECO route took 39 minutes for 727 cells (run 17).
 
 The cause of the west pins' lateness is in run 23: the hub is off the partition row's centre, and the tree's west leg took a second buffer.
 

@@ -229,7 +229,7 @@ One row for each run that reached a stage worth keeping. Slack is at SS with 5% 
    * - 22
      - gbx_top_compact, rx_port_eco1
      - c117174
-     - synthesis to the ECO's repair rounds; stopped in the ECO's incremental route; rx_port_eco1 signed off again
+     - synthesis to the ECO's repair rounds; stopped in the ECO's route, 2 h 4 min in; rx_port_eco1 signed off again
      - -480.9 ps routed before the ECO, +12.7 ps after its setup round
      - -2.82 ns before the ECO
      - not measured on a final database

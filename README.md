@@ -8,7 +8,7 @@ On main, `make eco` gives release 1.1: ECO 1 on release 1.0's databases, with `s
 
 ## Release 2.0 (gbx_top_compact), not yet made
 
-Release 2.0 is to be gbx_top_compact, the same top in an outline of at most 56,000 um2, with release 1.1's rx_port. Its floorplan is a section of *Quandong-GBX specification*, section "Floorplan": the partition row as in gbx_top, flush with the core at both sides, and a 62.91 um band with the sixteen banks in one row, which gives a die of 388.638 x 143.91 um. `make compact` builds it from an empty build folder (release 1.0's rx_port where absent, ECO 1, then the derivative), signs off rx_port_eco1 and gbx_top_compact, runs its floorplan check and the own checks on its databases, and prints its summary; `make compact-handoff` writes its views to `build/compact/handoff/`. Release 2.0 has no commit yet, because the derivative is not signed off: in run 22 the build stopped in the ECO's incremental route, after a clean detailed route, and no final database exists. The cause and the next change are in runs 22 and 23, and the item stands in `signoff/pending`.
+Release 2.0 is to be gbx_top_compact, the same top in an outline of at most 56,000 um2, with release 1.1's rx_port. Its floorplan is a section of *Quandong-GBX specification*, section "Floorplan": the partition row as in gbx_top, flush with the core at both sides, and a 62.91 um band with the sixteen banks in one row, which gives a die of 388.638 x 143.91 um. `make compact` builds it from an empty build folder (release 1.0's rx_port where absent, ECO 1, then the derivative), signs off rx_port_eco1 and gbx_top_compact, runs its floorplan check and the own checks on its databases, and prints its summary; `make compact-handoff` writes its views to `build/compact/handoff/`. Release 2.0 has no commit yet, because the derivative is not signed off: in run 22 the build was stopped in the ECO's route, after a clean detailed route, so that the work could land, and no final database exists. The cause and the next change are in runs 22 and 23, and the item stands in `signoff/pending`.
 
 | Target | gbx_top (release 1.1, run 20) | gbx_top_compact (run 22) |
 |---|---|---|
@@ -22,7 +22,7 @@ Release 2.0 is to be gbx_top_compact, the same top in an outline of at most 56,0
 | Spare gates | none | 267 of 13 kinds, 1% of the cells at global placement |
 | Hold buffers, idle ratio, IR drop, power, own checks | 7.33%, 10.48%, 1.00% / 1.20%, 186.7 mW, all pass but dev_clk insertion | not measured |
 
-The targets build these releases: `make signoff` release 1.0, `make eco` release 1.1 and `make compact` the derivative. In run 22 the derivative took 8 min to synthesize and place, 11 min to build its tree, 1 h 31 min to route, 19 min for the ECO's repair rounds, and more than an hour in the ECO's route before it was stopped. CI places the derivative, checks its outline, pins, macros, layers, scan chains and spare gates, judges it early and runs its bench (step `compact`).
+The targets build these releases: `make signoff` release 1.0, `make eco` release 1.1 and `make compact` the derivative. In run 22 the derivative took 8 min to synthesize and place, 11 min to build its tree, 1 h 31 min to route, 19 min for the ECO's repair rounds, and 2 h 4 min in the ECO's route, whose detailed route was in its second iteration when it was stopped. CI places the derivative, checks its outline, pins, macros, layers, scan chains and spare gates, judges it early and runs its bench (step `compact`).
 
 ## Release 1.1
 
