@@ -217,3 +217,10 @@ compact-picture: compact-final
 	QT_QPA_PLATFORM=offscreen $(COMPACT_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/layout_picture.tcl \
 	  PICTURE_STAGE=6_final PICTURE_NAME=routed PICTURE_DIR=$(COMPACT_WORK)/pictures PICTURE_WIDTH=900 \
 	  RUN_LOG_NAME_STEM=picture_routed OPENROAD_CMD="openroad -gui -no_init -threads $(COMPACT_CORES)"
+
+# Global-route wire length of the derivative by net group
+.PHONY: compact-wire-groups
+compact-wire-groups:
+	ODB=$(COMPACT_RESULTS)/5_1_grt.odb GUIDES=$(COMPACT_RESULTS)/route.guide \
+	  GRT_LOG=$(COMPACT_WORK)/logs/asap7/gbx_top/base/5_1_grt.log TABLE=$(COMPACT_BUILD)/wire_groups.txt \
+	  openroad -exit -no_init -no_splash -threads 1 scripts/wire_groups.tcl
