@@ -40,7 +40,7 @@ Stages
      - hub at (205.9, 108.1) um, data-path registers at 379.2 ps at SS; 2,236 hold buffers at FF and 1,072 in shift
    * - Global route
      - 11 min
-     - no overflow after 13 extra iterations; 592,446 um, 20.3% of the resources (gbx_top in run 15: 499,062 um, 11.7%)
+     - no overflow after 13 extra iterations; 592,446 um, 20.3% of the resources (gbx_top in release 1.0, run 17: 486,107 um; run 15's 499,062 um, given here first, came before release 1.0)
    * - Detailed route
      - 1 h 20 min
      - 16,040, 4,373, 3,903, 181, 15, 2, 1, 1 and 0 violations in nine iterations, 21.4 GB at peak
