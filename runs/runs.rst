@@ -246,6 +246,26 @@ One row for each run that reached a stage worth keeping. Slack is at SS with 5% 
      - not routed
      - not routed
      - partition pins 31.8 ps apart in run 22, 10.6 ps here
+   * - 24
+     - gbx_top_compact
+     - 6637108 with the first partition tree from the row's centre
+     - placement, tree and global route; stopped in detailed route
+     - not read
+     - not read
+     - not read
+     - 0 after 18 extra iterations, 612,215 um
+     - not routed
+     - partition pins 1.1 ps apart at the tree stage; tree nets up to 2.07 times their designed length
+   * - 25
+     - gbx_top_compact
+     - 4f2d558, ECO route of 39f2af9
+     - tree, route, ECO and its route; mend stage running when last recorded
+     - -485.7 ps routed before the ECO, +13.4 ps after its setup round
+     - -1.28 ns before the ECO
+     - not measured on a final database
+     - 0 after 11 extra iterations, 589,651 um
+     - 0 after the flow's and the ECO's detailed routes
+     - partition pins 1.2 ps apart at the tree stage, 7.1 ps routed; clock round 287 BUFx2
 
 RTL freeze
 ----------

@@ -8,21 +8,21 @@ On main, `make eco` gives release 1.1: ECO 1 on release 1.0's databases, with `s
 
 ## Release 2.0 (gbx_top_compact), not yet made
 
-Release 2.0 is to be gbx_top_compact, the same top in an outline of at most 56,000 um2, with release 1.1's rx_port. Its floorplan is a section of *Quandong-GBX specification*, section "Floorplan": the partition row as in gbx_top, flush with the core at both sides, and a 62.91 um band with the sixteen banks in one row, which gives a die of 388.638 x 143.91 um. `make compact` builds it from an empty build folder (release 1.0's rx_port where absent, ECO 1, then the derivative), signs off rx_port_eco1 and gbx_top_compact, runs its floorplan check and the own checks on its databases, and prints its summary; `make compact-handoff` writes its views to `build/compact/handoff/`. Release 2.0 has no commit yet, because the derivative is not signed off: in run 22 the build was stopped in the ECO's route, after a clean detailed route, so that the work could land, and no final database exists. The cause and the next change are in runs 22 and 23, and the item stands in `signoff/pending`.
+Release 2.0 is to be gbx_top_compact, the same top in an outline of at most 56,000 um2, with release 1.1's rx_port. Its floorplan is a section of *Quandong-GBX specification*, section "Floorplan": the partition row as in gbx_top, flush with the core at both sides, and a 62.91 um band with the sixteen banks in one row, which gives a die of 388.638 x 143.91 um. `make compact` builds it from an empty build folder (release 1.0's rx_port where absent, ECO 1, then the derivative), signs off rx_port_eco1 and gbx_top_compact, runs its floorplan check and the own checks on its databases, and prints its summary; `make compact-handoff` writes its views to `build/compact/handoff/`. Release 2.0 has no commit yet, because the derivative is not signed off. Run 25 rebuilt it with its own partition tree, rooted at the centre of the partition row with its long legs on a north row clear of the crossbar's strip, and with its ECO routed at the flow's global-route adjustment. It routed clean, ran the ECO's repair rounds and routed them to 0 violations, and was in its slew mend stage when this was written, so no final database exists yet. The state and the next step are in run 25's record, and the item stands in `signoff/pending`.
 
-| Target | gbx_top (release 1.1, run 20) | gbx_top_compact (run 22) |
+| Target | gbx_top (release 1.1, run 20) | gbx_top_compact (run 25) |
 |---|---|---|
 | Die area, 56,000 um2 at most for the derivative | 69,540.5 um2 | 55,928.9 um2 |
-| Band density | 23.5% | 35.6% routed, before the ECO |
 | Sign-off and release run | SIGNOFF PASS, 29 and 30 checks | not run |
-| Setup at SS, func | +29.2 ps | -480.9 ps routed before the ECO, +12.7 ps after its setup round; no final figure |
+| Setup at SS, func | +29.2 ps | -485.7 ps routed before the ECO (two SYSREF paths held by hold buffers), +13.4 ps after its setup round; no final figure |
 | Hold at SS, TT and FF | +24.2 / +13.5 / +6.6 ps | not measured |
-| Routing | 0 violations, 424,320 um | 0 violations before the ECO, 592,446 um at global route |
-| dev_clk insertion, 350 ps | 446.7 ps, open | about 560 ps planned by the ECO's clock round, open |
+| Routing | 0 violations, 424,320 um | 0 violations after the flow's and the ECO's routes, 589,651 um at global route (gbx_top: 486,107 um) |
+| Partition frm_clk pins at SS | 349.4 to 362.7 ps routed (run 16) | 360.6 to 361.8 ps at the tree stage, 367.1 to 374.2 ps routed |
+| dev_clk insertion, 350 ps | 446.7 ps, open | ECO clock round aimed at 455.2 ps, planned up to 480.7 ps, open |
 | Spare gates | none | 267 of 13 kinds, 1% of the cells at global placement |
 | Hold buffers, idle ratio, IR drop, power, own checks | 7.33%, 10.48%, 1.00% / 1.20%, 186.7 mW, all pass but dev_clk insertion | not measured |
 
-The targets build these releases: `make signoff` release 1.0, `make eco` release 1.1 and `make compact` the derivative. In run 22 the derivative took 8 min to synthesize and place, 11 min to build its tree, 1 h 31 min to route, 19 min for the ECO's repair rounds, and 2 h 4 min in the ECO's route, whose detailed route was in its second iteration when it was stopped. CI places the derivative, checks its outline, pins, macros, layers, scan chains and spare gates, judges it early and runs its bench (step `compact`).
+The targets build these releases: `make signoff` release 1.0, `make eco` release 1.1 and `make compact` the derivative. In runs 24 and 25 the derivative took 8 min to place, 11 min to build its tree, 1 h 27 min to route (global route 11 min, detailed route 1 h 14 min), 18 min for the ECO's repair rounds and 68 min for the ECO's route (global route 5 min). `make compact-wire-groups` gives its global-route wire length by net group. CI places the derivative, checks its outline, pins, macros, layers, scan chains and spare gates, judges it early and runs its bench (step `compact`).
 
 ## Release 1.1
 
