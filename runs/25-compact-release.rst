@@ -160,7 +160,7 @@ The ECO's route took 68 minutes: 5 for global routing and 59 for detailed routin
 Mend
 ----
 
-The mend stage's first readings found 7 pins over the 320 ps slew limit at FF and 8 at TT, the worst wire4448/A at 626.8 ps at FF, with setup WNS +270.0 ps at FF and hold WNS +2.7 ps. Its first round mended 26 nets and left 6 as they were, and the round's incremental route was running when this record was last written.
+The mend stage's first readings found 7 pins over the 320 ps slew limit at FF and 8 at TT, the worst wire4448/A at 626.8 ps at FF, with setup WNS +270.0 ps at FF and hold WNS +2.7 ps. Its first round mended 26 nets and left 6 as they were. The round's incremental route (51 cells and nets) read 1,123 and 37 violations in its first two iterations and then stopped with DRT-1231 on u_gearbox_in/bank_wdata[13]'s SI pin, another cell that the ECO had not touched. The ECO route rerouted that cell's 5 nets and started its detailed route again, which was running when this record was last written.
 
 What failed or went unchecked
 -----------------------------
