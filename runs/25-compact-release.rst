@@ -160,12 +160,12 @@ The ECO's route took 68 minutes: 5 for global routing and 59 for detailed routin
 Mend
 ----
 
-The mend stage's first readings found 7 pins over the 320 ps slew limit at FF and 8 at TT, the worst wire4448/A at 626.8 ps at FF, with setup WNS +270.0 ps at FF and hold WNS +2.7 ps. Its first round mended 26 nets and left 6 as they were. The round's incremental route (51 cells and nets) read 1,123 and 37 violations in its first two iterations and then stopped with DRT-1231 on u_gearbox_in/bank_wdata[13]'s SI pin, another cell that the ECO had not touched. The ECO route rerouted that cell's 5 nets and started its detailed route again, which was running when this record was last written.
+The mend stage's first readings found 7 pins over the 320 ps slew limit at FF and 8 at TT, the worst wire4448/A at 626.8 ps at FF, with setup WNS +270.0 ps at FF and hold WNS +2.7 ps. Its first round mended 26 nets and left 6 as they were. The round's incremental route (51 cells and nets) read 1,123 and 37 violations in its first two iterations and then stopped with DRT-1231 on u_gearbox_in/bank_wdata[13]'s SI pin, another cell that the ECO had not touched. The ECO route rerouted that cell's 5 nets and started its detailed route again. The restarted route went from 1,189 to 32 violations in four iterations and then held at 32 for 42 more (14 shorts, 7 metal spacings and 11 cut spacings, mostly on V3 and V5 in the gearbox_in strip between 80 and 86 um and at 111 um, between u_remap's and gearbox_in's nets), so the restart from a stopped route does not converge. The stage went on to its second round's readings, which were running when this record was last written. The next build has to route that cell's nets from the start, as for u_framer_3/_1442_, which changes the ECO stage's hash and reruns it.
 
 What failed or went unchecked
 -----------------------------
 
-- The final stage had not run when this record was last written, so there is no final database, sign-off, release run, own-check figure, hand-off view or routed picture of this run, and every figure above is from the stages named with it.
+- The mend stage's route ended at 32 violations, and the final stage had not run when this record was last written, so there is no final database, sign-off, release run, own-check figure, hand-off view or routed picture of this run, and every figure above is from the stages named with it.
 - One clock net, dev_clk_dp_tap_10, lost its clock rule in the ECO's global route (GRT-0273). Whether the final database carries its rule again was not read. Its tap stands on the bank row's south edge, where the crossbar crowds the routing, and the clock round's buffers on its leaves add to that.
 - 38 of 79 upper clock nets route more than 10% over their designed length at global route. The partition tree's do not; the scan_clk nets along the strip and the data-path tree's upper nets do, and were not moved.
 - The SYSREF paths' hold padding, the beat select's fan-out from frame_timing, and the word registers' wires from u_port_0 are left to the ECO's setup round, which repaired them (+13.4 ps). The changes that would remove them at the tree stage were not built.

@@ -8,7 +8,7 @@ On main, `make eco` gives release 1.1: ECO 1 on release 1.0's databases, with `s
 
 ## Release 2.0 (gbx_top_compact), not yet made
 
-Release 2.0 is to be gbx_top_compact, the same top in an outline of at most 56,000 um2, with release 1.1's rx_port. Its floorplan is a section of *Quandong-GBX specification*, section "Floorplan": the partition row as in gbx_top, flush with the core at both sides, and a 62.91 um band with the sixteen banks in one row, which gives a die of 388.638 x 143.91 um. `make compact` builds it from an empty build folder (release 1.0's rx_port where absent, ECO 1, then the derivative), signs off rx_port_eco1 and gbx_top_compact, runs its floorplan check and the own checks on its databases, and prints its summary; `make compact-handoff` writes its views to `build/compact/handoff/`. Release 2.0 has no commit yet, because the derivative is not signed off. Run 25 rebuilt it with its own partition tree, rooted at the centre of the partition row with its long legs on a north row clear of the crossbar's strip, and with its ECO routed at the flow's global-route adjustment. It routed clean, ran the ECO's repair rounds and routed them to 0 violations, and was in its slew mend stage when this was written, so no final database exists yet. The state and the next step are in run 25's record, and the item stands in `signoff/pending`.
+Release 2.0 is to be gbx_top_compact, the same top in an outline of at most 56,000 um2, with release 1.1's rx_port. Its floorplan is a section of *Quandong-GBX specification*, section "Floorplan": the partition row as in gbx_top, flush with the core at both sides, and a 62.91 um band with the sixteen banks in one row, which gives a die of 388.638 x 143.91 um. `make compact` builds it from an empty build folder (release 1.0's rx_port where absent, ECO 1, then the derivative), signs off rx_port_eco1 and gbx_top_compact, runs its floorplan check and the own checks on its databases, and prints its summary; `make compact-handoff` writes its views to `build/compact/handoff/`. Release 2.0 has no commit yet, because the derivative is not signed off. Run 25 rebuilt it with its own partition tree, rooted at the centre of the partition row with its long legs on a north row clear of the crossbar's strip, and with its ECO routed at the flow's global-route adjustment. It routed clean, ran the ECO's repair rounds and routed them to 0 violations. Its slew mend round's route then held at 32 violations after a restart, and the stage was still running when this was written, so no final database exists yet. The state and the next step are in run 25's record, and the item stands in `signoff/pending`.
 
 | Target | gbx_top (release 1.1, run 20) | gbx_top_compact (run 25) |
 |---|---|---|
