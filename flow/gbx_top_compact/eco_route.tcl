@@ -7,57 +7,36 @@
 # 1 h 36 min and dropped the clock rule of 11 tap nets (GRT-0273).
 set ::env(ROUTING_LAYER_ADJUSTMENT) 0.25
 
-# Reroute the nets of cells whose pins lose their access points
-# The detailed route can stop with DRT-1231 on a pin of a cell that the ECO left
-# alone, next to the new cells (u_framer_3/_1442_/A in run 25, 2 iterations in).
-# The cells already seen so are rerouted from the start. Any other such cell's
-# nets lose their wires, and the route starts again from where it stopped, at
-# most three times.
-set ::eco_reroute_cells {u_framer_3/_1442_}
+# Route every signal net again from its guide
+# On a routed database the router's search and repair rips up nets that the ECO
+# left alone, and it stopped twice in run 25 with DRT-1231 on the pin of such a
+# net (u_framer_3/_1442_/A, then a gearbox_in register's SI), although its pin
+# access step had found a point for every pin (stdCellPinNoAp = 0). The wires
+# are therefore taken out after the incremental global route, which keeps every
+# guide, so that the detailed route starts from guides alone, as the flow's own
+# route does.
 rename detailed_route detailed_route_tool
 
-proc destroy_cell_wires { inst_name } {
-  set inst [[ord::get_db_block] findInst $inst_name]
-  if { $inst eq "NULL" } {
-    utl::error FLW 1120 "No cell $inst_name to reroute."
-  }
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  utl::info FLW 1121 "Rerouting $count nets of $inst_name."
-}
-
 proc detailed_route { args } {
-  set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-  foreach cell $::eco_reroute_cells {
-    destroy_cell_wires $cell
-  }
-  foreach attempt {1 2 3 4} {
-    if { ![catch { detailed_route_tool {*}$args } message] } {
-      return
+  set cleared 0
+  set unguided {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+      continue
     }
-    if { $attempt == 4 || ![string match *DRT-1231* $message] } {
-      error $message
+    if { [llength [$net getGuides]] == 0 } {
+      lappend unguided [$net getName]
     }
-    set channel [open $log_file r]
-    set found [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
-    close $channel
-    set cells {}
-    foreach { match pin } $found {
-      lappend cells [file dirname $pin]
-    }
-    if { $cells eq {} } {
-      error "DRT-1231 without a pin in $log_file"
-    }
-    foreach cell [lsort -unique $cells] {
-      destroy_cell_wires $cell
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
     }
   }
+  if { $unguided ne {} } {
+    utl::error FLW 1122 "[llength $unguided] nets have no route guide, first [lindex $unguided 0]."
+  }
+  utl::info FLW 1121 "Cleared the wires of $cleared nets for a detailed route from the guides."
+  detailed_route_tool {*}$args
 }
 
 source $::env(FLOW_DIR)/gbx_top/eco_route.tcl
