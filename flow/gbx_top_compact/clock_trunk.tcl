@@ -57,3 +57,52 @@ proc lay_balanced_tree { input_net point loads master spacing prefix } {
     }
   }
 }
+
+# Stand the data-path tree's halves and quarters on a north row
+# gbx_top lays them on the row through the centre of the data-path registers,
+# here the bank row's middle, whose M6 the crossbar fills. In run 25 global
+# routing took dev_clk_dp up to the die's north edge and back (190.0 um
+# designed, 269.0 um routed), and the halves and quarters 1.14 to 1.30 times
+# their design. A row of their own above the gearbox_out fence gives their
+# long legs free M6, and the taps drop to the bank row on M7.
+set dp_row [north_row $north_low $row_step 5]
+if { $dp_row > $core_uy - 0.5 } {
+  utl::error FLW 1106 [format "No room for the data-path tree's row at %.2f um under the core's top %.2f um." \
+    $dp_row $core_uy]
+}
+set moved {}
+foreach inst [$block getInsts] {
+  if { [regexp {^clock_dp_(half|quarter)_[0-9]+$} [$inst getName]] } {
+    set box [$inst getBBox]
+    place_at $inst [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] $dp_row
+    lappend moved [$inst getName]
+  }
+}
+if { [llength $moved] != 6 } {
+  utl::error FLW 1107 "Expected 2 halves and 4 quarters of the data-path tree, found: $moved"
+}
+utl::info FLW 1108 [format "Data-path tree's halves and quarters on the row at %.2f um: %s" $dp_row [lsort $moved]]
+
+# Run scan_clk from the east pin to the west edge on a north row
+# gbx_top runs it along the gearbox_in strip, which the crossbar fills here. In
+# run 25 its nets there routed up to 2.94 times their design on the strip's M6.
+# Only its buffers on the strip's row move. The partitions' scan_clk tree keeps
+# its row beside their pins.
+set scan_north_row [north_row $north_low $row_step 6]
+if { $scan_north_row > $core_uy - 0.5 } {
+  utl::error FLW 1109 [format "No room for scan_clk's row at %.2f um under the core's top %.2f um." \
+    $scan_north_row $core_uy]
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if { [regexp {^clock_scan_[0-9]+$} [$inst getName]] } {
+    set box [$inst getBBox]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    if { abs($y - $scan_row) < 0.5 } {
+      place_at $inst [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] $scan_north_row
+      incr moved
+    }
+  }
+}
+utl::info FLW 1110 [format "Moved %d scan_clk buffers from the strip's row at %.2f um to the row at %.2f um." \
+  $moved $scan_row $scan_north_row]

@@ -15,3 +15,11 @@ export BLOCK_DIR = $(COMPACT_BLOCK_DIR)
 COMPACT_DIR := $(PROJECT_DIR)/flow/gbx_top_compact
 export DIE_AREA := $(shell python3 $(COMPACT_DIR)/die_area.py $(RX_PORT_LEF) die)
 export CORE_AREA := $(shell python3 $(COMPACT_DIR)/die_area.py $(RX_PORT_LEF) core)
+
+# Clock tree
+# Rows above the gearbox_out fence: gbx_top's five branch rows, the partition
+# tree on the third, the data-path tree's halves and quarters on the sixth and
+# scan_clk's run on the seventh, which fit under the core's top only at this step.
+export CLOCK_ROW_STEP = 1.08
+# The SYSREF registers' lead on the mean dev_clk register arrival at SS (ps)
+export CLOCK_SYSREF_LEAD = 150
