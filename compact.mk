@@ -218,6 +218,12 @@ compact-picture: compact-final
 	  PICTURE_STAGE=6_final PICTURE_NAME=routed PICTURE_DIR=$(COMPACT_WORK)/pictures PICTURE_WIDTH=900 \
 	  RUN_LOG_NAME_STEM=picture_routed OPENROAD_CMD="openroad -gui -no_init -threads $(COMPACT_CORES)"
 
+# GCell usage of the derivative's bands at global route
+.PHONY: compact-gcell-usage
+compact-gcell-usage:
+	ODB=$(COMPACT_RESULTS)/5_1_grt.odb TABLE=$(COMPACT_BUILD)/gcell_usage.txt ADJUSTMENT=0.25 \
+	  openroad -exit -no_init -no_splash -threads 1 -python scripts/gcell_usage.py
+
 # Global-route wire length of the derivative by net group
 .PHONY: compact-wire-groups
 compact-wire-groups:

@@ -277,14 +277,17 @@ proc net_hpwl { net } {
     return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $::micron}]
 }
 
+# Measure a net's rectilinear spanning tree over its pins
+source [file join [file dirname [file normalize [info script]]] .. flow gbx_top clock_lengths.tcl]
+
 # Add a net to a table
-proc add_net { table_name key um hpwl } {
+proc add_net { table_name key um hpwl spanning } {
     upvar $table_name table
-    lassign {0 0.0 0.0} count sum half
+    lassign {0 0.0 0.0 0.0} count sum half tree
     if {[dict exists $table $key]} {
-        lassign [dict get $table $key] count sum half
+        lassign [dict get $table $key] count sum half tree
     }
-    dict set table $key [list [incr count] [expr {$sum + $um}] [expr {$half + $hpwl}]]
+    dict set table $key [list [incr count] [expr {$sum + $um}] [expr {$half + $hpwl}] [expr {$tree + $spanning}]]
 }
 
 # Mark the crossbar's stages
@@ -331,9 +334,11 @@ foreach net $signal_nets {
         }
     }
     set hpwl [net_hpwl $net]
-    add_net by_group $group $um $hpwl
-    add_net by_function $function $um $hpwl
-    lappend net_lines [format "%s\t%s\t%s\t%.2f\t%.2f\t%d" $group $function $name $um $hpwl [$net getITermCount]]
+    set spanning [clock_net_design_length $net]
+    add_net by_group $group $um $hpwl $spanning
+    add_net by_function $function $um $hpwl $spanning
+    lappend net_lines [format "%s\t%s\t%s\t%.2f\t%.2f\t%.2f\t%d" $group $function $name $um $hpwl $spanning \
+        [$net getITermCount]]
     incr grouped
 }
 
@@ -375,12 +380,19 @@ proc table_lines { table order } {
     }
     set lines {}
     foreach name $ordered {
-        lassign [dict get $table $name] count sum half
-        lappend lines [format "%-32s %7d %12.2f %12.2f" $name $count $sum $half]
+        lassign [dict get $table $name] count sum half tree
+        lappend lines [format "%-32s %7d %12.2f %12.2f %12.2f %6.2f" $name $count $sum $half $tree \
+            [expr {$tree > 0 ? $sum / $tree : 0.0}]]
     }
     return $lines
 }
-set header [format "%-32s %7s %12s %12s" group nets wire_um hpwl_um]
+set header [format "%-32s %7s %12s %12s %12s %6s" group nets wire_um hpwl_um tree_um ratio]
+set tree_total 0.0
+dict for {name entry} $by_group {
+    set tree_total [expr {$tree_total + [lindex $entry 3]}]
+}
+set total_line [format "%-32s %7d %12.2f %12s %12.2f %6.2f" total $grouped $measured "" $tree_total \
+    [expr {$measured / $tree_total}]]
 set channel [open $::env(TABLE) w]
 puts $channel "# [file normalize $::env(ODB)]"
 puts $channel "# router total $router_total um on $router_nets nets, groups total [format %.2f $measured] um"
@@ -388,20 +400,21 @@ puts $channel ""
 puts $channel "# by rule order"
 puts $channel $header
 puts $channel [join [table_lines $by_group $rule_order] \n]
-puts $channel [format "%-32s %7d %12.2f" total $grouped $measured]
+puts $channel $total_line
 puts $channel ""
 puts $channel "# by function, buffered nets with the net they were cut from"
 puts $channel $header
 puts $channel [join [table_lines $by_function $rule_order] \n]
-puts $channel [format "%-32s %7d %12.2f" total $grouped $measured]
+puts $channel $total_line
 close $channel
 puts "wire_groups: wrote $::env(TABLE)"
 puts [join [table_lines $by_group $rule_order] \n]
+puts $total_line
 
 # Write each net with its group
 if {[info exists ::env(NETS)]} {
     set channel [open $::env(NETS) w]
-    puts $channel "group\tfunction\tnet\twire_um\thpwl_um\tpins"
+    puts $channel "group\tfunction\tnet\twire_um\thpwl_um\ttree_um\tpins"
     puts $channel [join $net_lines \n]
     close $channel
     puts "wire_groups: wrote $::env(NETS)"
