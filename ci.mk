@@ -1,32 +1,82 @@
 # Tests and checks that CI runs
 
 CI_DIR       := build/ci
-CI_STEPS     ?= lock model bench misses seeds place checks early compact floorplan
+CI_STEP_DIR  := $(CI_DIR)/steps
+CI_LOG_DIR   := $(CI_DIR)/logs
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
-# Run the steps in order, stop at the first failure and keep each step's time
+# Steps, in the order of the summary
+# The simulation steps read no layout, so they run beside the layout steps, on
+# SIM_CORES cores of their own, while the layout steps keep NUM_CORES.
+CI_SIM_STEPS    := lock model bench compact-bench misses seeds
+CI_LAYOUT_STEPS := place checks views early compact floorplan
+CI_ALL_STEPS    := $(CI_SIM_STEPS) $(CI_LAYOUT_STEPS)
+CI_STEPS        ?= $(CI_ALL_STEPS)
+SIM_CORES       ?= $(NUM_CORES)
+
+ci_passed = $(addprefix $(CI_STEP_DIR)/,$(addsuffix .passed,$(1)))
+
+# Steps that each step waits for
+# A step starts once the steps whose results it reads have passed, and is not
+# run when one of them failed. seeds runs the bench that misses builds.
+$(call ci_passed,model bench compact-bench misses place): $(call ci_passed,lock)
+$(call ci_passed,seeds): $(call ci_passed,misses)
+$(call ci_passed,checks views floorplan): $(call ci_passed,place)
+$(call ci_passed,early compact): $(call ci_passed,views)
+
+# Copy the patched RTL once, before the two steps that read it start side by side
+$(call ci_passed,bench compact-bench): | eco1-rtl
+
+# Run every step that can run, then list each step's time and result
 .PHONY: test
 test:
-	@mkdir -p $(CI_DIR)
-	@rm -f $(CI_DIR)/times.txt
-	@passed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "test: step $$step started at $$(date +%T)"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory ci-$$step; then \
-	    seconds=$$(( $$(date +%s) - start )); \
-	    echo "$$step $$seconds passed" >> $(CI_DIR)/times.txt; \
-	    echo "test: step $$step passed in $$seconds s"; \
-	    passed=$$(( passed + 1 )); \
-	  else \
-	    seconds=$$(( $$(date +%s) - start )); \
-	    echo "$$step $$seconds failed" >> $(CI_DIR)/times.txt; \
-	    echo "test: step $$step FAILED after $$seconds s"; \
-	    echo "$$passed passed, 1 failed"; \
-	    exit 1; \
+	@rm -rf $(CI_STEP_DIR) $(CI_LOG_DIR) $(CI_DIR)/times.txt
+	@mkdir -p $(CI_STEP_DIR) $(CI_LOG_DIR)
+	@echo "test: steps $(CI_STEPS), layout on $(NUM_CORES) cores beside simulation on $(SIM_CORES)"
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -k -j $(words $(CI_ALL_STEPS)) $(call ci_passed,$(CI_STEPS)) || status=$$?; \
+	passed=0; failed=; skipped=; \
+	for step in $(CI_ALL_STEPS) $(filter-out $(CI_ALL_STEPS),$(CI_STEPS)); do \
+	  if [ -f $(CI_STEP_DIR)/$$step.time ]; then \
+	    cat $(CI_STEP_DIR)/$$step.time >> $(CI_DIR)/times.txt; \
+	    if [ -f $(CI_STEP_DIR)/$$step.passed ]; then passed=$$(( passed + 1 )); else failed="$$failed $$step"; fi; \
+	  elif [[ " $(CI_STEPS) " == *" $$step "* ]]; then \
+	    echo "$$step - not run" >> $(CI_DIR)/times.txt; \
+	    skipped="$$skipped $$step"; \
 	  fi; \
 	done; \
-	echo "$$passed passed, 0 failed"
+	for step in $$failed; do \
+	  echo "test: step $$step FAILED, log in $(CI_LOG_DIR)/$$step.log"; \
+	done; \
+	for step in $$skipped; do \
+	  echo "test: step $$step NOT RUN, since a step or file that it waits for failed"; \
+	done; \
+	echo "$$passed passed, $$(echo $$failed | wc -w) failed, $$(echo $$skipped | wc -w) not run, in $$(( $$(date +%s) - start )) s"; \
+	[ -z "$$failed$$skipped" ] && [ $$status -eq 0 ]
+
+# Run one step, with its output in its own log and on the console behind the step's name
+# The step's make gets neither the jobserver nor -k of the run above, since
+# ORFS would then start a level's stages side by side and go on after a failed
+# one.
+CI_STEP_FLAGS = $(filter-out -j% --jobserver-auth=%,$(MAKEFLAGS))
+
+$(CI_STEP_DIR)/%.passed:
+	@echo "test: step $* started at $$(date +%T)"
+	@start=$$(date +%s); \
+	if MAKEFLAGS='$(CI_STEP_FLAGS)' $(MAKE) --no-print-directory -S ci-$* 2>&1 | tee $(CI_LOG_DIR)/$*.log | sed -u 's/^/$*: /'; then \
+	  result=passed; \
+	else \
+	  result=failed; \
+	fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$* $$seconds $$result" > $(CI_STEP_DIR)/$*.time; \
+	if [ $$result = passed ]; then \
+	  echo "test: step $* passed in $$seconds s"; \
+	  touch $@; \
+	else \
+	  echo "test: step $* FAILED after $$seconds s"; \
+	  exit 1; \
+	fi
 
 # Locked limit copies
 .PHONY: ci-lock
@@ -39,17 +89,16 @@ ci-model:
 	python3 -m pytest -q -p no:cacheprovider model
 
 # Testbench on the RTL of both levels, release 1.0's and ECO 1's, each run in
-# its own folder. A level's two configurations run side by side.
+# its own folder and all four side by side
 BENCH_CONFIGS := rx_port rx_port_eco1 gbx_top gbx_top_eco1
-BENCH_CORES   ?= $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
+BENCH_CORES   ?= $(shell echo $$(( ($(SIM_CORES) + 3) / 4 )))
 
 .PHONY: ci-bench $(addprefix ci-bench-,$(BENCH_CONFIGS))
 ci-bench: eco1-rtl
-	$(MAKE) --no-print-directory -j 2 ci-bench-rx_port ci-bench-rx_port_eco1
-	$(MAKE) --no-print-directory -j 2 ci-bench-gbx_top ci-bench-gbx_top_eco1
+	$(MAKE) --no-print-directory -j $(words $(BENCH_CONFIGS)) $(addprefix ci-bench-,$(BENCH_CONFIGS))
 
 $(addprefix ci-bench-,$(BENCH_CONFIGS)): ci-bench-%:
-	signoff run signoff/$*.toml --only $(BENCH_CHECKS) --out $(CI_DIR)/$*_bench -j $(BENCH_CORES)
+	signoff run signoff/$*.toml --only $(BENCH_CHECKS) --out $(CI_DIR)/$*_bench -j $(BENCH_CORES) 2>&1 | sed -u 's/^/$*: /'
 
 # RTL testbench for the runs outside sign-off's lists
 # Built as sign-off builds its gate-level bench, and again only when a source is newer
@@ -65,7 +114,7 @@ $(RTL_BENCH): $(BENCH_FILES)
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir $(MISSES_DIR)/obj --cc --main --exe --top-module gbx_top_tb \
 	  -o bench --x-initial unique --x-assign unique -Irtl/common -Irtl/gbx_top -Irtl/rx_port -Itb \
 	  $(BENCH_FILES) > $(MISSES_DIR)/compile.log 2>&1 || { tail -n 20 $(MISSES_DIR)/compile.log; exit 1; }
-	$(MAKE) -s -C $(MISSES_DIR)/obj -f Vgbx_top_tb.mk -j $(NUM_CORES) > $(MISSES_DIR)/build.log 2>&1 \
+	$(MAKE) -s -C $(MISSES_DIR)/obj -f Vgbx_top_tb.mk -j $(SIM_CORES) > $(MISSES_DIR)/build.log 2>&1 \
 	  || { tail -n 20 $(MISSES_DIR)/build.log; exit 1; }
 
 # Listed misses
@@ -140,21 +189,31 @@ ci-checks:
 	$(CI_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/checks.tcl RUN_LOG_NAME_STEM=checks \
 	  CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_SDC=$(abspath $(CHECK_SDC))
 
+# Views of the placed partition
+# The level's own partition views come from the routed partition, which CI does
+# not build. The top is synthesized and judged against views of the placed
+# partition instead, written by the same script from the same view constraints,
+# one corner a session and the three sessions side by side.
+PORT_VIEWS   := $(CI_DIR)/port_views
+VIEW_CORNERS := slow typical fast
+
+.PHONY: ci-views $(addprefix ci-views-,$(VIEW_CORNERS))
+ci-views:
+	$(MAKE) --no-print-directory -j $(words $(VIEW_CORNERS)) $(addprefix ci-views-,$(VIEW_CORNERS))
+
+$(addprefix ci-views-,$(VIEW_CORNERS)): ci-views-%:
+	$(CI_ORFS) SDC_FILE=$(CURDIR)/$(rx_port_VIEWS_SDC) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$* \
+	  CORNERS=$* ABSTRACT_LEF_CORNER=slow ABSTRACT_STAGE=3_place ABSTRACT_DIR=$(CURDIR)/$(PORT_VIEWS) \
+	  2>&1 | sed -u 's/^/$*: /'
+
 # Early sign-off of both levels
-# The level's own partition views come from the routed partition, which CI does not build.
-# The top is synthesized and judged against views of the placed partition instead, written by the same script
-# from the same view constraints.
-PORT_VIEWS := $(CI_DIR)/port_views
 TOP_NETLIST := $(BUILD)/gbx_top/results/asap7/gbx_top/base/1_2_yosys.v
 
 .PHONY: ci-early
 ci-early:
+	@test -f $(PORT_VIEWS)/rx_port.lef || { echo "ci-early: no partition views in $(PORT_VIEWS), run ci-views first"; exit 1; }
 	signoff run signoff/rx_port.toml --early $(PLACED_ODB) --out $(CI_DIR)/rx_port_early -j $(NUM_CORES)
-	for corner in slow typical fast; do \
-	  $(CI_ORFS) SDC_FILE=$(CURDIR)/$(rx_port_VIEWS_SDC) \
-	    run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    CORNERS=$$corner ABSTRACT_LEF_CORNER=slow ABSTRACT_STAGE=3_place ABSTRACT_DIR=$(CURDIR)/$(PORT_VIEWS); \
-	done
 	$(MAKE) --no-print-directory gbx_top-synth RX_PORT_VIEWS=$(CURDIR)/$(PORT_VIEWS)
 	signoff run signoff/gbx_top.toml --early $(TOP_NETLIST) -D port_views=$(PORT_VIEWS) \
 	  --out $(CI_DIR)/gbx_top_early -j $(NUM_CORES)
@@ -165,20 +224,25 @@ ci-floorplan:
 	$(MAKE) --no-print-directory rx_port-check
 
 # Derivative of the top through placement
-# It is placed around the placed partition's views that ci-early writes, with
+# It is placed around the placed partition's views that ci-views writes, with
 # the derivative's own scripts, then held to its outline, pins, macros, layers,
-# scan chains and spare gates, and judged early. Its bench runs the run list of
-# release 1.1, which it shares.
+# scan chains and spare gates, and judged early.
 CI_COMPACT      := $(CI_DIR)/compact
 CI_COMPACT_ODB  := $(CURDIR)/$(CI_COMPACT)/results/asap7/gbx_top/base/3_place.odb
 CI_COMPACT_ORFS  = $(subst $(COMPACT_WORK),$(CURDIR)/$(CI_COMPACT),$(subst $(ECO1_RX_VIEWS),$(CURDIR)/$(PORT_VIEWS),$(COMPACT_ORFS)))
 
 .PHONY: ci-compact
 ci-compact: compact-block
-	@test -f $(PORT_VIEWS)/rx_port.lef || { echo "ci-compact: no partition views in $(PORT_VIEWS), run ci-early first"; exit 1; }
+	@test -f $(PORT_VIEWS)/rx_port.lef || { echo "ci-compact: no partition views in $(PORT_VIEWS), run ci-views first"; exit 1; }
 	mkdir -p $(CI_COMPACT)
 	$(CI_COMPACT_ORFS) synth do-floorplan do-place
 	$(call compact_check,$(PORT_VIEWS)/rx_port.lef,$(CI_COMPACT_ODB))
 	signoff run signoff/gbx_top_compact.toml --early $(CI_COMPACT_ODB) -D port_views=$(PORT_VIEWS) \
 	  --out $(CI_DIR)/gbx_top_compact_early -j $(NUM_CORES)
-	signoff run signoff/gbx_top_compact.toml --only lock,design,bench --out $(CI_DIR)/gbx_top_compact_bench -j $(NUM_CORES)
+
+# Derivative's bench
+# It runs the run list of release 1.1, which the derivative shares, on the RTL
+# alone, so it is a simulation step.
+.PHONY: ci-compact-bench
+ci-compact-bench: eco1-rtl
+	signoff run signoff/gbx_top_compact.toml --only lock,design,bench --out $(CI_DIR)/gbx_top_compact_bench -j $(BENCH_CORES)
