@@ -1,19 +1,33 @@
 # gbx_top_compact ECO repair at one corner
 
-# Estimate the wires of the nets that the extraction leaves out
-# A round reads the routed wires from an extraction made before it replays the
-# earlier rounds, so the nets that those rounds and its own repairs create have
-# no parasitics, and repair_design sized their drivers for pin loads alone. In
-# run 25 the setup round gave the configuration nets to the partitions BUFx2
-# drivers over 150 um (net7765, wire4448/A at 626.8 ps at FF once routed), and
-# the mend stage found 7 pins over the slew limit at FF after the ECO's route.
-# Every net first gets the placement estimate, and the extraction then replaces
-# it on the nets that it covers.
-rename read_spef read_spef_extracted
-
-proc read_spef { args } {
-  estimate_parasitics -placement
-  read_spef_extracted {*}$args
-}
-
 source $::env(FLOW_DIR)/gbx_top/eco_repair.tcl
+
+# Mend the drivers of the round's new nets on estimated wires
+# A round reads the routed wires from an extraction made before it replays the
+# earlier rounds, so the nets that it creates carry no parasitics, and
+# repair_design sized their drivers for pin loads alone. In run 25 the setup
+# round gave the configuration nets to the partitions BUFx2 drivers over 150 um
+# (net7765, wire4448/A at 626.8 ps at FF once routed), and the mend stage found
+# 7 pins over the slew limit at FF after the ECO's route. A placement estimate
+# read before the extraction stopped repair_design with EST-0104 (run 26), so
+# the round's new nets are mended after it, on the placement estimate, with
+# every other net held.
+if { $::env(ECO_STEP) ne "clock" } {
+  set round_state [netlist_state]
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [dict exists $before nets [$net getName]] == 0 || [$net isDoNotTouch] } {
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  utl::info FLW 1112 "Mending the drivers of [expr { [dict size [dict get $round_state nets]] - [dict size [dict get $before nets]] }] new nets, [llength $held] nets held."
+  estimate_parasitics -placement
+  repair_electrical
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  count_new_cells $round_state "Drivers of the new nets, $::env(ECO_STEP)"
+  write_changes $before $::env(RESULTS_DIR)/eco_$::env(ECO_STEP).tcl
+}
