@@ -263,7 +263,7 @@ Release 2.0 (not yet made)
 
 Release 2.0 is to be gbx_top_compact, the same top in an outline of at most 56,000 um2 (``die_area_um2`` in ``signoff/gbx_top_compact.limits.toml``), with release 1.1's rx_port. Its floorplan is given in *Quandong-GBX specification*, section "Floorplan". The partition row is as in gbx_top but flush with the core at both sides, and a 62.91 um band holds the sixteen banks in one row, which gives a die of 388.638 x 143.91 um (55,928.9 um2). It also carries spare gates for metal-only ECOs. Findings P1 to P5 of *Design review* come from the review of this floorplan before its build. Release 2.0 has no commit yet, because the derivative is not signed off, and its open item stands in ``signoff/pending`` under ``compact_build``.
 
-You build it with ``make compact``, which builds release 1.0's rx_port where it is absent, ECO 1's partition and then the derivative, signs off rx_port_eco1 and gbx_top_compact, runs the derivative's floorplan check and the own checks on its databases, and prints its summary. ``make compact-handoff`` writes its views to ``build/compact/handoff/``, and ``make compact-wire-groups`` gives its global-route wire length by net group. ``make release-hashes`` prints the stage hashes of releases 1.0 and 1.1, which the derivative's files leave as they are (run 22). CI places the derivative, checks its outline, pins, macros, layers, scan chains and spare gates, judges it early (step ``compact``) and runs its bench (step ``compact-bench``).
+You build it with ``make compact``, which builds release 1.0's rx_port where it is absent, ECO 1's partition and then the derivative, signs off rx_port_eco1 and gbx_top_compact, runs the derivative's floorplan check and the own checks on its databases, and prints its summary. ``make compact-handoff`` writes its views to ``build/compact/handoff/``, ``make compact-wire-groups`` gives its global-route wire length by net group, and ``make compact-gcell-usage`` the GCell usage of its bands. ``make release-hashes`` prints the stage hashes of releases 1.0 and 1.1, which the derivative's files leave as they are (run 22). CI places the derivative, checks its outline, pins, macros, layers, scan chains and spare gates, judges it early (step ``compact``) and runs its bench (step ``compact-bench``).
 
 .. list-table:: Builds of gbx_top_compact so far
    :header-rows: 1
@@ -287,9 +287,9 @@ You build it with ``make compact``, which builds release 1.0's rx_port where it 
      - tree, route, the ECO and its route. The mend stage was still running when last recorded
      - partition pins 1.2 ps apart at the tree stage and 7.1 ps on the routed wires. The clock round added 287 BUFx2 for an aim of 455.2 ps. Setup -485.7 ps routed before the ECO and +13.4 ps after its setup round. 589,651 um at global route, against 486,107 um for gbx_top
 
-Run 25 is the latest build. It roots the partition tree at the centre of the partition row, with its long legs on a north row clear of the crossbar's strip, and routes the ECO at the flow's global-route adjustment of 0.25. The design routed clean, and the ECO's repair rounds added 923 cells (run 22: 1,817) and routed to 0 violations. The slew mend round's route then stopped on a pin without an access point (DRT-1231) and, restarted, held at 32 violations, so no final database exists yet. The next build has to route that cell's nets from the start, as is done for u_framer_3/_1442_, which changes the ECO stage's hash and runs it again (run 25).
+Run 26 is the latest build. It routes the ECO from the guides with every signal wire cleared, since in run 25 the router lost the access points of untouched pins (DRT-1231) in the ECO's and the mend's routes. It mends each ECO round's new nets on estimated wires, stands the data-path tree and scan_clk's run on rows of their own above the gearbox_out fence, and feeds the SYSREF registers from the trunk. The flow's route ended at 0 violations, the SYSREF inputs met setup at SS (+85.3 ps) and shift hold at FF (+74.2 ps) before the ECO, and the ECO stage was running when the notes were last written, so no final database exists yet (run 26).
 
-Until a final database exists, these are not measured for gbx_top_compact: sign-off and the release run, hold on a final database, flat timing, slew at sign-off, the clock figures of the own check, hold buffers, idle power and full-load power, SLVT, channels, IR drop, DRC and LVS, coverage, mutants, scan shift and four-state start-up, and the hand-off views. dev_clk's insertion is expected near 480 ps against 350 ps, since the ECO's clock round planned aims up to 480.7 ps (run 25). One clock net, dev_clk_dp_tap_10, lost its clock rule in the ECO's global route (GRT-0273), and whether the final database carries it again is not known. The crossbar's wires are longer than in gbx_top (run 25), and *Quandong-GBX specification*, section "Floorplan", gives the figures by net group.
+Until a final database exists, these are not measured for gbx_top_compact: sign-off and the release run, hold on a final database, flat timing, slew at sign-off, the clock figures of the own check, hold buffers, idle power and full-load power, SLVT, channels, IR drop, DRC and LVS, coverage, mutants, scan shift and four-state start-up, and the hand-off views. dev_clk's insertion is expected near gbx_top's 446.7 ps against 350 ps, since the ECO's clock round aimed the branches at 442.4 ps (run 26). The gearbox_in strip is as crowded as in run 25, and three trials to relieve it failed (run 26). The crossbar's wires are longer than in gbx_top, and *Quandong-GBX specification*, section "Floorplan", gives the figures by net group.
 
 Build times
 -----------

@@ -259,13 +259,53 @@ One row for each run that reached a stage worth keeping. Slack is at SS with 5% 
    * - 25
      - gbx_top_compact
      - 4f2d558, ECO route of 39f2af9
-     - tree, route, ECO and its route; mend stage running when last recorded
+     - tree, route, ECO and its route; the mend round's route held at 32 violations and the stage was stopped
      - -485.7 ps routed before the ECO, +13.4 ps after its setup round
      - -1.28 ns before the ECO
      - not measured on a final database
      - 0 after 11 extra iterations, 589,651 um
      - 0 after the flow's and the ECO's detailed routes
      - partition pins 1.2 ps apart at the tree stage, 7.1 ps routed; clock round 287 BUFx2
+   * - 26
+     - gbx_top_compact
+     - 6dc1248 and 5abd620, ECO rounds of 05503a4
+     - tree, route; ECO's repair rounds running when last recorded
+     - -197.7 ps routed before the ECO, +11.1 ps after its setup round
+     - not read
+     - not measured on a final database
+     - 0 after 11 extra iterations, 585,608 um
+     - 0 after the flow's detailed route (1 h 01 min)
+     - data-path tree 0.92 to 1.13 of its design at global route; two HB4xp67 on each SYSREF input at the tree stage
+   * - 26, trial A
+     - gbx_top_compact
+     - run 25's flow files with PLACE_DENSITY 0.35
+     - global route
+     - not read
+     - not read
+     - not read
+     - 0 after 15 extra iterations, 637,974 um
+     - not routed
+     - strip 2,043 hot GCells (run 25: 2,025)
+   * - 26, trial B
+     - gbx_top_compact
+     - run 26's tree with the strip's M2 and M4 capacity cut by 30%
+     - global route
+     - not read
+     - not read
+     - not read
+     - 0 after 25 extra iterations, 707,896 um
+     - not routed
+     - strip 627 hot GCells, bank row 784 vertical
+   * - 26, trial C
+     - gbx_top_compact
+     - run 26's files with the remap fenced into the bank row
+     - stopped in detailed placement (DPL-0017)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 
 
 RTL freeze
 ----------
