@@ -146,13 +146,15 @@ A change that moves the crossbar or the bank-input fan-out out of the strip chan
 Route and ECO
 -------------
 
-The flow's detailed route ended at 0 violations in 1 h 01 min (run 25: 1 h 14 min). The ECO's clock round read the branches at SS on the extracted wires, aimed them at 442.4 ps (run 25: 455.2 ps) with planned aims up to 509.4 ps at the banks, and added 343 BUFx2. It held the SYSREF branch back by two steps, to 152.8 ps ahead of the target, as its lead asks. The setup round added 343 BUFx2 and the mend of its new nets 6 BUFx10. Before the ECO the routed design read -197.7 ps of setup at SS in the clock round's session. The hold rounds and the ECO's route were running when this record was last written, and every stage ran under make on committed files, with no stamp written by hand.
+The flow's detailed route ended at 0 violations in 1 h 01 min (run 25: 1 h 14 min). The ECO's clock round read the branches at SS on the extracted wires, aimed them at 442.4 ps (run 25: 455.2 ps) with planned aims up to 509.4 ps at the banks, and added 343 BUFx2. It held the SYSREF branch back by two steps, to 152.8 ps ahead of the target, as its lead asks. The setup round added 343 BUFx2 and the mend of its new nets 6 BUFx10. Before the ECO the routed design read -197.7 ps of setup at SS in the clock round's session. The hold rounds added 107, 10 and 271 HB1xp67 in shift at FF and in func at TT and FF, and the mend of their new nets nothing more. The ECO's incremental global route dropped no clock rule (no GRT-0273), and the route cleared the wires of 34,857 nets for 1,121 new or resized cells.
+
+The ECO stage ran as ``make compact-final`` without NUM_CORES, so its sessions took the Makefile's default of 4 threads instead of the release's pinned 12, which ``make compact`` passes. Its detailed route read 17,136 violations after its first iteration (the flow's route: 15,949) and was in its second after 79 minutes, when it was stopped, since it was neither the release's thread count nor going to end before the work landed. Every stage up to it ran under make on committed files, with no stamp written by hand. The ECO stage is to be run again with ``make compact-final NUM_CORES=12``.
 
 What failed or went unchecked
 -----------------------------
 
 - The gearbox_in strip is not relieved, and none of the three trials is kept. Moving the crossbar's stage-1 logic or the bank inputs' fan-out out of the strip changes the floorplan, which needs a review before a build.
-- The ECO's route, the mend stage, the final stage, sign-off, the release run, the own checks, the hand-off views and the routed picture had not run when this record was last written.
+- The ECO's route (stopped, see above), the mend stage, the final stage, sign-off, the release run, the own checks, the hand-off views and the routed picture had not run when this record was last written.
 - The endpoints behind the -197.7 ps read before the ECO were not listed.
 - dev_clk insertion is not measured. The clock round's target of 442.4 ps puts it near gbx_top's 446.7 ps, against 350 ps.
 - The scan_clk tree to the partitions still routes up to 3.67 times its design in the strip. It is timed in shift only.

@@ -269,7 +269,7 @@ One row for each run that reached a stage worth keeping. Slack is at SS with 5% 
    * - 26
      - gbx_top_compact
      - 6dc1248 and 5abd620, ECO rounds of 05503a4
-     - tree, route; ECO's repair rounds running when last recorded
+     - tree, route, ECO's repair rounds; ECO's route stopped in its second iteration (run at 4 threads, not the pinned 12)
      - -197.7 ps routed before the ECO, +11.1 ps after its setup round
      - not read
      - not measured on a final database

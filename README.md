@@ -52,7 +52,7 @@ Each miss stands as a row in `signoff/pending` with its figure. Both rows below 
 | Key | Item |
 |---|---|
 | `clock_tree` | dev_clk's insertion delay is 446.7 ps at SS against 350 ps on run 17's final database, on run 20's rebuild of release 1.0 and on ECO 1. Every skew rule is met there. The branches are balanced up to the latest ones, the partition tree's pins and the banks, near 450 ps. The structures tried are the stock tree, A, B/C (runs 09 to 11), D (run 14) and E (runs 14 to 17), so the item stays listed with its best figure. |
-| `compact_build` | gbx_top_compact is not signed off. Run 26 routed it clean, with the ECO now routed from the guides and the data-path tree on a north row, and its ECO stage was running when the work landed. It has no final database, sign-off, release run, own-check figures or hand-off views. The gearbox_in strip is not relieved, and dev_clk insertion is expected near gbx_top's 446.7 ps against 350 ps. |
+| `compact_build` | gbx_top_compact is not signed off. Run 26 routed it clean, with the ECO now routed from the guides and the data-path tree on a north row, and its ECO stage's route was stopped before the work landed, to be run again at the pinned 12 threads. It has no final database, sign-off, release run, own-check figures or hand-off views. The gearbox_in strip is not relieved, and dev_clk insertion is expected near gbx_top's 446.7 ps against 350 ps. |
 
 A row whose reason begins with `tool:` marks a fault of the `signoff` command. Such an item stays open, and the smallest own check stands in for it. No row begins so at present. What the checks leave out is listed in [Integrating gbx_top](doc/integration.rst), section "Open items".
 
