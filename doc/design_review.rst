@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the architecture and then the plan were worked through with concrete cases: ordinary traffic, limits, errors and mode changes, and the budgets. Findings R1 to R14 come from the architecture and S1 to S6 from the plan, each with the case that fails, and every fix below is part of *Quandong-GBX specification* as it now stands. C1 to C9 come from a later review of two architecture changes: the shift clocking of the partitions (their views with scan_clk, the shift constraints, lock-up latches at first, and the cfg_clk branch by the hub) and the bank clock taps. E1 to E9 come from a review of dev_clk structure E, the data-path H-tree, at its tree stage. T1 to T8 come from a review of the forwarded clock's new phase (commit b84ffe6), an RTL and interface change made after run 14 had shown tx_data's hold resting on clock skew. L1 to L4 come from the diagnosis of run 16's slew misses at the top, read on its final database, and L5 and L6 from run 17's first top sign-offs. P1 to P5 come from a review of the derivative gbx_top_compact's floorplan, made before its build on the specification, the interface and the derivative's new section of the specification's floorplan alone. The last column names the testbench run (``gbx_top_tb +test=NAME``) or the check that covers the finding.
+Before design work the architecture and then the plan were worked through with concrete cases: ordinary traffic, limits, errors and mode changes, and the budgets. Findings R1 to R14 come from the architecture and S1 to S6 from the plan, each with the case that fails, and every fix below is part of *Quandong-GBX specification* as it now stands. C1 to C9 come from a later review of two architecture changes: the shift clocking of the partitions (their views with scan_clk, the shift constraints, lock-up latches at first, and the cfg_clk branch by the hub) and the bank clock taps. E1 to E9 come from a review of dev_clk structure E, the data-path H-tree, at its tree stage. T1 to T8 come from a review of the forwarded clock's new phase (commit b84ffe6), an RTL and interface change made after run 14 had shown tx_data's hold resting on clock skew. L1 to L4 come from the diagnosis of run 16's slew misses at the top, read on its final database, and L5 and L6 from run 17's first top sign-offs. P1 to P5 come from a review of the derivative gbx_top_compact's floorplan, made before its build on the specification, the interface and the derivative's new section of the specification's floorplan alone. P6 to P10 come from a review of a later change to that floorplan, which flips every bank north to south so that the read data pins face gearbox_out, made before its trial build on the specification and the proposed change alone. The last column names the testbench run (``gbx_top_tb +test=NAME``) or the check that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -312,3 +312,28 @@ Before design work the architecture and then the plan were worked through with c
      - Low
      - Corrected in the section, which now scales gbx_top's 1.00% and 1.20% by 1.5 to about 1.8%.
      - Not yet covered: the IR check needs the final database, which runs 22, 25 and 26 had not reached when last recorded
+   * - P6
+     - The change contradicts the specification where it names the banks' orientations: the Memories section (R0 or MY), the derivative's size table (bank row R0 and MY, gearbox_out 1.08 + 11.15 + 0.54 um) and the floorplan text, which places the even bank MY and settles stage 1 in and around the channels. The derivative's floorplan check would also reject all sixteen banks.
+     - Medium
+     - Made with the change if it is kept: the Memories rule and the table name R180 and MX for gbx_top_compact, gearbox_out becomes 1.08 + 3.32 + 7.83 + 0.54 um (the band stays 62.91 um), and the floorplan check and the bank grid's orientations change for the derivative alone.
+     - Trial D at global route. The specification and the check change only if the change is kept
+   * - P7
+     - The bank is 8.36 by 28.00 um and the row runs from 93.96 to 121.96 um, so the flipped write mask spans 3.78 to 9.86 um and the control and clock pins 2.25 to 2.56 um above the row's south edge, and the fence is 319.7 um long. The proposal rounded these.
+     - Low
+     - The figures above are used. No conclusion changes.
+     - Floorplan stage log of trial D
+   * - P8
+     - R180 mirrors both axes, not x alone as the proposal said. The bank grid's M5 pairs keep the x positions of MY under R180 and of R0 under MX, and a vertical pair crosses every horizontal M4 rail at any height, so the grid still joins every rail.
+     - Low
+     - Reworded in the derivative's grid script.
+     - Power grid stage of trial D
+   * - P9
+     - Rows are 0.27 um tall from the core's edge, so the bank row's top and a fence edge 4.32 um above it fall 0.08 um below row boundaries, and the band holds 11 whole rows, not 12.
+     - Low
+     - The fence's south edge stands on the row boundary 4.40 um above the bank row, which gives the band 12 rows (3.24 um) and the fence 29 rows, about 20% full.
+     - Floorplan stage log of trial D (fence report)
+   * - P10
+     - The read data and stage 1 take 37.3% of the strip's horizontal guide length and 699 um2 of cells. Moved into the band and halo, 4.32 um tall, that wiring would load them about 1.2 times the strip's present average, and the 699 um2 would fill the band's rows to about 74%. Judged by the strip's hot GCells alone, a build that moves the congestion north would pass.
+     - Medium
+     - The trial is judged by hot GCells and overflow summed over the strip, the bank row with its channels, and the band north of it, against run 26, with the strip's own count as a second figure.
+     - Trial D at global route
