@@ -8,13 +8,18 @@ foreach port $gbx::ports {
 
 # Place the banks as one row of eight pairs, bank n in pair n/2
 # Even banks take the west side and are mirrored, so that both banks of a pair face its channel.
+# Every bank is also flipped north to south (R180 and MX), so that its read data
+# pins, which lie in the bottom 6.2 um of the bank's edge, face gearbox_out, and
+# the crossbar's stage 1 settles north of the row instead of in the gearbox_in
+# strip. The write data, mask and address pins then lie 3.78 to 20.61 um above the
+# row's south edge.
 foreach bank $gbx::banks {
   set n [gbx::index_of [$bank getName]]
   set x [gbx::pair_x [expr { $n / 2 }]]
   if { $n % 2 == 0 } {
-    set orientation MY
+    set orientation R180
   } else {
-    set orientation R0
+    set orientation MX
     set x [expr { $x + $gbx::bank_width + $gbx::bank_channel }]
   }
   place_macro -macro_name [$bank getName] -location [list $x $gbx::field_ly] -orientation $orientation

@@ -69,8 +69,12 @@ proc gbx::fence { name patterns lx ly ux uy { exclude {^$} } } {
 # the partitions and the bank row
 
 # Fence gearbox_out between the bank row and the framers
+# Its south edge stands on the row boundary 4.40 um above the bank row, so that
+# the crossbar's stage 1, which reads the banks' read data pins at the row's
+# north edge, has 12 rows (3.24 um) beside the bank halo. gearbox_out keeps 29
+# rows, about 20% full.
 gbx::fence gearbox_out {^u_gearbox_out/} \
-  [expr { $gbx::field_lx - 2.0 }] [expr { $gbx::field_uy + 1.08 }] \
+  [expr { $gbx::field_lx - 2.0 }] [expr { $gbx::field_uy + 4.40 }] \
   $gbx::field_ux [expr { $gbx::framer_ly - 0.54 }]
 
 # Fence frame_timing and top_clocking in the gap between the halves of the bank row

@@ -39,6 +39,7 @@ proc spares::overlaps { lx ly ux uy box } {
 # Return the nearest grid spot that takes a box of width by height out of an area
 proc spares::step_out { lx ly width height area } {
   variable band
+  variable keepouts
   lassign $area area_lx area_ly area_ux area_uy
   lassign $band band_lx band_ly band_ux band_uy
   set candidates {}
@@ -49,6 +50,19 @@ proc spares::step_out { lx ly width height area } {
   set best {}
   foreach { x y } $candidates {
     if { $x < $band_lx || $x + $width > $band_ux || $y < $band_ly || $y + $height > $band_uy } {
+      continue
+    }
+
+    # Skip a spot in another macro's halo, since a gap narrower than a cluster
+    # between two banks would send the cluster back and forth
+    set blocked 0
+    foreach keepout $keepouts {
+      if { $keepout ne $area && [spares::overlaps $x $y [expr { $x + $width }] [expr { $y + $height }] $keepout] } {
+        set blocked 1
+        break
+      }
+    }
+    if { $blocked } {
       continue
     }
     set distance [expr { abs($x - $lx) + abs($y - $ly) }]
