@@ -315,25 +315,25 @@ Before design work the architecture and then the plan were worked through with c
    * - P6
      - The change contradicts the specification where it names the banks' orientations: the Memories section (R0 or MY), the derivative's size table (bank row R0 and MY, gearbox_out 1.08 + 11.15 + 0.54 um) and the floorplan text, which places the even bank MY and settles stage 1 in and around the channels. The derivative's floorplan check would also reject all sixteen banks.
      - Medium
-     - Made with the change if it is kept: the Memories rule and the table name R180 and MX for gbx_top_compact, gearbox_out becomes 1.08 + 3.32 + 7.83 + 0.54 um (the band stays 62.91 um), and the floorplan check and the bank grid's orientations change for the derivative alone.
-     - Trial D at global route. The specification and the check change only if the change is kept
+     - Made with the change: the Memories rule and the table name R180 and MX for gbx_top_compact, gearbox_out becomes 1.08 + 3.32 + 7.83 + 0.54 um (the band stays 62.91 um), and the floorplan check and the bank grid's orientations change for the derivative alone.
+     - ``make compact-floorplan``, whose bank rules pass on trial D's database and fail on run 26's (R0 and MY, read data south)
    * - P7
      - The bank is 8.36 by 28.00 um and the row runs from 93.96 to 121.96 um, so the flipped write mask spans 3.78 to 9.86 um and the control and clock pins 2.25 to 2.56 um above the row's south edge, and the fence is 319.7 um long. The proposal rounded these.
      - Low
      - The figures above are used. No conclusion changes.
-     - Floorplan stage log of trial D
+     - Floorplan stage log of trial D and run 27 (banks at 93.99 um)
    * - P8
      - R180 mirrors both axes, not x alone as the proposal said. The bank grid's M5 pairs keep the x positions of MY under R180 and of R0 under MX, and a vertical pair crosses every horizontal M4 rail at any height, so the grid still joins every rail.
      - Low
      - Reworded in the derivative's grid script.
-     - Power grid stage of trial D
+     - Power grid stage of trial D and run 27, and sign-off's power check on run 27's final database
    * - P9
      - Rows are 0.27 um tall from the core's edge, so the bank row's top and a fence edge 4.32 um above it fall 0.08 um below row boundaries, and the band holds 11 whole rows, not 12.
      - Low
      - The fence's south edge stands on the row boundary 4.40 um above the bank row, which gives the band 12 rows (3.24 um) and the fence 29 rows, about 20% full.
-     - Floorplan stage log of trial D (fence report)
+     - Floorplan stage log of trial D and run 27 (fence report)
    * - P10
      - The read data and stage 1 take 37.3% of the strip's horizontal guide length and 699 um2 of cells. Moved into the band and halo, 4.32 um tall, that wiring would load them about 1.2 times the strip's present average, and the 699 um2 would fill the band's rows to about 74%. Judged by the strip's hot GCells alone, a build that moves the congestion north would pass.
      - Medium
      - The trial is judged by hot GCells and overflow summed over the strip, the bank row with its channels, and the band north of it, against run 26, with the strip's own count as a second figure.
-     - Trial D at global route
+     - Trial D at global route: 1,267 hot horizontal GCells over the three bands against run 26's 2,593, with the strip at 420 against 2,211 and the north band at 579 against 43 (runs 26 and 27)

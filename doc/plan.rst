@@ -514,7 +514,7 @@ Memories
      - 8.36 x 28.00
      - Write and read on dev_clk, write mask
 
-Both macros read synchronously. The address is taken at the rising edge of rclk when ren_in is high, and rdata_out changes about 220 ps later. A write takes place at the rising edge of wclk when wen_in is high, on the bits whose wmask_in is 1. A read of an entry in the same cycle as a write of it is never made by this design. The kit's Verilog models have the wrong ports, so the project has its own behavioural models. Only typical Liberty exists for them, so sign-off derates them by 10%, and every figure that rests on them is an estimate. All signal pins are on the left edge in M4, so a macro is placed R0 or MY with its pins towards its logic.
+Both macros read synchronously. The address is taken at the rising edge of rclk when ren_in is high, and rdata_out changes about 220 ps later. A write takes place at the rising edge of wclk when wen_in is high, on the bits whose wmask_in is 1. A read of an entry in the same cycle as a write of it is never made by this design. The kit's Verilog models have the wrong ports, so the project has its own behavioural models. Only typical Liberty exists for them, so sign-off derates them by 10%, and every figure that rests on them is an estimate. All signal pins are on the left edge in M4, so a macro is placed with its pins towards its logic: R0 or MY in rx_port and gbx_top, and R180 or MX in gbx_top_compact, where the read data pins, which lie at the macro's south end in R0, must face north.
 
 Floorplan
 ---------
@@ -542,10 +542,10 @@ gbx_top_compact. The derivative gbx_top_compact is the same RTL as gbx_top, with
      - gearbox_in's registers and the three clock rows between the partitions and the banks, which need 8 um
    * - Bank row
      - 28.0 um
-     - one row of sixteen banks, R0 and MY, 28 um tall
+     - one row of sixteen banks, R180 and MX, 28 um tall
    * - gearbox_out
-     - 1.08 + 11.15 + 0.54 um
-     - bank halo, gearbox_out's fence, gap to the framers
+     - 1.08 + 3.32 + 7.83 + 0.54 um
+     - bank halo, the crossbar's stage-1 band (12 rows), gearbox_out's fence (29 rows), gap to the framers
    * - Framer row
      - 8.1 um
      - the framers and the five west-running clock rows, which need 7.4 um above the highest fence
@@ -568,7 +568,7 @@ gbx_top_compact. The derivative gbx_top_compact is the same RTL as gbx_top, with
      - 10.8 um
      - the scan port buffers beside their pins
 
-The band holds 8,607 um2 of banks and cells in 24,313 um2, about 35%. The banks stand in one row, in lane order west to east, bank n in pair n / 2, so that pair k holds the two lanes of partition k and sits near it. With the row's west end at 59.07 um, pair 0's channel is 55.3 um east of its partition's centre, pair 3's 17.1 um and pair 4's 30.0 um east, and pair 7's 8.2 um west. Each pair faces a common logic channel, the even bank MY on the west side and the odd bank R0 on the east, as in gbx_top. A group of four banks is two neighbouring pairs, 69.8 um wide and 28 um tall, against 40.7 by 58.2 um in gbx_top, and its stage-1 crossbar registers settle in and around its two channels. gearbox_in settles in the strip below the row, between the partitions' lane_data pins and the bank inputs. gearbox_out is fenced above the row, from 2 um west of the row to its east end, and each lane's stage-2 registers sit next to it. The framers keep their row along the north edge under their tx_data pins.
+The band holds 8,607 um2 of banks and cells in 24,313 um2, about 35%. The banks stand in one row, in lane order west to east, bank n in pair n / 2, so that pair k holds the two lanes of partition k and sits near it. With the row's west end at 59.07 um, pair 0's channel is 55.3 um east of its partition's centre, pair 3's 17.1 um and pair 4's 30.0 um east, and pair 7's 8.2 um west. Each pair faces a common logic channel, the even bank R180 on the west side and the odd bank MX on the east. Against gbx_top every bank is flipped north to south, so that its read data pins stand at the row's north edge and its write data, mask, address and clock pins lie 2.25 to 20.61 um above the row's south edge. A group of four banks is two neighbouring pairs, 69.8 um wide and 28 um tall, against 40.7 by 58.2 um in gbx_top, and its stage-1 crossbar registers settle in the north half of its two channels and in the band of 12 rows between the row and gearbox_out's fence, next to the stage-2 registers that they feed. The gearbox_in strip then holds gearbox_in and the write fan-out alone. gearbox_in settles in the strip below the row, between the partitions' lane_data pins and the bank inputs. gearbox_out is fenced above that band, from 2 um west of the row to its east end, 7.83 um tall and about 20% full, and each lane's stage-2 registers sit next to it. The framers keep their row along the north edge under their tx_data pins.
 
 frame_timing and top_clocking are fenced in the 30 um gap between the two halves of the row, at the centre of the data-path registers. The tx_frm_clk register, which stands with top_clocking, moves there from the west of the field, so its clock reaches the mid-north pin sooner and its setup margin of 945 ps at SS (gbx_top, run 15) falls by about 100 ps. frame_timing's north-edge ports are then up to about 165 um from partition 0's pins, against about 60 um in gbx_top, still well within the 1.5 ns that the top's side of each frm_clk crossing is given. The clock hub stands there, as the tree stage puts it at the centre of the box of the data-path registers. frame_timing's position counter then reaches every gearbox_in write register and read address register within about 160 um, where it reached them across up to about 250 um from the field's west side in gbx_top. reg_port and the SYSREF capture registers stay at the west edge beside their pins, in a fence of 42.9 by 40.2 um, and a SYSREF capture register's output reaches frame_timing across about 190 um within one dev_clk cycle.
 

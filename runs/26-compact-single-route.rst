@@ -143,18 +143,76 @@ Three trials to global route were run on the same files, each changed in one way
 
 A change that moves the crossbar or the bank-input fan-out out of the strip changes the floorplan, which needs its own review before a build.
 
+Trial D flipped every bank north to south
+-----------------------------------------
+
+The bank's read data pins lie at the south end of its edge in R0 and MY, so the read side of the crossbar was drawn into the strip. Trial D places the even banks R180 and the odd banks MX, so that the read data face gearbox_out, and starts gearbox_out's fence on the row boundary 4.40 um above the row, which gives the crossbar's stage 1 a band of 12 rows north of the bank halo (commit 236445f). Review rows P6 to P10 in *Design review* were worked on the specification and the proposal before the trial. The first attempt stopped in global placement on FLW-1210, since a spare cluster in the 4.32 um gap between two banks stepped out of one bank's halo into the other's and back. Spare clusters now skip a spot inside a second macro's halo. The trial ran at 3 threads beside the ECO stage, to global route only, and P10 asked for all three bands to be counted.
+
+.. list-table:: Trial D at global route against this run (scripts/gcell_usage.py, GCells at 90% or more of their tracks)
+   :header-rows: 1
+
+   * - Figure
+     - This run
+     - Trial D
+   * - Extra iterations, overflow
+     - 11, 0
+     - 5, 0
+   * - Wire length
+     - 585,608 um
+     - 548,576 um
+   * - Routed length against the spanning trees
+     - 1.41
+     - 1.29
+   * - Strip, horizontal and vertical
+     - 2,211 and 137
+     - 420 and 1
+   * - Bank row, horizontal and vertical
+     - 339 and 331
+     - 268 and 289
+   * - North band, horizontal and vertical
+     - 43 and 2
+     - 579 and 41
+   * - All three bands, horizontal and vertical
+     - 2,593 and 470
+     - 1,267 and 331
+   * - Clock nets that lost their rule
+     - 0
+     - 0
+   * - Setup WNS and hold WNS after the tree stage, before hold repair
+     - +53.2 ps, -85.1 ps
+     - +47.4 ps, -89.2 ps
+
+The bank inputs from gearbox_in fell from 1.81 to 1.50 times their spanning trees and the select decode from 1.73 to 1.45. Some of the load moved north as P10 expected, where M2 use rose from 38.6% to 43.2%, but the sum over the three bands halved. Trial D is kept, and run 27 builds it at the pinned 12 threads.
+
 Route and ECO
 -------------
 
 The flow's detailed route ended at 0 violations in 1 h 01 min (run 25: 1 h 14 min). The ECO's clock round read the branches at SS on the extracted wires, aimed them at 442.4 ps (run 25: 455.2 ps) with planned aims up to 509.4 ps at the banks, and added 343 BUFx2. It held the SYSREF branch back by two steps, to 152.8 ps ahead of the target, as its lead asks. The setup round added 343 BUFx2 and the mend of its new nets 6 BUFx10. Before the ECO the routed design read -197.7 ps of setup at SS in the clock round's session. The hold rounds added 107, 10 and 271 HB1xp67 in shift at FF and in func at TT and FF, and the mend of their new nets nothing more. The ECO's incremental global route dropped no clock rule (no GRT-0273), and the route cleared the wires of 34,857 nets for 1,121 new or resized cells.
 
-The ECO stage ran as ``make compact-final`` without NUM_CORES, so its sessions took the Makefile's default of 4 threads instead of the release's pinned 12, which ``make compact`` passes. Its detailed route read 17,136 violations after its first iteration (the flow's route: 15,949) and was in its second after 79 minutes, when it was stopped, since it was neither the release's thread count nor going to end before the work landed. Every stage up to it ran under make on committed files, with no stamp written by hand. The ECO stage is to be run again with ``make compact-final NUM_CORES=12``.
+The ECO stage first ran as ``make compact-final`` without NUM_CORES, so its sessions took the Makefile's default of 4 threads instead of the release's pinned 12, which ``make compact`` passes. That route was stopped in its second iteration after 79 minutes. ``make compact-final NUM_CORES=12`` then ran the ECO stage again from the saved route stage. Its repair rounds repeated the figures above, and its route ended clean without a restart, so the rule of commit 6dc1248 holds on this build:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 17136.
+    [INFO DRT-0199]   Number of violations = 4856.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 11:14:28, elapsed time = 01:07:54, memory = 20664.09 (MB), peak = 24672.05 (MB)
+
+make wrote the ECO stage's stamp. The mend stage's first reading on the ECO's routed database then found slew misses again:
+
+::
+
+    [INFO FLW-0982] mend_1 at fast: 6 pins over the slew limit, 2 within 25 ps of it, worst wire4456/A at 599.11 ps, setup WNS 196.9 ps, hold WNS -4.2 ps
+    [INFO FLW-0984] 25 nets mended, 2 left as they were.
+
+None of the 27 nets is new in the ECO. The worst are bank inputs from gearbox_in that the flow's repair had split, such as net4456, a BUFx16f driving four BUFx4f along the strip's south edge over 151.9 um, whose paths read -288.8 ps of setup at SS. The setup round had left no path under +11.1 ps on the extracted flow route, so these paths lost about 300 ps in the ECO's route, which clears every signal wire and routes again from the guides (item 1). Their routed lengths were not compared net by net, but all of them cross the strip, so the class is read as the strip's detours rather than the ECO rounds' cells, and the fix is item 2's. The mend's own route was stopped at its start so that run 27, with the banks flipped, could take the machine.
 
 What failed or went unchecked
 -----------------------------
 
-- The gearbox_in strip is not relieved, and none of the three trials is kept. Moving the crossbar's stage-1 logic or the bank inputs' fan-out out of the strip changes the floorplan, which needs a review before a build.
-- The ECO's route (stopped, see above), the mend stage, the final stage, sign-off, the release run, the own checks, the hand-off views and the routed picture had not run when this record was last written.
+- This build's strip is not relieved, and none of trials A to C is kept. Trial D is kept and goes into run 27.
+- The mend stage found 6 pins over the slew limit at FF and setup misses to -288.8 ps at SS on strip nets after the ECO's route. Its route, the final stage, sign-off, the release run, the own checks, the hand-off views and the routed picture of this build did not run, since run 27 supersedes it.
 - The endpoints behind the -197.7 ps read before the ECO were not listed.
 - dev_clk insertion is not measured. The clock round's target of 442.4 ps puts it near gbx_top's 446.7 ps, against 350 ps.
 - The scan_clk tree to the partitions still routes up to 3.67 times its design in the strip. It is timed in shift only.

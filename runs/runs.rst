@@ -269,12 +269,12 @@ One row for each run that reached a stage worth keeping. Slack is at SS with 5% 
    * - 26
      - gbx_top_compact
      - 6dc1248 and 5abd620, ECO rounds of 05503a4
-     - tree, route, ECO's repair rounds; ECO's route stopped in its second iteration (run at 4 threads, not the pinned 12)
-     - -197.7 ps routed before the ECO, +11.1 ps after its setup round
+     - tree, route, ECO (rerun at the pinned 12 threads), first mend reading; stopped in the mend's route for run 27
+     - -197.7 ps routed before the ECO, +11.1 ps after its setup round, -288.8 ps at the mend's reading after the ECO's route
      - not read
-     - not measured on a final database
+     - -4.2 ps at FF at the mend's reading, not measured on a final database
      - 0 after 11 extra iterations, 585,608 um
-     - 0 after the flow's detailed route (1 h 01 min)
+     - 0 after the flow's detailed route (1 h 01 min) and the ECO's route (1 h 08 min, no restart)
      - data-path tree 0.92 to 1.13 of its design at global route; two HB4xp67 on each SYSREF input at the tree stage
    * - 26, trial A
      - gbx_top_compact
@@ -306,6 +306,16 @@ One row for each run that reached a stage worth keeping. Slack is at SS with 5% 
      - not routed
      - not routed
      - 
+   * - 26, trial D
+     - gbx_top_compact
+     - run 26's files with the banks flipped north to south (R180 and MX), gearbox_out's fence 4.40 um above the row and the spares' halo rule, at 3 threads
+     - global route
+     - +47.4 ps after the tree stage (run 26: +53.2 ps)
+     - not read
+     - not read
+     - 0 after 5 extra iterations, 548,576 um
+     - not routed
+     - strip 420 hot horizontal GCells (run 26: 2,211), all three bands 1,267 (2,593); routed against spanning trees 1.29 (1.41)
 
 RTL freeze
 ----------

@@ -147,8 +147,9 @@ def check_banks(block, dbu, band):
 
     wrong = []
     facing = []
+    southward = []
     for n, inst in sorted(banks.items()):
-        wanted = "MY" if n % 2 == 0 else "R0"
+        wanted = "R180" if n % 2 == 0 else "MX"
         if inst.getOrient() != wanted:
             wrong.append("bank %d %s" % (n, inst.getOrient()))
         pins = signal_pins(inst)
@@ -160,7 +161,11 @@ def check_banks(block, dbu, band):
         east = pins_x > centre(box)[0]
         if east != (n % 2 == 0):
             facing.append("bank %d pins face %s" % (n, "east" if east else "west"))
-    report(bool(banks) and not wrong, "even banks MY, odd banks R0%s" % examples(wrong))
+        reads = [iterm for iterm in pins if iterm.getMTerm().getName().startswith("rdata_out")]
+        if not reads or sum(centre(iterm.getBBox())[1] for iterm in reads) / len(reads) <= centre(box)[1]:
+            southward.append("bank %d" % n)
+    report(bool(banks) and not wrong, "even banks R180, odd banks MX%s" % examples(wrong))
+    report(bool(banks) and not southward, "read data pins in the north half of every bank%s" % examples(southward))
 
     for n in range(0, 16, 2):
         if n not in banks or n + 1 not in banks:
