@@ -572,39 +572,47 @@ The band holds 8,607 um2 of banks and cells in 24,313 um2, about 35%. The banks 
 
 frame_timing and top_clocking are fenced in the 30 um gap between the two halves of the row, at the centre of the data-path registers. The tx_frm_clk register, which stands with top_clocking, moves there from the west of the field, so its clock reaches the mid-north pin sooner and its setup margin of 945 ps at SS (gbx_top, run 15) falls by about 100 ps. frame_timing's north-edge ports are then up to about 165 um from partition 0's pins, against about 60 um in gbx_top, still well within the 1.5 ns that the top's side of each frm_clk crossing is given. The clock hub stands there, as the tree stage puts it at the centre of the box of the data-path registers. frame_timing's position counter then reaches every gearbox_in write register and read address register within about 160 um, where it reached them across up to about 250 um from the field's west side in gbx_top. reg_port and the SYSREF capture registers stay at the west edge beside their pins, in a fence of 42.9 by 40.2 um, and a SYSREF capture register's output reaches frame_timing across about 190 um within one dev_clk cycle.
 
-The crossbar's longest wires run from a group's stage-1 registers to the stage-2 registers of the farthest lane in gearbox_out, about 300 um (group 0 to lane 7), within a full dev_clk cycle of 830 ps at SS. The read address registers, the bank reads and the stage-1 select copies stay inside each group, so the four-cycle path from the read address register to the gearbox_out beat register is unchanged in stages. Its wires are longer than in gbx_top, however. Each data bit from gearbox_in reaches banks n, n+4, n+8 and n+12, which span about 250 um of the single row against about 158 um in gbx_top's two rows, and the stage-1 and stage-2 registers stand further apart (97.6 um on average against 68.3 um). The gearbox_in strip is also crowded, so global routing sends many of these nets up over the banks and back. The table gives the global-route wire length of each group, with the buffers on its nets (run 25, against gbx_top rebuilt to global route for the comparison). Full-load power and the idle ratio rise with these figures.
+The crossbar's longest wires run from a group's stage-1 registers to the stage-2 registers of the farthest lane in gearbox_out, about 300 um (group 0 to lane 7), within a full dev_clk cycle of 830 ps at SS. The read address registers, the bank reads and the stage-1 select copies stay inside each group, so the four-cycle path from the read address register to the gearbox_out beat register is unchanged in stages. Its wires are longer than in gbx_top, however. Each data bit from gearbox_in reaches banks n, n+4, n+8 and n+12, which span about 250 um of the single row against about 158 um in gbx_top's two rows, and the stage-1 and stage-2 registers stand further apart (97.6 um on average against 68.3 um). While the banks' read side also faced the strip (runs 22 to 26), the strip was crowded and global routing sent many of these nets up over the banks and back, to 1.41 times their spanning trees. With the banks flipped the strip holds the write fan-out alone, and the routed length is 1.29 times the spanning trees (run 27), against 1.26 in gbx_top. The table gives the global-route wire length of each group, with the buffers on its nets (gbx_top rebuilt to global route for the comparison). Full-load power and the idle ratio rise with these figures.
 
 .. list-table:: Global-route wire length by net group
    :header-rows: 1
 
    * - Group
      - gbx_top
-     - gbx_top_compact
+     - gbx_top_compact, run 25
+     - gbx_top_compact, run 27
    * - Bank inputs from gearbox_in
      - 38,696 um
      - 71,168 um
+     - 59,896 um
    * - Crossbar stage 1 to stage 2
      - 23,620 um
      - 41,802 um
+     - 32,724 um
    * - Crossbar select decode
      - 26,811 um
      - 44,702 um
+     - 38,020 um
    * - Bank outputs
      - 66,456 um
      - 82,431 um
+     - 78,571 um
    * - Partition pins
      - 76,201 um
      - 86,182 um
+     - 73,881 um
    * - Clock
      - 15,285 um
      - 17,021 um
+     - 16,035 um
    * - Whole top
      - 486,107 um
      - 589,651 um
+     - 548,576 um
 
 The pins keep their sides and order. The RX pins stand under their partition pins, and the tx_data pins over each partition's column in FPGA lane order, at a pitch of 0.576 um, so that lane 0's 66 pins start on the die. The 93 west-edge pins take a pitch of 0.576 um around the band's middle (84.8 to 137.8 um), and the scan pins stay on the east edge at 0.768 um.
 
-The clock structure is gbx_top's, apart from the partition tree. The tree stage derives every position from the placed database: the dev_clk trunk runs east from the west pin to the hub, H-trees serve the data-path and framer registers, the five west-running branches (ungated dev_clk, frm_clk's own registers, scan_clk to the hub and cfg_clk out and back) run on rows 1.6 um apart from 1 um above the highest fence, which take 7.4 um of the framer row, and scan_clk to the partitions and scan_clk's run from the east pin take rows at three tenths and seven tenths of the gearbox_in strip, which must be 8 um or more. These are routing rows on M6 and M7 with a buffer every 60 um, not cell rows, so the framers keep the cell rows under them. The partition tree starts from a root at the centre of the eight frm_clk pins, so that its two halves are mirror images. The root and the two half buffers stand on the third of the north rows, where M6 is free, and each of the four quarter buffers stands on the strip's middle row between its two partitions and drives both pins. The crossbar fills the strip's M6, and a tree laid along the strip from the hub routed up to twice its designed length (run 24). The hub now stands in the gap between the halves, about 205 to 215 um east of the dev_clk pin, where gbx_top's trunk was about 190 um long, so dev_clk's insertion is expected to stay near or above gbx_top's 446.7 ps and to miss the 350 ps target as gbx_top does. The power grid is gbx_top's, with M7 straps every 10.8 um and M5 and M6 pairs every 2.7 um. The band's current density rises by half, with the same total power in two thirds of the area, and the sixteen banks' 32 mW in one row of 317.68 by 28 um. Scaled by 1.5 from gbx_top's 1.00% on VDD and 1.20% on VSS, the drop in the band comes to about 1.8%, under the top's 2.0% share.
+The clock structure is gbx_top's, apart from the partition tree. The tree stage derives every position from the placed database: the dev_clk trunk runs east from the west pin to the hub, H-trees serve the data-path and framer registers, the five west-running branches (ungated dev_clk, frm_clk's own registers, scan_clk to the hub and cfg_clk out and back) run on rows 1.08 um apart above the highest fence, the data-path tree's halves and quarters on the sixth of these rows and scan_clk's run from the east pin on the seventh, so that the seven rows take 7.56 um of the framer row (run 26). scan_clk to the partitions takes a row at three tenths of the gearbox_in strip, which must be 8 um or more. These are routing rows on M6 and M7 with a buffer every 60 um, not cell rows, so the framers keep the cell rows under them. The partition tree starts from a root at the centre of the eight frm_clk pins, so that its two halves are mirror images. The root and the two half buffers stand on the third of the north rows, where M6 is free, and each of the four quarter buffers stands on the strip's middle row between its two partitions and drives both pins. The crossbar fills the strip's M6, and a tree laid along the strip from the hub routed up to twice its designed length (run 24). The hub now stands in the gap between the halves, about 205 to 215 um east of the dev_clk pin, where gbx_top's trunk was about 190 um long, so dev_clk's insertion is expected to stay near or above gbx_top's 446.7 ps and to miss the 350 ps target as gbx_top does. The power grid is gbx_top's, with M7 straps every 10.8 um and M5 and M6 pairs every 2.7 um. The band's current density rises by half, with the same total power in two thirds of the area, and the sixteen banks' 32 mW in one row of 317.68 by 28 um. Scaled by 1.5 from gbx_top's 1.00% on VDD and 1.20% on VSS, the drop in the band comes to about 1.8%, under the top's 2.0% share.
 
 About 1% of the top's cells are spare gates for metal-only ECOs: inverters, buffers and the common two- and three-input gates at two drive strengths, with no flip-flops. They are added after global placement, spread over the band in proportion to the logic near them, with their inputs tied to tie cells and dont_touch set.
 
