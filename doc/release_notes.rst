@@ -286,10 +286,16 @@ You build it with ``make compact``, which builds release 1.0's rx_port where it 
    * - 25
      - tree, route, the ECO and its route. The mend stage was still running when last recorded
      - partition pins 1.2 ps apart at the tree stage and 7.1 ps on the routed wires. The clock round added 287 BUFx2 for an aim of 455.2 ps. Setup -485.7 ps routed before the ECO and +13.4 ps after its setup round. 589,651 um at global route, against 486,107 um for gbx_top
+   * - 26
+     - tree, route, the ECO and its route, the mend's first reading. Stopped for run 27
+     - ECO route 0 violations in 1 h 08 min without a restart. The mend then found 6 slew misses at FF on strip nets. 585,608 um at global route, 1.41 times the spanning trees
+   * - 27
+     - placement to the ECO. The ECO stage was running when last recorded
+     - banks flipped north to south. 548,576 um at global route, 1.29 times the spanning trees, 420 hot strip GCells against 2,211. Flow route 0 violations in 52 min. The clock round aimed at 481.0 ps
 
-Run 26 is the latest build. It routes the ECO from the guides with every signal wire cleared, since in run 25 the router lost the access points of untouched pins (DRT-1231) in the ECO's and the mend's routes. It mends each ECO round's new nets on estimated wires, stands the data-path tree and scan_clk's run on rows of their own above the gearbox_out fence, and feeds the SYSREF registers from the trunk. The flow's route ended at 0 violations, the SYSREF inputs met setup at SS (+85.3 ps) and shift hold at FF (+74.2 ps) before the ECO, and the ECO stage's route was stopped before it ended, to be run again at the pinned 12 threads, so no final database exists yet (run 26).
+Run 27 is the latest build. It flips every bank north to south (R180 and MX), so that the read data pins face gearbox_out and the crossbar's stage 1 stands north of the row instead of in the gearbox_in strip, and it starts gearbox_out's fence 4.40 um above the row to give stage 1 a band of 12 rows. Findings P6 to P10 of *Design review* come from the review of that change. Run 26 before it showed the ECO routed from the guides ending at 0 violations without a restart, and the SYSREF inputs meeting setup and shift hold before the ECO. Run 27's flow route ended at 0 violations, and its ECO stage was running when this was written, so no final database exists yet (run 27).
 
-Until a final database exists, these are not measured for gbx_top_compact: sign-off and the release run, hold on a final database, flat timing, slew at sign-off, the clock figures of the own check, hold buffers, idle power and full-load power, SLVT, channels, IR drop, DRC and LVS, coverage, mutants, scan shift and four-state start-up, and the hand-off views. dev_clk's insertion is expected near gbx_top's 446.7 ps against 350 ps, since the ECO's clock round aimed the branches at 442.4 ps (run 26). The gearbox_in strip is as crowded as in run 25, and three trials to relieve it failed (run 26). The crossbar's wires are longer than in gbx_top, and *Quandong-GBX specification*, section "Floorplan", gives the figures by net group.
+Until a final database exists, these are not measured for gbx_top_compact: sign-off and the release run, hold on a final database, flat timing, slew at sign-off, the clock figures of the own check, hold buffers, idle power and full-load power, SLVT, channels, IR drop, DRC and LVS, coverage, mutants, scan shift and four-state start-up, and the hand-off views. dev_clk's insertion is expected above gbx_top's 446.7 ps against 350 ps, since the ECO's clock round aims the branches at 481.0 ps (run 27). The flipped banks relieve the gearbox_in strip, whose hot GCells at global route fell from 2,211 to 420 (runs 26 and 27). The crossbar's wires are longer than in gbx_top, and *Quandong-GBX specification*, section "Floorplan", gives the figures by net group.
 
 Build times
 -----------

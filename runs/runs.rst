@@ -316,6 +316,16 @@ One row for each run that reached a stage worth keeping. Slack is at SS with 5% 
      - 0 after 5 extra iterations, 548,576 um
      - not routed
      - strip 420 hot horizontal GCells (run 26: 2,211), all three bands 1,267 (2,593); routed against spanning trees 1.29 (1.41)
+   * - 27
+     - gbx_top_compact
+     - 236445f (banks R180 and MX, gearbox_out's fence 4.40 um above the row, spares' halo rule) on run 26's files
+     - tree, route, ECO's repair rounds; the ECO's route was running when last recorded
+     - -190.1 ps routed before the ECO, +13.2 ps after its setup round
+     - -378.5 ps routed before the ECO
+     - not measured on a final database
+     - 0 after 5 extra iterations, 548,576 um
+     - 0 after the flow's detailed route (52 min)
+     - strip 420 hot horizontal GCells, routed against spanning trees 1.29; clock round aim 481.0 ps
 
 RTL freeze
 ----------

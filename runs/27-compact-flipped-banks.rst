@@ -1,0 +1,90 @@
+gbx_top_compact with its banks flipped north to south
+=====================================================
+
+This run rebuilt the derivative from placement with ``make compact-final NUM_CORES=12`` on commit 236445f, which flips every bank north to south (R180 and MX), starts gearbox_out's fence on the row boundary 4.40 um above the bank row, and keeps spare clusters out of a second macro's halo. Synthesis is run 26's, whose stage hash the change leaves as it was. Trial D of run 26 had tested the same files to global route at 3 threads, and this run's global route repeats its figures exactly.
+
+The gearbox_in strip
+--------------------
+
+The bank's read data pins lie in the bottom 6.2 um of its edge in R0 and MY, so in runs 22 to 26 the crossbar's stage 1 stood in the strip beside gearbox_in's write fan-out and sent its outputs north through the channels to gearbox_out. With the banks flipped, the read data leave each bank at the row's north edge, and the stage-1 logic settles in the channels' north halves and in the band of 12 rows below gearbox_out's fence. Review rows P6 to P10 in *Design review* cover the change.
+
+.. list-table:: Global route (``make compact-gcell-usage`` and ``make compact-wire-groups``)
+   :header-rows: 1
+
+   * - Figure
+     - Run 25
+     - Run 26
+     - This run
+   * - Extra iterations, overflow
+     - 11, 0
+     - 11, 0
+     - 5, 0
+   * - Wire length
+     - 589,651 um
+     - 585,608 um
+     - 548,576 um
+   * - Routed length against the spanning trees (gbx_top 1.26)
+     - 1.42
+     - 1.41
+     - 1.29
+   * - Strip GCells at 90% or more of their horizontal tracks, of 16,344
+     - 2,025
+     - 2,211
+     - 420
+   * - The same over the strip, the bank row and the north band, of 74,910
+     - not read
+     - 2,593
+     - 1,267
+   * - Vertical GCells at 90% or more over the three bands
+     - not read
+     - 470
+     - 331
+   * - Clock nets that lost their rule in global routing
+     - 0
+     - 0
+     - 0
+
+The north band took some of the load, as review row P10 expected: 579 hot horizontal GCells against 43, with M2 at 43.2% against 38.6%. By group, the bank inputs from gearbox_in fell from 1.81 to 1.50 times their spanning trees and the select decode from 1.73 to 1.45, and the scan_clk net to the partitions that had routed 3.67 times its design (clock_scan_port_1_0_net) now routes 1.20 times.
+
+Not every clock net gained. The trunk's first net, which now carries the SYSREF leaf, routes 1.80 times its design (run 26: 1.38), dev_clk_free 1.39 (1.13) and dev_clk_hub 1.28 (1.09), while dev_clk_dp stays at 0.95. 24 of 80 upper clock nets are more than 10% over their design (run 26: 24 of 79 by the same count). The tree stage put six buffers on the SYSREF leaf, 159.4 ps ahead of the dev_clk mean of 391.1 ps, and the tree stage's setup WNS was +47.4 ps (run 26: +53.2 ps).
+
+Route and ECO
+-------------
+
+The flow's detailed route ended at 0 violations in 51 min 34 s (run 26: 1 h 01 min), from 14,324 violations after its first iteration (run 26: 15,949). Before the ECO the routed design read -190.1 ps of setup at SS in the clock round's session (run 26: -197.7 ps), with a TNS of only -378.5 ps.
+
+The ECO's clock round found the banks' clock pins, which now stand at the row's south edge, at 438 to 446 ps at SS, and the partition tree's quarters near 403 ps. It aimed every branch at 481.0 ps (run 26: 442.4 ps) and added 430 BUFx2, with planned aims from 466.2 to 496.2 ps. The SYSREF leaf's registers, routed at 240.3 ps, 159.4 ps ahead of the register mean as the tree stage laid them, kept that lead with four buffers. The later rounds added:
+
+.. list-table:: ECO repair rounds
+   :header-rows: 1
+
+   * - Round
+     - New cells
+   * - Setup and slew at SS
+     - 222 BUFx2 and 4 BUFx3, 45 resized, and 2 BUFx10 from the mend of the new nets
+   * - Hold in shift at SS, TT and FF
+     - 69, 8 and 166 HB1xp67, 1 BUFx2
+   * - Hold in func at SS, TT and FF
+     - 8, 26 and 190 HB1xp67
+
+The setup round again found the SYSREF sample registers worst, at -156.3 ps after the clock round's buffers were replayed on nets that the round's extraction does not cover, and repaired them with the rest.
+
+SYSREF
+------
+
+On the routed database before the ECO, the SYSREF inputs meet both checks with the tree stage's two HB4xp67 on each path (``report_checks`` to the SYSREF sample registers' D pins on 5_route_pre_eco.odb after a fresh extraction, one corner loaded in each session, from a scratch script that is not part of the flow):
+
+.. list-table:: SYSREF inputs on the routed database before the ECO
+   :header-rows: 1
+
+   * - Check
+     - Run 26
+     - This run
+   * - Setup at SS, func
+     - +85.3 ps
+     - +71.3 ps
+   * - Hold at FF, shift
+     - +74.2 ps
+     - +83.1 ps, of which the two HB4xp67 give 65.8 ps
+
+The SYSREF input delay refers to the dev_clk register nearest the mean arrival (``at_mean_arrival``), and at SS before the ECO that reference stood at 243.6 ps. The ECO's clock round moves every register branch, that reference's too, to its target of 481.0 ps, while it holds the SYSREF leaf 159.4 ps ahead of the target. The setup round's reading of -156.3 ps at the SYSREF registers is of that order, which suggests that the lead is kept against the wrong point: it is taken against the register mean, while the input's timing follows the reference register, so the round trades the SYSREF inputs' setup margin for a hold margin that the padding already gives. This reading was not confirmed by a path report after the clock round.

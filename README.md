@@ -14,24 +14,24 @@ The block is hardened in two levels. The partition rx_port aligns, decodes and b
 |---|---|---|---|
 | 1.0 | rx_port and gbx_top | `make signoff` | SIGNOFF PASS at both levels in run 17, rebuilt with the same figures in run 20. It has an erratum in rx_port, which release 1.1 fixes. |
 | 1.1 | ECO 1 on release 1.0 (rx_port_eco1, gbx_top_eco1) | `make eco` | SIGNOFF PASS at both levels and in both release runs (run 20). dev_clk insertion is open. |
-| 2.0 | gbx_top_compact with release 1.1's partition | `make compact` | Not made. Run 26 has no final database yet. |
+| 2.0 | gbx_top_compact with release 1.1's partition | `make compact` | Not made. Run 27, with the banks flipped north to south, is being built and has no final database yet. |
 
 Release 1.1 is the current release. Only the verdict SIGNOFF PASS of the `signoff` command counts as signed off, and both levels of release 1.1 give it. The design as a whole is not signed off, because dev_clk's insertion delay misses its target in the project's own clock check (see Open items). The notes of each release, its full figures, its hand-off views and the build times are in the [release notes](doc/release_notes.rst).
 
 ## Targets and results
 
-The table gives the specification's targets for gbx_top and its partitions, with the locked limits by their names in `signoff/*.limits.toml`. Release 1.1's figures are from run 20 (release 1.0 rebuilt at commit ace9384 and ECO 1 at commit 86554a4), which repeats run 17's at the top. gbx_top_compact's figures are from run 26 (the flow files of commits 6dc1248 and 5abd620, with the ECO rounds of commit 05503a4). That run has no final database, so most of its column is not yet measured, and the figures it does give are from the stages that they name. gbx_top_compact places release 1.1's rx_port_eco1 unchanged. The register files have a typical Liberty view only, which sign-off derates by 10%, so every timing, power and IR figure that rests on them is an estimate.
+The table gives the specification's targets for gbx_top and its partitions, with the locked limits by their names in `signoff/*.limits.toml`. Release 1.1's figures are from run 20 (release 1.0 rebuilt at commit ace9384 and ECO 1 at commit 86554a4), which repeats run 17's at the top. gbx_top_compact's figures are from run 27 (commit 236445f, which flips the banks, on run 26's flow files). That run has no final database yet, so most of its column is not yet measured, and the figures it does give are from the stages that they name. gbx_top_compact places release 1.1's rx_port_eco1 unchanged. The register files have a typical Liberty view only, which sign-off derates by 10%, so every timing, power and IR figure that rests on them is an estimate.
 
-| Target | Specification or limit | gbx_top, release 1.1 (run 20) | gbx_top_compact, release 2.0 (run 26) |
+| Target | Specification or limit | gbx_top, release 1.1 (run 20) | gbx_top_compact, release 2.0 (run 27) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS, rx_port_eco1 and gbx_top_eco1 with 29 checks each, and 30 each in the release runs | not yet run |
 | Throughput, `bench_throughput_bits_per_cycle` | at least 128 bits every dev_clk cycle | 128 | not yet measured |
 | Die area, `die_area_um2` | at most 70,000 um2 for gbx_top and 56,000 um2 for gbx_top_compact | 69,540.5 um2 (406.242 x 171.18 um) | 55,928.9 um2 (388.638 x 143.91 um) |
-| Setup at SS with OCV, both modes | no negative slack, dev_clk at 941 ps | func +29.2 ps, shift +959.7 ps | not yet measured on a final database. Routed, before the ECO, -197.7 ps, and +11.1 ps after the ECO's setup round |
+| Setup at SS with OCV, both modes | no negative slack, dev_clk at 941 ps | func +29.2 ps, shift +959.7 ps | not yet measured on a final database. Routed, before the ECO, -190.1 ps, and +13.2 ps after the ECO's setup round |
 | Hold at SS, TT and FF, both modes | no negative slack | func +24.2 / +13.5 / +6.6 ps, shift +24.2 / +13.5 / +5.7 ps | not yet measured |
 | Flat timing of both levels (own check) | setup at SS, hold at SS, TT and FF, both modes | 8 of 8 pass, func setup +31.9 ps and hold +24.2 / +13.5 / +6.6 ps | not yet measured |
 | Slew and capacitance | within the Liberty and SDC limits | met at every corner in both modes, worst slew 0.300 ns against 0.32 ns (wire3986/A at SS) | not yet measured |
-| Insertion, dev_clk (own check) | 350 ps, gbx_top only | **446.7 ps, open** (arrivals 385.7 to 446.7 ps over 2,206 sinks) | not yet measured. The data-path registers' mean arrival at the tree stage is 397.7 ps at SS (run 25: 395.4 ps), so it is expected near gbx_top's and stays open |
+| Insertion, dev_clk (own check) | 350 ps, gbx_top only | **446.7 ps, open** (arrivals 385.7 to 446.7 ps over 2,206 sinks) | not yet measured. The ECO's clock round aims every branch at 481.0 ps at SS and the banks up to 496.2 ps, so it stays open above gbx_top's figure |
 | Insertion, frm_clk (own check) | 714 ps through both levels | 474.5 ps | not yet measured |
 | Insertion, rx_lclk (own check) | 350 ps, rx_port only | 211.3 and 219.9 ps | not yet measured |
 | Skew (own check) | 80 ps a clock within a level. frm_clk 100 ps across the nine placements and to dev_clk at the crossing registers | dev_clk 61.1 ps, frm_clk 25.2 ps at the top, 59.3 ps across the placements and 68.7 ps to dev_clk. In rx_port, frm_clk 43.3 ps and rx_lclk 38.6 and 42.1 ps | not yet measured |
@@ -40,7 +40,7 @@ The table gives the specification's targets for gbx_top and its partitions, with
 | SLVT (own check) | under 25% of cells | 0% at both levels | not yet measured |
 | Channels between partitions (own check) | at most 12 um | 11.976 um | not yet measured |
 | Static IR drop, `ir_drop_pct` | 3% a rail, shared as 1.0% in rx_port and 2.0% in gbx_top | rx_port 0.84%, gbx_top 1.00% on VDD and 1.20% on VSS, 1.84% and 2.04% with rx_port's added | not yet measured |
-| Routing, DRC and LVS | clean at both levels | clean, 424,320 um of wire. The top's DRC ran on 148 of its 738 windows (run 17) | not yet run on a final database. 0 violations after the flow's detailed route, and 585,608 um at global route |
+| Routing, DRC and LVS | clean at both levels | clean, 424,320 um of wire. The top's DRC ran on 148 of its 738 windows (run 17) | not yet run on a final database. 0 violations after the flow's detailed route, and 548,576 um at global route (run 26: 585,608 um) |
 | Coverage | 90% of lines and of branches | met. Run 19 on the same testbench gave rx_port 99.77% / 98.32% and gbx_top 99.61% / 98.64% | not yet measured |
 | Mutants | 85% of 30, and 70% of 20 in control logic | rx_port_eco1 29 of 30 and 20 of 20, gbx_top_eco1 27 of 30 and 20 of 20 | not yet measured |
 | Scan shift and four-state start-up (own checks) | every chain shifts, and no control output is unknown after reset | both pass on ECO 1's netlists | not yet measured |
@@ -52,7 +52,7 @@ Each miss stands as a row in `signoff/pending` with its figure. Both rows below 
 | Key | Item |
 |---|---|
 | `clock_tree` | dev_clk's insertion delay is 446.7 ps at SS against 350 ps on run 17's final database, on run 20's rebuild of release 1.0 and on ECO 1. Every skew rule is met there. The branches are balanced up to the latest ones, the partition tree's pins and the banks, near 450 ps. The structures tried are the stock tree, A, B/C (runs 09 to 11), D (run 14) and E (runs 14 to 17), so the item stays listed with its best figure. |
-| `compact_build` | gbx_top_compact is not signed off. Run 26 routed it clean, with the ECO now routed from the guides and the data-path tree on a north row, and its ECO stage's route was stopped before the work landed, to be run again at the pinned 12 threads. It has no final database, sign-off, release run, own-check figures or hand-off views. The gearbox_in strip is not relieved, and dev_clk insertion is expected near gbx_top's 446.7 ps against 350 ps. |
+| `compact_build` | gbx_top_compact is not signed off. Run 27 flips the banks north to south, which relieved the gearbox_in strip at global route (420 hot GCells against 2,211 in run 26, routed length 1.29 times the spanning trees against 1.41). Its flow route ended at 0 violations, and its ECO stage was still running when this was written, so it has no final database, sign-off, release run, own-check figures or hand-off views. Run 26's ECO route ended at 0 violations without a restart, but its mend found 6 slew misses at FF on strip nets. dev_clk insertion will be over gbx_top's 446.7 ps, since the ECO's clock round aims at 481.0 ps. |
 
 A row whose reason begins with `tool:` marks a fault of the `signoff` command. Such an item stays open, and the smallest own check stands in for it. No row begins so at present. What the checks leave out is listed in [Integrating gbx_top](doc/integration.rst), section "Open items".
 
