@@ -43,8 +43,9 @@ COMPACT_PLACE_HASH := $(call short_hash,$(call hash,$(COMPACT_PLACE_SCRIPTS) $(g
 COMPACT_CTS_HASH   := $(call short_hash,$(call hash,$(COMPACT_CTS_SCRIPTS) $(gbx_top_CTS_INPUTS))$(COMPACT_PLACE_HASH))
 COMPACT_ECO_HASH   := $(call short_hash,$(call hash,$(COMPACT_ECO_SCRIPTS))$(COMPACT_CTS_HASH))
 COMPACT_MEND_HASH  := $(call short_hash,$(call hash,$(COMPACT_MEND_SCRIPTS))$(COMPACT_ECO_HASH))
-COMPACT_FINAL_HASH := $(call short_hash,$(call hash,$(COMPACT_FINAL_SCRIPTS))$(COMPACT_MEND_HASH))
-COMPACT_STAGES     := synth place cts route eco mend final
+COMPACT_CLOSE_HASH := $(call short_hash,$(call hash,$(COMPACT_ECO_SCRIPTS))close$(COMPACT_MEND_HASH))
+COMPACT_FINAL_HASH := $(call short_hash,$(call hash,$(COMPACT_FINAL_SCRIPTS))$(COMPACT_CLOSE_HASH))
+COMPACT_STAGES     := synth place cts route eco mend close final
 
 # Link the scripts into the run-time folder
 .PHONY: compact-block
@@ -61,43 +62,76 @@ $(COMPACT_STAMPS)/synth.$(COMPACT_SYNTH_HASH): | compact-block
 
 $(COMPACT_STAMPS)/place.$(COMPACT_PLACE_HASH): $(COMPACT_STAMPS)/synth.$(COMPACT_SYNTH_HASH) \
 		$(ECO1_STAMPS)/rx_port.$(ECO1_RX_HASH) | compact-block
-	rm -f $(addprefix $(COMPACT_STAMPS)/,$(addsuffix .*,place cts route eco mend final))
+	rm -f $(addprefix $(COMPACT_STAMPS)/,$(addsuffix .*,place cts route eco mend close final))
 	$(COMPACT_ORFS) do-floorplan do-place
 	touch $@
 
 $(COMPACT_STAMPS)/cts.$(COMPACT_CTS_HASH): $(COMPACT_STAMPS)/place.$(COMPACT_PLACE_HASH) | compact-block
-	rm -f $(addprefix $(COMPACT_STAMPS)/,$(addsuffix .*,cts route eco mend final))
+	rm -f $(addprefix $(COMPACT_STAMPS)/,$(addsuffix .*,cts route eco mend close final))
 	$(COMPACT_LAYOUT) do-cts
 	$(call compact_command,$(gbx_top_AFTER_CTS)) NUM_CORES=$(COMPACT_CORES)
 	touch $@
 
 $(COMPACT_STAMPS)/route.$(COMPACT_CTS_HASH): $(COMPACT_STAMPS)/cts.$(COMPACT_CTS_HASH) | compact-block
-	rm -f $(addprefix $(COMPACT_STAMPS)/,$(addsuffix .*,route eco mend final))
+	rm -f $(addprefix $(COMPACT_STAMPS)/,$(addsuffix .*,route eco mend close final))
 	$(COMPACT_LAYOUT) do-route
 	touch $@
 
 $(COMPACT_STAMPS)/eco.$(COMPACT_ECO_HASH): $(COMPACT_STAMPS)/route.$(COMPACT_CTS_HASH) | compact-block
-	rm -f $(addprefix $(COMPACT_STAMPS)/,$(addsuffix .*,eco mend final))
+	rm -f $(addprefix $(COMPACT_STAMPS)/,$(addsuffix .*,eco mend close final))
 	$(call compact_command,$(gbx_top_ECO))
 	touch $@
 
 $(COMPACT_STAMPS)/mend.$(COMPACT_MEND_HASH): $(COMPACT_STAMPS)/eco.$(COMPACT_ECO_HASH) | compact-block
-	rm -f $(addprefix $(COMPACT_STAMPS)/,$(addsuffix .*,mend final))
+	rm -f $(addprefix $(COMPACT_STAMPS)/,$(addsuffix .*,mend close final))
 	$(call compact_command,$(gbx_top_MEND))
 	touch $@
 
-$(COMPACT_STAMPS)/final.$(COMPACT_FINAL_HASH): $(COMPACT_STAMPS)/mend.$(COMPACT_MEND_HASH) | compact-block
+# Close what the ECO's route left, on the routed and mended database
+# The ECO's rounds time the cells of the rounds before them on unextracted nets,
+# so its route moved slack by tens of ps (run 27: setup -19.3 ps at SS, hold
+# -33.8 ps on a scan hop and -75.5 ps at reg_rdata in shift, where repair_design
+# had buffered scan_clk's net to the clock muxes). The same setup and hold
+# rounds run again here on a fresh extraction of every net, with their changes
+# routed once more.
+COMPACT_CLOSE_DIR    := $(COMPACT_RESULTS)/close
+COMPACT_CLOSE_ROUNDS := setup $(gbx_top_ECO_HOLD_ROUNDS)
+compact_close_changes = $(foreach step,$(1),$(COMPACT_CLOSE_DIR)/eco_$(step).tcl)
+compact_close_round = $(call compact_command,$(call gbx_top_ECO_RUN,repair,close_$(1))) RESULTS_DIR=$(COMPACT_CLOSE_DIR) \
+	CORNERS=$(if $(filter setup,$(1)),slow,$(lastword $(subst _, ,$(1)))) ECO_STEP=$(1) \
+	ECO_SDC=$(CURDIR)/constraints/gbx_top.$(if $(filter setup,$(1)),func,$(firstword $(subst _, ,$(1)))).sdc \
+	ECO_REPLAY='$(call compact_close_changes,$(2))'
+
+$(COMPACT_STAMPS)/close.$(COMPACT_CLOSE_HASH): $(COMPACT_STAMPS)/mend.$(COMPACT_MEND_HASH) | compact-block
+	rm -f $(addprefix $(COMPACT_STAMPS)/,$(addsuffix .*,close final))
+	rm -rf $(COMPACT_CLOSE_DIR)
+	mkdir -p $(COMPACT_CLOSE_DIR)
+	cp $(COMPACT_RESULTS)/5_route.odb $(COMPACT_RESULTS)/5_route_mended.odb
+	ln -s ../5_route_mended.odb $(COMPACT_CLOSE_DIR)/5_route_pre_eco.odb
+	$(call compact_close_round,setup,)
+	$(call compact_close_round,shift_slow,setup)
+	$(call compact_close_round,shift_typical,setup shift_slow)
+	$(call compact_close_round,shift_fast,setup shift_slow shift_typical)
+	$(call compact_close_round,func_slow,setup shift_slow shift_typical shift_fast)
+	$(call compact_close_round,func_typical,setup shift_slow shift_typical shift_fast func_slow)
+	$(call compact_close_round,func_fast,setup shift_slow shift_typical shift_fast func_slow func_typical)
+	$(call compact_command,$(call gbx_top_ECO_RUN,route,route_close)) ECO_ROUTE_BASE=5_route_mended.odb \
+	  ECO_ROUTE_STEP=eco_route_close ECO_REPLAY='$(call compact_close_changes,$(COMPACT_CLOSE_ROUNDS))'
+	touch $@
+
+$(COMPACT_STAMPS)/final.$(COMPACT_FINAL_HASH): $(COMPACT_STAMPS)/close.$(COMPACT_CLOSE_HASH) | compact-block
 	rm -f $(COMPACT_STAMPS)/final.*
 	$(call compact_command,$(gbx_top_BEFORE_FINAL))
 	$(COMPACT_LAYOUT) do-finish
 	$(COMPACT_LAYOUT) do-gds
 	touch $@
 
-.PHONY: compact-synth compact-place compact-cts compact-route compact-final
+.PHONY: compact-synth compact-place compact-cts compact-route compact-close compact-final
 compact-synth: $(COMPACT_STAMPS)/synth.$(COMPACT_SYNTH_HASH)
 compact-place: $(COMPACT_STAMPS)/place.$(COMPACT_PLACE_HASH)
 compact-cts: $(COMPACT_STAMPS)/cts.$(COMPACT_CTS_HASH)
 compact-route: $(COMPACT_STAMPS)/route.$(COMPACT_CTS_HASH)
+compact-close: $(COMPACT_STAMPS)/close.$(COMPACT_CLOSE_HASH)
 compact-final: $(COMPACT_STAMPS)/final.$(COMPACT_FINAL_HASH)
 
 # Everything that the derivative's sign-off reads
