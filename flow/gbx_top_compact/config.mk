@@ -22,4 +22,7 @@ export CORE_AREA := $(shell python3 $(COMPACT_DIR)/die_area.py $(RX_PORT_LEF) co
 # scan_clk's run on the seventh, which fit under the core's top only at this step.
 export CLOCK_ROW_STEP = 1.08
 # The SYSREF registers' lead on the mean dev_clk register arrival at SS (ps)
-export CLOCK_SYSREF_LEAD = 150
+# Sign-off holds registers on port paths within 5% of the period of the mean
+# (47 ps), and run 27's lead of 159 ps failed it at every corner, so the lead
+# stays well inside that and the SYSREF inputs' hold padding makes up the rest.
+export CLOCK_SYSREF_LEAD = 20

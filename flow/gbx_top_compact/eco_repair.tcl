@@ -1,5 +1,43 @@
 # gbx_top_compact ECO repair at one corner
 
+# Hold the clock trees' own nets during repair_design
+# The setup round frees scan_clk from case analysis, so that func timing sees
+# its net to the clock muxes as data. In run 27 repair_design buffered that net
+# with BUFx2 wire buffers (wire7580, 263 ps of slew at SS), which put 203 ps of
+# clock slew at TT on cfg_clk's reset synchronizer and delayed dev_clk in shift
+# by about 180 ps, so that reg_rdata missed output hold in shift by 75.5 ps.
+# Every net that a clock port or a tree buffer drives is therefore dont_touch
+# while repair_design runs.
+rename repair_design gbx_repair_design_stock
+proc repair_design { args } {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [$net isDoNotTouch] } {
+      continue
+    }
+    set clock 0
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" && [regexp {^(dev_clk|scan_clk|cfg_clk|rx_lclk_[0-9]+)$} [$bterm getName]] } {
+        set clock 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [regexp {^(clock_|clkbuf_)} [[$iterm getInst] getName]] } {
+        set clock 1
+      }
+    }
+    if { $clock } {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  utl::info FLW 1124 "Holding [llength $held] clock nets during repair_design."
+  uplevel 1 [list gbx_repair_design_stock {*}$args]
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
 source $::env(FLOW_DIR)/gbx_top/eco_repair.tcl
 
 # Mend the drivers of the round's new nets on estimated wires
