@@ -205,7 +205,7 @@ compact-own-flat_timing:
 	$(call signoff_step,flat_timing,$(COMPACT_OWN_MAKE) \
 	  PORT_NETLIST=$(COMPACT_SIGNOFF_OUT)/rx_port_eco1/layout/final.v PORT_SPEF=$(COMPACT_SIGNOFF_OUT)/rx_port_eco1/parasitics/CORNER.spef \
 	  TOP_NETLIST=$(COMPACT_SIGNOFF_OUT)/gbx_top_compact/layout/final.v TOP_SPEF=$(COMPACT_SIGNOFF_OUT)/gbx_top_compact/parasitics/CORNER.spef \
-	  FLAT_SOURCE='release 1.1 partition and gbx_top_compact, sign-off extraction of each corner' own-checks-flat)
+	  FLAT_SOURCE='release 1.1 partition and gbx_top_compact with the sign-off extraction of each corner' own-checks-flat)
 
 compact-own-scan_shift-rx_port compact-own-scan_shift-gbx_top: compact-own-scan_shift-%:
 	$(call signoff_step,scan_shift-$*,python3 scripts/scan_shift.py --level $* --build $(COMPACT_BUILD) \

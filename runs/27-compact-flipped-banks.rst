@@ -88,3 +88,14 @@ On the routed database before the ECO, the SYSREF inputs meet both checks with t
      - +83.1 ps, of which the two HB4xp67 give 65.8 ps
 
 The SYSREF input delay refers to the dev_clk register nearest the mean arrival (``at_mean_arrival``), and at SS before the ECO that reference stood at 243.6 ps. The ECO's clock round moves every register branch, that reference's too, to its target of 481.0 ps, while it holds the SYSREF leaf 159.4 ps ahead of the target. The setup round's reading of -156.3 ps at the SYSREF registers is of that order, which suggests that the lead is kept against the wrong point: it is taken against the register mean, while the input's timing follows the reference register, so the round trades the SYSREF inputs' setup margin for a hold margin that the padding already gives. This reading was not confirmed by a path report after the clock round.
+
+The ECO's route cleared the wires of 34,927 nets and ended at 0 violations in 51 min 2 s, from 14,638 after its first iteration, without DRT-1231 or a restart. The mend stage's readings at SS, TT and FF then found no pin over the slew limit, so it wrote no change and the ECO was routed once:
+
+::
+
+    [INFO FLW-0982] mend_1 at fast: 0 pins over the slew limit, 0 within 25 ps of it, worst none, setup WNS 218.3 ps, hold WNS -28.6 ps
+    [INFO FLW-0982] mend_final at slow: 0 pins over the slew limit, 2 within 25 ps of it, worst u_top_clocking/u_cfg_mux/_3_/A at 298.81 ps, setup WNS -19.3 ps, hold WNS -33.8 ps
+
+The final stage's clock nest found no nested branch with steps of its own, so it routed nothing more. On the routed wires the branches' aims spread from 437.9 to 516.4 ps at SS (78.6 ps), where the clock round had planned 466.2 to 496.2 ps.
+
+The hold misses in these readings come from the flow's SDC, which leaves scan_en free. On a fresh extraction of the mended database at SS the only two are scan hops, from gearbox_out's frm_clk registers to frame_timing's own (-58.1 ps at u_frame_timing/count_q[1]/SI on dev_clk, -38.8 ps at u_frame_timing/block_zero_next/SI on frm_clk). The second launches at 246.7 ps from a tx tap and captures at 347.0 ps on frame_timing's own branch, whose six hold buffers (clock_frame_hold_0 to 5) the tree stage put there, so frm_clk has 100 ps of skew between those two branches at SS.

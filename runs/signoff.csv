@@ -17,6 +17,24 @@ gbx_top,setup_slack_ns,0.029203
 gbx_top,synth_cells,24770
 gbx_top,timed_endpoints,24189
 gbx_top,wire_length_um,424320
+gbx_top_compact,bench_idle_end_ns,4303
+gbx_top_compact,bench_idle_start_ns,3303
+gbx_top_compact,bench_load_end_ns,7936
+gbx_top_compact,bench_load_start_ns,6009
+gbx_top_compact,bench_throughput_bits_per_cycle,128
+gbx_top_compact,cell_area_um2,4955.83
+gbx_top_compact,core_area_um2,54783.3
+gbx_top_compact,die_area_um2,55928.9
+gbx_top_compact,excepted_endpoints,6746
+gbx_top_compact,exceptions,26
+gbx_top_compact,hold_slack_ns,-0.075533
+gbx_top_compact,max_delays_ns,8.264
+gbx_top_compact,period_ns,0.941
+gbx_top_compact,power_mw,187.696
+gbx_top_compact,setup_slack_ns,-0.019273
+gbx_top_compact,synth_cells,24770
+gbx_top_compact,timed_endpoints,24189
+gbx_top_compact,wire_length_um,484463
 gbx_top_eco1,bench_idle_end_ns,4303
 gbx_top_eco1,bench_idle_start_ns,3303
 gbx_top_eco1,bench_load_end_ns,7936
