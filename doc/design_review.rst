@@ -301,17 +301,17 @@ Before design work the architecture and then the plan were worked through with c
      - The hub stands in the gap between the halves of the bank row, about 205 to 215 um from the dev_clk pin, not 190 um as the section said, so dev_clk's insertion would not fall and the 350 ps target stays missed.
      - Medium
      - The section gives the length and expects insertion near or above gbx_top's 446.7 ps. The derivative's insertion is measured and stands in signoff/pending under a row of its own.
-     - Not yet covered on a final database. Run 26's clock round, with the data-path tree's halves and quarters on a north row, aimed every branch at 442.4 ps on the routed wires (run 25: 455.2 ps, run 22: 549.6 ps)
+     - The project's clock check on run 27's final database: dev_clk insertion 518.0 ps at SS, above gbx_top's 446.7 ps, under its own row in signoff/pending
    * - P4
      - Moving top_clocking to the centre moves the tx_frm_clk register from the west of the field, so its setup margin of 945 ps at SS falls by about 100 ps, and frame_timing's ports are up to about 165 um from partition 0, against the 60 um that the budgets assume.
      - Low
      - The section states both. The margin stays positive and the 1.5 ns budget of the top's side of each frm_clk crossing covers the distance.
-     - Not yet covered: sign-off timing needs the final database, which runs 22, 25 and 26 had not reached when last recorded
+     - Sign-off on run 27's final database: func setup missed by 19.3 ps on a frm_clk crossing inside frame_timing (aligned_rx to release_strobe through the SYSREF capture at the west edge), so the margin is not yet shown
    * - P5
      - Arithmetic: the release band is 36,558 um2 on the 406.2 um die, the partitions stand 5.4 um above the core's edge and 6.48 um above the die's, and the west pins end at 137.8 um. The section's IR figure also rested on no drop of the release.
      - Low
      - Corrected in the section, which now scales gbx_top's 1.00% and 1.20% by 1.5 to about 1.8%.
-     - Not yet covered: the IR check needs the final database, which runs 22, 25 and 26 had not reached when last recorded
+     - Sign-off's IR check on run 27's final database: 1.23%, under the 2.0% share
    * - P6
      - The change contradicts the specification where it names the banks' orientations: the Memories section (R0 or MY), the derivative's size table (bank row R0 and MY, gearbox_out 1.08 + 11.15 + 0.54 um) and the floorplan text, which places the even bank MY and settles stage 1 in and around the channels. The derivative's floorplan check would also reject all sixteen banks.
      - Medium

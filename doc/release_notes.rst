@@ -290,12 +290,12 @@ You build it with ``make compact``, which builds release 1.0's rx_port where it 
      - tree, route, the ECO and its route, the mend's first reading. Stopped for run 27
      - ECO route 0 violations in 1 h 08 min without a restart. The mend then found 6 slew misses at FF on strip nets. 585,608 um at global route, 1.41 times the spanning trees
    * - 27
-     - placement to the ECO. The ECO stage was running when last recorded
-     - banks flipped north to south. 548,576 um at global route, 1.29 times the spanning trees, 420 hot strip GCells against 2,211. Flow route 0 violations in 52 min. The clock round aimed at 481.0 ps
+     - final database, sign-off and release run
+     - banks flipped north to south. 548,576 um at global route, 1.29 times the spanning trees, 420 hot strip GCells against 2,211. Flow route 0 violations in 52 min, ECO route in 51 min, no mend route. SIGNOFF FAIL on slack (setup -19.3 ps, hold -33.8 ps, shift output hold -75.5 ps) and clocks (SYSREF port skew 127.3 ps, clock slew 203.3 ps). dev_clk insertion 518.0 ps
 
-Run 27 is the latest build. It flips every bank north to south (R180 and MX), so that the read data pins face gearbox_out and the crossbar's stage 1 stands north of the row instead of in the gearbox_in strip, and it starts gearbox_out's fence 4.40 um above the row to give stage 1 a band of 12 rows. Findings P6 to P10 of *Design review* come from the review of that change. Run 26 before it showed the ECO routed from the guides ending at 0 violations without a restart, and the SYSREF inputs meeting setup and shift hold before the ECO. Run 27's flow route ended at 0 violations, and its ECO stage was running when this was written, so no final database exists yet (run 27).
+Run 27 is the first build of the derivative to reach a final database. It flips every bank north to south (R180 and MX), so that the read data pins face gearbox_out and the crossbar's stage 1 stands north of the row instead of in the gearbox_in strip, and it starts gearbox_out's fence 4.40 um above the row to give stage 1 a band of 12 rows. Findings P6 to P10 of *Design review* come from the review of that change. Its ECO was routed once, and sign-off passed every group but slack and clocks. The SYSREF registers' lead of run 26 breaks sign-off's port window, and a buffer that the ECO's setup round put on scan_clk's net caused the clock slew and the shift output-hold misses. Run 28 rebuilds with both fixed and with a close stage that repairs setup and hold once more on the routed database (runs 27 and 28).
 
-Until a final database exists, these are not measured for gbx_top_compact: sign-off and the release run, hold on a final database, flat timing, slew at sign-off, the clock figures of the own check, hold buffers, idle power and full-load power, SLVT, channels, IR drop, DRC and LVS, coverage, mutants, scan shift and four-state start-up, and the hand-off views. dev_clk's insertion is expected above gbx_top's 446.7 ps against 350 ps, since the ECO's clock round aims the branches at 481.0 ps (run 27). The flipped banks relieve the gearbox_in strip, whose hot GCells at global route fell from 2,211 to 420 (runs 26 and 27). The crossbar's wires are longer than in gbx_top, and *Quandong-GBX specification*, section "Floorplan", gives the figures by net group.
+Not yet measured for gbx_top_compact: flat timing, idle power, the top's scan shift and four-state start-up, and the hand-off views. dev_clk's insertion is 518.0 ps against 350 ps (run 27). The crossbar's wires are longer than in gbx_top, and *Quandong-GBX specification*, section "Floorplan", gives the figures by net group.
 
 Build times
 -----------

@@ -99,3 +99,72 @@ The ECO's route cleared the wires of 34,927 nets and ended at 0 violations in 51
 The final stage's clock nest found no nested branch with steps of its own, so it routed nothing more. On the routed wires the branches' aims spread from 437.9 to 516.4 ps at SS (78.6 ps), where the clock round had planned 466.2 to 496.2 ps.
 
 The hold misses in these readings come from the flow's SDC, which leaves scan_en free. On a fresh extraction of the mended database at SS the only two are scan hops, from gearbox_out's frm_clk registers to frame_timing's own (-58.1 ps at u_frame_timing/count_q[1]/SI on dev_clk, -38.8 ps at u_frame_timing/block_zero_next/SI on frm_clk). The second launches at 246.7 ps from a tx tap and captures at 347.0 ps on frame_timing's own branch, whose six hold buffers (clock_frame_hold_0 to 5) the tree stage put there, so frm_clk has 100 ps of skew between those two branches at SS.
+
+Sign-off
+--------
+
+``make compact SIGNOFF_CORES=7`` signed off rx_port_eco1 again (SIGNOFF PASS, 29 checks) and then the derivative, and ``signoff run signoff/gbx_top_compact.toml --release`` ran beside it. Both fail on two groups:
+
+::
+
+    FAIL  slack        29 of 39 items passed, 298 s
+        fail setup/func/SS: -0.019273 ns (at least 0), u_frame_timing/aligned_rx$_SDFFE_PP0P_/QN to u_frame_timing/release_strobe$_SDFF_PN0_/D; 13 of 11497 endpoints miss, by 0.06107 ns in all
+        fail hold/func/SS: -0.033846 ns (at least 0), u_remap/stage2_select_q[19]$_SDFF_PN0_/QN to u_frame_timing/count_q[1]$_SDFF_PN0_/SI; 1 of 11096 endpoints miss, by 0.03385 ns in all
+        fail output_hold/shift/SS: -0.075533 ns (at least 0), u_reg_port/reg_rdata[23]$_SDFF_PN0_/QN to reg_rdata[23]; 30 of 597 endpoints miss, by 1.366 ns in all
+    FAIL  clocks       11 of 16 items passed, 1106 s
+        fail port_skew/func/SS/dev_clk: 0.1273 ns (at most 0.04705), u_sysref_tx/sample_q$_SDFF_PN0_/CLK at 0.295, mean 0.4223; 2 of 4 port registers over
+        fail slew/func/TT: 203.3 ps (at most 60), u_top_clocking/u_cfg_reset_sync/stage2_q$_DFF_PN0_/CLK; 2 of 4126 pins over
+    SIGNOFF FAIL gbx_top_compact (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other group passed, DRC, LVS, IR, power, equivalence, gate-level simulation, coverage and mutants among them. The causes, read from the reports:
+
+- port_skew: sign-off holds the registers on port paths within 5% of the period (47 ps) of the mean arrival at every corner. The SYSREF lead of 150 ps that run 26 introduced (159 ps as built) breaks that rule by design, at 127.3 ps at SS. The padding that it was to remove is what the port window leaves. CLOCK_SYSREF_LEAD is now 20 ps (commit 8bfb05d).
+- Clock slew and shift output hold: the ECO's setup round frees scan_clk from case analysis, so func timing sees scan_clk's net to the clock muxes as data, and repair_design buffered it (wire7580, a BUFx2 driving 32 fF with 263 ps of slew at SS). In shift that put about 180 ps into dev_clk's path through u_dev_mux and so into the reference pin of reg_rdata's output delay, and cfg_clk's reset synchronizer got 203 ps of clock slew at TT. The derivative's repair rounds now hold every net that a clock port or a tree buffer drives while repair_design runs (commit 8bfb05d).
+- Setup at SS and the scan hop's hold: the ECO's rounds time the cells of the rounds before them on nets that their extraction does not cover, the clock round's 430 buffers included, and its route moved the slack of these few paths by 20 to 80 ps. A close stage (commit efed00f) now runs the setup and hold rounds again on a fresh extraction of the routed database and routes their changes. Its setup round, tried once on this run's database before it was stopped, took the setup WNS from -19.3 to +22.5 ps with 26 BUFx2 and 10 resized cells.
+
+.. list-table:: Sign-off and own checks on this run's final database
+   :header-rows: 1
+
+   * - Figure
+     - gbx_top, release 1.1 (run 20)
+     - This run
+   * - Verdict
+     - SIGNOFF PASS
+     - SIGNOFF FAIL, slack and clocks
+   * - Setup WNS at SS, func and shift
+     - +29.2 ps, +959.7 ps
+     - -19.3 ps (13 endpoints), +960.3 ps
+   * - Hold WNS, func at SS, TT and FF
+     - +24.2, +13.5, +6.6 ps
+     - -33.8, -28.3, -28.6 ps (one or two endpoints)
+   * - Hold WNS, shift at SS, TT and FF, outputs included
+     - +24.2, +13.5, +5.7 ps
+     - -75.5, -64.5, -59.0 ps (reg_rdata)
+   * - Wire length
+     - 424,320 um
+     - 484,463 um
+   * - IR drop
+     - 1.00% and 1.20%
+     - 1.23%
+   * - Power
+     - 186.7 mW
+     - 187.7 mW
+   * - dev_clk insertion and skew at SS (own check)
+     - 446.7 ps, 61.1 ps
+     - 518.0 ps, 202.3 ps
+   * - frm_clk insertion, skew at the top, across the placements, to dev_clk (own check)
+     - 474.5, 25.2, 59.3, 68.7 ps
+     - 494.7, 28.1, 49.7, 57.5 ps
+   * - Hold buffers (own check)
+     - 7.33%
+     - 6.67%
+
+dev_clk's skew includes the SYSREF registers' lead, and its insertion follows the clock round's target of 481.0 ps and the banks' 40 ps lead on it.
+
+What failed or went unchecked
+-----------------------------
+
+- SIGNOFF FAIL in both the sign-off and the release run, on slack and clocks, as above. Run 28 rebuilds from synthesis with the two fixes of commit 8bfb05d and the close stage.
+- dev_clk insertion is 518.0 ps against 350 ps and skew 202.3 ps against 80 ps.
+- The own checks' flat-timing step did not run in ``make compact``, because a comma in its source note split make's call (fixed in commit 19fecf4), and the loop of own checks stopped there. It and the checks after it were run again by hand on this database.
+- The close stage was stopped in its first hold round, so its route has not run. The hand-off views of this run were not written.

@@ -319,13 +319,23 @@ One row for each run that reached a stage worth keeping. Slack is at SS with 5% 
    * - 27
      - gbx_top_compact
      - 236445f (banks R180 and MX, gearbox_out's fence 4.40 um above the row, spares' halo rule) on run 26's files
-     - tree, route, ECO's repair rounds; the ECO's route was running when last recorded
-     - -190.1 ps routed before the ECO, +13.2 ps after its setup round
-     - -378.5 ps routed before the ECO
-     - not measured on a final database
+     - final database, sign-off and release run (SIGNOFF FAIL on slack and clocks)
+     - -19.3 ps at SS on 13 endpoints (-190.1 ps routed before the ECO)
+     - -61.1 ps
+     - -33.8 ps in func, -75.5 ps at reg_rdata in shift
      - 0 after 5 extra iterations, 548,576 um
-     - 0 after the flow's detailed route (52 min)
-     - strip 420 hot horizontal GCells, routed against spanning trees 1.29; clock round aim 481.0 ps
+     - 0 after the flow's route (52 min) and the ECO's (51 min); no mend route
+     - strip 420 hot horizontal GCells, routed against spanning trees 1.29; dev_clk insertion 518.0 ps; SYSREF port skew 127.3 ps
+   * - 28
+     - gbx_top_compact
+     - run 27's files with CLOCK_SYSREF_LEAD 20, the clock nets held in the ECO's repair_design and the close stage (8bfb05d, efed00f)
+     - started from synthesis; running when last recorded
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 
 
 RTL freeze
 ----------

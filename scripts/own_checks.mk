@@ -79,7 +79,12 @@ CORNERS := slow typical fast
 
 # Extraction of a level by the sign-off command, if newer than its final database
 # $(1) level name, $(2) the level's final database prefix
-signoff_views = $(and $(filter 3,$(words $(wildcard $(foreach corner,$(CORNERS),$(SIGNOFF_OUT)/$(1)/parasitics/$(corner).spef)))), \
+# The sign-off command names its extraction by the corner's short name (SS, TT, FF).
+SIGNOFF_CORNER_slow    := SS
+SIGNOFF_CORNER_typical := TT
+SIGNOFF_CORNER_fast    := FF
+signoff_views = $(and $(filter 3,$(words $(wildcard $(foreach corner,$(CORNERS),$(SIGNOFF_OUT)/$(1)/parasitics/$(corner).spef \
+  $(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef))))), \
   $(shell test -f $(2).odb && find $(SIGNOFF_OUT)/$(1)/layout/final.v -newer $(2).odb 2>/dev/null),yes)
 
 ifeq ($(call signoff_views,rx_port,$(RX_PORT_FINAL))$(call signoff_views,gbx_top,$(GBX_TOP_FINAL)),yesyes)
@@ -138,9 +143,14 @@ own-checks-flat: check-flat-constraints $(PORT_NETLIST) $(TOP_NETLIST)
 	  for corner in $(CORNERS); do \
 	    log=$(FLAT)/$${mode}_$${corner}.log; \
 	    echo "flat_timing: $$mode $$corner, log in $$log"; \
+	    short=$$(case $$corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac); \
+	    port_spef=$(subst CORNER,$$corner,$(PORT_SPEF)); \
+	    [ -f $$port_spef ] || port_spef=$(subst CORNER,$$short,$(PORT_SPEF)); \
+	    top_spef=$(subst CORNER,$$corner,$(TOP_SPEF)); \
+	    [ -f $$top_spef ] || top_spef=$(subst CORNER,$$short,$(TOP_SPEF)); \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SOURCE="$(FLAT_SOURCE)" \
-	    FLAT_PORT_NETLIST=$(PORT_NETLIST) FLAT_PORT_SPEF=$(subst CORNER,$$corner,$(PORT_SPEF)) \
-	    FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_TOP_SPEF=$(subst CORNER,$$corner,$(TOP_SPEF)) \
+	    FLAT_PORT_NETLIST=$(PORT_NETLIST) FLAT_PORT_SPEF=$$port_spef \
+	    FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_TOP_SPEF=$$top_spef \
 	    FLAT_SDC=constraints/gbx_top.$$mode.sdc FLAT_EXCEPTIONS=$(FLAT_EXCEPTIONS).$$mode.sdc \
 	      timeout $(FLAT_TIMEOUT) $(STA) scripts/flat_timing.tcl > $$log 2>&1 || \
 	      { [ $$? = 124 ] && echo "FAIL flat_timing $$mode $$corner: timed out after $(FLAT_TIMEOUT) s"; status=1; }; \

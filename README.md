@@ -14,36 +14,36 @@ The block is hardened in two levels. The partition rx_port aligns, decodes and b
 |---|---|---|---|
 | 1.0 | rx_port and gbx_top | `make signoff` | SIGNOFF PASS at both levels in run 17, rebuilt with the same figures in run 20. It has an erratum in rx_port, which release 1.1 fixes. |
 | 1.1 | ECO 1 on release 1.0 (rx_port_eco1, gbx_top_eco1) | `make eco` | SIGNOFF PASS at both levels and in both release runs (run 20). dev_clk insertion is open. |
-| 2.0 | gbx_top_compact with release 1.1's partition | `make compact` | Not made. Run 27, with the banks flipped north to south, is being built and has no final database yet. |
+| 2.0 | gbx_top_compact with release 1.1's partition | `make compact` | Not made. Run 27 reached a final database and gives SIGNOFF FAIL on slack and clocks. Run 28, with their fixes, is being built. |
 
 Release 1.1 is the current release. Only the verdict SIGNOFF PASS of the `signoff` command counts as signed off, and both levels of release 1.1 give it. The design as a whole is not signed off, because dev_clk's insertion delay misses its target in the project's own clock check (see Open items). The notes of each release, its full figures, its hand-off views and the build times are in the [release notes](doc/release_notes.rst).
 
 ## Targets and results
 
-The table gives the specification's targets for gbx_top and its partitions, with the locked limits by their names in `signoff/*.limits.toml`. Release 1.1's figures are from run 20 (release 1.0 rebuilt at commit ace9384 and ECO 1 at commit 86554a4), which repeats run 17's at the top. gbx_top_compact's figures are from run 27 (commit 236445f, which flips the banks, on run 26's flow files). That run has no final database yet, so most of its column is not yet measured, and the figures it does give are from the stages that they name. gbx_top_compact places release 1.1's rx_port_eco1 unchanged. The register files have a typical Liberty view only, which sign-off derates by 10%, so every timing, power and IR figure that rests on them is an estimate.
+The table gives the specification's targets for gbx_top and its partitions, with the locked limits by their names in `signoff/*.limits.toml`. Release 1.1's figures are from run 20 (release 1.0 rebuilt at commit ace9384 and ECO 1 at commit 86554a4), which repeats run 17's at the top. gbx_top_compact's figures are from run 27 (commit 236445f, which flips the banks, on run 26's flow files). Its final database fails sign-off, so its figures are measured but not signed off. gbx_top_compact places release 1.1's rx_port_eco1 unchanged. The register files have a typical Liberty view only, which sign-off derates by 10%, so every timing, power and IR figure that rests on them is an estimate.
 
 | Target | Specification or limit | gbx_top, release 1.1 (run 20) | gbx_top_compact, release 2.0 (run 27) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS, rx_port_eco1 and gbx_top_eco1 with 29 checks each, and 30 each in the release runs | not yet run |
-| Throughput, `bench_throughput_bits_per_cycle` | at least 128 bits every dev_clk cycle | 128 | not yet measured |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS, rx_port_eco1 and gbx_top_eco1 with 29 checks each, and 30 each in the release runs | SIGNOFF FAIL on slack and clocks, 27 of 29 groups passed, and the same in the release run |
+| Throughput, `bench_throughput_bits_per_cycle` | at least 128 bits every dev_clk cycle | 128 | 128 (sign-off's bench) |
 | Die area, `die_area_um2` | at most 70,000 um2 for gbx_top and 56,000 um2 for gbx_top_compact | 69,540.5 um2 (406.242 x 171.18 um) | 55,928.9 um2 (388.638 x 143.91 um) |
-| Setup at SS with OCV, both modes | no negative slack, dev_clk at 941 ps | func +29.2 ps, shift +959.7 ps | not yet measured on a final database. Routed, before the ECO, -190.1 ps, and +13.2 ps after the ECO's setup round |
-| Hold at SS, TT and FF, both modes | no negative slack | func +24.2 / +13.5 / +6.6 ps, shift +24.2 / +13.5 / +5.7 ps | not yet measured |
-| Flat timing of both levels (own check) | setup at SS, hold at SS, TT and FF, both modes | 8 of 8 pass, func setup +31.9 ps and hold +24.2 / +13.5 / +6.6 ps | not yet measured |
-| Slew and capacitance | within the Liberty and SDC limits | met at every corner in both modes, worst slew 0.300 ns against 0.32 ns (wire3986/A at SS) | not yet measured |
-| Insertion, dev_clk (own check) | 350 ps, gbx_top only | **446.7 ps, open** (arrivals 385.7 to 446.7 ps over 2,206 sinks) | not yet measured. The ECO's clock round aims every branch at 481.0 ps at SS and the banks up to 496.2 ps, so it stays open above gbx_top's figure |
-| Insertion, frm_clk (own check) | 714 ps through both levels | 474.5 ps | not yet measured |
-| Insertion, rx_lclk (own check) | 350 ps, rx_port only | 211.3 and 219.9 ps | not yet measured |
-| Skew (own check) | 80 ps a clock within a level. frm_clk 100 ps across the nine placements and to dev_clk at the crossing registers | dev_clk 61.1 ps, frm_clk 25.2 ps at the top, 59.3 ps across the placements and 68.7 ps to dev_clk. In rx_port, frm_clk 43.3 ps and rx_lclk 38.6 and 42.1 ps | not yet measured |
-| Hold buffers (own check) | under 8% of standard-cell area in rx_port and 10% at the top | rx_port 4.39%, gbx_top 7.33% (3,573 buffers, 356.4 um2) | not yet measured |
+| Setup at SS with OCV, both modes | no negative slack, dev_clk at 941 ps | func +29.2 ps, shift +959.7 ps | **func -19.3 ps** (13 endpoints), shift +960.3 ps |
+| Hold at SS, TT and FF, both modes | no negative slack | func +24.2 / +13.5 / +6.6 ps, shift +24.2 / +13.5 / +5.7 ps | **func -33.8 / -28.3 / -28.6 ps** (one or two endpoints, a scan hop into frame_timing), **shift -75.5 / -64.5 / -59.0 ps** (reg_rdata outputs) |
+| Flat timing of both levels (own check) | setup at SS, hold at SS, TT and FF, both modes | 8 of 8 pass, func setup +31.9 ps and hold +24.2 / +13.5 / +6.6 ps | not yet measured: the step did not run in `make compact` (a quoting fault, now fixed) |
+| Slew and capacitance | within the Liberty and SDC limits | met at every corner in both modes, worst slew 0.300 ns against 0.32 ns (wire3986/A at SS) | **clock slew 203.3 ps at TT** against 60 ps on cfg_clk's reset synchronizer. Data slew and capacitance met at every corner |
+| Insertion, dev_clk (own check) | 350 ps, gbx_top only | **446.7 ps, open** (arrivals 385.7 to 446.7 ps over 2,206 sinks) | **518.0 ps, open**, above gbx_top's 446.7 ps, since the ECO's clock round aimed every branch at 481.0 ps |
+| Insertion, frm_clk (own check) | 714 ps through both levels | 474.5 ps | 494.7 ps |
+| Insertion, rx_lclk (own check) | 350 ps, rx_port only | 211.3 and 219.9 ps | 211.3 and 219.9 ps (release 1.1's partition, unchanged) |
+| Skew (own check) | 80 ps a clock within a level. frm_clk 100 ps across the nine placements and to dev_clk at the crossing registers | dev_clk 61.1 ps, frm_clk 25.2 ps at the top, 59.3 ps across the placements and 68.7 ps to dev_clk. In rx_port, frm_clk 43.3 ps and rx_lclk 38.6 and 42.1 ps | **dev_clk 202.3 ps**, with the SYSREF registers 127.3 ps ahead of the mean (sign-off's port window: 47 ps). frm_clk 28.1 ps at the top, 49.7 ps across the placements and 57.5 ps to dev_clk |
+| Hold buffers (own check) | under 8% of standard-cell area in rx_port and 10% at the top | rx_port 4.39%, gbx_top 7.33% (3,573 buffers, 356.4 um2) | gbx_top_compact 6.67% |
 | Idle power (own check) | under 15% of full-load standard-cell power | 10.48% in all (rx_port 7.70%, gbx_top 12.59%) | not yet measured |
-| SLVT (own check) | under 25% of cells | 0% at both levels | not yet measured |
-| Channels between partitions (own check) | at most 12 um | 11.976 um | not yet measured |
-| Static IR drop, `ir_drop_pct` | 3% a rail, shared as 1.0% in rx_port and 2.0% in gbx_top | rx_port 0.84%, gbx_top 1.00% on VDD and 1.20% on VSS, 1.84% and 2.04% with rx_port's added | not yet measured |
-| Routing, DRC and LVS | clean at both levels | clean, 424,320 um of wire. The top's DRC ran on 148 of its 738 windows (run 17) | not yet run on a final database. 0 violations after the flow's detailed route, and 548,576 um at global route (run 26: 585,608 um) |
-| Coverage | 90% of lines and of branches | met. Run 19 on the same testbench gave rx_port 99.77% / 98.32% and gbx_top 99.61% / 98.64% | not yet measured |
-| Mutants | 85% of 30, and 70% of 20 in control logic | rx_port_eco1 29 of 30 and 20 of 20, gbx_top_eco1 27 of 30 and 20 of 20 | not yet measured |
-| Scan shift and four-state start-up (own checks) | every chain shifts, and no control output is unknown after reset | both pass on ECO 1's netlists | not yet measured |
+| SLVT (own check) | under 25% of cells | 0% at both levels | 0% at both levels |
+| Channels between partitions (own check) | at most 12 um | 11.976 um | 11.976 um |
+| Static IR drop, `ir_drop_pct` | 3% a rail, shared as 1.0% in rx_port and 2.0% in gbx_top | rx_port 0.84%, gbx_top 1.00% on VDD and 1.20% on VSS, 1.84% and 2.04% with rx_port's added | 1.23% (sign-off's IR check passed) |
+| Routing, DRC and LVS | clean at both levels | clean, 424,320 um of wire. The top's DRC ran on 148 of its 738 windows (run 17) | clean: 0 router violations and sign-off's DRC and LVS passed, 484,463 um of wire |
+| Coverage | 90% of lines and of branches | met. Run 19 on the same testbench gave rx_port 99.77% / 98.32% and gbx_top 99.61% / 98.64% | met: 99.61% / 98.64% on the derivative's RTL (sign-off's coverage check) |
+| Mutants | 85% of 30, and 70% of 20 in control logic | rx_port_eco1 29 of 30 and 20 of 20, gbx_top_eco1 27 of 30 and 20 of 20 | 90% of 30 and 100% of 20 in control logic (sign-off's mutants check on gbx_top_compact) |
+| Scan shift and four-state start-up (own checks) | every chain shifts, and no control output is unknown after reset | both pass on ECO 1's netlists | scan shift passed on the partition's netlist; the top's and four-state not yet measured |
 
 ## Open items
 
@@ -52,7 +52,7 @@ Each miss stands as a row in `signoff/pending` with its figure. Both rows below 
 | Key | Item |
 |---|---|
 | `clock_tree` | dev_clk's insertion delay is 446.7 ps at SS against 350 ps on run 17's final database, on run 20's rebuild of release 1.0 and on ECO 1. Every skew rule is met there. The branches are balanced up to the latest ones, the partition tree's pins and the banks, near 450 ps. The structures tried are the stock tree, A, B/C (runs 09 to 11), D (run 14) and E (runs 14 to 17), so the item stays listed with its best figure. |
-| `compact_build` | gbx_top_compact is not signed off. Run 27 flips the banks north to south, which relieved the gearbox_in strip at global route (420 hot GCells against 2,211 in run 26, routed length 1.29 times the spanning trees against 1.41). Its flow route ended at 0 violations, and its ECO stage was still running when this was written, so it has no final database, sign-off, release run, own-check figures or hand-off views. Run 26's ECO route ended at 0 violations without a restart, but its mend found 6 slew misses at FF on strip nets. dev_clk insertion will be over gbx_top's 446.7 ps, since the ECO's clock round aims at 481.0 ps. |
+| `compact_build` | gbx_top_compact is not signed off. Run 27 flips the banks north to south, which relieved the gearbox_in strip (420 hot GCells at global route against 2,211 in run 26, routed length 1.29 times the spanning trees against 1.41), and reached a final database with one ECO route. It gives SIGNOFF FAIL on slack (setup -19.3 ps, hold -33.8 ps, shift output hold -75.5 ps) and clocks (the SYSREF registers' 150 ps lead breaks sign-off's 47 ps port window, and a buffer on scan_clk's net gave a clock pin 203.3 ps of slew). Run 28 rebuilds with their fixes. dev_clk insertion is 518.0 ps against 350 ps. |
 
 A row whose reason begins with `tool:` marks a fault of the `signoff` command. Such an item stays open, and the smallest own check stands in for it. No row begins so at present. What the checks leave out is listed in [Integrating gbx_top](doc/integration.rst), section "Open items".
 
