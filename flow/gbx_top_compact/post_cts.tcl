@@ -54,7 +54,13 @@ if { $early ne {} } {
 }
 $input disconnect
 $input connect $best
-balance_branch clock_sysref_hold [list $input] $sysref_pins $target $::env(CLOCK_LEAF_MASTER)
+# Take up to four runs of steps, since one run stops at eight buffers
+# (about 120 ps) and a lead of 20 ps from the trunk needs about 240 ps (run 28).
+set run 0
+while { $run < 4 && [mean_arrival $sysref_pins] < $target - 12.0 } {
+  balance_branch clock_sysref_hold_$run [list $input] $sysref_pins $target $::env(CLOCK_LEAF_MASTER)
+  incr run
+}
 set lead [expr { $dev_mean - [mean_arrival $sysref_pins] }]
 odb::dbDoubleProperty_create $leaf_net clock_lead $lead
 utl::info FLW 1105 [format "SYSREF leaf on %s: registers at %.1f ps, %.1f ps ahead of the dev_clk mean %.1f ps." \
