@@ -29,21 +29,21 @@ The table gives the specification's targets for gbx_top and its partitions, with
 | Die area, `die_area_um2` | at most 70,000 um2 for gbx_top and 56,000 um2 for gbx_top_compact | 69,540.5 um2 (406.242 x 171.18 um) | 55,928.9 um2 (388.638 x 143.91 um) |
 | Setup at SS with OCV, both modes | no negative slack, dev_clk at 941 ps | func +29.2 ps, shift +959.7 ps | **func -19.3 ps** (13 endpoints), shift +960.3 ps |
 | Hold at SS, TT and FF, both modes | no negative slack | func +24.2 / +13.5 / +6.6 ps, shift +24.2 / +13.5 / +5.7 ps | **func -33.8 / -28.3 / -28.6 ps** (one or two endpoints, a scan hop into frame_timing), **shift -75.5 / -64.5 / -59.0 ps** (reg_rdata outputs) |
-| Flat timing of both levels (own check) | setup at SS, hold at SS, TT and FF, both modes | 8 of 8 pass, func setup +31.9 ps and hold +24.2 / +13.5 / +6.6 ps | not yet measured: the step did not run in `make compact` (a quoting fault, now fixed) |
+| Flat timing of both levels (own check) | setup at SS, hold at SS, TT and FF, both modes | 8 of 8 pass, func setup +31.9 ps and hold +24.2 / +13.5 / +6.6 ps | **func setup -19.3 ps, func hold -33.8 / -28.3 / -28.6 ps, shift hold -127.9 / -69.5 / -42.2 ps** (SYSREF inputs), shift setup +933.1 ps |
 | Slew and capacitance | within the Liberty and SDC limits | met at every corner in both modes, worst slew 0.300 ns against 0.32 ns (wire3986/A at SS) | **clock slew 203.3 ps at TT** against 60 ps on cfg_clk's reset synchronizer. Data slew and capacitance met at every corner |
 | Insertion, dev_clk (own check) | 350 ps, gbx_top only | **446.7 ps, open** (arrivals 385.7 to 446.7 ps over 2,206 sinks) | **518.0 ps, open**, above gbx_top's 446.7 ps, since the ECO's clock round aimed every branch at 481.0 ps |
 | Insertion, frm_clk (own check) | 714 ps through both levels | 474.5 ps | 494.7 ps |
 | Insertion, rx_lclk (own check) | 350 ps, rx_port only | 211.3 and 219.9 ps | 211.3 and 219.9 ps (release 1.1's partition, unchanged) |
 | Skew (own check) | 80 ps a clock within a level. frm_clk 100 ps across the nine placements and to dev_clk at the crossing registers | dev_clk 61.1 ps, frm_clk 25.2 ps at the top, 59.3 ps across the placements and 68.7 ps to dev_clk. In rx_port, frm_clk 43.3 ps and rx_lclk 38.6 and 42.1 ps | **dev_clk 202.3 ps**, with the SYSREF registers 127.3 ps ahead of the mean (sign-off's port window: 47 ps). frm_clk 28.1 ps at the top, 49.7 ps across the placements and 57.5 ps to dev_clk |
 | Hold buffers (own check) | under 8% of standard-cell area in rx_port and 10% at the top | rx_port 4.39%, gbx_top 7.33% (3,573 buffers, 356.4 um2) | gbx_top_compact 6.67% |
-| Idle power (own check) | under 15% of full-load standard-cell power | 10.48% in all (rx_port 7.70%, gbx_top 12.59%) | not yet measured |
+| Idle power (own check) | under 15% of full-load standard-cell power | 10.48% in all (rx_port 7.70%, gbx_top 12.59%) | 10.43% in all |
 | SLVT (own check) | under 25% of cells | 0% at both levels | 0% at both levels |
 | Channels between partitions (own check) | at most 12 um | 11.976 um | 11.976 um |
 | Static IR drop, `ir_drop_pct` | 3% a rail, shared as 1.0% in rx_port and 2.0% in gbx_top | rx_port 0.84%, gbx_top 1.00% on VDD and 1.20% on VSS, 1.84% and 2.04% with rx_port's added | 1.23% (sign-off's IR check passed) |
 | Routing, DRC and LVS | clean at both levels | clean, 424,320 um of wire. The top's DRC ran on 148 of its 738 windows (run 17) | clean: 0 router violations and sign-off's DRC and LVS passed, 484,463 um of wire |
 | Coverage | 90% of lines and of branches | met. Run 19 on the same testbench gave rx_port 99.77% / 98.32% and gbx_top 99.61% / 98.64% | met: 99.61% / 98.64% on the derivative's RTL (sign-off's coverage check) |
 | Mutants | 85% of 30, and 70% of 20 in control logic | rx_port_eco1 29 of 30 and 20 of 20, gbx_top_eco1 27 of 30 and 20 of 20 | 90% of 30 and 100% of 20 in control logic (sign-off's mutants check on gbx_top_compact) |
-| Scan shift and four-state start-up (own checks) | every chain shifts, and no control output is unknown after reset | both pass on ECO 1's netlists | scan shift passed on the partition's netlist; the top's and four-state not yet measured |
+| Scan shift and four-state start-up (own checks) | every chain shifts, and no control output is unknown after reset | both pass on ECO 1's netlists | both pass on the derivative's final netlists (27 chains at the top) |
 
 ## Open items
 
