@@ -1,7 +1,7 @@
 gbx_top_compact within sign-off's port window
 =============================================
 
-This run rebuilds the derivative with ``make compact-final NUM_CORES=12`` on the fixes of run 27's sign-off failures: a SYSREF lead of 20 ps (CLOCK_SYSREF_LEAD), the clock trees' nets held out of the ECO rounds' repair_design, and the close stage after the mend (commits 8bfb05d and efed00f). Synthesis and placement were rerun, since the lead lives in the derivative's config, which the synthesis hash reads.
+This run rebuilds the derivative with ``make compact-final NUM_CORES=12`` on the fixes of run 27's sign-off failures: a SYSREF lead of 20 ps (CLOCK_SYSREF_LEAD), the clock trees' nets held out of the ECO rounds' repair_design, and the close stage after the mend (commits 8bfb05d and efed00f), with the SYSREF steps of commit 1726aca. Synthesis and placement were rerun, since the lead lives in the derivative's config, which the synthesis hash reads.
 
 The first tree stage left the SYSREF registers 125.8 ps ahead of the dev_clk mean, because one run of steps stops at eight BUFx12f (about 120 ps) and the trunk's first net brings the registers to 130.8 ps against a target of 371.1 ps:
 

@@ -328,8 +328,8 @@ One row for each run that reached a stage worth keeping. Slack is at SS with 5% 
      - strip 420 hot horizontal GCells, routed against spanning trees 1.29; dev_clk insertion 518.0 ps; SYSREF port skew 127.3 ps
    * - 28
      - gbx_top_compact
-     - run 27's files with CLOCK_SYSREF_LEAD 20, the clock nets held in the ECO's repair_design and the close stage (8bfb05d, efed00f)
-     - started from synthesis; running when last recorded
+     - run 27's files with CLOCK_SYSREF_LEAD 20, up to four runs of SYSREF steps, the clock nets held in the ECO's repair_design and the close stage (8bfb05d, efed00f, 1726aca)
+     - tree stage with the SYSREF registers 25.1 ps ahead of the mean (after a first tree stage at 125.8 ps, stopped at global route); running when last recorded
      - not read
      - not read
      - not read
