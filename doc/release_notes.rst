@@ -293,7 +293,7 @@ You build it with ``make compact``, which builds release 1.0's rx_port where it 
      - final database, sign-off and release run
      - banks flipped north to south. 548,576 um at global route, 1.29 times the spanning trees, 420 hot strip GCells against 2,211. Flow route 0 violations in 52 min, ECO route in 51 min, no mend route. SIGNOFF FAIL on slack (setup -19.3 ps, hold -33.8 ps, shift output hold -75.5 ps) and clocks (SYSREF port skew 127.3 ps, clock slew 203.3 ps). dev_clk insertion 518.0 ps
 
-Run 27 is the first build of the derivative to reach a final database. It flips every bank north to south (R180 and MX), so that the read data pins face gearbox_out and the crossbar's stage 1 stands north of the row instead of in the gearbox_in strip, and it starts gearbox_out's fence 4.40 um above the row to give stage 1 a band of 12 rows. Findings P6 to P10 of *Design review* come from the review of that change. Its ECO was routed once, and sign-off passed every group but slack and clocks. The SYSREF registers' lead of run 26 breaks sign-off's port window, and a buffer that the ECO's setup round put on scan_clk's net caused the clock slew and the shift output-hold misses. Run 28 rebuilds with both fixed and with a close stage that repairs setup and hold once more on the routed database (runs 27 and 28).
+Run 27 is the first build of the derivative to reach a final database. It flips every bank north to south (R180 and MX), so that the read data pins face gearbox_out and the crossbar's stage 1 stands north of the row instead of in the gearbox_in strip, and it starts gearbox_out's fence 4.40 um above the row to give stage 1 a band of 12 rows. Findings P6 to P10 of *Design review* come from the review of that change. Its ECO was routed once, and sign-off passed every group but slack and clocks. The SYSREF registers' lead of run 26 breaks sign-off's port window, and a buffer that the ECO's setup round put on scan_clk's net caused the clock slew and the shift output-hold misses. Run 28 fixed the clock causes and added a close stage that repairs setup and hold once more on the routed database, but with the SYSREF lead inside the port window the tree stage padded the SYSREF inputs again for shift hold, and the build was stopped in detailed route (runs 27 and 28).
 
 On run 27's final database the top's scan shift, four-state start-up and idle power (10.43%) pass, and flat timing repeats sign-off's misses and adds shift hold at the SYSREF inputs (-127.9 ps at SS). The hand-off views of the derivative are not yet written. dev_clk's insertion is 518.0 ps against 350 ps (run 27). The crossbar's wires are longer than in gbx_top, and *Quandong-GBX specification*, section "Floorplan", gives the figures by net group.
 

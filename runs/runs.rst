@@ -329,13 +329,13 @@ One row for each run that reached a stage worth keeping. Slack is at SS with 5% 
    * - 28
      - gbx_top_compact
      - run 27's files with CLOCK_SYSREF_LEAD 20, up to four runs of SYSREF steps, the clock nets held in the ECO's repair_design and the close stage (8bfb05d, efed00f, 1726aca)
-     - tree stage with the SYSREF registers 25.1 ps ahead of the mean (after a first tree stage at 125.8 ps, stopped at global route); running when last recorded
+     - tree stage and global route; stopped in detailed route
+     - -332.8 ps at the SYSREF inputs at global route (four HB4xp67 each)
      - not read
-     - not read
-     - not read
-     - not read
-     - not read
-     - 
+     - +20.0 ps after the tree stage's shift round
+     - 0 after 16 extra iterations, 551,901 um
+     - not routed
+     - SYSREF registers 25.1 ps ahead of the mean at the tree stage
 
 RTL freeze
 ----------

@@ -14,7 +14,7 @@ The block is hardened in two levels. The partition rx_port aligns, decodes and b
 |---|---|---|---|
 | 1.0 | rx_port and gbx_top | `make signoff` | SIGNOFF PASS at both levels in run 17, rebuilt with the same figures in run 20. It has an erratum in rx_port, which release 1.1 fixes. |
 | 1.1 | ECO 1 on release 1.0 (rx_port_eco1, gbx_top_eco1) | `make eco` | SIGNOFF PASS at both levels and in both release runs (run 20). dev_clk insertion is open. |
-| 2.0 | gbx_top_compact with release 1.1's partition | `make compact` | Not made. Run 27 reached a final database and gives SIGNOFF FAIL on slack and clocks. Run 28, with their fixes, is being built. |
+| 2.0 | gbx_top_compact with release 1.1's partition | `make compact` | Not made. Run 27 reached a final database and gives SIGNOFF FAIL on slack and clocks. Run 28, with the clock fixes, brought back the SYSREF padding and was stopped in detailed route. |
 
 Release 1.1 is the current release. Only the verdict SIGNOFF PASS of the `signoff` command counts as signed off, and both levels of release 1.1 give it. The design as a whole is not signed off, because dev_clk's insertion delay misses its target in the project's own clock check (see Open items). The notes of each release, its full figures, its hand-off views and the build times are in the [release notes](doc/release_notes.rst).
 
@@ -52,7 +52,7 @@ Each miss stands as a row in `signoff/pending` with its figure. Both rows below 
 | Key | Item |
 |---|---|
 | `clock_tree` | dev_clk's insertion delay is 446.7 ps at SS against 350 ps on run 17's final database, on run 20's rebuild of release 1.0 and on ECO 1. Every skew rule is met there. The branches are balanced up to the latest ones, the partition tree's pins and the banks, near 450 ps. The structures tried are the stock tree, A, B/C (runs 09 to 11), D (run 14) and E (runs 14 to 17), so the item stays listed with its best figure. |
-| `compact_build` | gbx_top_compact is not signed off. Run 27 flips the banks north to south, which relieved the gearbox_in strip (420 hot GCells at global route against 2,211 in run 26, routed length 1.29 times the spanning trees against 1.41), and reached a final database with one ECO route. It gives SIGNOFF FAIL on slack (setup -19.3 ps, hold -33.8 ps, shift output hold -75.5 ps) and clocks (the SYSREF registers' 150 ps lead breaks sign-off's 47 ps port window, and a buffer on scan_clk's net gave a clock pin 203.3 ps of slew). Run 28 rebuilds with their fixes. dev_clk insertion is 518.0 ps against 350 ps. |
+| `compact_build` | gbx_top_compact is not signed off. Run 27 flips the banks north to south, which relieved the gearbox_in strip (420 hot GCells at global route against 2,211 in run 26, routed length 1.29 times the spanning trees against 1.41), and reached a final database with one ECO route. It gives SIGNOFF FAIL on slack (setup -19.3 ps, hold -33.8 ps, shift output hold -75.5 ps) and clocks (the SYSREF registers' 150 ps lead breaks sign-off's 47 ps port window, and a buffer on scan_clk's net gave a clock pin 203.3 ps of slew). Run 28 fixed the clock causes, but a lead inside the port window brought back the SYSREF inputs' shift hold padding (-332.8 ps of setup at global route), so it was stopped; a derivative shift constraint that drops hold into the scan flip-flops' D pins from the functional inputs is the next step. dev_clk insertion is 518.0 ps against 350 ps. |
 
 A row whose reason begins with `tool:` marks a fault of the `signoff` command. Such an item stays open, and the smallest own check stands in for it. No row begins so at present. What the checks leave out is listed in [Integrating gbx_top](doc/integration.rst), section "Open items".
 
