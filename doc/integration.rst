@@ -162,7 +162,7 @@ Both SYSREFs are sampled by dev_clk in registers at the west edge beside their p
 - The sysref_rx period is a multiple of the LMFC period, which is F x K dev_clk cycles (32 to 128, always a multiple of 4).
 - The sysref_tx period is a multiple of 128 dev_clk cycles, one multiblock.
 
-Only the first capture after the block is armed is used. dev_rst_n, cfg_rst_n, a write to LINK and the arm command (CONTROL bit 8) each arm it. The next sysref_rx capture then aligns the divider, the LMFC and the position counter, and the next sysref_tx capture aligns the LEMC. Later captures are only compared, and one that misses its phase sets sysref_rx_moved or sysref_tx_moved in ALIGN without moving anything. A single pulse on each SYSREF after every arming therefore serves as well as a periodic one.
+Only the first capture after the block is armed is used. dev_rst_n, cfg_rst_n, a change of LINK and the arm command (CONTROL bit 8) each arm it. The next sysref_rx capture then aligns the divider, the LMFC and the position counter, and the next sysref_tx capture aligns the LEMC. Later captures are only compared, and one that misses its phase sets sysref_rx_moved or sysref_tx_moved in ALIGN without moving anything. A single pulse on each SYSREF after every arming therefore serves as well as a periodic one.
 
 While the divider realigns, its count holds for one to three dev_clk cycles, so one period of tx_frm_clk is stretched by that many cycles and neither of its phases is shortened. A count held in beat 3 lengthens the high phase, so the rising edge then comes more than one dev_clk cycle before the frm_clk edge, and a count held in beat 1 or 2 lengthens the low phase. This happens only while the links are stopped, because LINK and arm are refused while a link is enabled.
 
@@ -172,8 +172,8 @@ Start-up
 Every flip-flop outside the reset synchronizers has a synchronous reset, so keep dev_clk, cfg_clk and the lane clocks running while their resets are asserted. Bring the block up in this order:
 
 1. Assert dev_rst_n, cfg_rst_n and every rx_rst_n_N.
-2. Release cfg_rst_n and dev_rst_n. The register port serves a request from the first cycle after cfg_rst_n is released.
-3. Write LINK, RELEASE, REMAP_DELAY, ILAS and the slot table. LINK must come before the SYSREFs because a write to it clears the alignment.
+2. Release cfg_rst_n and dev_rst_n. The register port serves a request from the fourth rising edge of cfg_clk after the cfg_rst_n pin rises.
+3. Write LINK, RELEASE, REMAP_DELAY, ILAS and the slot table. LINK must come before the SYSREFs because a change of it clears the alignment.
 4. Release the lane resets, in any order.
 5. Send an edge on each SYSREF and read ALIGN until aligned_rx and aligned_tx are 1.
 6. Set rx_enable and tx_enable in CONTROL. An enable written before both counters are aligned is refused and sets enable_refused.

@@ -307,9 +307,9 @@ The register port runs on cfg_clk. A transfer works as follows:
 2. The block asserts ``reg_ack`` for exactly one cycle, two cycles after the first cycle in which it saw ``reg_req`` high. For a read, ``reg_rdata`` is valid in that cycle, and it is zero in every other cycle.
 3. The host drops ``reg_req`` in the cycle after ``reg_ack``. It can raise it again one cycle later.
 
-A write takes effect at the edge that ends the ``reg_ack`` cycle. A read returns the value before that edge. Addresses that no register uses read as zero, and writes to them are ignored. Bits that the map does not name read as zero.
+A write takes effect at the edge that ends the ``reg_ack`` cycle. A read returns the value that the register holds in the cycle before ``reg_ack``. Addresses that no register uses read as zero, and writes to them are ignored. Bits that the map does not name read as zero.
 
-While cfg_rst_n is asserted, and in the cycle in which it is released, ``reg_ack`` stays low and every request is ignored. The host then waits for ``reg_ack`` as usual, so a request that is held across the end of the reset is served after it.
+While cfg_rst_n is asserted, ``reg_ack`` stays low and every request is ignored. The port first samples ``reg_req`` at the fourth rising edge of cfg_clk after the cfg_rst_n pin rises, so a request that is held across the end of the reset is served from then on, and the host waits for ``reg_ack`` as usual.
 
 Register map
 ------------
@@ -524,13 +524,13 @@ Where requests meet
    * - A W1C write of 1 and a hardware set of the same bit in one cycle
      - The set wins, and the bit stays 1
    * - A write to CONTROL that sets an enable while aligned_rx or aligned_tx reads 0
-     - That enable stays 0 and enable_refused is set. The other bits of the write take effect
+     - That enable stays 0 and enable_refused is set. The other bits of the write take effect. A write of 1 to an enable that is already 1 changes nothing and is not refused
    * - A write to LINK, or arm, while rx_enable or tx_enable is 1
      - Refused, config_refused is set
    * - arm and an enable in the same write
-     - arm is refused when either enable is 1 before the write. Otherwise arm takes effect and the enable is judged on the alignment before the write, so it is refused
+     - arm is refused when either enable is 1 before the write. Otherwise arm takes effect and clears the alignment, so the enable is refused
    * - A write to RELEASE, REMAP_DELAY, ILAS or a SLOT while a link runs
-     - The register takes the value. Each clock domain loads its copy only while its synchronized enables are both low, so the running link keeps the old value until both links have been disabled
+     - The register takes the value. Each clock domain loads its copy only while its synchronized enables are both low, so the running link keeps the old value until both links have been disabled. The lanes' rx_lclk copies of the LINK and ILAS fields load while the lane's synchronized rx_enable is low
    * - A slot whose sample index is at least F / 2
      - The upper bits of the index are ignored, so the slot reads sample (index mod F / 2)
    * - Two slots of one cycle on the same lane

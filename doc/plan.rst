@@ -307,9 +307,9 @@ ILAS. The ILAS is four multiframes. Every multiframe starts with /R/ and ends wi
      - 1 and s_minus_1
    * - 13
      - FCHK
-     - Sum of octets 0 to 10 modulo 256
+     - Sum modulo 256 of the fields DID, ADJCNT, BID, ADJDIR, PHADJ, LID, SCR, L - 1, F - 1, K - 1, M - 1, CS, N - 1, SUBCLASSV, N' - 1, JESDV, S - 1, HD and CF, each taken as a number at its place in octets 0 to 10 (*JESD204B*, link configuration data)
 
-The other fields are not checked. Every word of the four ILAS multiframes carries the ILAS flag into the buffer, and flagged words leave the partition as zeros, so no ILAS octet reaches the TX lanes.
+The other fields are not checked. An ILAS that a fall of sync_n cuts short also sets ilas_error. Every word of the four ILAS multiframes carries the ILAS flag into the buffer, and flagged words leave the partition as zeros, so no ILAS octet reaches the TX lanes.
 
 Character replacement. In the data phase, a frame ends at octet positions F - 1 modulo F, counted from the ILAS start, and a multiframe at F x K - 1 modulo F x K. With scrambling off, char_restore replaces /F/ (K28.7) at a frame end and /A/ at a multiframe end by the restored last octet of the previous frame, which is the transmitter's rule (*JESD204B*, character replacement without scrambling). The last octet of every frame is remembered after restoration, ILAS frames included, where it is the decoded octet. With scrambling on, /F/ and /A/ at those positions are data (0xFC and 0x7C), and only their control flags are cleared. Any other control character in the data phase keeps its flag.
 
@@ -371,7 +371,7 @@ The buffer is empty when the synchronized write pointer equals the read pointer,
 
 sync_req is high when either lane is in FAULT, is not in CS_DATA (synchronized from rx_lclk), or is in reset.
 
-Release timing. Entry 0 of a released lane is on lane_data in the frm_clk cycle that starts 4 x (release_offset + 3) dev_clk cycles after the LMFC edge: one cycle for the top's strobe register, one for rx_port's input register and read decision, one for the macro read, and the output register. The ILAS start therefore has to reach the buffer no later than about release_offset - 1 frm_clk cycles after the LMFC edge at the receiver, and the buffer must hold at least three entries at the release so that the empty check keeps its margin.
+Release timing. Entry 0 of a released lane is on lane_data in the frm_clk cycle that starts 4 x (release_offset + 3) dev_clk cycles after the LMFC edge: one cycle for the top's strobe register, one for rx_port's input register and read decision, one for the macro read, and the output register. The judging strobe is the frm_clk edge 4 x release_offset + 8 dev_clk cycles after the receiver's LMFC edge at which the ILAS is due. From the rx_lclk edge that captures the PHY word holding the first bit of the ILAS start, the lane takes 36 dev_clk cycles to the buffer write and 8 to 12 more through the write pointer's synchronizer and the judge register, depending on the phase of rx_lclk to frm_clk. So a lane is released when that capture edge comes at least 44 dev_clk cycles before the judging strobe, which is no later than 4 x release_offset - 36 dev_clk cycles after the LMFC edge, wherever the ILAS start sits in the word. A word launched with the 1.5 ns input delay is on the rx_data pins about 2.4 dev_clk cycles before its capture edge, so from the pins the latency to the judging strobe is about 46 to 50 dev_clk cycles. Where 4 x release_offset is less than 36 plus the link delay (from the ADC's LMFC edge to the capture edge), the ADC's LMFC must lead the receiver's by the difference, which the rule on the ADC's LMFC allows (see Latency). With F x K = 32, release_offset is at most 7, so the ADC's LMFC must lead by at least 8 dev_clk cycles plus the link delay. The buffer must also hold at least three entries at the release so that the empty check keeps its margin.
 
 Remap (gbx_top, dev_clk)
 ------------------------
