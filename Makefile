@@ -259,5 +259,8 @@ include eco.mk
 # Derivative of the top in a smaller outline
 include compact.mk
 
+# Release 1.2, both levels laid out again with the mends
+include rel12.mk
+
 # Tests and checks that CI runs
 include ci.mk

@@ -60,18 +60,7 @@ from = ["u_reg_port*", "u_top_clocking*u_cfg_reset_sync*"]
 to = ["u_frame_timing*u_control_sync*"]
 reason = "enables, the arm toggle and the synchronized cfg_clk reset, two stages into dev_clk"
 
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_port*"]
-to = ["u_frame_timing*", "u_remap*"]
-reason = "dev_clk copies of LINK, RELEASE, REMAP_DELAY and the slot table, loaded only while both synchronized enables are low"
-
-# Crossings into frm_clk
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_port*"]
-to = ["u_framer_*"]
-reason = "tx_scrambling, copied only while tx_on, carried from the synchronized tx_enable, is low"
+# The configuration copies' crossings follow the RTL of each release, in its own file
 
 # Crossings into cfg_clk
 [[crossing]]
