@@ -187,7 +187,7 @@ sync_n then rises at an LMFC edge, the ADCs go through CGS and the ILAS, the lan
      - What it does
      - Seen at the pins
    * - dev_rst_n
-     - Resets every dev_clk and frm_clk register of both levels, clears aligned_rx and aligned_tx and sets armed. The register port keeps its values, so links that stay enabled restart by themselves once both SYSREFs have realigned the counters
+     - Resets every dev_clk and frm_clk register of both levels except the configuration copies and the ends of the crossings from and to reg_port, clears aligned_rx and aligned_tx and sets armed. The register port keeps its values, the SYSREF moved flags included, so links that stay enabled restart by themselves once both SYSREFs have realigned the counters
      - sync_n all low, tx_data zero and tx_frm_clk low. frm_clk runs at the dev_clk rate during the reset and for four frm_clk cycles after it
    * - rx_rst_n_N
      - Resets lane N's rx_lclk logic and write pointer and puts its read side into HOLD at once. The other lanes go on

@@ -296,7 +296,7 @@ Bit ordering on the lanes
 
 RX. ``rx_data_N[9:0]`` is the first code group of the word and bit 0 is its first bit (a). The comma can sit at any bit offset, across word boundaries. After decoding, octet k of a 32-bit lane word is in bits [8k+7:8k], octet 0 being received first. ``lane_data`` uses the same order, and a 16-bit sample is formed from two consecutive octets, the first one being the most significant.
 
-TX. ``tx_data_N[1:0]`` is the sync header and ``tx_data_N[65:2]`` the scrambled payload. Bit 0 is sent first. Payload bit i (``tx_data_N[2+i]``) is the i-th payload bit in transmission order, and octet k of the block is payload bits [8k+7:8k]. Before scrambling, the block of TX lane j holds sample j of four consecutive beats: beat b fills octets 2b (sample bits 15:8) and 2b+1 (sample bits 7:0).
+TX. ``tx_data_N[1:0]`` is the sync header and ``tx_data_N[65:2]`` the scrambled payload. Bit 0 is sent first. Payload bit i (``tx_data_N[2+i]``) is the i-th payload bit in transmission order. The octets of a block are sent from octet 0 onward, each with its most significant bit first, so bit m of octet k is payload bit 8k + 7 - m. Before scrambling, the block of TX lane j holds sample j of four consecutive beats: beat b fills octets 2b (sample bits 15:8) and 2b+1 (sample bits 7:0), so sample bit 15 - i is payload bit 16b + i.
 
 Register port protocol
 ----------------------
@@ -530,7 +530,7 @@ Where requests meet
    * - arm and an enable in the same write
      - arm is refused when either enable is 1 before the write. Otherwise arm takes effect and clears the alignment, so the enable is refused
    * - A write to RELEASE, REMAP_DELAY, ILAS or a SLOT while a link runs
-     - The register takes the value. Each clock domain loads its copy only while its synchronized enables are both low, so the running link keeps the old value until both links have been disabled. The lanes' rx_lclk copies of the LINK and ILAS fields load while the lane's synchronized rx_enable is low
+     - The register takes the value. Every copy of a field follows its register while the synchronized enables of the links that use it are low, and holds from the cycle after one of them rises. The dev_clk copies (LINK, RELEASE, REMAP_DELAY, the slot table, and tx_scrambling for the framers) follow while both synchronized enables are low, and the lanes' rx_lclk copies of the LINK and ILAS fields while the lane's synchronized rx_enable is low. A running link therefore keeps the old value, through a dev_rst_n as well, until every link that uses the copy is disabled
    * - A slot whose sample index is at least F / 2
      - The upper bits of the index are ignored, so the slot reads sample (index mod F / 2)
    * - Two slots of one cycle on the same lane
@@ -554,7 +554,7 @@ Each clock domain has its own reset. Assertion is asynchronous, and release is s
      - Effect
      - Seen at the ports
    * - dev_rst_n
-     - Resets every dev_clk and frm_clk register of both levels, the partitions' frm_clk registers included whatever their lanes' resets, clears aligned_rx and aligned_tx and sets armed
+     - Resets every dev_clk and frm_clk register of both levels, the partitions' frm_clk registers included whatever their lanes' resets, except the configuration copies and the ends of the crossings from and to reg_port, clears aligned_rx and aligned_tx and sets armed. sysref_rx_moved and sysref_tx_moved keep their values
      - sync_n is all zero, tx_data is zero, tx_frm_clk is low. frm_clk runs at the dev_clk rate during the reset and for four frm_clk cycles after it, so that every frm_clk register takes its reset. LANE_FAULT reads zero once the frm_clk reset has ended. The links stay stopped until both SYSREFs have realigned the counters
    * - rx_rst_n_N
      - Resets lane N's rx_lclk logic and write pointer
@@ -566,6 +566,8 @@ Each clock domain has its own reset. Assertion is asynchronous, and release is s
 No port accepts a transfer while the logic behind it is in reset: the register port does not acknowledge, a lane in reset writes nothing into its buffer, and the TX lanes send zero blocks while dev_rst_n or the frm_clk reset holds the framers.
 
 Inside each partition, frm_clk reaches the elastic buffers' read side and the port's status registers through the port gate. The gate is open while either lane of the partition is out of reset, and also while frm_rst_n is asserted, so that the frm_clk reset acts with both lanes held in reset. It opens at the second frm_clk edge after frm_rst_n falls, because frm_rst_n is registered at the partition's edge first, and it passes the first five frm_clk edges after frm_rst_n rises, the one that registers the release and four more from the settle register. With both lanes still in reset it then closes.
+
+Each lane's rx_lclk reaches its logic through a lane gate, which is open while the lane is out of reset or frm_rst_n is asserted, and closes six rx_lclk edges after both end. A lane that is held in reset from power-up is therefore reset while dev_rst_n is asserted at start-up.
 
 Release 1.0 (commit 89e6c13) keeps the port gate shut while both lanes of a partition are in reset, frm_rst_n or not. There, dev_rst_n does not clear that partition's LANE_FAULT flags, and a lane that was late before the reset does not set its late bit again after it. ECO 1 (release 1.1) adds the frm_rst_n term.
 

@@ -252,7 +252,7 @@ Later edges. A capture while aligned is compared, not used. A sysref_rx capture 
 
 Link run conditions. In the dev_clk domain, rx_on is rx_enable (synchronized) with aligned_rx and aligned_tx, and tx_on is tx_enable (synchronized) with both aligned bits. They are carried into frm_clk by a frm_clk register. A link whose enable bit is set does not run until both SYSREFs have realigned the counters after dev_rst_n.
 
-Configuration copies. Each clock domain keeps its own copy of the fields that it uses, and loads it from reg_port only while no link runs there. In the dev_clk domain that is while rx_on and tx_on are both low, so a copy is also renewed while the links wait for realignment after dev_rst_n. In each lane's rx_lclk domain it is while the lane's synchronized rx_enable is low. The dev_clk copy includes the slot table. A running link therefore never sees a default or half-written value.
+Configuration copies. Each clock domain keeps its own copy of the fields that it uses. A copy follows reg_port while the synchronized enables of the links that use it are low, and holds its value from the cycle after one of them rises. The dev_clk copies of LINK, RELEASE, REMAP_DELAY and the slot table follow while both synchronized enables are low, and the framers take tx_scrambling from the dev_clk copy of LINK through a frm_clk register. The remap's clock is stopped while both links are, so it takes its copy of the slot table in the cycle after an enable rises. Each lane's rx_lclk copy follows while the lane's synchronized rx_enable is low. No reset changes a copy directly, so links that stay enabled through a dev_rst_n run again on the values they started with. A register write and the rise of an enable are whole cfg_clk cycles apart, so a running link never sees a default or half-written value.
 
 RX lane path (rx_port, rx_lclk)
 -------------------------------
@@ -413,7 +413,7 @@ Beats. The read at position R is beat R[1:0] of a block. Because R[1:0] = P[1:0]
 
 Framers. The block for lane j is taken from gearbox_out's frm_clk register and sent one frm_clk cycle later from the framer's output register. Block B of the reads (R[8:2] = B) leaves tx_data in the frm_clk cycle that starts with P = 4B + remap_delay + 12. While tx_on is low, or during the frm_clk reset, tx_data is zero.
 
-Multiblocks. The block sent in the frm_clk cycle that starts at the first frm_clk edge at or after a LEMC edge is block 0 of a multiblock. After tx_on rises, the framer starts at the next block 0, with its scrambler and CRC cleared.
+Multiblocks. The block sent in the frm_clk cycle that starts at the first frm_clk edge at or after a LEMC edge is block 0 of a multiblock. After tx_on rises, the framer starts at the next block 0 whose reads the data path has all made since it last started and since P was last realigned, with its scrambler and CRC cleared. The first read of a block is made 13 dev_clk cycles before the block leaves. While the RX link runs, the data path runs as well, so this is the next block 0 after tx_on reaches frm_clk. When both links were stopped, the data path starts one cycle before tx_on rises, and the framer starts at the first block 0 that leaves 12 or more dev_clk cycles after the rise.
 
 Scrambling. With tx_scrambling set, the payload is scrambled by s(i) = d(i) xor s(i - 39) xor s(i - 58) over payload bits in transmission order, across blocks. The sync headers are not scrambled.
 
@@ -426,10 +426,12 @@ Sync header stream. The header of block b of a multiblock carries bit b of the s
      - Content
    * - 0 to 2, 4 to 6, 8 to 10, 12 to 14
      - CRC bits 11 to 0, most significant first
-   * - 3, 7, 11, 15, 19, 23, 25, 26
+   * - 3, 7, 11, 15, 19, 21, 23
      - 1
-   * - 16 to 18, 20 to 22, 24
+   * - 16 to 18, 20, 24 to 26
      - Command bits 6 to 0, all 0
+   * - 22
+     - EoEMB, 1 in every multiblock, because an extended multiblock is one multiblock here
    * - 27 to 31
      - 0, 0, 0, 0, 1 (end of multiblock)
 
@@ -440,6 +442,8 @@ Latency. An ADC's LMFC is aligned to the receiver's by the same SYSREF, and it m
    t = T - (remap_delay + 12 - b + c - 2i)
 
 onward, so the latency is fixed by remap_delay alone. release_offset only has to cover the link delay. Both SYSREFs enter only through P and LEMC, and P is loaded by sysref_rx only while the links are stopped.
+
+Samples from before a start. The sample is the one above only if lane n was running in cycle t and P has counted on since t without a reset, a realignment or a change of RELEASE, and it is zero otherwise, power-up content included. The banks are not written while the data path is stopped, so the remap marks each block of four positions that gearbox_in writes with the data path running, reads zero from an unmarked block, and keeps the data path running for two frm_clk cycles after the last lane stops.
 
 Resets, idle and clock gates
 ----------------------------
@@ -452,7 +456,7 @@ A lane reset (rx_rst_n_N) resets the lane's rx_lclk logic, and through a second 
 
 A cfg_rst_n resets reg_port. The enables fall, each domain sees its synchronized enable fall a few cycles later and only then loads its copy of the defaults.
 
-Root clock gates save power while the block is idle. The block is idle when dev_rst_n is high, every lane is in reset and both enables are off. Only the clock roots and trunks, the divider, the SYSREF capture, the counters and reg_port then toggle.
+Root clock gates save power while the block is idle. The block is idle when dev_rst_n is high, every lane is in reset and both enables are off. Only the clock roots and trunks, the divider, the SYSREF capture, the counters, the configuration copies, the remap's block marks and reg_port then toggle.
 
 .. list-table::
    :header-rows: 1
@@ -462,20 +466,22 @@ Root clock gates save power while the block is idle. The block is idle when dev_
      - Enabled while
    * - Data path
      - dev_clk to gearbox_in, remap and gearbox_out
-     - rx_on or tx_on
+     - rx_on or tx_on from one cycle before it rises, a lane running and two frm_clk cycles after the last one stops, and the cycle in which the slot table is copied
    * - Framers
      - frm_clk to gearbox_out's frm_clk register and the framers
-     - tx_on
+     - tx_on, taken from its dev_clk register so that gearbox_out's register loads before the framers start, and for one frm_clk cycle after the framers see it fall
    * - Port
      - frm_clk inside rx_port
      - either lane out of reset, or frm_rst_n asserted
    * - Lane
      - rx_lclk of one lane, after its scan mux
-     - the lane out of reset
+     - the lane out of reset, or frm_rst_n asserted
 
 Every root gate stays open for at least four cycles after its domain's reset asserts and opens at least four cycles before it is released, so that the synchronous resets take effect. Every gate is open in shift mode through its SE pin.
 
 The port gate serves two resets. A lane reset reaches the read side through the lane's reset_sync on frm_clk, and frm_rst_n reaches the port's status registers through port_rst_n. The gate therefore opens on either: it passes frm_clk from the second edge after frm_rst_n falls (the first registers it at the partition's edge) until the fifth edge after it rises (the registering edge and four from the settle register), even with both lanes in reset. Release 1.0 opened it on the lanes alone, so a dev_rst_n with both lanes of a partition in reset left that partition's late and buffer-error flags set. ECO 1 adds the frm_rst_n term. The idle ratio does not change, because in the idle window dev_rst_n is released and the gate stays shut.
+
+The lane gate opens on frm_rst_n too, which reaches each lane's clock through a reset_sync of its own. A lane reset that is held from power-up has no edge for the settle register, so without that term the gate could stay shut and the lane's synchronous reset would never act. With it, the start-up's dev_rst_n resets every lane. The gate closes six rx_lclk edges after frm_rst_n is released (two through the reset_sync and four from the settle register), so the idle ratio does not change.
 
 Modes and scan
 --------------
