@@ -229,6 +229,21 @@ def shift_history(octet, history):
 
 # JESD204B transmitter (ADC lane)
 
+# Link configuration fields of the ILAS: configuration octet, lowest bit, width
+ILAS_FIELDS = {
+    "DID": (0, 0, 8), "ADJCNT": (1, 4, 4), "BID": (1, 0, 4), "ADJDIR": (2, 6, 1), "PHADJ": (2, 5, 1),
+    "LID": (2, 0, 5), "SCR": (3, 7, 1), "L-1": (3, 0, 5), "F-1": (4, 0, 8), "K-1": (5, 0, 5), "M-1": (6, 0, 8),
+    "CS": (7, 6, 2), "N-1": (7, 0, 5), "SUBCLASSV": (8, 5, 3), "N'-1": (8, 0, 5), "JESDV": (9, 5, 3),
+    "S-1": (9, 0, 5), "HD": (10, 7, 1), "CF": (10, 0, 5),
+}
+
+
+def fchk(octets):
+    """The sum of the configuration fields, each taken as a number, modulo 256."""
+    total = sum((octets[index] >> low) & ((1 << width) - 1) for index, low, width in ILAS_FIELDS.values())
+    return total & 0xFF
+
+
 def ilas_configuration(config, lane_id, scrambling=None):
     scrambling = config.rx_scrambling if scrambling is None else scrambling
     octets = [
@@ -246,7 +261,7 @@ def ilas_configuration(config, lane_id, scrambling=None):
         0,
         0,
     ]
-    octets.append(sum(octets[:11]) & 0xFF)
+    octets.append(fchk(octets))
     return octets
 
 
@@ -366,7 +381,7 @@ class LaneReceiver:
         self.pending = []
         self.history = 0
         self.previous_last = 0
-        self.checksum = 0
+        self.configuration = [0] * 13
 
     def sync_fall(self):
         # a falling sync_n sends the lane back to CGS and the write pointer to 0
@@ -490,13 +505,13 @@ class LaneReceiver:
             8: (0xFF, (1 << 5) | 15),
             9: (0xFF, (1 << 5) | config.s_minus_1),
         }
-        if number <= 10:
-            self.checksum = (0 if number == 0 else self.checksum) + octet
+        if number < 13:
+            self.configuration[number] = octet
         if number in checks:
             mask, value = checks[number]
             if octet & mask != value:
                 self.ilas_error = True
-        if number == 13 and octet != self.checksum & 0xFF:
+        if number == 13 and octet != fchk(self.configuration):
             self.ilas_error = True
 
     def status(self):
@@ -650,24 +665,42 @@ class Remap:
 
 
 # 64b/66b framer
+# tx_data[2 + i] is the i-th payload bit sent. Octet 0 goes first and each octet from bit 7, and the
+# scrambler and the CRC run over that order.
 
-def scramble_block(payload, history):
-    """x^58 + x^39 + 1 over the 64 payload bits, bit 0 first, with the newest bit in bit 0 of history."""
-    scrambled = 0
-    for index in range(64):
-        bit = ((payload >> index) & 1) ^ ((history >> 38) & 1) ^ ((history >> 57) & 1)
-        scrambled |= bit << index
-        history = ((history << 1) | bit) & ((1 << 58) - 1)
-    return scrambled, history
+SCRAMBLER_MASK = (1 << 58) - 1
 
 
-def descramble_block(scrambled, history):
-    payload = 0
-    for index in range(64):
-        bit = (scrambled >> index) & 1
-        payload |= (bit ^ ((history >> 38) & 1) ^ ((history >> 57) & 1)) << index
-        history = ((history << 1) | bit) & ((1 << 58) - 1)
-    return payload, history
+def payload_bits(payload):
+    """Payload bits in transmission order, octet k of the payload being bits [8k+7:8k]."""
+    return [(payload >> (8 * (index // 8) + 7 - index % 8)) & 1 for index in range(64)]
+
+
+def bits_payload(bits):
+    return sum(bit << (8 * (index // 8) + 7 - index % 8) for index, bit in enumerate(bits))
+
+
+def bits_word(bits):
+    """tx_data[65:2] for bits in transmission order."""
+    return sum(bit << index for index, bit in enumerate(bits))
+
+
+def scramble_bits(bits, history):
+    """x^58 + x^39 + 1, with the newest sent bit in bit 0 of history."""
+    sent = []
+    for bit in bits:
+        out = bit ^ ((history >> 38) & 1) ^ ((history >> 57) & 1)
+        sent.append(out)
+        history = ((history << 1) | out) & SCRAMBLER_MASK
+    return sent, history
+
+
+def descramble_bits(bits, history):
+    data = []
+    for bit in bits:
+        data.append(bit ^ ((history >> 38) & 1) ^ ((history >> 57) & 1))
+        history = ((history << 1) | bit) & SCRAMBLER_MASK
+    return data, history
 
 
 CRC12_POLYNOMIAL = 0x30F
@@ -682,18 +715,21 @@ def crc12(bits, crc=0):
     return crc
 
 
-def payload_bits(payload):
-    return [(payload >> index) & 1 for index in range(64)]
+def sync_word(crc, command=0, end_of_extended=1):
+    """The JESD204C CRC-12 sync header stream of one multiblock, block 0 first."""
+    crc_bits = [(crc >> bit) & 1 for bit in range(11, -1, -1)]
+    command_bits = [(command >> bit) & 1 for bit in range(6, -1, -1)]
+    word = []
+    for group in range(4):
+        word += crc_bits[3 * group:3 * group + 3] + [1]
+    word += command_bits[0:3] + [1] + command_bits[3:4] + [1, end_of_extended, 1]
+    word += command_bits[4:7] + [0, 0, 0, 0, 1]
+    return word
 
 
 def sync_bit(block, crc):
-    if block < 16 and block % 4 != 3:
-        return (crc >> (11 - (3 * (block // 4) + block % 4))) & 1
-    if block in (3, 7, 11, 15, 19, 23, 25, 26):
-        return 1
-    if block in (16, 17, 18, 20, 21, 22, 24):
-        return 0
-    return 1 if block == 31 else 0
+    # One multiblock to an extended multiblock, so EoEMB is set in every multiblock
+    return sync_word(crc)[block]
 
 
 def frame_lane(payloads, scrambling):
@@ -707,12 +743,12 @@ def frame_lane(payloads, scrambling):
         if number == 0 and index:
             sent_crc = crc
             crc = 0
-        scrambled = payload
+        bits = payload_bits(payload)
         if scrambling:
-            scrambled, history = scramble_block(payload, history)
-        crc = crc12(payload_bits(scrambled), crc)
+            bits, history = scramble_bits(bits, history)
+        crc = crc12(bits, crc)
         header = sync_bit(number, sent_crc)
-        blocks.append((scrambled << 2) | (header << 1) | (header ^ 1))
+        blocks.append((bits_word(bits) << 2) | (header << 1) | (header ^ 1))
     return blocks
 
 

@@ -151,22 +151,40 @@ def test_jesd204b_scrambler_matches_the_polynomial():
 
 def test_64b66b_scrambler_matches_the_polynomial():
     generator = random.Random(58)
-    payloads = [generator.getrandbits(64) for _ in range(40)]
-    bits = [(payload >> index) & 1 for payload in payloads for index in range(64)]
+    bits = [generator.randrange(2) for _ in range(64 * 40)]
     scrambled = []
     history = 0
-    for payload in payloads:
-        word, history = model.scramble_block(payload, history)
-        scrambled.append(word)
-    scrambled_bits = [(word >> index) & 1 for word in scrambled for index in range(64)]
-    assert scrambled_bits == serial_scramble(bits, (39, 58), [0] * 58)
+    for block in range(40):
+        sent, history = model.scramble_bits(bits[64 * block:64 * block + 64], history)
+        scrambled += sent
+    assert scrambled == serial_scramble(bits, (39, 58), [0] * 58)
 
     history = 0
     recovered = []
-    for word in scrambled:
-        payload, history = model.descramble_block(word, history)
-        recovered.append(payload)
-    assert recovered == payloads
+    for block in range(40):
+        data, history = model.descramble_bits(scrambled[64 * block:64 * block + 64], history)
+        recovered += data
+    assert recovered == bits
+
+
+def test_payload_goes_out_octet_0_first_and_msb_first():
+    # A sample 0xD500 in beat 0 fills octets 0 and 1
+    beats = [[0xD500] + [0] * 7] + [[0] * 8] * 3
+    payload = model.tx_payload(beats)[0]
+    assert payload & 0xFFFF == 0x00D5
+    bits = model.payload_bits(payload)
+    assert bits[:16] == [1, 1, 0, 1, 0, 1, 0, 1] + [0] * 8
+    assert model.bits_payload(bits) == payload
+    block = model.frame_lane([payload], scrambling=False)[0]
+    assert [(block >> (2 + index)) & 1 for index in range(8)] == [1, 1, 0, 1, 0, 1, 0, 1]
+
+    # The scrambler and the CRC take the same order
+    generator = random.Random(66)
+    payloads = [generator.getrandbits(64) for _ in range(8)]
+    blocks = model.frame_lane(payloads, scrambling=True)
+    sent = [((block >> 2) >> index) & 1 for block in blocks for index in range(64)]
+    data = serial_scramble(sent, (39, 58), [0] * 58, descramble=True)
+    assert [model.bits_payload(data[64 * block:64 * block + 64]) for block in range(8)] == payloads
 
 
 def long_division_crc(bits):
@@ -197,9 +215,17 @@ def test_sync_header_stream():
     word = [model.sync_bit(block, crc) for block in range(32)]
     crc_blocks = [0, 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14]
     assert [word[block] for block in crc_blocks] == [(crc >> (11 - index)) & 1 for index in range(12)]
-    assert all(word[block] == 1 for block in (3, 7, 11, 15, 19, 23, 25, 26))
-    assert all(word[block] == 0 for block in (16, 17, 18, 20, 21, 22, 24))
+    assert all(word[block] == 1 for block in (3, 7, 11, 15, 19, 21, 23))
+    assert word[22] == 1, "EoEMB"
+    assert all(word[block] == 0 for block in (16, 17, 18, 20, 24, 25, 26))
     assert word[27:] == [0, 0, 0, 0, 1]
+
+    # Command bits 6 to 0 sit in blocks 16 to 18, 20 and 24 to 26
+    command_blocks = [16, 17, 18, 20, 24, 25, 26]
+    for command in (0x01, 0x40, 0x5A):
+        word = model.sync_word(0, command)
+        assert [word[block] for block in command_blocks] == [(command >> bit) & 1 for bit in range(6, -1, -1)]
+    assert model.sync_word(0, 0, end_of_extended=0)[22] == 0
 
 
 def test_framer_sends_the_previous_crc():
@@ -288,6 +314,27 @@ def test_ilas_parameters_are_checked():
     configuration[13] ^= 1
     symbols = model.transmit(config, 0, lambda time: 0, 256, 128, 1024, configuration)
     assert receive(config, 0, symbols).status()["ilas_error"] is True
+
+def test_fchk_is_the_sum_of_the_fields():
+    config = model.Config(log2_f=2, k_minus_1=31, rx_scrambling=1, did=0x5A, bid=3)
+    configuration = model.ilas_configuration(config, 0)
+
+    # DID + BID + LID + SCR + L-1 + F-1 + K-1 + M-1 + N-1 + SUBCLASSV + N'-1 + JESDV + S-1
+    assert configuration[13] == (0x5A + 3 + 0 + 1 + 1 + 3 + 31 + 1 + 15 + 1 + 15 + 1 + 0) & 0xFF == 0xA2
+    assert sum(configuration[:11]) & 0xFF == 0x5F
+    symbols = model.transmit(config, 0, lambda time: 0, 256, 128, 1024)
+    assert receive(config, 0, symbols).status()["ilas_error"] is False
+
+    # An octet sum is refused, and ADJCNT counts as a number of its own
+    octet_sum = configuration[:13] + [sum(configuration[:11]) & 0xFF]
+    symbols = model.transmit(config, 0, lambda time: 0, 256, 128, 1024, octet_sum)
+    assert receive(config, 0, symbols).status()["ilas_error"] is True
+    adjusted = configuration[:13]
+    adjusted[1] |= 0x20
+    adjusted.append(model.fchk(adjusted))
+    assert adjusted[13] == (configuration[13] + 2) & 0xFF
+    symbols = model.transmit(config, 0, lambda time: 0, 256, 128, 1024, adjusted)
+    assert receive(config, 0, symbols).status()["ilas_error"] is False
 
 
 def corrupted_run(config, words, first, count):
