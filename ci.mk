@@ -212,7 +212,7 @@ $(addprefix ci-views-,$(VIEW_CORNERS)): ci-views-%:
 TOP_NETLIST := $(REL12_gbx_top_RESULTS)/1_2_yosys.v
 
 .PHONY: ci-early
-ci-early:
+ci-early: rel12-sdc
 	@test -f $(PORT_VIEWS)/rx_port.lef || { echo "ci-early: no partition views in $(PORT_VIEWS), run ci-views first"; exit 1; }
 	signoff run signoff/rx_port_rel12.toml --early $(PLACED_ODB) --out $(CI_DIR)/rx_port_early -j $(NUM_CORES)
 	$(MAKE) --no-print-directory rel12-gbx_top-synth REL12_PORT_VIEWS=$(CURDIR)/$(PORT_VIEWS)

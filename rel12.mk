@@ -32,6 +32,24 @@ $(REL12_STAMPS)/rtl.$(REL12_RTL_HASH): $(ECO1_STAMPS)/rtl.$(ECO1_RTL_HASH)
 .PHONY: rel12-rtl
 rel12-rtl: $(REL12_STAMPS)/rtl.$(REL12_RTL_HASH)
 
+# Functional constraints for sign-off
+# Release 1.2's framers take tx_scrambling from the dev_clk copy, so no path
+# runs from cfg_clk into frm_clk, and sign-off's exceptions check refuses the
+# two exceptions of release 1.0's constraints that bound it. The flow keeps
+# release 1.0's file, in which they match nothing, and sign-off and the hand-off
+# read this copy without them.
+REL12_FUNC_SDC := $(REL12_BUILD)/constraints/gbx_top.func.sdc
+REL12_SDC_DROP := 'scrambling copies take a cfg_clk register into frm_clk|-from \[get_clocks cfg_clk\] -to \[get_clocks frm_clk\]|Drop hold from cfg_clk to frm_clk'
+
+$(REL12_FUNC_SDC): constraints/gbx_top.func.sdc
+	mkdir -p $(dir $@)
+	grep -Ev $(REL12_SDC_DROP) $< > $@.tmp
+	test $$(( $$(wc -l < $<) - $$(wc -l < $@.tmp) )) = 4 || { echo "rel12-sdc: expected to drop 4 lines of $<"; exit 1; }
+	mv $@.tmp $@
+
+.PHONY: rel12-sdc
+rel12-sdc: $(REL12_FUNC_SDC)
+
 # Flow commands of one level, turned to release 1.2's folder, RTL, partition and
 # the level's pinned thread count
 # $(1) level, $(2) command
@@ -150,6 +168,7 @@ rel12-partition:
 	$(MAKE) --no-print-directory rel12-own REL12_OWN_LIST='$(PARTITION_CHECKS)'
 
 rel12-signoff-rx_port rel12-signoff-gbx_top $(REL12_OWN_CHECKS): SIGNOFF_SUMMARY = $(REL12_SUMMARY)
+rel12-signoff-gbx_top: rel12-sdc
 rel12-signoff-rx_port rel12-signoff-gbx_top: rel12-signoff-%:
 	$(call signoff_step,$*_rel12,signoff run signoff/$*_rel12.toml -j $(SIGNOFF_CORES) --record)
 
@@ -196,9 +215,10 @@ rel12-summary:
 
 # Hand-off views of both levels, with the RTL they were built from
 .PHONY: rel12-handoff
-rel12-handoff:
+rel12-handoff: rel12-sdc
 	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(REL12_BUILD)/handoff RX_PORT_VIEWS=$(REL12_BUILD)/rx_port/abstract \
 	  rx_port_HANDOFF_SOURCE=$(REL12_rx_port_RESULTS) gbx_top_HANDOFF_SOURCE=$(REL12_gbx_top_RESULTS)
+	cp $(REL12_FUNC_SDC) $(REL12_BUILD)/handoff/gbx_top/constraints/gbx_top.func.sdc
 	rm -rf $(REL12_BUILD)/handoff/rtl
 	cp -r $(REL12_BUILD)/rtl $(REL12_BUILD)/handoff/rtl
 

@@ -1,13 +1,7 @@
 # gbx_top sign-off settings of every configuration
 
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/gbx_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/gbx_top.shift.sdc"]
+# The modes' constraints and the configuration copies' crossings follow the
+# RTL of each release, in a file of its own
 
 # Drivers and loads of every port
 [[timing.port]]
@@ -59,8 +53,6 @@ scheme = "synchroniser"
 from = ["u_reg_port*", "u_top_clocking*u_cfg_reset_sync*"]
 to = ["u_frame_timing*u_control_sync*"]
 reason = "enables, the arm toggle and the synchronized cfg_clk reset, two stages into dev_clk"
-
-# The configuration copies' crossings follow the RTL of each release, in its own file
 
 # Crossings into cfg_clk
 [[crossing]]

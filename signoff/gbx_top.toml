@@ -1,4 +1,4 @@
-include = ["signoff/gbx_top.limits.toml", "signoff/gbx_top.common.toml", "signoff/gbx_top.copies_1_0.toml"]
+include = ["signoff/gbx_top.limits.toml", "signoff/gbx_top.common.toml", "signoff/gbx_top.release_1_0.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,4 +1,4 @@
-include = ["signoff/gbx_top.limits.toml", "signoff/gbx_top.common.toml", "signoff/gbx_top.copies_1_2.toml"]
+include = ["signoff/gbx_top.limits.toml", "signoff/gbx_top.common.toml", "signoff/gbx_top.release_1_2.toml"]
 design = "designs/gbx_top_rel12.json"
 patience = 4
 

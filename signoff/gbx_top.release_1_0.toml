@@ -1,4 +1,13 @@
-# Configuration copies of releases 1.0 and 1.1
+# Modes and configuration copies of releases 1.0 and 1.1
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/gbx_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gbx_top.shift.sdc"]
 
 # Crossings into dev_clk
 [[crossing]]

@@ -1,4 +1,15 @@
-# Configuration copies of release 1.2
+# Modes and configuration copies of release 1.2
+
+# Modes
+# The functional constraints are release 1.0's without the bound from cfg_clk
+# into frm_clk, which no path of release 1.2 takes (make rel12-sdc).
+[[mode]]
+name = "func"
+sdc = ["build/rel12/constraints/gbx_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gbx_top.shift.sdc"]
 
 # Crossings into dev_clk
 [[crossing]]
