@@ -91,3 +91,22 @@ rx_port_eco1,setup_slack_ns,1.45275
 rx_port_eco1,synth_cells,8170
 rx_port_eco1,timed_endpoints,5066
 rx_port_eco1,wire_length_um,32009.8
+rx_port_rel12,bench_idle_end_ns,4383
+rx_port_rel12,bench_idle_start_ns,3383
+rx_port_rel12,bench_load_end_ns,8169
+rx_port_rel12,bench_load_start_ns,6242
+rx_port_rel12,bench_throughput_bits_per_cycle,128
+rx_port_rel12,cell_area_um2,1182.93
+rx_port_rel12,core_area_um2,2540.42
+rx_port_rel12,die_area_um2,2776.03
+rx_port_rel12,excepted_endpoints,416
+rx_port_rel12,exceptions,22
+rx_port_rel12,hold_slack_ns,0.010297
+rx_port_rel12,max_delays_ns,4.5
+rx_port_rel12,outline_aspect,1.94286
+rx_port_rel12,period_ns,3.764
+rx_port_rel12,power_mw,5.74424
+rx_port_rel12,setup_slack_ns,1.36797
+rx_port_rel12,synth_cells,8456
+rx_port_rel12,timed_endpoints,5074
+rx_port_rel12,wire_length_um,33472.1
