@@ -20,7 +20,7 @@ What stays open in release 1.0:
 - dev_clk's insertion delay, 446.7 ps at SS against 350 ps. It stands in ``signoff/pending`` under ``clock_tree``.
 - The mutants that the sign-off draw left alive, which run 17's record lists with the outcome of each.
 
-Erratum, fixed in release 1.1. While both lanes of a partition are held in reset, that partition's frame-clock gate is shut, so dev_rst_n does not clear its late and buffer-error flags. This goes against the reset table of *Quandong-GBX interface*. The late_dev run shows it and stays in CI as release 1.0's listed miss. With release 1.0's views you must not rely on LANE_FAULT's late bit after a dev_rst_n taken with both lanes of the partition in reset.
+Erratum, fixed in release 1.1. While both lanes of a partition are held in reset, that partition's frame-clock gate is shut, so dev_rst_n does not clear its late and buffer-error flags. This goes against the reset table of *Quandong-GBX interface*. The late_dev run shows it on release 1.0's RTL. With release 1.0's views you must not rely on LANE_FAULT's late bit after a dev_rst_n taken with both lanes of the partition in reset.
 
 The scan run landed after release 1.0. At gate level it failed from one start state on release 1.0's testbench, and the cause was the testbench (run 18). Release 1.0's databases pass it with the fixed testbench (run 20). The weaknesses of the flow that do not change the released layout are listed in *Integrating gbx_top*, section "Open items".
 
@@ -151,7 +151,7 @@ Every figure in the table is from run 17. Sign-off figures are from ``signoff ru
      - own check
    * - Four-state start-up
      - no control output unknown after reset
-     - pass, 3,248 samples after reset
+     - pass, 3,248 samples after reset, on the RTL (the check did not simulate the netlists then)
      - own check
 
 ``make handoff`` writes release 1.0's views from the final database of each level to ``build/handoff/LEVEL/``. They are not committed.
@@ -258,6 +258,13 @@ What stays open in release 1.1 is dev_clk's insertion delay (``signoff/pending``
 
 Against run 17's views, rx_port's GDS, netlists and SPEF grew by the ECO's cell and nets, and the top's GDS by the new partition GDS. Both LEFs and the top's netlists and SPEF kept their sizes. The views of releases 1.0 and 1.1 were not compared byte by byte.
 
+Release 1.2 (not yet made)
+--------------------------
+
+Release 1.2 mends the defects at the ports of releases 1.0 and 1.1 that the README lists: stale TX samples from before a start, the first TX block after tx_on, the JESD204C sync header stream and bit order, the JESD204B FCHK, the SYSREF moved flags after dev_rst_n, a lane held in reset from power-up and configuration copies that a write could race. Its RTL is release 1.1's with the patches in ``releases/1.2``, and both levels are laid out again by ``make rel12``. The testbench checks each defect, and the RTL of releases 1.0 and 1.1 fails it, so signoff/pending lists their bench, coverage, mutant and gate-level checks.
+
+In run 29, rx_port_rel12 gives SIGNOFF PASS with 28 checks (setup +1.368 ns, hold +10.3 ps). gbx_top_rel12 was built through the ECO and mend stages with 0 router violations, and it has not been signed off. Until it is, release 1.1 stays the release to integrate, with the defects above.
+
 Release 2.0 (not yet made)
 --------------------------
 
@@ -295,7 +302,7 @@ You build it with ``make compact``, which builds release 1.0's rx_port where it 
 
 Run 27 is the first build of the derivative to reach a final database. It flips every bank north to south (R180 and MX), so that the read data pins face gearbox_out and the crossbar's stage 1 stands north of the row instead of in the gearbox_in strip, and it starts gearbox_out's fence 4.40 um above the row to give stage 1 a band of 12 rows. Findings P6 to P10 of *Design review* come from the review of that change. Its ECO was routed once, and sign-off passed every group but slack and clocks. The SYSREF registers' lead of run 26 breaks sign-off's port window, and a buffer that the ECO's setup round put on scan_clk's net caused the clock slew and the shift output-hold misses. Run 28 fixed the clock causes and added a close stage that repairs setup and hold once more on the routed database, but with the SYSREF lead inside the port window the tree stage padded the SYSREF inputs again for shift hold, and the build was stopped in detailed route (runs 27 and 28).
 
-On run 27's final database the top's scan shift, four-state start-up and idle power (10.43%) pass, and flat timing repeats sign-off's misses and adds shift hold at the SYSREF inputs (-127.9 ps at SS). The hand-off views of the derivative are not yet written. dev_clk's insertion is 518.0 ps against 350 ps (run 27). The crossbar's wires are longer than in gbx_top, and *Quandong-GBX specification*, section "Floorplan", gives the figures by net group.
+On run 27's final database the top's scan shift and idle power (10.43%) pass, the four-state start-up check passes on release 1.1's RTL, and flat timing repeats sign-off's misses and adds shift hold at the SYSREF inputs (-127.9 ps at SS). The hand-off views of the derivative are not yet written. dev_clk's insertion is 518.0 ps against 350 ps (run 27). The crossbar's wires are longer than in gbx_top, and *Quandong-GBX specification*, section "Floorplan", gives the figures by net group.
 
 Build times
 -----------

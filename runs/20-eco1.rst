@@ -148,7 +148,7 @@ Every figure of both levels' sign-off equals run 17's, except those of the edite
      - 26 of 30 / 19 of 20 (run 17's bench)
      - 27 of 30 / 20 of 20
 
-The clock figures of the top's own check are run 17's: dev_clk insertion 446.7 ps (open), dev_clk skew 61.1 ps, frm_clk skew 25.2 ps at the top and 59.3 ps across the placements, frm_clk insertion 474.5 ps, frm_clk to dev_clk 68.7 ps. Scan shift and four-state start-up pass on ECO 1's netlists.
+The clock figures of the top's own check are run 17's: dev_clk insertion 446.7 ps (open), dev_clk skew 61.1 ps, frm_clk skew 25.2 ps at the top and 59.3 ps across the placements, frm_clk insertion 474.5 ps, frm_clk to dev_clk 68.7 ps. Scan shift passes on ECO 1's netlists. The four-state start-up check passes on ECO 1's patched RTL, which is what scripts/four_state.py simulated at the time, not on the netlists.
 
 Mutants left alive by ECO 1's benches
 -------------------------------------

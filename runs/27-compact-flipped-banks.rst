@@ -167,5 +167,5 @@ What failed or went unchecked
 - SIGNOFF FAIL in both the sign-off and the release run, on slack and clocks, as above. Run 28 rebuilds from synthesis with the two fixes of commit 8bfb05d and the close stage.
 - dev_clk insertion is 518.0 ps against 350 ps and skew 202.3 ps against 80 ps.
 - The own checks' flat-timing step did not run in ``make compact``, because a comma in its source note split make's call (fixed in commit 19fecf4), and the loop of own checks stopped there. The checks after it were then run one by one with ``make compact-own-NAME`` on this database. Flat timing first failed on every corner because the sign-off command now names its extraction SS.spef, TT.spef and FF.spef, which the check now reads as well (commit 16354a9). Run again, it gives func setup -19.3 ps and func hold -33.8, -28.3 and -28.6 ps, as sign-off does, shift setup +933.1 ps, and shift hold -127.9, -69.5 and -42.2 ps at SS, TT and FF at the SYSREF sample registers' D pins, a miss that sign-off's shift check does not report and that was not read further.
-- The top's scan shift (27 chains), four-state start-up and idle power (10.43% against 15%) pass. The summary fails on sign-off, flat timing and the top's clock check, whose dev_clk skew of 202.3 ps is a miss and whose insertion now stands under clock_tree_compact in signoff/pending.
+- The top's scan shift (27 chains) and idle power (10.43% against 15%) pass, and the four-state start-up check passes on release 1.1's RTL, which it simulated instead of the netlists. The summary fails on sign-off, flat timing and the top's clock check, whose dev_clk skew of 202.3 ps is a miss and whose insertion now stands under clock_tree_compact in signoff/pending.
 - The close stage was stopped in its first hold round, so its route has not run. The hand-off views of this run were not written.

@@ -336,6 +336,16 @@ One row for each run that reached a stage worth keeping. Slack is at SS with 5% 
      - 0 after 16 extra iterations, 551,901 um
      - not routed
      - SYSREF registers 25.1 ps ahead of the mean at the tree stage
+   * - 29
+     - rx_port, gbx_top (release 1.2)
+     - 7bbbe95
+     - rx_port signed off; gbx_top through detailed route, ECO and mend to the final report, not signed off
+     - rx_port +1.368 ns; gbx_top +27.2 ps after the tree
+     - 0
+     - rx_port +10.3 ps
+     - 0 after extra iterations, 573,752 um
+     - 0 router violations at both levels
+     - rx_port SIGNOFF PASS, 28 checks; hold buffers 4.33%
 
 RTL freeze
 ----------
@@ -345,3 +355,5 @@ The RTL is frozen as it stands at commit 978db7d, its last change. By then both 
 Three changes were made after the freeze, each for a reason from a report. Commit 62f94b7 keeps one copy of the remap's stage-1 select per bank group, from run 09's slew and setup report on the select nets. Commit c62420d declares the top's register arrays packed, from the rtl check of run 11, which paired the wrong bits of the arrays that synthesis had widened. Commits b84ffe6 and a9c563d move tx_frm_clk's high phase to beats 3 and 0, from run 14's clock report, in which tx_data's hold at the pins rested on the tx_frm_clk register's clock arriving about 190 ps before every other dev_clk sink. That change also changes the interface, so it was reviewed before the rebuild (findings T1 to T8 in the review table), and the testbench asserts the new phase. All three pass the bench, coverage and mutants as before.
 
 ECO 1 (run 20) changes port_clocking after release 1.0 by a patch in ``eco/eco1/rtl.patch``, for the late_dev run's failure, which goes against the reset table of *Quandong-GBX interface*. The patch is applied to a copy of the RTL under build/, so that release 1.0's sources stay as they were built.
+
+Release 1.2 (run 29) mends eight defects at the ports of release 1.1, each shown by a failing testbench check, by the patches in ``releases/1.2``, applied to a copy of release 1.1's RTL in the same way.

@@ -14,9 +14,21 @@ The block is hardened in two levels. The partition rx_port aligns, decodes and b
 |---|---|---|---|
 | 1.0 | rx_port and gbx_top | `make signoff` | SIGNOFF PASS at both levels in run 17, rebuilt with the same figures in run 20. It has an erratum in rx_port, which release 1.1 fixes. |
 | 1.1 | ECO 1 on release 1.0 (rx_port_eco1, gbx_top_eco1) | `make eco` | SIGNOFF PASS at both levels and in both release runs (run 20). dev_clk insertion is open. |
+| 1.2 | both levels laid out again from release 1.1's RTL with the mends of its port defects (rx_port_rel12, gbx_top_rel12) | `make rel12` | Not made yet. Run 29 signs off rx_port_rel12 (SIGNOFF PASS, 28 checks) and builds gbx_top_rel12 to its final stages, whose sign-off has not run. |
 | 2.0 | gbx_top_compact with release 1.1's partition | `make compact` | Not made. Run 27 reached a final database and gives SIGNOFF FAIL on slack and clocks. Run 28, with the clock fixes, brought back the SYSREF padding and was stopped in detailed route. |
 
-Release 1.1 is the current release. Only the verdict SIGNOFF PASS of the `signoff` command counts as signed off, and both levels of release 1.1 give it. The design as a whole is not signed off, because dev_clk's insertion delay misses its target in the project's own clock check (see Open items). The notes of each release, its full figures, its hand-off views and the build times are in the [release notes](doc/release_notes.rst).
+Releases 1.0 and 1.1 have defects at the ports, which release 1.2 mends:
+
+- TX samples from before a link start carry stale or power-up bank content where zero is due.
+- The first TX block after tx_on rises can carry the block left in gearbox_out's register from the last run.
+- The TX sync header stream does not follow JESD204C (block 21 sends 0, EoEMB is never sent and two command bits are 1), so a JESD204C receiver never reaches extended multiblock lock.
+- TX payload octets are sent least significant bit first, so a JESD204C receiver sees every sample bit-reversed within its octets.
+- The ILAS FCHK is checked as a sum of octets, not as JESD204B's sum of fields, so a standard ILAS with SCR, SUBCLASSV or JESDV set reads as an ILAS error.
+- dev_rst_n sets sysref_rx_moved or sysref_tx_moved again after software has cleared it.
+- A lane held in reset from power-up can report cgs_done.
+- The dev_clk configuration copies can freeze a value that a register write left half-written, when the write lands in the cycle in which a link starts after dev_rst_n.
+
+Their RTL stays frozen, so that `make signoff` and `make eco` still build them as released, and signoff/pending lists their testbench, coverage, mutant and gate-level checks as failing for these defects. Release 1.2's RTL is release 1.1's with the patches in `releases/1.2`, which `make rel12-rtl` applies to a copy under build/. Release 1.1 stays the release to integrate until release 1.2 is signed off at the top. Only the verdict SIGNOFF PASS of the `signoff` command counts as signed off, and both levels of release 1.1 give it. The design as a whole is not signed off, because dev_clk's insertion delay misses its target in the project's own clock check (see Open items). The notes of each release, its full figures, its hand-off views and the build times are in the [release notes](doc/release_notes.rst).
 
 ## Targets and results
 
@@ -43,11 +55,11 @@ The table gives the specification's targets for gbx_top and its partitions, with
 | Routing, DRC and LVS | clean at both levels | clean, 424,320 um of wire. The top's DRC ran on 148 of its 738 windows (run 17) | clean: 0 router violations and sign-off's DRC and LVS passed, 484,463 um of wire |
 | Coverage | 90% of lines and of branches | met. Run 19 on the same testbench gave rx_port 99.77% / 98.32% and gbx_top 99.61% / 98.64% | met: 99.61% / 98.64% on the derivative's RTL (sign-off's coverage check) |
 | Mutants | 85% of 30, and 70% of 20 in control logic | rx_port_eco1 29 of 30 and 20 of 20, gbx_top_eco1 27 of 30 and 20 of 20 | 90% of 30 and 100% of 20 in control logic (sign-off's mutants check on gbx_top_compact) |
-| Scan shift and four-state start-up (own checks) | every chain shifts, and no control output is unknown after reset | both pass on ECO 1's netlists | both pass on the derivative's final netlists (27 chains at the top) |
+| Scan shift and four-state start-up (own checks) | every chain shifts, and no control output is unknown after reset | scan shift passes on ECO 1's netlists. The four-state check passed on ECO 1's RTL, which is what it simulated then, not on the netlists | scan shift passes on the derivative's final netlists (27 chains at the top). The four-state check passed on release 1.1's RTL, not on the netlists |
 
 ## Open items
 
-Each miss stands as a row in `signoff/pending` with its figure. Both rows below use the project's own keys, which have no colon. Work can land while a row is open, and the summaries list every open row.
+Each miss stands as a row in `signoff/pending` with its figure. The rows whose keys name a configuration of releases 1.0 and 1.1 or the derivative (bench, coverage, mutants and gatesim) are the locked list's: their frozen RTL fails the testbench on the defects that release 1.2 mends. Both rows below use the project's own keys, which have no colon. Work can land while a row is open, and the summaries list every open row.
 
 | Key | Item |
 |---|---|
@@ -64,6 +76,7 @@ Each release builds from a clean checkout with the installed tools. Every stage 
 |---|---|
 | `make signoff` | Release 1.0. It rebuilds both levels to GDS, runs `signoff run --record` and the own checks on rx_port while gbx_top is built, then on gbx_top, and prints the summary. `make signoff-build` builds the two levels without signing them off. |
 | `make eco` | Release 1.1. It builds release 1.0 where it is absent and then ECO 1 (`make eco1-build`), which applies `eco/eco1/rtl.patch` to a copy of the RTL and edits release 1.0's final rx_port database by script. It checks that the top's database is release 1.0's byte for byte (`make eco1-top-same`), signs off rx_port_eco1 and then gbx_top_eco1, runs the own checks and prints the summary. |
+| `make rel12` | Release 1.2. It copies release 1.1's RTL, applies `releases/1.2/rx_port.patch` and `gbx_top.patch` (`make rel12-rtl`), builds both levels in `build/rel12` with release 1.0's scripts and thread counts (`make rel12-build`, or `make rel12-LEVEL-STAGE` for one stage), signs off rx_port_rel12 beside the top's build and then gbx_top_rel12, runs the own checks and prints the summary. The partition's stages hash only its own patch. `make rel12-handoff` writes the hand-off views with the RTL in `build/rel12/handoff`. |
 | `make compact` | Release 2.0. It builds release 1.0's rx_port where it is absent, ECO 1's partition and then gbx_top_compact (`make compact-build`), signs off rx_port_eco1 and then gbx_top_compact, runs the derivative's floorplan check and the own checks, and prints the summary. |
 | `make handoff`, `make eco1-handoff`, `make compact-handoff` | The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, chain list, SPEF and SDC of both modes) of release 1.0, 1.1 and 2.0 in `build/handoff/`, `build/eco1/handoff/` and `build/compact/handoff/`, one folder for each level. With `LEVEL_HANDOFF_SOURCE=FOLDER`, `make handoff` takes a level's views from the 6_final files in that folder without building it. |
 | `make release-hashes` | Prints the stage hashes of releases 1.0 and 1.1, which the derivative's files must leave as they are. |
@@ -98,13 +111,13 @@ The simulation steps read no layout, so they run beside the layout steps. Each s
 |---|---|---|
 | `lock` | | the locked limits against their copies (`signoff lock`) |
 | `model` | `lock` | the Python reference model's tests |
-| `bench` | `lock` | `signoff run --only lock,design,bench,coverage,mutants` on the RTL of rx_port, gbx_top and both ECO 1 configurations, all four side by side |
-| `compact-bench` | `lock` | `signoff run --only lock,design,bench` on gbx_top_compact |
-| `misses` | `lock` | the listed misses. The late_dev run must fail with its listed error on the RTL as it stands, and the step fails once it passes |
-| `seeds` | `misses` | the idle seeds 2 to 5 that once failed, each run alone |
-| `place`, `checks` | `lock`, `place` | rx_port through placement, held to its constraints, macros and supplies |
+| `bench` | `lock` | `signoff run --only lock,design,bench,coverage,mutants` on release 1.2's RTL of rx_port_rel12 and gbx_top_rel12, side by side |
+| `compact-bench` | `lock` | `signoff run --only lock,design,bench` on gbx_top_compact, which builds release 1.1's RTL and so fails the testbench on the rows that signoff/pending lists for it |
+| `misses` | `lock` | the listed misses on release 1.2's RTL, each of which must fail with its listed error. Release 1.2 has none, so the step only builds the RTL testbench |
+| `seeds` | `misses` | the idle seeds 2 to 5 that once failed, each run alone on release 1.2's RTL |
+| `place`, `checks` | `lock`, `place` | release 1.2's rx_port through placement, held to its constraints, macros and supplies |
 | `views` | `place` | LEF and Liberty of the placed partition, the three corners side by side |
-| `early` | `views` | `signoff run --early` on the placed partition and on the synthesized top against the placed partition's views |
+| `early` | `views` | `signoff run --early` on release 1.2's placed partition and on its synthesized top against the placed partition's views |
 | `compact` | `views` | gbx_top_compact placed around those views, held to its outline, pins, macros, layers, scan chains and spare gates, and judged early |
 | `floorplan` | `place` | the floorplan and scan targets of the placed partition |
 
