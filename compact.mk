@@ -212,7 +212,7 @@ compact-own-scan_shift-rx_port compact-own-scan_shift-gbx_top: compact-own-scan_
 	  --work $(COMPACT_CHECKS_SIM)/scan/$* --partition-checks $(COMPACT_CHECKS_SIM)/scan)
 
 compact-own-four_state:
-	$(call signoff_step,four_state,python3 scripts/four_state.py --build $(COMPACT_BUILD) --design-json $(ECO1_DESIGN) \
+	$(call signoff_step,four_state,python3 scripts/four_state.py --build $(COMPACT_BUILD) --netlist-rx-port $(ECO1_RX_RESULTS)/6_final.v \
 	  --work $(COMPACT_CHECKS_SIM)/four_state)
 
 compact-own-idle_power:

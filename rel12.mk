@@ -59,6 +59,10 @@ REL12_gbx_top_SETTINGS := VERILOG_FILES='$(REL12_TOP_RTL)' RX_PORT_VIEWS=$(REL12
 	ADDITIONAL_GDS=$(REL12_BUILD)/rx_port/results/asap7/rx_port/base/6_final.gds
 rel12_command = $(subst NUM_CORES=$(NUM_CORES) ,NUM_CORES=$($(1)_CORES) $(REL12_$(1)_SETTINGS) ,$(subst $($(1)_WORK),$(REL12_BUILD)/$(1),$(2)))
 
+# Levels with a close stage between the mend and final stages, and its scripts
+REL12_CLOSE_LEVELS  := gbx_top
+REL12_CLOSE_SCRIPTS := $(REL12_DIR)/close_clocks.tcl
+
 # Stages of one level, each hashed on its inputs and the stage before
 # The RTL copy is an order-only prerequisite, since it is made again whenever
 # either patch changes, and the partition's stages must then stay.
@@ -74,7 +78,8 @@ REL12_$(1)_SYNTH_HASH := $$(call short_hash,$$(call hash,$$(REL12_$(1)_PATCHES) 
 REL12_$(1)_PLACE_HASH := $$(call short_hash,$$(call hash,$$($(1)_PLACE_SCRIPTS) $$($(1)_SDC))$(2)$$(REL12_$(1)_SYNTH_HASH))
 REL12_$(1)_CTS_HASH   := $$(call short_hash,$$(call hash,$$($(1)_CTS_SCRIPTS) $$($(1)_CTS_INPUTS))$$(REL12_$(1)_PLACE_HASH))
 REL12_$(1)_ECO_HASH   := $$(call short_hash,$$(call hash,$$($(1)_ECO_SCRIPTS) $$($(1)_MEND_SCRIPTS))$$(REL12_$(1)_CTS_HASH))
-REL12_$(1)_FINAL_HASH := $$(call short_hash,$$(call hash,$$($(1)_FINAL_SCRIPTS))$$(REL12_$(1)_ECO_HASH))
+REL12_$(1)_CLOSE_HASH := $$(if $$(filter $(1),$(REL12_CLOSE_LEVELS)),$$(call short_hash,$$(call hash,$(REL12_CLOSE_SCRIPTS))close$$(REL12_$(1)_ECO_HASH)),$$(REL12_$(1)_ECO_HASH))
+REL12_$(1)_FINAL_HASH := $$(call short_hash,$$(call hash,$$($(1)_FINAL_SCRIPTS))$$(REL12_$(1)_CLOSE_HASH))
 REL12_$(1)_ABSTRACT_HASH := $$(call short_hash,$$(call hash,flow/lib/abstract.tcl $$($(1)_VIEWS_SDC))$$(REL12_$(1)_FINAL_HASH))
 REL12_$(1)_STAMPS  := $(REL12_STAMPS)/$(1)
 
@@ -85,29 +90,31 @@ $$(REL12_$(1)_STAMPS)/synth.$$(REL12_$(1)_SYNTH_HASH): | $(REL12_STAMPS)/rtl.$(R
 	touch $$@
 
 $$(REL12_$(1)_STAMPS)/place.$$(REL12_$(1)_PLACE_HASH): $$(REL12_$(1)_STAMPS)/synth.$$(REL12_$(1)_SYNTH_HASH) $(3)
-	rm -f $$(addprefix $$(REL12_$(1)_STAMPS)/,$$(addsuffix .*,place cts route eco final abstract))
+	rm -f $$(addprefix $$(REL12_$(1)_STAMPS)/,$$(addsuffix .*,place cts route eco close final abstract))
 	$$(REL12_$(1)_ORFS) do-floorplan do-place
 	touch $$@
 
 $$(REL12_$(1)_STAMPS)/cts.$$(REL12_$(1)_CTS_HASH): $$(REL12_$(1)_STAMPS)/place.$$(REL12_$(1)_PLACE_HASH)
-	rm -f $$(addprefix $$(REL12_$(1)_STAMPS)/,$$(addsuffix .*,cts route eco final abstract))
+	rm -f $$(addprefix $$(REL12_$(1)_STAMPS)/,$$(addsuffix .*,cts route eco close final abstract))
 	$$(REL12_$(1)_LAYOUT) do-cts
 	$$(if $$($(1)_AFTER_CTS),$$(call rel12_command,$(1),$$($(1)_AFTER_CTS)))
 	touch $$@
 
 $$(REL12_$(1)_STAMPS)/route.$$(REL12_$(1)_CTS_HASH): $$(REL12_$(1)_STAMPS)/cts.$$(REL12_$(1)_CTS_HASH)
-	rm -f $$(addprefix $$(REL12_$(1)_STAMPS)/,$$(addsuffix .*,route eco final abstract))
+	rm -f $$(addprefix $$(REL12_$(1)_STAMPS)/,$$(addsuffix .*,route eco close final abstract))
 	$$(REL12_$(1)_LAYOUT) do-route
 	touch $$@
 
 # The ECO and mend stages of the level, where it has them
 $$(REL12_$(1)_STAMPS)/eco.$$(REL12_$(1)_ECO_HASH): $$(REL12_$(1)_STAMPS)/route.$$(REL12_$(1)_CTS_HASH)
-	rm -f $$(addprefix $$(REL12_$(1)_STAMPS)/,$$(addsuffix .*,eco final abstract))
+	rm -f $$(addprefix $$(REL12_$(1)_STAMPS)/,$$(addsuffix .*,eco close final abstract))
 	$$(if $$($(1)_ECO),$$(call rel12_command,$(1),$$($(1)_ECO)))
 	$$(if $$($(1)_MEND),$$(call rel12_command,$(1),$$($(1)_MEND)))
+	$$(if $$(filter $(1),$(REL12_CLOSE_LEVELS)),cp $$(REL12_$(1)_RESULTS)/5_route.odb $$(REL12_$(1)_RESULTS)/5_route_mended.odb)
 	touch $$@
 
-$$(REL12_$(1)_STAMPS)/final.$$(REL12_$(1)_FINAL_HASH): $$(REL12_$(1)_STAMPS)/eco.$$(REL12_$(1)_ECO_HASH)
+# The close stage of the level, where it has one, or else the ECO and mend stages
+$$(REL12_$(1)_STAMPS)/final.$$(REL12_$(1)_FINAL_HASH): $$(if $$(filter $(1),$(REL12_CLOSE_LEVELS)),$$(REL12_$(1)_STAMPS)/close.$$(REL12_$(1)_CLOSE_HASH),$$(REL12_$(1)_STAMPS)/eco.$$(REL12_$(1)_ECO_HASH))
 	rm -f $$(addprefix $$(REL12_$(1)_STAMPS)/,$$(addsuffix .*,final abstract))
 	$$(if $$($(1)_BEFORE_FINAL),$$(call rel12_command,$(1),$$($(1)_BEFORE_FINAL)))
 	$$(REL12_$(1)_LAYOUT) do-finish
@@ -137,6 +144,46 @@ endef
 
 $(eval $(call rel12_level,rx_port,,))
 $(eval $(call rel12_level,gbx_top,$(REL12_rx_port_ABSTRACT_HASH),$(REL12_STAMPS)/rx_port/abstract.$(REL12_rx_port_ABSTRACT_HASH)))
+
+# gbx_top's close stage, on the routed and mended database
+# The first final database of release 1.2 left two kinds of clock branch out of
+# balance, which the flow's clock round does not reach (close_clocks.tcl says
+# how): the taps of banks 6 and 7, hung on a register leaf and its steps, and
+# cfg_clk's tree in shift. The close stage moves those bank taps and holds back
+# cfg_clk's scan input, then runs the ECO's setup and hold rounds again on a
+# fresh extraction with those changes, and routes all of them once.
+REL12_CLOSE_DIR    := $(REL12_gbx_top_RESULTS)/close
+REL12_CLOSE_ROUNDS := clock_close scan_close setup $(gbx_top_ECO_HOLD_ROUNDS)
+rel12_close_changes = $(foreach step,$(1),$(REL12_CLOSE_DIR)/eco_$(step).tcl)
+rel12_close_clock = $(call rel12_command,gbx_top,$(gbx_top_LAYOUT) run RUN_SCRIPT=$(CURDIR)/$(REL12_DIR)/close_clocks.tcl \
+	RUN_LOG_NAME_STEM=5_7_$(1)) RESULTS_DIR=$(REL12_CLOSE_DIR) CORNERS=slow ECO_STEP=$(1) \
+	ECO_SDC=$(CURDIR)/constraints/gbx_top.$(2).sdc ECO_REPLAY='$(call rel12_close_changes,$(3))'
+rel12_close_round = $(call rel12_command,gbx_top,$(call gbx_top_ECO_RUN,repair,close_$(1))) RESULTS_DIR=$(REL12_CLOSE_DIR) \
+	CORNERS=$(if $(filter setup,$(1)),slow,$(lastword $(subst _, ,$(1)))) ECO_STEP=$(1) \
+	ECO_SDC=$(CURDIR)/constraints/gbx_top.$(if $(filter setup,$(1)),func,$(firstword $(subst _, ,$(1)))).sdc \
+	ECO_REPLAY='$(call rel12_close_changes,$(2))'
+
+$(REL12_STAMPS)/gbx_top/close.$(REL12_gbx_top_CLOSE_HASH): $(REL12_STAMPS)/gbx_top/eco.$(REL12_gbx_top_ECO_HASH)
+	rm -f $(addprefix $(REL12_STAMPS)/gbx_top/,$(addsuffix .*,close final abstract))
+	test -f $(REL12_gbx_top_RESULTS)/5_route_mended.odb
+	rm -rf $(REL12_CLOSE_DIR)
+	mkdir -p $(REL12_CLOSE_DIR)
+	ln -s ../5_route_mended.odb $(REL12_CLOSE_DIR)/5_route_pre_eco.odb
+	$(call rel12_close_clock,clock_close,func,)
+	$(call rel12_close_clock,scan_close,shift,clock_close)
+	$(call rel12_close_round,setup,clock_close scan_close)
+	$(call rel12_close_round,shift_slow,clock_close scan_close setup)
+	$(call rel12_close_round,shift_typical,clock_close scan_close setup shift_slow)
+	$(call rel12_close_round,shift_fast,clock_close scan_close setup shift_slow shift_typical)
+	$(call rel12_close_round,func_slow,clock_close scan_close setup shift_slow shift_typical shift_fast)
+	$(call rel12_close_round,func_typical,clock_close scan_close setup shift_slow shift_typical shift_fast func_slow)
+	$(call rel12_close_round,func_fast,clock_close scan_close setup shift_slow shift_typical shift_fast func_slow func_typical)
+	$(call rel12_command,gbx_top,$(call gbx_top_ECO_RUN,route,route_close)) ECO_ROUTE_BASE=5_route_mended.odb \
+	  ECO_ROUTE_STEP=eco_route_close ECO_REPLAY='$(call rel12_close_changes,$(REL12_CLOSE_ROUNDS))'
+	touch $@
+
+.PHONY: rel12-gbx_top-close
+rel12-gbx_top-close: $(REL12_STAMPS)/gbx_top/close.$(REL12_gbx_top_CLOSE_HASH)
 
 # Both levels to GDS, the partition's views before the top
 .PHONY: rel12-build
@@ -180,8 +227,14 @@ rel12-own:
 	done
 
 REL12_OWN_MAKE = $(MAKE) --no-print-directory -f scripts/own_checks.mk BUILD=$(REL12_BUILD) \
-	RX_PORT_ODB=$(REL12_rx_port_RESULTS)/6_final.odb GBX_TOP_ODB=$(REL12_gbx_top_RESULTS)/6_final.odb
+	RX_PORT_ODB=$(REL12_rx_port_RESULTS)/6_final.odb GBX_TOP_ODB=$(REL12_gbx_top_RESULTS)/6_final.odb GBX_TOP_FUNC_SDC=$(REL12_FUNC_SDC)
 
+rel12-own-gbx_top-clock rel12-clock-bad: rel12-sdc
+
+# The top's clock check seen to fail on a bad input, a copy of the final database
+.PHONY: rel12-clock-bad
+rel12-clock-bad:
+	$(REL12_OWN_MAKE) check-gbx_top-clock-bad
 $(addprefix rel12-own-,$(OWN_TIMING_CHECKS)): rel12-own-%:
 	$(call signoff_step,$*,$(REL12_OWN_MAKE) check-$*)
 
@@ -197,7 +250,7 @@ rel12-own-scan_shift-rx_port rel12-own-scan_shift-gbx_top: rel12-own-scan_shift-
 	  --work $(REL12_CHECKS_SIM)/scan/$* --partition-checks $(REL12_CHECKS_SIM)/scan)
 
 rel12-own-four_state:
-	$(call signoff_step,four_state,python3 scripts/four_state.py --build $(REL12_BUILD) --design-json $(REL12_DESIGN) \
+	$(call signoff_step,four_state,python3 scripts/four_state.py --build $(REL12_BUILD) \
 	  --work $(REL12_CHECKS_SIM)/four_state)
 
 rel12-own-idle_power:

@@ -4,6 +4,10 @@ set odb $::env(CHECK_ODB)
 set level $::env(CHECK_LEVEL)
 set sdc $::env(CHECK_SDC)
 set out $::env(CHECK_OUT)
+set mode func
+if {[info exists ::env(CHECK_MODE)]} {
+    set mode $::env(CHECK_MODE)
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 set skew_limit 80.0
 set failed 0
@@ -54,6 +58,8 @@ read_sdc $sdc
 
 # Annotate parasitics
 # A routed database comes with the flow's SPEF. Without one the wires are estimated from placement.
+# Clocks are propagated first, because the estimate leaves the nets of ideal clocks without wires.
+set_propagated_clock [all_clocks]
 if {[info exists ::env(CHECK_SPEF)] && [file exists $::env(CHECK_SPEF)]} {
     puts "clock_tree: reading $::env(CHECK_SPEF)"
     read_spef $::env(CHECK_SPEF)
@@ -63,7 +69,6 @@ if {[info exists ::env(CHECK_SPEF)] && [file exists $::env(CHECK_SPEF)]} {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
 }
-set_propagated_clock [all_clocks]
 set source "SS, [file tail $odb], $parasitics"
 puts "clock_tree: parasitics $parasitics"
 
@@ -118,11 +123,31 @@ proc arrivals {pins} {
         lappend times [get_property $pin arrival_max_rise]
     }
     set times [lsort -real $times]
+    if {[lindex $times 0] == -Inf} {
+        puts "FAIL clock_tree: a sink has no rising clock arrival"
+        exit 1
+    }
     return [list [lindex $times 0] [lindex $times end]]
 }
 
+# Give the frm_clk or dev_clk arrival range of a crossing register, or nothing for a cell that the clock does not reach
+proc crossing_range {clock name} {
+    global clock_pins port_frm_clk_early port_frm_clk_late
+    if {[get_property [get_cells $name] ref_name] eq "rx_port"} {
+        if {$clock ne "frm_clk"} {
+            return {}
+        }
+        set pin_arrival [get_property [get_pins $name/frm_clk] arrival_max_rise]
+        return [list [expr {$pin_arrival + $port_frm_clk_early}] [expr {$pin_arrival + $port_frm_clk_late}]]
+    }
+    if {![dict exists $clock_pins "$clock $name"]} {
+        return {}
+    }
+    return [arrivals [dict get $clock_pins "$clock $name"]]
+}
+
 # Judge the clocks of the partition
-if {$level eq "rx_port"} {
+if {$level eq "rx_port" && $mode eq "func"} {
     foreach clock {rx_lclk_0 rx_lclk_1 frm_clk} {
         set pins [sinks $clock]
         set macros 0
@@ -151,7 +176,7 @@ if {$level eq "rx_port"} {
 }
 
 # Judge the clocks of the top
-if {$level eq "gbx_top"} {
+if {$level eq "gbx_top" && $mode eq "func"} {
     set pins [sinks dev_clk]
     lassign [arrivals $pins] dev_early dev_late
     puts [format "clock_tree: dev_clk %d sinks, arrivals %.1f to %.1f ps" [llength $pins] $dev_early $dev_late]
@@ -210,11 +235,133 @@ if {$level eq "gbx_top"} {
         $cross_dev_early $cross_dev_late $cross_frm_early $cross_frm_late]
     set cross_skew [expr {max($cross_frm_late - $cross_dev_early, $cross_dev_late - $cross_frm_early)}]
     judge frm_to_dev_skew $cross_skew 100.0 "at the gearbox registers ($source)"
+
+    # Judge cfg_clk
+    set pins [sinks cfg_clk]
+    lassign [arrivals $pins] cfg_early cfg_late
+    puts [format "clock_tree: cfg_clk %d sinks, arrivals %.1f to %.1f ps" [llength $pins] $cfg_early $cfg_late]
+    judge cfg_clk_skew [expr {$cfg_late - $cfg_early}] $skew_limit "($source)"
+
+    # Compare frm_clk and dev_clk at every register pair that crosses
+    # Timed paths between the clocks give the endpoints, and the fanin of each endpoint gives its launch registers.
+    # A partition takes its whole frm_clk range, as above.
+    set clock_pins {}
+    foreach clock {dev_clk frm_clk} {
+        foreach pin [sinks $clock] {
+            dict lappend clock_pins "$clock [get_full_name [get_cells -of_objects $pin]]" $pin
+        }
+    }
+    set pairs {}
+    set block_pairs {}
+    set block_worst {}
+    set left_out 0
+    foreach {launch capture} {dev_clk frm_clk frm_clk dev_clk} {
+        # Take the endpoints first, since a later timing query frees the paths
+        set endpoints {}
+        foreach path [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay max \
+                          -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            lappend endpoints [get_property $path endpoint]
+        }
+        set count [dict size $pairs]
+        foreach endpoint $endpoints {
+            set capture_name [get_full_name [get_cells -of_objects $endpoint]]
+            foreach start [get_fanin -to $endpoint -startpoints_only -flat -trace_arcs enabled] {
+                if {[sta::object_type $start] ne "Pin"} continue
+                set launch_name [get_full_name [get_cells -of_objects $start]]
+                if {[dict exists $pairs "$launch_name $capture_name"]} continue
+                set arrival($launch) [crossing_range $launch $launch_name]
+                set arrival($capture) [crossing_range $capture $capture_name]
+                if {$arrival($launch) eq "" || $arrival($capture) eq ""} {
+                    incr left_out
+                    continue
+                }
+                lassign $arrival(dev_clk) dev_early dev_late
+                lassign $arrival(frm_clk) frm_early frm_late
+                set skew [expr {max($frm_late - $dev_early, $dev_late - $frm_early)}]
+                dict set pairs "$launch_name $capture_name" $skew
+
+                # Count the pairs by the block of their frm_clk register
+                set frm_name [expr {$launch eq "frm_clk" ? $launch_name : $capture_name}]
+                set block_name [regsub {^u_port_\d+$} [lindex [split $frm_name /] 0] {u_port_*}]
+                dict incr block_pairs $block_name
+                if {![dict exists $block_worst $block_name] || $skew > [lindex [dict get $block_worst $block_name] 0]} {
+                    dict set block_worst $block_name [list $skew $launch_name $capture_name]
+                }
+            }
+        }
+        set count [expr {[dict size $pairs] - $count}]
+        puts [format "clock_tree: %d register pairs from %s to %s at %d endpoints" $count $launch $capture [llength $endpoints]]
+        if {$count == 0} {
+            puts "FAIL frm_dev_crossing_skew: no register pair found from $launch to $capture"
+            exit 1
+        }
+    }
+    puts "clock_tree: $left_out fanin startpoints left out as no dev_clk and frm_clk register pair (same clock, another clock or a clock gate)"
+
+    # Report each block and judge the worst pair
+    set worst_skew -Inf
+    foreach block_name [lsort [dict keys $block_pairs]] {
+        lassign [dict get $block_worst $block_name] skew launch_name capture_name
+        puts [format "clock_tree: frm_clk registers of %s, %d pairs, worst %.1f ps from %s to %s" \
+            $block_name [dict get $block_pairs $block_name] $skew $launch_name $capture_name]
+        set worst_skew [expr {max($worst_skew, $skew)}]
+    }
+    judge frm_dev_crossing_skew $worst_skew 100.0 "over [dict size $pairs] crossing register pairs ($source)"
+
+    # Judge scan_clk in shift in a session of its own, since its constraints replace the functional ones
+    set shift_log $out/clock_tree_shift.log
+    puts "clock_tree: scan_clk in shift with $::env(CHECK_SHIFT_SDC), log in $shift_log"
+    set ::env(CHECK_MODE) shift
+    set ::env(CHECK_SDC) $::env(CHECK_SHIFT_SDC)
+    catch {exec openroad -exit -no_init -no_splash -threads [sta::thread_count] [info script] >& $shift_log}
+    set handle [open $shift_log]
+    set shift_lines [split [read $handle] "\n"]
+    close $handle
+    set shift_results 0
+    foreach line $shift_lines {
+        if {[string match "clock_tree: scan_clk *" $line]} {
+            puts $line
+        }
+        if {[regexp {^(PASS|FAIL) scan_clk_skew } $line -> verdict]} {
+            puts $line
+            incr shift_results
+            if {$verdict eq "FAIL"} {
+                set failed 1
+            }
+        }
+    }
+    if {$shift_results != 1} {
+        puts "FAIL scan_clk_skew: $shift_results results in $shift_log"
+        exit 1
+    }
 }
 
+# Judge scan_clk in shift
+# With scan_en held at 1 the timer disables a clock gate's unconditional CLK to GCLK arcs, and the
+# conditional arc that is left passes the falling edge alone. Release scan_en's constant, so that the
+# rising edge reaches the gated sinks too.
+if {$level eq "gbx_top" && $mode eq "shift"} {
+    set unclocked 0
+    foreach pin [sinks scan_clk] {
+        if {[get_property $pin arrival_max_rise] == -Inf} {
+            incr unclocked
+        }
+    }
+    puts "clock_tree: scan_clk reaches $unclocked sinks without a rising edge while scan_en is held at 1"
+    unset_case_analysis [get_ports scan_en]
+    set pins [sinks scan_clk]
+    lassign [arrivals $pins] scan_early scan_late
+    puts [format "clock_tree: scan_clk %d sinks in shift, arrivals %.1f to %.1f ps" [llength $pins] $scan_early $scan_late]
+    judge scan_clk_skew [expr {$scan_late - $scan_early}] $skew_limit "in shift ($source)"
+}
+
+set closing $level
+if {$mode ne "func"} {
+    set closing "$level $mode"
+}
 if {$failed} {
-    puts "clock_tree: $level FAIL"
+    puts "clock_tree: $closing FAIL"
     exit 1
 }
-puts "clock_tree: $level PASS"
+puts "clock_tree: $closing PASS"
 exit 0

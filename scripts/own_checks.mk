@@ -17,11 +17,12 @@ RX_PORT_ODB  ?= $(call latest_odb,rx_port)
 GBX_TOP_ODB  ?= $(call latest_odb,gbx_top)
 RX_PORT_LIB  ?= $(BUILD)/rx_port/abstract/rx_port_slow.lib
 PORT_LATENCY := $(CHECK_DIR)/rx_port/frm_clk_latency.tcl
+GBX_TOP_FUNC_SDC ?= constraints/gbx_top.func.sdc
 
 # Every check is a target of its own, so that make -k runs them all.
 RX_PORT_CHECKS := rx_port-hold rx_port-cells rx_port-clock
 GBX_TOP_CHECKS := gbx_top-hold gbx_top-cells gbx_top-channels gbx_top-clock
-.PHONY: own-checks own-checks-rx_port own-checks-gbx_top own-checks-flat check-flat-constraints
+.PHONY: own-checks own-checks-rx_port own-checks-gbx_top own-checks-flat check-flat-constraints check-gbx_top-clock-bad
 .PHONY: $(addprefix check-,$(RX_PORT_CHECKS) $(GBX_TOP_CHECKS) rx_port-database gbx_top-database)
 own-checks: own-checks-rx_port own-checks-gbx_top own-checks-flat
 own-checks-rx_port: $(addprefix check-,$(RX_PORT_CHECKS))
@@ -61,11 +62,26 @@ check-gbx_top-channels: check-gbx_top-database
 	CHECK_ODB=$(GBX_TOP_ODB) $(OPENROAD) scripts/channels.tcl
 
 # The top's clock check adds the frm_clk latency that the partition's clock check writes, so own-checks runs that one first.
+# It judges scan_clk in a second session on the shift constraints.
 check-gbx_top-clock: check-gbx_top-database
 	CHECK_LEVEL=gbx_top CHECK_ODB=$(GBX_TOP_ODB) CHECK_SPEF=$(GBX_TOP_ODB:.odb=.spef) \
-	  CHECK_SDC=constraints/gbx_top.func.sdc CHECK_OUT=$(CHECK_DIR)/gbx_top \
+	  CHECK_SDC=$(GBX_TOP_FUNC_SDC) CHECK_SHIFT_SDC=constraints/gbx_top.shift.sdc CHECK_OUT=$(CHECK_DIR)/gbx_top \
 	  CHECK_PORT_LIB=$(RX_PORT_LIB) CHECK_PORT_LATENCY=$(PORT_LATENCY) \
 	  $(OPENROAD) scripts/clock_tree.tcl
+
+# The top's clock check on a bad input: a copy of the database with a cfg_clk
+# register and a frm_clk crossing register clocked late must fail both rules
+check-gbx_top-clock-bad: check-gbx_top-database
+	mkdir -p $(CHECK_DIR)/gbx_top_bad
+	CHECK_ODB=$(GBX_TOP_ODB) CHECK_BAD_ODB=$(CHECK_DIR)/gbx_top_bad/clock_bad.odb $(OPENROAD) scripts/clock_tree_bad.tcl
+	CHECK_LEVEL=gbx_top CHECK_ODB=$(CHECK_DIR)/gbx_top_bad/clock_bad.odb CHECK_SPEF=$(GBX_TOP_ODB:.odb=.spef) \
+	  CHECK_SDC=$(GBX_TOP_FUNC_SDC) CHECK_SHIFT_SDC=constraints/gbx_top.shift.sdc CHECK_OUT=$(CHECK_DIR)/gbx_top_bad \
+	  CHECK_PORT_LIB=$(RX_PORT_LIB) CHECK_PORT_LATENCY=$(PORT_LATENCY) \
+	  $(OPENROAD) scripts/clock_tree.tcl > $(CHECK_DIR)/gbx_top_bad/clock_tree.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) ' $(CHECK_DIR)/gbx_top_bad/clock_tree.log; \
+	  test $$status -ne 0 && grep -q '^FAIL cfg_clk_skew ' $(CHECK_DIR)/gbx_top_bad/clock_tree.log && \
+	  grep -q '^FAIL frm_dev_crossing_skew ' $(CHECK_DIR)/gbx_top_bad/clock_tree.log && \
+	  echo "clock_tree_bad: PASS, the bad input fails cfg_clk_skew and frm_dev_crossing_skew"
 
 # Flat timing views
 # Best first: the sign-off command's extraction of each corner, when it is newer than the level's final database,

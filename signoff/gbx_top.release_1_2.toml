@@ -17,3 +17,11 @@ scheme = "qualified"
 from = ["u_reg_port*"]
 to = ["u_frame_timing*", "u_remap*"]
 reason = "dev_clk copies of LINK, RELEASE, REMAP_DELAY and the slot table, which follow reg_port while both synchronized enables are low and hold from the cycle after either rises; a register write and an enable's rise are whole cfg_clk cycles apart, and no reset changes a copy"
+
+# Frame reset into the partitions
+[[crossing]]
+scheme = "other"
+from = ["u_top_clocking*frm_reset_chain_q*"]
+to = ["u_port_*"]
+modes = ["func"]
+reason = "frm_rst_n, a dev_clk reset, runs into the partitions, which assert it at once into each lane clock through their own reset_sync to keep the lane gate open, as rx_port's own crossing check shows"
