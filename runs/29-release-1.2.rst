@@ -51,3 +51,5 @@ Early sign-off of the synthesized top failed the exceptions check on two excepti
 Sign-off now reads a copy without them (``make rel12-sdc``), and the early run passes. The flow kept release 1.0's file, in which they match nothing.
 
 Not done in this run: the top's sign-off and release run, the own checks of the top, flat timing, the hand-off views and the picture.
+
+Run 30 continues from this run's routed and mended top, closes two clock branches and signs the top off.

@@ -346,6 +346,16 @@ One row for each run that reached a stage worth keeping. Slack is at SS with 5% 
      - 0 after extra iterations, 573,752 um
      - 0 router violations at both levels
      - rx_port SIGNOFF PASS, 28 checks; hold buffers 4.33%
+   * - 30
+     - gbx_top (release 1.2)
+     - 588c48f (close stage on run 29's routed and mended database)
+     - close stage, final database, sign-off and release runs
+     - +20.7 ps
+     - 0
+     - +11.2 ps (shift at FF)
+     - not rerun
+     - 0 violations after the close route
+     - SIGNOFF PASS, 29 checks; dev_clk skew 57.2 ps (80.8 before), scan_clk 57.2 ps in shift (173.2 before), insertion 473.1 ps; hold buffers 6.14%
 
 RTL freeze
 ----------
@@ -356,4 +366,4 @@ Three changes were made after the freeze, each for a reason from a report. Commi
 
 ECO 1 (run 20) changes port_clocking after release 1.0 by a patch in ``eco/eco1/rtl.patch``, for the late_dev run's failure, which goes against the reset table of *Quandong-GBX interface*. The patch is applied to a copy of the RTL under build/, so that release 1.0's sources stay as they were built.
 
-Release 1.2 (run 29) mends eight defects at the ports of release 1.1, each shown by a failing testbench check, by the patches in ``releases/1.2``, applied to a copy of release 1.1's RTL in the same way.
+Release 1.2 (run 29) mends eight defects at the ports of release 1.1, each shown by a failing testbench check, by the patches in ``releases/1.2``, applied to a copy of release 1.1's RTL in the same way. Run 30 closes its top's clock skew by a scripted stage on the routed database, with no RTL change.

@@ -53,6 +53,24 @@ gbx_top_eco1,setup_slack_ns,0.029206
 gbx_top_eco1,synth_cells,24770
 gbx_top_eco1,timed_endpoints,24189
 gbx_top_eco1,wire_length_um,424320
+gbx_top_rel12,bench_idle_end_ns,4383
+gbx_top_rel12,bench_idle_start_ns,3383
+gbx_top_rel12,bench_load_end_ns,8169
+gbx_top_rel12,bench_load_start_ns,6242
+gbx_top_rel12,bench_throughput_bits_per_cycle,128
+gbx_top_rel12,cell_area_um2,6079.15
+gbx_top_rel12,core_area_um2,68297.9
+gbx_top_rel12,die_area_um2,69540.5
+gbx_top_rel12,excepted_endpoints,5663
+gbx_top_rel12,exceptions,24
+gbx_top_rel12,hold_slack_ns,0.011181
+gbx_top_rel12,max_delays_ns,8.264
+gbx_top_rel12,period_ns,0.941
+gbx_top_rel12,power_mw,188.589
+gbx_top_rel12,setup_slack_ns,0.020701
+gbx_top_rel12,synth_cells,35107
+gbx_top_rel12,timed_endpoints,24801
+gbx_top_rel12,wire_length_um,493131
 rx_port,bench_idle_end_ns,4303
 rx_port,bench_idle_start_ns,3303
 rx_port,bench_load_end_ns,7936
