@@ -387,7 +387,7 @@ Each open item stands as a row in signoff/pending, with the run that measured it
 The flow has weaknesses that do not change the released layout but that a rebuild should know of:
 
 - The ECO's clock round counts no step that a branch inherits from a branch above it. A step ahead of the final stage takes out the double steps on the routed wires (one branch in run 17, the SYSREF leaf).
-- The tree stage can hang a bank's tap on a register leaf, and the clock round then leaves the bank late, since it holds back early branches only. In release 1.2 banks 6 and 7 came 489 to 497 ps after the pin (dev_clk skew 80.8 ps) until the top's close stage moved their taps (run 30). The clock round also takes no account of shift, where cfg_clk's shorter tree left scan_clk with 173.2 ps of skew until the close stage held back cfg_clk's scan input.
+- The tree stage can hang a bank's tap on a register leaf, and the clock round then leaves the bank late, since it holds back early branches only. The clock round also takes no account of shift, where cfg_clk's tree is shorter than dev_clk's. Release 1.2's close stage moves such taps and holds back cfg_clk's scan input (run 30); release 1.0's flow has no such stage.
 - The scan_clk figure counts the top's own sinks. The partitions' registers that scan_clk reaches through their scan_clk and frm_clk pins are not judged against the top's in shift.
 - The scan_en and scan_mode tree buffers are made dont_touch before their supplies are tied, so they stay on no supply net until a step ahead of the final stage ties them.
 - The mend stage's report says "no far loads" for a net that it leaves because the net is under the limit and its driver has no stronger size.

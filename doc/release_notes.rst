@@ -1,7 +1,7 @@
 Release notes
 =============
 
-gbx_top is released with its eight rx_port partitions as one hard block. Release 1.0 is the first build in which both levels give SIGNOFF PASS. Release 1.1 is release 1.0 with ECO 1, which fixes an erratum inside rx_port and leaves the top's database as it was, and it is the release that you should integrate. Release 2.0 is to be gbx_top_compact, the same top in a smaller outline, and it is not made yet. Every figure below names the run that made it, and the record of each run is in ``runs/``.
+gbx_top is released with its eight rx_port partitions as one hard block. Release 1.0 is the first build in which both levels give SIGNOFF PASS. Release 1.1 is release 1.0 with ECO 1, which fixes an erratum inside rx_port and leaves the top's database as it was. Release 1.2 mends the defects at the ports of releases 1.0 and 1.1 in a new layout of both levels, and it is the release that you should integrate. Release 2.0 is to be gbx_top_compact, the same top in a smaller outline, and it is not made yet. Every figure below names the run that made it, and the record of each run is in ``runs/``.
 
 Release 1.0
 -----------
@@ -258,12 +258,135 @@ What stays open in release 1.1 is dev_clk's insertion delay (``signoff/pending``
 
 Against run 17's views, rx_port's GDS, netlists and SPEF grew by the ECO's cell and nets, and the top's GDS by the new partition GDS. Both LEFs and the top's netlists and SPEF kept their sizes. The views of releases 1.0 and 1.1 were not compared byte by byte.
 
-Release 1.2 (not yet made)
---------------------------
+Release 1.2
+-----------
 
-Release 1.2 mends the defects at the ports of releases 1.0 and 1.1 that the README lists: stale TX samples from before a start, the first TX block after tx_on, the JESD204C sync header stream and bit order, the JESD204B FCHK, the SYSREF moved flags after dev_rst_n, a lane held in reset from power-up and configuration copies that a write could race. Its RTL is release 1.1's with the patches in ``releases/1.2``, and both levels are laid out again by ``make rel12``. The testbench checks each defect, and the RTL of releases 1.0 and 1.1 fails it, so signoff/pending lists their bench, coverage, mutant and gate-level checks.
+Release 1.2 mends the defects at the ports of releases 1.0 and 1.1 that the README lists: stale TX samples from before a start, the first TX block after tx_on, the JESD204C sync header stream and bit order, the JESD204B FCHK, the SYSREF moved flags after dev_rst_n, a lane held in reset from power-up and configuration copies that a write could race. Its RTL is release 1.1's with the patches in ``releases/1.2``, and both levels are laid out again by ``make rel12`` with release 1.0's scripts and constraints, so its outline, pins, floorplan and grid are release 1.0's. The testbench checks each defect, and the RTL of releases 1.0 and 1.1 fails it, so signoff/pending lists their bench, coverage, mutant and gate-level checks.
 
-In run 29, rx_port_rel12 gives SIGNOFF PASS with 28 checks (setup +1.368 ns, hold +10.3 ps). gbx_top_rel12 was built through the ECO and mend stages with 0 router violations, and it has not been signed off. Until it is, release 1.1 stays the release to integrate, with the defects above.
+The partition is run 29's. The top is run 29's routed and mended database with a close stage (run 30): the tree stage had hung the taps of banks 6 and 7 on a register leaf, which left dev_clk with 80.8 ps of skew, and cfg_clk's tree was 100 ps shorter than dev_clk's in shift, which left scan_clk with 173.2 ps. ``releases/1.2/close_clocks.tcl`` moves those taps and holds back cfg_clk's scan input, the ECO's rounds run again, and one ECO route wires the changes with 0 violations. Release 1.2's commit is the one that records run 30.
+
+What release 1.2 closed:
+
+- SIGNOFF PASS at both levels: rx_port_rel12 with 28 checks (run 29) and gbx_top_rel12 with 29 (run 30), and the release runs (``signoff run --release``), which gave SIGNOFF PASS with 29 checks at rx_port_rel12 and 30 at gbx_top_rel12 (run 30).
+- The testbench, coverage, mutant and gate-level checks on the mended RTL with no pending row.
+- Every skew rule of the clock check, which now also judges cfg_clk, scan_clk in shift and every register pair that crosses between frm_clk and dev_clk.
+- The four-state check on the final netlists of both levels, which it now simulates.
+
+What stays open in release 1.2:
+
+- dev_clk's insertion delay, 473.1 ps at SS against 350 ps (``signoff/pending``, key ``clock_tree``), 26.4 ps more than release 1.0's.
+- The mutants that the sign-off draw left alive: rx_port_rel12 2 of 30, gbx_top_rel12 4 of 30 and 2 of 20 in control logic. Run 30's record lists each with what a test would need.
+- The partitions' scan_clk sinks are not judged against the top's in shift.
+
+.. list-table:: Release 1.2 against release 1.1 (runs 20, 29 and 30)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 20)
+     - Release 1.2 (runs 29 and 30)
+   * - Setup at SS, func / shift
+     - +29.2 ps / +959.7 ps
+     - +20.7 ps / +917.3 ps
+   * - Hold at SS, TT and FF, func
+     - +24.2 / +13.5 / +6.6 ps
+     - +32.8 / +20.0 / +12.0 ps
+   * - Hold at SS, TT and FF, shift
+     - +24.2 / +13.5 / +5.7 ps
+     - +32.8 / +20.0 / +11.2 ps
+   * - rx_port setup and hold at SS
+     - +1.453 ns, +7.5 ps
+     - +1.368 ns, +10.3 ps
+   * - Synthesized cells, rx_port / gbx_top
+     - 8,170 / 24,770
+     - 8,456 / 35,107
+   * - Wire length, rx_port / gbx_top
+     - 32,010 / 424,320 um
+     - 33,472 / 493,131 um
+   * - Power at the workload, gbx_top
+     -
+     - 188.6 mW
+   * - dev_clk insertion and skew
+     - 446.7 ps, 61.1 ps
+     - 473.1 ps, 57.2 ps
+   * - Hold buffers, rx_port / gbx_top
+     - 4.39% / 7.33%
+     - 4.33% / 6.14%
+   * - Idle power
+     - 10.48%
+     - 10.38%
+   * - Static IR drop, gbx_top VDD / VSS
+     - 1.00% / 1.20%
+     - 1.00% / 1.20%
+   * - Coverage, gbx_top lines / branches
+     - 99.61% / 98.64% (run 19)
+     - 99.63% / 98.69%
+   * - Mutants, rx_port / gbx_top, all and control
+     - 29 of 30, 20 of 20 / 27 of 30, 20 of 20
+     - 28 of 30, 20 of 20 / 26 of 30, 18 of 20
+
+The top has 10,337 more synthesized cells than release 1.1's (35,107 against 24,770), in the same outline, with 6,079 um2 of standard-cell area after layout. How they divide among the mends was not broken down.
+
+``make rel12-handoff`` writes release 1.2's views, with the RTL that they were built from, to ``build/rel12/handoff/``. They are not committed. The sizes in the table are in bytes, from run 30's ``make rel12-handoff``, with the first 12 hex digits of each file's SHA-1.
+
+.. list-table:: Hand-off views of release 1.2 (run 30)
+   :header-rows: 1
+
+   * - View
+     - rx_port
+     - gbx_top
+     - Contents
+   * - ``LEVEL.gds``
+     - 13,257,240 (fd73f032305a)
+     - 107,687,496 (3ccc7a15f43e)
+     - GDS, with the partitions' layout merged in at the top. The register files are empty cells
+   * - ``LEVEL.lef``
+     - 34,167 (b9ecece132be)
+     - 213,739 (e82bd30ef1ab)
+     - abstract LEF, pins and obstructions
+   * - ``LEVEL_slow.lib``
+     - 225,119 (675974253471)
+     - 537,718 (c04530a6c438)
+     - Liberty at SS. rx_port's also times the lane registers' clock from scan_clk
+   * - ``LEVEL_typical.lib``
+     - 224,826 (8ba44dcd3612)
+     - 537,304 (89cd7c5f48c9)
+     - Liberty at TT
+   * - ``LEVEL_fast.lib``
+     - 224,591 (1756c2af423a)
+     - 535,905 (e8e828d3fd72)
+     - Liberty at FF
+   * - ``LEVEL.v``
+     - 1,914,669 (e90994d3818f)
+     - 7,785,082 (a8e77679ccea)
+     - scan-inserted netlist
+   * - ``LEVEL.pg.v``
+     - 2,916,251 (56c8c13d1a54)
+     - 19,594,441 (28bee6f7f1f6)
+     - scan-inserted netlist with VDD and VSS
+   * - ``LEVEL.chains.csv``
+     - 167 (25d85c589c91)
+     - 1,735 (78a92d5d30bb)
+     - scan chains, with their ports, the flip-flops at the level, the partitions passed, the length and the scan_out polarity
+   * - ``LEVEL.spef``
+     - 12,416,546 (64da4732a357)
+     - 90,102,761 (147cd8c48676)
+     - extracted parasitics, one file for every corner
+   * - ``LEVEL.func.sdc``
+     - 81,980 (e8c68755b8f9)
+     - 472,678 (60dec9dcf93f)
+     - function-mode constraints as the tool wrote them
+   * - ``LEVEL.shift.sdc``
+     - 79,196 (09ff261abfa7)
+     - 1,124,942 (48f1ac46c2eb)
+     - shift-mode constraints as the tool wrote them
+   * - ``constraints/LEVEL.func.sdc``, ``.shift.sdc``
+     - 5,629 and 2,633
+     - 8,338 and 3,407
+     - the constraints of both modes as written by hand; the top's functional file is release 1.2's copy without the cfg_clk to frm_clk bound
+   * - ``rtl/``
+     - 
+     - 
+     - release 1.2's RTL, which both levels were built from
 
 Release 2.0 (not yet made)
 --------------------------
