@@ -309,7 +309,7 @@ ILAS. The ILAS is four multiframes. Every multiframe starts with /R/ and ends wi
      - FCHK
      - Sum modulo 256 of the fields DID, ADJCNT, BID, ADJDIR, PHADJ, LID, SCR, L - 1, F - 1, K - 1, M - 1, CS, N - 1, SUBCLASSV, N' - 1, JESDV, S - 1, HD and CF, each taken as a number at its place in octets 0 to 10 (*JESD204B*, link configuration data)
 
-The other fields are not checked. An ILAS that a fall of sync_n cuts short also sets ilas_error. Every word of the four ILAS multiframes carries the ILAS flag into the buffer, and flagged words leave the partition as zeros, so no ILAS octet reaches the TX lanes.
+The other fields are not checked. An ILAS that a fall of sync_n cuts short may set ilas_error. Every word of the four ILAS multiframes carries the ILAS flag into the buffer, and flagged words leave the partition as zeros, so no ILAS octet reaches the TX lanes.
 
 Character replacement. In the data phase, a frame ends at octet positions F - 1 modulo F, counted from the ILAS start, and a multiframe at F x K - 1 modulo F x K. With scrambling off, char_restore replaces /F/ (K28.7) at a frame end and /A/ at a multiframe end by the restored last octet of the previous frame, which is the transmitter's rule (*JESD204B*, character replacement without scrambling). The last octet of every frame is remembered after restoration, ILAS frames included, where it is the decoded octet. With scrambling on, /F/ and /A/ at those positions are data (0xFC and 0x7C), and only their control flags are cleared. Any other control character in the data phase keeps its flag.
 
