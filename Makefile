@@ -262,5 +262,8 @@ include compact.mk
 # Release 1.2, both levels laid out again with the mends
 include rel12.mk
 
+# Release 1.3
+include rel13.mk
+
 # Tests and checks that CI runs
 include ci.mk

@@ -66,84 +66,85 @@ REL12_CLOSE_SCRIPTS := $(REL12_DIR)/close_clocks.tcl
 # Stages of one level, each hashed on its inputs and the stage before
 # The RTL copy is an order-only prerequisite, since it is made again whenever
 # either patch changes, and the partition's stages must then stay.
-# $(1) level, $(2) hash of what the level reads from below, $(3) its stamp
-define rel12_level
+# $(1) level, $(2) hash of what the level reads from below, $(3) its stamp,
+# $(4) and $(5) the release's prefixes in capitals and in lower case (REL12 rel12)
+define release_level
 
-REL12_$(1)_WORK    := $(REL12_BUILD)/$(1)
-REL12_$(1)_RESULTS := $$(REL12_$(1)_WORK)/results/asap7/$(1)/base
-REL12_$(1)_ORFS     = $$(call rel12_command,$(1),$$($(1)_ORFS))
-REL12_$(1)_LAYOUT   = $$(call rel12_command,$(1),$$($(1)_LAYOUT))
+$(4)_$(1)_WORK    := $($(4)_BUILD)/$(1)
+$(4)_$(1)_RESULTS := $$($(4)_$(1)_WORK)/results/asap7/$(1)/base
+$(4)_$(1)_ORFS     = $$(call $(5)_command,$(1),$$($(1)_ORFS))
+$(4)_$(1)_LAYOUT   = $$(call $(5)_command,$(1),$$($(1)_LAYOUT))
 
-REL12_$(1)_SYNTH_HASH := $$(call short_hash,$$(call hash,$$(REL12_$(1)_PATCHES) $$($(1)_SDC) $$($(1)_CONFIG) flow/scripts/rtl_files.py)$(ECO1_RTL_HASH))
-REL12_$(1)_PLACE_HASH := $$(call short_hash,$$(call hash,$$($(1)_PLACE_SCRIPTS) $$($(1)_SDC))$(2)$$(REL12_$(1)_SYNTH_HASH))
-REL12_$(1)_CTS_HASH   := $$(call short_hash,$$(call hash,$$($(1)_CTS_SCRIPTS) $$($(1)_CTS_INPUTS))$$(REL12_$(1)_PLACE_HASH))
-REL12_$(1)_ECO_HASH   := $$(call short_hash,$$(call hash,$$($(1)_ECO_SCRIPTS) $$($(1)_MEND_SCRIPTS))$$(REL12_$(1)_CTS_HASH))
-REL12_$(1)_CLOSE_HASH := $$(if $$(filter $(1),$(REL12_CLOSE_LEVELS)),$$(call short_hash,$$(call hash,$(REL12_CLOSE_SCRIPTS))close$$(REL12_$(1)_ECO_HASH)),$$(REL12_$(1)_ECO_HASH))
-REL12_$(1)_FINAL_HASH := $$(call short_hash,$$(call hash,$$($(1)_FINAL_SCRIPTS))$$(REL12_$(1)_CLOSE_HASH))
-REL12_$(1)_ABSTRACT_HASH := $$(call short_hash,$$(call hash,flow/lib/abstract.tcl $$($(1)_VIEWS_SDC))$$(REL12_$(1)_FINAL_HASH))
-REL12_$(1)_STAMPS  := $(REL12_STAMPS)/$(1)
+$(4)_$(1)_SYNTH_HASH := $$(call short_hash,$$(call hash,$$($(4)_$(1)_PATCHES) $$($(1)_SDC) $$($(1)_CONFIG) flow/scripts/rtl_files.py)$(ECO1_RTL_HASH))
+$(4)_$(1)_PLACE_HASH := $$(call short_hash,$$(call hash,$$($(1)_PLACE_SCRIPTS) $$($(1)_SDC))$(2)$$($(4)_$(1)_SYNTH_HASH))
+$(4)_$(1)_CTS_HASH   := $$(call short_hash,$$(call hash,$$($(1)_CTS_SCRIPTS) $$($(1)_CTS_INPUTS))$$($(4)_$(1)_PLACE_HASH))
+$(4)_$(1)_ECO_HASH   := $$(call short_hash,$$(call hash,$$($(1)_ECO_SCRIPTS) $$($(1)_MEND_SCRIPTS))$$($(4)_$(1)_CTS_HASH))
+$(4)_$(1)_CLOSE_HASH := $$(if $$(filter $(1),$($(4)_CLOSE_LEVELS)),$$(call short_hash,$$(call hash,$($(4)_CLOSE_SCRIPTS))close$$($(4)_$(1)_ECO_HASH)),$$($(4)_$(1)_ECO_HASH))
+$(4)_$(1)_FINAL_HASH := $$(call short_hash,$$(call hash,$$($(1)_FINAL_SCRIPTS))$$($(4)_$(1)_CLOSE_HASH))
+$(4)_$(1)_ABSTRACT_HASH := $$(call short_hash,$$(call hash,flow/lib/abstract.tcl $$($(1)_VIEWS_SDC))$$($(4)_$(1)_FINAL_HASH))
+$(4)_$(1)_STAMPS  := $($(4)_STAMPS)/$(1)
 
-$$(REL12_$(1)_STAMPS)/synth.$$(REL12_$(1)_SYNTH_HASH): | $(REL12_STAMPS)/rtl.$(REL12_RTL_HASH)
-	rm -rf $$(REL12_$(1)_STAMPS)
-	mkdir -p $$(REL12_$(1)_STAMPS) $$(REL12_$(1)_WORK)
-	$$(REL12_$(1)_ORFS) clean_synth synth
+$$($(4)_$(1)_STAMPS)/synth.$$($(4)_$(1)_SYNTH_HASH): | $($(4)_STAMPS)/rtl.$($(4)_RTL_HASH)
+	rm -rf $$($(4)_$(1)_STAMPS)
+	mkdir -p $$($(4)_$(1)_STAMPS) $$($(4)_$(1)_WORK)
+	$$($(4)_$(1)_ORFS) clean_synth synth
 	touch $$@
 
-$$(REL12_$(1)_STAMPS)/place.$$(REL12_$(1)_PLACE_HASH): $$(REL12_$(1)_STAMPS)/synth.$$(REL12_$(1)_SYNTH_HASH) $(3)
-	rm -f $$(addprefix $$(REL12_$(1)_STAMPS)/,$$(addsuffix .*,place cts route eco close final abstract))
-	$$(REL12_$(1)_ORFS) do-floorplan do-place
+$$($(4)_$(1)_STAMPS)/place.$$($(4)_$(1)_PLACE_HASH): $$($(4)_$(1)_STAMPS)/synth.$$($(4)_$(1)_SYNTH_HASH) $(3)
+	rm -f $$(addprefix $$($(4)_$(1)_STAMPS)/,$$(addsuffix .*,place cts route eco close final abstract))
+	$$($(4)_$(1)_ORFS) do-floorplan do-place
 	touch $$@
 
-$$(REL12_$(1)_STAMPS)/cts.$$(REL12_$(1)_CTS_HASH): $$(REL12_$(1)_STAMPS)/place.$$(REL12_$(1)_PLACE_HASH)
-	rm -f $$(addprefix $$(REL12_$(1)_STAMPS)/,$$(addsuffix .*,cts route eco close final abstract))
-	$$(REL12_$(1)_LAYOUT) do-cts
-	$$(if $$($(1)_AFTER_CTS),$$(call rel12_command,$(1),$$($(1)_AFTER_CTS)))
+$$($(4)_$(1)_STAMPS)/cts.$$($(4)_$(1)_CTS_HASH): $$($(4)_$(1)_STAMPS)/place.$$($(4)_$(1)_PLACE_HASH)
+	rm -f $$(addprefix $$($(4)_$(1)_STAMPS)/,$$(addsuffix .*,cts route eco close final abstract))
+	$$($(4)_$(1)_LAYOUT) do-cts
+	$$(if $$($(1)_AFTER_CTS),$$(call $(5)_command,$(1),$$($(1)_AFTER_CTS)))
 	touch $$@
 
-$$(REL12_$(1)_STAMPS)/route.$$(REL12_$(1)_CTS_HASH): $$(REL12_$(1)_STAMPS)/cts.$$(REL12_$(1)_CTS_HASH)
-	rm -f $$(addprefix $$(REL12_$(1)_STAMPS)/,$$(addsuffix .*,route eco close final abstract))
-	$$(REL12_$(1)_LAYOUT) do-route
+$$($(4)_$(1)_STAMPS)/route.$$($(4)_$(1)_CTS_HASH): $$($(4)_$(1)_STAMPS)/cts.$$($(4)_$(1)_CTS_HASH)
+	rm -f $$(addprefix $$($(4)_$(1)_STAMPS)/,$$(addsuffix .*,route eco close final abstract))
+	$$($(4)_$(1)_LAYOUT) do-route
 	touch $$@
 
 # The ECO and mend stages of the level, where it has them
-$$(REL12_$(1)_STAMPS)/eco.$$(REL12_$(1)_ECO_HASH): $$(REL12_$(1)_STAMPS)/route.$$(REL12_$(1)_CTS_HASH)
-	rm -f $$(addprefix $$(REL12_$(1)_STAMPS)/,$$(addsuffix .*,eco close final abstract))
-	$$(if $$($(1)_ECO),$$(call rel12_command,$(1),$$($(1)_ECO)))
-	$$(if $$($(1)_MEND),$$(call rel12_command,$(1),$$($(1)_MEND)))
-	$$(if $$(filter $(1),$(REL12_CLOSE_LEVELS)),cp $$(REL12_$(1)_RESULTS)/5_route.odb $$(REL12_$(1)_RESULTS)/5_route_mended.odb)
+$$($(4)_$(1)_STAMPS)/eco.$$($(4)_$(1)_ECO_HASH): $$($(4)_$(1)_STAMPS)/route.$$($(4)_$(1)_CTS_HASH)
+	rm -f $$(addprefix $$($(4)_$(1)_STAMPS)/,$$(addsuffix .*,eco close final abstract))
+	$$(if $$($(1)_ECO),$$(call $(5)_command,$(1),$$($(1)_ECO)))
+	$$(if $$($(1)_MEND),$$(call $(5)_command,$(1),$$($(1)_MEND)))
+	$$(if $$(filter $(1),$($(4)_CLOSE_LEVELS)),cp $$($(4)_$(1)_RESULTS)/5_route.odb $$($(4)_$(1)_RESULTS)/5_route_mended.odb)
 	touch $$@
 
 # The close stage of the level, where it has one, or else the ECO and mend stages
-$$(REL12_$(1)_STAMPS)/final.$$(REL12_$(1)_FINAL_HASH): $$(if $$(filter $(1),$(REL12_CLOSE_LEVELS)),$$(REL12_$(1)_STAMPS)/close.$$(REL12_$(1)_CLOSE_HASH),$$(REL12_$(1)_STAMPS)/eco.$$(REL12_$(1)_ECO_HASH))
-	rm -f $$(addprefix $$(REL12_$(1)_STAMPS)/,$$(addsuffix .*,final abstract))
-	$$(if $$($(1)_BEFORE_FINAL),$$(call rel12_command,$(1),$$($(1)_BEFORE_FINAL)))
-	$$(REL12_$(1)_LAYOUT) do-finish
-	$$(REL12_$(1)_LAYOUT) do-gds
+$$($(4)_$(1)_STAMPS)/final.$$($(4)_$(1)_FINAL_HASH): $$(if $$(filter $(1),$($(4)_CLOSE_LEVELS)),$$($(4)_$(1)_STAMPS)/close.$$($(4)_$(1)_CLOSE_HASH),$$($(4)_$(1)_STAMPS)/eco.$$($(4)_$(1)_ECO_HASH))
+	rm -f $$(addprefix $$($(4)_$(1)_STAMPS)/,$$(addsuffix .*,final abstract))
+	$$(if $$($(1)_BEFORE_FINAL),$$(call $(5)_command,$(1),$$($(1)_BEFORE_FINAL)))
+	$$($(4)_$(1)_LAYOUT) do-finish
+	$$($(4)_$(1)_LAYOUT) do-gds
 	touch $$@
 
 # Views for the level above, one corner a session
-$$(REL12_$(1)_STAMPS)/abstract.$$(REL12_$(1)_ABSTRACT_HASH): $$(REL12_$(1)_STAMPS)/final.$$(REL12_$(1)_FINAL_HASH)
-	rm -f $$(REL12_$(1)_STAMPS)/abstract.*
+$$($(4)_$(1)_STAMPS)/abstract.$$($(4)_$(1)_ABSTRACT_HASH): $$($(4)_$(1)_STAMPS)/final.$$($(4)_$(1)_FINAL_HASH)
+	rm -f $$($(4)_$(1)_STAMPS)/abstract.*
 	for corner in slow typical fast; do \
-	  $$(REL12_$(1)_LAYOUT) SDC_FILE=$(CURDIR)/$$($(1)_VIEWS_SDC) \
+	  $$($(4)_$(1)_LAYOUT) SDC_FILE=$(CURDIR)/$$($(1)_VIEWS_SDC) \
 	    run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
-	    CORNERS=$$$$corner ABSTRACT_LEF_CORNER=slow ABSTRACT_STAGE=6_final ABSTRACT_DIR=$$(REL12_$(1)_WORK)/abstract || exit 1; \
+	    CORNERS=$$$$corner ABSTRACT_LEF_CORNER=slow ABSTRACT_STAGE=6_final ABSTRACT_DIR=$$($(4)_$(1)_WORK)/abstract || exit 1; \
 	done
 	touch $$@
 
-.PHONY: rel12-$(1)-synth rel12-$(1)-place rel12-$(1)-cts rel12-$(1)-route rel12-$(1)-eco rel12-$(1)-final rel12-$(1)-abstract
-rel12-$(1)-synth: $$(REL12_$(1)_STAMPS)/synth.$$(REL12_$(1)_SYNTH_HASH)
-rel12-$(1)-place: $$(REL12_$(1)_STAMPS)/place.$$(REL12_$(1)_PLACE_HASH)
-rel12-$(1)-cts: $$(REL12_$(1)_STAMPS)/cts.$$(REL12_$(1)_CTS_HASH)
-rel12-$(1)-route: $$(REL12_$(1)_STAMPS)/route.$$(REL12_$(1)_CTS_HASH)
-rel12-$(1)-eco: $$(REL12_$(1)_STAMPS)/eco.$$(REL12_$(1)_ECO_HASH)
-rel12-$(1)-final: $$(REL12_$(1)_STAMPS)/final.$$(REL12_$(1)_FINAL_HASH)
-rel12-$(1)-abstract: $$(REL12_$(1)_STAMPS)/abstract.$$(REL12_$(1)_ABSTRACT_HASH)
+.PHONY: $(5)-$(1)-synth $(5)-$(1)-place $(5)-$(1)-cts $(5)-$(1)-route $(5)-$(1)-eco $(5)-$(1)-final $(5)-$(1)-abstract
+$(5)-$(1)-synth: $$($(4)_$(1)_STAMPS)/synth.$$($(4)_$(1)_SYNTH_HASH)
+$(5)-$(1)-place: $$($(4)_$(1)_STAMPS)/place.$$($(4)_$(1)_PLACE_HASH)
+$(5)-$(1)-cts: $$($(4)_$(1)_STAMPS)/cts.$$($(4)_$(1)_CTS_HASH)
+$(5)-$(1)-route: $$($(4)_$(1)_STAMPS)/route.$$($(4)_$(1)_CTS_HASH)
+$(5)-$(1)-eco: $$($(4)_$(1)_STAMPS)/eco.$$($(4)_$(1)_ECO_HASH)
+$(5)-$(1)-final: $$($(4)_$(1)_STAMPS)/final.$$($(4)_$(1)_FINAL_HASH)
+$(5)-$(1)-abstract: $$($(4)_$(1)_STAMPS)/abstract.$$($(4)_$(1)_ABSTRACT_HASH)
 
 endef
 
-$(eval $(call rel12_level,rx_port,,))
-$(eval $(call rel12_level,gbx_top,$(REL12_rx_port_ABSTRACT_HASH),$(REL12_STAMPS)/rx_port/abstract.$(REL12_rx_port_ABSTRACT_HASH)))
+$(eval $(call release_level,rx_port,,,REL12,rel12))
+$(eval $(call release_level,gbx_top,$(REL12_rx_port_ABSTRACT_HASH),$(REL12_STAMPS)/rx_port/abstract.$(REL12_rx_port_ABSTRACT_HASH),REL12,rel12))
 
 # gbx_top's close stage, on the routed and mended database
 # The first final database of release 1.2 left two kinds of clock branch out of

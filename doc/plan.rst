@@ -413,7 +413,7 @@ Beats. The read at position R is beat R[1:0] of a block. Because R[1:0] = P[1:0]
 
 Framers. The block for lane j is taken from gearbox_out's frm_clk register and sent one frm_clk cycle later from the framer's output register. Block B of the reads (R[8:2] = B) leaves tx_data in the frm_clk cycle that starts with P = 4B + remap_delay + 12. While tx_on is low, or during the frm_clk reset, tx_data is zero.
 
-Multiblocks. The block sent in the frm_clk cycle that starts at the first frm_clk edge at or after a LEMC edge is block 0 of a multiblock. After tx_on rises, the framer starts at the next block 0 whose reads the data path has all made since it last started and since P was last realigned, with its scrambler and CRC cleared. The first read of a block is made 13 dev_clk cycles before the block leaves. While the RX link runs, the data path runs as well, so this is the next block 0 after tx_on reaches frm_clk. When both links were stopped, the data path starts one cycle before tx_on rises, and the framer starts at the first block 0 that leaves 12 or more dev_clk cycles after the rise.
+Multiblocks. The block sent in the frm_clk cycle that starts at the first frm_clk edge at or after a LEMC edge is block 0 of a multiblock. After tx_on rises, the framer starts at the next block 0 whose reads the data path has all made since it last started, since P was last realigned and, after a realignment or a change of RELEASE, since every lane that was running at it has stopped, with its scrambler and CRC cleared. The first read of a block is made 13 dev_clk cycles before the block leaves. While the RX link runs, the data path runs as well, so this is the next block 0 after tx_on reaches frm_clk. When both links were stopped, the data path starts one cycle before tx_on rises, and the framer starts at the first block 0 that leaves 12 or more dev_clk cycles after the rise.
 
 Scrambling. With tx_scrambling set, the payload is scrambled by s(i) = d(i) xor s(i - 39) xor s(i - 58) over payload bits in transmission order, across blocks. The sync headers are not scrambled.
 
@@ -443,7 +443,7 @@ Latency. An ADC's LMFC is aligned to the receiver's by the same SYSREF, and it m
 
 onward, so the latency is fixed by remap_delay alone. release_offset only has to cover the link delay. Both SYSREFs enter only through P and LEMC, and P is loaded by sysref_rx only while the links are stopped.
 
-Samples from before a start. The sample is the one above only if lane n was running in cycle t and P has counted on since t without a reset, a realignment or a change of RELEASE, and it is zero otherwise, power-up content included. The banks are not written while the data path is stopped, so the remap marks each block of four positions that gearbox_in writes with the data path running, reads zero from an unmarked block, and keeps the data path running for two frm_clk cycles after the last lane stops.
+Samples from before a start. The sample is the one above only if lane n was running in cycle t and P has counted on since t without a reset, a realignment or a change of RELEASE, and it is zero otherwise, power-up content included. A lane that runs at a realignment or a change of RELEASE was released by the P and the offset from before it, and it goes on sending until sync_n reaches its ADC. Every sample that the lanes send from such a change until each lane that was running at it has stopped is therefore zero as well. The banks are not written while the data path is stopped, so the remap marks each block of four positions that gearbox_in writes with the data path running, reads zero from an unmarked block, and keeps the data path running for two frm_clk cycles after the last lane stops. After a realignment or a change of RELEASE, it leaves every block unmarked until no lane runs.
 
 Resets, idle and clock gates
 ----------------------------
