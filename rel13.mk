@@ -200,3 +200,63 @@ rel13-picture: rel13-gbx_top-final
 	QT_QPA_PLATFORM=offscreen $(REL13_gbx_top_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/layout_picture.tcl \
 	  PICTURE_STAGE=6_final PICTURE_NAME=routed PICTURE_DIR=$(REL13_gbx_top_WORK)/pictures PICTURE_WIDTH=900 \
 	  RUN_LOG_NAME_STEM=picture_routed OPENROAD_CMD="openroad -gui -no_init -threads $(gbx_top_CORES)"
+
+# Clock trial: dev_clk's insertion after a new partition tree, apart from the release
+# Release 1.2's clock round aimed every branch at the partition tree's latest
+# pin, whose east leg took two buffers where the west took one. The first
+# session lays that tree again from the divider, and feeds the banks that hang
+# on a register tap from earlier points, and the route wires them. The second
+# reads the routed branches and aims every one at the latest register branch,
+# the scan mux of cfg_clk follows in shift, the ECO's setup and hold rounds run
+# again, and one route wires all of it. It runs on a copy of release 1.3's
+# routed top in build/rel13/clock_trial and is not part of release 1.3.
+REL13_TRIAL_WORK    := $(REL13_BUILD)/clock_trial/gbx_top
+REL13_TRIAL_RESULTS := $(REL13_TRIAL_WORK)/results/asap7/gbx_top/base
+REL13_TRIAL_STAMPS  := $(REL13_BUILD)/clock_trial/stamps
+rel13_trial_command = $(subst $(REL13_BUILD)/gbx_top,$(REL13_TRIAL_WORK),$(call rel13_command,$(1),$(2)))
+REL13_CLOCK_SCRIPTS := $(REL13_DIR)/clock_feeds.tcl $(REL13_DIR)/clock_retarget.tcl
+REL13_gbx_top_CLOCK_HASH := $(call short_hash,$(call hash,$(REL13_CLOCK_SCRIPTS))$(REL13_gbx_top_ECO_HASH))
+REL13_FEEDS_DIR    := $(REL13_TRIAL_RESULTS)/feeds
+REL13_CLOCK_DIR    := $(REL13_TRIAL_RESULTS)/clock
+REL13_CLOCK_ROUNDS := clock_retarget scan_retarget setup $(gbx_top_ECO_HOLD_ROUNDS)
+rel13_clock_changes = $(foreach step,$(1),$(REL13_CLOCK_DIR)/eco_$(step).tcl)
+rel13_clock_step = $(call rel13_trial_command,gbx_top,$(gbx_top_LAYOUT) run RUN_SCRIPT=$(CURDIR)/$(REL13_DIR)/$(1).tcl \
+	RUN_LOG_NAME_STEM=5_8_$(2)) RESULTS_DIR=$(3) CORNERS=slow ECO_STEP=$(2) \
+	ECO_SDC=$(CURDIR)/constraints/gbx_top.$(4).sdc ECO_REPLAY='$(5)'
+rel13_clock_round = $(call rel13_trial_command,gbx_top,$(call gbx_top_ECO_RUN,repair,rel13_clock_$(1))) RESULTS_DIR=$(REL13_CLOCK_DIR) \
+	CORNERS=$(if $(filter setup,$(1)),slow,$(lastword $(subst _, ,$(1)))) ECO_STEP=$(1) \
+	ECO_SDC=$(CURDIR)/constraints/gbx_top.$(if $(filter setup,$(1)),func,$(firstword $(subst _, ,$(1)))).sdc \
+	ECO_REPLAY='$(call rel13_clock_changes,$(2))'
+
+$(REL13_TRIAL_STAMPS)/clock.$(REL13_gbx_top_CLOCK_HASH): $(REL13_gbx_top_STAMPS)/eco.$(REL13_gbx_top_ECO_HASH)
+	rm -rf $(REL13_TRIAL_WORK) $(REL13_TRIAL_STAMPS)
+	mkdir -p $(REL13_TRIAL_RESULTS) $(REL13_TRIAL_STAMPS)
+	cp $(REL13_gbx_top_RESULTS)/5_route_pre_clock_nest.odb $(REL13_TRIAL_RESULTS)/5_route_rel13_eco.odb
+	cp $(REL13_gbx_top_RESULTS)/1_2_yosys.v $(REL13_gbx_top_RESULTS)/3_place.sdc $(REL13_gbx_top_RESULTS)/5_route.sdc $(REL13_TRIAL_RESULTS)/
+	rm -rf $(REL13_FEEDS_DIR) $(REL13_CLOCK_DIR)
+	mkdir -p $(REL13_FEEDS_DIR) $(REL13_CLOCK_DIR)
+	test -f $(REL13_TRIAL_RESULTS)/5_route_rel13_eco.odb
+	ln -s ../5_route_rel13_eco.odb $(REL13_FEEDS_DIR)/5_route_pre_eco.odb
+	$(call rel13_clock_step,clock_feeds,clock_feeds,$(REL13_FEEDS_DIR),func,)
+	$(call rel13_trial_command,gbx_top,$(call gbx_top_ECO_RUN,route,rel13_route_feeds)) ECO_ROUTE_BASE=5_route_rel13_eco.odb \
+	  ECO_ROUTE_STEP=eco_route_rel13_feeds ECO_REPLAY=$(REL13_FEEDS_DIR)/eco_clock_feeds.tcl
+	cp $(REL13_TRIAL_RESULTS)/5_route.odb $(REL13_TRIAL_RESULTS)/5_route_rel13_feeds.odb
+	ln -s ../5_route_rel13_feeds.odb $(REL13_CLOCK_DIR)/5_route_pre_eco.odb
+	$(call rel13_clock_step,clock_retarget,clock_retarget,$(REL13_CLOCK_DIR),func,)
+	$(call rel13_clock_step,clock_retarget,scan_retarget,$(REL13_CLOCK_DIR),shift,$(call rel13_clock_changes,clock_retarget))
+	$(call rel13_clock_round,setup,clock_retarget scan_retarget)
+	$(call rel13_clock_round,shift_slow,clock_retarget scan_retarget setup)
+	$(call rel13_clock_round,shift_typical,clock_retarget scan_retarget setup shift_slow)
+	$(call rel13_clock_round,shift_fast,clock_retarget scan_retarget setup shift_slow shift_typical)
+	$(call rel13_clock_round,func_slow,clock_retarget scan_retarget setup shift_slow shift_typical shift_fast)
+	$(call rel13_clock_round,func_typical,clock_retarget scan_retarget setup shift_slow shift_typical shift_fast func_slow)
+	$(call rel13_clock_round,func_fast,clock_retarget scan_retarget setup shift_slow shift_typical shift_fast func_slow func_typical)
+	$(call rel13_trial_command,gbx_top,$(call gbx_top_ECO_RUN,route,rel13_route_clock)) ECO_ROUTE_BASE=5_route_rel13_feeds.odb \
+	  ECO_ROUTE_STEP=eco_route_rel13_clock ECO_REPLAY='$(call rel13_clock_changes,$(REL13_CLOCK_ROUNDS))'
+	touch $@
+
+.PHONY: rel13-clock-trial
+rel13-clock-trial: $(REL13_TRIAL_STAMPS)/clock.$(REL13_gbx_top_CLOCK_HASH)
+	$(call rel13_trial_command,gbx_top,$(gbx_top_BEFORE_FINAL))
+	$(call rel13_trial_command,gbx_top,$(gbx_top_LAYOUT)) do-finish
+
