@@ -1,7 +1,7 @@
 Release notes
 =============
 
-gbx_top is released with its eight rx_port partitions as one hard block. Release 1.0 is the first build in which both levels give SIGNOFF PASS. Release 1.1 is release 1.0 with ECO 1, which fixes an erratum inside rx_port and leaves the top's database as it was. Release 1.2 mends the defects at the ports of releases 1.0 and 1.1 in a new layout of both levels, and it is the release that you should integrate. Release 2.0 is to be gbx_top_compact, the same top in a smaller outline, and it is not made yet. Every figure below names the run that made it, and the record of each run is in ``runs/``.
+gbx_top is released with its eight rx_port partitions as one hard block. Release 1.0 is the first build in which both levels give SIGNOFF PASS. Release 1.1 is release 1.0 with ECO 1, which fixes an erratum inside rx_port and leaves the top's database as it was. Release 1.2 mends the defects at the ports of releases 1.0 and 1.1 in a new layout of both levels. Release 1.3 mends a defect of release 1.2's top data path by an ECO, and it is the release that you should integrate. Release 2.0 is to be gbx_top_compact, the same top in a smaller outline, and it is not made yet. Every figure below names the run that made it, and the record of each run is in ``runs/``.
 
 Release 1.0
 -----------
@@ -268,12 +268,13 @@ The partition is run 29's. The top is run 29's routed and mended database with a
 What release 1.2 closed:
 
 - SIGNOFF PASS at both levels: rx_port_rel12 with 28 checks (run 29) and gbx_top_rel12 with 29 (run 30), and the release runs (``signoff run --release``), which gave SIGNOFF PASS with 29 checks at rx_port_rel12 and 30 at gbx_top_rel12 (run 30).
-- The testbench, coverage, mutant and gate-level checks on the mended RTL with no pending row.
+- The testbench, coverage, mutant and gate-level checks on the mended RTL with run 30's testbench. The testbench's table run now shows release 1.3's defect on it, so signoff/pending lists those checks for release 1.2.
 - Every skew rule of the clock check, which now also judges cfg_clk, scan_clk in shift and every register pair that crosses between frm_clk and dev_clk.
 - The four-state check on the final netlists of both levels, which it now simulates.
 
 What stays open in release 1.2:
 
+- A defect of the top's data path, which release 1.3 mends: after a change of RELEASE, TX samples can come from another cycle (see Release 1.3).
 - dev_clk's insertion delay, 473.1 ps at SS against 350 ps (``signoff/pending``, key ``clock_tree``), 26.4 ps more than release 1.0's.
 - The mutants that the sign-off draw left alive: rx_port_rel12 2 of 30, gbx_top_rel12 4 of 30 and 2 of 20 in control logic. Run 30's record lists each with what a test would need.
 - The partitions' scan_clk sinks are not judged against the top's in shift.
@@ -387,6 +388,29 @@ The top has 10,337 more synthesized cells than release 1.1's (35,107 against 24,
      - 
      - 
      - release 1.2's RTL, which both levels were built from
+
+Release 1.3
+-----------
+
+Release 1.3 mends a defect of release 1.2's top: after a change of RELEASE, and after a realignment of P, TX samples could come from another cycle than the one their slot stands for. The lanes that run at the change were released by the old offset and P, and they go on sending until sync_n reaches their ADCs, but gearbox_in and the remap placed and marked their words by the new ones, 4 positions a step of RELEASE away from P(t). ``releases/1.3/gbx_top.patch`` holds the remap's marks cleared, and the framers' start back, until every lane that ran at the change has stopped, so those samples read as zero, as *Quandong-GBX specification*, section "Latency", now gives. The testbench's table run shows the defect on release 1.2's RTL, so signoff/pending lists release 1.2's bench, coverage, mutant and gate-level checks.
+
+Release 1.3 places release 1.2's partition unchanged. Its top is release 1.2's routed database with the change put in by a scripted ECO (``make rel13``, run 31): ``releases/1.3/eco_stale.tcl`` adds the new register, in its scan chain, and four gates, the ECO's setup and hold rounds add 12 hold buffers, one ECO route wires the changes with 0 violations, and the top's final stage follows. Sign-off's equivalence check proves the final netlist equal to the synthesis of release 1.3's RTL. Release 1.3's commit is the one that records run 31.
+
+What release 1.3 closed:
+
+- SIGNOFF PASS at both levels: rx_port_rel13 with 28 checks and gbx_top_rel13 with 29, and the release runs (``signoff run --release``), which gave SIGNOFF PASS with 29 checks at rx_port_rel13 and 30 at gbx_top_rel13 (run 31).
+- The testbench, coverage, mutant and gate-level checks on the mended RTL with no pending row.
+
+What stays open in release 1.3:
+
+- dev_clk's insertion delay, 473.1 ps at SS against 350 ps, as in release 1.2 (``signoff/pending``, key ``clock_tree``). The clock round aims every branch at the partition tree's east leg, which release 1.2's tree stage gave two buffers where the west leg has one. Run 31's clock trial gives what a new partition tree would change.
+- The mutants that the sign-off draw leaves alive, the same as release 1.2's: rx_port_rel13 2 of 30, gbx_top_rel13 4 of 30 and 2 of 20 in control logic.
+- Samples from before a realignment of P are not judged by the testbench, which finds no realignment with lanes running that its runs can reach.
+- The partitions' scan_clk sinks are not judged against the top's in shift.
+
+Release 1.3's figures differ from release 1.2's by less than 1 ps of slack and 0.1% elsewhere, and run 31's record gives both side by side: setup +20.2 ps at SS, hold +32.8 / +20.0 / +12.0 ps in both modes, 493,348 um of wire, 188.6 mW, hold buffers 6.15% of the top's standard-cell area, coverage 99.64% of lines and 98.70% of branches, and 26 of 30 and 18 of 20 mutants caught.
+
+``make rel13-handoff`` writes release 1.3's views, with the RTL that they were built from, to ``build/rel13/handoff/``, in the same form as release 1.2's. Only the top's views differ from release 1.2's. The target was not run in run 31, so this release has no table of view sizes and SHA-1.
 
 Release 2.0 (not yet made)
 --------------------------

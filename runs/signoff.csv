@@ -71,6 +71,24 @@ gbx_top_rel12,setup_slack_ns,0.020701
 gbx_top_rel12,synth_cells,35107
 gbx_top_rel12,timed_endpoints,24801
 gbx_top_rel12,wire_length_um,493131
+gbx_top_rel13,bench_idle_end_ns,4383
+gbx_top_rel13,bench_idle_start_ns,3383
+gbx_top_rel13,bench_load_end_ns,8169
+gbx_top_rel13,bench_load_start_ns,6242
+gbx_top_rel13,bench_throughput_bits_per_cycle,128
+gbx_top_rel13,cell_area_um2,6080.57
+gbx_top_rel13,core_area_um2,68297.9
+gbx_top_rel13,die_area_um2,69540.5
+gbx_top_rel13,excepted_endpoints,5664
+gbx_top_rel13,exceptions,24
+gbx_top_rel13,hold_slack_ns,0.01202
+gbx_top_rel13,max_delays_ns,8.264
+gbx_top_rel13,period_ns,0.941
+gbx_top_rel13,power_mw,188.592
+gbx_top_rel13,setup_slack_ns,0.020227
+gbx_top_rel13,synth_cells,35084
+gbx_top_rel13,timed_endpoints,24805
+gbx_top_rel13,wire_length_um,493348
 rx_port,bench_idle_end_ns,4303
 rx_port,bench_idle_start_ns,3303
 rx_port,bench_load_end_ns,7936
@@ -128,3 +146,22 @@ rx_port_rel12,setup_slack_ns,1.36797
 rx_port_rel12,synth_cells,8456
 rx_port_rel12,timed_endpoints,5074
 rx_port_rel12,wire_length_um,33472.1
+rx_port_rel13,bench_idle_end_ns,4383
+rx_port_rel13,bench_idle_start_ns,3383
+rx_port_rel13,bench_load_end_ns,8169
+rx_port_rel13,bench_load_start_ns,6242
+rx_port_rel13,bench_throughput_bits_per_cycle,128
+rx_port_rel13,cell_area_um2,1182.93
+rx_port_rel13,core_area_um2,2540.42
+rx_port_rel13,die_area_um2,2776.03
+rx_port_rel13,excepted_endpoints,416
+rx_port_rel13,exceptions,22
+rx_port_rel13,hold_slack_ns,0.010297
+rx_port_rel13,max_delays_ns,4.5
+rx_port_rel13,outline_aspect,1.94286
+rx_port_rel13,period_ns,3.764
+rx_port_rel13,power_mw,5.74424
+rx_port_rel13,setup_slack_ns,1.36797
+rx_port_rel13,synth_cells,8456
+rx_port_rel13,timed_endpoints,5074
+rx_port_rel13,wire_length_um,33472.1
