@@ -443,7 +443,7 @@ Latency. An ADC's LMFC is aligned to the receiver's by the same SYSREF, and it m
 
 onward, so the latency is fixed by remap_delay alone. release_offset only has to cover the link delay. Both SYSREFs enter only through P and LEMC, and P is loaded by sysref_rx only while the links are stopped.
 
-Samples from before a start. The sample is the one above only if lane n was running in cycle t and P has counted on since t without a reset, a realignment or a change of RELEASE, and it is zero otherwise, power-up content included. A lane that runs at a realignment or a change of RELEASE was released by the P and the offset from before it, and it goes on sending until sync_n reaches its ADC. Every sample that the lanes send from such a change until each lane that was running at it has stopped is therefore zero as well. The banks are not written while the data path is stopped, so the remap marks each block of four positions that gearbox_in writes with the data path running, reads zero from an unmarked block, and keeps the data path running for two frm_clk cycles after the last lane stops. After a realignment or a change of RELEASE, it leaves every block unmarked until no lane runs.
+Samples from before a start. The sample is the one above only if lane n was running in cycle t and P has counted on since t without a reset, a realignment or a change of RELEASE, and it is zero otherwise, power-up content included. A lane that runs at a realignment or a change of RELEASE was released by the P and the offset from before it, and it goes on sending until the fall of sync_n reaches its partition. Every sample that the lanes send from such a change until each lane that was running at it has stopped is therefore zero as well. The banks are not written while the data path is stopped, so the remap marks each block of four positions that gearbox_in writes with the data path running, reads zero from an unmarked block, and keeps the data path running for two frm_clk cycles after the last lane stops. After a realignment or a change of RELEASE, it leaves every block unmarked until no lane runs.
 
 Resets, idle and clock gates
 ----------------------------

@@ -392,7 +392,7 @@ The top has 10,337 more synthesized cells than release 1.1's (35,107 against 24,
 Release 1.3
 -----------
 
-Release 1.3 mends a defect of release 1.2's top: after a change of RELEASE, and after a realignment of P, TX samples could come from another cycle than the one their slot stands for. The lanes that run at the change were released by the old offset and P, and they go on sending until sync_n reaches their ADCs, but gearbox_in and the remap placed and marked their words by the new ones, 4 positions a step of RELEASE away from P(t). ``releases/1.3/gbx_top.patch`` holds the remap's marks cleared, and the framers' start back, until every lane that ran at the change has stopped, so those samples read as zero, as *Quandong-GBX specification*, section "Latency", now gives. The testbench's table run shows the defect on release 1.2's RTL, so signoff/pending lists release 1.2's bench, coverage, mutant and gate-level checks.
+Release 1.3 mends a defect of release 1.2's top: after a change of RELEASE, and after a realignment of P, TX samples could come from another cycle than the one their slot stands for. The lanes that run at the change were released by the old offset and P, and they go on sending until the fall of sync_n reaches their partitions, but gearbox_in and the remap placed and marked their words by the new ones, 4 positions a step of RELEASE away from P(t). ``releases/1.3/gbx_top.patch`` holds the remap's marks cleared, and the framers' start back, until every lane that ran at the change has stopped, so those samples read as zero, as *Quandong-GBX specification*, section "Latency", now gives. The testbench's table run shows the defect on release 1.2's RTL, so signoff/pending lists release 1.2's bench, coverage, mutant and gate-level checks.
 
 Release 1.3 places release 1.2's partition unchanged. Its top is release 1.2's routed database with the change put in by a scripted ECO (``make rel13``, run 31): ``releases/1.3/eco_stale.tcl`` adds the new register, in its scan chain, and four gates, the ECO's setup and hold rounds add 12 hold buffers, one ECO route wires the changes with 0 violations, and the top's final stage follows. Sign-off's equivalence check proves the final netlist equal to the synthesis of release 1.3's RTL. Release 1.3's commit is the one that records run 31.
 

@@ -6,7 +6,7 @@ This run builds release 1.3: release 1.2's partition as it is, and release 1.2's
 The defect
 ----------
 
-After a change of RELEASE, TX samples came from another cycle than the one their slot stands for. The dev_clk RELEASE copy follows the register from the cycle after both synchronized enables fall, but the lanes that were released by the old offset go on sending until sync_n reaches their ADCs, and the data path runs on while lane_running is high. gearbox_in placed their words at write_block = P[8:2] - release_offset - 3 and the remap marked them at P[8:2] - release_offset - 4, both by the new copy, so they landed 4 positions a step of RELEASE away from P(t). reload_q cleared the marks only around the cycle of the change, and datapath_steady rose again one frm_clk cycle later. A realignment of P while lanes still run has the same cause, since those lanes were released by the old P.
+After a change of RELEASE, TX samples came from another cycle than the one their slot stands for. The dev_clk RELEASE copy follows the register from the cycle after both synchronized enables fall, but the lanes that were released by the old offset go on sending until the fall of sync_n reaches their partitions, and the data path runs on while lane_running is high. gearbox_in placed their words at write_block = P[8:2] - release_offset - 3 and the remap marked them at P[8:2] - release_offset - 4, both by the new copy, so they landed 4 positions a step of RELEASE away from P(t). reload_q cleared the marks only around the cycle of the change, and datapath_steady rose again one frm_clk cycle later. A realignment of P while lanes still run has the same cause, since those lanes were released by the old P.
 
 The testbench's table run now starts with eight rounds that write RELEASE while the links run, stop both links in each of the four frame-clock beats and start them again at once, with REMAP_DELAY 0 (512 positions). The scoreboard follows the register port and the enables' synchronizers to find the cycle from which the copy changes, and judges every sample sent before the last lane that ran at the change stopped as zero. RELEASE 8 to 9, as first reported, cannot run in the bench, whose ADCs share the receiver's LMFC and whose lanes would all be late at RELEASE 8, so the rounds use 14 and 15. On release 1.2's RTL the table run fails with 128 errors in the rounds whose stop lands in beat 2 or 3::
 

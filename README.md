@@ -31,7 +31,7 @@ Releases 1.0 and 1.1 have defects at the ports, which release 1.2 mends:
 
 Release 1.2 has a defect in the top's data path, which release 1.3 mends:
 
-- After a change of RELEASE, and after a realignment of P, TX samples can come from another cycle than the one their slot stands for. The lanes that run at the change were released by the old offset and P, and they go on sending until sync_n reaches their ADCs, but gearbox_in and the remap place and mark their words by the new ones, 4 positions a step of RELEASE away from P(t). With REMAP_DELAY 0 and a start within 512 positions of the stop, the first TX blocks then carry lane samples 4 cycles late or early where zero is due.
+- After a change of RELEASE, and after a realignment of P, TX samples can come from another cycle than the one their slot stands for. The lanes that run at the change were released by the old offset and P, and they go on sending until the fall of sync_n reaches their partitions, but gearbox_in and the remap place and mark their words by the new ones, 4 positions a step of RELEASE away from P(t). With REMAP_DELAY 0 and a start within 512 positions of the stop, the first TX blocks then carry lane samples 4 cycles late or early where zero is due.
 
 The RTL of releases 1.0, 1.1 and 1.2 stays frozen, so that `make signoff`, `make eco` and `make rel12` still build them as released, and signoff/pending lists their testbench, coverage, mutant and gate-level checks as failing for these defects. Release 1.2's RTL is release 1.1's with the patches in `releases/1.2`, which `make rel12-rtl` applies to a copy under build/, and release 1.3's is release 1.2's with `releases/1.3/gbx_top.patch` (`make rel13-rtl`). Release 1.3 is the release to integrate. Only the verdict SIGNOFF PASS of the `signoff` command counts as signed off, and both levels of releases 1.1, 1.2 and 1.3 give it. The design as a whole is not signed off, because dev_clk's insertion delay misses its target in the project's own clock check (see Open items). The notes of each release, its full figures, its hand-off views and the build times are in the [release notes](doc/release_notes.rst).
 
