@@ -265,5 +265,8 @@ include rel12.mk
 # Release 1.3
 include rel13.mk
 
+# Release 1.4, the partition tree fed from the divider and the clock branches aimed again
+include rel14.mk
+
 # Tests and checks that CI runs
 include ci.mk

@@ -88,7 +88,7 @@ own-idle_power:
 # The top's clock check may fail on rules that signoff/pending lists under
 # clock_tree. Its log must then be of the top's final database, pass every
 # other rule once and hold the script's closing line.
-TOP_CLOCK_PASSES := dev_clk_skew frm_clk_skew_top frm_clk_insertion frm_clk_skew_placements frm_to_dev_skew \
+TOP_CLOCK_PASSES := dev_clk_insertion_listed dev_clk_skew frm_clk_skew_top frm_clk_insertion frm_clk_skew_placements frm_to_dev_skew \
 	cfg_clk_skew frm_dev_crossing_skew scan_clk_skew
 
 signoff-summary:

@@ -12,13 +12,17 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set skew_limit 80.0
 set failed 0
 
-# Report one target
+# Report one target, a whole limit without decimals
 proc judge {name value limit text} {
     global failed
+    set shown [format %.1f $limit]
+    if {$limit == round($limit)} {
+        set shown [format %.0f $limit]
+    }
     if {$value <= $limit} {
-        puts [format "PASS %s %.1f ps (limit %.0f ps) %s" $name $value $limit $text]
+        puts [format "PASS %s %.1f ps (limit %s ps) %s" $name $value $shown $text]
     } else {
-        puts [format "FAIL %s %.1f ps (limit %.0f ps) %s" $name $value $limit $text]
+        puts [format "FAIL %s %.1f ps (limit %s ps) %s" $name $value $shown $text]
         set failed 1
     }
 }
@@ -181,6 +185,10 @@ if {$level eq "gbx_top" && $mode eq "func"} {
     lassign [arrivals $pins] dev_early dev_late
     puts [format "clock_tree: dev_clk %d sinks, arrivals %.1f to %.1f ps" [llength $pins] $dev_early $dev_late]
     judge dev_clk_insertion $dev_late 350.0 "($source)"
+    # While the 350 ps target is missed and listed as open (clock_tree in signoff/pending), the
+    # insertion must still come within the figure that the open item gave for releases 1.0 and 1.1
+    # (run 17): a later layout that is worse fails here and is not taken as open.
+    judge dev_clk_insertion_listed $dev_late 446.7 "(the open item's figure, $source)"
     judge dev_clk_skew [expr {$dev_late - $dev_early}] $skew_limit "($source)"
 
     set pins [sinks frm_clk]

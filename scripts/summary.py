@@ -9,7 +9,7 @@ from collections import Counter
 from pathlib import Path
 
 PASS_VERDICT = "SIGNOFF PASS"
-JUDGED = re.compile(r"(PASS|FAIL) (\w+) (-?\d+(?:\.\d+)?) ps \(limit (\d+) ps\)(?: .*)?")
+JUDGED = re.compile(r"(PASS|FAIL) (\w+) (-?\d+(?:\.\d+)?) ps \(limit (\d+(?:\.\d+)?) ps\)(?: .*)?")
 RESULT = re.compile(r"\s*(PASS|FAIL)\b")
 LISTED_OPTIONS = ("pending_key", "database", "closing", "passes")
 
