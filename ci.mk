@@ -25,7 +25,7 @@ $(call ci_passed,checks views floorplan): $(call ci_passed,place)
 $(call ci_passed,early compact): $(call ci_passed,views)
 
 # Copy the patched RTL once, before the steps that read it start side by side
-$(call ci_passed,bench compact-bench misses place): | rel13-rtl
+$(call ci_passed,bench compact-bench misses place): | rel14-rtl
 
 # Run every step that can run, then list each step's time and result
 .PHONY: test
@@ -88,32 +88,32 @@ ci-lock:
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model
 
-# Testbench on release 1.3's RTL of both levels, each run in its own folder,
+# Testbench on release 1.4's RTL of both levels, each run in its own folder,
 # side by side. The frozen RTL of releases 1.0 and 1.1 fails the testbench on
 # the defects that releases 1.2 and 1.3 mend; compact-bench shows that on release 1.1's.
-BENCH_CONFIGS := rx_port_rel13 gbx_top_rel13
+BENCH_CONFIGS := rx_port_rel14 gbx_top_rel14
 BENCH_CORES   ?= $(shell echo $$(( ($(SIM_CORES) + 1) / 2 )))
 
 .PHONY: ci-bench $(addprefix ci-bench-,$(BENCH_CONFIGS))
-ci-bench: rel13-rtl
+ci-bench: rel14-rtl
 	$(MAKE) --no-print-directory -j $(words $(BENCH_CONFIGS)) $(addprefix ci-bench-,$(BENCH_CONFIGS))
 
 $(addprefix ci-bench-,$(BENCH_CONFIGS)): ci-bench-%:
 	signoff run signoff/$*.toml --only $(BENCH_CHECKS) --out $(CI_DIR)/$*_bench -j $(BENCH_CORES) 2>&1 | sed -u 's/^/$*: /'
 
-# RTL testbench on release 1.3's RTL, for the runs outside sign-off's lists
+# RTL testbench on release 1.4's RTL, for the runs outside sign-off's lists
 # Built as sign-off builds its gate-level bench, and again only when a source is newer
 MISSES_DIR  := $(CI_DIR)/misses
 RTL_BENCH   := $(MISSES_DIR)/obj/bench
-BENCH_FILES := sim/fakeregfile_32x46.sv sim/fakeregfile_64x64.sv scripts/power/ICGx1_ASAP7_75t_R.sv $(REL13_TOP_RTL) \
+BENCH_FILES := sim/fakeregfile_32x46.sv sim/fakeregfile_64x64.sv scripts/power/ICGx1_ASAP7_75t_R.sv $(REL14_TOP_RTL) \
   tb/gbx_tb_pkg.sv tb/gbx_top_tb.sv
 
-$(RTL_BENCH): $(BENCH_FILES) $(REL13_STAMPS)/rtl.$(REL13_RTL_HASH)
+$(RTL_BENCH): $(BENCH_FILES) $(REL14_STAMPS)/rtl.$(REL14_RTL_HASH)
 	rm -rf $(MISSES_DIR)/obj
 	mkdir -p $(MISSES_DIR)
 	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir $(MISSES_DIR)/obj --cc --main --exe --top-module gbx_top_tb \
-	  -o bench --x-initial unique --x-assign unique -I$(REL13_BUILD)/rtl/common -I$(REL13_BUILD)/rtl/gbx_top -I$(REL13_BUILD)/rtl/rx_port -Itb \
+	  -o bench --x-initial unique --x-assign unique -I$(REL14_BUILD)/rtl/common -I$(REL14_BUILD)/rtl/gbx_top -I$(REL14_BUILD)/rtl/rx_port -Itb \
 	  $(BENCH_FILES) > $(MISSES_DIR)/compile.log 2>&1 || { tail -n 20 $(MISSES_DIR)/compile.log; exit 1; }
 	$(MAKE) -s -C $(MISSES_DIR)/obj -f Vgbx_top_tb.mk -j $(SIM_CORES) > $(MISSES_DIR)/build.log 2>&1 \
 	  || { tail -n 20 $(MISSES_DIR)/build.log; exit 1; }
@@ -124,7 +124,7 @@ $(RTL_BENCH): $(BENCH_FILES) $(REL13_STAMPS)/rtl.$(REL13_RTL_HASH)
 # so that its listing is taken out once the design is fixed. Sign-off's runs
 # leave them out, since it allows 12 runs and a failing run stops its coverage
 # and mutant checks.
-# Release 1.3 has none. The late_dev run was release 1.0's, which ECO 1 fixed.
+# Release 1.4 has none. The late_dev run was release 1.0's, which ECO 1 fixed.
 MISSES :=
 
 .PHONY: ci-misses
@@ -166,7 +166,7 @@ tail -n 8 $(MISSES_DIR)/$(1)_seed_$(2).log | grep -q '^BENCH PASS' \
   || { echo "FAIL ci-seeds: $(1) at seed $(2), see $(MISSES_DIR)/$(1)_seed_$(2).log"; exit 1; };
 endef
 
-# Release 1.2's partition, which release 1.3 places, through placement
+# Release 1.2's partition, which release 1.4 places, through placement
 .PHONY: ci-place
 ci-place:
 	$(MAKE) --no-print-directory rel12-rx_port-place
@@ -208,15 +208,15 @@ $(addprefix ci-views-,$(VIEW_CORNERS)): ci-views-%:
 	  CORNERS=$* ABSTRACT_LEF_CORNER=slow ABSTRACT_STAGE=3_place ABSTRACT_DIR=$(CURDIR)/$(PORT_VIEWS) \
 	  2>&1 | sed -u 's/^/$*: /'
 
-# Early sign-off of both levels of release 1.3
-TOP_NETLIST := $(REL13_gbx_top_RESULTS)/1_2_yosys.v
+# Early sign-off of both levels of release 1.4
+TOP_NETLIST := $(REL14_gbx_top_RESULTS)/1_2_yosys.v
 
 .PHONY: ci-early
 ci-early: rel12-sdc
 	@test -f $(PORT_VIEWS)/rx_port.lef || { echo "ci-early: no partition views in $(PORT_VIEWS), run ci-views first"; exit 1; }
-	signoff run signoff/rx_port_rel13.toml --early $(PLACED_ODB) --out $(CI_DIR)/rx_port_early -j $(NUM_CORES)
-	$(MAKE) --no-print-directory rel13-gbx_top-synth REL12_PORT_VIEWS=$(CURDIR)/$(PORT_VIEWS)
-	signoff run signoff/gbx_top_rel13.toml --early $(TOP_NETLIST) -D port_views=$(PORT_VIEWS) \
+	signoff run signoff/rx_port_rel14.toml --early $(PLACED_ODB) --out $(CI_DIR)/rx_port_early -j $(NUM_CORES)
+	$(MAKE) --no-print-directory rel14-gbx_top-synth REL12_PORT_VIEWS=$(CURDIR)/$(PORT_VIEWS)
+	signoff run signoff/gbx_top_rel14.toml --early $(TOP_NETLIST) -D port_views=$(PORT_VIEWS) \
 	  --out $(CI_DIR)/gbx_top_early -j $(NUM_CORES)
 
 # Floorplan and scan targets of the placed partition

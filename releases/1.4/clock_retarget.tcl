@@ -23,10 +23,13 @@
 # plan in a trial, and from the top 162 branches came 2.0 ps after theirs on
 # average and 9.9 ps at most.
 #
-# A branch loses steps while its aim stays above the target less three
-# quarters of a step. dev_clk's insertion is its latest sink, so a branch is
-# left at most a quarter of a step late, and up to three quarters early, which
-# dev_clk's skew has room for. A branch still short of the target by more than
+# A branch loses steps while its aim stays above the target. dev_clk's
+# insertion is its latest sink, and the route moves a branch whose steps came
+# out by up to 10 ps from its plan, so no branch is left late, and a branch
+# may come up to one step early, which dev_clk's skew has room for. (A rule
+# that left a branch up to a quarter of a step late planned dev_clk's latest
+# sink 9.5 ps after the target, in clock_leaf_net_dev_clk_dp_tap_9_2, whose
+# registers spread over 9 ps.) A branch still short of the target by more than
 # CLOCK_EVEN_TOLERANCE gets BUFx2 steps of its own, as the clock round gives
 # them. A bank aims CLOCK_BANK_LEAD ahead of the target. The step writes the
 # planned shift of the sinks' range for the next step.
@@ -227,7 +230,7 @@ if { $step_name eq "clock_retarget" } {
     set least [dict get $branch shared]
     set count 0
     foreach delay [removal_delays $steps] {
-      if { [llength $steps] - $count <= $least || $aim - $delay / 4.0 < $target } {
+      if { [llength $steps] - $count <= $least || $aim <= $target } {
         break
       }
       set aim [expr { $aim - $delay }]
