@@ -165,3 +165,22 @@ rx_port_rel13,setup_slack_ns,1.36797
 rx_port_rel13,synth_cells,8456
 rx_port_rel13,timed_endpoints,5074
 rx_port_rel13,wire_length_um,33472.1
+rx_port_rel14,bench_idle_end_ns,4383
+rx_port_rel14,bench_idle_start_ns,3383
+rx_port_rel14,bench_load_end_ns,8169
+rx_port_rel14,bench_load_start_ns,6242
+rx_port_rel14,bench_throughput_bits_per_cycle,128
+rx_port_rel14,cell_area_um2,1182.93
+rx_port_rel14,core_area_um2,2540.42
+rx_port_rel14,die_area_um2,2776.03
+rx_port_rel14,excepted_endpoints,416
+rx_port_rel14,exceptions,22
+rx_port_rel14,hold_slack_ns,0.010297
+rx_port_rel14,max_delays_ns,4.5
+rx_port_rel14,outline_aspect,1.94286
+rx_port_rel14,period_ns,3.764
+rx_port_rel14,power_mw,5.74424
+rx_port_rel14,setup_slack_ns,1.36797
+rx_port_rel14,synth_cells,8456
+rx_port_rel14,timed_endpoints,5074
+rx_port_rel14,wire_length_um,33472.1
