@@ -187,8 +187,9 @@ if {$level eq "gbx_top" && $mode eq "func"} {
     judge dev_clk_insertion $dev_late 350.0 "($source)"
     # While the 350 ps target is missed and listed as open (clock_tree in signoff/pending), the
     # insertion must still come within the figure that the open item gave for releases 1.0 and 1.1
-    # (run 17): a later layout that is worse fails here and is not taken as open.
-    judge dev_clk_insertion_listed $dev_late 446.7 "(the open item's figure, $source)"
+    # (run 17), to the 0.1 ps in which it was given: a later layout that is worse fails here and is
+    # not taken as open.
+    judge dev_clk_insertion_listed [expr {round($dev_late * 10.0) / 10.0}] 446.7 "(the open item's figure, $source)"
     judge dev_clk_skew [expr {$dev_late - $dev_early}] $skew_limit "($source)"
 
     set pins [sinks frm_clk]
