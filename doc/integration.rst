@@ -1,11 +1,11 @@
 Integrating gbx_top
 ===================
 
-gbx_top is one hard block of 406.242 x 171.18 um that holds the whole gearbox. Eight rx_port partitions stand in a row along its south edge, and the band above them holds the sixteen remap banks, both gearboxes, the framers along the north edge, and frame_timing, top_clocking and the register port at the west side. You connect it to the RX PHYs below, the TX PHYs above, the clock chip, the SYSREF sources and the register host on the west, and the tester on the east. Ports, registers and the behaviour behind them are given in *Quandong-GBX interface* and *Quandong-GBX specification*. Both levels are signed off in run 17 (release 1.0), with ECO 1 in run 20 (release 1.1), laid out again from the mended RTL in runs 29 and 30 (release 1.2), and with release 1.2's top mended by ECO in run 31 (release 1.3), which is the release to integrate. Releases 1.2 and 1.3 keep release 1.0's outline, pins, floorplan, grid and constraints, since they are built by the same scripts; where a figure below names run 17, it was measured on release 1.0's database, and the figures of releases 1.2 and 1.3 are in the README and in the records of runs 30 and 31. The one target still open, dev_clk's insertion delay, is listed at the end with what the checks leave out.
+gbx_top is one hard block of 406.242 x 171.18 um that holds the whole gearbox. Eight rx_port partitions stand in a row along its south edge, and the band above them holds the sixteen remap banks, both gearboxes, the framers along the north edge, and frame_timing, top_clocking and the register port at the west side. You connect it to the RX PHYs below, the TX PHYs above, the clock chip, the SYSREF sources and the register host on the west, and the tester on the east. Ports, registers and the behaviour behind them are given in *Quandong-GBX interface* and *Quandong-GBX specification*. Both levels are signed off in run 17 (release 1.0), with ECO 1 in run 20 (release 1.1), laid out again from the mended RTL in runs 29 and 30 (release 1.2), with release 1.2's top mended by ECO in run 31 (release 1.3), and with release 1.3's top given a new partition tree and clock steps in run 32 (release 1.4), which is the release to integrate. Releases 1.2 to 1.4 keep release 1.0's outline, pins, floorplan, grid and constraints, since they are built by the same scripts; where a figure below names run 17, it was measured on release 1.0's database, and the figures of releases 1.2 to 1.4 are in the README and in the records of runs 30 to 32. The one target still open, dev_clk's insertion delay, is listed at the end with what the checks leave out.
 
-.. figure:: images/gbx_top_rel13.png
+.. figure:: images/gbx_top_rel14.png
 
-   gbx_top routed in run 31 (release 1.3), with the partitions along the south edge and the banks in the band
+   gbx_top routed in run 32 (release 1.4), with the partitions along the south edge and the banks in the band
 
 Outline and placement
 ---------------------
@@ -105,7 +105,7 @@ Clocks
      - Scan shift only
      - 240 / 10 ps
 
-You supply dev_clk from the board clock chip at its west pin. Inside the block it passes a scan mux and a trunk to the divider gate in the middle of the die, which makes frm_clk, the frame clock of the band and the partitions. frm_clk has no pin of its own. On release 1.3's final database (run 31, SS, extracted) dev_clk reaches its 2,233 sinks, the banks' clock pins included, 415.9 to 473.1 ps after its pin, against the specification's 350 ps of insertion, with 57.2 ps of skew. frm_clk reaches the top's own registers within 33.8 ps of each other, the registers of all nine placements within 60.6 ps, and at most 498.3 ps after the dev_clk pin through both levels. At the gearbox registers frm_clk and dev_clk land within 71.1 ps of each other, and over all 4,047 register pairs that a timed path joins between the two clocks, frame_timing's included, within 69.7 ps. cfg_clk reaches its 634 sinks at the top within 24.3 ps. In shift, scan_clk reaches the top's own 4,312 sinks within 57.2 ps; the partitions' registers behind their scan_clk and frm_clk pins are not counted in that figure. Release 1.0's figures were 446.7 ps of insertion and 61.1 ps of dev_clk skew (run 17).
+You supply dev_clk from the board clock chip at its west pin. Inside the block it passes a scan mux and a trunk to the divider gate in the middle of the die, which makes frm_clk, the frame clock of the band and the partitions. frm_clk has no pin of its own. On release 1.4's final database (run 32, SS, extracted) dev_clk reaches its 2,233 sinks, the banks' clock pins included, 378.7 to 441.9 ps after its pin, against the specification's 350 ps of insertion, with 63.2 ps of skew. frm_clk reaches the top's own registers within 28.4 ps of each other, the registers of all nine placements within 59.8 ps, and at most 443.6 ps after the dev_clk pin through both levels. At the gearbox registers frm_clk and dev_clk land within 57.5 ps of each other, and over all 4,047 register pairs that a timed path joins between the two clocks, frame_timing's included, within 56.5 ps. cfg_clk reaches its 634 sinks at the top within 24.3 ps. In shift, scan_clk reaches the top's own 4,312 sinks within 63.7 ps; the partitions' registers behind their scan_clk and frm_clk pins are not counted in that figure. Release 1.0's figures were 446.7 ps of insertion and 61.1 ps of dev_clk skew (run 17), and those of releases 1.2 and 1.3 473.1 ps and 57.2 ps (runs 30 and 31).
 
 tx_frm_clk is driven by a dev_clk register. The register stands with the other ungated dev_clk registers in the west fence of the field and is clocked from the same balanced ungated branch, not from a branch of its own beside the pin. It is high in beats 3 and 0 of the divider count and low in beats 1 and 2, so its rising edge comes one dev_clk cycle before the frm_clk edge that launches each tx_data word, and its falling edge one cycle after it. tx_data is timed at the pins against the rising edge of tx_frm_clk, with 1.7 ns of output delay for setup and 0 for hold. The TX PHYs must take each word on the rising edge three dev_clk cycles after its launch, which gives that budget a window of three dev_clk cycles (about 2.8 ns) and leaves one dev_clk cycle of hold, so hold at the pins does not rest on clock skew. Route tx_frm_clk and the tx_data bits with matched delays, because the block's margins end at its pins. tx_frm_clk is held low during dev_rst_n and starts with the divider count after the release. *Quandong-GBX interface* (TX clocking) gives the waveform beat by beat.
 
@@ -228,7 +228,7 @@ The block has 27 scan chains, chain k on scan_in[k] and scan_out[k]. Every flip-
      - u_port_p
      - frm_clk
 
-In release 1.3 (run 31) the top's own chains 0, 1 and 2 hold 2,199, 1,445 and 632 flip-flops, and chains 3 to 26 each pass through one partition chain of 512, 512 or 142 flip-flops, 4,276 scan flip-flops at the top in all (the scan shift check's reading of the final netlists). Release 1.3's ECO put its one new flip-flop into chain 0, which has one more stage than release 1.2's. Release 1.0's were 2,172, 1,320 and 630 (run 17).
+In releases 1.3 and 1.4 (runs 31 and 32) the top's own chains 0, 1 and 2 hold 2,199, 1,445 and 632 flip-flops, and chains 3 to 26 each pass through one partition chain of 512, 512 or 142 flip-flops, 4,276 scan flip-flops at the top in all (the scan shift check's reading of the final netlists). Release 1.3's ECO put its one new flip-flop into chain 0, which has one more stage than release 1.2's. Release 1.0's were 2,172, 1,320 and 630 (run 17).
 
 Shift works as follows:
 
@@ -360,7 +360,7 @@ Views
 What the sign-off covers
 ------------------------
 
-rx_port gives SIGNOFF PASS with 28 checks passed and gbx_top with 29, in release 1.0 (run 17), in release 1.2 (runs 29 and 30) and in release 1.3 (run 31). The checks and their settings are configured in signoff/. Note the following limits of what they show:
+rx_port gives SIGNOFF PASS with 28 checks passed and gbx_top with 29, in release 1.0 (run 17), in release 1.2 (runs 29 and 30), in release 1.3 (run 31) and in release 1.4 (runs 29 and 32). The checks and their settings are configured in signoff/. Note the following limits of what they show:
 
 - Setup is timed at SS with 5% OCV and hold at SS, TT and FF, in both modes, with parasitics extracted from the layout. The kit has one set of extraction rules, so one SPEF serves every corner.
 - The kit's two register files have only a typical Liberty view, which is derated by 10% at every corner. Every timing figure that involves a bank or an elastic buffer is therefore an estimate.
@@ -382,17 +382,18 @@ Each open item stands as a row in signoff/pending, with the run that measured it
    * - Item
      - Figure
    * - clock_tree
-     - On the final databases of releases 1.2 and 1.3 at SS (runs 30 and 31), dev_clk's insertion is 473.1 ps against 350 ps, and on release 1.0's (run 17) 446.7 ps. The ECO's clock round aims every branch at the latest one, which in release 1.2's layout is the partition tree's east leg, to which the tree stage gave two buffers where the west leg has one. Every other rule of the clock check is met on release 1.3's database: dev_clk 57.2 ps, cfg_clk 24.3 ps, scan_clk 57.2 ps in shift over the top's own sinks, frm_clk 33.8 ps at the top, 60.6 ps across the nine placements, 71.1 ps to dev_clk at the gearbox registers and 69.7 ps at the worst of 4,047 crossing register pairs. The structures tried are the stock tree, A, B/C (runs 09 to 11), D (run 14) and E (runs 14 to 17), and run 31's clock trial on a copy of release 1.3's top.
+     - On release 1.4's final database at SS (run 32), dev_clk's insertion is 441.9 ps against 350 ps; on those of releases 1.2 and 1.3 (runs 30 and 31) it was 473.1 ps, and on release 1.0's (run 17) 446.7 ps. Release 1.4 feeds the partition tree from the divider and aims every branch at the latest register branch that has no clock step to lose, so what is left is the tree from the dev_clk pin to the register leaves. Every other rule of the clock check is met on release 1.4's database: dev_clk 63.2 ps, cfg_clk 24.3 ps, scan_clk 63.7 ps in shift over the top's own sinks, frm_clk 28.4 ps at the top, 59.8 ps across the nine placements, 57.5 ps to dev_clk at the gearbox registers and 56.5 ps at the worst of 4,047 crossing register pairs. The structures tried are the stock tree, A, B/C (runs 09 to 11), D (run 14), E (runs 14 to 17) and release 1.4's partition feeds (run 32).
 
 The flow has weaknesses that do not change the released layout but that a rebuild should know of:
 
 - The ECO's clock round counts no step that a branch inherits from a branch above it. A step ahead of the final stage takes out the double steps on the routed wires (one branch in run 17, the SYSREF leaf).
 - The tree stage can hang a bank's tap on a register leaf, and the clock round then leaves the bank late, since it holds back early branches only. The clock round also takes no account of shift, where cfg_clk's tree is shorter than dev_clk's. Release 1.2's close stage moves such taps and holds back cfg_clk's scan input (run 30); release 1.0's flow has no such stage.
+- The tree stage lays the partition tree from the hub's position along the row, and where the hub stands off the row's centre one leg takes more buffers and sets the clock round's target. Release 1.4's feeds stage lays that tree again from the divider on the routed top (run 32); the flow's own tree stage is unchanged. The clock stage plans its steps on the routed wires, and its route left the register branches about 6 ps later than planned.
 - The scan_clk figure counts the top's own sinks. The partitions' registers that scan_clk reaches through their scan_clk and frm_clk pins are not judged against the top's in shift.
 - The scan_en and scan_mode tree buffers are made dont_touch before their supplies are tied, so they stay on no supply net until a step ahead of the final stage ties them.
 - The mend stage's report says "no far loads" for a net that it leaves because the net is under the limit and its driver has no stronger size.
 
-The testbench leaves some mutants of the sign-off draw of releases 1.2 and 1.3 alive, the same in both: rx_port_rel12 2 of 30 (a reset synchronizer's scan bypass inverted, a decoder comparison bit) and gbx_top_rel12 4 of 30 and 2 of 20 in control logic (a bit of char_restore's last octet, the port gate and the data path gate held open, a reset constant of gearbox_in's group count, the copies' load condition with the RX enable ignored, and a lane gate's reset term); run 30's record gives each one and what a test would need. The testbench of release 1.0 leaves some mutants of the sign-off draw alive (rx_port 2 of 30 and 5 of 20 in control logic, gbx_top 4 and 1). Tests added after the release catch four of them, and run 17's record gives each one's outcome.
+The testbench leaves some mutants of the sign-off draw of releases 1.2 to 1.4 alive, the same in each: rx_port_rel12 2 of 30 (a reset synchronizer's scan bypass inverted, a decoder comparison bit) and gbx_top_rel12 4 of 30 and 2 of 20 in control logic (a bit of char_restore's last octet, the port gate and the data path gate held open, a reset constant of gearbox_in's group count, the copies' load condition with the RX enable ignored, and a lane gate's reset term); run 30's record gives each one and what a test would need. The testbench of release 1.0 leaves some mutants of the sign-off draw alive (rx_port 2 of 30 and 5 of 20 in control logic, gbx_top 4 and 1). Tests added after the release catch four of them, and run 17's record gives each one's outcome.
 
 A test written after release 1.0's sign-off runs found one erratum: while both lanes of a partition are held in reset, the partition's frame-clock gate is shut, so dev_rst_n does not clear that partition's late and buffer-error flags, which the reset table of *Quandong-GBX interface* requires. Release 1.1 fixes it by ECO 1 (run 20, plan in ``eco/eco1/plan.rst``): one OR2x2 cell and three nets inside rx_port open the gate while frm_rst_n is asserted. The top's database, and so its outline, pins, grid, clock tree and every figure in this document, are release 1.0's; the rx_port views and the merged GDS are new, and ``make eco1-handoff`` writes them. With release 1.0's views you must not rely on LANE_FAULT's late bit after a dev_rst_n taken with both lanes of the partition in reset.
 

@@ -1,7 +1,7 @@
 Release notes
 =============
 
-gbx_top is released with its eight rx_port partitions as one hard block. Release 1.0 is the first build in which both levels give SIGNOFF PASS. Release 1.1 is release 1.0 with ECO 1, which fixes an erratum inside rx_port and leaves the top's database as it was. Release 1.2 mends the defects at the ports of releases 1.0 and 1.1 in a new layout of both levels. Release 1.3 mends a defect of release 1.2's top data path by an ECO, and it is the release that you should integrate. Release 2.0 is to be gbx_top_compact, the same top in a smaller outline, and it is not made yet. Every figure below names the run that made it, and the record of each run is in ``runs/``.
+gbx_top is released with its eight rx_port partitions as one hard block. Release 1.0 is the first build in which both levels give SIGNOFF PASS. Release 1.1 is release 1.0 with ECO 1, which fixes an erratum inside rx_port and leaves the top's database as it was. Release 1.2 mends the defects at the ports of releases 1.0 and 1.1 in a new layout of both levels. Release 1.3 mends a defect of release 1.2's top data path by an ECO. Release 1.4 mends the top's clock tree of releases 1.2 and 1.3 by scripted stages on release 1.3's routed top, and it is the release that you should integrate. Release 2.0 is to be gbx_top_compact, the same top in a smaller outline, and it is not made yet. Every figure below names the run that made it, and the record of each run is in ``runs/``.
 
 Release 1.0
 -----------
@@ -403,7 +403,7 @@ What release 1.3 closed:
 
 What stays open in release 1.3:
 
-- dev_clk's insertion delay, 473.1 ps at SS against 350 ps, as in release 1.2 (``signoff/pending``, key ``clock_tree``). The clock round aims every branch at the partition tree's east leg, which release 1.2's tree stage gave two buffers where the west leg has one. Run 31's clock trial gives what a new partition tree would change.
+- dev_clk's insertion delay, 473.1 ps at SS against 350 ps, as in release 1.2. That is past the 446.7 ps to which the clock check now holds it while the target is open, so the clock check and ``make rel13-summary`` fail on it, and release 1.4 mends it. The clock round aims every branch at the partition tree's east leg, which release 1.2's tree stage gave two buffers where the west leg has one.
 - The mutants that the sign-off draw leaves alive, the same as release 1.2's: rx_port_rel13 2 of 30, gbx_top_rel13 4 of 30 and 2 of 20 in control logic.
 - Samples from before a realignment of P are not judged by the testbench, which finds no realignment with lanes running that its runs can reach.
 - The partitions' scan_clk sinks are not judged against the top's in shift.
@@ -411,6 +411,29 @@ What stays open in release 1.3:
 Release 1.3's figures differ from release 1.2's by less than 1 ps of slack and 0.1% elsewhere, and run 31's record gives both side by side: setup +20.2 ps at SS, hold +32.8 / +20.0 / +12.0 ps in both modes, 493,348 um of wire, 188.6 mW, hold buffers 6.15% of the top's standard-cell area, coverage 99.64% of lines and 98.70% of branches, and 26 of 30 and 18 of 20 mutants caught.
 
 ``make rel13-handoff`` writes release 1.3's views, with the RTL that they were built from, to ``build/rel13/handoff/``, in the same form as release 1.2's. Only the top's views differ from release 1.2's. The target was not run in run 31, so this release has no table of view sizes and SHA-1.
+
+Release 1.4
+-----------
+
+Release 1.4 mends a defect of the top's clock tree in releases 1.2 and 1.3: dev_clk's insertion delay of 473.1 ps at SS, past the 446.7 ps that the open item gave for releases 1.0 and 1.1. The ECO's clock round had aimed every branch at the partition tree's east leg, to which the tree stage gave two buffers where the west leg has one, and held every register branch back to it. While the 350 ps target stays open, the clock check now holds the insertion to 446.7 ps and fails releases 1.2 and 1.3 on it.
+
+Release 1.4 places release 1.2's partition unchanged. Its top is release 1.3's routed database with two scripted stages before the final stage (``make rel14``, run 32): ``releases/1.4/clock_feeds.tcl`` lays the partition tree again from the divider, two legs and four quarter buffers that each drive two partitions' frm_clk pins, and hangs the clock pins of banks 6 and 7 in front of the register tap that they shared, and an ECO route wires it. ``releases/1.4/clock_retarget.tcl`` then reads the routed branches at SS and takes out every clock step that holds a branch later than the latest register branch without steps (235 steps out, 16 in), cfg_clk's scan mux input follows in shift, the ECO's setup and hold rounds add 20 hold buffers, and one ECO route wires all of it with 0 violations. The RTL is release 1.3's with ``releases/1.4/gbx_top.patch``, which mends a comment of frame_timing, and synthesizes to the same 35,084 cells. Sign-off's equivalence check proves the final netlist equal to that synthesis. Release 1.4's commit is the one that records run 32.
+
+What release 1.4 closed:
+
+- SIGNOFF PASS at both levels: rx_port_rel14 with 28 checks and gbx_top_rel14 with 29, and the release runs (``signoff run --release``), which gave SIGNOFF PASS with 29 checks at rx_port_rel14 and 30 at gbx_top_rel14 (run 32).
+- dev_clk's insertion of 441.9 ps at SS, within the clock check's 446.7 ps, with every other rule of the clock check met: dev_clk skew 63.2 ps, cfg_clk 24.3 ps, scan_clk 63.7 ps in shift, frm_clk 28.4 ps at the top, 59.8 ps across the nine placements and 443.6 ps through both levels, 57.5 ps to dev_clk at the gearbox registers and 56.5 ps over 4,047 crossing register pairs.
+
+What stays open in release 1.4:
+
+- dev_clk's insertion delay against the 350 ps target (``signoff/pending``, key ``clock_tree``). What is left is the tree from the dev_clk pin through the scan mux, the trunk and the taps to the register leaves, which no clock step holds back.
+- The mutants that the sign-off draw leaves alive, the same as release 1.2's: rx_port_rel14 2 of 30, gbx_top_rel14 4 of 30 and 2 of 20 in control logic.
+- Samples from before a realignment of P are not judged by the testbench, which finds no realignment with lanes running that its runs can reach.
+- The partitions' scan_clk sinks are not judged against the top's in shift.
+
+Release 1.4's figures against release 1.3's (run 32): setup +19.2 ps at SS (+20.2), hold +35.9 / +20.0 / +6.1 ps in func and +35.9 / +20.0 / +6.6 ps in shift (+32.8 / +20.0 / +12.0 ps in both), 492,969 um of wire (493,348), 188.3 mW (188.6), standard-cell area 6,061.33 um2 (6,080.57), hold buffers 6.19% of the top's standard-cell area (6.15%), coverage 99.64% of lines and 98.70% of branches and 26 of 30 and 18 of 20 mutants caught (the same). The worst hold at FF is on register branches that the clock stage brought up to one clock step earlier than their neighbours. Run 32's record gives the rest.
+
+``make rel14-handoff`` writes release 1.4's views, with the RTL that they were built from, to ``build/rel14/handoff/`` (run 32): for each level the GDS, the LEF, Liberty at SS, TT and FF, each corner written in a session of its own, the netlists with and without supplies, the scan chain list, the SPEF and the SDC of both modes. The top's GDS is 107,589,892 bytes, its SPEF 90,013,885 and its netlist 7,762,458. rx_port's views are those of release 1.2's partition.
 
 Release 2.0 (not yet made)
 --------------------------

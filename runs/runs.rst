@@ -366,6 +366,16 @@ One row for each run that reached a stage worth keeping. Slack is at SS with 5% 
      - not rerun
      - 0 violations after the ECO route
      - SIGNOFF PASS, 29 checks (rx_port_rel13 28); 17 cells added; insertion 473.1 ps; hold buffers 6.15%
+   * - 32
+     - gbx_top (release 1.4)
+     - ed5509e (feeds and clock stages on run 31's ECO-routed database)
+     - feeds, clock and final stages, sign-off and release runs
+     - +19.2 ps
+     - 0
+     - +6.1 ps (func at FF)
+     - not rerun
+     - 0 violations after each ECO route
+     - SIGNOFF PASS, 29 checks (rx_port_rel14 28); 235 clock steps out, 16 in, 20 hold buffers; insertion 441.9 ps; hold buffers 6.19%
 
 RTL freeze
 ----------
@@ -376,4 +386,4 @@ Three changes were made after the freeze, each for a reason from a report. Commi
 
 ECO 1 (run 20) changes port_clocking after release 1.0 by a patch in ``eco/eco1/rtl.patch``, for the late_dev run's failure, which goes against the reset table of *Quandong-GBX interface*. The patch is applied to a copy of the RTL under build/, so that release 1.0's sources stay as they were built.
 
-Release 1.2 (run 29) mends eight defects at the ports of release 1.1, each shown by a failing testbench check, by the patches in ``releases/1.2``, applied to a copy of release 1.1's RTL in the same way. Run 30 closes its top's clock skew by a scripted stage on the routed database, with no RTL change. Release 1.3 (run 31) mends a defect of release 1.2's top, shown by a failing testbench check, by ``releases/1.3/gbx_top.patch`` on a copy of release 1.2's RTL, and puts the change into release 1.2's routed top by a scripted ECO.
+Release 1.2 (run 29) mends eight defects at the ports of release 1.1, each shown by a failing testbench check, by the patches in ``releases/1.2``, applied to a copy of release 1.1's RTL in the same way. Run 30 closes its top's clock skew by a scripted stage on the routed database, with no RTL change. Release 1.3 (run 31) mends a defect of release 1.2's top, shown by a failing testbench check, by ``releases/1.3/gbx_top.patch`` on a copy of release 1.2's RTL, and puts the change into release 1.2's routed top by a scripted ECO. Release 1.4 (run 32) changes only a comment of frame_timing, by ``releases/1.4/gbx_top.patch``, and its layout change is in the clock tree alone.

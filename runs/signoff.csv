@@ -89,6 +89,24 @@ gbx_top_rel13,setup_slack_ns,0.020227
 gbx_top_rel13,synth_cells,35084
 gbx_top_rel13,timed_endpoints,24805
 gbx_top_rel13,wire_length_um,493348
+gbx_top_rel14,bench_idle_end_ns,4383
+gbx_top_rel14,bench_idle_start_ns,3383
+gbx_top_rel14,bench_load_end_ns,8169
+gbx_top_rel14,bench_load_start_ns,6242
+gbx_top_rel14,bench_throughput_bits_per_cycle,128
+gbx_top_rel14,cell_area_um2,6061.33
+gbx_top_rel14,core_area_um2,68297.9
+gbx_top_rel14,die_area_um2,69540.5
+gbx_top_rel14,excepted_endpoints,5664
+gbx_top_rel14,exceptions,24
+gbx_top_rel14,hold_slack_ns,0.00614
+gbx_top_rel14,max_delays_ns,8.264
+gbx_top_rel14,period_ns,0.941
+gbx_top_rel14,power_mw,188.296
+gbx_top_rel14,setup_slack_ns,0.019214
+gbx_top_rel14,synth_cells,35084
+gbx_top_rel14,timed_endpoints,24805
+gbx_top_rel14,wire_length_um,492969
 rx_port,bench_idle_end_ns,4303
 rx_port,bench_idle_start_ns,3303
 rx_port,bench_load_end_ns,7936
