@@ -231,6 +231,8 @@ At 387 ps E's insertion is 37 ps over the specification's 350 ps. In run 14 the 
      - 350 ps and 80 ps
      - 211.3 and 219.9 ps, 38.6 and 42.1 ps
 
+Release 1.4 lays the partition tree again on the routed top, fed from the divider by two legs and four quarter buffers that each drive two partitions' frm_clk pins, and then aims the clock steps of every branch at the latest register branch that has no step, never later. On its final database dev_clk's insertion is 441.9 ps at SS with 63.2 ps of skew (run 32); the README gives its other clock figures.
+
 Banks and buffers take their clock from a tap about 40 ps ahead of the registers that drive their inputs, so that their 50 ps input hold needs fewer buffers and their read data gains the same time. rx_lclk stays inside its lane's column of the partition and has the only scan mux in rx_port.
 
 Alignment: SYSREF, LMFC, position and LEMC
