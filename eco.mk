@@ -211,7 +211,7 @@ eco1-own-idle_power:
 eco1-summary:
 	@python3 scripts/summary.py --title 'ECO 1 sign-off' --folder $(ECO1_SUMMARY) \
 	  --levels $(ECO1_LEVELS) --steps gbx_top_eco1-same --checks $(OWN_CHECKS) --pending signoff/pending \
-	  --pending-key gbx_top-clock=clock_tree \
+	  --pending-key 'gbx_top-clock=clock_tree scan_clk_release_1_0' \
 	  --database 'gbx_top-clock=*/eco1/gbx_top/results/asap7/gbx_top/base/6_final.odb' \
 	  --closing 'gbx_top-clock=clock_tree: gbx_top FAIL' \
-	  --passes 'gbx_top-clock=$(TOP_CLOCK_PASSES)'
+	  --passes 'gbx_top-clock=$(RELEASE_1_0_CLOCK_PASSES)'

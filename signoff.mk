@@ -91,10 +91,19 @@ own-idle_power:
 TOP_CLOCK_PASSES := dev_clk_insertion_listed dev_clk_skew frm_clk_skew_top frm_clk_insertion frm_clk_skew_placements frm_to_dev_skew \
 	cfg_clk_skew frm_dev_crossing_skew scan_clk_skew
 
+# Release 1.0's top, which release 1.1 places unchanged, misses scan_clk's
+# skew in shift, and signoff/pending lists that miss under
+# scan_clk_release_1_0: there the rule must fail and be listed, and every other
+# rule must pass once. The four-state and idle power checks fail on release
+# 1.0's netlists, and each may stand open when its one error line begins a row
+# under its key.
+RELEASE_1_0_CLOCK_PASSES := $(filter-out scan_clk_skew,$(TOP_CLOCK_PASSES))
+
 signoff-summary:
 	@python3 scripts/summary.py --title Sign-off --folder $(SIGNOFF_SUMMARY) \
 	  --levels $(SIGNOFF_LEVELS) --checks $(OWN_CHECKS) --pending signoff/pending \
-	  --pending-key gbx_top-clock=clock_tree \
+	  --pending-key 'gbx_top-clock=clock_tree scan_clk_release_1_0' \
 	  --database 'gbx_top-clock=*/build/gbx_top/results/asap7/gbx_top/base/6_final.odb' \
 	  --closing 'gbx_top-clock=clock_tree: gbx_top FAIL' \
-	  --passes 'gbx_top-clock=$(TOP_CLOCK_PASSES)'
+	  --passes 'gbx_top-clock=$(RELEASE_1_0_CLOCK_PASSES)' \
+	  --error-key four_state=four_state_release_1_0 --error-key idle_power=idle_power_release_1_0

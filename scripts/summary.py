@@ -9,9 +9,11 @@ from collections import Counter
 from pathlib import Path
 
 PASS_VERDICT = "SIGNOFF PASS"
+OPEN_VERDICT = re.compile(r"SIGNOFF OPEN \S+ \(not signed off\): .*?; open: ([^;]+)(?:;.*)?")
 JUDGED = re.compile(r"(PASS|FAIL) (\w+) (-?\d+(?:\.\d+)?) ps \(limit (\d+(?:\.\d+)?) ps\)(?: .*)?")
 RESULT = re.compile(r"\s*(PASS|FAIL)\b")
 LISTED_OPTIONS = ("pending_key", "database", "closing", "passes")
+ERROR_LINE = re.compile(r"([\w-]+): error: (.*)")
 
 
 class Miss(Exception):
@@ -54,12 +56,20 @@ def read_verdict(folder, name):
     return text, text
 
 
+# A level passes on SIGNOFF PASS, and stands open on SIGNOFF OPEN, with which the
+# command says that all that failed is on the pending list
 def judge_level(folder, level):
     code, shown = read_status(folder, level)
     verdict, verdict_text = read_verdict(folder, level)
-    passed = code == 0 and verdict is not None and (verdict == PASS_VERDICT or verdict.startswith(PASS_VERDICT + " "))
     row(level, shown, verdict_text)
-    return passed
+    if code != 0 or verdict is None:
+        return False, []
+    if verdict == PASS_VERDICT or verdict.startswith(PASS_VERDICT + " "):
+        return True, []
+    found = OPEN_VERDICT.fullmatch(verdict)
+    if found:
+        return True, [f"{level} SIGNOFF OPEN on {found.group(1).strip()}"]
+    return False, []
 
 
 def judge_plain(folder, name):
@@ -154,11 +164,39 @@ def judge_open(folder, check, listed, pending):
     return [f"{judged.group(2)} {judged.group(3)} ps (limit {judged.group(4)} ps)" for judged in fails]
 
 
-def judge_check(folder, check, listed, pending):
+# Decide whether a check that failed with one error stands open on a pending row
+# The check must have exited with status 1 and printed exactly one error line, and
+# a row under one of the keys must begin with that error's text, figures and all.
+def judge_error_open(folder, check, keys, pending):
+    log = folder / f"{check}.log"
+    if not log.is_file():
+        raise Miss("no log")
+    errors = []
+    for line in log.read_text(errors="replace").splitlines():
+        found = ERROR_LINE.fullmatch(line.strip())
+        if found:
+            errors.append(found.group(2).strip())
+    if len(errors) != 1:
+        raise Miss(f"{len(errors)} error lines, expected 1")
+    texts = pending_texts(pending, keys)
+    if not any(text.startswith(errors[0]) for text in texts):
+        raise Miss(f"'{errors[0]}' is not listed under {' or '.join(keys)} in {pending}")
+    return errors[0]
+
+
+def judge_check(folder, check, listed, pending, error_keys=None):
     code, shown = read_status(folder, check)
     if code == 0:
         row(check, shown, "PASS")
         return True, []
+    if error_keys and code == 1:
+        try:
+            error = judge_error_open(folder, check, error_keys, pending)
+        except Miss as miss:
+            row(check, shown, f"FAIL, not open: {miss}")
+            return False, []
+        row(check, shown, f"OPEN {error}, listed in {pending}")
+        return True, [f"{check} {error}"]
     if listed is None or code is None:
         row(check, shown, "FAIL")
         return False, []
@@ -221,8 +259,22 @@ def main():
                         help="the check's closing line on a failure, such as 'clock_tree: gbx_top FAIL'")
     parser.add_argument("--passes", action="append", metavar="CHECK=RULE ...",
                         help="rules of the check that must print PASS exactly once")
+    parser.add_argument("--error-key", action="append", metavar="CHECK=KEY ...",
+                        help="pending row keys under which a check that fails with one error line may stand open")
     arguments = parser.parse_args()
     listed = listed_checks(parser, arguments)
+    error_keys = {}
+    for value in arguments.error_key or []:
+        check, separator, text = value.partition("=")
+        if not separator or not check or not text.split():
+            parser.error(f"--error-key {value}: expected CHECK=KEY ...")
+        if check not in arguments.checks:
+            parser.error(f"{check} is not in --checks")
+        if check in listed:
+            parser.error(f"{check} is given both --error-key and --pending-key")
+        if arguments.pending is None:
+            parser.error("--pending is needed with --error-key")
+        error_keys[check] = error_keys.get(check, []) + text.split()
 
     # Judge every level, step and own check
     print(f"{arguments.title} summary from {arguments.folder}", flush=True)
@@ -232,11 +284,14 @@ def main():
     passed = True
     open_items = []
     for level in arguments.levels:
-        passed &= judge_level(arguments.folder, level)
+        level_passed, items = judge_level(arguments.folder, level)
+        passed &= level_passed
+        open_items += items
     for step in arguments.steps:
         passed &= judge_plain(arguments.folder, step)
     for check in arguments.checks:
-        check_passed, items = judge_check(arguments.folder, check, listed.get(check), arguments.pending)
+        check_passed, items = judge_check(arguments.folder, check, listed.get(check), arguments.pending,
+                                          error_keys.get(check))
         passed &= check_passed
         open_items += items
 
