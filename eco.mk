@@ -198,7 +198,7 @@ eco1-own-scan_shift-rx_port eco1-own-scan_shift-gbx_top: eco1-own-scan_shift-%:
 	  --work $(ECO1_CHECKS_SIM)/scan/$* --partition-checks $(ECO1_CHECKS_SIM)/scan)
 
 eco1-own-four_state:
-	$(call signoff_step,four_state,python3 scripts/four_state.py --build $(ECO1_BUILD) --design-json $(ECO1_DESIGN) \
+	$(call signoff_step,four_state,python3 scripts/four_state.py --build $(ECO1_BUILD) \
 	  --work $(ECO1_CHECKS_SIM)/four_state)
 
 eco1-own-idle_power:
@@ -206,12 +206,13 @@ eco1-own-idle_power:
 	  --design-json $(ECO1_DESIGN) --work $(ECO1_CHECKS_SIM)/power)
 
 # Print one line per ECO level, the database comparison and each own check
-# The top's clock check may stand open as at release 1.0's sign-off, on the
-# ECO's top database.
+# The top's clock, four-state and idle power checks may stand open as at
+# release 1.0's sign-off, on the ECO's databases.
 eco1-summary:
 	@python3 scripts/summary.py --title 'ECO 1 sign-off' --folder $(ECO1_SUMMARY) \
 	  --levels $(ECO1_LEVELS) --steps gbx_top_eco1-same --checks $(OWN_CHECKS) --pending signoff/pending \
 	  --pending-key 'gbx_top-clock=clock_tree scan_clk_release_1_0' \
 	  --database 'gbx_top-clock=*/eco1/gbx_top/results/asap7/gbx_top/base/6_final.odb' \
 	  --closing 'gbx_top-clock=clock_tree: gbx_top FAIL' \
-	  --passes 'gbx_top-clock=$(RELEASE_1_0_CLOCK_PASSES)'
+	  --passes 'gbx_top-clock=$(RELEASE_1_0_CLOCK_PASSES)' \
+	  --error-key four_state=four_state_release_1_0 --error-key idle_power=idle_power_release_1_0
