@@ -105,7 +105,7 @@ Clocks
      - Scan shift only
      - 240 / 10 ps
 
-You supply dev_clk from the board clock chip at its west pin. Inside the block it passes a scan mux and a trunk to the divider gate in the middle of the die, which makes frm_clk, the frame clock of the band and the partitions. frm_clk has no pin of its own. On release 1.4's final database (run 32, SS, extracted) dev_clk reaches its 2,233 sinks, the banks' clock pins included, 378.7 to 441.9 ps after its pin, against the specification's 350 ps of insertion, with 63.2 ps of skew. frm_clk reaches the top's own registers within 28.4 ps of each other, the registers of all nine placements within 59.8 ps, and at most 443.6 ps after the dev_clk pin through both levels. At the gearbox registers frm_clk and dev_clk land within 57.5 ps of each other, and over all 4,047 register pairs that a timed path joins between the two clocks, frame_timing's included, within 56.5 ps. cfg_clk reaches its 634 sinks at the top within 24.3 ps. In shift, scan_clk reaches the top's own 4,312 sinks within 63.7 ps; the partitions' registers behind their scan_clk and frm_clk pins are not counted in that figure. Release 1.0's figures were 446.7 ps of insertion and 61.1 ps of dev_clk skew (run 17), and those of releases 1.2 and 1.3 473.1 ps and 57.2 ps (runs 30 and 31).
+You supply dev_clk from the board clock chip at its west pin. Inside the block it passes a scan mux and a trunk to the divider gate in the middle of the die, which makes frm_clk, the frame clock of the band and the partitions. frm_clk has no pin of its own. On release 1.4's final database (run 32, SS, extracted) dev_clk reaches its 2,233 sinks, the banks' clock pins included, 378.7 to 441.9 ps after its pin, against the specification's 350 ps of insertion, with 63.2 ps of skew. frm_clk reaches the top's own registers within 28.4 ps of each other, the registers of all nine placements within 59.8 ps, and at most 443.6 ps after the dev_clk pin through both levels. At the gearbox registers frm_clk and dev_clk land within 57.5 ps of each other, and over all 4,047 register pairs that a timed path joins between the two clocks, frame_timing's included, within 56.5 ps. cfg_clk reaches its 634 sinks at the top within 24.3 ps. In shift, scan_clk reaches the top's own 4,312 sinks within 63.7 ps; the partitions' registers behind their scan_clk and frm_clk pins are not counted in that figure. Release 1.0's figures were 446.7 ps of insertion and 61.1 ps of dev_clk skew (run 17), with 104.7 ps of scan_clk skew in shift over the top's own 4,158 sinks (run 33, against 80 ps), and those of releases 1.2 and 1.3 473.1 ps and 57.2 ps (runs 30 and 31).
 
 tx_frm_clk is driven by a dev_clk register. The register stands with the other ungated dev_clk registers in the west fence of the field and is clocked from the same balanced ungated branch, not from a branch of its own beside the pin. It is high in beats 3 and 0 of the divider count and low in beats 1 and 2, so its rising edge comes one dev_clk cycle before the frm_clk edge that launches each tx_data word, and its falling edge one cycle after it. tx_data is timed at the pins against the rising edge of tx_frm_clk, with 1.7 ns of output delay for setup and 0 for hold. The TX PHYs must take each word on the rising edge three dev_clk cycles after its launch, which gives that budget a window of three dev_clk cycles (about 2.8 ns) and leaves one dev_clk cycle of hold, so hold at the pins does not rest on clock skew. Route tx_frm_clk and the tx_data bits with matched delays, because the block's margins end at its pins. tx_frm_clk is held low during dev_rst_n and starts with the divider count after the release. *Quandong-GBX interface* (TX clocking) gives the waveform beat by beat.
 
@@ -360,7 +360,7 @@ Views
 What the sign-off covers
 ------------------------
 
-rx_port gives SIGNOFF PASS with 28 checks passed and gbx_top with 29, in release 1.0 (run 17), in release 1.2 (runs 29 and 30), in release 1.3 (run 31) and in release 1.4 (runs 29 and 32). The checks and their settings are configured in signoff/. Note the following limits of what they show:
+rx_port gives SIGNOFF PASS with 28 checks passed and gbx_top with 29 in release 1.3 (run 31) and in release 1.4 (runs 29 and 32). Releases 1.0 and 1.2 gave the same with the testbench of their runs (runs 17, 29 and 30). The present testbench checks the defects that releases 1.2 and 1.3 mend: with it, releases 1.0 and 1.1 give SIGNOFF OPEN at both levels, on the rows that signoff/pending lists for them (run 33), and release 1.2's testbench check fails its table run (run 33, on the RTL). The checks and their settings are configured in signoff/. Note the following limits of what they show:
 
 - Setup is timed at SS with 5% OCV and hold at SS, TT and FF, in both modes, with parasitics extracted from the layout. The kit has one set of extraction rules, so one SPEF serves every corner.
 - The kit's two register files have only a typical Liberty view, which is derated by 10% at every corner. Every timing figure that involves a bank or an elastic buffer is therefore an estimate.

@@ -6,7 +6,7 @@ gbx_top is released with its eight rx_port partitions as one hard block. Release
 Release 1.0
 -----------
 
-Release 1.0 is commit 89e6c13, where its note first stood. The repository carries no tag for it. Its RTL, constraints and flow files are those that built run 17. Both levels were built from an empty build folder at commit 1f9c8ff, and the top's final stage was redone at commit 129abdc with two steps ahead of it. The first takes out the clock steps that a nested branch got twice, and the second ties the supply pins of the scan trees. The commits between 129abdc and 89e6c13 change only the documents, the run records, the text of the pending row and the recorded sign-off figures. ``make signoff`` on main still builds release 1.0 exactly, with every sign-off figure equal to run 17's (run 20).
+Release 1.0 is commit 89e6c13, where its note first stood. The repository carries no tag for it. Its RTL, constraints and flow files are those that built run 17. Both levels were built from an empty build folder at commit 1f9c8ff, and the top's final stage was redone at commit 129abdc with two steps ahead of it. The first takes out the clock steps that a nested branch got twice, and the second ties the supply pins of the scan trees. The commits between 129abdc and 89e6c13 change only the documents, the run records, the text of the pending row and the recorded sign-off figures. ``make signoff`` on main builds release 1.0's layouts with run 17's layout and timing figures (runs 20 and 33). With the present testbench, which checks the defects at the ports that release 1.2 mends, its sign-off gives SIGNOFF OPEN at both levels (run 33): the bench, coverage, mutant and gate-level checks, the power and IR drop checks, whose workload runs the testbench on the final netlists, and the top's throughput goal, which reads the testbench's figure, fail and stand in ``signoff/pending``.
 
 What release 1.0 closed:
 
@@ -18,6 +18,8 @@ What release 1.0 closed:
 What stays open in release 1.0:
 
 - dev_clk's insertion delay, 446.7 ps at SS against 350 ps. It stands in ``signoff/pending`` under ``clock_tree``.
+- scan_clk's skew in shift, 104.7 ps at SS against 80 ps over the top's own sinks (run 33), a rule that the clock check judges since release 1.2. cfg_clk's sinks behind the scan muxes arrive first (u_reg_port at 726.0 to 751.2 ps) and dev_clk's at 769.7 to 830.7 ps. It stands in ``signoff/pending`` under ``scan_clk_release_1_0``. cfg_clk's skew (25.1 ps) and frm_clk against dev_clk at 1,477 crossing register pairs (68.7 ps) are met.
+- The checks of the present testbench that release 1.0's RTL fails, as above (run 33).
 - The mutants that the sign-off draw left alive, which run 17's record lists with the outcome of each.
 
 Erratum, fixed in release 1.1. While both lanes of a partition are held in reset, that partition's frame-clock gate is shut, so dev_rst_n does not clear its late and buffer-error flags. This goes against the reset table of *Quandong-GBX interface*. The late_dev run shows it on release 1.0's RTL. With release 1.0's views you must not rely on LANE_FAULT's late bit after a dev_rst_n taken with both lanes of the partition in reset.
@@ -107,7 +109,7 @@ Every figure in the table is from run 17. Sign-off figures are from ``signoff ru
      - own check
    * - Idle power
      - under 15% of full-load standard-cell power
-     - 10.48% in all (rx_port 7.70%, gbx_top 12.59%), from gate-level activity of the final netlists
+     - 10.48% in all (rx_port 7.70%, gbx_top 12.59%), from gate-level activity of the final netlists. With the present testbench the workload fails on release 1.0's RTL, so the check fails, having read 10.49% (run 33, listed under ``idle_power_release_1_0``)
      - own check
    * - SLVT
      - under 25% of cells
@@ -151,7 +153,7 @@ Every figure in the table is from run 17. Sign-off figures are from ``signoff ru
      - own check
    * - Four-state start-up
      - no control output unknown after reset
-     - pass, 3,248 samples after reset, on the RTL (the check did not simulate the netlists then)
+     - pass, 3,248 samples after reset, on the RTL (the check did not simulate the netlists then). On the final netlists it fails: 3,432 unknown output samples, the first on scan_out (run 33, listed under ``four_state_release_1_0``)
      - own check
 
 ``make handoff`` writes release 1.0's views from the final database of each level to ``build/handoff/LEVEL/``. They are not committed.
@@ -159,7 +161,7 @@ Every figure in the table is from run 17. Sign-off figures are from ``signoff ru
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0 with ECO 1, built by ``make eco`` from release 1.0's final databases. ECO 1's files are those of commit 86554a4, and its figures are from run 20. ``signoff run`` gave SIGNOFF PASS for rx_port_eco1 and gbx_top_eco1 with 29 checks passed each, and the release runs (``signoff run --release``) gave SIGNOFF PASS for both with 30 checks each. The summary of ``make eco`` passes with one item open, dev_clk's insertion delay, which sign-off does not judge and the project's own clock check fails. The design is therefore not signed off as a whole. Every skew rule is met.
+Release 1.1 is release 1.0 with ECO 1, built by ``make eco`` from release 1.0's final databases. ECO 1's files are those of commit 86554a4, and its figures are from run 20. With the testbench of that run, ``signoff run`` gave SIGNOFF PASS for rx_port_eco1 and gbx_top_eco1 with 29 checks passed each, and the release runs (``signoff run --release``) gave SIGNOFF PASS for both with 30 checks each. The present testbench checks the defects at the ports that release 1.2 mends, which release 1.1's RTL still has. With it both levels give SIGNOFF OPEN (run 33), on the same kinds of rows in ``signoff/pending`` as release 1.0, and the summary of ``make eco`` passes with its open items: the two levels, dev_clk's insertion delay, scan_clk's skew in shift, the four-state check and the idle power check, each with release 1.0's figure, since the top's database is release 1.0's. Release 1.1 is therefore not signed off.
 
 The fix. ECO 1 opens each partition's frame-clock gate while frm_rst_n is asserted, so that dev_rst_n clears the elastic buffers' late and buffer-error flags as the reset table of *Quandong-GBX interface* requires. The RTL change is ``eco/eco1/rtl.patch``, which make applies to a copy of the RTL, and the plan and its bounds are in ``eco/eco1/plan.rst``. At rx_port the ECO adds one OR2x2 cell in the place of a decap cell and routes its three nets with every other net held. Sign-off's frozen check gives 1 cell added and 3 nets rerouted, with placement, pins, ports and clock tree frozen. The top's database is release 1.0's byte for byte, and only its partition views and GDS are new.
 
@@ -196,7 +198,7 @@ The testbench of release 1.1 differs from release 1.0's in these runs:
 
 The mutants that survive ECO 1's draw are rx_port 24 and gbx_top 8, 18 and 24, and runs 19 and 20 give the reason for each. With the same tests on release 1.0's RTL, run 19 measured coverage of 99.77% of lines and 98.32% of branches at rx_port and 99.61% and 98.64% at gbx_top.
 
-What stays open in release 1.1 is dev_clk's insertion delay (``signoff/pending``, key ``clock_tree``).
+What stays open in release 1.1 is dev_clk's insertion delay (``signoff/pending``, key ``clock_tree``), scan_clk's skew in shift (``scan_clk_release_1_0``), the four-state check on the netlists (``four_state_release_1_0``) and the checks of the present testbench that its RTL fails (run 33).
 
 ``make eco1-handoff`` writes release 1.1's views from ECO 1's final databases to ``build/eco1/handoff/LEVEL/``. They are not committed. The sizes in the table are in bytes, from run 20's ``make eco1-handoff``, with the first 12 hex digits of each file's SHA-1.
 
@@ -261,7 +263,7 @@ Against run 17's views, rx_port's GDS, netlists and SPEF grew by the ECO's cell 
 Release 1.2
 -----------
 
-Release 1.2 mends the defects at the ports of releases 1.0 and 1.1 that the README lists: stale TX samples from before a start, the first TX block after tx_on, the JESD204C sync header stream and bit order, the JESD204B FCHK, the SYSREF moved flags after dev_rst_n, a lane held in reset from power-up and configuration copies that a write could race. Its RTL is release 1.1's with the patches in ``releases/1.2``, and both levels are laid out again by ``make rel12`` with release 1.0's scripts and constraints, so its outline, pins, floorplan and grid are release 1.0's. The testbench checks each defect, and the RTL of releases 1.0 and 1.1 fails it, so signoff/pending lists their bench, coverage, mutant and gate-level checks.
+Release 1.2 mends the defects at the ports of releases 1.0 and 1.1 that the README lists: stale TX samples from before a start, the first TX block after tx_on, the JESD204C sync header stream and bit order, the JESD204B FCHK, the SYSREF moved flags after dev_rst_n, a lane held in reset from power-up and configuration copies that a write could race. Its RTL is release 1.1's with the patches in ``releases/1.2``, and both levels are laid out again by ``make rel12`` with release 1.0's scripts and constraints, so its outline, pins, floorplan and grid are release 1.0's. The testbench checks each defect, and the RTL of releases 1.0 and 1.1 fails it, so signoff/pending lists their bench, coverage, mutant and gate-level checks, their power and IR drop checks, which run the testbench's workload on the final netlists, and the top's throughput goal of both, which reads the testbench's figure (run 33).
 
 The partition is run 29's. The top is run 29's routed and mended database with a close stage (run 30): the tree stage had hung the taps of banks 6 and 7 on a register leaf, which left dev_clk with 80.8 ps of skew, and cfg_clk's tree was 100 ps shorter than dev_clk's in shift, which left scan_clk with 173.2 ps. ``releases/1.2/close_clocks.tcl`` moves those taps and holds back cfg_clk's scan input, the ECO's rounds run again, and one ECO route wires the changes with 0 violations. Release 1.2's commit is the one that records run 30.
 
@@ -438,7 +440,7 @@ Release 1.4's figures against release 1.3's (run 32): setup +19.2 ps at SS (+20.
 Release 2.0 (not yet made)
 --------------------------
 
-Release 2.0 is to be gbx_top_compact, the same top in an outline of at most 56,000 um2 (``die_area_um2`` in ``signoff/gbx_top_compact.limits.toml``), with release 1.1's rx_port. Its floorplan is given in *Quandong-GBX specification*, section "Floorplan". The partition row is as in gbx_top but flush with the core at both sides, and a 62.91 um band holds the sixteen banks in one row, which gives a die of 388.638 x 143.91 um (55,928.9 um2). It also carries spare gates for metal-only ECOs. Findings P1 to P5 of *Design review* come from the review of this floorplan before its build. Release 2.0 has no commit yet, because the derivative is not signed off, and its open item stands in ``signoff/pending`` under ``compact_build``.
+Release 2.0 is to be gbx_top_compact, the same top in an outline of at most 56,000 um2 (``die_area_um2`` in ``signoff/gbx_top_compact.limits.toml``), with release 1.1's rx_port. Its floorplan is given in *Quandong-GBX specification*, section "Floorplan". The partition row is as in gbx_top but flush with the core at both sides, and a 62.91 um band holds the sixteen banks in one row, which gives a die of 388.638 x 143.91 um (55,928.9 um2). It also carries spare gates for metal-only ECOs. Findings P1 to P5 of *Design review* come from the review of this floorplan before its build. Release 2.0 has no commit yet, because the derivative is not signed off, and its open item stands in ``signoff/pending`` under ``compact_build``. Its sign-off was last run in run 27. On release 1.1's RTL, which it builds, the testbench's workload now fails (run 33, at RTL), so its power and IR drop checks and its throughput goal, which read that workload, are expected to fail as well; ``signoff/pending`` lists them from that reading, and they have not been run on its netlists.
 
 You build it with ``make compact``, which builds release 1.0's rx_port where it is absent, ECO 1's partition and then the derivative, signs off rx_port_eco1 and gbx_top_compact, runs the derivative's floorplan check and the own checks on its databases, and prints its summary. ``make compact-handoff`` writes its views to ``build/compact/handoff/``, ``make compact-wire-groups`` gives its global-route wire length by net group, and ``make compact-gcell-usage`` the GCell usage of its bands. ``make release-hashes`` prints the stage hashes of releases 1.0 and 1.1, which the derivative's files leave as they are (run 22). CI places the derivative, checks its outline, pins, macros, layers, scan chains and spare gates, judges it early (step ``compact``) and runs its bench (step ``compact-bench``).
 

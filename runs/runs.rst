@@ -376,6 +376,16 @@ One row for each run that reached a stage worth keeping. Slack is at SS with 5% 
      - not rerun
      - 0 violations after each ECO route
      - SIGNOFF PASS, 29 checks (rx_port_rel14 28); 235 clock steps out, 16 in, 20 hold buffers; insertion 441.9 ps; hold buffers 6.19%
+   * - 33
+     - rx_port, gbx_top (releases 1.0 and 1.1)
+     - 2f6e36b (release 1.0 from an empty build folder, then ECO 1)
+     - both levels to GDS, sign-off and own checks of releases 1.0 and 1.1 with the present testbench
+     - gbx_top +29.2 ps, rx_port +1.453 ns
+     - 0
+     - gbx_top +5.7 ps, rx_port +7.5 ps
+     - not read
+     - sign-off's routing and DRC checks pass at both levels
+     - SIGNOFF OPEN at every level on the listed checks that run the testbench; scan_clk skew 104.7 ps in shift, four-state and idle power misses listed; every layout figure run 17's
 
 RTL freeze
 ----------

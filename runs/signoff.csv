@@ -1,9 +1,4 @@
 name,figure,value
-gbx_top,bench_idle_end_ns,4303
-gbx_top,bench_idle_start_ns,3303
-gbx_top,bench_load_end_ns,7936
-gbx_top,bench_load_start_ns,6009
-gbx_top,bench_throughput_bits_per_cycle,128
 gbx_top,cell_area_um2,4860.58
 gbx_top,core_area_um2,68297.9
 gbx_top,die_area_um2,69540.5
@@ -12,7 +7,6 @@ gbx_top,exceptions,26
 gbx_top,hold_slack_ns,0.005701
 gbx_top,max_delays_ns,8.264
 gbx_top,period_ns,0.941
-gbx_top,power_mw,186.701
 gbx_top,setup_slack_ns,0.029203
 gbx_top,synth_cells,24770
 gbx_top,timed_endpoints,24189
@@ -35,11 +29,6 @@ gbx_top_compact,setup_slack_ns,-0.019273
 gbx_top_compact,synth_cells,24770
 gbx_top_compact,timed_endpoints,24189
 gbx_top_compact,wire_length_um,484463
-gbx_top_eco1,bench_idle_end_ns,4303
-gbx_top_eco1,bench_idle_start_ns,3303
-gbx_top_eco1,bench_load_end_ns,7936
-gbx_top_eco1,bench_load_start_ns,6009
-gbx_top_eco1,bench_throughput_bits_per_cycle,128
 gbx_top_eco1,cell_area_um2,4860.58
 gbx_top_eco1,core_area_um2,68297.9
 gbx_top_eco1,die_area_um2,69540.5
@@ -48,7 +37,6 @@ gbx_top_eco1,exceptions,26
 gbx_top_eco1,hold_slack_ns,0.005701
 gbx_top_eco1,max_delays_ns,8.264
 gbx_top_eco1,period_ns,0.941
-gbx_top_eco1,power_mw,186.701
 gbx_top_eco1,setup_slack_ns,0.029206
 gbx_top_eco1,synth_cells,24770
 gbx_top_eco1,timed_endpoints,24189
@@ -107,11 +95,6 @@ gbx_top_rel14,setup_slack_ns,0.019214
 gbx_top_rel14,synth_cells,35084
 gbx_top_rel14,timed_endpoints,24805
 gbx_top_rel14,wire_length_um,492969
-rx_port,bench_idle_end_ns,4303
-rx_port,bench_idle_start_ns,3303
-rx_port,bench_load_end_ns,7936
-rx_port,bench_load_start_ns,6009
-rx_port,bench_throughput_bits_per_cycle,128
 rx_port,cell_area_um2,1144.94
 rx_port,core_area_um2,2540.42
 rx_port,die_area_um2,2776.03
@@ -121,16 +104,10 @@ rx_port,hold_slack_ns,0.007542
 rx_port,max_delays_ns,4.5
 rx_port,outline_aspect,1.94286
 rx_port,period_ns,3.764
-rx_port,power_mw,5.72002
 rx_port,setup_slack_ns,1.45275
 rx_port,synth_cells,8150
 rx_port,timed_endpoints,5066
 rx_port,wire_length_um,31997
-rx_port_eco1,bench_idle_end_ns,4303
-rx_port_eco1,bench_idle_start_ns,3303
-rx_port_eco1,bench_load_end_ns,7936
-rx_port_eco1,bench_load_start_ns,6009
-rx_port_eco1,bench_throughput_bits_per_cycle,128
 rx_port_eco1,cell_area_um2,1145.03
 rx_port_eco1,core_area_um2,2540.42
 rx_port_eco1,die_area_um2,2776.03
@@ -140,7 +117,6 @@ rx_port_eco1,hold_slack_ns,0.007542
 rx_port_eco1,max_delays_ns,4.5
 rx_port_eco1,outline_aspect,1.94286
 rx_port_eco1,period_ns,3.764
-rx_port_eco1,power_mw,5.72003
 rx_port_eco1,setup_slack_ns,1.45275
 rx_port_eco1,synth_cells,8170
 rx_port_eco1,timed_endpoints,5066
