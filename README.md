@@ -14,7 +14,7 @@ The block is hardened in two levels. The partition rx_port aligns, decodes and b
 |---|---|---|---|
 | 1.0 | rx_port and gbx_top | `make signoff` | SIGNOFF OPEN at both levels (run 33): its RTL fails the testbench on the defects at the ports listed below, and signoff/pending lists every check that fails on them. Its layouts give the figures of run 17, which gave SIGNOFF PASS at both levels with the testbench of that run. It has an erratum in rx_port, which release 1.1 fixes. |
 | 1.1 | ECO 1 on release 1.0 (rx_port_eco1, gbx_top_eco1) | `make eco` | SIGNOFF OPEN at both levels (run 33) on the same rows as release 1.0, since its RTL has the same defects at the ports. It gave SIGNOFF PASS at both levels and in both release runs with the testbench of run 20. dev_clk insertion is open. |
-| 1.2 | both levels laid out again from release 1.1's RTL with the mends of its port defects (rx_port_rel12, gbx_top_rel12) | `make rel12` | SIGNOFF PASS at both levels (rx_port_rel12 in run 29, gbx_top_rel12 in run 30) and in both release runs (run 30). It has a defect in the top's data path, which release 1.3 mends. |
+| 1.2 | both levels laid out again from release 1.1's RTL with the mends of its port defects (rx_port_rel12, gbx_top_rel12) | `make rel12` | SIGNOFF PASS at both levels (rx_port_rel12 in run 29, gbx_top_rel12 in run 30) and in both release runs (run 30). It has a defect in the top's data path, which release 1.3 mends; the present testbench's table run shows it, as signoff/pending lists (run 33, on the RTL). |
 | 1.3 | release 1.2's partition, and its top with the mend of that defect by a scripted ECO (rx_port_rel13, gbx_top_rel13) | `make rel13` | SIGNOFF PASS at both levels and in both release runs (run 31). It has a defect in the top's clock tree, which release 1.4 mends. |
 | 1.4 | release 1.3 with the partition tree fed from the divider and every clock branch aimed again, by scripted stages on its routed top (rx_port_rel14, gbx_top_rel14) | `make rel14` | SIGNOFF PASS at both levels and in both release runs (run 32). dev_clk insertion is open. The release to integrate. |
 | 2.0 | gbx_top_compact with release 1.1's partition | `make compact` | Not made. Run 27 reached a final database and gives SIGNOFF FAIL on slack and clocks. Run 28, with the clock fixes, brought back the SYSREF padding and was stopped in detailed route. |
@@ -38,7 +38,7 @@ Releases 1.2 and 1.3 have a defect in the top's clock tree, which release 1.4 me
 
 - dev_clk's insertion delay is 473.1 ps at SS (runs 30 and 31), past the 446.7 ps to which the clock check holds it while the 350 ps target is open. The ECO's clock round aimed every branch at the partition tree's east leg, to which the tree stage gave two buffers where the west leg has one, and held every register branch back to it.
 
-The RTL of releases 1.0, 1.1 and 1.2 stays frozen, so that `make signoff`, `make eco` and `make rel12` still build them as released, and signoff/pending lists the checks that fail on these defects: the testbench, coverage, mutant and gate-level checks, and for releases 1.0 and 1.1 also the power and IR drop checks, whose workload runs the testbench on the final netlists, and the top's throughput goal, which reads the testbench's figure. Those levels therefore give SIGNOFF OPEN, not SIGNOFF PASS. Release 1.2's RTL is release 1.1's with the patches in `releases/1.2`, which `make rel12-rtl` applies to a copy under build/, release 1.3's is release 1.2's with `releases/1.3/gbx_top.patch` (`make rel13-rtl`), and release 1.4's is release 1.3's with `releases/1.4/gbx_top.patch` (`make rel14-rtl`), which mends a comment. Release 1.4 is the release to integrate. Only the verdict SIGNOFF PASS of the `signoff` command counts as signed off, and both levels of releases 1.1, 1.2, 1.3 and 1.4 give it. The summaries of releases 1.2 and 1.3 passed before the clock check held dev_clk's insertion to 446.7 ps; `make rel13-summary` now fails on it (run 32), and release 1.2's database has the same figure. The design as a whole is not signed off, because dev_clk's insertion delay misses its target in the project's own clock check (see Open items). The notes of each release, its full figures, its hand-off views and the build times are in the [release notes](doc/release_notes.rst).
+The RTL of releases 1.0, 1.1 and 1.2 stays frozen, so that `make signoff`, `make eco` and `make rel12` still build them as released, and signoff/pending lists the checks that fail on these defects: the testbench, coverage, mutant and gate-level checks, and for releases 1.0 and 1.1 also the power and IR drop checks, whose workload runs the testbench on the final netlists, and the top's throughput goal, which reads the testbench's figure. Those levels therefore give SIGNOFF OPEN, not SIGNOFF PASS. Release 1.2's RTL is release 1.1's with the patches in `releases/1.2`, which `make rel12-rtl` applies to a copy under build/, release 1.3's is release 1.2's with `releases/1.3/gbx_top.patch` (`make rel13-rtl`), and release 1.4's is release 1.3's with `releases/1.4/gbx_top.patch` (`make rel14-rtl`), which mends a comment. Release 1.4 is the release to integrate. Only the verdict SIGNOFF PASS of the `signoff` command counts as signed off. Both levels of releases 1.3 and 1.4 give it (runs 31 and 32); those of releases 1.0, 1.1 and 1.2 gave it with the testbench of their runs (runs 17, 20, 29 and 30), and with the present testbench releases 1.0 and 1.1 give SIGNOFF OPEN (run 33) and release 1.2's testbench check fails its table run (run 33, on the RTL). The summaries of releases 1.2 and 1.3 passed before the clock check held dev_clk's insertion to 446.7 ps; `make rel13-summary` now fails on it (run 32), and release 1.2's database has the same figure. The design as a whole is not signed off, because dev_clk's insertion delay misses its target in the project's own clock check (see Open items). The notes of each release, its full figures, its hand-off views and the build times are in the [release notes](doc/release_notes.rst).
 
 ## Targets and results
 
