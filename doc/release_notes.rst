@@ -13,13 +13,15 @@ What release 1.0 closed:
 - SIGNOFF PASS at both levels, with 28 checks passed at rx_port and 29 at gbx_top, and the release runs (``signoff run --release``), which gave SIGNOFF PASS with 29 checks at rx_port and 30 at gbx_top (run 17).
 - The top's slew. No pin is over 0.32 ns at any corner, against 95, 104 and 152 pins at SS, TT and FF in run 16.
 - The SYSREF registers' place against the mean dev_clk arrival, 26.7 ps of the 47.1 ps allowed at SS.
-- Every own check but the top's clock check, and the hand-off views of both levels.
+- Every own check but the top's clock check (run 17), and the hand-off views of both levels.
 
 What stays open in release 1.0:
 
 - dev_clk's insertion delay, 446.7 ps at SS against 350 ps. It stands in ``signoff/pending`` under ``clock_tree``.
 - scan_clk's skew in shift, 104.7 ps at SS against 80 ps over the top's own sinks (run 33), a rule that the clock check judges since release 1.2. cfg_clk's sinks behind the scan muxes arrive first (u_reg_port at 726.0 to 751.2 ps) and dev_clk's at 769.7 to 830.7 ps. It stands in ``signoff/pending`` under ``scan_clk_release_1_0``. cfg_clk's skew (25.1 ps) and frm_clk against dev_clk at 1,477 crossing register pairs (68.7 ps) are met.
 - The checks of the present testbench that release 1.0's RTL fails, as above (run 33).
+- The four-state check on the final netlists: 3,432 samples with an unknown control output, the first on scan_out (run 33). It stands in ``signoff/pending`` under ``four_state_release_1_0``.
+- The idle power check, whose workload fails on the final netlists (run 33). It stands in ``signoff/pending`` under ``idle_power_release_1_0``.
 - The mutants that the sign-off draw left alive, which run 17's record lists with the outcome of each.
 
 Erratum, fixed in release 1.1. While both lanes of a partition are held in reset, that partition's frame-clock gate is shut, so dev_rst_n does not clear its late and buffer-error flags. This goes against the reset table of *Quandong-GBX interface*. The late_dev run shows it on release 1.0's RTL. With release 1.0's views you must not rely on LANE_FAULT's late bit after a dev_rst_n taken with both lanes of the partition in reset.

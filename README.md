@@ -98,7 +98,7 @@ Each release builds from a clean checkout with the installed tools. Every stage 
 
 The release bars are judged by `signoff run signoff/LEVEL.toml --release`, which no make target runs. Run 17 ran it on release 1.0, run 20 on release 1.1, run 30 on release 1.2, run 31 on release 1.3 and run 32 on release 1.4.
 
-Every summary judges in the same way (`scripts/summary.py`). Exit status 0 means that every level gave SIGNOFF PASS or SIGNOFF OPEN, by which the command says that all that failed is on the pending list, and that every own check passed or is open. A failing clock check is open, and shows as OPEN, when `signoff/pending` lists each rule that it fails, its log was taken on the expected final database, it passes every other rule once and the log holds the check's closing line. In `make signoff` and `make eco` the four-state and idle power checks may stand open too: the check must have printed exactly one error line, and a row under its key must begin with that error's text, figures and all. The summary then lists the open items and their count. A release is signed off only when every level gives SIGNOFF PASS and the summary lists no open item. Exit status 1 means that something failed or could not be read, such as a level without SIGNOFF PASS, a check that failed on anything unlisted, or a missing or garbled status, verdict or log, and the make target stops with an error. You can judge a kept folder again with `make signoff-summary SIGNOFF_SUMMARY=FOLDER`, `make eco1-summary ECO1_SUMMARY=FOLDER` or `make compact-summary COMPACT_SUMMARY=FOLDER`.
+Every summary judges in the same way (`scripts/summary.py`). Exit status 0 means that every level gave SIGNOFF PASS or SIGNOFF OPEN, by which the command says that all that failed is on the pending list, and that every own check passed or is open. A failing clock check is open, and shows as OPEN, when `signoff/pending` lists each rule that it fails, its log was taken on the expected final database, it passes every other rule once and the log holds the check's closing line. In `make signoff` and `make eco` the four-state and idle power checks may stand open too: the check must have printed exactly one error line, and a row under its key must begin with that error's text, figures and all. The summary then lists the open items and their count. A release is signed off only when every level gives SIGNOFF PASS and the summary lists no open item. Exit status 1 means that something failed or could not be read, such as a level with neither SIGNOFF PASS nor SIGNOFF OPEN, a check that failed on anything unlisted, or a missing or garbled status, verdict or log, and the make target stops with an error. You can judge a kept folder again with `make signoff-summary SIGNOFF_SUMMARY=FOLDER`, `make eco1-summary ECO1_SUMMARY=FOLDER` or `make compact-summary COMPACT_SUMMARY=FOLDER`.
 
 The stages of one level can also be built alone:
 
